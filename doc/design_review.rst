@@ -1,0 +1,235 @@
+.. ======================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ======================================================================
+
+=====================
+Design Review Results
+=====================
+
+1. Findings
+===========
+
+The plan was read by reviewers who had only the requirements and the plan,
+each working concrete cases through it. The table below gives every fault
+that was shown, the change made, and the test or run that covers it.
+Severity is serious where the block would compute or transfer wrong data,
+and minor where a budget or estimate was off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scale shift was applied when the next sweep read P, after that
+       update's gather had used the unshifted words. With P(clk, clk) at
+       0.6 of full scale, P(res, res) = 0.1 and R = 0.05, the shifted sweep
+       wrote a clock variance of -0.18.
+     - serious
+     - A full update sweep shifts its own result before writing. The
+       exponent changes when the sweep ends, and R and Q follow it.
+       Propagation never rescales (specification 4.3).
+     - Bench case ``scale`` against the reference model, which forces a
+       right step and a left step.
+   * - R2
+     - A 32 x 24 product is 56 bits, so P = 2^29 with h = 0.5 wrapped to
+       zero in a 48-bit accumulator, and the unit coefficients of clock
+       phase and residual could not be held as signed fractions.
+     - serious
+     - Products are rounded to the integer's scale with 8 guard bits,
+       unit coefficients bypass the multiplier, and PHt saturates with the
+       full-scale flag (specification 4.1, 4.4).
+     - Bench case ``gain`` with P near 2^29 and h near one.
+   * - R3
+     - With vertical variance 16 times horizontal and line of sight (0.98,
+       0, 0.2) the vertical gain is 2.0, which wraps in a fraction.
+     - serious
+     - The gain is a 24-bit mantissa with one exponent per update
+       (specification 4.6).
+     - Bench case ``gain`` with that geometry.
+   * - R4
+     - A row pass and its transpose double the off-diagonal term on packed
+       storage (P(0, 1) became 4 for F = [[1, 1], [0, 1]] and P = [[4, 2],
+       [2, 1]], where 3 is right) and drop g^2 P(b, b) from the diagonal.
+     - serious
+     - One pass over row and column a from the values before the
+       operation, with the diagonal term 2 g P(a, b) + g^2 P(b, b)
+       (specification 4.9).
+     - Reference model self-check against exact F P F' + Q in rational
+       arithmetic, and bench case ``prop``.
+   * - R5
+     - At 54% on the trial die the lane band reached about 80% and the
+       centre strip 90%, while the west strip held little. Four stacked
+       256x32 memories left 40 um channels.
+     - serious
+     - Three memories in the west column, ``u_state`` and ``u_gain`` at
+       the ends of a wider lane band, logic in the bank channels, the die
+       sized from post-scan area, and a density limit per region.
+     - The floorplan check in CI, which measures every region's density
+       on the placed design.
+   * - R6
+     - The IR drop was measured with every met5 strap as an ideal source,
+       which leaves out the drop along met5 (about 1.25% of 1.8 V at mid
+       strap).
+     - serious
+     - Feed points at the met5 strap ends on the die edge, and the met5
+       pitch, width and offset in the integration notes.
+     - The sign-off IR check with those feed points.
+   * - R7
+     - With a registered ``corr_cmd_ready``, a command accepted in cycle t
+       was offered again in t + 1, giving 65 transfers for 64 commands.
+     - serious
+     - The output register's load enable is the ready input through one
+       gate level (specification 3).
+     - Bench runs ``ready_toggle`` and ``ready_random``, which count
+       exactly one transfer per command and per state word.
+   * - R8
+     - Initialization started at reset release and read configuration
+       that a ring write could not yet have set, so the channel memories
+       held random phase, rate and variance.
+     - serious
+     - The block waits for ``CTRL.RUN``, initializes on it, and records a
+       main-domain reset in a sticky ring-node bit (specification 2.3,
+       2.4).
+     - Bench run ``resets``: a ring access in the first cycle after each
+       reset ends and during initialization, and gate simulation from
+       random start states.
+   * - R9
+     - A request sampled by the main side is written there before the
+       main side can learn of a ring reset, so "dropped on both sides" is
+       impossible, and a toggle handshake turned the reset into a second
+       request.
+     - serious
+     - Four-phase level handshake with exactly two outcomes, completed
+       with the reply discarded or lost, and ``rst_n`` of at least 32
+       cycles (specification 2.3, 5.2).
+     - Bench run ``ring_reset``: ``ring_rst_n`` in each ``ring_clk`` cycle
+       of a register write.
+   * - R10
+     - Propagation waited for the INS increment without a deadline, and
+       counting 64 dumps hung on a missing dump while a repeated dump
+       closed the epoch early.
+     - serious
+     - Arrival bitmap with a deadline, skipped updates for missing
+       channels, stale tags dropped and counted, zero-increment
+       propagation after a second deadline (specification 7).
+     - Bench case ``faults``: a missing increment, a missing dump, a
+       repeated dump and a stale tag.
+   * - R11
+     - A sticky flag on a clock leaf gated by ring writes misses a
+       saturation in any cycle without a write, and ORing the full-scale
+       flag would set it in normal operation.
+     - serious
+     - The flag takes the lanes' clamp indication on an ungated leaf of
+       the sequencer and is cleared by writing one. Its address is
+       reserved in the base revision.
+     - The ECO 2 run on the frozen database and its bench case (not run
+       yet).
+   * - R12
+     - The slack kept for the variance floor (1.5 ns) was below the 2.0 to
+       2.2 ns that the compare, buffer and select take at the slow corner.
+     - serious
+     - At least 3 ns of setup slack on the paths into and out of the
+       reciprocal's first stage, and the floor as a clamp on its output.
+     - The placed timing report of those paths (not run yet).
+   * - R13
+     - The Newton step holds two dependent 24 x 24 multiplies, about 10 ns
+       at the slow corner, against about 7.7 ns of logic per stage.
+     - serious
+     - One shared two-stage multiplier, iterated, inside a 35-cycle
+       turnaround.
+     - Slow-corner timing after placement.
+   * - R14
+     - The cycle budget left out about 550 cycles.
+     - minor
+     - Recounted to 31,700 cycles at eight lanes and 57,844 at four.
+     - ``FIGURE epoch_cycles`` of the bench's workload run.
+   * - R15
+     - The read-modify-write is seven cycles, not six, because the SRAM
+       writes its array in the cycle after it samples the write.
+     - minor
+     - The stage table states seven cycles and forbids added stages.
+     - An assertion in ``cov_array`` that measures read address to
+       written entry.
+   * - R16
+     - Seven of the nine read-address pins of the 512x32 macro sit at the
+       port 0 end, and port 0's control pins faced the centre strip.
+     - minor
+     - Read address registers at the port 0 corner, and side gaps on both
+       faces of each bank column.
+     - Global route of the bank channels without overflow.
+   * - R17
+     - The unit estimates summed to 78,100 cells, about 5,300 a lane,
+       against about 7,000 implied by the requirements.
+     - minor
+     - ``LANES`` is set from the first full synthesis.
+     - The first synthesis count.
+   * - R18
+     - An ``rst_n`` edge within about 0.1 ns of a clock edge can violate
+       the setup of ``csb0`` or ``web0`` and corrupt a stored word.
+     - minor
+     - Registers that drive SRAM enables are reset synchronously.
+     - The reset runs of the bench, and the RTL structure.
+
+2. Second Review
+================
+
+A second reading of the plan gave the cases below. Each was taken into the
+specification where it held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With every word at low scale, a left step of three bits took a
+       velocity variance of 2^28 - 2^20 to 2^31 + 3 x 2^23 after
+       propagation added 2^22, which clamps.
+     - serious
+     - The left step is one bit, so words stay below 2^29 and leave room
+       for propagation and the five-term sum (specification 4.3).
+     - Bench case ``scale``.
+   * - S2
+     - An epoch whose only dump is lost never starts its deadline, so it
+       never closes, and the next epoch's dumps are taken as stale.
+     - serious
+     - An epoch also starts ``EPOCH_PERIOD`` cycles after the previous
+       start, and one with no dumps closes, propagates and sends its
+       commands (specification 7.1).
+     - Bench case ``faults``, epoch without dumps.
+   * - S3
+     - Taking the discriminator output as the innovation repeats the
+       correction of earlier updates: a common 0.1-cycle clock error gave
+       a total correction of 0.47 cycle.
+     - serious
+     - The innovation subtracts h times the state change since the
+       prediction, and is wrapped (specification 4.8).
+     - Reference model self-check and bench case ``innovation``.
+   * - S4
+     - A state message stalled by ``nav_state_ready`` either mixed two
+       epochs or held up the carrier loops.
+     - serious
+     - The message is copied to its own area of ``u_state`` and sent from
+       there. A message due while the previous one is unfinished is
+       skipped and ``STATUS.MSG_SKIPPED`` is set (specification 7.3).
+     - Not covered yet: a bench run that holds ``nav_state_ready`` low
+       across an epoch.
+   * - S5
+     - The instant at which a commanded phase applies was not defined.
+       The latch falls 24,000 cycles before the next epoch boundary.
+     - serious
+     - Phase and rate hold from the latch, and the innovation removes
+       the part of the last correction that the next integration did not
+       see (specification 4.8, 7.3). The effect of the rate change inside
+       that integration is left out.
+     - Bench cases ``workload`` and ``innovation``. The rate-change
+       effect is listed as open.

@@ -482,7 +482,9 @@ CORDIC of 22 iterations:
     phi = Z
 
 where a(k) = round(2^24 x atan(2^-k) / (2 pi)) and >>> is an arithmetic
-shift. phi lies within [-2^22, 2^22].
+shift. |phi| is at most the sum of the a(k), 4,654,881, which a zero
+input reaches. For an input well above the CORDIC's resolution phi lies
+within a few LSB of [-2^22, 2^22], and it is always odd.
 
 6.2 Lock indicator
 ------------------

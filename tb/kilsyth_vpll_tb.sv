@@ -1,0 +1,1573 @@
+// ======================================================================
+// kilsyth_vpll_tb.sv  Self-checking top-level testbench
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module kilsyth_vpll_tb;
+
+  // ====================================================================
+  // Register map
+  // ====================================================================
+  localparam logic [15:0] REG_CTRL           = 16'h0000;
+  localparam logic [15:0] REG_STATUS         = 16'h0001;
+  localparam logic [15:0] REG_EPOCH          = 16'h0002;
+  localparam logic [15:0] REG_EXPONENT       = 16'h0003;
+  localparam logic [15:0] REG_CH_ENABLE_LO   = 16'h0004;
+  localparam logic [15:0] REG_CH_ENABLE_HI   = 16'h0005;
+  localparam logic [15:0] REG_DUMP_DEADLINE  = 16'h0006;
+  localparam logic [15:0] REG_INS_DEADLINE   = 16'h0007;
+  localparam logic [15:0] REG_EPOCH_PERIOD   = 16'h0008;
+  localparam logic [15:0] REG_LATCH_FRACTION = 16'h0009;
+  localparam logic [15:0] REG_INIT_EXP       = 16'h000A;
+  localparam logic [15:0] REG_STALE_DUMPS    = 16'h000B;
+  localparam logic [15:0] REG_STALE_INS      = 16'h000C;
+  localparam logic [15:0] REG_SKIPPED        = 16'h000D;
+  localparam logic [15:0] REG_BAD_S          = 16'h000E;
+  localparam logic [15:0] REG_CLAMP_STICKY   = 16'h000F;
+  localparam logic [15:0] REG_P0_POS         = 16'h0010;
+  localparam logic [15:0] REG_P0_VEL         = 16'h0011;
+  localparam logic [15:0] REG_Q_POS          = 16'h0018;
+  localparam logic [15:0] REG_R_DEFAULT      = 16'h0020;
+  localparam logic [15:0] REG_CHAN_B         = 16'h1000;
+  localparam logic [15:0] REG_CHAN_A         = 16'h2000;
+  localparam logic [15:0] REG_RING_ID        = 16'hF000;
+  localparam logic [15:0] REG_RING_STATUS    = 16'hF001;
+
+  localparam logic [1:0]  STATUS_OK          = 2'd0;
+  localparam logic [1:0]  STATUS_RESET       = 2'd1;
+  localparam logic [1:0]  STATUS_ADDR        = 2'd2;
+
+  localparam logic [31:0] RING_ID_VALUE      = 32'h4B56_0001;
+  localparam int          MESSAGE_TRANSFERS  = 38;
+  localparam int          MAIN_RESET_CYCLES  = 32;
+  localparam int          RING_RESET_CYCLES  = 4;
+  localparam real         RING_PERIOD        = 50.0;
+  localparam real         RING_OFFSET        = 3.7;
+  localparam int          FILE_RECORDS       = 8192;
+  localparam int          ERROR_LIMIT        = 40;
+
+  // ====================================================================
+  // Ports and design
+  // ====================================================================
+  logic        clk;
+  logic        rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        corr_dump_valid;
+  logic        corr_dump_ready;
+  logic [63:0] corr_dump_data;
+  logic        corr_cmd_valid;
+  logic        corr_cmd_ready;
+  logic [71:0] corr_cmd_data;
+  logic        nav_ins_valid;
+  logic        nav_ins_ready;
+  logic [95:0] nav_ins_data;
+  logic        nav_state_valid;
+  logic        nav_state_ready;
+  logic [63:0] nav_state_data;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en;
+  logic        test_mode;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  kilsyth_vpll dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .corr_dump_valid (corr_dump_valid),
+    .corr_dump_ready (corr_dump_ready),
+    .corr_dump_data  (corr_dump_data),
+    .corr_cmd_valid  (corr_cmd_valid),
+    .corr_cmd_ready  (corr_cmd_ready),
+    .corr_cmd_data   (corr_cmd_data),
+    .nav_ins_valid   (nav_ins_valid),
+    .nav_ins_ready   (nav_ins_ready),
+    .nav_ins_data    (nav_ins_data),
+    .nav_state_valid (nav_state_valid),
+    .nav_state_ready (nav_state_ready),
+    .nav_state_data  (nav_state_data),
+    .ring_in_data    (ring_in_data),
+    .ring_in_frame   (ring_in_frame),
+    .ring_out_data   (ring_out_data),
+    .ring_out_frame  (ring_out_frame),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  ring_master master (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // ====================================================================
+  // Run control and error reporting
+  // ====================================================================
+  string       test_name;
+  string       case_name;
+  int          errors = 0;
+  longint      seed;
+  longint      random_state;
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("ERROR %0d ns [%s] %s", $time, case_name, text);
+  endfunction
+
+  function automatic void note(input string text);
+    $display("NOTE  %0d ns [%s] %s", $time, case_name, text);
+  endfunction
+
+  // xorshift64, so that Verilator and the four-state simulator draw alike
+  function automatic logic [31:0] draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int draw_range(input int low, input int high);
+    return low + int'(draw() % (high - low + 1));
+  endfunction
+
+  task automatic finish_run();
+    if (master.unknown_outputs != 0) begin
+      fail($sformatf("ring_out_frame or a packet header was unknown in %0d ring_clk cycles after reset", master.unknown_outputs));
+    end
+    if (master.truncated != 0) begin
+      fail($sformatf("%0d packets on ring_out were cut short by another frame", master.truncated));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $error("testbench found %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Stops a run that has already failed often enough to be diagnosed
+  always @(posedge clk) begin
+    if (errors >= ERROR_LIMIT) begin
+      $display("NOTE  error limit reached");
+      finish_run();
+    end
+  end
+
+  // ====================================================================
+  // Clocks
+  // ====================================================================
+  real clk_period;
+
+  // Edges are placed at absolute times, so the period has no rounding drift
+  initial begin
+    real edge_time;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 9.615;
+    end
+    edge_time = 0.0;
+    forever begin
+      edge_time = edge_time + clk_period / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  // An odd offset keeps the ring clock away from any fixed phase of clk
+  initial begin
+    real edge_time;
+    ring_clk  = 1'b0;
+    edge_time = RING_OFFSET;
+    forever begin
+      #(edge_time - $realtime);
+      ring_clk  = ~ring_clk;
+      edge_time = edge_time + RING_PERIOD / 2.0;
+    end
+  end
+
+  // ====================================================================
+  // Resets
+  // ====================================================================
+  bit reset_seen;
+  bit run_started;
+
+  initial begin
+    rst_n       = 1'b1;
+    ring_rst_n  = 1'b1;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = 17'd0;
+    reset_seen  = 1'b0;
+    run_started = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_seen <= 1'b1;
+  end
+
+  // A main reset ends the case that is running
+  always @(negedge rst_n) begin
+    run_started = 1'b0;
+    stop_case();
+  end
+
+  // Each reset has an agent process, so that a test can make a ring access
+  // while a reset falls on it. The reset is asserted a fraction (phase) of a
+  // cycle after the (delay + 1)-th rising edge that follows the request, or
+  // that follows the next packet start on ring_in, and held for whole cycles.
+  bit  main_agent_busy = 1'b0;
+  bit  main_agent_on_frame;
+  int  main_agent_delay;
+  int  main_agent_cycles;
+  real main_agent_phase;
+  bit  ring_agent_busy = 1'b0;
+  bit  ring_agent_on_frame;
+  int  ring_agent_delay;
+  int  ring_agent_cycles;
+  real ring_agent_phase;
+
+  initial begin
+    forever begin
+      wait (main_agent_busy);
+      if (main_agent_on_frame) wait (ring_in_frame === 1'b1);
+      repeat (main_agent_delay + 1) @(posedge clk);
+      #(main_agent_phase);
+      rst_n = 1'b0;
+      repeat (main_agent_cycles) @(posedge clk);
+      #(main_agent_phase);
+      rst_n = 1'b1;
+      main_agent_busy = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (ring_agent_busy);
+      if (ring_agent_on_frame) wait (ring_in_frame === 1'b1);
+      repeat (ring_agent_delay + 1) @(posedge ring_clk);
+      #(ring_agent_phase);
+      ring_rst_n = 1'b0;
+      repeat (ring_agent_cycles) @(posedge ring_clk);
+      #(ring_agent_phase);
+      ring_rst_n = 1'b1;
+      ring_agent_busy = 1'b0;
+    end
+  end
+
+  task automatic start_main_reset(input int delay, input bit on_frame, input int cycles, input real phase);
+    main_agent_delay    = delay;
+    main_agent_on_frame = on_frame;
+    main_agent_cycles   = cycles;
+    main_agent_phase    = phase;
+    main_agent_busy     = 1'b1;
+  endtask
+
+  task automatic start_ring_reset(input int delay, input bit on_frame, input int cycles, input real phase);
+    ring_agent_delay    = delay;
+    ring_agent_on_frame = on_frame;
+    ring_agent_cycles   = cycles;
+    ring_agent_phase    = phase;
+    ring_agent_busy     = 1'b1;
+  endtask
+
+  task automatic wait_resets();
+    wait (!main_agent_busy && !ring_agent_busy);
+  endtask
+
+  task automatic main_reset(input int cycles, input real phase);
+    start_main_reset(0, 1'b0, cycles, phase);
+    wait_resets();
+  endtask
+
+  task automatic ring_reset(input int cycles, input real phase);
+    start_ring_reset(0, 1'b0, cycles, phase);
+    wait_resets();
+  endtask
+
+  // Both resets fall together before the first clock edge, so that no
+  // check in the design sees a state from before reset, and rise after
+  // their minimum lengths. They fall at 0.5 ns rather than start low,
+  // because a simulator may not see a level that it starts with as an
+  // edge, and would then clear the design only at the first clock edge.
+  bit power_up_busy = 1'b0;
+
+  task automatic power_up();
+    power_up_busy = 1'b1;
+    wait (!power_up_busy);
+    master.checking = 1'b1;
+  endtask
+
+  initial begin
+    wait (power_up_busy);
+    #0.5;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    #(0.3 * RING_PERIOD);
+    ring_rst_n = 1'b1;
+  end
+
+  initial begin
+    wait (power_up_busy);
+    repeat (MAIN_RESET_CYCLES) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    wait (ring_rst_n === 1'b1);
+    power_up_busy = 1'b0;
+  end
+
+  // ====================================================================
+  // Port checks
+  // ====================================================================
+  logic        cmd_held;
+  logic [71:0] cmd_held_data;
+  logic        state_held;
+  logic [63:0] state_held_data;
+  bit          reset_between_edges;
+
+  initial begin
+    cmd_held            = 1'b0;
+    state_held          = 1'b0;
+    reset_between_edges = 1'b0;
+  end
+
+  always @(negedge rst_n) begin
+    reset_between_edges = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen) begin
+      // Idle from reset until CTRL.RUN
+      if (!rst_n || !run_started) begin
+        if (corr_dump_ready !== 1'b0 || corr_cmd_valid !== 1'b0
+            || nav_ins_ready !== 1'b0 || nav_state_valid !== 1'b0) begin
+          fail($sformatf("link active in reset or before CTRL.RUN: dump_ready %b cmd_valid %b ins_ready %b state_valid %b",
+                         corr_dump_ready, corr_cmd_valid, nav_ins_ready, nav_state_valid));
+        end
+      end
+
+      if ($isunknown({corr_dump_ready, corr_cmd_valid, nav_ins_ready, nav_state_valid})) begin
+        fail("unknown value on a link control output");
+      end
+      if (corr_cmd_valid === 1'b1 && $isunknown(corr_cmd_data)) begin
+        fail("unknown bits in a valid command word");
+      end
+      if (nav_state_valid === 1'b1 && $isunknown(nav_state_data)) begin
+        fail("unknown bits in a valid state word");
+      end
+
+      // Held offers stay with the same data
+      if (rst_n && !reset_between_edges) begin
+        if (cmd_held && (corr_cmd_valid !== 1'b1 || corr_cmd_data !== cmd_held_data)) begin
+          fail($sformatf("command offer changed before its transfer: %h then valid %b data %h",
+                         cmd_held_data, corr_cmd_valid, corr_cmd_data));
+        end
+        if (state_held && (nav_state_valid !== 1'b1 || nav_state_data !== state_held_data)) begin
+          fail($sformatf("state offer changed before its transfer: %h then valid %b data %h",
+                         state_held_data, nav_state_valid, nav_state_data));
+        end
+      end
+    end
+
+    cmd_held            = (corr_cmd_valid === 1'b1) && (corr_cmd_ready !== 1'b1);
+    cmd_held_data       = corr_cmd_data;
+    state_held          = (nav_state_valid === 1'b1) && (nav_state_ready !== 1'b1);
+    state_held_data     = nav_state_data;
+    reset_between_edges = !rst_n;
+  end
+
+  // ====================================================================
+  // Case data
+  // ====================================================================
+  logic [127:0] file_words [0:FILE_RECORDS];
+  logic [47:0]  config_records [$];
+  logic [95:0]  dump_records [$];
+  logic [127:0] ins_records [$];
+  logic [71:0]  cmd_records [$];
+  logic [63:0]  state_records [$];
+  logic [47:0]  reg_records [$];
+  logic [63:0]  enabled;
+  int           enabled_count;
+
+  // The first word of a file is its record count
+  task automatic load_file(input string path, input int width, ref logic [127:0] records [$]);
+    int           fd;
+    int           count;
+    logic [127:0] empty;
+
+    records.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $fclose(fd);
+
+    empty = '1;
+    for (int k = 0; k <= FILE_RECORDS; k++) begin
+      file_words[k] = empty;
+    end
+    $readmemh(path, file_words);
+
+    if (file_words[0] === empty || file_words[0] > 128'(FILE_RECORDS - 1)) begin
+      fail($sformatf("%s has no valid record count", path));
+      return;
+    end
+    count = int'(file_words[0]);
+    for (int k = 1; k <= count; k++) begin
+      if (file_words[k] === empty) begin
+        fail($sformatf("%s holds fewer than %0d records", path, count));
+        return;
+      end
+      if (width < 128 && (file_words[k] >> width) != 0) begin
+        fail($sformatf("%s record %0d is wider than %0d bits", path, k - 1, width));
+      end
+      records.push_back(file_words[k]);
+    end
+    if (file_words[count + 1] !== empty) begin
+      fail($sformatf("%s holds more than %0d records", path, count));
+    end
+  endtask
+
+  string case_root;
+
+  task automatic load_case(input string name);
+    logic [127:0] words [$];
+    string        files [6];
+    int           widths [6];
+
+    case_name = name;
+    files  = '{"config", "dumps", "ins", "cmds", "states", "regs"};
+    widths = '{48, 96, 128, 72, 64, 48};
+    config_records.delete();
+    dump_records.delete();
+    ins_records.delete();
+    cmd_records.delete();
+    state_records.delete();
+    reg_records.delete();
+
+    for (int f = 0; f < 6; f++) begin
+      load_file({case_root, "/", name, "/", files[f], ".hex"}, widths[f], words);
+      foreach (words[k]) begin
+        case (f)
+          0:       config_records.push_back(words[k][47:0]);
+          1:       dump_records.push_back(words[k][95:0]);
+          2:       ins_records.push_back(words[k]);
+          3:       cmd_records.push_back(words[k][71:0]);
+          4:       state_records.push_back(words[k][63:0]);
+          default: reg_records.push_back(words[k][47:0]);
+        endcase
+      end
+    end
+
+    // Channel enables as the configuration leaves them
+    enabled = 64'd0;
+    foreach (config_records[k]) begin
+      if (config_records[k][47:32] == REG_CH_ENABLE_LO) enabled[31:0]  = config_records[k][31:0];
+      if (config_records[k][47:32] == REG_CH_ENABLE_HI) enabled[63:32] = config_records[k][31:0];
+    end
+    enabled_count = $countones(enabled);
+
+    if (config_records.size() == 0 || config_records[config_records.size() - 1] != {REG_CTRL, 32'd1}) begin
+      fail("the configuration does not end with the CTRL.RUN write");
+    end
+
+    note($sformatf("loaded: %0d config, %0d dumps, %0d INS, %0d commands, %0d state transfers, %0d registers, %0d channels enabled",
+                   config_records.size(), dump_records.size(), ins_records.size(), cmd_records.size(),
+                   state_records.size(), reg_records.size(), enabled_count));
+  endtask
+
+  // ====================================================================
+  // Link engine
+  // ====================================================================
+  // Cycle 0 is the clk cycle in which corr_dump_ready is first high after
+  // CTRL.RUN. A record for cycle c is on the pins from the middle of cycle
+  // c, so it is first sampled at the edge that ends cycle c. A transfer is
+  // counted in the cycle that ends at its edge.
+  bit          case_armed;
+  bit          timing;
+  bit          comparing;
+  longint      cycle;
+  int          dump_next;
+  bit          dump_pending;
+  int          ins_next;
+  bit          ins_pending;
+  int          cmd_count;
+  int          state_count;
+  int          ready_mode;
+  int          cmd_chance;
+  int          state_chance;
+  int          window_left;
+
+  // Epoch bookkeeping on the command link
+  longint      last_dump_cycle [2];
+  bit          dump_seen [2];
+  int          group_count;
+  bit          group_tag;
+  bit          group_open;
+  bit          previous_tag;
+  bit          previous_valid;
+  int          group_last_channel;
+  longint      group_start;
+  int          groups_done;
+  longint      epoch_cycles_max;
+
+  initial begin
+    case_armed       = 1'b0;
+    timing           = 1'b0;
+    comparing        = 1'b0;
+    cycle            = 0;
+    ready_mode       = 0;
+    cmd_chance       = 100;
+    state_chance     = 100;
+    window_left      = 0;
+    corr_dump_valid  = 1'b0;
+    corr_dump_data   = 64'd0;
+    nav_ins_valid    = 1'b0;
+    nav_ins_data     = 96'd0;
+    corr_cmd_ready   = 1'b1;
+    nav_state_ready  = 1'b1;
+    epoch_cycles_max = -1;
+    clear_case_state();
+  end
+
+  function automatic void clear_case_state();
+    dump_next          = 0;
+    dump_pending       = 1'b0;
+    ins_next           = 0;
+    ins_pending        = 1'b0;
+    cmd_count          = 0;
+    state_count        = 0;
+    group_count        = 0;
+    group_open         = 1'b0;
+    previous_valid     = 1'b0;
+    groups_done        = 0;
+    group_last_channel = -1;
+    dump_seen[0]       = 1'b0;
+    dump_seen[1]       = 1'b0;
+  endfunction
+
+  function automatic string command_text(input logic [71:0] word);
+    return $sformatf("chan %0d tag %0d lock %0d phase %h rate %h",
+                     word[69:64], word[70], word[71], word[31:0], word[63:32]);
+  endfunction
+
+  function automatic void close_group();
+    if (group_count != enabled_count) begin
+      fail($sformatf("epoch with tag %0d sent %0d commands, %0d channels are enabled",
+                     group_tag, group_count, enabled_count));
+    end
+    previous_tag   = group_tag;
+    previous_valid = 1'b1;
+    group_open     = 1'b0;
+    group_count    = 0;
+    groups_done++;
+  endfunction
+
+  function automatic void take_command(input logic [71:0] word);
+    int index;
+    bit tag;
+    int channel;
+
+    index = cmd_count;
+    cmd_count++;
+    if (index >= cmd_records.size()) begin
+      fail($sformatf("command %0d in cycle %0d is beyond the %0d expected: %s",
+                     index, cycle, cmd_records.size(), command_text(word)));
+    end else if (word !== cmd_records[index]) begin
+      fail($sformatf("command %0d in cycle %0d: expected %s, got %s",
+                     index, cycle, command_text(cmd_records[index]), command_text(word)));
+    end
+
+    tag     = word[70];
+    channel = int'(word[69:64]);
+
+    if (group_open && tag != group_tag) begin
+      close_group();
+    end
+    if (!group_open) begin
+      if (previous_valid && tag == previous_tag) begin
+        fail($sformatf("two epochs in a row sent commands with tag %0d", tag));
+      end
+      group_open         = 1'b1;
+      group_tag          = tag;
+      group_last_channel = -1;
+      group_start        = dump_seen[tag] ? last_dump_cycle[tag] : -1;
+    end
+    if (!enabled[channel]) begin
+      fail($sformatf("command for channel %0d, which is not enabled", channel));
+    end
+    if (channel <= group_last_channel) begin
+      fail($sformatf("command for channel %0d after channel %0d in one epoch", channel, group_last_channel));
+    end
+    group_last_channel = channel;
+    group_count++;
+
+    if (group_count == enabled_count) begin
+      if (group_start >= 0 && cycle - group_start > epoch_cycles_max) begin
+        epoch_cycles_max = cycle - group_start;
+      end
+      if (group_start >= 0) begin
+        note($sformatf("epoch with tag %0d: last dump in cycle %0d, last command in cycle %0d, %0d cycles",
+                       tag, group_start, cycle, cycle - group_start));
+      end
+      close_group();
+    end
+  endfunction
+
+  function automatic void take_state(input logic [63:0] word);
+    int index;
+    index = state_count;
+    state_count++;
+    if (index >= state_records.size()) begin
+      fail($sformatf("state transfer %0d in cycle %0d is beyond the %0d expected: %h",
+                     index, cycle, state_records.size(), word));
+    end else if (word !== state_records[index]) begin
+      fail($sformatf("state transfer %0d (message %0d, words %0d and %0d) in cycle %0d: expected %h, got %h",
+                     index, index / MESSAGE_TRANSFERS, 2 * (index % MESSAGE_TRANSFERS),
+                     2 * (index % MESSAGE_TRANSFERS) + 1, cycle, state_records[index], word));
+    end
+    if (index % MESSAGE_TRANSFERS == MESSAGE_TRANSFERS - 1 && word[63:58] != 6'd0) begin
+      fail($sformatf("state message %0d: status word %h has reserved bits set", index / MESSAGE_TRANSFERS, word[63:32]));
+    end
+  endfunction
+
+  // Transfers, at the edge that ends a cycle
+  always @(posedge clk) begin
+    if (timing) begin
+      if (corr_dump_valid && corr_dump_ready === 1'b1) begin
+        last_dump_cycle[corr_dump_data[54]] = cycle;
+        dump_seen[corr_dump_data[54]]       = 1'b1;
+        dump_next++;
+        dump_pending = 1'b0;
+      end
+      if (nav_ins_valid && nav_ins_ready === 1'b1) begin
+        ins_next++;
+        ins_pending = 1'b0;
+      end
+    end
+
+    if (corr_cmd_valid === 1'b1 && corr_cmd_ready === 1'b1 && comparing) begin
+      take_command(corr_cmd_data);
+    end
+    if (nav_state_valid === 1'b1 && nav_state_ready === 1'b1 && comparing) begin
+      take_state(nav_state_data);
+    end
+
+    if (timing) begin
+      cycle++;
+    end
+  end
+
+  // Offers and readies, in the middle of a cycle
+  always @(negedge clk) begin
+    if (case_armed && !timing && rst_n && corr_dump_ready === 1'b1) begin
+      timing = 1'b1;
+      cycle  = 0;
+    end
+
+    if (timing && rst_n) begin
+      if (!dump_pending && dump_next < dump_records.size() && longint'(dump_records[dump_next][95:64]) <= cycle) begin
+        corr_dump_data  <= dump_records[dump_next][63:0];
+        corr_dump_valid <= 1'b1;
+        dump_pending = 1'b1;
+      end else if (!dump_pending) begin
+        corr_dump_valid <= 1'b0;
+      end
+
+      if (!ins_pending && ins_next < ins_records.size() && longint'(ins_records[ins_next][127:96]) <= cycle) begin
+        nav_ins_data  <= ins_records[ins_next][95:0];
+        nav_ins_valid <= 1'b1;
+        ins_pending = 1'b1;
+      end else if (!ins_pending) begin
+        nav_ins_valid <= 1'b0;
+      end
+    end else begin
+      corr_dump_valid <= 1'b0;
+      nav_ins_valid   <= 1'b0;
+      dump_pending = 1'b0;
+      ins_pending  = 1'b0;
+    end
+
+    case (ready_mode)
+      1: begin
+        corr_cmd_ready  <= !corr_cmd_ready;
+        nav_state_ready <= !nav_state_ready;
+      end
+      2: begin
+        // Windows of a few hundred cycles, each with its own acceptance rate
+        if (window_left == 0) begin
+          window_left  = draw_range(20, 1500);
+          cmd_chance   = draw_range(0, 4) * 25;
+          state_chance = draw_range(0, 4) * 25;
+          if (cmd_chance == 0) cmd_chance = 5;
+          if (state_chance == 0) state_chance = 5;
+        end
+        window_left--;
+        corr_cmd_ready  <= (draw_range(0, 99) < cmd_chance);
+        nav_state_ready <= (draw_range(0, 99) < state_chance);
+      end
+      default: begin
+        corr_cmd_ready  <= 1'b1;
+        nav_state_ready <= 1'b1;
+      end
+    endcase
+  end
+
+  // ====================================================================
+  // Register access
+  // ====================================================================
+  // Every access is made by one process, so that its checks are built
+  // once. The tasks below post a request and wait for it.
+  bit          op_busy = 1'b0;
+  bit          op_write;
+  bit          op_compare;
+  bit          op_quiet;
+  logic [15:0] op_address;
+  logic [31:0] op_data;
+  logic [31:0] op_mask;
+  logic [1:0]  op_expected;
+  logic [1:0]  op_status;
+  logic [31:0] op_read;
+  bit          op_replied;
+
+  initial begin
+    bit consistent;
+    forever begin
+      wait (op_busy);
+      master.access(op_write, op_address, op_write ? op_data : 32'd0, op_status, op_read, op_replied, consistent);
+      if (op_replied && !consistent) begin
+        fail($sformatf("access (write %b) of %h: reply does not echo the request (status %0d data %h)",
+                       op_write, op_address, op_status, op_read));
+      end
+      if (!op_quiet) begin
+        if (!op_replied) begin
+          fail($sformatf("access (write %b) of %h: no reply", op_write, op_address));
+        end else if (op_status !== op_expected) begin
+          fail($sformatf("access (write %b) of %h: status %0d, expected %0d", op_write, op_address, op_status, op_expected));
+        end else if (op_compare && (op_read & op_mask) !== (op_data & op_mask)) begin
+          fail($sformatf("register %h reads %h, expected %h (mask %h)", op_address, op_read, op_data, op_mask));
+        end
+      end
+      op_busy = 1'b0;
+    end
+  end
+
+  task automatic reg_op(input bit          write,
+                        input logic [15:0] address,
+                        input logic [31:0] data,
+                        input logic [1:0]  expected,
+                        input bit          compare,
+                        input logic [31:0] mask,
+                        input bit          quiet);
+    op_write    = write;
+    op_address  = address;
+    op_data     = data;
+    op_expected = expected;
+    op_compare  = compare;
+    op_mask     = mask;
+    op_quiet    = quiet;
+    op_busy     = 1'b1;
+    wait (!op_busy);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data, input logic [1:0] expected = STATUS_OK);
+    reg_op(1'b1, address, data, expected, 1'b0, 32'd0, 1'b0);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = STATUS_OK);
+    reg_op(1'b0, address, 32'd0, expected, 1'b0, 32'd0, 1'b0);
+    data = op_read;
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    reg_op(1'b0, address, expected, STATUS_OK, 1'b1, mask, 1'b0);
+  endtask
+
+  // The caller judges the outcome
+  task automatic ring_access(input  bit          write,
+                             input  logic [15:0] address,
+                             input  logic [31:0] data,
+                             output logic [1:0]  status,
+                             output logic [31:0] read_data,
+                             output bit          replied);
+    reg_op(write, address, data, STATUS_OK, 1'b0, 32'd0, 1'b1);
+    status    = op_status;
+    read_data = op_read;
+    replied   = op_replied;
+  endtask
+
+  // Polls RING_STATUS until the ring node sees the main domain out of reset
+  task automatic wait_main_ready();
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    do begin
+      reg_read(REG_RING_STATUS, data);
+      tries++;
+    end while (data[1] !== 1'b0 && tries < 20);
+    if (data[1] !== 1'b0) begin
+      fail("RING_STATUS.MAIN_IN_RESET stays set after rst_n was released");
+    end
+  endtask
+
+  // ====================================================================
+  // Case runner
+  // ====================================================================
+  localparam int CASE_LOAD      = 1;
+  localparam int CASE_CONFIGURE = 2;
+  localparam int CASE_TIME_ZERO = 3;
+  localparam int CASE_FINISH    = 4;
+
+  int    case_request = 0;
+  string case_request_name;
+
+  initial begin
+    forever begin
+      wait (case_request != 0);
+      case (case_request)
+        CASE_LOAD:      load_case(case_request_name);
+        CASE_CONFIGURE: configure_case();
+        CASE_TIME_ZERO: wait_time_zero();
+        default:        finish_case();
+      endcase
+      case_request = 0;
+    end
+  end
+
+  task automatic case_step(input int step, input string name = "");
+    case_request_name = name;
+    case_request      = step;
+    wait (case_request == 0);
+  endtask
+
+  task automatic start_case(input string name);
+    case_step(CASE_LOAD, name);
+    case_step(CASE_CONFIGURE);
+    case_step(CASE_TIME_ZERO);
+  endtask
+
+  task automatic run_case(input string name);
+    start_case(name);
+    case_step(CASE_FINISH);
+  endtask
+
+  task automatic stop_case();
+    comparing  = 1'b0;
+    case_armed = 1'b0;
+    timing     = 1'b0;
+  endtask
+
+  // The configuration ends with CTRL.RUN, after which readies may rise
+  task automatic configure_case();
+    stop_case();
+    clear_case_state();
+    foreach (config_records[k]) begin
+      if (config_records[k][47:32] == REG_CTRL && config_records[k][0]) begin
+        run_started = 1'b1;
+        comparing   = 1'b1;
+        case_armed  = 1'b1;
+      end
+      reg_write(config_records[k][47:32], config_records[k][31:0]);
+    end
+  endtask
+
+  task automatic wait_time_zero();
+    int waited;
+    waited = 0;
+    while (!timing && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!timing) begin
+      fail("corr_dump_ready did not rise within 20,000 cycles of CTRL.RUN");
+    end
+  endtask
+
+  // Waits for every expected transfer and a quiet spell after it, then
+  // reads the registers that the case lists
+  task automatic finish_case();
+    longint      last_input;
+    logic [31:0] data;
+
+    last_input = 0;
+    if (dump_records.size() != 0) begin
+      last_input = longint'(dump_records[dump_records.size() - 1][95:64]);
+    end
+    if (ins_records.size() != 0 && longint'(ins_records[ins_records.size() - 1][127:96]) > last_input) begin
+      last_input = longint'(ins_records[ins_records.size() - 1][127:96]);
+    end
+
+    while (timing && (cmd_count < cmd_records.size() || state_count < state_records.size()
+                      || dump_next < dump_records.size() || ins_next < ins_records.size())
+           && cycle < last_input + 250000) begin
+      @(posedge clk);
+    end
+    if (!timing) begin
+      fail("the case lost its time base");
+    end
+    if (dump_next < dump_records.size()) begin
+      fail($sformatf("only %0d of %0d dumps were accepted", dump_next, dump_records.size()));
+    end
+    if (ins_next < ins_records.size()) begin
+      fail($sformatf("only %0d of %0d INS increments were accepted", ins_next, ins_records.size()));
+    end
+
+    repeat (200) @(posedge clk);
+
+    if (cmd_count != cmd_records.size()) begin
+      fail($sformatf("%0d commands received, %0d expected", cmd_count, cmd_records.size()));
+    end
+    if (state_count != state_records.size()) begin
+      fail($sformatf("%0d state transfers received, %0d expected", state_count, state_records.size()));
+    end
+    if (state_count % MESSAGE_TRANSFERS != 0) begin
+      fail($sformatf("the last state message stopped after %0d of %0d transfers",
+                     state_count % MESSAGE_TRANSFERS, MESSAGE_TRANSFERS));
+    end
+    if (group_open) begin
+      fail($sformatf("the last epoch sent %0d of %0d commands", group_count, enabled_count));
+    end
+
+    foreach (reg_records[k]) begin
+      reg_read(reg_records[k][47:32], data);
+      if (data !== reg_records[k][31:0]) begin
+        fail($sformatf("register %h at the end: expected %h, got %h", reg_records[k][47:32], reg_records[k][31:0], data));
+      end
+    end
+
+    note($sformatf("done at cycle %0d: %0d commands in %0d epochs, %0d state transfers, %0d registers read",
+                   cycle, cmd_count, groups_done, state_count, reg_records.size()));
+    stop_case();
+  endtask
+
+  // Main reset between cases, then wait for the ring node to see it end
+  task automatic reset_between_cases();
+    main_reset(MAIN_RESET_CYCLES, clk_period * 0.37);
+    wait_main_ready();
+  endtask
+
+  task automatic wait_dumps(input int count);
+    int waited;
+    waited = 0;
+    while (dump_next < count && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dump_next < count) begin
+      fail($sformatf("waited for %0d dumps, %0d were accepted", count, dump_next));
+    end
+  endtask
+
+  task automatic wait_commands(input int count);
+    int waited;
+    waited = 0;
+    while (cmd_count < count && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (cmd_count < count) begin
+      fail($sformatf("waited for %0d commands, %0d came", count, cmd_count));
+    end
+  endtask
+
+  // ====================================================================
+  // Tests
+  // ====================================================================
+  localparam int TEST_WORKLOAD   = 1;
+  localparam int TEST_CASES      = 2;
+  localparam int TEST_REGISTERS  = 3;
+  localparam int TEST_RING_RESET = 4;
+  localparam int TEST_RESETS     = 5;
+  localparam int TEST_FIRST_ACCESS = 6;
+  localparam int TEST_RESET_WRITE  = 7;
+
+  int    selected  = 0;
+  bit    test_done = 1'b0;
+  string default_cases;
+
+  // --------------------------------------------------------------------
+  // Model cases
+  // --------------------------------------------------------------------
+  initial begin
+    wait (selected == TEST_WORKLOAD);
+    run_case("workload");
+    if (epoch_cycles_max < 0) begin
+      fail("no complete epoch to measure");
+    end else begin
+      $display("FIGURE epoch_cycles %0d", epoch_cycles_max);
+    end
+    test_done = 1'b1;
+  end
+
+  initial begin
+    string list;
+    string names [$];
+    int    first;
+
+    wait (selected == TEST_CASES);
+    if (!$value$plusargs("cases=%s", list)) list = default_cases;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list.getc(k) == ",") begin
+        if (k > first) names.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    foreach (names[k]) begin
+      if (k != 0) reset_between_cases();
+      run_case(names[k]);
+    end
+    test_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------
+  // Register map and ring protocol
+  // --------------------------------------------------------------------
+  task automatic check_register(input logic [15:0] address, input logic [31:0] reset_value, input logic [31:0] writable);
+    reg_check(address, reset_value);
+    if (writable != 32'd0) begin
+      reg_write(address, 32'hA5C3_5A3C);
+      reg_check(address, 32'hA5C3_5A3C & writable);
+      reg_write(address, 32'h5A3C_A5C3);
+      reg_check(address, 32'h5A3C_A5C3 & writable);
+      reg_write(address, reset_value);
+    end else begin
+      reg_write(address, 32'h0000_0000, STATUS_ADDR);
+      reg_check(address, reset_value);
+    end
+  endtask
+
+  initial begin
+    logic [7:0]  packet [7];
+    bit          unchanged;
+    longint      latency;
+    logic [31:0] data;
+    logic [15:0] unmapped [14];
+    logic [15:0] registers [20];
+    logic [31:0] defaults [20];
+    logic [31:0] writable [20];
+
+    wait (selected == TEST_REGISTERS);
+    wait_main_ready();
+
+    // Packets for other nodes and other operations pass unchanged
+    for (int k = 0; k < 3; k++) begin
+      case (k)
+        0:       packet = '{8'h34, 8'h00, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44};
+        1:       packet = '{8'h50, 8'h00, 8'h04, 8'h01, 8'h02, 8'h03, 8'h04};
+        default: packet = '{8'h5C, 8'h00, 8'h04, 8'hF1, 8'hF2, 8'hF3, 8'hF4};
+      endcase
+      master.pass_through(packet, unchanged, latency);
+      if (!unchanged || latency != 1) begin
+        fail($sformatf("packet with header %h: came back unchanged %b, after %0d cycles", packet[0], unchanged, latency));
+      end
+    end
+    master.stray_byte(8'hA5, unchanged, latency);
+    if (!unchanged || latency != 1) begin
+      fail($sformatf("byte outside a packet: came back %b, after %0d cycles", unchanged, latency));
+    end
+
+    // Ring node registers
+    reg_check(REG_RING_ID, RING_ID_VALUE);
+    reg_write(REG_RING_ID, 32'd0, STATUS_ADDR);
+    reg_check(REG_RING_STATUS, 32'h0000_0001);
+    reg_write(REG_RING_STATUS, 32'h0000_0001);
+    reg_check(REG_RING_STATUS, 32'h0000_0000);
+    reg_read(16'hF002, data, STATUS_ADDR);
+    reg_write(16'hF0FF, 32'd0, STATUS_ADDR);
+
+    // Main registers: reset value and the bits that a write keeps
+    registers = '{REG_EPOCH, REG_EXPONENT, REG_CH_ENABLE_LO, REG_CH_ENABLE_HI, REG_DUMP_DEADLINE,
+                  REG_INS_DEADLINE, REG_EPOCH_PERIOD, REG_LATCH_FRACTION, REG_INIT_EXP, REG_STALE_DUMPS,
+                  REG_STALE_INS, REG_SKIPPED, REG_BAD_S, REG_CLAMP_STICKY, REG_P0_POS, 16'h0015,
+                  REG_Q_POS, 16'h001D, REG_CTRL, REG_STATUS};
+    defaults  = '{32'd0, 32'd0, 32'd0, 32'd0, 32'd20000,
+                  32'd4000, 32'd104000, 32'd50412, 32'd0, 32'd0,
+                  32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+                  32'd0, 32'd0, 32'd0, 32'd0};
+    writable  = '{32'd0, 32'd0, '1, '1, 32'h000F_FFFF,
+                  32'h000F_FFFF, 32'h000F_FFFF, 32'h0000_FFFF, 32'h0000_00FF, 32'd0,
+                  32'd0, 32'd0, 32'd0, 32'd0, '1, '1,
+                  '1, '1, 32'd0, 32'd0};
+    for (int k = 0; k < 18; k++) begin
+      check_register(registers[k], defaults[k], writable[k]);
+    end
+    for (int k = 1; k < 5; k++) begin
+      check_register(REG_P0_POS + 16'(k), 32'd0, '1);
+      check_register(REG_Q_POS + 16'(k), 32'd0, '1);
+    end
+    reg_check(REG_CTRL, 32'd0);
+
+    // STATUS bits are cleared by writing one, READY is read only
+    reg_check(REG_STATUS, 32'd0);
+    reg_write(REG_STATUS, 32'h0000_000F);
+    reg_check(REG_STATUS, 32'd0);
+
+    // Addresses with no register
+    unmapped = '{16'h0016, 16'h0017, 16'h001E, 16'h001F, REG_R_DEFAULT, 16'h0021, 16'h0100,
+                 16'h0FFF, 16'h1100, 16'h2100, 16'h3000, 16'h8000, 16'hEFFF, 16'hF100};
+    foreach (unmapped[k]) begin
+      reg_read(unmapped[k], data, STATUS_ADDR);
+      reg_write(unmapped[k], 32'h1234_5678, STATUS_ADDR);
+    end
+
+    // Channel memories: geometry and R, Doppler aid, read-only NCO words
+    for (int m = 0; m < 64; m += 21) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_write(REG_CHAN_B + 16'(4 * m + w), channel_pattern(m, w));
+      end
+      reg_write(REG_CHAN_A + 16'(4 * m + 3), channel_pattern(m, 4));
+      for (int w = 0; w < 3; w++) begin
+        reg_write(REG_CHAN_A + 16'(4 * m + w), 32'hFFFF_FFFF, STATUS_ADDR);
+      end
+    end
+    for (int m = 0; m < 64; m += 21) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_check(REG_CHAN_B + 16'(4 * m + w), channel_pattern(m, w), w == 3 ? '1 : 32'h00FF_FFFF);
+      end
+      reg_check(REG_CHAN_A + 16'(4 * m + 3), channel_pattern(m, 4));
+    end
+
+    // CTRL.RUN with no channel enabled: initialization alone, no epoch
+    run_started = 1'b1;
+    reg_write(REG_CTRL, 32'd1);
+    data = 32'd0;
+    for (int tries = 0; tries < 40 && data[0] !== 1'b1; tries++) begin
+      reg_read(REG_STATUS, data);
+    end
+    if (data[0] !== 1'b1) begin
+      fail("STATUS.READY not set after CTRL.RUN");
+    end
+    if (corr_dump_ready !== 1'b1 || nav_ins_ready !== 1'b1) begin
+      fail($sformatf("after initialization corr_dump_ready %b nav_ins_ready %b", corr_dump_ready, nav_ins_ready));
+    end
+    reg_check(REG_CTRL, 32'd1, 32'd1);
+    reg_write(REG_CTRL, 32'd0);
+    reg_check(REG_CTRL, 32'd1, 32'd1);
+    reg_check(REG_EPOCH, 32'd0);
+    for (int m = 0; m < 64; m += 21) begin
+      for (int w = 0; w < 3; w++) begin
+        reg_check(REG_CHAN_A + 16'(4 * m + w), 32'd0);
+      end
+      reg_check(REG_CHAN_A + 16'(4 * m + 3), channel_pattern(m, 4));
+      reg_check(REG_CHAN_B + 16'(4 * m), channel_pattern(m, 0), 32'h0FFF_FFFF);
+      reg_check(REG_CHAN_B + 16'(4 * m + 1), channel_pattern(m, 1), 32'h00FF_FFFF);
+      reg_check(REG_CHAN_B + 16'(4 * m + 3), channel_pattern(m, 3));
+    end
+    test_done = 1'b1;
+  end
+
+  // The line of sight fills bits 23:0, and word 0 keeps its top byte for
+  // the lock counter
+  function automatic logic [31:0] channel_pattern(input int channel, input int word);
+    logic [31:0] value;
+    value = 32'h1357_9BDF * 32'(word + 1) ^ 32'(channel * 32'h0101_0101);
+    if (word == 0) value[31:24] = 8'd0;
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------
+  // Ring reset in each cycle of a register write
+  // --------------------------------------------------------------------
+  initial begin
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          replied;
+    logic [15:0] address;
+    int          done_count;
+    int          lost_count;
+    real         phase;
+
+    wait (selected == TEST_RING_RESET);
+    wait_main_ready();
+    reg_write(REG_P0_VEL, 32'h0BAD_F00D);
+
+    reg_write(REG_P0_POS, 32'h0101_0101);
+    reg_write(REG_CHAN_B + 16'd7, 32'h0101_0101);
+
+    // Cycle k of the transfer ends at the k-th rising edge after its first
+    // byte is driven. The sweep ends at the first reset that falls after
+    // the whole reply has come back. A register is written first, then a
+    // channel memory word, which waits for a free memory port.
+    done_count = 0;
+    lost_count = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      phase     = (pass == 0) ? 0.23 * RING_PERIOD : 0.71 * RING_PERIOD;
+      address   = (pass == 0) ? REG_P0_POS : REG_CHAN_B + 16'd7;
+      old_value = 32'h0101_0101;
+      replied   = 1'b0;
+      for (int k = 0; k < 80 && !replied; k++) begin
+        new_value = {8'(2 * k + 64 * pass + 2), 8'(2 * k + 64 * pass + 3), 8'(k + 64), 8'(k + 128)};
+        start_ring_reset(k, 1'b1, RING_RESET_CYCLES, phase);
+        ring_access(1'b1, address, new_value, status, data, replied);
+        wait_resets();
+        repeat (8) @(posedge ring_clk);
+
+        reg_read(address, data);
+        if (replied) begin
+          if (status !== STATUS_OK || data !== new_value) begin
+            fail($sformatf("ring reset after a whole write: status %0d, register holds %h, not %h", status, data, new_value));
+          end
+          note($sformatf("ring reset in cycle %0d falls after the reply: sweep over %0d cycles ends", k, k));
+        end else if (data === new_value) begin
+          done_count++;
+        end else if (data === old_value) begin
+          lost_count++;
+        end else begin
+          fail($sformatf("ring reset in cycle %0d of a write: register holds %h, neither the old %h nor the new %h",
+                         k, data, old_value, new_value));
+        end
+        if (!replied) begin
+          note($sformatf("ring reset in cycle %0d, %0.1f ns after the edge: write %s", k, phase,
+                         data === new_value ? "done, reply lost" : "not done"));
+        end
+
+        // A late repeat of the interrupted write would overwrite this one
+        old_value = ~new_value;
+        reg_write(address, old_value);
+        repeat (20) @(posedge ring_clk);
+        reg_check(address, old_value);
+      end
+      if (!replied) begin
+        fail("the ring reset sweep never reached the end of the transfer");
+      end
+    end
+
+    // A long ring reset over the request and its acknowledge
+    old_value = 32'h0202_0202;
+    reg_write(REG_P0_POS, old_value);
+    start_ring_reset(7, 1'b1, 40, 0.5 * RING_PERIOD);
+    ring_access(1'b1, REG_P0_POS, 32'h0303_0303, status, data, replied);
+    wait_resets();
+    repeat (8) @(posedge ring_clk);
+    reg_read(REG_P0_POS, data);
+    if (replied || (data !== old_value && data !== 32'h0303_0303)) begin
+      fail($sformatf("long ring reset during a write: replied %b, register holds %h", replied, data));
+    end
+
+    reg_check(REG_P0_VEL, 32'h0BAD_F00D);
+    reg_check(REG_RING_ID, RING_ID_VALUE);
+    note($sformatf("ring reset during a write: %0d done with reply lost, %0d not done", done_count, lost_count));
+    if (done_count == 0 || lost_count == 0) begin
+      fail("the sweep did not reach both outcomes, so it did not cover the handshake");
+    end
+    test_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------
+  // Each reset alone and both together, in traffic
+  // --------------------------------------------------------------------
+  // An access that must either be made or be refused with ERR_RESET
+  task automatic write_either(input logic [15:0] address, input logic [31:0] value, input logic [31:0] reset_value);
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          replied;
+    ring_access(1'b1, address, value, status, data, replied);
+    if (!replied) begin
+      fail($sformatf("first access after the reset: write to %h got no reply", address));
+      return;
+    end
+    wait_main_ready();
+    reg_read(address, data);
+    if (status == STATUS_OK && data !== value) begin
+      fail($sformatf("first access after the reset: write answered OK but %h reads %h, not %h", address, data, value));
+    end else if (status == STATUS_RESET && data !== reset_value) begin
+      fail($sformatf("first access after the reset: write answered ERR_RESET but %h reads %h, not %h", address, data, reset_value));
+    end else if (status != STATUS_OK && status != STATUS_RESET) begin
+      fail($sformatf("first access after the reset: write answered status %0d", status));
+    end
+    note($sformatf("first access after the reset: write answered %s", status == STATUS_OK ? "OK" : "ERR_RESET"));
+  endtask
+
+  task automatic check_main_defaults();
+    reg_check(REG_CTRL,           32'd0);
+    reg_check(REG_STATUS,         32'd0);
+    reg_check(REG_EPOCH,          32'd0);
+    reg_check(REG_CH_ENABLE_LO,   32'd0);
+    reg_check(REG_EPOCH_PERIOD,   32'd104000);
+    reg_check(REG_LATCH_FRACTION, 32'd50412);
+    reg_check(REG_STALE_DUMPS,    32'd0);
+    reg_check(REG_SKIPPED,        32'd0);
+  endtask
+
+  // The steps run as separate processes, one after the other
+  int    reset_step = 0;
+  string reset_case;
+
+  initial begin
+    wait (selected == TEST_RESETS);
+    if (!$value$plusargs("case=%s", reset_case)) reset_case = default_cases;
+    reset_step = 1;
+    wait (reset_step == 6);
+    test_done = 1'b1;
+  end
+
+  // Ring reset alone, in main traffic, with a read in flight
+  initial begin
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          replied;
+
+    wait (reset_step == 1);
+    start_case(reset_case);
+    wait_commands(enabled_count / 2);
+    start_ring_reset(3, 1'b1, RING_RESET_CYCLES, 0.41 * RING_PERIOD);
+    ring_access(1'b0, REG_EPOCH, 32'd0, status, data, replied);
+    wait_resets();
+    if (replied) begin
+      fail("a read cut by a ring reset was answered");
+    end
+    reg_check(REG_CH_ENABLE_LO, enabled[31:0]);
+    reg_check(REG_RING_ID, RING_ID_VALUE);
+
+    // A ring reset may leave MAIN_RESET either way, but writing one clears it
+    reg_read(REG_RING_STATUS, data);
+    note($sformatf("RING_STATUS after a ring reset alone: %h", data));
+    reg_write(REG_RING_STATUS, 32'h0000_0001);
+    reg_check(REG_RING_STATUS, 32'd0);
+    case_step(CASE_FINISH);
+    reset_step = 2;
+  end
+
+  // Main reset alone, while dumps arrive
+  initial begin
+    wait (reset_step == 2);
+    reset_between_cases();
+    start_case(reset_case);
+    wait_dumps(dump_records.size() / 2 + 1);
+    main_reset(MAIN_RESET_CYCLES, 0.53 * clk_period);
+    wait_main_ready();
+    reg_check(REG_RING_STATUS, 32'h0000_0001);
+    reg_write(REG_RING_STATUS, 32'h0000_0001);
+    reg_check(REG_RING_STATUS, 32'h0000_0000);
+    check_main_defaults();
+    reset_step = 3;
+  end
+
+  // A long main reset refuses every main access and leaves it undone,
+  // including a channel memory write, whose memory the reset does not clear
+  initial begin
+    logic [31:0] data;
+
+    wait (reset_step == 3);
+    reg_write(REG_CHAN_B + 16'd3, 32'h7700_0000);
+    start_main_reset(0, 1'b0, 400, 0.21 * clk_period);
+    repeat (10) @(posedge ring_clk);
+    reg_check(REG_RING_STATUS, 32'h0000_0003);
+    reg_write(REG_INIT_EXP, 32'h0000_0011, STATUS_RESET);
+    reg_write(REG_CHAN_B + 16'd3, 32'h1234_5678, STATUS_RESET);
+    reg_read(REG_EPOCH_PERIOD, data, STATUS_RESET);
+    if (!main_agent_busy) begin
+      fail("the long main reset ended before its accesses");
+    end
+    wait_resets();
+    wait_main_ready();
+    reg_check(REG_INIT_EXP, 32'd0);
+    reg_check(REG_CHAN_B + 16'd3, 32'h7700_0000);
+    reset_step = 4;
+  end
+
+  // Both resets together, in traffic
+  initial begin
+    wait (reset_step == 4);
+    start_case(reset_case);
+    wait_commands(enabled_count / 3);
+    start_main_reset(0, 1'b0, MAIN_RESET_CYCLES, 0.29 * clk_period);
+    start_ring_reset(0, 1'b0, RING_RESET_CYCLES, 0.29 * RING_PERIOD);
+    wait_resets();
+    wait_main_ready();
+    reg_check(REG_RING_ID, RING_ID_VALUE);
+    check_main_defaults();
+    reset_step = 5;
+  end
+
+  // Accesses during initialization, then the case again from the start
+  initial begin
+    logic [31:0] data;
+    int          checked;
+
+    wait (reset_step == 5);
+    case_step(CASE_LOAD, reset_case);
+    case_step(CASE_CONFIGURE);
+    reg_read(REG_STATUS, data);
+    note($sformatf("STATUS read during initialization: %h, corr_dump_ready %s", data, timing ? "high" : "low"));
+    if (data[0] === 1'b1 && !timing) begin
+      fail("STATUS.READY read as set before corr_dump_ready rose");
+    end
+    reg_check(REG_CH_ENABLE_LO, enabled[31:0]);
+    reg_check(REG_CH_ENABLE_HI, enabled[63:32]);
+    checked = 0;
+    foreach (config_records[k]) begin
+      if (config_records[k][47:40] == 8'h10 && config_records[k][33:32] != 2'd0 && checked < 4) begin
+        reg_check(config_records[k][47:32], config_records[k][31:0], config_records[k][33:32] == 2'd3 ? '1 : 32'h00FF_FFFF);
+        checked++;
+      end
+    end
+    case_step(CASE_TIME_ZERO);
+    case_step(CASE_FINISH);
+    reset_step = 6;
+  end
+
+  // --------------------------------------------------------------------
+  // Main reset in each clk cycle of a channel memory write
+  // --------------------------------------------------------------------
+  // The write must be answered, and ERR_RESET must leave the word as it
+  // was. The word survives the reset, because memories are not cleared.
+  initial begin
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          replied;
+    int          made;
+    int          refused;
+
+    wait (selected == TEST_RESET_WRITE);
+    wait_main_ready();
+    old_value = 32'h7700_0000;
+    reg_write(REG_CHAN_B + 16'd3, old_value);
+    made    = 0;
+    refused = 0;
+    for (int k = 0; k < 110; k++) begin
+      new_value = 32'h5500_0000 + 32'(k);
+      start_main_reset(k, 1'b1, MAIN_RESET_CYCLES, 0.17 * clk_period);
+      ring_access(1'b1, REG_CHAN_B + 16'd3, new_value, status, data, replied);
+      wait_resets();
+      wait_main_ready();
+      reg_read(REG_CHAN_B + 16'd3, data);
+      if (!replied) begin
+        fail($sformatf("write with a main reset %0d clk cycles after its first byte: no reply", k));
+      end else if (status == STATUS_OK) begin
+        made++;
+        if (data !== new_value) begin
+          fail($sformatf("write with a main reset %0d clk cycles after its first byte: OK, but the word holds %h, not %h",
+                         k, data, new_value));
+        end
+      end else if (status == STATUS_RESET) begin
+        refused++;
+        if (data !== old_value) begin
+          fail($sformatf("write with a main reset %0d clk cycles after its first byte: ERR_RESET, but the word holds %h, not %h",
+                         k, data, old_value));
+        end
+      end else begin
+        fail($sformatf("write with a main reset %0d clk cycles after its first byte: status %0d", k, status));
+      end
+      old_value = 32'h7700_0000 + 32'(k);
+      reg_write(REG_CHAN_B + 16'd3, old_value);
+    end
+    note($sformatf("main reset during a channel memory write: %0d made, %0d refused", made, refused));
+    if (made == 0 || refused == 0) begin
+      fail("the main reset sweep did not reach both outcomes");
+    end
+    test_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------
+  // An access in the first ring_clk cycle after each reset ends
+  // --------------------------------------------------------------------
+  initial begin
+    wait (selected == TEST_FIRST_ACCESS);
+    if (!$value$plusargs("case=%s", reset_case)) reset_case = default_cases;
+    wait_main_ready();
+    start_case(reset_case);
+    wait_commands(enabled_count / 4);
+
+    // Main reset alone
+    main_reset(MAIN_RESET_CYCLES, 0.53 * clk_period);
+    write_either(REG_DUMP_DEADLINE, 32'd12345, 32'd20000);
+
+    // Both together, with the access after the later release
+    start_main_reset(0, 1'b0, MAIN_RESET_CYCLES, 0.29 * clk_period);
+    start_ring_reset(0, 1'b0, RING_RESET_CYCLES, 0.29 * RING_PERIOD);
+    wait_resets();
+    write_either(REG_INS_DEADLINE, 32'd777, 32'd4000);
+
+    // Ring reset alone, in traffic
+    wait_main_ready();
+    start_case(reset_case);
+    wait_commands(enabled_count / 4);
+    ring_reset(RING_RESET_CYCLES, 0.41 * RING_PERIOD);
+    reg_check(REG_RING_ID, RING_ID_VALUE);
+    ring_reset(RING_RESET_CYCLES, 0.77 * RING_PERIOD);
+    reg_check(REG_CH_ENABLE_LO, enabled[31:0]);
+    stop_case();
+    test_done = 1'b1;
+  end
+
+  // ====================================================================
+  // Watchdog and main sequence
+  // ====================================================================
+  initial begin
+    longint limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) limit_us = 8000;
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases";
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h2545_F491_4F6C_DD1D);
+    case_name = test_name;
+
+    power_up();
+
+    case (test_name)
+      "workload": selected = TEST_WORKLOAD;
+      "cases": begin
+        default_cases = "scale,gain,prop,faults,innovation";
+        selected      = TEST_CASES;
+      end
+      "ready_toggle": begin
+        ready_mode    = 1;
+        default_cases = "workload";
+        selected      = TEST_CASES;
+      end
+      "ready_random": begin
+        ready_mode    = 2;
+        default_cases = "workload";
+        selected      = TEST_CASES;
+      end
+      "random_start": begin
+        default_cases = "innovation";
+        selected      = TEST_CASES;
+      end
+      "registers":  selected = TEST_REGISTERS;
+      "ring_reset": selected = TEST_RING_RESET;
+      "resets": begin
+        default_cases = "faults";
+        selected      = TEST_RESETS;
+      end
+      "reset_write": selected = TEST_RESET_WRITE;
+      "first_access": begin
+        default_cases = "faults";
+        selected      = TEST_FIRST_ACCESS;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        test_done = 1'b1;
+      end
+    endcase
+
+    wait (test_done);
+    finish_run();
+  end
+
+endmodule

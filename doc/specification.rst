@@ -88,7 +88,9 @@ answers every register access to the main domain with status ``ERR_RESET``
 is set whenever the main domain is in reset, so software learns of a reset
 that fell between two accesses.
 
-A ring reset clears the ring node alone. A request that the main side has
+A ring reset clears the ring node alone and sets
+``RING_STATUS.MAIN_RESET``, because the node cannot tell what the main
+domain did meanwhile. A request that the main side has
 already sampled completes there and its reply is discarded. A request that
 the main side has not sampled is lost. No other outcome, such as a partial
 or repeated write, can occur.
@@ -433,8 +435,10 @@ Byte   Contents
 =====  ===================================================================
 
 The node number of Kilsyth-VPLL is 5. A packet for another node, or with
-an operation other than read or write, is forwarded unchanged, one
-``ring_clk`` cycle later. A packet for node 5 is taken off the ring, the
+an operation other than read or write, is forwarded unchanged, three
+``ring_clk`` cycles later. The node's input passes two registers more than
+its reset synchronizer, so a packet whose first byte arrives in the first
+cycle after ``ring_rst_n`` rises is taken. A packet for node 5 is taken off the ring, the
 access is made, and the packet is sent on with the read data (a write
 echoes its data) and a status:
 
@@ -442,7 +446,7 @@ echoes its data) and a status:
 Status  Name       Meaning
 ======  =========  ==========================================================
 00      OK         access made
-01      ERR_RESET  the main domain was in reset, nothing was accessed
+01      ERR_RESET  the main domain was in reset (5.2)
 10      ERR_ADDR   no register at the address, nothing was accessed
 ======  =========  ==========================================================
 
@@ -461,8 +465,12 @@ the main side acknowledges it, the acknowledge is held (with the read data)
 until the request falls, and the main side lowers its acknowledge only after
 it sees the request low. The main side makes the access once, when it first
 sees the request high. If the main domain is in reset when the request
-would be raised, or enters reset before acknowledging, the node answers
-ERR_RESET.
+would be raised, nothing is accessed and the node answers ERR_RESET. If
+the main domain enters reset while the request is outstanding, the node
+also answers ERR_RESET. A write that the main side made before its reset
+then stands (channel memories keep it, registers are cleared by the
+reset), and any other access was not made. Software that sees ERR_RESET
+reads the word back before it writes again.
 
 6. Discriminator and Lock Indicator
 ===================================

@@ -2,9 +2,9 @@
 .. specification.rst  Kilsyth-VPLL block specification
 .. ======================================================================
 
-==========================================
+============================================
 Kilsyth-VPLL Vector Phase-Locked Loop Engine
-==========================================
+============================================
 
 1. Description
 ==============
@@ -64,160 +64,26 @@ Mode          Pins                            Use
 2.3 Resets
 ----------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. In ``shift`` mode ``test_mode`` bypasses the
-synchronizers. The minimum lengths below cover every pipeline and handshake
-that a reset must clear.
-
-================  ======  ===================  ================================
-Reset             Active  Minimum length       Clears
-================  ======  ===================  ================================
-``rst_n``         low     32 ``clk`` cycles    every unit on ``clk``
-``ring_rst_n``    low     4 ``ring_clk``       ring node
-                          cycles
-================  ======  ===================  ================================
-
-The ring node needs 3 ``ring_clk`` cycles (150 ns) to see ``rst_n``. The
-32-cycle minimum of ``rst_n`` (308 ns) covers this.
-
-While ``rst_n`` is low or its synchronizer has not yet released, every
-``*_ready`` and ``*_valid`` output of the block is low, so no link accepts
-or offers a transfer. The ring node keeps forwarding ring traffic, and
-answers every register access to the main domain with status ``ERR_RESET``
-(section 5.2). A sticky bit in the ring node (``RING_STATUS.MAIN_RESET``)
-is set whenever the main domain is in reset, so software learns of a reset
-that fell between two accesses.
-
-A ring reset clears the ring node alone and sets
-``RING_STATUS.MAIN_RESET``, because the node cannot tell what the main
-domain did meanwhile. A request that the main side has
-already sampled completes there and its reply is discarded. A request that
-the main side has not sampled is lost. No other outcome, such as a partial
-or repeated write, can occur.
-
-Datapath registers have no reset. Registers that drive SRAM enables are
-reset synchronously from the synchronized reset, so an asynchronous reset
-cannot violate an SRAM setup time.
+See Kilsyth-VPLL Interface Specification, section 5.
 
 2.4 Start-up
 ------------
 
 After ``rst_n`` is released the block is idle, with every link's ready and
-valid low. Software writes the configuration through the ring (section 9),
-including the channel geometry in the channel memories, and then sets
-``CTRL.RUN``. The sequencer then initializes the covariance banks, the state
-vector and the channel state words, and raises ``corr_dump_ready`` and
-``nav_ins_ready``. ``STATUS.READY`` is set when initialization ends.
+valid low. Software writes the configuration through the ring (Kilsyth-VPLL
+Interface Specification, section 4), including the channel geometry in the
+channel memories, and then sets ``CTRL.RUN``. The sequencer then
+initializes the covariance banks, the state vector and the channel state
+words, and raises ``corr_dump_ready`` and ``nav_ins_ready``. ``STATUS.READY`` is set when initialization ends.
 Clearing ``CTRL.RUN`` has no effect; only ``rst_n`` stops the block.
 
 3. Ports
 ========
 
-Every data and valid input is registered at the pin, and every output is
-driven from a register. Input links hold a two-entry skid buffer behind the
-pin register, so their registered ``*_ready`` may lag by one cycle. Output
-links load their output register with ``*_ready`` as the load enable,
-through one gate level, so no transfer is repeated or lost.
-
-============================  =====  ====  =======  ==========================
-Port                          Dir    Bits  Side     Description
-============================  =====  ====  =======  ==========================
-``clk``                       in     1     south    main clock
-``rst_n``                     in     1     south    main reset, active low
-``ring_clk``                  in     1     south    ring clock
-``ring_rst_n``                in     1     south    ring reset, active low
-``corr_dump_valid``           in     1     west     dump valid
-``corr_dump_ready``           out    1     west     dump ready
-``corr_dump_data``            in     64    west     dump word (3.1)
-``corr_cmd_valid``            out    1     west     command valid
-``corr_cmd_ready``            in     1     west     command ready
-``corr_cmd_data``             out    72    west     command word (3.2)
-``nav_ins_valid``             in     1     north    INS increment valid
-``nav_ins_ready``             out    1     north    INS increment ready
-``nav_ins_data``              in     96    north    INS increment (3.3)
-``nav_state_valid``           out    1     north    state word valid
-``nav_state_ready``           in     1     north    state word ready
-``nav_state_data``            out    64    north    state word (3.4)
-``ring_in_data``              in     8     south    ring byte in
-``ring_in_frame``             in     1     south    first byte of a packet
-``ring_out_data``             out    8     south    ring byte out
-``ring_out_frame``            out    1     south    first byte of a packet
-``scan_en``                   in     1     south    scan enable
-``test_mode``                 in     1     south    test mode
-``scan_in``                   in     17    south    scan chain inputs
-``scan_out``                  out    17    south    scan chain outputs
-============================  =====  ====  =======  ==========================
-
-A transfer takes place on a rising edge of ``clk`` at which valid and
-ready are both high. Valid, once raised, is held with stable data until
-the transfer.
-
-3.1 Dump word
--------------
-
-=========  ======  ==========================================================
-Bits       Field   Description
-=========  ======  ==========================================================
-23:0       I       prompt in-phase sum, two's complement
-47:24      Q       prompt quadrature sum, two's complement
-53:48      CHAN    channel number, 0 to 63
-54         TAG     epoch tag, the epoch number modulo 2
-63:55      --      reserved, ignored
-=========  ======  ==========================================================
-
-3.2 Command word
-----------------
-
-=========  ======  ==========================================================
-Bits       Field   Description
-=========  ======  ==========================================================
-31:0       PHASE   carrier phase at the latch, unsigned fraction of a cycle
-                   (2^-32 cycle)
-63:32      RATE    carrier phase rate, two's complement, 2^-24 cycle per
-                   epoch
-69:64      CHAN    channel number
-70         TAG     tag of the epoch whose dumps produced the command
-71         LOCK    lock indicator of the channel (section 6.2)
-=========  ======  ==========================================================
-
-3.3 INS increment
------------------
-
-=========  ======  ==========================================================
-Bits       Field   Description
-=========  ======  ==========================================================
-15:0       DVX     delta-velocity x, two's complement fraction (Q1.15)
-31:16      DVY     delta-velocity y
-47:32      DVZ     delta-velocity z
-63:48      DAX     delta-angle x, two's complement fraction (Q1.15)
-79:64      DAY     delta-angle y
-94:80      DAZ     delta-angle z, 15 bits, sign in bit 94 (Q1.14)
-95         TAG     epoch tag
-=========  ======  ==========================================================
-
-Each field is used as a 24-bit coefficient g (Q1.23) by appending zero
-bits: a 16-bit field F gives g = F x 2^8, and DAZ gives g = DAZ x 2^9.
-
-3.4 State message
------------------
-
-Each epoch produces one state message of 76 words in 38 transfers. Transfer
-t carries word 2t in bits 31:0 and word 2t + 1 in bits 63:32. Words 0 to
-74 are the state vector after the epoch's updates and before feedback
-(section 6.6). Word 75 holds the status below.
-
-=========  ======  ==========================================================
-Bits       Field   Description
-=========  ======  ==========================================================
-15:0       EPOCH   epoch counter, modulo 2^16
-23:16      EXP     block exponent E, two's complement
-24         INSZ    the epoch was propagated with a zero INS increment
-25         FULL    a covariance write or PHt saturated in the epoch
-31:26      --      zero
-=========  ======  ==========================================================
+See Kilsyth-VPLL Interface Specification, section 2.
 
 4. Number Formats and Arithmetic
-===============================
+================================
 
 The fixed-point practice of *Structured Design for an LPC Array Processor*
 (section 2.A, the APU module) is followed: fraction-by-integer products are
@@ -295,7 +161,7 @@ and Q likewise.
 
 For measurement m the coefficient row h has five entries: h_0, h_1, h_2
 (line of sight, Q1.23, from the channel memory) on states 0 to 2, and unit
-coefficients on state 9 and on state 11 + m. For every i in 0 to 74:
+coefficients on state 9 and on state 11 + m. For every i in 0 to 74::
 
     A(i) = sum over the five c of term(P(i, c), h_c, u_c)   (48 bits)
     PHt(i) = sat32(rnd(A(i), 8))
@@ -306,6 +172,8 @@ PHt(i) for PHt(i) >= 0 and -PHt(i) - 1 otherwise, so n <= 31.
 4.5 Innovation variance and reciprocal
 --------------------------------------
 
+::
+
     S = sum over the five c of term(PHt(c), h_c, u_c) + R_E x 2^8
 
 S is a 48-bit value. If S <= 0 the update is skipped and ``BAD_S`` is
@@ -314,7 +182,7 @@ word (1 <= z <= 47), and s = floor(S x 2^(z-1) / 2^23), so that
 2^23 <= s < 2^24.
 
 The reciprocal x of s (Q2.22, 1/s in units where s is read as a fraction
-of 2^24) is formed from a table and two Newton steps:
+of 2^24) is formed from a table and two Newton steps::
 
     t     = floor((s - 2^23) / 2^15)                       (0 to 255)
     x0    = min(round(2^46 / (2^23 + t x 2^15 + 2^14)), 2^23)
@@ -330,6 +198,8 @@ and its 256 entries are generated by the reference model.
 4.6 Gain
 --------
 
+::
+
     k(i) = sat24(rnd(PHt(i) x x, n))     for i in 0 to 74
     g    = n + z - 39
     sh   = 23 - g                        (-16 <= sh <= 61)
@@ -339,7 +209,7 @@ The gain is K(i) = k(i) x 2^(g-23). If n = 0 every k(i) is 0.
 4.7 Sweep
 ---------
 
-For every stored entry, a row at a time from row 0:
+For every stored entry, a row at a time from row 0::
 
     d      = sat48(rsh(k(i) x PHt(j), sh))
     r      = P(i, j) - d
@@ -353,7 +223,7 @@ A saturation is a clamp, and sets FULL.
 
 x is the state vector and xp its copy taken when propagation ends. For
 measurement m, with phi(m) the discriminator output (section 6.1) and c(m)
-the phase correction applied at the last latch (chan_a word 2):
+the phase correction applied at the last latch (chan_a word 2)::
 
     D    = sum over the five c of term(x(c) - xp(c), h_c, u_c)
     dh   = sat32(rnd(D, 8))
@@ -361,7 +231,7 @@ the phase correction applied at the last latch (chan_a word 2):
 
 where G is ``LATCH_FRACTION`` (Q0.16), the fraction of the next epoch's
 integration that runs on the old command (section 7.3). x(c) - xp(c) is
-taken as a 33-bit value. Beside the sweep, for every i:
+taken as a 33-bit value. Beside the sweep, for every i::
 
     x(i) <- sat32(x(i) + rsh(k(i) x nu, sh))
 
@@ -394,7 +264,7 @@ Order  a      b      g
 
 A negated coefficient is sat24(-g). One operation with coefficient g (unit
 flag u) takes the values of row b as they stand before it (cb(j) = P(b,
-j)) and then:
+j)) and then::
 
     v        = sat32(2 cb(a) + term'(cb(b)))
     P(a, j) <- sat32(P(a, j) + term'(cb(j)))     for every j other than a
@@ -403,7 +273,8 @@ j)) and then:
 
 where term'(p) = p if u = 1, else rnd(p x g, 23). After the 16 operations,
 for every i, P(i, i) <- sat32(P(i, i) + Q_E(i)), where Q(i) is the
-configured process noise of the state's group (section 9.2). Then xp <- x.
+configured process noise of the state's group (Kilsyth-VPLL Interface
+Specification, section 4.2). Then xp <- x.
 
 A missing INS increment (section 7.2) gives all coefficients of operations
 4 to 15 the value 0. Those operations are still run.
@@ -411,66 +282,15 @@ A missing INS increment (section 7.2) gives all coefficients of operations
 4.10 Initialization
 -------------------
 
-On ``CTRL.RUN``: P(i, i) = P0 of the state's group (section 9.2), every
+On ``CTRL.RUN``: P(i, i) = P0 of the state's group (Kilsyth-VPLL Interface
+Specification, section 4.2), every
 other entry 0; E = ``INIT_EXP``; x = 0; xp = 0; chan_a words 0 to 2 of each
 channel 0; the lock counter of each channel 0.
 
 5. Register Ring
 ================
 
-5.1 Packets
------------
-
-The ring carries bytes on ``ring_clk``. ``ring_*_frame`` is high on the
-first byte of a packet. A packet has seven bytes.
-
-=====  ===================================================================
-Byte   Contents
-=====  ===================================================================
-0      header: bits 7:4 node number, bits 3:2 operation (01 read, 10
-       write), bits 1:0 status (00 in a request)
-1      register address, bits 15:8
-2      register address, bits 7:0
-3-6    data, bits 7:0 first
-=====  ===================================================================
-
-The node number of Kilsyth-VPLL is 5. A packet for another node, or with
-an operation other than read or write, is forwarded unchanged, three
-``ring_clk`` cycles later. The node's input passes two registers more than
-its reset synchronizer, so a packet whose first byte arrives in the first
-cycle after ``ring_rst_n`` rises is taken. A packet for node 5 is taken off the ring, the
-access is made, and the packet is sent on with the read data (a write
-echoes its data) and a status:
-
-======  =========  ==========================================================
-Status  Name       Meaning
-======  =========  ==========================================================
-00      OK         access made
-01      ERR_RESET  the main domain was in reset (5.2)
-10      ERR_ADDR   no register at the address, nothing was accessed
-======  =========  ==========================================================
-
-The ring master keeps at most one packet on the ring at a time and waits for
-it to return before sending the next. While the node holds a packet it
-sends idle bytes (frame low, data 0). A byte with frame low that does not
-belong to a packet is forwarded unchanged.
-
-5.2 Crossing to the main domain
--------------------------------
-
-Addresses 0xF000 to 0xF0FF are ring-node registers on ``ring_clk``. Every
-other address is in the main domain and is reached by a four-phase level
-handshake: the request, with address, operation and data, is held until
-the main side acknowledges it, the acknowledge is held (with the read data)
-until the request falls, and the main side lowers its acknowledge only after
-it sees the request low. The main side makes the access once, when it first
-sees the request high. If the main domain is in reset when the request
-would be raised, nothing is accessed and the node answers ERR_RESET. If
-the main domain enters reset while the request is outstanding, the node
-also answers ERR_RESET. A write that the main side made before its reset
-then stands (channel memories keep it, registers are cleared by the
-reset), and any other access was not made. Software that sees ERR_RESET
-reads the word back before it writes again.
+See Kilsyth-VPLL Interface Specification, section 3.
 
 6. Discriminator and Lock Indicator
 ===================================
@@ -480,7 +300,7 @@ reads the word back before it writes again.
 
 For each channel whose dump arrived in the closed epoch, phi(m) is the
 two-quadrant arctangent of (I, Q) in 2^-24 cycle, formed by a vectoring
-CORDIC of 22 iterations:
+CORDIC of 22 iterations::
 
     if I < 0: (X, Y) = (-I, -Q) else (X, Y) = (I, Q)        (27 bits)
     Z = 0
@@ -490,7 +310,7 @@ CORDIC of 22 iterations:
     phi = Z
 
 where a(k) = round(2^24 x atan(2^-k) / (2 pi)) and >>> is an arithmetic
-shift. |phi| is at most the sum of the a(k), 4,654,881, which a zero
+shift. abs(phi) is at most the sum of the a(k), 4,654,881, which a zero
 input reaches. For an input well above the CORDIC's resolution phi lies
 within a few LSB of [-2^22, 2^22], and it is always odd.
 
@@ -498,7 +318,7 @@ within a few LSB of [-2^22, 2^22], and it is always odd.
 ------------------
 
 Each channel has a 4-bit lock counter L. For each channel whose dump
-arrived: L <- min(L + 1, 15) if |phi| < 2^20, else max(L - 2, 0). The
+arrived: L <- min(L + 1, 15) if abs(phi) < 2^20, else max(L - 2, 0). The
 channel is locked while L >= 8. Channels without a dump keep L.
 
 7. Epoch Schedule
@@ -561,7 +381,7 @@ removed from its innovation (section 4.8).
 
 For enabled channel m, with lx, ly, lz its line of sight (chan_b words 0 to
 2), a(m) its Doppler aid (chan_a word 3), and the old phase p(m) and rate
-r(m) (chan_a words 0 and 1):
+r(m) (chan_a words 0 and 1)::
 
     C     = term(x0, lx) + term(x1, ly) + term(x2, lz) + (x9 + x(11+m)) x 2^8
     c(m)  = sat32(rnd(C, 8))
@@ -575,69 +395,7 @@ chan_a words 0, 1 and 2 become p'(m), r'(m) and c(m).
 9. Registers
 ============
 
-9.1 Ring-node registers (ring_clk)
-----------------------------------
-
-==========  ================  ====  ==========================================
-Address     Name              Type  Description
-==========  ================  ====  ==========================================
-0xF000      RING_ID           R     0x4B56_0001
-0xF001      RING_STATUS       R/W1C bit 0 MAIN_RESET: the main domain was in
-                                    reset since last cleared; bit 1
-                                    MAIN_IN_RESET (read only)
-==========  ================  ====  ==========================================
-
-9.2 Main registers (clk)
-------------------------
-
-==========  ================  ====  ==========================================
-Address     Name              Type  Description
-==========  ================  ====  ==========================================
-0x0000      CTRL              R/W   bit 0 RUN (set only)
-0x0001      STATUS            R/W1C bit 0 READY (R), bit 1 INS_MISSED, bit 2
-                                    MSG_SKIPPED, bit 3 FULL_SEEN
-0x0002      EPOCH             R     epoch counter
-0x0003      EXPONENT          R     block exponent E
-0x0004      CH_ENABLE_LO      R/W   channel enables 31 to 0
-0x0005      CH_ENABLE_HI      R/W   channel enables 63 to 32
-0x0006      DUMP_DEADLINE     R/W   20 bits, default 20,000
-0x0007      INS_DEADLINE      R/W   20 bits, default 4,000
-0x0008      EPOCH_PERIOD      R/W   20 bits, default 104,000
-0x0009      LATCH_FRACTION    R/W   16 bits, default 50,412
-0x000A      INIT_EXP          R/W   8 bits, default 0
-0x000B      STALE_DUMPS       R     16-bit counter, saturating
-0x000C      STALE_INS         R     16-bit counter, saturating
-0x000D      SKIPPED           R     16-bit counter, saturating
-0x000E      BAD_S             R     16-bit counter, saturating
-0x000F      CLAMP_STICKY      R     reserved, reads 0
-0x0010      P0_POS            R/W   initial variance, states 0 to 2
-0x0011      P0_VEL            R/W   states 3 to 5
-0x0012      P0_ATT            R/W   states 6 to 8
-0x0013      P0_CLK            R/W   state 9
-0x0014      P0_DRIFT          R/W   state 10
-0x0015      P0_RES            R/W   states 11 to 74
-0x0018      Q_POS             R/W   process noise, states 0 to 2
-0x0019      Q_VEL             R/W   states 3 to 5
-0x001A      Q_ATT             R/W   states 6 to 8
-0x001B      Q_CLK             R/W   state 9
-0x001C      Q_DRIFT           R/W   state 10
-0x001D      Q_RES             R/W   states 11 to 74
-0x0020      R_DEFAULT         --    reserved, no register (ERR_ADDR)
-0x1000+     CHAN_B            R/W   channel m word w at 0x1000 + 4m + w:
-                                    line of sight x, y, z (Q1.23 in bits
-                                    23:0), R (w = 3)
-0x2000+     CHAN_A            R/W   channel m word w at 0x2000 + 4m + w:
-                                    phase, rate, correction (R), Doppler
-                                    aid (R/W, w = 3)
-==========  ================  ====  ==========================================
-
-Registers without a stated default reset to 0. A write to a read-only
-register or address is an ERR_ADDR. Channel memory accesses from the ring
-wait for a free memory port. A ring write to channel geometry, R or aid
-during an epoch takes effect from the first read after it completes, so it
-applies to the current epoch or the next; the order is free. A
-configuration register written during an epoch takes effect when it is
-next read.
+See Kilsyth-VPLL Interface Specification, section 4.
 
 10. Memories
 ============
@@ -747,7 +505,8 @@ cmd_shift       in   7     SWEEP: sh, two's complement
 cmd_scale       in   2     SWEEP: 0 none, 1 right, 2 left
 gather_done     out  1     pulse when PHt is complete
 pht_x, pht_y,   out  32    PHt(0), PHt(1), PHt(2), PHt(9), PHt(11 + m),
-pht_z, pht_clk,            held from gather_done to the next GATHER
+pht_z,                     held from gather_done to the next GATHER
+pht_clk,
 pht_res
 pht_nbits       out  5     n of the last GATHER (4.4)
 gain_valid      out  1     k(i) of the sweep, rows in order, at most one a
@@ -846,12 +605,11 @@ state_rd_addr
 state_rd_data   in   32
 chan_a_rd_*     out        u_chan_a port 1 (en, addr) and data in
 chan_b_rd_*     out        u_chan_b port 1 (en, addr) and data in
-chan_a_wr_en,   out        u_chan_a port 0 (mask 1111)
-chan_a_wr_addr,
-chan_a_wr_data
+chan_a_wr_*     out        u_chan_a port 0 (en, addr, data, mask 1111)
 cmd_valid       out  1     to corr_if
 cmd_ready       in   1
-cmd_data        out  72    command word (3.2)
+cmd_data        out  72    command word (Kilsyth-VPLL Interface Specification,
+                           section 2.4)
 ==============  ===  ====  ==================================================
 
 11.8 corr_if and nav_if
@@ -868,23 +626,297 @@ low. Inside, corr_if offers ``dump_valid``/``dump_ready``/``dump_data``
 ----------------------------
 
 ring_node (``ring_clk``, ``ring_rst``) and reg_block (``clk``, ``rst``)
-are joined by the four-phase handshake of 5.2:
+are joined by the four-phase handshake of Kilsyth-VPLL Interface
+Specification, section 3.2:
 
-==============  =====================  ====  ==================================
-Signal          Direction              Bits  Description
-==============  =====================  ====  ==================================
-req             ring_node to reg_block 1     level, synchronized in reg_block
-req_write       ring_node to reg_block 1     held with req
-req_addr        ring_node to reg_block 16    held with req
-req_wdata       ring_node to reg_block 32    held with req
-ack             reg_block to ring_node 1     level, synchronized in ring_node
-ack_status      reg_block to ring_node 2     held with ack
-ack_rdata       reg_block to ring_node 32    held with ack
-main_in_reset   top to ring_node       1     synchronized main reset, high in
-                                             reset; synchronized in ring_node
-==============  =====================  ====  ==================================
+==============  ======================  ====  ==================================
+Signal          Direction               Bits  Description
+==============  ======================  ====  ==================================
+req             ring_node to reg_block  1     level, synchronized in reg_block
+req_write       ring_node to reg_block  1     held with req
+req_addr        ring_node to reg_block  16    held with req
+req_wdata       ring_node to reg_block  32    held with req
+ack             reg_block to ring_node  1     level, synchronized in ring_node
+ack_status      reg_block to ring_node  2     held with ack
+ack_rdata       reg_block to ring_node  32    held with ack
+main_in_reset   top to ring_node        1     synchronized main reset, high in
+                                              reset; synchronized in ring_node
+==============  ======================  ====  ==================================
 
-reg_block holds the registers of 9.2 and reaches the channel memories
+reg_block holds the registers of Kilsyth-VPLL Interface Specification,
+section 4.2, and reaches the channel memories
 through the sequencer by ``mem_req``, ``mem_write``, ``mem_sel`` (0 chan_a,
 1 chan_b), ``mem_addr`` (8), ``mem_wdata`` (32), ``mem_mask`` (4) and the
 sequencer's ``mem_ack`` pulse with ``mem_rdata`` (32).
+
+12. Floorplan
+=============
+
+12.1 Die and Utilization
+------------------------
+
+The block is a 4:3 rectangle of at most 7 mm2 (3,055 x 2,291 um at the
+limit) with a 10 um core margin. The arrangement was planned on a trial die
+of 2,707 x 2,030 um (5.50 mm2, ratio 1.333). Utilization is the area of the
+standard cells with their taps over the core area less every macro with its
+10 um halo and less the keep-out with its halo. The free area of the trial
+die is derived below.
+
+=================================================  ===============
+Item                                               Area (um2)
+=================================================  ===============
+Core, 2,687 x 2,010                                5,400,870
+Eight 512x32 banks with halo, 703.1 x 436.5 each   -2,455,450
+Five 256x32 memories with halo, 499.8 x 417.5      -1,043,291
+Keep-out with halo inside the core, 310 x 310      -96,100
+Free area                                          1,806,029
+=================================================  ===============
+
+At 54% the trial die therefore holds 975,000 um2 of cells and taps.
+
+The trial die is made up of the widths and heights below. From west to east
+they are the core margin (10), the west strip (190), a 256x32 memory (480),
+the access strip (71), a bank column (683), the lane band (540), a bank
+column (683), the east gap (40) and the core margin (10), 2,707 um in all.
+The lane band holds a 256x32 memory with 30 um on either side. Four bank
+rows of 416.5 um leave 2,010 - 1,666.2 = 343.8 um of the core height for
+five channels of 68.8 um. The west stack of three 256x32 memories 60 um
+apart is 3 x 397.5 + 2 x 60 = 1,312.5 um high, from y = 340 to 1,653.
+
+The die is set after the first synthesis. Keeping 4:3 and the arrangement,
+it takes the larger of two sizes. One gives 54% utilization on the cell
+area after scan insertion (every flop counted as its scan twin). The other
+is the smallest that holds the arrangement with 60 um between memories and
+every region within its density limit (12.2). If the arrangement sets the
+size and utilization falls below 54%, the strips are narrowed before that
+is accepted, and a remaining shortfall is listed with its cause. The final
+die figures are entered in this section by physical design when the
+floorplan is frozen.
+
+12.2 Regions
+------------
+
+The data flow sets the regions below, given on the trial die. The density
+limit of a region is the cell area with taps over its free area. The
+channels of a bank column count as that column's free area.
+
+=================  ============================  ==========  =====  ========================================
+Region             Place (um)                    Size (um)   Limit  Contents
+=================  ============================  ==========  =====  ========================================
+Keep-out           (0, 0) to (300, 300)          300 x 300   0%     process and temperature monitor of the
+                                                                    chip, 20 um halo (12.3)
+West strip         x 10 to 200, y 340 to 2,020   190 x 1680  65%    correlator link registers, discriminator,
+                                                                    NCO command unit
+West memories      x 200 to 680, y 340 to 1,653  480 x 1313  65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
+                                                                    bottom to top, 60 um apart
+Access strip       x 680 to 751, y 340 to 1,653  71 x 1313   65%    pin access to the memories' east edges
+                                                                    and the west banks' west face
+North area         x 200 to 751, y 1,713         551 x 307   55%    sequencer, reciprocal, navigation links
+                   to 2,020
+South area         x 320 to 751, y 10 to 330     431 x 320   65%    ring node, register block, reset
+                                                                    synchronizers, test ports
+West bank column   x 751 to 1,434                683 x 2010  65%    four banks, and in the channels their
+                                                                    address, capture and write registers and
+                                                                    crossbar slices
+Lane band          x 1,434 to 1,974              540 x 2010  65%    lanes, crossbar, column store, gain
+                                                                    broadcast, ``u_state`` at the north end
+                                                                    and ``u_gain`` at the south end
+East bank column   x 1,974 to 2,657              683 x 2010  65%    as the west bank column
+=================  ============================  ==========  =====  ========================================
+
+The north area holds the units that the late changes touch, hence its lower
+limit (14.4). The bank columns alternate orientation so that read ports face
+shared read channels. From the south, the west column is R0, MX, R0, MX and
+the east column MY, R180, MY, R180. The data pins of port 1 of rows 0 and 1
+then share one channel, as do those of rows 2 and 3, and the data pins of
+port 0 face the middle and outer channels. Seven of the nine read address
+pins of a bank lie at its port 0 end, so each bank's read address register
+sits at the port 0 corner on the lane-band side and reaches the other pins
+through the side gap. The east column stands 40 um from the core edge
+because the side pins of its port 0 face east. The macros block met1 to
+met4, so memory pins are reached only from the channels and side gaps.
+
+12.3 Keep-out
+-------------
+
+The south-west corner holds the chip's process and temperature monitor in a
+300 x 300 um keep-out with a 20 um halo. No row or cell lies within 320 um
+of either edge in that corner, no metal from met1 to met5 crosses the 300 x
+300 um square, and no pin lies along it. The west pins therefore start at
+y = 340 um.
+
+12.4 Pins
+---------
+
+Correlator pins sit on the west edge above y = 340 um, the dump ports in
+the lower half beside ``u_dump`` and the command ports in the upper half.
+Navigation pins sit on the north edge over the west region, beside the
+sequencer. Ring, clock, reset and test pins sit on the south edge between
+the keep-out halo and the west bank column. The east edge has no pins. The
+pin counts leave ample room, as the table below shows for the trial die.
+
+==========  ====  ============  ==================
+Edge        Pins  Length (um)   Length per pin
+==========  ====  ============  ==================
+West        140   1,680         12.0 um
+North       164   741           4.5 um
+South       58    431           7.4 um
+==========  ====  ============  ==================
+
+Signals use met1 to met4. met5 carries the chip's grid (section 13).
+
+13. Power Grid
+==============
+
+13.1 Structure
+--------------
+
+The supplies are ``vccd1`` and ``vssd1``. The block's supply pins are met5
+straps that run east to west across the whole die, over the macros, in
+pairs of one ``vccd1`` and one ``vssd1`` strap 5 um apart. Via4 stacks
+connect them to vertical met4 straps in the logic areas and to the met4
+supply pins of each SRAM. The met4 straps stop at the macro halos, and met1
+rails follow the cell rows. A pair of met5 straps is centred in every bank
+channel, so that the rails of the channel logic reach met5 directly.
+
+13.2 Static IR Budget
+---------------------
+
+The static IR drop of each rail is limited to 3% of the supply, 54 mV at
+1.8 V. It is counted from feed points at both ends of every met5 strap on
+the die edge, so the drop along met5 counts within the 3%. The grid is
+sized for an estimated block power of 250 mW, of which the 13 SRAMs take
+13 x 6 mW = 78 mW and the logic at 104 MHz the rest. That is 139 mA per
+rail. The estimate is replaced by the sign-off power figure once the
+workload activity is available.
+
+met5 is given 60% of the budget, 32.4 mV, and met4, the rails and the vias
+share the rest. A 1.6 um met5 strap across the 2,707 um trial die is
+0.0285 x 2,707 / 1.6 = 48.2 ohm. Fed at both ends and loaded evenly, a
+strap that carries I drops I x R / 8 at its middle. Each strap may
+therefore carry 8 x 32.4 mV / 48.2 ohm = 5.38 mA, which needs at least
+139 / 5.38 = 25.8, so 26, straps per net, a pitch of at most 2,010 / 26 =
+77.3 um.
+
+Because a pair sits in every bank channel, the pitch divides the bank row
+pitch (416.5 + 68.8 = 485.3 um) into equal steps. Seven steps give a pitch
+of 69.3 um and 28 straps per net, which drop 139 / 28 x 48.2 / 8 = 29.9 mV.
+The met4 straps have the same pitch and width. A met4 segment between two
+met5 straps carries the current of one pitch square, 139 mA x 69.3^2 /
+5.40 mm2 = 0.12 mA, through 0.047 x 69.3 / 1.6 = 2.0 ohm, and drops
+0.03 mV. The rest of the budget is left to the vias and to the SRAM
+hook-ups, which each carry 6 mW / 1.8 V = 3.3 mA.
+
+The met5 straps in the lowest 300 um of the die stop at the keep-out (x =
+300 um), because no metal crosses the monitor. They are fed from the east
+edge alone, and the met4 straps that tie them to the full straps above
+carry part of their current. The sign-off IR check, with the feed points
+above, measures their drop. The power grid script derives the pitch and
+offset again on the final die, and the integration notes give the met5
+pitch, width and offset that the chip's grid must match.
+
+14. Clocking, Resets and Scan
+=============================
+
+14.1 Clock Trees
+----------------
+
+``clk`` enters on the south edge and is carried to a root buffer at the die
+centre, from which one tree spreads. The SRAM clock pins are joined to the
+leaf that clocks their own read capture registers, because the read path,
+which starts after the falling edge, has the least slack of any path. The
+ring node's tree on ``ring_clk`` is separate and starts at its pin. Clock
+gates (``clock_gate``, test enable on ``scan_en``) sit in front of the lane
+column store, the CORDIC pipeline, the NCO command unit and the link
+buffers.
+
+14.2 Resets
+-----------
+
+Each reset pin passes through its own ``reset_sync``, and the resets seen
+at the ports are specified in Kilsyth-VPLL Interface Specification, section
+5. Datapath registers have no reset. Control registers are reset
+asynchronously from the synchronized reset. Registers that drive SRAM
+enables are reset synchronously from the synchronized reset, so an
+asynchronous reset cannot violate an SRAM setup time.
+
+14.3 Scan
+---------
+
+Scan is full mux-D scan, inserted on the placed netlist by the flow.
+Sixteen chains run on ``clk`` and one on ``ring_clk``, so no chain crosses
+a domain, and the chains are balanced to about 700 flops each. No chain
+ends on the first stage of a synchronizer. In ``shift`` both clocks run at
+25 MHz, the reset synchronizers are bypassed by ``test_mode`` and every
+clock gate is open.
+
+14.4 Provision for the Late Changes
+-----------------------------------
+
+The innovation-variance floor compares S with 2^-20 of full scale and
+selects the floor. The paths into and out of the first stage of ``recip``
+keep at least 3 ns of setup slack at the slow corner, so that a compare
+taken from the leading-zero count and a clamp on the output of ``recip`` fit
+without new stages. The placement density around ``recip`` stays below
+55%.
+
+The sticky full-scale flag takes the OR of the lanes' clamp indications,
+which the sequencer already receives, into one flop that the ring reads and
+clears by writing one (``CLAMP_STICKY``, which reads 0 in the base
+revision). Its flops join an ungated clock leaf of the sequencer, so a
+saturation in any cycle is captured.
+
+15. Timing Budget
+=================
+
+15.1 Stages
+-----------
+
+Every path must close at the slow corner (ss, 1.60 V, 100 C) with 0.3 ns of
+setup uncertainty, a 5% derate and the scan flops in place, and hold at
+both corners with 50 ps of uncertainty. Of the 9.615 ns period, 9.3 ns is
+left after the uncertainty and about 8.9 ns after the derate. The flops'
+clock-to-output and setup times leave about 7.5 ns of logic in a stage. A
+full adder or a four-input multiplexer takes about 1.2 ns there, so a stage
+holds about six such levels. The longest logic paths expected are the two
+stages of the lane multiplier (each about 5.5 ns), the CORDIC stage, the
+multiplier stages of ``recip`` and the 48-bit accumulate.
+
+15.2 Ports
+----------
+
+Each input port has one register between the pin and any logic, and each
+output port is driven straight from a register. The budget of a port is the
+part of the period used outside the block. The table below gives what it
+leaves inside, after the setup uncertainty, for the wire between the pin
+and its register.
+
+=============================  ========  ========  =============
+Ports                          Period    Budget    Inside
+=============================  ========  ========  =============
+``corr_*`` (adjacent)          9.615 ns  4.3 ns    5.0 ns
+``nav_*`` (across the die)     9.615 ns  5.2 ns    4.1 ns
+``ring_*``                     50 ns     20 ns     29.7 ns
+``scan_*`` in ``func``         9.615 ns  4.3 ns    5.0 ns
+every port in ``shift``        40 ns     10 ns     29.7 ns
+=============================  ========  ========  =============
+
+The ready input of an output link drives the load enables of its output
+register through one gate level, 73 loads for the command link within
+5.0 ns and 65 for the state link within 4.1 ns.
+
+15.3 SRAM Read and Long Wires
+-----------------------------
+
+An SRAM gives its read data after the falling edge of its clock, 4.81 ns
+into the cycle, plus its clock-to-data time of 0.38 to 0.53 ns in the
+typical view with a 10% derate, so at about 5.4 ns. The capture register
+must therefore sit at the macro's pins with no logic between. This figure
+rests on the typical-only SRAM view and is an estimate. The crossbar, the
+gain broadcast down the lane band and the write path to port 0 each have a
+full cycle for up to 2.7 mm of wire and a rotation of eight ways.
+
+The register handshake between ``clk`` and ``ring_clk`` and the reset pins
+are bounded by a maximum delay of 9.6 ns instead of being timed, because
+every crossing field is held until its synchronized level is seen, and they
+carry no hold check.

@@ -84,7 +84,7 @@ and minor where a budget or estimate was off.
        was offered again in t + 1, giving 65 transfers for 64 commands.
      - serious
      - The output register's load enable is the ready input through one
-       gate level (specification 3).
+       gate level (interface specification 2.2).
      - Bench runs ``ready_toggle`` and ``ready_random``, which count
        exactly one transfer per command and per state word.
    * - R8
@@ -93,7 +93,7 @@ and minor where a budget or estimate was off.
        held random phase, rate and variance.
      - serious
      - The block waits for ``CTRL.RUN``, initializes on it, and records a
-       main-domain reset in a sticky ring-node bit (specification 2.3,
+       main-domain reset in a sticky ring-node bit (interface specification 5,
        2.4).
      - Bench run ``resets``: a ring access in the first cycle after each
        reset ends and during initialization, and gate simulation from
@@ -106,7 +106,7 @@ and minor where a budget or estimate was off.
      - serious
      - Four-phase level handshake with exactly two outcomes, completed
        with the reply discarded or lost, and ``rst_n`` of at least 32
-       cycles (specification 2.3, 5.2).
+       cycles (interface specification 3.2, 5).
      - Bench run ``ring_reset``: ``ring_rst_n`` in each ``ring_clk`` cycle
        of a register write.
    * - R10

@@ -93,8 +93,8 @@ and minor where a budget or estimate was off.
        held random phase, rate and variance.
      - serious
      - The block waits for ``CTRL.RUN``, initializes on it, and records a
-       main-domain reset in a sticky ring-node bit (interface specification 5,
-       2.4).
+       main-domain reset in a sticky ring-node bit (specification 2.4,
+       interface specification 5).
      - Bench run ``resets``: a ring access in the first cycle after each
        reset ends and during initialization, and gate simulation from
        random start states.

@@ -3,7 +3,7 @@
 // ======================================================================
 
 module kilsyth_vpll #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

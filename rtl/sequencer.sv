@@ -1624,13 +1624,15 @@ module sequencer (
     // Channel memory client
     // ==================================================================
 
+    // A ring access waits for a cycle in which the memory has neither a read
+    // nor a write of its own, because the macro leaves a read and a write of
+    // one word in the same cycle undefined.
     always_comb begin
-        case ({client_write, client_sel})
-            2'b00:   client_free = !chan_a_read_want && !nco_active;
-            2'b01:   client_free = !chan_b_read_want && !nco_active;
-            2'b10:   client_free = !chan_a_write_want && !nco_active;
-            default: client_free = !chan_b_write_want;
-        endcase
+        if (client_sel) begin
+            client_free = !chan_b_read_want && !chan_b_write_want && !nco_active;
+        end else begin
+            client_free = !chan_a_read_want && !chan_a_write_want && !nco_active;
+        end
     end
 
     assign client_grant = (client_step == CLIENT_PENDING) && client_free;

@@ -110,6 +110,10 @@ module costas_disc (
   assign wide_i = 27'(input_i);
   assign wide_q = 27'(input_q);
 
+  // ======================================================================
+  // Fold and vectoring steps
+  // ======================================================================
+
   always_ff @(posedge pipe_gclk) begin
     if (input_i[23]) begin
       x_pipe[0] <= -wide_i;
@@ -121,13 +125,7 @@ module costas_disc (
     z_pipe[0]    <= 24'sd0;
     chan_pipe[0] <= input_chan;
     lock_pipe[0] <= input_lock;
-  end
 
-  // ======================================================================
-  // Vectoring steps
-  // ======================================================================
-
-  always_ff @(posedge pipe_gclk) begin
     for (int k = 0; k < STEPS; k++) begin
       if (!y_pipe[k][26]) begin
         x_pipe[k+1] <= x_pipe[k] + (y_pipe[k] >>> k);

@@ -17,9 +17,10 @@ import kilsyth_model as km
 # ======================================================================
 
 DEADLINE_MARGIN   = 200
-DUMP_SPACING      = 4
+DUMP_SPACING      = 1
 QUIET_WINDOW      = 15000
 PLANNED_FACTOR    = 1.5
+WRITE_MARGIN      = 1000
 
 # Planned cycle counts at eight lanes, per epoch and per update
 PLANNED_PROPAGATION = 900
@@ -42,6 +43,7 @@ class Case:
         self.summary = summary
         self.epochs = epochs
         self.writes = []
+        self.timed_writes = []
         self.dumps = []
         self.increments = []
         self.reads = []
@@ -53,6 +55,9 @@ class Case:
 
     def write(self, address, data):
         self.writes.append((address, km.unsigned(data, 32)))
+
+    def write_at(self, cycle, address, data):
+        self.timed_writes.append((cycle, address, km.unsigned(data, 32)))
 
     def dump(self, cycle, in_phase, quadrature, channel, tag, reserved=0):
         self.dumps.append((cycle, km.pack_dump(in_phase, quadrature, channel, tag, reserved)))
@@ -381,7 +386,248 @@ def case_innovation():
     return case
 
 
-CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation]
+def limits_case(zero_variance, small_variance):
+    rng = random.Random(7007)
+    case = Case("limits", "an innovation variance of zero and below zero, a sweep that clamps, a gather "
+                          "that saturates, propagation of the clamped words, and ring writes to channel "
+                          "words during the case", 5)
+    channels = [3, 12, 20, 33, 45, 58, 61]
+    mask = sum(1 << channel for channel in channels)
+    full = 1 << 31
+    configure(case, mask, 2500, 1500, 20000, 0,
+              p0=[round(0.02 * full), round(0.002 * full), round(0.2 * full),
+                  round(0.3 * full), round(0.004 * full), round(0.15 * full)],
+              q=[round(0.0005 * full), round(0.0002 * full), round(0.0001 * full),
+                 round(0.004 * full), round(0.0004 * full), round(0.002 * full)])
+    directions = sky(rng, 32)
+    geometry = {channel: channel_direction(directions, channel) for channel in channels}
+    geometry[3] = [0, 0, 0]
+    geometry[58] = [q23(0.7), q23(-0.3), q23(0.6)]
+    geometry[61] = [-(1 << 23), 0, 0]
+    variance = {channel: round(0.02 * full) for channel in channels}
+    variance[3] = zero_variance
+    variance[12] = -full
+    variance[61] = -full
+    for channel in channels:
+        configure_channel(case, channel, geometry[channel], variance[channel],
+                          round(rng.uniform(-3.0, 3.0) * (1 << 24)))
+    start(case)
+
+    # Channel 20 turns to a new line of sight between epochs 0 and 1
+    for axis, component in enumerate([q23(-0.6), q23(0.3), q23(0.74)]):
+        case.write_at(9500 + 400 * axis, km.CHAN_B_BASE + 4 * 20 + axis, km.unsigned(component, 24))
+
+    # In epoch 3, channel 45 gets an innovation variance just above zero and
+    # channel 61, which has never passed S > 0, a positive one
+    case.write_at(33500, km.CHAN_B_BASE + 4 * 45 + 3, small_variance)
+    case.write_at(34000, km.CHAN_B_BASE + 4 * 61 + 3, round(0.05 * full))
+
+    for epoch in range(5):
+        first = 1000 + 12000 * epoch
+        case.increment(first - 500, random_increment(rng, 300, 40), epoch % 2)
+        phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+        spread_dumps(case, rng, first, channels, epoch % 2, phases)
+    standard_reads(case, channels)
+    case.reads += [km.CHAN_B_BASE + 4 * 20 + word for word in (1, 2)]
+    case.reads += [km.CHAN_B_BASE + 4 * channel + 3 for channel in (45, 61)]
+    return case
+
+
+def innovation_variance(case, epoch, channel):
+    model = km.KilsythModel()
+    for address, data in case.writes:
+        model.ring_write(address, data)
+    model.run(case.dumps, case.increments, case.epochs, case.timed_writes)
+    update = next(update for update in model.epochs[epoch].updates if update["channel"] == channel)
+    return update["variance"], update["exponent"]
+
+
+def case_limits():
+    """R of channel 3 is set so that its first S is exactly zero, and the
+    written R of channel 45 leaves S at a few hundred LSB in epoch 3. Both
+    are found from runs with R = 0, which gives S without the R term."""
+    probe = limits_case(0, 0)
+    variance, exponent = innovation_variance(probe, 0, 3)
+    if exponent != 0 or variance % 256:
+        raise AssertionError("limits case: S of channel 3 cannot be cancelled by R")
+    zero_variance = -(variance >> 8)
+    probe = limits_case(zero_variance, 0)
+    variance, exponent = innovation_variance(probe, 3, 45)
+    small_variance = (1 - (variance >> 8)) << exponent
+    return limits_case(zero_variance, small_variance)
+
+
+def case_long():
+    rng = random.Random(8008)
+    case = Case("long", "sixteen short epochs of one channel: the lock counter held at 15, increments "
+                        "that wait on the link, dumps in consecutive cycles, and the most negative "
+                        "increment fields", 16)
+    channel = 5
+    exponent = 8
+    configure(case, 1 << channel, 1500, 1000, 16000, exponent,
+              p0=[0x0400_0000, 0x0080_0000, 0x0010_0000, 0x0800_0000, 0x0040_0000, 0x0400_0000],
+              q=[0x4000 << exponent, 0x4000 << exponent, 0x1000 << exponent,
+                 0x40000 << exponent, 0x2000 << exponent, 0x10000 << exponent])
+    direction = sky(rng, 1)[0]
+    configure_channel(case, channel, [q23(component) for component in direction], 0x0040_0000 << exponent,
+                      round(rng.uniform(-2.0, 2.0) * (1 << 24)))
+    start(case)
+
+    # Each increment after the first comes while the previous epoch is
+    # still processed, so the link holds it
+    spacing = 3300
+    case.increment(500, random_increment(rng, 300, 40), 0)
+    for epoch in range(16):
+        first = 1000 + spacing * epoch
+        if epoch + 1 < 16:
+            fields = random_increment(rng, 300, 40)
+            if epoch + 1 == 15:
+                fields = (-(1 << 15), -(1 << 15), -(1 << 15), -(1 << 15), -(1 << 15), -(1 << 14))
+            case.increment(first + 100, fields, (epoch + 1) % 2)
+
+        # Disabled channels first, then channel 5, one a cycle in epoch 1
+        gap = 1 if epoch == 1 else 6
+        cycle = first
+        for other in (6, 7, 8):
+            case.dump(cycle, *prompt(rng, rng.gauss(0, 0.05), 1 << 20, 1 << 14, False), other, epoch % 2)
+            cycle += gap
+        case.dump(cycle, *prompt(rng, rng.gauss(0, 0.005), 1 << 20, 1 << 14, rng.random() < 0.5),
+                  channel, epoch % 2)
+    standard_reads(case, [channel])
+    case.reads.append(km.CHAN_B_BASE + 4 * channel)
+    return case
+
+
+def case_faint():
+    rng = random.Random(1010)
+    case = Case("faint", "a state known almost exactly against a very noisy measurement, which gives "
+                         "the largest gain shift", 1)
+    channel = 27
+    configure(case, 1 << channel, 1500, 1000, 20000, 1, p0=[4, 4, 4, 4, 4, 4], q=[0, 0, 0, 0, 0, 0])
+    direction = sky(rng, 1)[0]
+    configure_channel(case, channel, [q23(component) for component in direction], (1 << 31) - 1,
+                      round(rng.uniform(-2.0, 2.0) * (1 << 24)))
+    start(case)
+    case.increment(500, random_increment(rng, 300, 40), 0)
+    case.dump(1000, *prompt(rng, 0.2, 1 << 20, 1 << 14, False), channel, 0)
+    standard_reads(case, [channel])
+    return case
+
+
+class SeedTargetModel(km.KilsythModel):
+    """Chooses each update's R so that S uses one of the given entries of
+    the reciprocal seed table, the one that needs the smallest R, and
+    records the choices."""
+
+    def __init__(self, targets):
+        super().__init__()
+        self.targets = set(targets)
+        self.choices = []
+
+    def update(self, channel, phase):
+        if self.targets:
+            base = self.variance_without_noise(channel)
+            options = [(self.variance_for_seed(base, index), index) for index in sorted(self.targets)]
+            value, index = min(option for option in options if option[0] is not None)
+            self.targets.remove(index)
+            self.chan_b[4 * channel + 3] = km.unsigned(value, 32)
+            self.choices.append((self.epoch, channel, value))
+        return super().update(channel, phase)
+
+    def variance_without_noise(self, channel):
+        row = self.measurement_row(channel)
+        pht = {}
+        for i, _, _ in row:
+            accumulator = sum(km.term(self.cov.read(i, c), h, unit) for c, h, unit in row)
+            pht[i] = km.sat32(km.rnd(accumulator, 8))
+        base = sum(km.term(pht[c], h, unit) for c, h, unit in row)
+        if base < (1 << 23):
+            raise AssertionError("seeds case: S without R is too small to steer")
+        return base
+
+    def variance_for_seed(self, base, index):
+        """R that moves S from base to the middle of the entry's range, at or
+        above base, or None where it does not fit."""
+        middle = (1 << 23) + index * (1 << 15) + (1 << 14)
+        target = middle << (base.bit_length() - 24)
+        if target < base:
+            target <<= 1
+        noise = -(-(target - base) // 256)
+        if self.exponent >= 0:
+            value = noise << self.exponent
+        else:
+            value = -(-noise // (1 << -self.exponent))
+        if not 0 <= value < (1 << 31):
+            return None
+        _, mantissa = km.normalize(base + (self.scaled_noise(value) << 8))
+        if (mantissa - (1 << 23)) >> 15 != index:
+            raise AssertionError("seeds case: R misses entry %d" % index)
+        return value
+
+
+def seed_index(update):
+    return (update["mantissa"] - (1 << 23)) >> 15
+
+
+def seeds_case(channels, variances):
+    rng = random.Random(9009)
+    case = Case("seeds", "updates steered to the reciprocal seed entries that no other case uses, "
+                         "around an epoch that the period timer starts with tag 1", 3)
+    mask = sum(1 << channel for channel in channels)
+    exponent = 6
+    configure(case, mask, 3000, 4000, 35000, exponent,
+              p0=[0x0080_0000, 0x0010_0000, 0x0004_0000, 0x0100_0000, 0x0008_0000, 0x0080_0000],
+              q=[0x800 << exponent, 0x800 << exponent, 0x200 << exponent,
+                 0x8000 << exponent, 0x400 << exponent, 0x2000 << exponent])
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel), variances[(0, channel)],
+                          round(rng.uniform(-4.0, 4.0) * (1 << 24)))
+    start(case)
+
+    case.increment(500, random_increment(rng, 300, 40), 0)
+    phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+    spread_dumps(case, rng, 1000, channels, 0, phases)
+
+    # Epoch 1 has no dumps, so the period timer starts it at 36,000
+    case.increment(37000, random_increment(rng, 300, 40), 1)
+
+    # R of every channel is written again for epoch 2
+    for position, channel in enumerate(channels):
+        case.write_at(41000 + 200 * position, km.CHAN_B_BASE + 4 * channel + 3, variances[(2, channel)])
+    case.increment(49500, random_increment(rng, 300, 40), 0)
+    phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+    spread_dumps(case, rng, 50000, channels, 0, phases)
+    standard_reads(case, channels)
+    return case
+
+
+def case_seeds(used=()):
+    """Steers the updates of epochs 0 and 2 to the seed entries missing from
+    used, found by a model run that picks each R as it goes."""
+    missing = [index for index in range(km.SEED_ENTRIES) if index not in set(used)]
+    count = max(1, -(-len(missing) // 2))
+    if count > 64:
+        raise AssertionError("seeds case: %d seed entries are too many to steer" % len(missing))
+    channels = [round(position * 63 / max(1, count - 1)) for position in range(count)]
+    default = 0x0040_0000 << 6
+    variances = {(epoch, channel): default for epoch in (0, 2) for channel in channels}
+    probe = seeds_case(channels, variances)
+    model = SeedTargetModel(missing)
+    for address, data in probe.writes:
+        model.ring_write(address, data)
+    model.run(probe.dumps, probe.increments, probe.epochs, probe.timed_writes)
+    if model.targets:
+        raise AssertionError("seeds case: no update left for seed entries %s" % sorted(model.targets))
+    for epoch, channel, value in model.choices:
+        variances[(epoch, channel)] = value
+    case = seeds_case(channels, variances)
+    case.targets = missing
+    return case
+
+
+CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
+         case_faint, case_seeds]
 
 
 # ======================================================================
@@ -392,10 +638,23 @@ def run_case(case):
     model = km.KilsythModel()
     for address, data in case.writes:
         model.ring_write(address, data)
-    model.run(case.dumps, case.increments, case.epochs)
+    model.run(case.dumps, case.increments, case.epochs, case.timed_writes)
     case.model = model
     case.expected_reads = [(address, model.ring_read(address)) for address in case.reads]
     return model
+
+
+def convention_free(case):
+    """True when the case gives the same results whether or not a saturated
+    diagonal term of a propagation counts as a clamp."""
+    other = km.KilsythModel()
+    other.vertex_counts_as_clamp = False
+    for address, data in case.writes:
+        other.ring_write(address, data)
+    other.run(case.dumps, case.increments, case.epochs, case.timed_writes)
+    reads = [(address, other.ring_read(address)) for address in case.reads]
+    return (other.commands == case.model.commands and other.state_transfers == case.model.state_transfers
+            and reads == case.expected_reads)
 
 
 def check_timing(case):
@@ -440,21 +699,39 @@ def check_timing(case):
                                 % (cycle, DEADLINE_MARGIN, record.ins_deadline))
 
     ready = 0
+    planned_ends = []
     for position, record in enumerate(records):
         arrival = record.increment_cycle if record.increment is not None else record.ins_deadline
         propagation_end = max(ready, arrival) + PLANNED_FACTOR * PLANNED_PROPAGATION
         work_start = max(propagation_end, record.close)
         ready = work_start + PLANNED_FACTOR * (PLANNED_EPOCH_FIXED + PLANNED_UPDATE * len(record.updates))
+        planned_ends.append(ready)
         following_start = records[position + 1].start if position + 1 < len(records) else following.start
         if ready > following_start:
             problems.append("epoch %d may still be processed at %d when the next starts at %d"
                             % (record.index, ready, following_start))
     case.planned_end = ready
+
+    # A ring write lands between the previous epoch's last use of a channel
+    # word and the close of the epoch that first reads it
+    write_cycles = [cycle for cycle, _, _ in case.timed_writes]
+    if write_cycles != sorted(write_cycles):
+        problems.append("ring writes out of cycle order")
+    for cycle, address, _ in case.timed_writes:
+        position = next((index for index, record in enumerate(records) if cycle < record.close), None)
+        if position is None:
+            problems.append("ring write at %d after the last epoch closed" % cycle)
+            continue
+        earliest = planned_ends[position - 1] + WRITE_MARGIN if position > 0 else 0
+        if cycle < earliest or cycle + WRITE_MARGIN > records[position].close:
+            problems.append("ring write to 0x%04X at %d is not clear of epoch %d (from %d to %d)"
+                            % (address, cycle, records[position].index, earliest,
+                               records[position].close - WRITE_MARGIN))
     if following.ins_deadline - ready < QUIET_WINDOW:
         problems.append("quiet window after the last epoch is only %d cycles" % (following.ins_deadline - ready))
 
-    if model.vertex_clamps:
-        problems.append("a propagation diagonal term saturated")
+    if model.vertex_clamps_alone and not convention_free(case):
+        problems.append("the results depend on whether a saturated diagonal term of a propagation is a clamp")
     for record in records:
         if record.message_full and not any(update.get("step") == "right" for update in record.updates):
             problems.append("epoch %d reports FULL without a right step" % record.index)
@@ -484,6 +761,8 @@ def describe(case):
                          [("STALE_DUMPS", km.REG_STALE_DUMPS), ("STALE_INS", km.REG_STALE_INS),
                           ("SKIPPED", km.REG_SKIPPED), ("BAD_S", km.REG_BAD_S),
                           ("STATUS", km.REG_STATUS)])
+    for cycle, address, data in case.timed_writes:
+        lines.append("  ring write 0x%04X = 0x%08X at %d" % (address, data, cycle))
     lines.append("  %d commands, %d state transfers, %s, planned end %d"
                  % (len(model.commands), len(model.state_transfers), counters, case.planned_end))
     lines += ["  " + note for note in case.notes]
@@ -565,11 +844,85 @@ def vertical_ratio_probe(case):
     case.vertical_ratio = (p[2] / p[0], p[2] / p[1])
 
 
+def claim_limits(case):
+    model = case.model
+    updates = [(record.index, update) for record in model.epochs for update in record.updates]
+    zero = [(epoch, update["channel"]) for epoch, update in updates if update["variance"] == 0]
+    negative = [(epoch, update["channel"]) for epoch, update in updates if update["variance"] < 0]
+    clamped = [(epoch, update["channel"], update["clamps"]) for epoch, update in updates
+               if not update["bad"] and update["clamps"]]
+    saturated = [(epoch, update["channel"]) for epoch, update in updates if update["saturated"]]
+    wanted = [
+        (zero, "an update with S = 0"),
+        (negative, "an update with S < 0"),
+        (model.counters[km.REG_BAD_S] == len(zero) + len(negative), "BAD_S counts every S <= 0"),
+        (clamped, "a sweep that clamps"),
+        (saturated, "a gather that saturates"),
+        (model.full_seen, "STATUS.FULL_SEEN"),
+        (model.line_of_sight(20) == [q23(-0.6), q23(0.3), q23(0.74)], "the new line of sight of channel 20"),
+        (model.vertex_clamp_signs == {1, -1}, "propagation diagonal terms saturated at both ends"),
+    ]
+    for ok, text in wanted:
+        if not ok:
+            raise AssertionError("limits case lacks " + text)
+
+    # The same case without the geometry writes must give other commands,
+    # so the bench sees in which epoch the new line of sight applies
+    unchanged = limits_case(0, 0)
+    unchanged.writes = case.writes
+    unchanged.timed_writes = [write for write in case.timed_writes if write[1] > km.CHAN_B_BASE + 4 * 20 + 3]
+    run_case(unchanged)
+    if unchanged.model.commands[:7] != model.commands[:7] or unchanged.model.commands[7:14] == model.commands[7:14]:
+        raise AssertionError("limits case: the geometry write does not change epoch 1 alone")
+
+    case.notes.append("S = 0 at %s, S < 0 at %s (epoch, channel)" % (zero, negative))
+    case.notes.append("clamps %s, PHt saturated at %s, %d propagation diagonal terms saturated"
+                      % (clamped, saturated, model.vertex_clamps))
+
+
+def claim_long(case):
+    model = case.model
+    locks = [km.unpack_command(word)["lock"] for word in model.commands]
+    if model.lock[5] != 15 or not locks[-1]:
+        raise AssertionError("long case: the lock counter of channel 5 does not stay at 15")
+    early = [cycle for cycle, _ in case.increments[1:]]
+    closes = [record.close for record in model.epochs]
+    if not all(closes[position] < cycle for position, cycle in enumerate(early)):
+        raise AssertionError("long case: an increment does not arrive during the previous epoch")
+    cycles = [cycle for cycle, _ in case.dumps]
+    if not any(later - earlier == 1 for earlier, later in zip(cycles, cycles[1:])):
+        raise AssertionError("long case: no dumps in consecutive cycles")
+    fields = model.epochs[15].increment
+    if fields is None or fields["dvx"] != -(1 << 23) or fields["daz"] != -(1 << 23):
+        raise AssertionError("long case: epoch 15 lacks the most negative increment")
+
+
+def claim_faint(case):
+    update = case.model.epochs[0].updates[0]
+    if update["bad"] or update["shift"] < 48:
+        raise AssertionError("faint case: the gain shift is not above 47")
+    case.notes.append("gain shift %d, n %d, z %d" % (update["shift"], update["nbits"], update["leading"]))
+
+
+def claim_seeds(case):
+    hit = {seed_index(update) for record in case.model.epochs for update in record.updates if not update["bad"]}
+    if not set(case.targets) <= hit:
+        raise AssertionError("seeds case misses seed entries %s" % sorted(set(case.targets) - hit))
+    record = case.model.epochs[1]
+    if record.start_by != "timer" or record.tag != 1 or record.arrived:
+        raise AssertionError("seeds case: epoch 1 is not started by the timer without dumps")
+    case.notes.append("seed entries steered: %d" % len(case.targets))
+
+
 CLAIMS = {
+    "long":   claim_long,
+    "faint":  claim_faint,
+    "seeds":  claim_seeds,
     "scale":  claim_scale,
     "gain":   claim_gain,
     "faults": claim_faults,
     "prop":   claim_prop,
+    "limits": claim_limits,
 }
 
 
@@ -593,22 +946,27 @@ def case_files(case):
         "cmds.hex":   records_text(model.commands, 72),
         "states.hex": records_text(model.state_transfers, 64),
         "regs.hex":   records_text([address << 32 | value for address, value in case.expected_reads], 48),
+        "writes.hex": records_text([cycle << 48 | address << 32 | data for cycle, address, data in case.timed_writes], 80),
     }
 
 
 def build(names=None):
+    """Every case is built, because the seeds case steers to the seed
+    entries that the others leave out. names selects those returned."""
     cases = []
+    used = set()
     for builder in CASES:
-        case = builder()
-        if names and case.name not in names:
-            continue
+        case = builder(used) if builder is case_seeds else builder()
         if case.name == "gain":
             vertical_ratio_probe(case)
         run_case(case)
         check_timing(case)
         if case.name in CLAIMS:
             CLAIMS[case.name](case)
-        cases.append(case)
+        used |= {seed_index(update) for record in case.model.epochs for update in record.updates
+                 if not update["bad"]}
+        if not names or case.name in names:
+            cases.append(case)
     return cases
 
 

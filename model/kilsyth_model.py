@@ -493,6 +493,9 @@ class KilsythModel:
         self.phase = "reset"
         self.full_sources = []
         self.vertex_clamps = 0
+        self.vertex_clamps_alone = 0
+        self.vertex_clamp_signs = set()
+        self.vertex_counts_as_clamp = True
         self.clamps = 0
         self.current = None
 
@@ -625,9 +628,13 @@ class KilsythModel:
         vertex = sat32(vertex_raw)
         if vertex != vertex_raw:
             self.vertex_clamps += 1
+            self.vertex_clamp_signs.add(1 if vertex_raw > 0 else -1)
+            if not full_scale(sat32(self.cov.read(a, a) + scaled(vertex))):
+                self.vertex_clamps_alone += 1
         for j in range(STATES):
             if j == a:
-                self.store(a, a, self.cov.read(a, a) + scaled(vertex), vertex != vertex_raw)
+                self.store(a, a, self.cov.read(a, a) + scaled(vertex),
+                           vertex != vertex_raw and self.vertex_counts_as_clamp)
             else:
                 self.store(a, j, self.cov.read(a, j) + scaled(row_b[j]))
         self.x[a] = sat32(self.x[a] + scaled(self.x[b]))
@@ -739,6 +746,7 @@ class KilsythModel:
             raise ArithmeticError("gain shift %d out of range" % shift)
 
         nu = self.innovation(channel, phase, row)
+        clamps_before = self.clamps
         step = self.sweep(gains, pht, shift)
         for i in range(STATES):
             self.x[i] = sat32(self.x[i] + rsh(gains[i] * nu, shift))
@@ -752,6 +760,7 @@ class KilsythModel:
             "shift":         shift,
             "innovation":    nu,
             "step":          step,
+            "clamps":        self.clamps - clamps_before,
             "exponent_after": self.exponent,
         })
         return record
@@ -823,11 +832,19 @@ class KilsythModel:
         self.feedback()
         self.epoch += 1
 
-    def run(self, dumps, increments, epochs):
+    def run(self, dumps, increments, epochs, writes=()):
         """Run a case: dumps and increments are (cycle, word) lists in
-        link order, and epochs is the number of epochs the case holds."""
+        link order, and epochs is the number of epochs the case holds.
+        writes are (cycle, address, data) ring writes made while the case
+        runs, each applied ahead of the first epoch that closes after it."""
         if not self.running:
             raise ValueError("CTRL.RUN was not written")
+
+        # Configuration registers are read ahead, so only channel words may change
+        for cycle, address, _ in writes:
+            if not CHAN_B_BASE <= address < CHAN_A_BASE + 256:
+                raise ValueError("ring write to 0x%04X at cycle %d is not a channel word" % (address, cycle))
+
         enabled = self.enabled_channels()
         records, stale, following = schedule_epochs(
             dumps, enabled,
@@ -839,7 +856,11 @@ class KilsythModel:
             self.count(REG_STALE_DUMPS)
 
         queue = list(increments)
+        pending_writes = sorted(writes)
         for record in records:
+            while pending_writes and pending_writes[0][0] < record.close:
+                _, address, data = pending_writes.pop(0)
+                self.ring_write(address, data)
             record.ins_deadline = record.close + self.config[REG_INS_DEADLINE]
             while queue and queue[0][0] < record.ins_deadline:
                 cycle, word = queue.pop(0)
@@ -857,6 +878,8 @@ class KilsythModel:
             self.epochs.append(record)
         if queue:
             raise ValueError("INS increments left after the last epoch")
+        if pending_writes:
+            raise ValueError("ring writes left after the last epoch")
         self.next_epoch = following
         following.ins_deadline = (following.start + self.config[REG_DUMP_DEADLINE]
                                   + self.config[REG_INS_DEADLINE])

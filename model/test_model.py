@@ -717,21 +717,73 @@ class TimingRuleTest(unittest.TestCase):
             gen_cases.claim_scale(case)
         with self.assertRaises(AssertionError):
             gen_cases.claim_prop(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_limits(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_long(case)
+        case.targets = list(range(km.SEED_ENTRIES))
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_seeds(case)
+
+    def test_rejects_write_near_close(self):
+        case = gen_cases.case_limits()
+        cycle, address, data = case.timed_writes[0]
+        case.timed_writes[0] = (12500, address, data)
+        case.timed_writes.sort()
+        gen_cases.run_case(case)
+        with self.assertRaises(ValueError):
+            gen_cases.check_timing(case)
+
+    def test_rejects_write_during_processing(self):
+        case = gen_cases.case_limits()
+        cycle, address, data = case.timed_writes[0]
+        case.timed_writes[0] = (4000, address, data)
+        gen_cases.run_case(case)
+        with self.assertRaises(ValueError):
+            gen_cases.check_timing(case)
+
+
+class TimedWriteTest(unittest.TestCase):
+
+    def test_write_applies_from_the_next_close(self):
+        case = gen_cases.case_limits()
+        case.timed_writes = [(9500, km.CHAN_B_BASE + 4 * 20, km.unsigned(gen_cases.q23(-0.6), 24))]
+        model = gen_cases.run_case(case)
+        self.assertEqual(model.line_of_sight(20)[0], gen_cases.q23(-0.6))
+        with self.assertRaises(ValueError):
+            started_model().run([(1000, km.pack_dump(0, 0, 0, 0))], [], 1, [(100, km.REG_CH_ENABLE_LO, 1)])
+
+    def test_seed_steering(self):
+        case = gen_cases.case_seeds(set(range(km.SEED_ENTRIES)) - {7, 200})
+        gen_cases.run_case(case)
+        gen_cases.check_timing(case)
+        gen_cases.claim_seeds(case)
+        hit = [gen_cases.seed_index(update) for record in case.model.epochs for update in record.updates]
+        self.assertEqual(sorted(hit), [7, 200])
+
+    def test_clamp_counted_in_sweep(self):
+        case = gen_cases.case_limits()
+        model = gen_cases.run_case(case)
+        clamped = [update for update in model.epochs[3].updates if not update["bad"] and update["clamps"]]
+        self.assertEqual([update["channel"] for update in clamped], [45])
+        self.assertTrue(model.epochs[3].message_full)
 
 
 # ======================================================================
 # Generated files
 # ======================================================================
 
-WIDTHS = {"config.hex": 48, "dumps.hex": 96, "ins.hex": 128, "cmds.hex": 72, "states.hex": 64, "regs.hex": 48}
+WIDTHS = {"config.hex": 48, "dumps.hex": 96, "ins.hex": 128, "cmds.hex": 72, "states.hex": 64, "regs.hex": 48,
+          "writes.hex": 80}
 
 
 class CaseFileTest(unittest.TestCase):
 
     def test_cases_are_current(self):
         folder = HERE.parent / "tests" / "cases"
-        names = sorted(case().name for case in gen_cases.CASES)
-        for case in gen_cases.build():
+        cases = gen_cases.build()
+        names = sorted(case.name for case in cases)
+        for case in cases:
             for name, text in gen_cases.case_files(case).items():
                 committed = folder / case.name / name
                 self.assertTrue(committed.exists(), "missing %s" % committed)

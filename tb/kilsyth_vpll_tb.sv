@@ -42,6 +42,7 @@ module kilsyth_vpll_tb;
   localparam int          MESSAGE_TRANSFERS  = 38;
   localparam int          MAIN_RESET_CYCLES  = 32;
   localparam int          RING_RESET_CYCLES  = 4;
+  localparam int          FORWARD_CYCLES     = 3;
   localparam real         RING_PERIOD        = 50.0;
   localparam real         RING_OFFSET        = 3.7;
   localparam int          FILE_RECORDS       = 8192;
@@ -398,6 +399,7 @@ module kilsyth_vpll_tb;
   logic [71:0]  cmd_records [$];
   logic [63:0]  state_records [$];
   logic [47:0]  reg_records [$];
+  logic [79:0]  write_records [$];
   logic [63:0]  enabled;
   int           enabled_count;
 
@@ -445,20 +447,21 @@ module kilsyth_vpll_tb;
 
   task automatic load_case(input string name);
     logic [127:0] words [$];
-    string        files [6];
-    int           widths [6];
+    string        files [7];
+    int           widths [7];
 
     case_name = name;
-    files  = '{"config", "dumps", "ins", "cmds", "states", "regs"};
-    widths = '{48, 96, 128, 72, 64, 48};
+    files  = '{"config", "dumps", "ins", "cmds", "states", "regs", "writes"};
+    widths = '{48, 96, 128, 72, 64, 48, 80};
     config_records.delete();
     dump_records.delete();
     ins_records.delete();
     cmd_records.delete();
     state_records.delete();
     reg_records.delete();
+    write_records.delete();
 
-    for (int f = 0; f < 6; f++) begin
+    for (int f = 0; f < 7; f++) begin
       load_file({case_root, "/", name, "/", files[f], ".hex"}, widths[f], words);
       foreach (words[k]) begin
         case (f)
@@ -467,7 +470,8 @@ module kilsyth_vpll_tb;
           2:       ins_records.push_back(words[k]);
           3:       cmd_records.push_back(words[k][71:0]);
           4:       state_records.push_back(words[k][63:0]);
-          default: reg_records.push_back(words[k][47:0]);
+          5:       reg_records.push_back(words[k][47:0]);
+          default: write_records.push_back(words[k][79:0]);
         endcase
       end
     end
@@ -484,9 +488,9 @@ module kilsyth_vpll_tb;
       fail("the configuration does not end with the CTRL.RUN write");
     end
 
-    note($sformatf("loaded: %0d config, %0d dumps, %0d INS, %0d commands, %0d state transfers, %0d registers, %0d channels enabled",
+    note($sformatf("loaded: %0d config, %0d dumps, %0d INS, %0d commands, %0d state transfers, %0d registers, %0d timed writes, %0d channels enabled",
                    config_records.size(), dump_records.size(), ins_records.size(), cmd_records.size(),
-                   state_records.size(), reg_records.size(), enabled_count));
+                   state_records.size(), reg_records.size(), write_records.size(), enabled_count));
   endtask
 
   // ====================================================================
@@ -504,12 +508,19 @@ module kilsyth_vpll_tb;
   bit          dump_pending;
   int          ins_next;
   bit          ins_pending;
+  int          write_next;
+  int          case_serial;
   int          cmd_count;
   int          state_count;
   int          ready_mode;
   int          cmd_chance;
   int          state_chance;
   int          window_left;
+  bit          state_hold;
+  bit          state_trickle;
+  int          cmd_hold_left;
+  bit          stall_armed;
+  int          stall_after;
 
   // Epoch bookkeeping on the command link
   longint      last_dump_cycle [2];
@@ -530,9 +541,14 @@ module kilsyth_vpll_tb;
     comparing        = 1'b0;
     cycle            = 0;
     ready_mode       = 0;
+    case_serial      = 0;
     cmd_chance       = 100;
     state_chance     = 100;
     window_left      = 0;
+    state_hold       = 1'b0;
+    state_trickle    = 1'b0;
+    cmd_hold_left    = 0;
+    stall_armed      = 1'b0;
     corr_dump_valid  = 1'b0;
     corr_dump_data   = 64'd0;
     nav_ins_valid    = 1'b0;
@@ -548,6 +564,7 @@ module kilsyth_vpll_tb;
     dump_pending       = 1'b0;
     ins_next           = 0;
     ins_pending        = 1'b0;
+    write_next         = 0;
     cmd_count          = 0;
     state_count        = 0;
     group_count        = 0;
@@ -724,6 +741,21 @@ module kilsyth_vpll_tb;
         nav_state_ready <= 1'b1;
       end
     endcase
+
+    // The hold starts once the armed number of state transfers is reached
+    if (stall_armed && state_count >= stall_after) begin
+      state_hold  = 1'b1;
+      stall_armed = 1'b0;
+    end
+    if (state_hold) begin
+      nav_state_ready <= 1'b0;
+    end else if (state_trickle) begin
+      nav_state_ready <= (draw_range(0, 99) < 10);
+    end
+    if (cmd_hold_left > 0) begin
+      corr_cmd_ready <= 1'b0;
+      cmd_hold_left--;
+    end
   end
 
   // ====================================================================
@@ -772,6 +804,10 @@ module kilsyth_vpll_tb;
                         input bit          compare,
                         input logic [31:0] mask,
                         input bit          quiet);
+    // A case's timed writes may share the ring with a test's own accesses
+    while (op_busy) begin
+      wait (!op_busy);
+    end
     op_write    = write;
     op_address  = address;
     op_data     = data;
@@ -874,6 +910,7 @@ module kilsyth_vpll_tb;
   task automatic configure_case();
     stop_case();
     clear_case_state();
+    case_serial++;
     foreach (config_records[k]) begin
       if (config_records[k][47:32] == REG_CTRL && config_records[k][0]) begin
         run_started = 1'b1;
@@ -896,6 +933,23 @@ module kilsyth_vpll_tb;
     end
   endtask
 
+  // Ring writes that the case makes while it runs, each from the cycle in
+  // its record. A write cut off by a new case is not counted.
+  initial begin
+    int serial;
+    forever begin
+      @(posedge clk);
+      if (timing && write_next < write_records.size()
+          && longint'(write_records[write_next][79:48]) <= cycle) begin
+        serial = case_serial;
+        reg_write(write_records[write_next][47:32], write_records[write_next][31:0]);
+        if (serial == case_serial) begin
+          write_next++;
+        end
+      end
+    end
+  end
+
   // Waits for every expected transfer and a quiet spell after it, then
   // reads the registers that the case lists
   task automatic finish_case();
@@ -911,7 +965,8 @@ module kilsyth_vpll_tb;
     end
 
     while (timing && (cmd_count < cmd_records.size() || state_count < state_records.size()
-                      || dump_next < dump_records.size() || ins_next < ins_records.size())
+                      || dump_next < dump_records.size() || ins_next < ins_records.size()
+                      || write_next < write_records.size())
            && cycle < last_input + 250000) begin
       @(posedge clk);
     end
@@ -923,6 +978,9 @@ module kilsyth_vpll_tb;
     end
     if (ins_next < ins_records.size()) begin
       fail($sformatf("only %0d of %0d INS increments were accepted", ins_next, ins_records.size()));
+    end
+    if (write_next < write_records.size()) begin
+      fail($sformatf("only %0d of %0d timed ring writes were made", write_next, write_records.size()));
     end
 
     repeat (200) @(posedge clk);
@@ -993,6 +1051,7 @@ module kilsyth_vpll_tb;
   localparam int TEST_RESETS     = 5;
   localparam int TEST_FIRST_ACCESS = 6;
   localparam int TEST_RESET_WRITE  = 7;
+  localparam int TEST_STATE_STALL  = 8;
 
   int    selected  = 0;
   bit    test_done = 1'b0;
@@ -1036,6 +1095,31 @@ module kilsyth_vpll_tb;
   // --------------------------------------------------------------------
   // Register map and ring protocol
   // --------------------------------------------------------------------
+  // Packets for other nodes and other operations, and bytes outside a
+  // packet, pass unchanged. The latency is checked where timed is set.
+  task automatic check_forwarding(input bit timed);
+    logic [7:0] packet [7];
+    bit         unchanged;
+    longint     latency;
+
+    for (int k = 0; k < 4; k++) begin
+      case (k)
+        0:       packet = '{8'h34, 8'h00, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44};
+        1:       packet = '{8'h50, 8'h00, 8'h04, 8'h01, 8'h02, 8'h03, 8'h04};
+        2:       packet = '{8'h5C, 8'h00, 8'h04, 8'hF1, 8'hF2, 8'hF3, 8'hF4};
+        default: packet = '{8'hF8, 8'hF0, 8'h01, 8'h01, 8'h00, 8'h00, 8'h00};
+      endcase
+      master.pass_through(packet, unchanged, latency);
+      if (!unchanged || (timed && latency != FORWARD_CYCLES)) begin
+        fail($sformatf("packet with header %h: came back unchanged %b, after %0d cycles", packet[0], unchanged, latency));
+      end
+    end
+    master.stray_byte(8'hA5, unchanged, latency);
+    if (!unchanged || (timed && latency != FORWARD_CYCLES)) begin
+      fail($sformatf("byte outside a packet: came back %b, after %0d cycles", unchanged, latency));
+    end
+  endtask
+
   task automatic check_register(input logic [15:0] address, input logic [31:0] reset_value, input logic [31:0] writable);
     reg_check(address, reset_value);
     if (writable != 32'd0) begin
@@ -1051,10 +1135,11 @@ module kilsyth_vpll_tb;
   endtask
 
   initial begin
-    logic [7:0]  packet [7];
-    bit          unchanged;
-    longint      latency;
     logic [31:0] data;
+    logic [7:0]  head [7];
+    logic [7:0]  whole [7];
+    logic [7:0]  reply [7];
+    bit          seen;
     logic [15:0] unmapped [14];
     logic [15:0] registers [20];
     logic [31:0] defaults [20];
@@ -1062,23 +1147,7 @@ module kilsyth_vpll_tb;
 
     wait (selected == TEST_REGISTERS);
     wait_main_ready();
-
-    // Packets for other nodes and other operations pass unchanged
-    for (int k = 0; k < 3; k++) begin
-      case (k)
-        0:       packet = '{8'h34, 8'h00, 8'h02, 8'h11, 8'h22, 8'h33, 8'h44};
-        1:       packet = '{8'h50, 8'h00, 8'h04, 8'h01, 8'h02, 8'h03, 8'h04};
-        default: packet = '{8'h5C, 8'h00, 8'h04, 8'hF1, 8'hF2, 8'hF3, 8'hF4};
-      endcase
-      master.pass_through(packet, unchanged, latency);
-      if (!unchanged || latency != 1) begin
-        fail($sformatf("packet with header %h: came back unchanged %b, after %0d cycles", packet[0], unchanged, latency));
-      end
-    end
-    master.stray_byte(8'hA5, unchanged, latency);
-    if (!unchanged || latency != 1) begin
-      fail($sformatf("byte outside a packet: came back %b, after %0d cycles", unchanged, latency));
-    end
+    check_forwarding(1'b0);
 
     // Ring node registers
     reg_check(REG_RING_ID, RING_ID_VALUE);
@@ -1116,6 +1185,24 @@ module kilsyth_vpll_tb;
     reg_write(REG_STATUS, 32'h0000_000F);
     reg_check(REG_STATUS, 32'd0);
 
+    // A seven-byte packet cut short by a new frame is no request. The read
+    // that cuts it is served, and a foreign packet that cuts it passes.
+    reg_write(REG_P0_POS, 32'h1111_2222);
+    head  = '{8'h58, 8'h00, 8'h10, 8'hEE, 8'hEE, 8'hEE, 8'hEE};
+    whole = '{8'h54, 8'h00, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00};
+    master.cut_packet(head, 3, whole, seen, reply);
+    if (!seen || reply[0] !== 8'h54 || reply[1] !== 8'h00 || reply[2] !== 8'h10
+        || {reply[6], reply[5], reply[4], reply[3]} !== 32'h1111_2222) begin
+      fail($sformatf("read after a cut write fragment: seen %b, reply %p", seen, reply));
+    end
+    whole = '{8'h38, 8'h00, 8'h10, 8'h12, 8'h34, 8'h56, 8'h78};
+    master.cut_packet(head, 5, whole, seen, reply);
+    if (!seen || reply !== whole) begin
+      fail($sformatf("foreign packet after a cut write fragment: seen %b, reply %p", seen, reply));
+    end
+    reg_check(REG_P0_POS, 32'h1111_2222);
+    reg_write(REG_P0_POS, 32'd0);
+
     // Addresses with no register
     unmapped = '{16'h0016, 16'h0017, 16'h001E, 16'h001F, REG_R_DEFAULT, 16'h0021, 16'h0100,
                  16'h0FFF, 16'h1100, 16'h2100, 16'h3000, 16'h8000, 16'hEFFF, 16'hF100};
@@ -1141,7 +1228,9 @@ module kilsyth_vpll_tb;
       reg_check(REG_CHAN_A + 16'(4 * m + 3), channel_pattern(m, 4));
     end
 
-    // CTRL.RUN with no channel enabled: initialization alone, no epoch
+    // CTRL.RUN with no channel enabled: initialization alone, no epoch. The
+    // exponent starts far below the range that R and Q can be scaled to.
+    reg_write(REG_INIT_EXP, 32'h0000_00C0);
     run_started = 1'b1;
     reg_write(REG_CTRL, 32'd1);
     data = 32'd0;
@@ -1158,6 +1247,7 @@ module kilsyth_vpll_tb;
     reg_write(REG_CTRL, 32'd0);
     reg_check(REG_CTRL, 32'd1, 32'd1);
     reg_check(REG_EPOCH, 32'd0);
+    reg_check(REG_EXPONENT, 32'h0000_00C0, 32'h0000_00FF);
     for (int m = 0; m < 64; m += 21) begin
       for (int w = 0; w < 3; w++) begin
         reg_check(REG_CHAN_A + 16'(4 * m + w), 32'd0);
@@ -1182,6 +1272,50 @@ module kilsyth_vpll_tb;
   // --------------------------------------------------------------------
   // Ring reset in each cycle of a register write
   // --------------------------------------------------------------------
+  // One write with a ring reset asserted phase ns after the (k + 1)-th
+  // rising edge that follows its first byte. outcome is 0 for not done, 1
+  // for done with the reply lost, and 2 for a reply.
+  task automatic cut_write(input  int          k,
+                           input  real         phase,
+                           input  logic [15:0] address,
+                           input  logic [31:0] new_value,
+                           inout  logic [31:0] old_value,
+                           output int          outcome);
+    logic [1:0]  status;
+    logic [31:0] data;
+    bit          replied;
+
+    start_ring_reset(k, 1'b1, RING_RESET_CYCLES, phase);
+    ring_access(1'b1, address, new_value, status, data, replied);
+    wait_resets();
+    repeat (8) @(posedge ring_clk);
+
+    reg_read(address, data);
+    outcome = 0;
+    if (replied) begin
+      outcome = 2;
+      if (status !== STATUS_OK || data !== new_value) begin
+        fail($sformatf("ring reset after a whole write: status %0d, register holds %h, not %h", status, data, new_value));
+      end
+      note($sformatf("ring reset in cycle %0d falls after the reply: sweep over %0d cycles ends", k, k));
+    end else if (data === new_value) begin
+      outcome = 1;
+    end else if (data !== old_value) begin
+      fail($sformatf("ring reset in cycle %0d of a write: register holds %h, neither the old %h nor the new %h",
+                     k, data, old_value, new_value));
+    end
+    if (!replied) begin
+      note($sformatf("ring reset in cycle %0d, %0.1f ns after the edge: write %s", k, phase,
+                     data === new_value ? "done, reply lost" : "not done"));
+    end
+
+    // A late repeat of the interrupted write would overwrite this one
+    old_value = ~new_value;
+    reg_write(address, old_value);
+    repeat (20) @(posedge ring_clk);
+    reg_check(address, old_value);
+  endtask
+
   initial begin
     logic [1:0]  status;
     logic [31:0] data;
@@ -1189,8 +1323,9 @@ module kilsyth_vpll_tb;
     logic [31:0] new_value;
     bit          replied;
     logic [15:0] address;
-    int          done_count;
-    int          lost_count;
+    int          counts [3];
+    int          outcome;
+    int          first_done;
     real         phase;
 
     wait (selected == TEST_RING_RESET);
@@ -1204,54 +1339,51 @@ module kilsyth_vpll_tb;
     // byte is driven. The sweep ends at the first reset that falls after
     // the whole reply has come back. A register is written first, then a
     // channel memory word, which waits for a free memory port.
-    done_count = 0;
-    lost_count = 0;
+    counts     = '{0, 0, 0};
+    first_done = -1;
     for (int pass = 0; pass < 2; pass++) begin
       phase     = (pass == 0) ? 0.23 * RING_PERIOD : 0.71 * RING_PERIOD;
       address   = (pass == 0) ? REG_P0_POS : REG_CHAN_B + 16'd7;
       old_value = 32'h0101_0101;
-      replied   = 1'b0;
-      for (int k = 0; k < 80 && !replied; k++) begin
+      outcome   = 0;
+      for (int k = 0; k < 80 && outcome != 2; k++) begin
         new_value = {8'(2 * k + 64 * pass + 2), 8'(2 * k + 64 * pass + 3), 8'(k + 64), 8'(k + 128)};
-        start_ring_reset(k, 1'b1, RING_RESET_CYCLES, phase);
-        ring_access(1'b1, address, new_value, status, data, replied);
-        wait_resets();
-        repeat (8) @(posedge ring_clk);
-
-        reg_read(address, data);
-        if (replied) begin
-          if (status !== STATUS_OK || data !== new_value) begin
-            fail($sformatf("ring reset after a whole write: status %0d, register holds %h, not %h", status, data, new_value));
-          end
-          note($sformatf("ring reset in cycle %0d falls after the reply: sweep over %0d cycles ends", k, k));
-        end else if (data === new_value) begin
-          done_count++;
-        end else if (data === old_value) begin
-          lost_count++;
-        end else begin
-          fail($sformatf("ring reset in cycle %0d of a write: register holds %h, neither the old %h nor the new %h",
-                         k, data, old_value, new_value));
+        cut_write(k, phase, address, new_value, old_value, outcome);
+        counts[outcome]++;
+        if (pass == 0 && outcome == 1 && first_done < 0) begin
+          first_done = k;
         end
-        if (!replied) begin
-          note($sformatf("ring reset in cycle %0d, %0.1f ns after the edge: write %s", k, phase,
-                         data === new_value ? "done, reply lost" : "not done"));
-        end
-
-        // A late repeat of the interrupted write would overwrite this one
-        old_value = ~new_value;
-        reg_write(address, old_value);
-        repeat (20) @(posedge ring_clk);
-        reg_check(address, old_value);
       end
-      if (!replied) begin
+      if (outcome != 2) begin
         fail("the ring reset sweep never reached the end of the transfer");
       end
     end
 
-    // A long ring reset over the request and its acknowledge
+    // The register write again, with the reset stepped in 1 ns over the
+    // edge that raises the request, so that some reset lands while the
+    // main side has seen the request for a single clk cycle
+    if (first_done < 0) begin
+      fail("no ring reset left a register write done");
+    end else begin
+      old_value = 32'h0101_0101;
+      reg_write(REG_P0_POS, old_value);
+      for (int step = 0; step < 12; step++) begin
+        new_value = {8'(first_done), 8'(step), 8'hC3, 8'h5A};
+        cut_write(first_done, 0.5 + step, REG_P0_POS, new_value, old_value, outcome);
+        counts[outcome]++;
+        if (outcome == 2) begin
+          fail($sformatf("ring reset %0.1f ns into cycle %0d of a write: the reply came back", 0.5 + step, first_done));
+        end
+      end
+    end
+
+    // A long ring reset over the request and its acknowledge, which must
+    // set MAIN_RESET again
+    reg_write(REG_RING_STATUS, 32'h0000_0001);
+    reg_check(REG_RING_STATUS, 32'd0);
     old_value = 32'h0202_0202;
     reg_write(REG_P0_POS, old_value);
-    start_ring_reset(7, 1'b1, 40, 0.5 * RING_PERIOD);
+    start_ring_reset(first_done, 1'b1, 40, 0.5 * RING_PERIOD);
     ring_access(1'b1, REG_P0_POS, 32'h0303_0303, status, data, replied);
     wait_resets();
     repeat (8) @(posedge ring_clk);
@@ -1262,8 +1394,9 @@ module kilsyth_vpll_tb;
 
     reg_check(REG_P0_VEL, 32'h0BAD_F00D);
     reg_check(REG_RING_ID, RING_ID_VALUE);
-    note($sformatf("ring reset during a write: %0d done with reply lost, %0d not done", done_count, lost_count));
-    if (done_count == 0 || lost_count == 0) begin
+    reg_check(REG_RING_STATUS, 32'h0000_0001);
+    note($sformatf("ring reset during a write: %0d done with reply lost, %0d not done", counts[1], counts[0]));
+    if (counts[1] == 0 || counts[0] == 0) begin
       fail("the sweep did not reach both outcomes, so it did not cover the handshake");
     end
     test_done = 1'b1;
@@ -1335,9 +1468,9 @@ module kilsyth_vpll_tb;
     reg_check(REG_CH_ENABLE_LO, enabled[31:0]);
     reg_check(REG_RING_ID, RING_ID_VALUE);
 
-    // A ring reset may leave MAIN_RESET either way, but writing one clears it
-    reg_read(REG_RING_STATUS, data);
-    note($sformatf("RING_STATUS after a ring reset alone: %h", data));
+    // A ring reset sets MAIN_RESET, because the node could not watch the
+    // main domain meanwhile
+    reg_check(REG_RING_STATUS, 32'h0000_0001);
     reg_write(REG_RING_STATUS, 32'h0000_0001);
     reg_check(REG_RING_STATUS, 32'd0);
     case_step(CASE_FINISH);
@@ -1366,7 +1499,7 @@ module kilsyth_vpll_tb;
 
     wait (reset_step == 3);
     reg_write(REG_CHAN_B + 16'd3, 32'h7700_0000);
-    start_main_reset(0, 1'b0, 400, 0.21 * clk_period);
+    start_main_reset(0, 1'b0, 800, 0.21 * clk_period);
     repeat (10) @(posedge ring_clk);
     reg_check(REG_RING_STATUS, 32'h0000_0003);
     reg_write(REG_INIT_EXP, 32'h0000_0011, STATUS_RESET);
@@ -1379,6 +1512,22 @@ module kilsyth_vpll_tb;
     wait_main_ready();
     reg_check(REG_INIT_EXP, 32'd0);
     reg_check(REG_CHAN_B + 16'd3, 32'h7700_0000);
+
+    // A main reset in shift mode, where test_mode bypasses the synchronizers
+    reg_write(REG_RING_STATUS, 32'h0000_0001);
+    reg_check(REG_RING_STATUS, 32'd0);
+    reg_write(REG_INIT_EXP, 32'h0000_0011);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    main_reset(MAIN_RESET_CYCLES, 0.61 * clk_period);
+    repeat (4) @(posedge ring_clk);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    wait_main_ready();
+    reg_check(REG_RING_STATUS, 32'h0000_0001);
+    reg_write(REG_RING_STATUS, 32'h0000_0001);
+    check_main_defaults();
+    reg_check(REG_INIT_EXP, 32'd0);
     reset_step = 4;
   end
 
@@ -1426,53 +1575,88 @@ module kilsyth_vpll_tb;
   // --------------------------------------------------------------------
   // Main reset in each clk cycle of a channel memory write
   // --------------------------------------------------------------------
-  // The write must be answered, and ERR_RESET must leave the word as it
-  // was. The word survives the reset, because memories are not cleared.
+  // Memories are not cleared by the reset, so the word shows what was done.
+  // As the reset moves later, the outcome may only advance through the
+  // order below: made before the reset (OK), refused and not written
+  // (ERR_RESET, old word), refused after the write (ERR_RESET, new word),
+  // and made after the acknowledge (OK). Neighbouring words must not change.
+  localparam int WRITE_BEFORE  = 0;
+  localparam int WRITE_REFUSED = 1;
+  localparam int WRITE_STANDS  = 2;
+  localparam int WRITE_AFTER   = 3;
+
   initial begin
     logic [1:0]  status;
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
+    logic [15:0] address;
+    logic [15:0] neighbours [3];
     bit          replied;
-    int          made;
-    int          refused;
+    int          outcome;
+    int          reached;
+    int          counts [4];
+    string       names [4];
 
     wait (selected == TEST_RESET_WRITE);
     wait_main_ready();
+    address    = REG_CHAN_B + 16'd3;
+    neighbours = '{REG_CHAN_B + 16'd2, REG_CHAN_B + 16'd7, REG_CHAN_A + 16'd3};
+    names      = '{"made before the reset", "refused, word unchanged", "refused, write stands",
+                   "made after the acknowledge"};
+    foreach (neighbours[n]) begin
+      reg_write(neighbours[n], channel_pattern(n, 3));
+    end
     old_value = 32'h7700_0000;
-    reg_write(REG_CHAN_B + 16'd3, old_value);
-    made    = 0;
-    refused = 0;
+    reg_write(address, old_value);
+    reached = WRITE_BEFORE;
+    counts  = '{0, 0, 0, 0};
     for (int k = 0; k < 110; k++) begin
       new_value = 32'h5500_0000 + 32'(k);
       start_main_reset(k, 1'b1, MAIN_RESET_CYCLES, 0.17 * clk_period);
-      ring_access(1'b1, REG_CHAN_B + 16'd3, new_value, status, data, replied);
+      ring_access(1'b1, address, new_value, status, data, replied);
       wait_resets();
       wait_main_ready();
-      reg_read(REG_CHAN_B + 16'd3, data);
+      reg_read(address, data);
+
+      outcome = -1;
       if (!replied) begin
         fail($sformatf("write with a main reset %0d clk cycles after its first byte: no reply", k));
-      end else if (status == STATUS_OK) begin
-        made++;
-        if (data !== new_value) begin
-          fail($sformatf("write with a main reset %0d clk cycles after its first byte: OK, but the word holds %h, not %h",
-                         k, data, new_value));
-        end
-      end else if (status == STATUS_RESET) begin
-        refused++;
-        if (data !== old_value) begin
-          fail($sformatf("write with a main reset %0d clk cycles after its first byte: ERR_RESET, but the word holds %h, not %h",
-                         k, data, old_value));
-        end
+      end else if (status == STATUS_OK && data === new_value) begin
+        outcome = (reached == WRITE_BEFORE) ? WRITE_BEFORE : WRITE_AFTER;
+      end else if (status == STATUS_RESET && data === old_value) begin
+        outcome = WRITE_REFUSED;
+      end else if (status == STATUS_RESET && data === new_value) begin
+        outcome = WRITE_STANDS;
       end else begin
-        fail($sformatf("write with a main reset %0d clk cycles after its first byte: status %0d", k, status));
+        fail($sformatf("write with a main reset %0d clk cycles after its first byte: status %0d, word %h (old %h, new %h)",
+                       k, status, data, old_value, new_value));
       end
+
+      if (outcome >= 0) begin
+        if (outcome < reached) begin
+          fail($sformatf("write with a main reset %0d clk cycles after its first byte: %s after an earlier reset gave %s",
+                         k, names[outcome], names[reached]));
+        end else begin
+          if (outcome != reached) begin
+            note($sformatf("main reset %0d clk cycles after the first byte: %s", k, names[outcome]));
+          end
+          reached = outcome;
+        end
+        counts[outcome]++;
+      end
+
       old_value = 32'h7700_0000 + 32'(k);
-      reg_write(REG_CHAN_B + 16'd3, old_value);
+      reg_write(address, old_value);
     end
-    note($sformatf("main reset during a channel memory write: %0d made, %0d refused", made, refused));
-    if (made == 0 || refused == 0) begin
-      fail("the main reset sweep did not reach both outcomes");
+
+    foreach (neighbours[n]) begin
+      reg_check(neighbours[n], channel_pattern(n, 3), n == 0 ? 32'h00FF_FFFF : '1);
+    end
+    note($sformatf("main reset during a channel memory write: %0d, %0d, %0d, %0d in order",
+                   counts[WRITE_BEFORE], counts[WRITE_REFUSED], counts[WRITE_STANDS], counts[WRITE_AFTER]));
+    if (counts[WRITE_REFUSED] == 0 || counts[WRITE_AFTER] == 0) begin
+      fail("the main reset sweep did not reach both a refused write and one made after the acknowledge");
     end
     test_done = 1'b1;
   end
@@ -1484,6 +1668,7 @@ module kilsyth_vpll_tb;
     wait (selected == TEST_FIRST_ACCESS);
     if (!$value$plusargs("case=%s", reset_case)) reset_case = default_cases;
     wait_main_ready();
+    check_forwarding(1'b1);
     start_case(reset_case);
     wait_commands(enabled_count / 4);
 
@@ -1505,7 +1690,111 @@ module kilsyth_vpll_tb;
     reg_check(REG_RING_ID, RING_ID_VALUE);
     ring_reset(RING_RESET_CYCLES, 0.77 * RING_PERIOD);
     reg_check(REG_CH_ENABLE_LO, enabled[31:0]);
+    ring_reset(RING_RESET_CYCLES, 0.41 * RING_PERIOD);
+    check_forwarding(1'b1);
     stop_case();
+    test_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------
+  // A state message stalled across the next epoch
+  // --------------------------------------------------------------------
+  // nav_state_ready is held low after 10 transfers of epoch 0's message
+  // until epoch 1 has sent its commands, and on until epoch 2 has closed.
+  // The rest of the message then trickles out while epoch 2 uses u_state.
+  // Epoch 1's message must be skipped, epoch 0's must finish unmixed, and
+  // epoch 2's follows normally. A command held back in epoch 2 then keeps
+  // the channel memories busy under two ring reads.
+  localparam int STALL_AFTER = 10;
+  localparam int STALL_GRACE = 400;
+  localparam int CMD_HOLD    = 1000;
+
+  // Last configured value of a channel word
+  function automatic logic [31:0] configured(input logic [15:0] address);
+    logic [31:0] value;
+    value = 'x;
+    foreach (config_records[k]) begin
+      if (config_records[k][47:32] == address) value = config_records[k][31:0];
+    end
+    return value;
+  endfunction
+
+  initial begin
+    string       stall_case;
+    logic [31:0] data;
+    int          waited;
+
+    wait (selected == TEST_STATE_STALL);
+    if (!$value$plusargs("case=%s", stall_case)) stall_case = "scale";
+    wait_main_ready();
+    start_case(stall_case);
+    if (state_records.size() < 3 * MESSAGE_TRANSFERS) begin
+      fail("the stall needs a case of three epochs or more");
+    end
+
+    // Epoch 1's message leaves the expected stream, and STATUS gains MSG_SKIPPED
+    for (int k = 0; k < MESSAGE_TRANSFERS; k++) begin
+      state_records.delete(MESSAGE_TRANSFERS);
+    end
+    foreach (reg_records[k]) begin
+      if (reg_records[k][47:32] == REG_STATUS) reg_records[k][2] = 1'b1;
+    end
+    stall_after = STALL_AFTER;
+    stall_armed = 1'b1;
+
+    waited = 0;
+    while (!state_hold && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!state_hold) begin
+      fail($sformatf("epoch 0's message did not reach %0d transfers", STALL_AFTER));
+    end
+    wait_commands(2 * enabled_count);
+    repeat (STALL_GRACE) @(posedge clk);
+    if (state_count != STALL_AFTER) begin
+      fail($sformatf("%0d state transfers while nav_state_ready was low", state_count - STALL_AFTER));
+    end
+    reg_read(REG_STATUS, data);
+    if (data[2] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h with epoch 0's message stalled and epoch 1 done: MSG_SKIPPED is clear", data));
+    end
+    waited = 0;
+    while ((ins_next < 3 || dump_next < dump_records.size()) && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ins_next < 3 || dump_next < dump_records.size()) begin
+      fail("epoch 2's increment and dumps were not taken while the state link was held");
+    end
+    note($sformatf("state link released in cycle %0d, after epoch 1's %0d commands and epoch 2's close",
+                   cycle, enabled_count));
+    state_trickle = 1'b1;
+    state_hold    = 1'b0;
+
+    // Nothing but the rest of epoch 0's message until epoch 2 sends commands
+    waited = 0;
+    while (cmd_count == 2 * enabled_count && waited < 400000) begin
+      @(posedge clk);
+      if (state_count >= MESSAGE_TRANSFERS) state_trickle = 1'b0;
+      waited++;
+    end
+    state_trickle = 1'b0;
+    if (state_count != MESSAGE_TRANSFERS) begin
+      fail($sformatf("%0d state transfers before epoch 2's first command, expected the %0d of epoch 0",
+                     state_count, MESSAGE_TRANSFERS));
+    end
+
+    // Channel words read while a command waits for corr_cmd_ready
+    for (int m = 0; m < 64; m++) begin
+      if (enabled[m]) begin
+        cmd_hold_left = CMD_HOLD;
+        reg_check(REG_CHAN_A + 16'(4 * m + 3), configured(REG_CHAN_A + 16'(4 * m + 3)));
+        reg_check(REG_CHAN_B + 16'(4 * m + 3), configured(REG_CHAN_B + 16'(4 * m + 3)));
+        break;
+      end
+    end
+    case_step(CASE_FINISH);
     test_done = 1'b1;
   end
 
@@ -1532,7 +1821,7 @@ module kilsyth_vpll_tb;
     case (test_name)
       "workload": selected = TEST_WORKLOAD;
       "cases": begin
-        default_cases = "scale,gain,prop,faults,innovation";
+        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds";
         selected      = TEST_CASES;
       end
       "ready_toggle": begin
@@ -1556,6 +1845,7 @@ module kilsyth_vpll_tb;
         selected      = TEST_RESETS;
       end
       "reset_write": selected = TEST_RESET_WRITE;
+      "state_stall": selected = TEST_STATE_STALL;
       "first_access": begin
         default_cases = "faults";
         selected      = TEST_FIRST_ACCESS;

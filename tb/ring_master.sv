@@ -21,6 +21,7 @@ module ring_master (
   localparam logic [1:0] OP_WRITE     = 2'b10;
   localparam int         PACKET_BYTES = 7;
   localparam int         REPLY_WAIT   = 400;
+  localparam int         RESET_GRACE  = 40;
 
   // ====================================================================
   // Ring cycle count and packet capture
@@ -37,6 +38,7 @@ module ring_master (
   int          truncated;
   int          unknown_outputs;
   bit          checking;
+  bit          cut_by_reset;
 
   initial begin
     ring_in_data    = 8'd0;
@@ -57,6 +59,7 @@ module ring_master (
 
     if (!ring_rst_n) begin
       partial_count = 0;
+      cut_by_reset  = 1'b1;
     end else begin
       // Data bytes may carry memory bits that were never written
       if (checking && $isunknown(ring_out_frame)) begin
@@ -89,7 +92,9 @@ module ring_master (
   // ====================================================================
   // One process sends every packet, so that the access code is built once
   // however many callers it has.
-  logic [7:0] job_bytes [PACKET_BYTES];
+  logic [7:0] job_bytes [2 * PACKET_BYTES];
+  bit         job_frames [2 * PACKET_BYTES];
+  int         job_length;
   bit         job_busy = 1'b0;
   bit         job_stray;
   packet_t    job_reply;
@@ -108,30 +113,41 @@ module ring_master (
     end
   end
 
-  // Sends the packet and waits for the next one to come round, for at
+  // Sends the bytes and waits for the next packet to come round, for at
   // most REPLY_WAIT cycles
   task automatic send_packet();
     longint start_cycle;
     int     waited;
+    int     reset_left;
 
     received.delete();
+    cut_by_reset = 1'b0;
     @(negedge ring_clk);
     #1;
     start_cycle = cycle;
-    for (int k = 0; k < PACKET_BYTES; k++) begin
+    for (int k = 0; k < job_length; k++) begin
       ring_in_data  = job_bytes[k];
-      ring_in_frame = (k == 0);
+      ring_in_frame = job_frames[k];
       @(negedge ring_clk);
       #1;
     end
     ring_in_data  = 8'd0;
     ring_in_frame = 1'b0;
 
-    waited   = 0;
-    job_seen = 1'b0;
-    while (waited < REPLY_WAIT && received.size() == 0) begin
+    // A ring reset after the first byte leaves the node without the
+    // packet, so the wait ends RESET_GRACE cycles after the reset ends
+    waited     = 0;
+    job_seen   = 1'b0;
+    reset_left = -1;
+    while (waited < REPLY_WAIT && received.size() == 0 && reset_left != 0) begin
       @(posedge ring_clk);
       waited++;
+      if (!ring_rst_n || cut_by_reset) begin
+        reset_left = RESET_GRACE;
+      end else if (reset_left > 0) begin
+        reset_left--;
+      end
+      cut_by_reset = 1'b0;
     end
     if (received.size() != 0) begin
       job_reply   = received.pop_front();
@@ -161,7 +177,14 @@ module ring_master (
     end
   endtask
 
+  // A whole packet, the usual job
   task automatic run_job();
+    if (!job_stray) begin
+      job_length = PACKET_BYTES;
+      for (int k = 0; k < PACKET_BYTES; k++) begin
+        job_frames[k] = (k == 0);
+      end
+    end
     job_busy = 1'b1;
     wait (!job_busy);
   endtask
@@ -211,7 +234,9 @@ module ring_master (
   task automatic pass_through(input  logic [7:0] bytes [PACKET_BYTES],
                               output bit         unchanged,
                               output longint     latency);
-    job_bytes = bytes;
+    for (int k = 0; k < PACKET_BYTES; k++) begin
+      job_bytes[k] = bytes[k];
+    end
     job_stray = 1'b0;
     run_job();
     unchanged = job_seen;
@@ -222,6 +247,31 @@ module ring_master (
           unchanged = 1'b0;
         end
       end
+    end
+  endtask
+
+  // A fragment of head bytes cut short by a whole packet that starts in
+  // the next cycle. The first packet seen at ring_out is returned.
+  task automatic cut_packet(input  logic [7:0] head [PACKET_BYTES],
+                            input  int         head_length,
+                            input  logic [7:0] bytes [PACKET_BYTES],
+                            output bit         seen,
+                            output logic [7:0] reply [PACKET_BYTES]);
+    for (int k = 0; k < head_length; k++) begin
+      job_bytes[k]  = head[k];
+      job_frames[k] = (k == 0);
+    end
+    for (int k = 0; k < PACKET_BYTES; k++) begin
+      job_bytes[head_length + k]  = bytes[k];
+      job_frames[head_length + k] = (k == 0);
+    end
+    job_length = head_length + PACKET_BYTES;
+    job_stray  = 1'b0;
+    job_busy   = 1'b1;
+    wait (!job_busy);
+    seen = job_seen;
+    for (int k = 0; k < PACKET_BYTES; k++) begin
+      reply[k] = job_seen ? job_reply.bytes[k] : 8'hxx;
     end
   endtask
 

@@ -1,0 +1,144 @@
+# ======================================================================
+# Makefile  Build, check and sign off kilsyth_vpll
+# ======================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.ONESHELL:
+.DEFAULT_GOAL := synth
+
+DESIGN        := kilsyth_vpll
+BUILD         := build
+OUT           := $(BUILD)/$(DESIGN)
+LANES         ?= 6
+THREADS       ?= 2
+
+CONFIG        := signoff/$(DESIGN).toml
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+FUNC_SDC      := flow/constraints/func.sdc
+SHIFT_SDC     := flow/constraints/shift.sdc
+SDC_FILES     := $(FUNC_SDC) $(SHIFT_SDC) flow/constraints/common.sdc
+
+CELL_LIBERTY  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_KIT      := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS    := $(OUT)/sram
+SRAM_LEFS     := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
+SRAM_LIBERTY  := $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+
+SYNTH_DIR     := $(OUT)/synth
+NETLIST       := $(SYNTH_DIR)/synth.v
+
+.PHONY: FORCE
+
+# $(call stage_signature,STAGE,FILES,WORDS) keeps OUT/STAGE.sig, the sha256
+# of the files and the words. The file is replaced only when that content
+# changes, so a stage that depends on it is redone for a change of content,
+# not of date.
+define stage_signature
+$(OUT)/$(1).sig: FORCE
+	@mkdir -p $$(@D)
+	{ sha256sum $(2); printf '%s\n' $(3); } > $$@.new
+	if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+include tools/tools.mk
+
+# ======================================================================
+# Layout flow
+# ======================================================================
+# flow/flow.mk takes the netlist, the SDC and the SRAM views from here and
+# adds the stages floorplan, pdn, place, cts, route, final and gds.
+LAYOUT_DIR    := $(OUT)
+SRAM_STAMP    := $(SRAM_LEFS) $(SRAM_LIBERTY)
+CI_STAGE      := route
+PLACED_DEF    := $(OUT)/place/place.def
+
+-include flow/flow.mk
+
+# ======================================================================
+# SRAM views
+# ======================================================================
+SRAM_SOURCES  := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(macro).lef)
+$(eval $(call stage_signature,sram,flow/sram_views.py $(SRAM_SOURCES)))
+
+.PHONY: sram
+sram: $(SRAM_LEFS) $(SRAM_LIBERTY)
+
+$(SRAM_LEFS) $(SRAM_LIBERTY) &: $(OUT)/sram.sig
+	python3 flow/sram_views.py $(SRAM_VIEWS)
+	touch $(SRAM_LEFS) $(SRAM_LIBERTY)
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+SYNTH_INPUTS  := $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(SDC_FILES) $(SRAM_LEFS) $(SRAM_LIBERTY)
+$(eval $(call stage_signature,synth,$(SYNTH_INPUTS),LANES=$(LANES) $(SYNTHESIS_VERSION)))
+$(OUT)/synth.sig: $(SRAM_LEFS) $(SRAM_LIBERTY)
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(NETLIST): $(OUT)/synth.sig
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	start=$$(date +%s)
+	$(call synthesize,$(SYNTH_DIR),$(LANES),$(SRAM_VIEWS),$(FUNC_SDC),$(RTL_FILES)) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	echo "synthesis: LANES=$(LANES), $$(sed -n 's/^cells //p' $(SYNTH_DIR)/results.txt) cells," \
+	     "$$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/summary.txt
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+.PHONY: equiv
+equiv: $(NETLIST)
+	$(call prove_equivalence,$(OUT)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(LANES),$(CELL_LIBERTY) $(SRAM_LIBERTY),$(RTL_FILES))
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+CI_CHECKS     := lock,design,bench,mutants
+
+.PHONY: signoff-ci early signoff
+signoff-ci: sram
+	signoff run $(CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff-ci
+
+# On the placed design where the flow has placed it, else on the netlist
+early: sram
+	input=$(NETLIST)
+	if [[ -f $(PLACED_DEF) ]]; then input=$(PLACED_DEF); fi
+	signoff run $(CONFIG) -j $(THREADS) --early $$input --out $(BUILD)/signoff-early
+
+signoff: gds
+	signoff run $(CONFIG) -j $(THREADS)
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+VIEWS_DIR     := $(OUT)/views
+
+.PHONY: views
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/views.log; exit 1; }
+	cp $(OUT)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(SDC_FILES) $(VIEWS_DIR)/
+
+# ======================================================================
+# CI
+# ======================================================================
+.PHONY: ci
+ci:
+	test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the layout flow can't run"; exit 1; }
+	$(MAKE) signoff-ci
+	$(MAKE) synth
+	$(MAKE) $(CI_STAGE)
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) equiv
+
+.PHONY: clean
+clean:
+	rm -rf $(OUT) $(BUILD)/signoff-ci $(BUILD)/signoff-early

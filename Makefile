@@ -44,6 +44,7 @@ $(OUT)/$(1).sig: FORCE
 endef
 
 include tools/tools.mk
+include tools/simulation.mk
 
 # ======================================================================
 # Layout flow
@@ -133,10 +134,12 @@ views: gds
 ci:
 	test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the layout flow can't run"; exit 1; }
 	$(MAKE) signoff-ci
+	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) $(CI_STAGE)
 	$(MAKE) early
 	$(MAKE) floorplan-check
+	$(MAKE) scan-shift
 	$(MAKE) equiv
 
 .PHONY: clean

@@ -77,9 +77,13 @@ set_port_budget $clk_outside  $nav_budget  nav_*
 set_port_budget $ring_outside $ring_budget ring_in_*
 set_port_budget $ring_outside $ring_budget ring_out_*
 
-# Test ports: sixteen chains run on clk and one on ring_clk
-set_port_budget $clk_outside  $scan_budget scan_*
-set_port_budget $ring_outside $scan_budget scan_* -add_delay
+# Test ports: chains 0 to 15 run on clk, chain 16 on ring_clk
+set clk_scan_ports {scan_en test_mode}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend clk_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_port_budget $clk_outside  $scan_budget $clk_scan_ports
+set_port_budget $ring_outside $scan_budget {scan_in[16] scan_out[16]}
 
 # ======================================================================
 # Resets

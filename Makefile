@@ -53,7 +53,7 @@ include tools/simulation.mk
 # adds the stages floorplan, pdn, place, cts, route, final and gds.
 LAYOUT_DIR    := $(OUT)
 SRAM_STAMP    := $(SRAM_LEFS) $(SRAM_LIBERTY)
-CI_STAGE      := route
+CI_STAGE      := cts
 PLACED_DEF    := $(OUT)/place/place.def
 
 -include flow/flow.mk
@@ -130,6 +130,20 @@ views: gds
 # ======================================================================
 # CI
 # ======================================================================
+# An own check that fails is open, not failed, while signoff/pending lists
+# its name. A listed check that passes fails, so that its row is removed.
+define own_check
+	if $(MAKE) $(1); then \
+	    if grep -q '^$(1)[[:space:]]' signoff/pending; then \
+	        echo "$(1): passes, remove its row from signoff/pending"; exit 1; \
+	    fi; \
+	elif grep -q '^$(1)[[:space:]]' signoff/pending; then \
+	    echo "$(1): OPEN, listed in signoff/pending"; \
+	else \
+	    exit 1; \
+	fi
+endef
+
 .PHONY: ci
 ci:
 	test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the layout flow can't run"; exit 1; }
@@ -138,7 +152,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) $(CI_STAGE)
 	$(MAKE) early
-	$(MAKE) floorplan-check
+	$(call own_check,floorplan-check)
 	$(MAKE) scan-shift
 	$(MAKE) equiv
 

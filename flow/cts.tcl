@@ -1,0 +1,126 @@
+# ======================================================================
+# cts.tcl  Clock trees, SRAM clock pins and timing repair
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage place
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers around them. Their clock pins are taken off
+# here and joined to the leaf of their own read capture registers once
+# the tree stands, so that the read path, which starts after the falling
+# edge, sees no skew.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend sram_clock_pins [list $inst $pin [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+# clk enters on the south edge and is carried to a root buffer in the
+# middle of the die, from which its tree spreads. ring_clk has a tree of
+# its own from its pin.
+set die [$block getDieArea]
+set centre [list [expr {[$die xCenter] / double($dbu)}] [expr {[$die yCenter] / double($dbu)}]]
+set clock_root [insert_buffer -buffer_cell $clock_root_buffer -net clk -location $centre \
+    -buffer_name clk_root -net_name clk_root]
+set_dont_touch $clock_root
+detailed_placement
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
+
+# Each SRAM clock pin joins the leaf that clocks most of the registers
+# fed straight from its read data pins.
+proc capture_leaf {inst} {
+    set leaves {}
+    foreach iterm [$inst getITerms] {
+        if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            set clock [$flop findITerm CLK]
+            if {$load eq $iterm || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+                continue
+            }
+            dict incr leaves [[$clock getNet] getName]
+        }
+    }
+    set best ""
+    set most 0
+    dict for {net count} $leaves {
+        if {$count > $most} {
+            set best $net
+            set most $count
+        }
+    }
+    return $best
+}
+
+set sram_report {}
+foreach entry $sram_clock_pins {
+    lassign $entry inst pin original
+    set leaf [capture_leaf $inst]
+    if {$leaf eq ""} {
+        set leaf $original
+    }
+    [$inst findITerm $pin] connect [$block findNet $leaf]
+    lappend sram_report [format "%-60s %-5s %s" [$inst getName] $pin $leaf]
+}
+
+# ----------------------------------------------------------------------
+# Timing with the tree
+# ----------------------------------------------------------------------
+# Port delays follow the mean clock arrival once the tree is built, so
+# the constraints are read again.
+set clock_tree_built 1
+foreach {mode sdc} $flow_modes {
+    read_sdc -mode $mode $sdc
+}
+set_mode [lindex $flow_modes 0]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------
+# Clock reports
+# ----------------------------------------------------------------------
+set reports [file join [stage_dir cts] reports]
+file mkdir $reports
+write_text [file join $reports sram_clocks.rpt] [join $sram_report "\n"]
+with_output_to_variable clocks {
+    foreach corner [dict keys $corner_libs] {
+        set scene [lindex $flow_modes 0]_$corner
+        puts "clock latency and skew, $scene"
+        report_clock_latency -scenes $scene -digits 3
+        report_clock_skew -scenes $scene -digits 3
+        report_clock_skew -hold -scenes $scene -digits 3
+    }
+}
+write_text [file join $reports clocks.rpt] $clocks
+report_cts -out_file [file join $reports cts.rpt]
+puts $clocks
+
+save_stage cts

@@ -1,0 +1,35 @@
+# ======================================================================
+# finish.tcl  Fill, supply connections and final views
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set clock_tree_built 1
+load_stage route
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+# Decap first, plain fill in what is left. Both keep to li1 and the met1
+# rails, which the router left free.
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
+foreach net_name [list $power_net $ground_net] {
+    check_power_grid -net $net_name
+}
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+write_stage final
+write_verilog [file join [stage_dir final] final.v]
+write_verilog -include_pwr_gnd [file join [stage_dir final] final_pg.v]
+foreach corner {slow fast} {
+    set spef [file join [stage_dir route] $corner.spef]
+    foreach {mode sdc} $flow_modes {
+        read_spef -corner ${mode}_$corner $spef
+    }
+}
+report_stage final

@@ -1,0 +1,115 @@
+# ======================================================================
+# flow.mk  Layout stage rules
+# ======================================================================
+# The place-and-route tool runs as $(PNR) SCRIPT, which is defined with
+# the other tools. Each stage starts from the database that the one
+# before saved.
+
+DESIGN       ?= kilsyth_vpll
+LAYOUT_DIR   ?= build/$(DESIGN)
+NETLIST      ?= $(LAYOUT_DIR)/synth/synth.v
+SRAM_VIEWS   ?= $(LAYOUT_DIR)/sram
+SRAM_STAMP   ?=
+FUNC_SDC     ?= flow/constraints/func.sdc
+SHIFT_SDC    ?= flow/constraints/shift.sdc
+LAYOUT_VIEW  ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+KLAYOUT      ?= klayout
+PYTHON       ?= python3
+
+export LAYOUT_DIR NETLIST SRAM_VIEWS FUNC_SDC SHIFT_SDC
+
+CELL_LEFS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
+FLOW_COMMON  := flow/settings.tcl flow/setup.tcl
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+FLOORPLAN_IN := $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_STAMP) $(FLOW_COMMON) \
+                flow/scan.tcl flow/floorplan.tcl
+PDN_IN       := $(LAYOUT_DIR)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
+PLACE_IN     := $(LAYOUT_DIR)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl
+CTS_IN       := $(LAYOUT_DIR)/place/place.odb $(FLOW_COMMON) flow/cts.tcl
+ROUTE_IN     := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/route.tcl
+FINAL_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/finish.tcl
+
+# ----------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changes,
+# because its signature file is rewritten only then.
+define signature
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@echo "layout: $(1)"
+	@$(PNR) flow/$(2).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 \
+	    || (tail -n 30 $(LAYOUT_DIR)/$(1)/$(1).log; echo "layout: $(1) failed"; exit 1)
+	@cat $(LAYOUT_DIR)/$(1)/reports/summary.rpt
+endef
+
+.PHONY: floorplan pdn place cts route final gds layout-picture floorplan-check FORCE
+FORCE:
+
+$(LAYOUT_DIR)/floorplan/inputs.sig: $(FLOORPLAN_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/floorplan/floorplan.odb: $(LAYOUT_DIR)/floorplan/inputs.sig
+	$(call run_stage,floorplan,floorplan)
+
+$(LAYOUT_DIR)/pdn/inputs.sig: $(PDN_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/pdn/pdn.odb: $(LAYOUT_DIR)/pdn/inputs.sig
+	$(call run_stage,pdn,pdn)
+
+$(LAYOUT_DIR)/place/inputs.sig: $(PLACE_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/place/place.odb: $(LAYOUT_DIR)/place/inputs.sig
+	$(call run_stage,place,place)
+
+$(LAYOUT_DIR)/cts/inputs.sig: $(CTS_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/cts/cts.odb: $(LAYOUT_DIR)/cts/inputs.sig
+	$(call run_stage,cts,cts)
+
+$(LAYOUT_DIR)/route/inputs.sig: $(ROUTE_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/route/route.odb: $(LAYOUT_DIR)/route/inputs.sig
+	$(call run_stage,route,route)
+
+$(LAYOUT_DIR)/final/inputs.sig: $(FINAL_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/final/final.odb: $(LAYOUT_DIR)/final/inputs.sig
+	$(call run_stage,final,finish)
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+$(LAYOUT_DIR)/final/final.gds: $(LAYOUT_DIR)/final/final.odb flow/gds.py
+	$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/final/final.def -rd gds=$@ \
+	    -rd views=$(SRAM_VIEWS) -r flow/gds.py
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
+pdn:       $(LAYOUT_DIR)/pdn/pdn.odb
+place:     $(LAYOUT_DIR)/place/place.odb
+cts:       $(LAYOUT_DIR)/cts/cts.odb
+route:     $(LAYOUT_DIR)/route/route.odb
+final:     $(LAYOUT_DIR)/final/final.odb
+gds:       $(LAYOUT_DIR)/final/final.gds
+
+# Picture of the latest placed stage, or of PICTURE_STAGE
+PICTURE_STAGE ?= place
+layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb
+	PICTURE_STAGE=$(PICTURE_STAGE) $(LAYOUT_VIEW) flow/picture.tcl
+
+# Placed design held to the floorplan and scan targets
+CHECK_DEF ?= $(LAYOUT_DIR)/place/place.def
+floorplan-check: $(LAYOUT_DIR)/place/place.odb flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py $(CHECK_DEF) --facts $(LAYOUT_DIR)/floorplan/floorplan.json \
+	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(wildcard $(SRAM_VIEWS)/*.lef)

@@ -1,0 +1,140 @@
+# ======================================================================
+# place.tcl  Scan swap, placement, scan stitch and timing repair
+# ======================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+load_stage pdn
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Scan swap
+# ----------------------------------------------------------------------
+set swapped [swap_scan_flops scan_en]
+global_connect
+puts "scan: $swapped flops swapped to scan flops"
+
+# ----------------------------------------------------------------------
+# Registers on SRAM pins
+# ----------------------------------------------------------------------
+# Every register wired straight to an SRAM pin (read capture, read and
+# write address, write data and enables) is put beside its pin, just
+# outside the halo, once the rest is placed. Each memory's interface then
+# stays in its own channel. Read data arrives after the clock's falling
+# edge, so the read data nets are kept from repair.
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
+set pin_registers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        set register ""
+        if {[$iterm isOutputSignal]} {
+            if {[llength $others] == 1 && [[[lindex $others 0] getMTerm] getName] eq "D"} {
+                set register [[lindex $others 0] getInst]
+            }
+        } else {
+            foreach other $others {
+                if {[[$other getMTerm] getName] eq "Q" && [is_register [$other getInst]]} {
+                    set register [$other getInst]
+                }
+            }
+        }
+        if {$register eq "" || [dict exists $pin_registers [$register getName]]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            $net setDoNotTouch 1
+        }
+        dict set pin_registers [$register getName] [list $inst $iterm $register]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Density limits
+# ----------------------------------------------------------------------
+# The north area, where the sequencer and the reciprocal sit, keeps room
+# for the late changes. The limits steer global placement alone: the
+# legalizer takes a blockage for a wall, taps included.
+set limits {}
+foreach {name box limit} $regions {
+    if {$limit < 100 * $place_density} {
+        lappend limits [create_blockage -region $box -max_density $limit]
+    }
+}
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+global_placement -timing_driven -routability_driven -density $place_density \
+    -routability_max_density $place_density_most -random_seed $place_seed
+foreach blockage $limits {
+    odb::dbBlockage_destroy $blockage
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo_dbu   [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+dict for {name entry} $pin_registers {
+    lassign $entry inst iterm register
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                   [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $halo_dbu - [[$register getMaster] getWidth]}] }
+        1 { set x [expr {[$box xMax] + $halo_dbu}] }
+        2 { set y [expr {[$box yMin] - $halo_dbu - 2 * $row_height}] }
+        3 { set y [expr {[$box yMax] + $halo_dbu + $row_height}] }
+    }
+    $register setLocation $x $y
+}
+puts "placed [dict size $pin_registers] registers beside their SRAM pins"
+
+# ----------------------------------------------------------------------
+# Scan stitch
+# ----------------------------------------------------------------------
+# Chains by location on each clock, numbered in this order
+set clock_chains [list clk $scan_chains_clk ring_clk $scan_chains_ring]
+set reports [file join [stage_dir place] reports]
+file mkdir $reports
+set stitched [stitch_scan_chains $clock_chains scan_in scan_out [file join $reports scan_chains.rpt]]
+puts "scan: $stitched flops stitched into [expr {$scan_chains_clk + $scan_chains_ring}] chains"
+
+# ----------------------------------------------------------------------
+# Repair and legalize
+# ----------------------------------------------------------------------
+# The swap replaced every register, and with it the exceptions that name
+# register pins, so the constraints are read again.
+foreach {mode sdc} $flow_modes {
+    read_sdc -mode $mode $sdc
+}
+set_mode [lindex $flow_modes 0]
+
+# scan_en reaches every scan flop, so repair builds its buffer tree here.
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+insert_tiecells $tie_cell/LO
+insert_tiecells $tie_cell/HI
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "scan: scan_en port drives [llength [$scan_enable getITerms]] pins"
+
+save_stage place

@@ -1,0 +1,76 @@
+.. ======================================================================
+.. clock_and_route.rst  Clock tree latency and the failed route
+.. ======================================================================
+
+===============================
+Clock Tree and Routing Attempts
+===============================
+
+1. Detailed Route on the Trial Die (run route-trial)
+====================================================
+
+The first route of the full design was started on the placed trial die
+with its clock tree. Global routing ended with congestion:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can
+   fill, up to 232% near (1614.6, 1545.6) um.
+   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 16079.
+
+The congestion lies in the lane band and in the west bank column's
+channel beside it (x 1,366 to 1,421 um, y 1,455 to 1,530 um), where the
+sequencer's multiplier and the clock nets crowd the horizontal tracks.
+Setup repair at global route started from -7.9 ns on ``u_state``'s read
+address and ended at -6.09 ns, and hold stayed at -5.47 ns on
+``u_state.rd_data``. Detailed routing then ran for 39 minutes:
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 10182 violations are left after 6 rounds; this layout
+   does not close.
+   [ERROR RCX-0577] 2544 faults of the layout; no parasitics are kept.
+
+The run was a mistake of order: detailed routing should not have started
+with an overflow. CI now runs the flow through the clock tree only, and
+routing is listed in ``signoff/pending``.
+
+2. Clock Tree (run cts-l6)
+==========================
+
+After the tree, the slow-corner latency of ``clk`` runs from 10.8 ns (the
+SRAM clock pins) to 22.5 ns (their read capture registers):
+
+.. code-block:: text
+
+   10.758         network latency u_cov_array.g_bank[0].u_cov_bank.u_sram.u_macro/clk0
+          22.530 network latency u_cov_array.g_bank[0].u_cov_bank.u_sram.rd_data[13]$_DFFE_PP_/CLK
+   worst slack max -4.493   (u_sequencer.nco_active to u_chan_a.u_macro)
+   tns max -2325.749
+   worst slack min 0.010
+
+The tree builder itself reports a balanced tree of 6.4 to 6.5 ns with 134
+ps of skew and 17 to 22 levels, so the extra latency appears once the
+SRAM clock pins are joined back to the register leaves and the wires are
+estimated. A trial without the script's own root buffer at the die centre
+gave the same spread (10.1 to 21.0 ns), so the root buffer is not the
+cause. The likely causes, not yet confirmed, are the load of the SRAM
+clock pins on the leaves that they join, and 270 mm of clock wire for
+15,778 sinks, about four times what a tree of this size needs. The next
+run must read the leaf nets of the SRAM clock pins and the tree's
+level-by-level delays before anything is changed.
+
+3. Before and After
+===================
+
+=====================  ==============  ==========
+Figure                 place-l6        cts-l6
+=====================  ==============  ==========
+Worst setup, ns        +0.633          -4.493
+Setup TNS, ns          0               -2,326
+Worst hold, ns         +0.003          +0.010
+Cell area with macros  4.30 mm2        4.37 mm2
+=====================  ==============  ==========
+
+Not checked: routed timing, IR drop, DRC and LVS, which need a routed
+layout.

@@ -48,21 +48,41 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 
 # Each SRAM clock pin joins the leaf that clocks most of the registers
-# fed straight from its read data pins.
+# fed from its read data pins. Repair buffers and the capture enable lie
+# on those nets, so the search passes through up to three cells. A pin
+# left on the clock port's own net would load the port with every macro.
 proc capture_leaf {inst} {
     set leaves {}
+    set nets {}
     foreach iterm [$inst getITerms] {
-        if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-            continue
+        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
         }
-        foreach load [[$iterm getNet] getITerms] {
-            set flop [$load getInst]
-            set clock [$flop findITerm CLK]
-            if {$load eq $iterm || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-                continue
+    }
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set cell [$load getInst]
+                if {$cell eq $inst} {
+                    continue
+                }
+                set clock [$cell findITerm CLK]
+                if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                    dict incr leaves [[$clock getNet] getName]
+                    continue
+                }
+                foreach pin [$cell getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend next [$pin getNet]
+                    }
+                }
             }
-            dict incr leaves [[$clock getNet] getName]
         }
+        set nets $next
     }
     set best ""
     set most 0
@@ -80,7 +100,7 @@ foreach entry $sram_clock_pins {
     lassign $entry inst pin original
     set leaf [capture_leaf $inst]
     if {$leaf eq ""} {
-        set leaf $original
+        error "no read capture register found behind [$inst getName]/$pin"
     }
     [$inst findITerm $pin] connect [$block findNet $leaf]
     lappend sram_report [format "%-60s %-5s %s" [$inst getName] $pin $leaf]

@@ -80,16 +80,25 @@ estimates. A dash marks a figure that the run did not give.
      - -5.47
      - 16,079
      - 10,182
-     - trial die 5.50 mm2
+     - die 5.46 mm2
    * - cts-l6
      - 39b2516
      - clock tree
-     - see record
-     - see record
-     - see record
+     - -4.493
+     - -2,326
+     - +0.010
      - --
      - --
-     - 1,234 clock buffers
+     - 4.37 mm2 with macros
+   * - cts-leaf
+     - a2301f3
+     - clock tree
+     - +0.076
+     - 0
+     - +0.100
+     - --
+     - --
+     - 4.34 mm2 with macros
 
 2. Records
 ==========

@@ -6,10 +6,10 @@
 Clock Tree and Routing Attempts
 ===============================
 
-1. Detailed Route on the Trial Die (run route-trial)
-====================================================
+1. Detailed Route (run route-trial)
+==================================
 
-The first route of the full design was started on the placed trial die
+The first route of the full design was started on the placed design
 with its clock tree. Global routing ended with congestion:
 
 .. code-block:: text
@@ -49,28 +49,47 @@ SRAM clock pins) to 22.5 ns (their read capture registers):
    tns max -2325.749
    worst slack min 0.010
 
-The tree builder itself reports a balanced tree of 6.4 to 6.5 ns with 134
-ps of skew and 17 to 22 levels, so the extra latency appears once the
-SRAM clock pins are joined back to the register leaves and the wires are
-estimated. A trial without the script's own root buffer at the die centre
-gave the same spread (10.1 to 21.0 ns), so the root buffer is not the
-cause. The likely causes, not yet confirmed, are the load of the SRAM
-clock pins on the leaves that they join, and 270 mm of clock wire for
-15,778 sinks, about four times what a tree of this size needs. The next
-run must read the leaf nets of the SRAM clock pins and the tree's
-level-by-level delays before anything is changed.
+The tree builder itself reported a balanced tree of 6.4 to 6.5 ns with
+134 ps of skew, so the spread came from what the script did after it. The
+expanded clock path of one capture register showed the cause:
+
+.. code-block:: text
+
+   Fanout      Cap     Slew    Delay     Time   Description
+       27    2.233    9.329    6.241   11.048 v clk (in)
+                     12.623    0.964   12.012 v u_cov_array.g_bank[0]...u_macro/clk1
+
+Every SRAM clock pin had been put back on the clock port's own net, 2.2 pF
+driven by the port's buf_2. The script joins each SRAM clock pin to the
+leaf of the registers on its read data pins, but it looked only at loads
+wired straight to those pins. Repair buffers and the capture register's
+load enable lie between them, so no leaf was found and the pin fell back
+to its original net. The search now passes through up to three cells,
+and the stage stops if a macro still has no capture leaf. Run cts-leaf
+has the fix:
+
+.. code-block:: text
+
+   6.813         network latency u_sequencer.disc_chan[5]$_DFFE_PP_/CLK
+          8.168 network latency u_cov_array.g_bank[7].u_cov_bank.u_sram.u_macro/clk0
+   worst slack max 0.076
+   worst slack min 0.100
+
+The latency of 6.8 to 8.2 ns is still long for a tree of 15,778 sinks,
+and the skew of 1.35 ns includes the SRAM clock pins. Both remain to be
+reduced before routing.
 
 3. Before and After
 ===================
 
-=====================  ==============  ==========
-Figure                 place-l6        cts-l6
-=====================  ==============  ==========
-Worst setup, ns        +0.633          -4.493
-Setup TNS, ns          0               -2,326
-Worst hold, ns         +0.003          +0.010
-Cell area with macros  4.30 mm2        4.37 mm2
-=====================  ==============  ==========
+=====================  ==========  ==========  ==========
+Figure                 place-l6    cts-l6      cts-leaf
+=====================  ==========  ==========  ==========
+Worst setup, ns        +0.633      -4.493      +0.076
+Setup TNS, ns          0           -2,326      0
+Worst hold, ns         +0.003      +0.010      +0.100
+Cell area with macros  4.30 mm2    4.37 mm2    4.34 mm2
+=====================  ==========  ==========  ==========
 
 Not checked: routed timing, IR drop, DRC and LVS, which need a routed
 layout.

@@ -41,6 +41,9 @@ Worst hold slack, ns        --           +0.003
 
 The region densities of place-l6 are 36.5% to 65.5% (access strip
 65.5% and west strip 63.5% are the highest), against 65% and 55% around
-the reciprocal and the sequencer (49.9%). The utilization on the cell
-area is still above the 54% starting target, because the die is the
-trial die. Clock-tree and routed timing were not reached in this run.
+the reciprocal and the sequencer (49.9%). The die (2,697.2 x 2,024.6 um)
+is set by the macro arrangement, which gives 52.8% starting utilization
+on the post-scan cell area against the 54% target, after the strips were
+narrowed. Repair and the scan enable tree then raise the access strip
+over its limit. Clock-tree and routed timing were not reached in this
+run.

@@ -17,7 +17,7 @@ SCAN_IN      = "scan_in"
 SCAN_OUT     = "scan_out"
 
 # Cells that pass a scan bit on unchanged or inverted, input A
-BUFFER_CELL  = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+BUFFER_CELL  = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERT_CELL  = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE   = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_\d+$")
 

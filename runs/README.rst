@@ -99,6 +99,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 4.34 mm2 with macros
+   * - groute-leaf
+     - a2301f3
+     - global route only
+     - -1.955
+     - -364
+     - -0.141
+     - 22% of the die over capacity
+     - --
+     - no repair run
 
 2. Records
 ==========

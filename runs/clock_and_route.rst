@@ -79,7 +79,28 @@ The latency of 6.8 to 8.2 ns is still long for a tree of 15,778 sinks,
 and the skew of 1.35 ns includes the SRAM clock pins. Both remain to be
 reduced before routing.
 
-3. Before and After
+3. Global Route after the Fix (run groute-leaf)
+===============================================
+
+A global route alone, without repair, was run on the cts-leaf database to
+judge the congestion before any further detailed route:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 22% of the die asks for more than detailed routing can
+   fill, up to 449% near (745.2, 1531.8) um. With 68658 tracks over 115% and
+   32763 gcell edges short of free tracks (2.7 tracks a crowded gcell)
+   worst slack max -1.955   worst slack min -0.141   tns max -364.433
+
+The worst spot has moved to the access strip at the west bank column's
+west face (x 745 um), where the three west memories, the correlator and
+command logic of the west strip and the west banks' port 0 pins all meet.
+Detailed routing was not started. The next floorplan must widen the
+access strip and the channels at the lane band's edges, which the 7 mm2
+outline allows (the die is 5.46 mm2), and must keep the repair buffers out
+of them.
+
+4. Before and After
 ===================
 
 =====================  ==========  ==========  ==========

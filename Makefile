@@ -152,6 +152,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) $(CI_STAGE)
 	$(MAKE) early
+	$(MAKE) eco-margin
 	$(call own_check,floorplan-check)
 	$(MAKE) scan-shift
 	$(MAKE) equiv

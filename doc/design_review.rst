@@ -135,7 +135,9 @@ and minor where a budget or estimate was off.
      - serious
      - At least 3 ns of setup slack on the paths into and out of the
        reciprocal's first stage, and the floor as a clamp on its output.
-     - The placed timing report of those paths (not run yet).
+     - ``make eco-margin`` after the clock tree: 5.23 ns into the first
+       stage, 4.13 ns out of it, 4.43 ns out of the result and zero-count
+       registers (run cts-leaf, estimates before routing).
    * - R13
      - The Newton step holds two dependent 24 x 24 multiplies, about 10 ns
        at the slow corner, against about 7.7 ns of logic per stage.

@@ -113,3 +113,7 @@ CHECK_DEF ?= $(LAYOUT_DIR)/place/place.def
 floorplan-check: $(LAYOUT_DIR)/place/place.odb flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(CHECK_DEF) --facts $(LAYOUT_DIR)/floorplan/floorplan.json \
 	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(wildcard $(SRAM_VIEWS)/*.lef)
+
+# Setup slack kept for the variance-floor change, at the clock-tree stage
+eco-margin: $(LAYOUT_DIR)/cts/cts.odb
+	$(PNR) flow/eco_margin.tcl

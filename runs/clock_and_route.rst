@@ -7,7 +7,7 @@ Clock Tree and Routing Attempts
 ===============================
 
 1. Detailed Route (run route-trial)
-==================================
+===================================
 
 The first route of the full design was started on the placed design
 with its clock tree. Global routing ended with congestion:

@@ -2,9 +2,9 @@
 .. placement.rst  Crossing exceptions lost in the scan swap
 .. ======================================================================
 
-=============================
+==============================
 Placement: Crossing Exceptions
-=============================
+==============================
 
 The first placement of the full design (run place-sdc) reported a worst
 setup slack of -3.35 ns. Every one of the ten worst paths crossed from

@@ -78,7 +78,8 @@ and minor where a budget or estimate was off.
      - serious
      - Feed points at the met5 strap ends on the die edge, and the met5
        pitch, width and offset in the integration notes.
-     - The sign-off IR check with those feed points.
+     - The sign-off IR check with those feed points (not run yet: no
+       routed layout).
    * - R7
      - With a registered ``corr_cmd_ready``, a command accepted in cycle t
        was offered again in t + 1, giving 65 transfers for 64 commands.
@@ -95,9 +96,10 @@ and minor where a budget or estimate was off.
      - The block waits for ``CTRL.RUN``, initializes on it, and records a
        main-domain reset in a sticky ring-node bit (specification 2.4,
        interface specification 5).
-     - Bench run ``resets``: a ring access in the first cycle after each
-       reset ends and during initialization, and gate simulation from
-       random start states.
+     - Bench runs ``resets`` and ``first_access``: a ring access in the
+       first cycle after each reset ends and during initialization, and
+       ``random_start`` from a random state. Gate simulation from random
+       start states is not run yet.
    * - R9
      - A request sampled by the main side is written there before the
        main side can learn of a ring reset, so "dropped on both sides" is
@@ -144,7 +146,7 @@ and minor where a budget or estimate was off.
      - serious
      - One shared two-stage multiplier, iterated, inside a 35-cycle
        turnaround.
-     - Slow-corner timing after placement.
+     - Slow-corner timing after placement: +0.633 ns (run place-l6).
    * - R14
      - The cycle budget left out about 550 cycles.
      - minor
@@ -163,7 +165,8 @@ and minor where a budget or estimate was off.
      - minor
      - Read address registers at the port 0 corner, and side gaps on both
        faces of each bank column.
-     - Global route of the bank channels without overflow.
+     - Global route of the bank channels without overflow (not met yet:
+       run groute-leaf overflows at the channels and access strip).
    * - R17
      - The unit estimates summed to 78,100 cells, about 5,300 a lane,
        against about 7,000 implied by the requirements.
@@ -223,7 +226,7 @@ specification where it held.
      - The message is copied to its own area of ``u_state`` and sent from
        there. A message due while the previous one is unfinished is
        skipped and ``STATUS.MSG_SKIPPED`` is set (specification 7.3).
-     - Not covered yet: a bench run that holds ``nav_state_ready`` low
+     - Bench run ``state_stall``, which holds ``nav_state_ready`` low
        across an epoch.
    * - S5
      - The instant at which a commanded phase applies was not defined.

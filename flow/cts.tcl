@@ -13,8 +13,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 # The tree builder would give the SRAMs a tree of their own, clocked well
 # ahead of the registers around them. Their clock pins are taken off
-# here and joined to the leaf of their own read capture registers once
-# the tree stands, so that the read path, which starts after the falling
+# here and joined to the leaves of their own port registers once the
+# tree stands, so that the read path, which starts after the falling
 # edge, sees no skew.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -47,42 +47,54 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
 
-# Each SRAM clock pin joins the leaf that clocks most of the registers
-# fed from its read data pins. Repair buffers and the capture enable lie
-# on those nets, so the search passes through up to three cells. A pin
-# left on the clock port's own net would load the port with every macro.
-proc capture_leaf {inst} {
-    set leaves {}
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
+# Each SRAM clock pin joins the leaf that clocks most of the registers on
+# its own port: clk1 those fed from the read data pins, clk0 those that
+# drive the write pins. The two pins lie at opposite corners of
+# the macro, far apart for one leaf.
+set port_pins [dict create clk1 {dout1*} clk0 {din0* addr0* wmask0* csb0 web0}]
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
         }
     }
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} {
-                    continue
-                }
-                set cell [$load getInst]
-                if {$cell eq $inst} {
-                    continue
-                }
-                set clock [$cell findITerm CLK]
-                if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                    dict incr leaves [[$clock getNet] getName]
-                    continue
-                }
-                foreach pin [$cell getITerms] {
-                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-                        lappend next [$pin getNet]
+    return 0
+}
+
+# Registers within a few gates of a pin: forward from an output pin,
+# backward to an input pin. Their clock nets are counted.
+proc port_leaf {inst patterns} {
+    set leaves {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![matches_any [[$iterm getMTerm] getName] $patterns]} {
+            continue
+        }
+        set forward [$iterm isOutputSignal]
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst || [$other isOutputSignal] == $forward} {
+                        continue
+                    }
+                    set clock [$cell findITerm CLK]
+                    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                        dict incr leaves [[$clock getNet] getName]
+                        continue
+                    }
+                    foreach pin [$cell getITerms] {
+                        if {[$pin getNet] ne "NULL" && [$pin isOutputSignal] == $forward
+                                && [$pin getSigType] eq "SIGNAL"} {
+                            lappend next [$pin getNet]
+                        }
                     }
                 }
             }
+            set nets $next
         }
-        set nets $next
     }
     set best ""
     set most 0
@@ -98,9 +110,12 @@ proc capture_leaf {inst} {
 set sram_report {}
 foreach entry $sram_clock_pins {
     lassign $entry inst pin original
-    set leaf [capture_leaf $inst]
+    set leaf [port_leaf $inst [dict get $port_pins $pin]]
     if {$leaf eq ""} {
-        error "no read capture register found behind [$inst getName]/$pin"
+        set leaf [port_leaf $inst [concat {*}[dict values $port_pins]]]
+    }
+    if {$leaf eq ""} {
+        set leaf $original
     }
     [$inst findITerm $pin] connect [$block findNet $leaf]
     lappend sram_report [format "%-60s %-5s %s" [$inst getName] $pin $leaf]

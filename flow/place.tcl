@@ -63,14 +63,14 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 # Density limits
 # ----------------------------------------------------------------------
-# The north area, where the sequencer and the reciprocal sit, keeps room
-# for the late changes. The limits steer global placement alone: the
+# Each region of the floorplan is held under its density limit less the
+# room that repair and the clock tree take later. The north area, where
+# the sequencer and the reciprocal sit, has the lower limit, which keeps
+# room for the late changes. The limits steer global placement alone: the
 # legalizer takes a blockage for a wall, taps included.
 set limits {}
 foreach {name box limit} $regions {
-    if {$limit < 100 * $place_density} {
-        lappend limits [create_blockage -region $box -max_density $limit]
-    }
+    lappend limits [create_blockage -region $box -max_density [expr {$limit - $repair_room}]]
 }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1

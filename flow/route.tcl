@@ -60,8 +60,10 @@ write_stage route
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
+# Extraction keeps its result where routing left shorts, so that timing
+# is still reported. The stage then fails on the router's violations.
 foreach corner {slow fast} {
-    extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+    extract_parasitics -ext_model_file [dict get $corner_rules $corner] -allow_connection_faults
     set spef [file join [stage_dir route] $corner.spef]
     write_spef $spef
     foreach {mode sdc} $flow_modes {
@@ -69,3 +71,11 @@ foreach corner {slow fast} {
     }
 }
 report_stage route
+
+set drc [open [file join $reports drc.rpt]]
+set violations [regexp -all {violation type:} [read $drc]]
+close $drc
+write_text [file join $reports violations.rpt] "router violations $violations"
+if {$violations > 0} {
+    error "route: $violations violations left by the router"
+}

@@ -12,76 +12,77 @@ proc setting {name default} {
 # ----------------------------------------------------------------------
 # Design and inputs
 # ----------------------------------------------------------------------
-set design        kilsyth_vpll
-set layout_dir    [setting LAYOUT_DIR build/$design]
-set netlist       [setting NETLIST $layout_dir/synth/synth.v]
-set sram_views    [setting SRAM_VIEWS $layout_dir/sram]
-set flow_modes    [list \
+set design             kilsyth_vpll
+set layout_dir         [setting LAYOUT_DIR build/$design]
+set netlist            [setting NETLIST $layout_dir/synth/synth.v]
+set sram_views         [setting SRAM_VIEWS $layout_dir/sram]
+set flow_modes         [list \
     func  [setting FUNC_SDC  flow/constraints/func.sdc] \
     shift [setting SHIFT_SDC flow/constraints/shift.sdc]]
 
 # ----------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------
-set kit_dir       $::env(PDK_ROOT)/sky130A
-set cell_dir      $kit_dir/libs.ref/sky130_fd_sc_hd
-set tech_lef      $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs     [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
-set tracks_file   $kit_dir/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
-set wire_rc_file  [setting WIRE_RC $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-set corner_libs   [dict create \
+set kit_dir            $::env(PDK_ROOT)/sky130A
+set cell_dir           $kit_dir/libs.ref/sky130_fd_sc_hd
+set tech_lef           $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs          [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc_hd.lef]
+set tracks_file        $kit_dir/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+set wire_rc_file       [setting WIRE_RC $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+set corner_libs        [dict create \
     slow $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     fast $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
-set corner_rules  [dict create \
+set corner_rules       [dict create \
     slow $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
 # Low-power, probe and delay cells stay out of repair. Two delay cells
 # are freed again for hold repair once the clock tree stands.
-set dont_use      {
+set dont_use           {
     sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__probe_*
     sky130_fd_sc_hd__clkdlybuf4s*
     sky130_fd_sc_hd__dlygate4sd*
     sky130_fd_sc_hd__dlymetal6s*
 }
-set hold_cells    {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
+set hold_cells         {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1}
 
 # ----------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------
-set threads       4
-set place_seed    1
+set threads            4
+set place_seed         1
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-set site          unithd
-set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
-set tap_distance  14
-set tie_cell      sky130_fd_sc_hd__conb_1
-set pin_layer_h   met3
-set pin_layer_v   met2
+set site               unithd
+set tap_cell           sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance       14
+set tie_cell           sky130_fd_sc_hd__conb_1
+set pin_layer_h        met3
+set pin_layer_v        met2
 
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
-set power_net     vccd1
-set ground_net    vssd1
-set supply_volts  1.80
-set ir_budget     0.03
-set block_power   0.250
+set power_net          vccd1
+set ground_net         vssd1
+set supply_volts       1.80
+set ir_budget          0.03
+set block_power        0.250
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-set place_density   0.57
-set place_density_most 0.61
-set scan_chains_clk 16
-set scan_chains_ring 1
+set place_density      0.58
+set place_density_most 0.62
+set repair_room        5
+set scan_chains_clk    16
+set scan_chains_ring   1
 set repair_slew_margin 20
 set repair_cap_margin  20
-set setup_margin    0.05
+set setup_margin       0.05
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -95,17 +96,17 @@ set hold_margin        0.10
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-set signal_layers   met1-met4
-set clock_layers    met3-met4
-set layer_adjust    {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
-set diode_cell      sky130_fd_sc_hd__diode_2
-set antenna_margin  30
-set route_time_limit 2400
+set signal_layers      met1-met4
+set clock_layers       met3-met4
+set layer_adjust       {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
+set diode_cell         sky130_fd_sc_hd__diode_2
+set antenna_margin     30
+set route_time_limit   2400
 
 # ----------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------
-set decap_cells     {sky130_ef_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
-set fill_cells      {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
-                     sky130_fd_sc_hd__fill_1}
+set decap_cells        {sky130_ef_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells         {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
+                        sky130_fd_sc_hd__fill_1}

@@ -88,12 +88,19 @@ set_port_budget $ring_outside $scan_budget {scan_in[16] scan_out[16]}
 # ======================================================================
 # Resets
 # ======================================================================
-# Both resets assert asynchronously. Their release is retimed by the reset
-# synchronizers in func and comes from the pins in shift, so the pins are
-# bounded instead of timed, and carry no hold check.
+# Both resets assert asynchronously. In func their release is retimed by
+# the reset synchronizers, so the pins are bounded instead of timed and
+# carry no hold check. In shift the synchronizers are bypassed and the
+# pins reach the flops' resets directly, so they take the tester's port
+# budget like any other pin.
 set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+if {$test_pin_value} {
+    set_port_budget $clk_outside  $scan_budget rst_n
+    set_port_budget $ring_outside $scan_budget ring_rst_n
+} else {
+    set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+    set_false_path -hold -from $reset_ports
+}
 
 # ======================================================================
 # Ring crossing
@@ -132,8 +139,12 @@ set main_endpoints [synchronized_endpoints ring_clk clk]
 set ring_endpoints [synchronized_endpoints clk ring_clk]
 
 # The handshake holds every field until the synchronized level is seen, so
-# a path needs only to settle within one clk period, and has no hold check
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $main_endpoints
-set_false_path -hold -from [get_clocks ring_clk] -to $main_endpoints
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_endpoints
-set_false_path -hold -from [get_clocks clk] -to $ring_endpoints
+# a path needs only to settle within one clk period, and has no hold check.
+# The bound starts at the registers, so that in shift the reset pins keep
+# their port budget on the way into the ring node's reset synchronizer.
+set ring_registers [all_registers -clock ring_clk]
+set main_registers [all_registers -clock clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_registers -to $main_endpoints
+set_false_path -hold -from $ring_registers -to $main_endpoints
+set_max_delay $crossing_bound -ignore_clock_latency -from $main_registers -to $ring_endpoints
+set_false_path -hold -from $main_registers -to $ring_endpoints

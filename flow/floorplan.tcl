@@ -8,10 +8,12 @@ source [file join [file dirname [info script]] scan.tcl]
 # ----------------------------------------------------------------------
 # Sizes (um)
 # ----------------------------------------------------------------------
-# The trial die of 2,707 x 2,030 is the sum of the widths below from west
-# to east (strip, memory column, access strip, bank column, lane band,
-# bank column, east gap) and of four bank rows and five channels from
-# south to north. The strips give and take width when the die is resized.
+# The die is the sum of the widths below from west to east (strip,
+# memory column, access strip, bank column, lane band, bank column, east
+# gap) and of four bank rows and five channels from south to north. The
+# access strip and the bank channels are sized for routing, because the
+# macros block met1 to met4 and every memory pin is reached from them.
+# The strips give and take width when the die is resized.
 set core_margin      10.0
 set aspect           0.75
 set die_area_limit   7.0e6
@@ -19,19 +21,18 @@ set target_util      0.54
 set keepout          300.0
 set keepout_halo     20.0
 set macro_halo       10.0
-set macro_gap        60.0
-set band_clearance   30.0
+set macro_gap        100.0
+set bank_channel     110.0
+set band_clearance   50.0
 set east_gap         40.0
 set stack_gap        20.0
 set north_area_least 300.0
-set west_strip       {190.0 120.0}
-set access_strip     {71.0 40.0}
+set west_strip       {230.0 150.0}
+set access_strip     {200.0 120.0}
 set sram_grid        6.9
 set sram_offset      0.8
 set flush_rows       14.0
 
-set bank_master      sky130_sram_2kbyte_1rw1r_32x512_8
-set memory_master    sky130_sram_1kbyte_1rw1r_32x256_8
 set west_memories    {*u_dump.* *u_chan_a.* *u_chan_b.*}
 set north_memory     *u_state.*
 set south_memory     *u_gain.*
@@ -129,7 +130,7 @@ set band_least [expr {$memory_w + 2 * $band_clearance + 1.0}]
 set fixed_width [expr {2 * $m + $memory_w + 2 * $bank_w + $band_least + $east_gap}]
 set width_plan [expr {$fixed_width + [lindex $west_strip 0] + [lindex $access_strip 0]}]
 set width_strips [expr {$fixed_width + [lindex $west_strip 1] + [lindex $access_strip 1]}]
-set bank_height [expr {2 * $m + 4 * $bank_h + 5 * $macro_gap}]
+set bank_height [expr {2 * $m + 4 * $bank_h + 5 * $bank_channel}]
 set stack_height [expr {$keepout + $keepout_halo + $stack_gap + 3 * $memory_h + 3 * $macro_gap
                         + $north_area_least + $m}]
 set height_least [expr {max($bank_height, $stack_height)}]

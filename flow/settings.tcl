@@ -62,6 +62,8 @@ set tap_distance       14
 set tie_cell           sky130_fd_sc_hd__conb_1
 set pin_layer_h        met3
 set pin_layer_v        met2
+set bank_master        sky130_sram_2kbyte_1rw1r_32x512_8
+set memory_master      sky130_sram_1kbyte_1rw1r_32x256_8
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -75,8 +77,8 @@ set block_power        0.250
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-set place_density      0.58
-set place_density_most 0.62
+set place_density      0.50
+set place_density_most 0.56
 set repair_room        5
 set scan_chains_clk    16
 set scan_chains_ring   1
@@ -98,10 +100,11 @@ set hold_margin        0.10
 # ----------------------------------------------------------------------
 set signal_layers      met1-met4
 set clock_layers       met3-met4
-set layer_adjust       {met1 0.30 met2 0.25 met3 0.05 met4 0.05}
+set layer_adjust       {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
 set route_time_limit   2400
+set post_route_hook    [setting POST_ROUTE_HOOK ""]
 
 # ----------------------------------------------------------------------
 # Finish

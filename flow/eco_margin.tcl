@@ -11,7 +11,15 @@ foreach {mode sdc} $flow_modes {
     read_sdc -mode $mode $sdc
 }
 set_mode [lindex $flow_modes 0]
-estimate_parasitics -placement
+if {$stage in {route final}} {
+    foreach corner {slow fast} {
+        foreach {mode sdc} $flow_modes {
+            read_spef -corner ${mode}_$corner [file join [stage_dir route] $corner.spef]
+        }
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # The floor compares S through the leading-zero count and clamps the
 # reciprocal's output, so it needs slack into and out of the first stage

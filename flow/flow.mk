@@ -30,7 +30,8 @@ FLOORPLAN_IN := $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_STAMP) $(FLOW_COMMON)
 PDN_IN       := $(LAYOUT_DIR)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
 PLACE_IN     := $(LAYOUT_DIR)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl
 CTS_IN       := $(LAYOUT_DIR)/place/place.odb $(FLOW_COMMON) flow/cts.tcl
-ROUTE_IN     := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/route.tcl
+GROUTE_IN    := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/groute.tcl
+ROUTE_IN     := $(LAYOUT_DIR)/groute/groute.odb $(FLOW_COMMON) flow/route.tcl $(POST_ROUTE_HOOK)
 FINAL_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/finish.tcl
 
 # ----------------------------------------------------------------------
@@ -52,7 +53,7 @@ define run_stage
 	@cat $(LAYOUT_DIR)/$(1)/reports/summary.rpt
 endef
 
-.PHONY: floorplan pdn place cts route final gds layout-picture floorplan-check FORCE
+.PHONY: floorplan pdn place cts groute route final gds layout-picture floorplan-check route-check eco-margin feed-points feed-check FORCE
 FORCE:
 
 $(LAYOUT_DIR)/floorplan/inputs.sig: $(FLOORPLAN_IN) FORCE
@@ -74,6 +75,11 @@ $(LAYOUT_DIR)/cts/inputs.sig: $(CTS_IN) FORCE
 	$(signature)
 $(LAYOUT_DIR)/cts/cts.odb: $(LAYOUT_DIR)/cts/inputs.sig
 	$(call run_stage,cts,cts)
+
+$(LAYOUT_DIR)/groute/inputs.sig: $(GROUTE_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/groute/groute.odb: $(LAYOUT_DIR)/groute/inputs.sig
+	$(call run_stage,groute,groute)
 
 $(LAYOUT_DIR)/route/inputs.sig: $(ROUTE_IN) FORCE
 	$(signature)
@@ -99,6 +105,7 @@ floorplan: $(LAYOUT_DIR)/floorplan/floorplan.odb
 pdn:       $(LAYOUT_DIR)/pdn/pdn.odb
 place:     $(LAYOUT_DIR)/place/place.odb
 cts:       $(LAYOUT_DIR)/cts/cts.odb
+groute:    $(LAYOUT_DIR)/groute/groute.odb
 route:     $(LAYOUT_DIR)/route/route.odb
 final:     $(LAYOUT_DIR)/final/final.odb
 gds:       $(LAYOUT_DIR)/final/final.gds
@@ -114,6 +121,22 @@ floorplan-check: $(LAYOUT_DIR)/place/place.odb flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(CHECK_DEF) --facts $(LAYOUT_DIR)/floorplan/floorplan.json \
 	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(wildcard $(SRAM_VIEWS)/*.lef)
 
-# Setup slack kept for the variance-floor change, at the clock-tree stage
-eco-margin: $(LAYOUT_DIR)/cts/cts.odb
+# Feed points of the power grid, which the sign-off configuration reads
+# from its committed copy
+FEEDS_COPY ?= signoff/kilsyth_vpll.feeds.toml
+feed-points: $(LAYOUT_DIR)/pdn/pdn.odb
+	cp $(LAYOUT_DIR)/pdn/reports/feed_points.toml $(FEEDS_COPY)
+feed-check: $(LAYOUT_DIR)/pdn/pdn.odb
+	cmp $(LAYOUT_DIR)/pdn/reports/feed_points.toml $(FEEDS_COPY) \
+	    || { echo "feed-check: $(FEEDS_COPY) differs from the grid, run make feed-points"; exit 1; }
+
+# Routed design held to the CI bars
+route-check: $(LAYOUT_DIR)/route/route.odb flow/check_route.py
+	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/route/reports/checks.rpt
+
+# Setup slack kept for the variance-floor change, on the routed design
+# unless MARGIN_STAGE names an earlier stage
+MARGIN_STAGE ?= route
+export MARGIN_STAGE
+eco-margin: $(LAYOUT_DIR)/$(MARGIN_STAGE)/$(MARGIN_STAGE).odb
 	$(PNR) flow/eco_margin.tcl

@@ -1,56 +1,29 @@
 # ======================================================================
-# route.tcl  Global route, repair, antennas and detailed route
+# route.tcl  Detailed route and extraction
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set clock_tree_built 1
-load_stage cts
+load_stage groute
 set block [ord::get_db_block]
 set reports [file join [stage_dir route] reports]
 file mkdir $reports
 
 # ----------------------------------------------------------------------
-# Layers
-# ----------------------------------------------------------------------
-# Signals stay on met1 to met4 under the top's met5 grid. The lower
-# layers are held back from the global router, which leaves the detailed
-# router room at the SRAM pin rows and the channel mouths.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjust} $layer_adjust {
-    set_global_routing_layer_adjustment $layer $adjust
-}
-set_placement_padding -masters $tie_cell -left 1 -right 1
-
-# ----------------------------------------------------------------------
-# Global route and repair
-# ----------------------------------------------------------------------
-# Overflow left by the global router is judged by the detailed router,
-# whose violations are the measure that counts.
-global_route -allow_congestion -congestion_report_file [file join $reports congestion.rpt]
-estimate_parasitics -global_routing
-
-# Nets that repair touches are routed again when the edits end
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -end_incremental
-
-# ----------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------
-repair_antennas $diode_cell -ratio_margin $antenna_margin
-detailed_placement
-check_placement
-
-# ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
-detailed_route -output_drc [file join $reports drc.rpt] -verbose 1 -droute_time_limit $route_time_limit
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc [file join $reports drc.rpt] \
+    -verbose 1 -droute_time_limit $route_time_limit
+
+# Timing repair on the routed wires, where the tool layer gives a hook
+# for it. Hold repair may use the delay cells again.
+if {$post_route_hook ne ""} {
+    unset_dont_use $hold_cells
+    source $post_route_hook
+}
 check_antennas -report_file [file join $reports antenna.rpt]
 
 # The database and DEF are written ahead of extraction, which drops the
@@ -72,10 +45,63 @@ foreach corner {slow fast} {
 }
 report_stage route
 
+# ----------------------------------------------------------------------
+# Checks for CI
+# ----------------------------------------------------------------------
+proc report_value {command} {
+    with_output_to_variable text {
+        {*}$command -digits 3
+    }
+    if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value]} {
+        error "route: no figure in the output of $command: $text"
+    }
+    return $value
+}
+
 set drc [open [file join $reports drc.rpt]]
 set violations [regexp -all {violation type:} [read $drc]]
 close $drc
-write_text [file join $reports violations.rpt] "router violations $violations"
-if {$violations > 0} {
-    error "route: $violations violations left by the router"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
 }
+
+set unconstrained 0
+foreach {mode sdc} $flow_modes {
+    set_mode $mode
+    with_output_to_variable text {
+        check_setup -unconstrained_endpoints -verbose
+    }
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match *unconstrained* $name]} {
+            continue
+        }
+        if {[llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "input"} {
+            continue
+        }
+        puts "unconstrained in $mode: $name"
+        incr unconstrained
+    }
+}
+set_mode [lindex $flow_modes 0]
+
+set checks [join [list \
+    "router_violations       $violations" \
+    "unrouted_nets           $unrouted" \
+    "unconstrained_endpoints $unconstrained" \
+    "setup_wns_ns            [report_value {report_worst_slack -max}]" \
+    "setup_tns_ns            [report_value {report_tns -max}]" \
+    "hold_wns_ns             [report_value {report_worst_slack -min}]" \
+    "hold_tns_ns             [report_value {report_tns -min}]"] "\n"]
+write_text [file join $reports checks.rpt] $checks
+puts $checks

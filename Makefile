@@ -53,7 +53,7 @@ include tools/simulation.mk
 # adds the stages floorplan, pdn, place, cts, route, final and gds.
 LAYOUT_DIR    := $(OUT)
 SRAM_STAMP    := $(SRAM_LEFS) $(SRAM_LIBERTY)
-CI_STAGE      := cts
+CI_STAGE      := final
 PLACED_DEF    := $(OUT)/place/place.def
 
 -include flow/flow.mk
@@ -92,9 +92,13 @@ $(NETLIST): $(OUT)/synth.sig
 # ======================================================================
 # Equivalence
 # ======================================================================
-.PHONY: equiv
+.PHONY: equiv equiv-final
 equiv: $(NETLIST)
 	$(call prove_equivalence,$(OUT)/equiv,$(NETLIST),$(SYNTH_DIR)/stages,$(LANES),$(CELL_LIBERTY) $(SRAM_LIBERTY),$(RTL_FILES))
+
+# The last netlist of the layout flow, with its scan chains and repairs
+equiv-final: $(OUT)/final/final.odb
+	$(call prove_equivalence,$(OUT)/equiv-final,$(OUT)/final/final.v,$(SYNTH_DIR)/stages,$(LANES),$(CELL_LIBERTY) $(SRAM_LIBERTY),$(RTL_FILES))
 
 # ======================================================================
 # Sign-off
@@ -117,15 +121,47 @@ signoff: gds
 # ======================================================================
 # Hand-off views
 # ======================================================================
+# One router session writes the abstract, the netlists and the SDC of each
+# mode, and one more for each corner writes that corner's timing models
+# with no other corner loaded.
 VIEWS_DIR     := $(OUT)/views
+VIEW_CORNERS  := slow fast
+VIEW_POINTS   := ss_100C_1v60 ff_n40C_1v95
+VIEW_MODES    := func shift
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v) \
+                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+                 $(foreach mode,$(VIEW_MODES),$(foreach point,$(VIEW_POINTS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(point).lib)) \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+                 $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(SDC_FILES)))
 
 .PHONY: views
 views: gds
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
-	    || { tail -30 $(VIEWS_DIR)/views.log; exit 1; }
-	cp $(OUT)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(SDC_FILES) $(VIEWS_DIR)/
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/run
+	for corner in "" $(VIEW_CORNERS); do
+	    log=$(VIEWS_DIR)/run/$${corner:-physical}.log
+	    start=$$(date +%s)
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $$log 2>&1 \
+	        || { tail -30 $$log; echo "views: $${corner:-physical} session failed"; exit 1; }
+	    echo "views: $${corner:-physical} session, $$(( $$(date +%s) - start )) s"
+	done
+	cp $(LAYOUT_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	for corner in $(VIEW_CORNERS); do
+	    cp $(LAYOUT_DIR)/route/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
+	done
+	mkdir -p $(VIEWS_DIR)/constraints
+	cp $(SDC_FILES) $(VIEWS_DIR)/constraints/
+	missing=0
+	for file in $(VIEW_FILES); do
+	    if [[ ! -s $$file ]]; then
+	        echo "views: $$file is missing or empty"
+	        missing=$$(( missing + 1 ))
+	    fi
+	done
+	if (( missing > 0 )); then
+	    exit 1
+	fi
+	echo "views: $(words $(VIEW_FILES)) views in $(VIEWS_DIR)"
 
 # ======================================================================
 # CI
@@ -153,9 +189,11 @@ ci:
 	$(MAKE) $(CI_STAGE)
 	$(MAKE) early
 	$(MAKE) eco-margin
+	$(MAKE) feed-check
 	$(call own_check,floorplan-check)
+	$(call own_check,route-check)
 	$(MAKE) scan-shift
-	$(MAKE) equiv
+	$(MAKE) equiv-final
 
 .PHONY: clean
 clean:

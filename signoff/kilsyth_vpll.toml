@@ -2,7 +2,7 @@
 # kilsyth_vpll.toml  Sign-off configuration of kilsyth_vpll
 # ======================================================================
 
-include  = "signoff/kilsyth_vpll.limits.toml"
+include  = ["signoff/kilsyth_vpll.limits.toml", "signoff/kilsyth_vpll.feeds.toml"]
 design   = "design.json"
 patience = 3
 

@@ -22,9 +22,10 @@ give what the chip needs to place, supply, clock and time the block.
 2.1 Outline and Keep-out
 ------------------------
 
-The outline is a 4:3 rectangle of at most 7 mm2. Its final size is set
-after the first synthesis (block specification, section 12.1), and the LEF
-view gives it. The block uses met1 to met4 for its signals and met5 for its
+The outline is a 2,982.40 x 2,239.52 um rectangle (6.68 mm2), 4:3 on the
+block's site and row grids and within the 7 mm2 allowed. It was set after
+the first synthesis (block specification, section 12.1), and the LEF view
+gives it. The block uses met1 to met4 for its signals and met5 for its
 supply straps.
 
 The south-west corner of the outline holds the chip's process and
@@ -38,7 +39,7 @@ obstructions, and the GDS holds nothing in it.
 -----------------------
 
 The pins lie on the sides planned in the block specification, section
-12.4. The table below gives, for the trial die, where each group is placed
+12.4. The table below gives, for the die above, where each group is placed
 and on which layer. Every bus is kept together as one group, in index
 order, and the pin placer chooses the place of each group within its range.
 The LEF view gives the final positions.
@@ -47,13 +48,13 @@ The LEF view gives the final positions.
 Ports                  Edge   Range                           Layer
 =====================  =====  ==============================  =====
 ``corr_dump_*``        west   y = 340 um to the middle of     met3
-                              the west edge
+                              the west edge (1,284.8 um)
 ``corr_cmd_*``         west   the middle of the west edge to  met3
                               10 um below the north edge
 ``nav_*``              north  x = 10 um to the west bank      met2
-                              column (751 um)
+                              column (938.4 um)
 ``clk``, ``rst_n``,    south  x = 320 um (keep-out halo) to   met2
-``ring_clk``,                 the west bank column (751 um)
+``ring_clk``,                 938.4 um (west bank column)
 ``ring_rst_n``,
 ``ring_*``,
 ``scan_*``,
@@ -119,26 +120,34 @@ inside the block is derived in the block specification, section 15.2.
 
 The block's supply pins are its met5 straps, which run east to west across
 the whole die and end on the west and east edges. The chip's grid connects
-to them there and must match them. The contract is given below.
+to them there and must match them. The contract is given below, with y
+measured from the south edge of the outline.
 
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
 Nets                        ``vccd1`` and ``vssd1``, 1.8 V nominal
-Strap layer and direction   met5, horizontal, full die width
+Strap layer and direction   met5, horizontal, full die width (2,982.40 um)
 Strap width                 1.6 um
 Pair                        one ``vccd1`` strap south of one ``vssd1`` strap,
-                            5.0 um apart edge to edge
-met5 pitch (pair to pair)   set by the power grid script on the final die,
-                            69.3 um on the trial die
-met5 offset                 set by the power grid script: the lowest pair is
-                            centred in the lowest bank channel
-Straps within 300 um of     start at the keep-out (x = 300 um) and end on the
-the south edge              east edge only
+                            5.0 um apart edge to edge (6.6 um centre to
+                            centre)
+Straps per net              29
+met5 pitch (pair to pair)   75.24 um
+met5 offset                 ``vccd1`` strap centres at y = 62.57 + k x
+                            75.24 um for k = 0 to 28, up to 2,169.29 um, so
+                            the lowest pair is centred in the lowest bank
+                            channel
+Lowest full-width pair      ``vccd1`` strap centre at y = 363.53 um (k = 4)
+Straps within 300 um of     the four lowest pairs (k = 0 to 3), which start
+the south edge              at x = 301.6 um, east of the keep-out, and end on
+                            the east edge only
 Estimated current           139 mA per rail (250 mW, of which 78 mW in the
                             SRAMs), an estimate
 Block IR budget             3% of the supply (54 mV) inside the block,
                             counted from the strap ends on the die edge
+Block IR estimate           31.8 mV along met5 and 31.84 mV at the worst
+                            point, a planning estimate on the power above
 ==========================  ==================================================
 
 The drop in the chip's grid up to the strap ends adds to the block's own,

@@ -655,74 +655,115 @@ sequencer's ``mem_ack`` pulse with ``mem_rdata`` (32).
 12.1 Die and Utilization
 ------------------------
 
-The block is a 4:3 rectangle of at most 7 mm2 (3,055 x 2,291 um at the
-limit) with a 10 um core margin. The arrangement was planned on a trial die
-of 2,707 x 2,030 um (5.50 mm2, ratio 1.333). Utilization is the area of the
-standard cells with their taps over the core area less every macro with its
-10 um halo and less the keep-out with its halo. The free area of the trial
+The block is a 2,982.4 x 2,239.5 um rectangle (6.68 mm2, ratio 1.332) with
+a 10 um core margin. It is 4:3 to within the site width (0.46 um) and the
+row height (2.72 um) on which the core is laid out, and it stays within
+the 7 mm2 limit (3,055 x 2,291 um at 4:3). Utilization is the area of the
+standard cells with their taps over the core area less every macro with
+its 10 um halo and less the keep-out with its halo. The free area of the
 die is derived below.
 
 =================================================  ===============
 Item                                               Area (um2)
 =================================================  ===============
-Core, 2,687 x 2,010                                5,400,870
+Core, 2,962.4 x 2,219.5                            6,575,106
 Eight 512x32 banks with halo, 703.1 x 436.5 each   -2,455,450
 Five 256x32 memories with halo, 499.8 x 417.5      -1,043,291
 Keep-out with halo inside the core, 310 x 310      -96,100
-Free area                                          1,806,029
+Free area                                          2,980,265
 =================================================  ===============
 
-At 54% the trial die therefore holds 975,000 um2 of cells and taps.
+At 54% the die would hold 1,609,000 um2 of cells and taps. The first
+synthesis gives 906,274 um2 of cells after scan insertion, which with the
+taps is a starting utilization of 32.1%.
 
-The trial die is made up of the widths and heights below. From west to east
-they are the core margin (10), the west strip (190), a 256x32 memory (480),
-the access strip (71), a bank column (683), the lane band (540), a bank
-column (683), the east gap (40) and the core margin (10), 2,707 um in all.
-The lane band holds a 256x32 memory with 30 um on either side. Four bank
-rows of 416.5 um leave 2,010 - 1,666.2 = 343.8 um of the core height for
-five channels of 68.8 um. The west stack of three 256x32 memories 60 um
-apart is 3 x 397.5 + 2 x 60 = 1,312.5 um high, from y = 340 to 1,653.
+The die is made up of the widths and heights below. From west to east
+they are the core margin (10), the west strip (248.6), a 256x32 memory
+(479.8), the access strip (200), a bank column (683.1), the lane band
+(627.8), a bank column (683.1), the east gap (40) and the core margin
+(10), 2,982.4 um in all. The lane band holds a 256x32 memory at each end
+with 74 um on either side, where at least 50 um is required. Four bank
+rows of 416.5 um leave 2,219.5 - 1,666.2 = 553.4 um of the core height for
+five channels of 110.7 um. The west stack of three 256x32 memories 100 um
+apart is 3 x 397.5 + 2 x 100 = 1,392.5 um high and starts at y = 340 um.
+
+Every SRAM is placed with its top edge 0.8 um above a multiple of 6.9 um,
+an alignment on which the pin rows route cleanly. The banks move to the
+nearest such place and the memories of the west stack to the next one up,
+so the channels as placed measure 107.9 to 114.8 um and the west stack
+runs from y = 341.6 to 1,746.5 um with gaps of 106.2 um.
 
 The die is set after the first synthesis. Keeping 4:3 and the arrangement,
-it takes the larger of two sizes. One gives 54% utilization on the cell
-area after scan insertion (every flop counted as its scan twin). The other
-is the smallest that holds the arrangement with 60 um between memories and
-every region within its density limit (12.2). If the arrangement sets the
-size and utilization falls below 54%, the strips are narrowed before that
-is accepted, and a remaining shortfall is listed with its cause. The final
-die figures are entered in this section by physical design when the
-floorplan is frozen.
+it takes the largest of three sizes:
+
+- the size that gives 54% utilization on the cell area after scan
+  insertion (every flop counted as its scan twin),
+- the smallest that holds the arrangement with 100 um between the
+  memories of the west stack and every region within its density limit
+  (12.2),
+- the smallest that holds the arrangement with the access strip and bank
+  channels that routing needs, 200 um and 110 um.
+
+The die must stay within 7 mm2. If the arrangement sets the size and
+utilization falls below 54%, the strips are narrowed before that is
+accepted, and a remaining shortfall is listed with its cause.
+
+The first synthesis gives the heights and sizes below.
+
+============================================  ===================  =========
+Size                                          Die (um)             Area (mm2)
+============================================  ===================  =========
+54% utilization                               2,688 x 2,016        5.42
+West stack with 100 um gaps and the 300 um    2,857 x 2,143        6.12
+north area, 2,142.5 um high
+Four bank rows with 110 um channels,          2,982 x 2,236        6.67
+4 x 416.5 + 5 x 110 + 20 = 2,236.2 um high
+============================================  ===================  =========
+
+The bank rows set the die, and the site and row grids take it to
+2,982.4 x 2,239.5 um. Narrowing the strips cannot recover utilization,
+because the width follows from the height. The shortfall against 54% is
+accepted because the routing of the macro channels, not the cell area,
+sets the die. The arrangement was planned on a trial die of 2,707 x
+2,030 um (5.50 mm2). The first detailed route, on a die of 2,697 x
+2,025 um (5.46 mm2) with the trial widths, left 10,182 violations after
+six rounds (*Clock Tree and Routing Attempts*, section 1). Most of them
+lay in the 68 um access strip and the bank channels, where the memory
+pins and all traffic between the west strip, the sequencer and the lane
+band meet under macros that block met1 to met4. A trial run on the
+enlarged die routed in detail with no violation.
 
 12.2 Regions
 ------------
 
-The data flow sets the regions below, given on the trial die. The density
-limit of a region is the cell area with taps over its free area. The
-channels of a bank column count as that column's free area.
+The data flow sets the regions below, given on the die of 12.1. The
+density limit of a region is the cell area with taps over its free area.
+The channels of a bank column count as that column's free area.
 
-=================  ============================  ==========  =====  ========================================
-Region             Place (um)                    Size (um)   Limit  Contents
-=================  ============================  ==========  =====  ========================================
-Keep-out           (0, 0) to (300, 300)          300 x 300   0%     process and temperature monitor of the
-                                                                    chip, 20 um halo (12.3)
-West strip         x 10 to 200, y 340 to 2,020   190 x 1680  65%    correlator link registers, discriminator,
-                                                                    NCO command unit
-West memories      x 200 to 680, y 340 to 1,653  480 x 1313  65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
-                                                                    bottom to top, 60 um apart
-Access strip       x 680 to 751, y 340 to 1,653  71 x 1313   65%    pin access to the memories' east edges
-                                                                    and the west banks' west face
-North area         x 200 to 751, y 1,713         551 x 307   55%    sequencer, reciprocal, navigation links
-                   to 2,020
-South area         x 320 to 751, y 10 to 330     431 x 320   65%    ring node, register block, reset
-                                                                    synchronizers, test ports
-West bank column   x 751 to 1,434                683 x 2010  65%    four banks, and in the channels their
-                                                                    address, capture and write registers and
-                                                                    crossbar slices
-Lane band          x 1,434 to 1,974              540 x 2010  65%    lanes, crossbar, column store, gain
-                                                                    broadcast, ``u_state`` at the north end
-                                                                    and ``u_gain`` at the south end
-East bank column   x 1,974 to 2,657              683 x 2010  65%    as the west bank column
-=================  ============================  ==========  =====  ========================================
+=================  ==============================  ===============  =====  ========================================
+Region             Place (um)                      Size (um)        Limit  Contents
+=================  ==============================  ===============  =====  ========================================
+Keep-out           (0, 0) to (300, 300)            300 x 300        0%     process and temperature monitor of the
+                                                                           chip, 20 um halo (12.3)
+West strip         x 10 to 258.6,                  248.6 x 1,909.5  65%    correlator link registers, discriminator,
+                   y 320 to 2,229.5                                        NCO command unit
+West memories      x 258.6 to 738.4,               479.8 x 1,506.5  65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
+                   y 340 to 1,846.5                                        bottom to top, 100 um apart
+Access strip       x 738.4 to 938.4,               200 x 1,506.5    65%    pin access to the memories' east edges
+                   y 340 to 1,846.5                                        and the west banks' west face
+North area         x 258.6 to 938.4,               679.8 x 383      55%    sequencer, reciprocal, navigation links
+                   y 1,846.5 to 2,229.5
+South area         x 320 to 938.4, y 10 to 340     618.4 x 330      65%    ring node, register block, reset
+                                                                           synchronizers, test ports
+West bank column   x 938.4 to 1,621.5              683.1 x 2,219.5  65%    four banks, and in the channels their
+                                                                           address, capture and write registers and
+                                                                           crossbar slices
+Lane band          x 1,621.5 to 2,249.3            627.8 x 2,219.5  65%    lanes, crossbar, column store, gain
+                                                                           broadcast, ``u_state`` at the north end
+                                                                           and ``u_gain`` at the south end
+East bank column   x 2,249.3 to 2,972.4            723.1 x 2,219.5  65%    as the west bank column, with the 40 um
+                                                                           east gap
+=================  ==============================  ===============  =====  ========================================
 
 The north area holds the units that the late changes touch, hence its lower
 limit (14.4). The bank columns alternate orientation so that read ports face
@@ -735,6 +776,24 @@ sits at the port 0 corner on the lane-band side and reaches the other pins
 through the side gap. The east column stands 40 um from the core edge
 because the side pins of its port 0 face east. The macros block met1 to
 met4, so memory pins are reached only from the channels and side gaps.
+
+Placement runs at a target density of 0.50, and every region is held
+under its limit less five points to leave room for repair. The densities
+after placement and clock tree synthesis are given below.
+
+=========================  ===============  ========  ==========  =====
+Region                     Free area (um2)  Placed    Clock tree  Limit
+=========================  ===============  ========  ==========  =====
+West strip                 462,095          37.4%     38.6%       65%
+West memories              125,894          36.2%     37.2%       65%
+Access strip               276,623          37.3%     38.3%       65%
+North area                 257,543          31.6%     32.9%       55%
+South area                 198,199          37.6%     38.5%       65%
+West bank column           323,352          36.7%     37.5%       65%
+Lane band                  941,350          37.5%     38.6%       65%
+East bank column           394,497          39.9%     40.7%       65%
+``recip`` and sequencer    677,703          35.6%     36.3%       55%
+=========================  ===============  ========  ==========  =====
 
 12.3 Keep-out
 -------------
@@ -753,14 +812,14 @@ the lower half beside ``u_dump`` and the command ports in the upper half.
 Navigation pins sit on the north edge over the west region, beside the
 sequencer. Ring, clock, reset and test pins sit on the south edge between
 the keep-out halo and the west bank column. The east edge has no pins. The
-pin counts leave ample room, as the table below shows for the trial die.
+pin counts leave ample room, as the table below shows.
 
 ==========  ====  ============  ==================
 Edge        Pins  Length (um)   Length per pin
 ==========  ====  ============  ==================
-West        140   1,680         12.0 um
-North       164   741           4.5 um
-South       58    431           7.4 um
+West        140   1,889.5       13.5 um
+North       164   928.4         5.7 um
+South       58    618.4         10.7 um
 ==========  ====  ============  ==================
 
 Signals use met1 to met4. met5 carries the chip's grid (section 13).
@@ -791,29 +850,38 @@ rail. The estimate is replaced by the sign-off power figure once the
 workload activity is available.
 
 met5 is given 60% of the budget, 32.4 mV, and met4, the rails and the vias
-share the rest. A 1.6 um met5 strap across the 2,707 um trial die is
-0.0285 x 2,707 / 1.6 = 48.2 ohm. Fed at both ends and loaded evenly, a
+share the rest. A 1.6 um met5 strap across the 2,982.4 um die is
+0.0285 x 2,982.4 / 1.6 = 53.1 ohm. Fed at both ends and loaded evenly, a
 strap that carries I drops I x R / 8 at its middle. Each strap may
-therefore carry 8 x 32.4 mV / 48.2 ohm = 5.38 mA, which needs at least
-139 / 5.38 = 25.8, so 26, straps per net, a pitch of at most 2,010 / 26 =
-77.3 um.
+therefore carry 8 x 32.4 mV / 53.1 ohm = 4.88 mA, which needs at least
+139 / 4.88 = 28.5, so 29, straps per net, a pitch of at most 76.5 um
+(2,219.5 / 29).
 
-Because a pair sits in every bank channel, the pitch divides the bank row
-pitch (416.5 + 68.8 = 485.3 um) into equal steps. Seven steps give a pitch
-of 69.3 um and 28 straps per net, which drop 139 / 28 x 48.2 / 8 = 29.9 mV.
+Because a pair sits in every bank channel, the pitch divides the span
+between the middles of the lowest and the highest channel into equal
+steps. Measured from the first and last cell rows, the middles lie at
+y = 66.7 and 2,173.4 um, 2,106.7 um apart, which is four bank row pitches
+of 526.7 um on average. Seven steps a row, 28 in all, give a pitch of
+75.24 um and 29 straps per net, which drop 139 / 29 x 53.1 / 8 = 31.8 mV.
 The met4 straps have the same pitch and width. A met4 segment between two
-met5 straps carries the current of one pitch square, 139 mA x 69.3^2 /
-5.40 mm2 = 0.12 mA, through 0.047 x 69.3 / 1.6 = 2.0 ohm, and drops
-0.03 mV. The rest of the budget is left to the vias and to the SRAM
-hook-ups, which each carry 6 mW / 1.8 V = 3.3 mA.
+met5 straps carries the current of one pitch square, 139 mA x 75.24^2 /
+6.58 mm2 = 0.12 mA, through 0.047 x 75.24 / 1.6 = 2.2 ohm, and drops
+0.03 mV. The met1 rails add 0.01 mV. The worst point is therefore estimated at 31.84 mV, which
+leaves 22.2 mV for the vias and for the SRAM hook-ups, which each carry
+6 mW / 1.8 V = 3.3 mA. These drops rest on the planning power and are
+estimates until the sign-off IR check is run on the routed layout.
 
-The met5 straps in the lowest 300 um of the die stop at the keep-out (x =
-300 um), because no metal crosses the monitor. They are fed from the east
-edge alone, and the met4 straps that tie them to the full straps above
-carry part of their current. The sign-off IR check, with the feed points
-above, measures their drop. The power grid script derives the pitch and
-offset again on the final die, and the integration notes give the met5
-pitch, width and offset that the chip's grid must match.
+The lowest pair is centred, to within 1 um, in the lowest bank channel.
+The ``vccd1`` straps therefore have their centres at y = 62.57 + k x
+75.24 um for k = 0 to 28, and each ``vssd1`` strap lies 6.6 um above its
+``vccd1`` strap, centre to centre. The four pairs in the lowest 300 um of
+the die (k = 0 to 3) stop at the keep-out, at x = 301.6 um, because no
+metal crosses the monitor. They are fed from the east edge alone, and the
+met4 straps that tie them to the full straps above carry part of their
+current. The sign-off IR check, with the feed points above, measures their
+drop. The lowest full-width pair has its ``vccd1`` strap centre at
+y = 363.53 um. The integration notes give the met5 pitch, width and offset
+that the chip's grid must match.
 
 14. Clocking, Resets and Scan
 =============================

@@ -45,6 +45,68 @@ foreach {name direction pins} $groups {
         incr failed
     }
 }
+# ----------------------------------------------------------------------
+# Ungated sequencer leaf
+# ----------------------------------------------------------------------
+# The sticky full-scale flag joins a leaf of the sequencer that no clock
+# gate drives, so it sees every cycle. The leaf is traced back through
+# the tree's buffers and inverters to the clock port.
+proc leaf_is_ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {__(clk)?(buf|inv|clkbuf|clkinv)} $master]} {
+            return 0
+        }
+        set input [$driver getFirstInput]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set leaf_unit [setting ECO_LEAF_UNIT u_sequencer]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match $leaf_unit.* [$inst getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    dict incr leaves [[$clock getNet] getName]
+}
+set ungated {}
+dict for {name count} $leaves {
+    if {[leaf_is_ungated [$block findNet $name]]} {
+        lappend ungated [list $name $count]
+    }
+}
+if {[llength $ungated]} {
+    set best [lindex [lsort -integer -decreasing -index 1 $ungated] 0]
+    puts [format "PASS %-30s %d of %d leaves, largest %s with %d flops, stage %s" \
+        "ungated $leaf_unit leaf" [llength $ungated] [dict size $leaves] {*}$best $stage]
+} else {
+    puts [format "FAIL %-30s none of %d leaves, stage %s" \
+        "ungated $leaf_unit leaf" [dict size $leaves] $stage]
+    incr failed
+}
+
 if {$failed} {
-    error "eco margin: $failed of 3 groups below $least ns"
+    error "eco margin: $failed of 4 checks failed"
 }

@@ -120,11 +120,24 @@ def read_def(path):
             if key in words:
                 at = words.index(key)
                 place = (float(words[at + 1]) / dbu, float(words[at + 2]) / dbu)
+        # Each port's shapes are given from that port's own place
         rects = []
-        for i, w in enumerate(words):
-            if w == "LAYER":
-                rects.append([float(words[i + k]) / dbu for k in (2, 3, 4, 5)])
-        pins[name] = {"net": net, "use": use, "layers": layers, "place": place, "rects": rects}
+        boxes = []
+        for port in re.split(r"\+\s*PORT", statement.replace("(", " ").replace(")", " ")):
+            port_words = port.split()
+            origin = (0.0, 0.0)
+            for key in ("PLACED", "FIXED"):
+                if key in port_words:
+                    at = port_words.index(key)
+                    origin = (float(port_words[at + 1]) / dbu, float(port_words[at + 2]) / dbu)
+            for i, w in enumerate(port_words):
+                if w == "LAYER":
+                    rect = [float(port_words[i + k]) / dbu for k in (2, 3, 4, 5)]
+                    rects.append(rect)
+                    boxes.append([rect[0] + origin[0], rect[1] + origin[1],
+                                  rect[2] + origin[0], rect[3] + origin[1]])
+        pins[name] = {"net": net, "use": use, "layers": layers, "place": place, "rects": rects,
+                      "boxes": boxes}
     design["pins"] = pins
 
     nets = {}
@@ -207,9 +220,14 @@ def check_keepout(report, design, masters):
     keep = (0.0, 0.0, KEEPOUT + KEEPOUT_HALO, KEEPOUT + KEEPOUT_HALO)
     inner = (0.0, 0.0, KEEPOUT, KEEPOUT)
     cells = [n for n, c in design["components"].items() if c["place"] and overlap(box_of(c, masters), keep) > 0]
-    pins = [n for n, p in design["pins"].items() if p["place"] and keep[0] <= p["place"][0] < keep[2]
-            and keep[1] <= p["place"][1] < keep[3]]
+    # Signal pins keep out of the halo too. Supply pins are the grid's
+    # straps, held like any other metal to the square itself.
+    supplies = ("POWER", "GROUND")
+    pins = [n for n, p in design["pins"].items() if p["use"] not in supplies and p["place"]
+            and keep[0] <= p["place"][0] < keep[2] and keep[1] <= p["place"][1] < keep[3]]
     metal = [s for s in design["special"] if overlap(s[1:], inner) > 0]
+    metal += [r for p in design["pins"].values() if p["use"] in supplies for r in p["boxes"]
+              if overlap(r, inner) > 0]
     metal += [p for p in design["wire_points"] if p[0] < inner[2] and p[1] < inner[3]]
     rows = [r for r in design["rows"] if r[1] < keep[3] and r[0] < keep[2]]
     report.check(not cells and not pins and not metal and not rows, "keep-out",
@@ -354,11 +372,9 @@ def check_density(report, design, masters, facts, core):
     free = free_area(core, macro_boxes, halo)
     report.note("utilization", "%.1f%% now (cells and taps over the free core)" % (100 * total / free))
     start = facts["starting_util_pct"]
-    ok = start <= TARGET_UTIL + 1.0 and (start >= TARGET_UTIL - 1.0 or facts["sizing"].startswith("arrangement"))
+    ok = TARGET_UTIL - 1.0 <= start <= TARGET_UTIL + 1.0
     report.check(ok, "starting util", "%.1f%% at the floorplan, target %.0f%%, die sized by %s"
                  % (start, TARGET_UTIL, facts["sizing"]))
-    if start < TARGET_UTIL - 1.0:
-        report.note("residual miss", "the arrangement sets the die: %s" % facts["sizing"])
 
     regions = facts["regions"]
     missing = sorted(set(REGION_LIMITS) - set(regions))

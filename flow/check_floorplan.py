@@ -149,6 +149,8 @@ def read_def(path):
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", routing):
             wiring[layer].append(name)
+        # A patch (RECT) is given from the point before it, so it is left out
+        routing = re.sub(r"RECT\s*\([^)]*\)", " ", routing)
         for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", routing):
             points.append((float(x) / dbu, float(y) / dbu))
     design["nets"] = nets

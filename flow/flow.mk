@@ -91,6 +91,9 @@ $(LAYOUT_DIR)/final/inputs.sig: $(FINAL_IN) FORCE
 $(LAYOUT_DIR)/final/final.odb: $(LAYOUT_DIR)/final/inputs.sig
 	$(call run_stage,final,finish)
 
+# Each stage writes its DEF beside its database
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
 # ----------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------
@@ -115,9 +118,10 @@ PICTURE_STAGE ?= place
 layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) $(LAYOUT_VIEW) flow/picture.tcl
 
-# Placed design held to the floorplan and scan targets
-CHECK_DEF ?= $(LAYOUT_DIR)/place/place.def
-floorplan-check: $(LAYOUT_DIR)/place/place.odb flow/check_floorplan.py
+# Final layout held to the floorplan and scan targets, or the DEF that
+# CHECK_DEF names
+CHECK_DEF ?= $(LAYOUT_DIR)/final/final.def
+floorplan-check: $(CHECK_DEF) flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(CHECK_DEF) --facts $(LAYOUT_DIR)/floorplan/floorplan.json \
 	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(wildcard $(SRAM_VIEWS)/*.lef)
 

@@ -45,7 +45,7 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(4)
 # $(call prove_equivalence,FOLDER,NETLIST,STAGES,LANES,LIBERTY_FILES,RTL_FILES)
 define prove_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
-sed -e '1,/);/ s/,[[:space:]]*scan_out\b//' -e 's/^\([[:space:]]*\)output\(.*\) scan_out;/\1wire\2 scan_out;/' \
+perl -0pe 's/,\s*scan_out(\s*\);)/$$1/; s/^(\s*)output(.*) scan_out;/$$1wire$$2 scan_out;/m' \
     $(2) > $(1)/in/netlist.v
 cp -r $(3) $(1)/in/stages
 for file in $(5); do cp $$file $(1)/in/; done

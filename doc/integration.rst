@@ -48,9 +48,11 @@ The LEF view gives the final positions.
 Ports                  Edge   Range                           Layer
 =====================  =====  ==============================  =====
 ``corr_dump_*``        west   y = 340 um to the middle of     met3
-                              the west edge (1,284.8 um)
-``corr_cmd_*``         west   the middle of the west edge to  met3
-                              10 um below the north edge
+                              the west pin range
+                              (1,284.8 um)
+``corr_cmd_*``         west   the middle of the west pin      met3
+                              range to 10 um below the north
+                              edge
 ``nav_*``              north  x = 10 um to the west bank      met2
                               column (938.4 um)
 ``clk``, ``rst_n``,    south  x = 320 um (keep-out halo) to   met2

@@ -28,6 +28,9 @@ PNR = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
 # Repair of routed timing, which the route stage sources after routing
 export POST_ROUTE_HOOK := tools/post_route.tcl
 
+# Options of the layout tool beyond OpenROAD's, read with the settings
+export LAYOUT_OPTIONS  := tools/layout_options.tcl
+
 # ======================================================================
 # Simulation
 # ======================================================================

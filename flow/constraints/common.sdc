@@ -98,7 +98,9 @@ if {$test_pin_value} {
     set_port_budget $clk_outside  $scan_budget rst_n
     set_port_budget $ring_outside $scan_budget ring_rst_n
 } else {
+    # Reset release is retimed by the synchronizers, so only a bound
     set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+    # The asynchronous release has no hold check at the pins
     set_false_path -hold -from $reset_ports
 }
 

@@ -45,7 +45,7 @@ detailed_placement
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_sink_cluster -max_skew $clock_max_skew
+    -sink_clustering_size $clock_sink_cluster {*}$tree_options
 
 # Each SRAM clock pin joins the leaf that clocks most of the registers on
 # its own port: clk1 those fed from the read data pins, clk0 those that

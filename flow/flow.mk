@@ -20,7 +20,7 @@ export LAYOUT_DIR NETLIST SRAM_VIEWS FUNC_SDC SHIFT_SDC
 
 CELL_LEFS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
                 $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
-FLOW_COMMON  := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON  := flow/settings.tcl flow/setup.tcl $(LAYOUT_OPTIONS)
 
 # ----------------------------------------------------------------------
 # Stage inputs

@@ -33,7 +33,7 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------
 # Nets that repair touches are routed again when the edits end
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -122,9 +122,29 @@ foreach {mode sdc} $flow_modes {
 }
 set_mode [lindex $flow_modes 0]
 
+# Every input port meets a buffer before any logic, as the port budgets
+# assume. Synthesis leaves a port that drives logic directly.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]]
+        puts "port buffer on [$bterm getName]"
+    }
+}
+
 # scan_en reaches every scan flop, so repair builds its buffer tree here.
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design_all_nets
 insert_tiecells $tie_cell/LO
 insert_tiecells $tie_cell/HI
 detailed_placement

@@ -14,9 +14,12 @@ file mkdir $reports
 # Detailed route
 # ----------------------------------------------------------------------
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc [file join $reports drc.rpt] \
-    -verbose 1 -droute_time_limit $route_time_limit
+proc route_in_detail {} {
+    detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+        -output_drc [file join $::reports drc.rpt] \
+        -verbose 1 -droute_time_limit $::route_time_limit
+}
+route_in_detail
 
 # Timing repair on the routed wires, where the tool layer gives a hook
 # for it. Hold repair may use the delay cells again.
@@ -24,6 +27,16 @@ if {$post_route_hook ne ""} {
     unset_dont_use $hold_cells
     source $post_route_hook
 }
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+# The router's own check passes long wires into input buffers that the
+# sign-off check fails by a few percent, so antennas are repaired once
+# more with a margin.
+repair_antennas $diode_cell -ratio_margin $antenna_margin {*}$antenna_options
+detailed_placement
+route_in_detail
 check_antennas -report_file [file join $reports antenna.rpt]
 
 # The database and DEF are written ahead of extraction, which drops the
@@ -33,10 +46,11 @@ write_stage route
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
-# Extraction keeps its result where routing left shorts, so that timing
-# is still reported. The stage then fails on the router's violations.
+# The tool options let extraction keep its result where routing left
+# shorts, so that timing is still reported. The checks below count the
+# violations.
 foreach corner {slow fast} {
-    extract_parasitics -ext_model_file [dict get $corner_rules $corner] -allow_connection_faults
+    extract_parasitics -ext_model_file [dict get $corner_rules $corner] {*}$extract_options
     set spef [file join [stage_dir route] $corner.spef]
     write_spef $spef
     foreach {mode sdc} $flow_modes {

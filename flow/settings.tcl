@@ -60,6 +60,7 @@ set site               unithd
 set tap_cell           sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance       14
 set tie_cell           sky130_fd_sc_hd__conb_1
+set port_buffer        sky130_fd_sc_hd__buf_4
 set pin_layer_h        met3
 set pin_layer_v        met2
 set bank_master        sky130_sram_2kbyte_1rw1r_32x512_8
@@ -80,6 +81,7 @@ set block_power        0.250
 set place_density      0.50
 set place_density_most 0.56
 set repair_room        5
+set test_pins          {scan_en test_mode}
 set scan_chains_clk    16
 set scan_chains_ring   1
 set repair_slew_margin 20
@@ -92,6 +94,7 @@ set setup_margin       0.05
 set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew     0.15
+set clock_sink_slew    0.24
 set clock_sink_cluster 30
 set hold_margin        0.10
 
@@ -105,6 +108,19 @@ set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
 set route_time_limit   2400
 set post_route_hook    [setting POST_ROUTE_HOOK ""]
+
+# ----------------------------------------------------------------------
+# Options of the layout tool
+# ----------------------------------------------------------------------
+# Options beyond OpenROAD's own, which the tool layer fills in from the
+# limits above when its file is named
+set tree_options       {}
+set extract_options    {}
+set antenna_options    {}
+set tool_options       [setting LAYOUT_OPTIONS ""]
+if {$tool_options ne ""} {
+    source $tool_options
+}
 
 # ----------------------------------------------------------------------
 # Finish

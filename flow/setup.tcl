@@ -53,6 +53,25 @@ proc read_timing_views {} {
 }
 
 # ----------------------------------------------------------------------
+# Slew and load repair
+# ----------------------------------------------------------------------
+# Both modes hold scan_en and test_mode by case analysis, so the timer
+# carries no slew on their nets and repair would leave the scan enable
+# tree unbuffered. Repair runs with them free, and the constraints are
+# read again after it.
+proc repair_design_all_nets {} {
+    foreach {mode sdc} $::flow_modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $::test_pins]
+    }
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    foreach {mode sdc} $::flow_modes {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode [lindex $::flow_modes 0]
+}
+
+# ----------------------------------------------------------------------
 # Stage hand-over
 # ----------------------------------------------------------------------
 proc stage_dir {stage} {

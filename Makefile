@@ -115,8 +115,20 @@ early: sram
 	if [[ -f $(PLACED_DEF) ]]; then input=$(PLACED_DEF); fi
 	signoff run $(CONFIG) -j $(THREADS) --early $$input --out $(BUILD)/signoff-early
 
+# The whole sign-off: the command on the final layout, then the own
+# checks. Every step runs, and the target fails if any failed.
+OWN_CHECKS    := xcheck scan-shift floorplan-check route-check eco-margin feed-check equiv-final
+
 signoff: gds
-	signoff run $(CONFIG) -j $(THREADS)
+	failed=""
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"
+	for check in $(OWN_CHECKS); do
+	    $(MAKE) $$check || failed="$$failed $$check"
+	done
+	if [[ -n "$$failed" ]]; then
+	    echo "signoff: failed: $$failed"
+	    exit 1
+	fi
 
 # ======================================================================
 # Hand-off views

@@ -238,3 +238,91 @@ specification where it held.
        that integration is left out.
      - Bench cases ``workload`` and ``innovation``. The rate-change
        effect is listed as open.
+
+3. Review of the Enlarged Die
+=============================
+
+The die grew from 5.46 to 6.68 mm2 so that the access strip and the bank
+channels route (specification 12.1). That change was read again in the
+same way, from the requirements and the plan alone, and gave the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The four lowest met5 pairs start at x = 301.6 um, beside the
+       keep-out, and are fed from the east end only. A 47.75 ohm strap fed
+       at one end drops I x R / 2, so at the planned 4.79 mA a strap it
+       drops 114 mV, and the band below y = 300 um leans on met4 from the
+       full straps above.
+     - serious
+     - No change: the measured drop stays inside the budget. Its worst
+       point (1.776 V on ``vccd1``) lies at bank 0's supply pins in that
+       band, 23.8 mV or 1.32% of the supply, against 54 mV.
+     - Sign-off static IR drop with the feed points at the strap ends
+       (run signoff-full1, an estimate with 6 mW in each SRAM).
+   * - F2
+     - The plan says the sequencer already receives the lanes' clamp
+       indication, but it receives only ``write_full``, which also pulses
+       for an unclamped word whose bits 31 and 30 differ. A sticky flag on
+       it would set without a clamp.
+     - moderate
+     - No base change: an unread clamp output would be removed by
+       synthesis. The second change takes the clamp from the lanes'
+       saturation logic as its own net (R11), and the README lists the
+       gap.
+     - The second change's run and bench case (not run yet).
+   * - F3
+     - A chain that ends in the north-east channel is about 4.3 mm from
+       the south ``scan_out`` pins, and func gives the port 5.0 ns inside
+       the block.
+     - moderate
+     - The flow repairs the scan-out nets like any other port path.
+     - Routed slack of every scan port in both modes (run route-main,
+       sign-off slack check).
+   * - F4
+     - 54% starting utilization needs a die of about 5.4 mm2, and four
+       bank rows with 110 um channels need 6.67 mm2, so the target cannot
+       be met with this arrangement.
+     - moderate
+     - The miss stays listed in ``signoff/pending`` with its figure and
+       cause. The target is not relaxed.
+     - ``make floorplan-check`` (starting utilization 32.0%).
+   * - F5
+     - The variance floor clamps the reciprocal's output, where the
+       compare and select sit, so slack must be kept on the output path
+       and not on the first stage alone.
+     - minor
+     - The slack is kept and measured on both: into and out of the first
+       stage, and out of the result and zero-count registers.
+     - ``make eco-margin`` on the routed design: 3.91, 4.55 and 4.35 ns
+       (run route-main).
+   * - F6
+     - With every SRAM top edge on the 6.9 um grid, two bank channels
+       measure 107.9 um against the 110 um the die was sized for.
+     - minor
+     - 107.9 um is the narrowest channel that the clean route proved; the
+       specification states the placed widths.
+     - Router violations 0 (run route-main).
+   * - F7
+     - The 6.9 um alignment puts the top edge on the grid, but the
+       y-flipped banks (MX, R180) then have their pin rows at another
+       phase, so four banks do not get the alignment that the rule
+       claims.
+     - minor
+     - No change: the pins of all eight banks route without a violation.
+       The specification's rule is read as one of top edges only.
+     - Router violations 0 (run route-main).
+   * - F8
+     - The integration notes split the west pins at "the middle of the
+       west edge (1,284.8 um)", but the middle of the edge is 1,119.8 um.
+     - minor
+     - The split is the middle of the west pin range.
+     - Integration notes, section 2.2.

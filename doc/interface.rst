@@ -337,6 +337,11 @@ synchronizer on its own clock. In ``shift`` mode ``test_mode`` bypasses the
 synchronizers. The minimum lengths below cover every pipeline and handshake
 that a reset must clear.
 
+While ``scan_en`` is high every register shifts along its scan chain, so
+the block's state and its link outputs carry scan data. A reset leaves the
+block in its reset state only if ``scan_en`` and ``test_mode`` are low
+before the reset is released.
+
 ================  ======  ===================  ================================
 Reset             Active  Minimum length       Clears
 ================  ======  ===================  ================================

@@ -125,7 +125,9 @@ if {$tool_options ne ""} {
 # ----------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------
-set decap_cells        {sky130_ef_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-                        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+# The kit's 12-site decap of the ef library is a black box to LVS, where
+# it would cut the rows' n-well into pieces without a tap.
+set decap_cells        {sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+                        sky130_fd_sc_hd__decap_3}
 set fill_cells         {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2
                         sky130_fd_sc_hd__fill_1}

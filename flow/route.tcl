@@ -39,23 +39,56 @@ detailed_placement
 route_in_detail
 check_antennas -report_file [file join $reports antenna.rpt]
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_stage route
-
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 # The tool options let extraction keep its result where routing left
 # shorts, so that timing is still reported. The checks below count the
 # violations.
-foreach corner {slow fast} {
-    extract_parasitics -ext_model_file [dict get $corner_rules $corner] {*}$extract_options
-    set spef [file join [stage_dir route] $corner.spef]
-    write_spef $spef
-    foreach {mode sdc} $flow_modes {
-        read_spef -corner ${mode}_$corner $spef
+proc extract_corners {} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file [dict get $::corner_rules $corner] {*}$::extract_options
+        set spef [file join [stage_dir route] $corner.spef]
+        write_spef $spef
+        foreach {mode sdc} $::flow_modes {
+            read_spef -corner ${mode}_$corner $spef
+        }
     }
+}
+
+proc worst_slacks {} {
+    with_output_to_variable text {
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+    }
+    return [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+}
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_stage route
+extract_corners
+
+# ----------------------------------------------------------------------
+# Last violations
+# ----------------------------------------------------------------------
+# A few ends that the routed repair leaves short are mended on the
+# extracted wires: setup by sizing and pin swaps alone, since new
+# buffers' wires can go round the macros, hold by delay cells beside the
+# failing pins. Only the nets that change are routed again.
+lassign [worst_slacks] setup_before hold_before
+if {$setup_before < 0 || $hold_before < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.02 -sequence {size swap}
+    repair_timing -hold -hold_margin 0.02
+    detailed_placement
+    global_route -end_incremental
+    route_in_detail
+    write_stage route
+    extract_corners
+    lassign [worst_slacks] setup_after hold_after
+    puts [format "last violations: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+        $setup_before $setup_after $hold_before $hold_after]
 }
 report_stage route
 

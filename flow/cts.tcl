@@ -117,9 +117,37 @@ foreach entry $sram_clock_pins {
     if {$leaf eq ""} {
         set leaf $original
     }
-    [$inst findITerm $pin] connect [$block findNet $leaf]
-    lappend sram_report [format "%-60s %-5s %s" [$inst getName] $pin $leaf]
+
+    # The pin gets a buffer of its own beside it, a sibling of the leaf's
+    # buffer on the same input net, so that its latency matches the leaf
+    # and the leaf net does not reach across the macro.
+    set leaf_net [$block findNet $leaf]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set sram_pin [$inst findITerm $pin]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} {
+        $sram_pin connect $leaf_net
+        lappend sram_report [format "%-60s %-5s %s" [$inst getName] $pin $leaf]
+        continue
+    }
+    set name "[$inst getName]_${pin}_buffer"
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set pin_net [odb::dbNet_create $block "${name}_net"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm X] connect $pin_net
+    $sram_pin connect $pin_net
+    lassign [$sram_pin getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_report [format "%-60s %-5s %s beside %s" [$inst getName] $pin $leaf [$driver getName]]
 }
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Timing with the tree

@@ -123,7 +123,8 @@ foreach {mode sdc} $flow_modes {
 set_mode [lindex $flow_modes 0]
 
 # Every input port meets a buffer before any logic, as the port budgets
-# assume. Synthesis leaves a port that drives logic directly.
+# assume. Synthesis leaves a port that drives logic directly, and repair
+# would take a buffer out again that it finds no use for.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -137,7 +138,8 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$direct} {
-        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]]
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]]]
+        set_dont_touch $buffer
         puts "port buffer on [$bterm getName]"
     }
 }

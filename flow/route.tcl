@@ -40,6 +40,78 @@ route_in_detail
 check_antennas -report_file [file join $reports antenna.rpt]
 
 # ----------------------------------------------------------------------
+# Antennas by OpenROAD's check
+# ----------------------------------------------------------------------
+# The layout tool's check passes some long met4 wires into small gates
+# and SRAM pins that OpenROAD's check fails by a few percent. The routed
+# DEF is checked with OpenROAD, and every failing pin gets diodes beside
+# it, for up to three rounds.
+proc failing_antenna_pins {report} {
+    set failing {}
+    set net ""
+    set pin ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            lappend failing [list [string map {\\ {}} $net] [string map {\\ {}} $pin]]
+            set pin ""
+        }
+    }
+    close $file
+    return [lsort -unique $failing]
+}
+
+proc open_antenna_check {round} {
+    set def [file join $::reports antenna_check.def]
+    set report [file join $::reports antenna_open_$round.rpt]
+    write_def $def
+    exec env ANTENNA_DEF=$def ANTENNA_REPORT=$report {*}$::antenna_checker \
+        $::antenna_script \
+        > [file join $::reports antenna_open_$round.log] 2>@1
+    file delete $def
+    return [failing_antenna_pins $report]
+}
+
+set antenna_script [file join [file dirname [info script]] antenna_check.tcl]
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diodes_added 0
+for {set round 1} {$round <= 3} {incr round} {
+    set failing [open_antenna_check $round]
+    puts "antenna round $round: [llength $failing] pins fail OpenROAD's check"
+    if {![llength $failing]} {
+        break
+    }
+    foreach entry $failing {
+        lassign $entry net_name pin_path
+        set split [string last / $pin_path]
+        set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            error "route: antenna pin $pin_path on $net_name not found"
+        }
+        set iterm [$inst findITerm [string range $pin_path [expr {$split + 1}] end]]
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        for {set k 0} {$k < $antenna_diodes} {incr k} {
+            set diode [odb::dbInst_create $block $diode_master "antenna_diode_[incr diodes_added]"]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+        }
+    }
+    global_connect
+    detailed_placement
+    route_in_detail
+}
+set antenna_failing [llength $failing]
+puts "antenna: $diodes_added diodes added, $antenna_failing pins still failing"
+
+# ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 # The tool options let extraction keep its result where routing left
@@ -144,6 +216,7 @@ set_mode [lindex $flow_modes 0]
 
 set checks [join [list \
     "router_violations       $violations" \
+    "antenna_pins            $antenna_failing" \
     "unrouted_nets           $unrouted" \
     "unconstrained_endpoints $unconstrained" \
     "setup_wns_ns            [report_value {report_worst_slack -max}]" \

@@ -106,6 +106,8 @@ set clock_layers       met3-met4
 set layer_adjust       {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
+set antenna_checker    [setting ANTENNA_CHECKER "openroad -no_splash -exit"]
+set antenna_diodes     2
 set route_time_limit   2400
 set post_route_hook    [setting POST_ROUTE_HOOK ""]
 

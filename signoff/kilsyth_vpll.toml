@@ -98,17 +98,6 @@ stage  = "layout"
 reason = "scan flops and chains are added by the flow after the floorplan"
 
 # ======================================================================
-# Logic
-# ======================================================================
-# Synthesis names each bit of a lane's unpacked partial-sum array by
-# element and bit, and three bits of the first element in each lane pair
-# with no flat RTL name. The final netlist is proved equal to the RTL by
-# make equiv-final.
-[[retimed]]
-registers = ["u_cov_array.g_lane*.u_cov_lane.partial_q*"]
-reason    = "synthesis names the unpacked partial sums by element and bit; the final netlist is proved equal to the RTL by make equiv-final"
-
-# ======================================================================
 # Timing
 # ======================================================================
 [[timing.macro_pin]]

@@ -109,6 +109,80 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - no repair run
 
+   * - route-wide
+     - working tree before 57dc7cd
+     - detailed routing
+     - -0.858 (func)
+     - -3.51
+     - +0.054
+     - congestion at the channel mouths only
+     - 0
+     - die 6.68 mm2, no routed repair
+   * - place-channels
+     - working tree before 57dc7cd
+     - placement
+     - -4.876
+     - -4,825
+     - --
+     - --
+     - --
+     - bank channels at 25% density, dropped
+   * - groute-repair2
+     - working tree before 57dc7cd
+     - global route
+     - -2.077
+     - -30.0
+     - +0.088
+     - --
+     - --
+     - second slew repair, dropped
+   * - route-main
+     - 0d364f4
+     - final layout
+     - +0.069
+     - 0
+     - +0.096
+     - --
+     - 0
+     - 4.40 mm2 with macros, 26 pins over a slew or load limit
+   * - signoff-full1
+     - 0d364f4
+     - sign-off of route-main
+     - setup and hold pass
+     - --
+     - --
+     - --
+     - 0 router violations
+     - IR 1.32%, see ``signoff.rst``
+   * - route-testpins
+     - 33f1881 with a slew repair after the routed repair
+     - final layout
+     - -2.926
+     - -12.2
+     - -0.029
+     - --
+     - 0
+     - slew repair after routing dropped
+
+   * - route-final
+     - cc987c4
+     - final layout
+     - -0.030
+     - -0.030
+     - +0.107
+     - --
+     - 0
+     - 4.41 mm2 with macros, 1 antenna pin over
+   * - signoff-full2
+     - 292b92e
+     - sign-off of route-final
+     - -0.214
+     - -0.91
+     - passes
+     - --
+     - 0 router violations
+     - IR 1.32%, LVS passes, see ``signoff.rst``
+
 2. Records
 ==========
 
@@ -119,8 +193,11 @@ deciding run.
 - ``placement.rst``: the crossing exceptions lost in the scan swap.
 - ``clock_and_route.rst``: the clock tree latency, congestion and the
   failed detailed route.
+- ``routing.rst``: the die sized for the channels, the ideas dropped and
+  the repair on routed wires.
+- ``signoff.rst``: the sign-off runs and their misses.
 
-The layout picture ``layout.png`` is the placed design of run place-l6,
+The layout picture ``layout.png`` is the final layout of run route-final,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
-and 64 colours with ImageMagick (``magick place.png -resize 800x -colors
+and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

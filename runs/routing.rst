@@ -1,0 +1,152 @@
+.. ======================================================================
+.. routing.rst  Die for the channels, and repair on routed wires
+.. ======================================================================
+
+=======================================
+Routing: Die Size and Routed Repair
+=======================================
+
+1. Die for the Channels (run route-wide)
+========================================
+
+The routes of the 5.46 mm2 die (runs route-trial and groute-leaf in
+``clock_and_route.rst``) left most of their violations in the 68 um access
+strip and in the bank channels at the mouths of the lane band. The macros
+block met1 to met4, so every memory pin and all traffic between the west
+strip, the sequencer and the lane band pass through these gaps. The
+floorplan now sizes the access strip at 200 um and the bank channels at
+110 um, which sets the die at 2,982 x 2,240 um (6.68 mm2). Placement
+density fell to 0.50 and the global router holds back 0.45, 0.35, 0.10
+and 0.10 of met1 to met4.
+
+Global routing of the same netlist no longer reported a die over capacity
+(before: 23% of the die over 100%, 70,141 tracks over 115%). The
+remaining overflow lay in the middle bank channel and at the lane band's
+mouths. The detailed route then closed in nine iterations and about five
+minutes:
+
+.. code-block:: text
+
+   violations by iteration: 13842 5279 3830 2208 1728 415 7 2 0
+   router_violations       0
+   setup_wns_ns            -0.858   (func_slow, u_sequencer.operand_a[20])
+
+The failing paths ran through nets that the incremental route after
+global-route repair had led round the macros, such as a 0.525 pF net
+driven by a buf_6 with a slew of 1.6 ns. 171 pins broke a slew or load
+limit.
+
+2. Two Ideas Dropped
+====================
+
+Both were judged at placement or global route on the same netlist.
+
+================================  ==================  ================  =============
+Run                               Change              Worst setup, ns   TNS, ns
+================================  ==================  ================  =============
+route-wide (global route)         none                -1.931            -6.5
+place-channels (placement)        channels held at    -4.876            -4,825
+                                  25% density
+groute-repair2 (global route)     second slew repair  -2.077            -30.0
+                                  after the route
+================================  ==================  ================  =============
+
+Thin channels drew the crossbar logic away from the registers that are
+placed beside the memory pins. A second slew repair after the
+incremental route buffered nets that the next route led round again.
+
+3. Repair on Routed Wires (run route-main)
+==========================================
+
+The route stage now repairs on extracted wires after the detailed route,
+by the router's own repair (see ``tools/README.rst``). Each round
+extracts, repairs setup, hold, slew and load, routes the changes again
+and is taken back if it made anything worse. On route-main the rounds
+went as follows:
+
+.. code-block:: text
+
+   Routed: setup slack -0.322, total -1.400, hold slack 0.038, pins at or over limits 171.
+   Round 2 kept: setup slack 0.112, total 0.000, hold slack 0.105, pins at or over limits 147.
+   Round 4 kept: setup slack 0.052, total 0.000, hold slack 0.104, pins at or over limits 57.
+   Round 6 kept: setup slack 0.049, total 0.000, hold slack 0.104, pins at or over limits 26.
+
+The stage then extracts both corners with the kit's rules and times both
+modes:
+
+=====================  ============  ============
+Figure                 routed        after repair
+=====================  ============  ============
+Router violations      0             0
+Worst setup, ns        -0.322        +0.069
+Setup TNS, ns          -1.400        0
+Worst hold, ns         +0.038        +0.096
+Pins over a limit      171           26
+=====================  ============  ============
+
+The flow ran from the netlist to the final layout in 22 minutes on four
+threads (placement 151 s, tree 141 s, global route 234 s, route and
+repair 785 s). The route checks (``make route-check``) pass: no router
+violation, no unrouted net and no unconstrained endpoint. ``make
+eco-margin`` on the routed parasitics gives 3.91 ns into the reciprocal's
+first stage, 4.55 ns out of it and 4.35 ns out of the result and
+zero-count registers, and finds all 131 sequencer leaves ungated.
+
+Not checked in this run: the 26 pins over a slew or load limit are left
+to sign-off's electrical check, and the extraction used here is the
+flow's, not sign-off's.
+
+4. Final Route (run route-final)
+================================
+
+The sign-off run on route-main (``signoff.rst``) led to five changes in
+the flow: the test pin trees and input ports are buffered, the clock
+leaves aim lower and every SRAM clock pin has a buffer of its own, the
+fill leaves out the ef library's decap, antennas are checked by OpenROAD
+on the platform's views with diodes added where it fails, and a last
+step mends setup by sizing and hold by delay cells on the extracted
+wires. A slew repair after the routed repair was tried on the way (run
+route-testpins) and dropped, because its new buffers were routed round
+the macros and lost 2.9 ns.
+
+.. code-block:: text
+
+   Routed: setup slack -0.473, total -1.338, hold slack 0.098, pins at or over limits 152.
+   Round 2 kept: setup slack -0.027, total -0.027, hold slack 0.114, pins at or over limits 140.
+   antenna round 1: 14 pins fail OpenROAD's check
+   antenna round 2: 3 pins fail OpenROAD's check
+   antenna round 3: 1 pins fail OpenROAD's check
+   antenna: 36 diodes added, 1 pins still failing
+   last violations: setup -0.030 to -0.030 ns, hold 0.107 to 0.107 ns
+
+The route has no violation and no unrouted net. Two misses are left and
+listed under ``route-check`` in ``signoff/pending``:
+
+- Setup misses by 0.030 ns on ``nav_state_ready`` into
+  ``u_nav_if.state_count``. The path carries the port buffer and two hold
+  cells, which the 0 ns minimum input delay calls for at the fast corner,
+  and sizing found no gain.
+- The chip select of bank 5 (``csb0``) is reached by a long met4 wire,
+  whose side-area ratio of 5,547 stays over the 3,899 that its six
+  diodes allow.
+
+The figures of the two runs are compared below.
+
+========================  ============  ============
+Figure                    route-main    route-final
+========================  ============  ============
+Worst setup, ns           +0.069        -0.030
+Worst hold, ns            +0.096        +0.107
+Router violations         0             0
+Antenna pins, OpenROAD    not checked   1
+Cell area with macros     4.40 mm2      4.41 mm2
+Route stage run time      785 s         1,819 s
+========================  ============  ============
+
+The route stage now takes 30 minutes on four threads, half of it in the
+three antenna checks, each of which reads the routed DEF into OpenROAD.
+``make eco-margin`` on route-final gives 3.96 ns into the reciprocal's
+first stage, 4.50 ns out of it and 4.36 ns out of the result and
+zero-count registers, and all 148 sequencer leaves are ungated. The scan
+shift simulation passes on the final DEF, and the final netlist is
+proved equal to the RTL.

@@ -302,15 +302,15 @@ below.
      - minor
      - The slack is kept and measured on both: into and out of the first
        stage, and out of the result and zero-count registers.
-     - ``make eco-margin`` on the routed design: 3.91, 4.55 and 4.35 ns
-       (run route-main).
+     - ``make eco-margin`` on the routed design: 3.96, 4.50 and 4.36 ns
+       (run route-final).
    * - F6
      - With every SRAM top edge on the 6.9 um grid, two bank channels
        measure 107.9 um against the 110 um the die was sized for.
      - minor
      - 107.9 um is the narrowest channel that the clean route proved; the
        specification states the placed widths.
-     - Router violations 0 (run route-main).
+     - Router violations 0 (runs route-main and route-final).
    * - F7
      - The 6.9 um alignment puts the top edge on the grid, but the
        y-flipped banks (MX, R180) then have their pin rows at another
@@ -319,7 +319,7 @@ below.
      - minor
      - No change: the pins of all eight banks route without a violation.
        The specification's rule is read as one of top edges only.
-     - Router violations 0 (run route-main).
+     - Router violations 0 (runs route-main and route-final).
    * - F8
      - The integration notes split the west pins at "the middle of the
        west edge (1,284.8 um)", but the middle of the edge is 1,119.8 um.

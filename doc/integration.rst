@@ -160,25 +160,45 @@ straps, and none may cross the keep-out from the block's side.
 6. Hand-off Views
 =================
 
-The views below are built by ``make`` into ``build/kilsyth_vpll/``. The
-LEF and Liberty views come from a views step that is not yet in place, so
-their notes give what that step must produce.
+``make views`` builds the views below into ``build/kilsyth_vpll/views/``.
+Each Liberty model is written in a session with only its corner loaded,
+from constraints without the driving cells, so that the fast model does
+not take the slow corner's clock-to-output.
 
-=========  ===================================  =============  ================================
-View       Files                                Target         Note
-=========  ===================================  =============  ================================
-GDS        ``final/final.gds``                  ``gds``        cells and SRAMs from their own
-                                                               layouts
-LEF        ``views/``                           ``views``      abstract, keep-out left open
-Liberty    ``views/``                           ``views``      ss and ff corners, both modes
-Netlist    ``final/final.v``, ``final_pg.v``    ``final``      ``final_pg.v`` with supplies
-SPEF       ``route/slow.spef``, ``fast.spef``   ``route``      max and min extraction
-SDC        ``views/kilsyth_vpll_func.sdc``,     ``views``      one file a mode
-           ``kilsyth_vpll_shift.sdc``
-=========  ===================================  =============  ================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
 
-The SDC files source the sign-off command's clock-arrival procedures for the
-port reference, so they do not yet stand alone outside this repository.
+   * - View
+     - Files
+     - Note
+   * - GDS
+     - ``kilsyth_vpll.gds``
+     - cells and SRAMs from their own layouts, pin metal drawn on the
+       drawing datatype
+   * - LEF
+     - ``kilsyth_vpll.lef``
+     - abstract, met5 supply pins, keep-out left open
+   * - Liberty
+     - ``kilsyth_vpll_<mode>_ss_100C_1v60.lib``,
+       ``kilsyth_vpll_<mode>_ff_n40C_1v95.lib``
+     - both modes at the slow and fast corners
+   * - Netlist
+     - ``kilsyth_vpll.v``, ``kilsyth_vpll_pg.v``
+     - the second with supplies
+   * - SPEF
+     - ``kilsyth_vpll_slow.spef``, ``kilsyth_vpll_fast.spef``
+     - max and min extraction
+   * - SDC
+     - ``kilsyth_vpll_func.sdc``, ``kilsyth_vpll_shift.sdc``,
+       ``constraints/``
+     - the first two as written by the router with their references
+       resolved, the folder as kept in the repository
+
+The SDC files in ``constraints/`` source the sign-off command's
+clock-arrival procedures for the port reference, so only the written
+files stand alone outside this repository. ``make views`` builds all 15
+files from the final layout in about two minutes.
 
 7. Estimates
 ============

@@ -98,4 +98,9 @@ The setup miss lies on paths that the flow's extraction reads about
 0.2 ns faster than sign-off's, behind the antenna buffers that the routed
 repair added. The remaining slew misses are nets that the global router
 led round the macros, which the routed repair could not buffer without
-losing more timing than it gained. DRC_NOTE
+losing more timing than it gained.
+
+The design rule check of this run had not finished two hours after it
+started, so the GDS has no DRC result yet, and the record file
+``runs/signoff.csv``, which a whole run writes at its end, does not exist
+yet either.

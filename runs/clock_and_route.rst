@@ -10,30 +10,23 @@ Clock Tree and Routing Attempts
 ===================================
 
 The first route of the full design was started on the placed design
-with its clock tree. Global routing ended with congestion:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can
-   fill, up to 232% near (1614.6, 1545.6) um.
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 16079.
+with its clock tree. Global routing ended with congestion. The router
+reported 19% of the die over what detailed routing can fill,
+up to 232% near (1614.6, 1545.6) um, and an overflow of 16,079 after the
+incremental route.
 
 The congestion lies in the lane band and in the west bank column's
 channel beside it (x 1,366 to 1,421 um, y 1,455 to 1,530 um), where the
 sequencer's multiplier and the clock nets crowd the horizontal tracks.
 Setup repair at global route started from -7.9 ns on ``u_state``'s read
 address and ended at -6.09 ns, and hold stayed at -5.47 ns on
-``u_state.rd_data``. Detailed routing then ran for 39 minutes:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 10182 violations are left after 6 rounds; this layout
-   does not close.
-   [ERROR RCX-0577] 2544 faults of the layout; no parasitics are kept.
+``u_state.rd_data``. Detailed routing then ran for 39 minutes and left
+10,182 violations after six rounds, and extraction then
+refused the layout for its 2,544 faults, so no parasitics were kept.
 
 The run was a mistake of order: detailed routing should not have started
-with an overflow. CI now runs the flow through the clock tree only, and
-routing is listed in ``signoff/pending``.
+with an overflow. Routing was then judged at global route first (run
+groute-leaf below) and closed on a larger die (``routing.rst``).
 
 2. Clock Tree (run cts-l6)
 ==========================
@@ -85,12 +78,10 @@ reduced before routing.
 A global route alone, without repair, was run on the cts-leaf database to
 judge the congestion before any further detailed route:
 
-.. code-block:: text
-
-   [WARNING GRT-9012] 22% of the die asks for more than detailed routing can
-   fill, up to 449% near (745.2, 1531.8) um. With 68658 tracks over 115% and
-   32763 gcell edges short of free tracks (2.7 tracks a crowded gcell)
-   worst slack max -1.955   worst slack min -0.141   tns max -364.433
+The router reported 22% of the die over what detailed routing can fill,
+up to 449% near (745.2, 1531.8) um, with 68,658 tracks over 115% and
+32,763 gcell edges short of free tracks. Timing on the global routes was
+-1.955 ns setup (TNS -364.4 ns) and -0.141 ns hold.
 
 The worst spot has moved to the access strip at the west bank column's
 west face (x 745 um), where the three west memories, the correlator and

@@ -64,12 +64,17 @@ extracts, repairs setup, hold, slew and load, routes the changes again
 and is taken back if it made anything worse. On route-main the rounds
 went as follows:
 
-.. code-block:: text
+The routed repair went through the rounds below on route-main (slack in
+ns at the slow corner, by the repair's own extraction).
 
-   Routed: setup slack -0.322, total -1.400, hold slack 0.038, pins at or over limits 171.
-   Round 2 kept: setup slack 0.112, total 0.000, hold slack 0.105, pins at or over limits 147.
-   Round 4 kept: setup slack 0.052, total 0.000, hold slack 0.104, pins at or over limits 57.
-   Round 6 kept: setup slack 0.049, total 0.000, hold slack 0.104, pins at or over limits 26.
+==============  ==========  ==========  ==========  ==================
+Round           Setup       TNS         Hold        Pins over a limit
+==============  ==========  ==========  ==========  ==================
+routed          -0.322      -1.400      +0.038      171
+2, kept         +0.112      0           +0.105      147
+4, kept         +0.052      0           +0.104      57
+6, kept         +0.049      0           +0.104      26
+==============  ==========  ==========  ==========  ==================
 
 The stage then extracts both corners with the kit's rules and times both
 modes:
@@ -109,10 +114,12 @@ wires. A slew repair after the routed repair was tried on the way (run
 route-testpins) and dropped, because its new buffers were routed round
 the macros and lost 2.9 ns.
 
+The routed repair kept one round of five (routed: setup -0.473 ns, TNS
+-1.338 ns, hold +0.098 ns, 152 pins over a limit; round 2: setup
+-0.027 ns, hold +0.114 ns, 140 pins). The route stage then printed:
+
 .. code-block:: text
 
-   Routed: setup slack -0.473, total -1.338, hold slack 0.098, pins at or over limits 152.
-   Round 2 kept: setup slack -0.027, total -0.027, hold slack 0.114, pins at or over limits 140.
    antenna round 1: 14 pins fail OpenROAD's check
    antenna round 2: 3 pins fail OpenROAD's check
    antenna round 3: 1 pins fail OpenROAD's check

@@ -11,7 +11,8 @@ import sys
 # Bars
 # ----------------------------------------------------------------------
 # Counts must be zero and slacks at least zero
-COUNTS = ("router_violations", "antenna_pins", "unrouted_nets", "unconstrained_endpoints")
+COUNTS = ("router_violations", "antenna_pins", "electrical_pins", "unrouted_nets",
+          "unconstrained_endpoints")
 SLACKS = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
 
 

@@ -43,7 +43,6 @@ set clock_root [insert_buffer -buffer_cell $clock_root_buffer -net clk -location
 set_dont_touch $clock_root
 detailed_placement
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_sink_cluster {*}$tree_options
 

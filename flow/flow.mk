@@ -32,7 +32,7 @@ PLACE_IN     := $(LAYOUT_DIR)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/plac
 CTS_IN       := $(LAYOUT_DIR)/place/place.odb $(FLOW_COMMON) flow/cts.tcl
 GROUTE_IN    := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/groute.tcl
 ROUTE_IN     := $(LAYOUT_DIR)/groute/groute.odb $(FLOW_COMMON) flow/route.tcl flow/antenna_check.tcl \
-                $(POST_ROUTE_HOOK)
+                flow/extract.tcl $(POST_ROUTE_HOOK)
 FINAL_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/finish.tcl
 
 # ----------------------------------------------------------------------

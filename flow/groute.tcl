@@ -20,7 +20,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjust} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjust
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ----------------------------------------------------------------------
 # Global route

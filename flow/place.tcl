@@ -73,8 +73,6 @@ foreach {name box limit} $regions {
     lappend limits [create_blockage -region $box -max_density [expr {$limit - $repair_room}]]
 }
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-
 # ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------

@@ -46,22 +46,35 @@ check_antennas -report_file [file join $reports antenna.rpt]
 # and SRAM pins that OpenROAD's check fails by a few percent. The routed
 # DEF is checked with OpenROAD, and every failing pin gets diodes beside
 # it, for up to three rounds.
+# Each failing pin with the diodes that it needs: enough for the ratio
+# that the kit allows to pass the worst violated ratio by 10%, and never
+# fewer than antenna_diodes.
 proc failing_antenna_pins {report} {
-    set failing {}
+    set need {}
     set net ""
     set pin ""
+    set ratio 0.0
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {[regexp {^Net:\s+(\S+)} $line -> net]} {
             set pin ""
         } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s+(Partial|Cumulative)[a-z ]* ratio:\s*([0-9.]+)} $line -> kind value]} {
+            set ratio $value
         } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-            lappend failing [list [string map {\\ {}} $net] [string map {\\ {}} $pin]]
-            set pin ""
+            if {![regexp {Required ratio:\s*([0-9.]+)} $line -> allowed]} {
+                error "route: no required ratio in the antenna report line: $line"
+            }
+            set count [expr {max($::antenna_diodes,
+                int(ceil((1.1 * $ratio - $allowed) / $::antenna_diode_gain)))}]
+            set key [list [string map {\\ {}} $net] [string map {\\ {}} $pin]]
+            if {![dict exists $need $key] || [dict get $need $key] < $count} {
+                dict set need $key $count
+            }
         }
     }
     close $file
-    return [lsort -unique $failing]
+    return $need
 }
 
 proc open_antenna_check {round} {
@@ -78,54 +91,75 @@ proc open_antenna_check {round} {
 set antenna_script [file join [file dirname [info script]] antenna_check.tcl]
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set diodes_added 0
-for {set round 1} {$round <= 3} {incr round} {
-    set failing [open_antenna_check $round]
-    puts "antenna round $round: [llength $failing] pins fail OpenROAD's check"
-    if {![llength $failing]} {
-        break
+set antenna_round 0
+proc antenna_rounds {rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set need [open_antenna_check [incr ::antenna_round]]
+        puts "antenna round $::antenna_round: [dict size $need] pins fail OpenROAD's check"
+        if {![dict size $need]} {
+            break
+        }
+        dict for {entry count} $need {
+            lassign $entry net_name pin_path
+            set split [string last / $pin_path]
+            set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
+            set net [$block findNet $net_name]
+            if {$inst eq "NULL" || $net eq "NULL"} {
+                error "route: antenna pin $pin_path on $net_name not found"
+            }
+            set iterm [$inst findITerm [string range $pin_path [expr {$split + 1}] end]]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                set diode [odb::dbInst_create $block $::diode_master "antenna_diode_[incr ::diodes_added]"]
+                [$diode findITerm DIODE] connect $net
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+            }
+        }
+        global_connect
+        detailed_placement
+        route_in_detail
     }
-    foreach entry $failing {
-        lassign $entry net_name pin_path
-        set split [string last / $pin_path]
-        set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
-        set net [$block findNet $net_name]
-        if {$inst eq "NULL" || $net eq "NULL"} {
-            error "route: antenna pin $pin_path on $net_name not found"
-        }
-        set iterm [$inst findITerm [string range $pin_path [expr {$split + 1}] end]]
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [$inst getLocation] x y
-        }
-        for {set k 0} {$k < $antenna_diodes} {incr k} {
-            set diode [odb::dbInst_create $block $diode_master "antenna_diode_[incr diodes_added]"]
-            [$diode findITerm DIODE] connect $net
-            $diode setLocation $x $y
-            $diode setPlacementStatus PLACED
-        }
-    }
-    global_connect
-    detailed_placement
-    route_in_detail
+    # The last round's diodes are judged by a check of their own
+    set need [open_antenna_check [incr ::antenna_round]]
+    puts "antenna: $::diodes_added diodes added, [dict size $need] pins still failing"
+    return [dict size $need]
 }
-set antenna_failing [llength $failing]
-puts "antenna: $diodes_added diodes added, $antenna_failing pins still failing"
+set antenna_failing [antenna_rounds 3]
 
 # ----------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------
-# The tool options let extraction keep its result where routing left
-# shorts, so that timing is still reported. The checks below count the
-# violations.
+# Both corners are extracted by OpenROAD from the routed DEF (extract.tcl),
+# with the kit's cut resistances, and read back for timing.
 proc extract_corners {} {
+    set def [file join $::reports extract.def]
+    write_def $def
     foreach corner {slow fast} {
-        extract_parasitics -ext_model_file [dict get $::corner_rules $corner] {*}$::extract_options
         set spef [file join [stage_dir route] $corner.spef]
-        write_spef $spef
+        exec env EXTRACT_DEF=$def EXTRACT_RULES=[dict get $::corner_rules $corner] EXTRACT_SPEF=$spef \
+            {*}$::extractor $::extract_script > [file join $::reports extract_$corner.log] 2>@1
+        if {![file exists $spef]} {
+            error "route: extraction wrote no $spef"
+        }
         foreach {mode sdc} $::flow_modes {
             read_spef -corner ${mode}_$corner $spef
         }
     }
+    file delete $def
+}
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+# Pins over their slew or load limit in any scene
+proc electrical_misses {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    return [regexp -all {VIOLATED} $text]
 }
 
 proc worst_slacks {} {
@@ -136,8 +170,6 @@ proc worst_slacks {} {
     return [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
 }
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
 write_stage route
 extract_corners
 
@@ -146,8 +178,9 @@ extract_corners
 # ----------------------------------------------------------------------
 # A few ends that the routed repair leaves short are mended on the
 # extracted wires: setup by sizing and pin swaps alone, since new
-# buffers' wires can go round the macros, hold by delay cells beside the
-# failing pins. Only the nets that change are routed again.
+# buffers' wires can go round the macros (run route-testpins lost 2.9 ns
+# so), hold by delay cells beside the failing pins. Only the nets that
+# change are routed again, and their antennas checked once more.
 lassign [worst_slacks] setup_before hold_before
 if {$setup_before < 0 || $hold_before < 0} {
     global_route -start_incremental
@@ -156,6 +189,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     detailed_placement
     global_route -end_incremental
     route_in_detail
+    set antenna_failing [antenna_rounds 1]
     write_stage route
     extract_corners
     lassign [worst_slacks] setup_after hold_after
@@ -217,6 +251,7 @@ set_mode [lindex $flow_modes 0]
 set checks [join [list \
     "router_violations       $violations" \
     "antenna_pins            $antenna_failing" \
+    "electrical_pins         [electrical_misses]" \
     "unrouted_nets           $unrouted" \
     "unconstrained_endpoints $unconstrained" \
     "setup_wns_ns            [report_value {report_worst_slack -max}]" \

@@ -36,6 +36,11 @@ set corner_rules       [dict create \
     slow $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
     fast $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
+# Resistance of one cut in ohms, from the extraction section of the kit's
+# Magic technology file. The technology LEF gives the cuts none, so
+# extraction without them leaves the vias out of every net's resistance.
+set cut_resistance     [dict create mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38]
+
 # Low-power, probe and delay cells stay out of repair. Two delay cells
 # are freed again for hold repair once the clock tree stands.
 set dont_use           {
@@ -108,6 +113,11 @@ set diode_cell         sky130_fd_sc_hd__diode_2
 set antenna_margin     30
 set antenna_checker    [setting ANTENNA_CHECKER "openroad -no_splash -exit"]
 set antenna_diodes     2
+# A diode_2 (0.4347 um2 of diffusion) raises the side-area ratio that the
+# kit allows on met1 to met4 by 174: 400 per um2 of diffusion, from its
+# limits of 2,609 at 0.0225 um2 and 11,600 at 22.5 um2.
+set antenna_diode_gain 174
+set extractor          [setting EXTRACTOR "openroad -no_splash -exit"]
 set route_time_limit   2400
 set post_route_hook    [setting POST_ROUTE_HOOK ""]
 

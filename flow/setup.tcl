@@ -79,8 +79,11 @@ proc stage_dir {stage} {
 }
 
 # The floorplan's region table also gives later stages the macro halo.
+# Tie cells keep a site free on each side in every legalization: abutting
+# some cells, the tie cell's npc layer breaks the kit's npc.2 spacing.
 proc load_stage {stage} {
     read_db [file join [stage_dir $stage] $stage.odb]
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
     read_timing_views
     uplevel #0 [list source [file join [stage_dir floorplan] regions.tcl]]
 }

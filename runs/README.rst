@@ -183,6 +183,25 @@ estimates. A dash marks a figure that the run did not give.
      - 0 router violations
      - IR 1.32%, LVS passes, see ``signoff.rst``
 
+   * - route-rcx-trial
+     - 34ecd3c with a slew repair in the last step, from route-final's global route
+     - route stage, stopped in its second round
+     - -2.335
+     - --
+     - +0.109
+     - --
+     - --
+     - slew repair on the extracted wires dropped (296 pins over a limit)
+   * - route-rcx
+     - 34ecd3c
+     - final layout
+     - +0.025
+     - 0.000
+     - +0.108
+     - --
+     - 0
+     - 4.41 mm2 with macros, 0 antenna pins, 142 pins over a slew or load limit
+
 2. Records
 ==========
 

@@ -157,3 +157,77 @@ first stage, 4.50 ns out of it and 4.36 ns out of the result and
 zero-count registers, and all 148 sequencer leaves are ungated. The scan
 shift simulation passes on the final DEF, and the final netlist is
 proved equal to the RTL.
+
+5. Extraction and Antennas (run route-rcx)
+==========================================
+
+Sign-off read -0.214 ns of setup on the layout of route-final where the
+flow read -0.030 ns. Three timings of that layout's worst sign-off path
+(``read_clear_q`` to ``lane_words[111]``) in the flow's session located
+the gap:
+
+=============================================  =========
+Parasitics read into the flow's session        Slack, ns
+=============================================  =========
+Layout tool's extraction (the flow until now)  -0.023
+The same with the kit's cut resistances        -0.031
+Sign-off's SPEF of run signoff-full2           -0.215
+=============================================  =========
+
+The cut resistances (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38
+ohms, from the extraction section of the kit's Magic technology file)
+are missing from the technology LEF, but they explain only 8 ps. The rest
+is capacitance: the layout tool's extractor gave the path's two long nets
+0.426 and 0.501 pF where OpenROAD's gave 0.471 and 0.564 pF. The route
+stage now writes the routed DEF and extracts it with OpenROAD
+(``flow/extract.tcl``) on the platform's views, with the cut resistances,
+and every later step (the last violations, the checks, ``make
+eco-margin``, the final reports and the hand-off views) reads that SPEF.
+
+The same run brought two other changes. Each pin that fails OpenROAD's
+antenna check now gets as many diodes as its worst ratio needs, with 10%
+in hand, at 174 of allowed side-area ratio per ``diode_2`` (from the
+kit's limits of 2,609 at 0.0225 um2 and 11,600 at 22.5 um2 of diffusion).
+Tie cells keep a free site on each side from the first legalization of
+every stage, because the route stage's legalizations, where the diodes
+go in, had no padding, and the final GDS of route-final showed seven
+npc.2 markers beside tie cells.
+
+A trial of the route stage on the global route of route-final (run
+route-rcx-trial) also repaired slew and load on the extracted wires
+before the last sizing. It took setup from -0.205 to -2.335 ns and the
+pins over a limit from 154 to 296, because the new buffers' wires went
+round the macros as in route-testpins, so that step was dropped again.
+Its antenna rounds read:
+
+.. code-block:: text
+
+   antenna round 1: 14 pins fail OpenROAD's check
+   antenna round 2: 0 pins fail OpenROAD's check
+   antenna: 59 diodes added, 0 pins still failing
+
+The whole flow was then run at commit 34ecd3c (run route-rcx). Its
+antenna rounds cleared the 14 failing pins in one round (59 diodes), and
+the one round after the last sizing found none. The route stage printed:
+
+.. code-block:: text
+
+   last violations: setup -0.205 to 0.025 ns, hold 0.108 to 0.108 ns
+   router_violations       0
+   antenna_pins            0
+   electrical_pins         142
+   unrouted_nets           0
+   setup_wns_ns            0.025
+   hold_wns_ns             0.108
+
+Setup on OpenROAD's extraction now starts where sign-off read the last
+layout (-0.205 ns) and the sizing step mends it. The 142 pins over a
+slew or load limit are left, listed under ``route-check`` and the
+electrical item. The nets lie in the bank channels, whose horizontal
+tracks the global router overflowed (9,494 congested cells in run
+route-final), so the detailed router led them round: one net of 340 um
+between its pins was routed 2.7 mm. The route stage took 2,901 s on four
+threads. ``make eco-margin`` on route-rcx gives 3.97, 4.61 and 4.47 ns
+(at least 3 ns) and all 148 sequencer leaves ungated, and ``make
+feed-check`` passes. The sign-off command, the GDS, the scan shift
+simulation and the equivalence proof have not been run on this layout.

@@ -120,11 +120,17 @@ module cov_lane (
     level4[2] = level3[3];
   end
 
-  logic [WIDTH-1:0] partial_q [3];
+  // Three named registers rather than an array, so that the netlist's
+  // register names match the RTL's bit for bit
+  logic [WIDTH-1:0] partial0_q;
+  logic [WIDTH-1:0] partial1_q;
+  logic [WIDTH-1:0] partial2_q;
   logic             unit_partial_q;
 
   always_ff @(posedge clk) begin
-    partial_q      <= level4;
+    partial0_q     <= level4[0];
+    partial1_q     <= level4[1];
+    partial2_q     <= level4[2];
     unit_partial_q <= unit_q;
   end
 
@@ -136,7 +142,7 @@ module cov_lane (
   logic [WIDTH-1:0] final_sum;
   logic [WIDTH-1:0] final_carry;
 
-  assign {final_carry, final_sum} = compress(partial_q[0], partial_q[1], partial_q[2]);
+  assign {final_carry, final_sum} = compress(partial0_q, partial1_q, partial2_q);
 
   always_ff @(posedge clk) begin
     product_q      <= final_sum + final_carry;

@@ -162,6 +162,78 @@ proc electrical_misses {} {
     return [regexp -all {VIOLATED} $text]
 }
 
+# Pins over a slew or load limit, by name
+proc electrical_pins {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            dict set pins $pin 1
+        }
+    }
+    if {[dict size $pins] == 0 && [electrical_misses] > 0} {
+        error "route: no pin read from the slew and load report"
+    }
+    return [dict keys $pins]
+}
+
+# The strongest cell of a master's family (the name less its drive
+# suffix) that repair may use, or "" if the master is the strongest
+proc strongest_twin {master} {
+    if {![regexp {^(.*__[a-z0-9]+_)([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells */${family}*] {
+        set name [get_name $cell]
+        if {![regexp "^${family}(\[0-9\]+)\$" $name -> twin_drive]} {
+            continue
+        }
+        set barred 0
+        foreach pattern $::dont_use {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && $twin_drive > $drive} {
+            set drive $twin_drive
+            set best $name
+        }
+    }
+    return $best
+}
+
+# The driver of every net with a pin over its slew or load limit takes the
+# strongest cell of its family. Buffers added on the routed wires went
+# round the macros (run route-rcx-trial), while a resized driver keeps its
+# place and its net's route. Returns the number of drivers resized.
+proc size_electrical_drivers {} {
+    set drivers {}
+    foreach name [electrical_pins] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] eq "output"} {
+            set found $pin
+        } else {
+            set found [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        foreach driver $found {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set sized 0
+    foreach inst [dict keys $drivers] {
+        set twin [strongest_twin [get_property [get_cells $inst] ref_name]]
+        if {$twin ne ""} {
+            replace_cell $inst $twin
+            incr sized
+        }
+    }
+    puts "electrical: [dict size $drivers] drivers of nets over a limit, $sized resized"
+    return $sized
+}
+
 proc worst_slacks {} {
     with_output_to_variable text {
         report_worst_slack -max -digits 3
@@ -177,13 +249,16 @@ extract_corners
 # Last violations
 # ----------------------------------------------------------------------
 # A few ends that the routed repair leaves short are mended on the
-# extracted wires: setup by sizing and pin swaps alone, since new
-# buffers' wires can go round the macros (run route-testpins lost 2.9 ns
-# so), hold by delay cells beside the failing pins. Only the nets that
-# change are routed again, and their antennas checked once more.
+# extracted wires: nets over a slew or load limit by their drivers' size,
+# setup by sizing and pin swaps alone, since new buffers' wires can go
+# round the macros (run route-testpins lost 2.9 ns so), hold by delay
+# cells beside the failing pins. Only the nets that change are routed
+# again, and their antennas checked once more.
 lassign [worst_slacks] setup_before hold_before
-if {$setup_before < 0 || $hold_before < 0} {
+set electrical_before [electrical_misses]
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     global_route -start_incremental
+    set sized [size_electrical_drivers]
     repair_timing -setup -setup_margin 0.02 -sequence {size swap}
     repair_timing -hold -hold_margin 0.02
     detailed_placement
@@ -193,8 +268,8 @@ if {$setup_before < 0 || $hold_before < 0} {
     write_stage route
     extract_corners
     lassign [worst_slacks] setup_after hold_after
-    puts [format "last violations: setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
-        $setup_before $setup_after $hold_before $hold_after]
+    puts [format "last violations: setup %.3f to %.3f ns, hold %.3f to %.3f ns, %d drivers sized, electrical pins %d to %d" \
+        $setup_before $setup_after $hold_before $hold_after $sized $electrical_before [electrical_misses]]
 }
 report_stage route
 

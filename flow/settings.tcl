@@ -65,6 +65,7 @@ set site               unithd
 set tap_cell           sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance       14
 set tie_cell           sky130_fd_sc_hd__conb_1
+set padded_cells       [list $tie_cell sky130_fd_sc_hd__and2_0]
 set port_buffer        sky130_fd_sc_hd__buf_4
 set pin_layer_h        met3
 set pin_layer_v        met2

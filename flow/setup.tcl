@@ -79,11 +79,13 @@ proc stage_dir {stage} {
 }
 
 # The floorplan's region table also gives later stages the macro halo.
-# Tie cells keep a site free on each side in every legalization: abutting
-# some cells, the tie cell's npc layer breaks the kit's npc.2 spacing.
+# Tie cells and and2_0 keep a site free on each side in every
+# legalization: abutting some cells, their npc layers break the kit's
+# npc.2 spacing (tie cells in run signoff-full2, and2_0 beside o21ai_0 and
+# clkbuf_1 at the seven markers of run signoff-rcx).
 proc load_stage {stage} {
     read_db [file join [stage_dir $stage] $stage.odb]
-    set_placement_padding -masters $::tie_cell -left 1 -right 1
+    set_placement_padding -masters $::padded_cells -left 1 -right 1
     read_timing_views
     uplevel #0 [list source [file join [stage_dir floorplan] regions.tcl]]
 }

@@ -13,7 +13,10 @@ source [file join [file dirname [info script]] scan.tcl]
 # gap) and of four bank rows and five channels from south to north. The
 # access strip and the bank channels are sized for routing, because the
 # macros block met1 to met4 and every memory pin is reached from them.
-# The strips give and take width when the die is resized.
+# The strips give and take width when the die is resized. The band's
+# memories leave 90 um to each bank column: the write ports of the north
+# and south bank rows are reached from the band through those side gaps,
+# which overflowed at global route with 54 um clear of the halos.
 set core_margin      10.0
 set aspect           0.75
 set die_area_limit   7.0e6
@@ -23,7 +26,7 @@ set keepout_halo     20.0
 set macro_halo       10.0
 set macro_gap        100.0
 set bank_channel     110.0
-set band_clearance   50.0
+set band_clearance   90.0
 set east_gap         40.0
 set stack_gap        20.0
 set north_area_least 300.0

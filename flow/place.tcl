@@ -68,9 +68,71 @@ foreach inst [$block getInsts] {
 # the sequencer and the reciprocal sit, has the lower limit, which keeps
 # room for the late changes. The limits steer global placement alone: the
 # legalizer takes a blockage for a wall, taps included.
+#
+# The bank channels carry every bank's data and address nets to the lane
+# band and the traffic between the west of the die and the band. Logic
+# placed in them, such as a crossbar slice that draws every lane's bus
+# along a channel, overfilled their horizontal tracks at global route (run
+# route-rcx), so the channels of the bank columns take a lower limit of
+# their own: they keep the registers at the memory pins, which are put
+# there after global placement, and the rest goes to the band. A bank
+# column's side gap keeps the region's limit.
+proc bank_channels {column} {
+    global block bank_master
+    lassign $column cx0 cy0 cx1 cy1
+    set dbu [$block getDbUnitsPerMicron]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} {
+            continue
+        }
+        lassign [inst_box $inst $dbu] x0 y0 x1 y1
+        set x_mid [expr {($x0 + $x1) / 2.0}]
+        if {$x_mid > $cx0 && $x_mid < $cx1} {
+            lappend spans [list $y0 $y1 $x0 $x1]
+        }
+    }
+    if {[llength $spans] == 0} {
+        error "place: no bank in the column {$column}"
+    }
+    set spans [lsort -real -index 0 $spans]
+    lassign [lindex $spans 0] - - bx0 bx1
+    set channels {}
+    set y $cy0
+    foreach span $spans {
+        lassign $span y0 y1 x0 x1
+        if {$x0 != $bx0 || $x1 != $bx1} {
+            error "place: the banks of the column {$column} are not aligned"
+        }
+        lappend channels [list $bx0 $y $bx1 $y0]
+        set y $y1
+    }
+    lappend channels [list $bx0 $y $bx1 $cy1]
+    set sides {}
+    if {$bx0 > $cx0} {
+        lappend sides [list $cx0 $cy0 $bx0 $cy1]
+    }
+    if {$bx1 < $cx1} {
+        lappend sides [list $bx1 $cy0 $cx1 $cy1]
+    }
+    return [list $channels $sides]
+}
+
 set limits {}
 foreach {name box limit} $regions {
-    lappend limits [create_blockage -region $box -max_density [expr {$limit - $repair_room}]]
+    set room [expr {$limit - $repair_room}]
+    if {$name ni $bank_columns} {
+        lappend limits [create_blockage -region $box -max_density $room]
+        continue
+    }
+    lassign [bank_channels $box] channels sides
+    foreach channel $channels {
+        lappend limits [create_blockage -region $channel -max_density $channel_density]
+    }
+    foreach side $sides {
+        lappend limits [create_blockage -region $side -max_density $room]
+    }
+    puts "place: [llength $channels] channels of $name held to $channel_density%"
 }
 
 # ----------------------------------------------------------------------

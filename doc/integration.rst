@@ -54,9 +54,9 @@ Ports                  Edge   Range                           Layer
                               range to 10 um below the north
                               edge
 ``nav_*``              north  x = 10 um to the west bank      met2
-                              column (938.4 um)
+                              column (905.4 um)
 ``clk``, ``rst_n``,    south  x = 320 um (keep-out halo) to   met2
-``ring_clk``,                 938.4 um (west bank column)
+``ring_clk``,                 905.4 um (west bank column)
 ``ring_rst_n``,
 ``ring_*``,
 ``scan_*``,

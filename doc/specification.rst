@@ -678,11 +678,14 @@ synthesis gives 906,274 um2 of cells after scan insertion, which with the
 taps is a starting utilization of 32.1%.
 
 The die is made up of the widths and heights below. From west to east
-they are the core margin (10), the west strip (248.6), a 256x32 memory
-(479.8), the access strip (200), a bank column (683.1), the lane band
-(627.8), a bank column (683.1), the east gap (40) and the core margin
+they are the core margin (10), the west strip (222.8), a 256x32 memory
+(479.8), the access strip (192.8), a bank column (683.1), the lane band
+(660.8), a bank column (683.1), the east gap (40) and the core margin
 (10), 2,982.4 um in all. The lane band holds a 256x32 memory at each end
-with 74 um on either side, where at least 50 um is required. Four bank
+with 90.5 um on either side, where at least 90 um is required: the write
+ports of the north and south bank rows are reached from the band through
+these side gaps, which overflowed at global route with 74 um (54 um
+clear of the halos). Four bank
 rows of 416.5 um leave 2,219.5 - 1,666.2 = 553.4 um of the core height for
 five channels of 110.7 um. The west stack of three 256x32 memories 100 um
 apart is 3 x 397.5 + 2 x 100 = 1,392.5 um high and starts at y = 340 um.
@@ -745,20 +748,20 @@ Region             Place (um)                      Size (um)        Limit  Conte
 =================  ==============================  ===============  =====  ========================================
 Keep-out           (0, 0) to (300, 300)            300 x 300        0%     process and temperature monitor of the
                                                                            chip, 20 um halo (12.3)
-West strip         x 10 to 258.6,                  248.6 x 1,909.5  65%    correlator link registers, discriminator,
+West strip         x 10 to 232.8,                  222.8 x 1,909.5  65%    correlator link registers, discriminator,
                    y 320 to 2,229.5                                        NCO command unit
-West memories      x 258.6 to 738.4,               479.8 x 1,506.5  65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
+West memories      x 232.8 to 712.6,               479.8 x 1,506.5  65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
                    y 340 to 1,846.5                                        bottom to top, 100 um apart
-Access strip       x 738.4 to 938.4,               200 x 1,506.5    65%    pin access to the memories' east edges
+Access strip       x 712.6 to 905.4,               192.8 x 1,506.5  65%    pin access to the memories' east edges
                    y 340 to 1,846.5                                        and the west banks' west face
-North area         x 258.6 to 938.4,               679.8 x 383      55%    sequencer, reciprocal, navigation links
+North area         x 232.8 to 905.4,               672.6 x 383      55%    sequencer, reciprocal, navigation links
                    y 1,846.5 to 2,229.5
-South area         x 320 to 938.4, y 10 to 340     618.4 x 330      65%    ring node, register block, reset
+South area         x 320 to 905.4, y 10 to 340     585.4 x 330      65%    ring node, register block, reset
                                                                            synchronizers, test ports
-West bank column   x 938.4 to 1,621.5              683.1 x 2,219.5  65%    four banks, and in the channels their
+West bank column   x 905.4 to 1,588.5              683.1 x 2,219.5  65%    four banks, and in the channels their
                                                                            address, capture and write registers and
                                                                            crossbar slices
-Lane band          x 1,621.5 to 2,249.3            627.8 x 2,219.5  65%    lanes, crossbar, column store, gain
+Lane band          x 1,588.5 to 2,249.3            660.8 x 2,219.5  65%    lanes, crossbar, column store, gain
                                                                            broadcast, ``u_state`` at the north end
                                                                            and ``u_gain`` at the south end
 East bank column   x 2,249.3 to 2,972.4            723.1 x 2,219.5  65%    as the west bank column, with the 40 um
@@ -778,21 +781,26 @@ because the side pins of its port 0 face east. The macros block met1 to
 met4, so memory pins are reached only from the channels and side gaps.
 
 Placement runs at a target density of 0.50, and every region is held
-under its limit less five points to leave room for repair. The densities
-after placement and clock tree synthesis are given below.
+under its limit less five points to leave room for repair. The channels
+of the bank columns are held to 15% in global placement: placed at the
+column's limit, they filled with crossbar and column-store logic fed by
+every lane, and their horizontal tracks overflowed at global route. The
+registers at the memory pins are put beside their pins after global
+placement. The densities after placement and clock tree synthesis of run
+route-chan90 are given below.
 
 =========================  ===============  ========  ==========  =====
 Region                     Free area (um2)  Placed    Clock tree  Limit
 =========================  ===============  ========  ==========  =====
-West strip                 462,095          37.4%     38.6%       65%
-West memories              125,894          36.2%     37.2%       65%
-Access strip               276,623          37.3%     38.3%       65%
-North area                 257,543          31.6%     32.9%       55%
-South area                 198,199          37.6%     38.5%       65%
-West bank column           323,352          36.7%     37.5%       65%
-Lane band                  941,350          37.5%     38.6%       65%
-East bank column           394,497          39.9%     40.7%       65%
-``recip`` and sequencer    677,703          35.6%     36.3%       55%
+West strip                 412,879          44.2%     45.6%       65%
+West memories              125,894          43.1%     44.6%       65%
+Access strip               265,584          44.1%     45.0%       65%
+North area                 254,754          37.2%     38.8%       55%
+South area                 187,500          44.6%     45.5%       65%
+West bank column           323,352          12.6%     13.0%       65%
+Lane band                  1,014,794        45.2%     46.9%       65%
+East bank column           394,497          19.8%     20.6%       65%
+``recip`` and sequencer    630,007          40.4%     41.4%       55%
 =========================  ===============  ========  ==========  =====
 
 12.3 Keep-out

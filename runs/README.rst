@@ -201,6 +201,78 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - 4.41 mm2 with macros, 0 antenna pins, 142 pins over a slew or load limit
+   * - signoff-rcx
+     - 34ecd3c
+     - sign-off of route-rcx
+     - +0.042
+     - 0.000
+     - passes
+     - --
+     - 0 router violations
+     - antenna and slack pass; 125 slew and 17 load pins, 7 npc.2
+   * - groute-chan
+     - 1c3a5c6 with the bank channels held to 15% (426dde5 without the wider gaps)
+     - global route
+     - -0.956
+     - -22.754
+     - +0.104
+     - 3,583 H, 3,542 V gcells
+     - --
+     - bank channel density 13.3% at placement
+   * - groute-gaps
+     - as groute-chan, with every macro gap and its mouths held to 15%
+     - global route
+     - -0.847
+     - --
+     - --
+     - 6,235 H, 4,508 V gcells
+     - --
+     - dropped: the channel of bank rows 1 and 2 overflowed more
+   * - route-chan
+     - as groute-chan, with 5775277's sizing
+     - route stage
+     - +0.037
+     - 0.000
+     - +0.102
+     - --
+     - 0
+     - 5 pins over a slew or load limit (18 before the sizing)
+   * - groute-band90
+     - as groute-chan, with the band's memories 90 um from the bank columns
+     - global route
+     - -1.274
+     - -16.920
+     - +0.105
+     - 1,848 H, 3,437 V gcells
+     - --
+     - side gaps of u_state and u_gain cleared
+   * - route-band90
+     - as groute-band90, with 5775277's sizing
+     - route stage
+     - -0.942
+     - -6.125
+     - +0.105
+     - --
+     - 0
+     - 16 pins over a limit; the miss is the reset tree from u_rst_sync to a bank's write_pending_q, a chain of 30 repeaters
+   * - route-chan90
+     - 426dde5
+     - final layout
+     - +0.030
+     - 0.000
+     - +0.112
+     - 1,715 H, 4,177 V gcells
+     - 0
+     - 4.42 mm2 with macros, 0 antenna pins, 13 pins over a slew limit
+   * - signoff-chan90
+     - 426dde5
+     - sign-off of route-chan90
+     - +0.014
+     - 0.000
+     - +0.109
+     - --
+     - 0 router violations, DRC passes
+     - 26 checks pass; 15 slew pins, port skew 0.777 ns, gatesim open
 
 2. Records
 ==========
@@ -212,11 +284,11 @@ deciding run.
 - ``placement.rst``: the crossing exceptions lost in the scan swap.
 - ``clock_and_route.rst``: the clock tree latency, congestion and the
   failed detailed route.
-- ``routing.rst``: the die sized for the channels, the ideas dropped and
-  the repair on routed wires.
+- ``routing.rst``: the die sized for the channels, the ideas dropped, the
+  repair on routed wires, the extraction and the channel density.
 - ``signoff.rst``: the sign-off runs and their misses.
 
-The layout picture ``layout.png`` is the final layout of run route-final,
+The layout picture ``layout.png`` is the final layout of run route-chan90,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

@@ -231,3 +231,86 @@ threads. ``make eco-margin`` on route-rcx gives 3.97, 4.61 and 4.47 ns
 (at least 3 ns) and all 148 sequencer leaves ungated, and ``make
 feed-check`` passes. The sign-off command, the GDS, the scan shift
 simulation and the equivalence proof have not been run on this layout.
+
+6. Channel Density and Band Gaps (runs groute-chan to route-chan90)
+===================================================================
+
+The congestion report of route-rcx's global route was read by gcell and
+by net. The overflow sat in the channels of the west bank column, the
+side gaps beside ``u_state`` and ``u_gain`` and the access strip. The
+channels held crossbar and column-store logic along their whole length
+(36.6% density at placement), whose inputs came from every lane in the
+band, and nets from the west of the die to the band, split by repair into
+chains of repeaters, ran through them. The write ports of the north and
+south bank rows are reached from the band only through the 54 um between
+the band's memories and the bank columns (after the halos), where the
+vertical overflow was highest.
+
+Three changes were judged at global route, each a whole run from the
+floorplan on the netlist of route-rcx. The counts are gcells over
+capacity in the first global route, with the summed excess in brackets;
+setup is after the global-route repair.
+
+============================  =================  ================  =========
+Run and change                Horizontal         Vertical          Setup (ns)
+============================  =================  ================  =========
+route-rcx (none)              5,394 (13,534)     4,100 (3,122)     -1.834
+groute-chan: bank channels    3,583 (7,328)      3,542 (6,835)     -0.956
+held to 15% in placement
+groute-gaps: every macro      6,235 (17,713)     4,508 (6,396)     -0.847
+gap up to 150 um and 60 um
+of each mouth held to 15%
+groute-band90: bank channels  1,848 (3,202)      3,437 (6,073)     -1.274
+at 15%, band memories 90 um
+from the bank columns
+============================  =================  ================  =========
+
+Holding every gap and mouth (groute-gaps) pushed the logic that serves
+the channels away from them, and the channel between bank rows 1 and 2
+overflowed more than before, so that form was dropped. The channel limit
+of the bank columns alone (``channel_density`` in ``flow/settings.tcl``,
+``bank_channels`` in ``flow/place.tcl``) and the wider side gaps
+(``band_clearance`` of 90 um in ``flow/floorplan.tcl``, which takes 7 um
+from the access strip and 26 um from the west strip) were kept.
+
+The route stage's last step now also sizes the driver of every net over
+a slew or load limit to the strongest cell of its family, since buffers
+added on the routed wires went round the macros (route-rcx-trial). On
+route-rcx's routed database, that sizing alone took the pins over a
+limit from 125 to 91 at the slow corner; the rest were wires of 2.1 to
+3.1 mm between pins 300 to 900 um apart, which only less congestion
+mends.
+
+Routed with the sizing (commit 5775277), the channel limit alone (run
+route-chan) ended with 18 pins over a limit before the last step and 5
+after it, setup +0.037 ns and hold +0.102 ns. With the wider side gaps as
+well, on the same netlist (run route-band90), the routed repair could not
+mend one path: the reset tree from ``u_rst_sync`` to a bank's
+``write_pending_q`` ran through a chain of 30 repeaters, and setup ended
+at -0.942 ns with 16 pins over a limit. The whole flow was then run at
+commit 426dde5, with the renamed multiplier registers and the ``and2_0``
+padding (run route-chan90). Its global route left 1,715 horizontal and
+4,177 vertical gcells over capacity, the vertical ones mostly in the
+access strip, and the route stage (2,276 s on four threads) printed:
+
+.. code-block:: text
+
+   antenna round 1: 10 pins fail OpenROAD's check
+   antenna round 2: 0 pins fail OpenROAD's check
+   electrical: 2 drivers of nets over a limit, 1 resized
+   last violations: setup 0.082 to 0.030 ns, hold 0.112 to 0.112 ns, 1 drivers sized, electrical pins 19 to 13
+   router_violations       0
+   antenna_pins            0
+   electrical_pins         13
+   unrouted_nets           0
+   unconstrained_endpoints 0
+   setup_wns_ns            0.030
+   hold_wns_ns             0.112
+
+The 13 pins are one clock branch net (section 4 of ``signoff.rst``).
+``make eco-margin`` gives 4.427, 4.637 and 5.099 ns (at least 3 ns) and
+154 of 154 sequencer leaves ungated; ``make feed-check``, ``make
+scan-shift`` (17 chains, 986 to 987 flops on ``clk`` and 93 on
+``ring_clk``) and ``make equiv-final`` pass; ``make floorplan-check``
+fails only on the starting utilization (32.0%), and ``make route-check``
+only on the 13 pins.

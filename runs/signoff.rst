@@ -104,3 +104,82 @@ The design rule check of this run found 7 npc.2 markers (minimum npc
 spacing, 0.27 um), the first at (131.64, 512.98) um, where tie cells abut
 other cells. The die-area and aspect goals pass, and the run wrote the
 record file ``runs/signoff.csv``.
+
+3. Run on the Extracted Layout (run signoff-rcx)
+================================================
+
+The third whole run was made on the layout of run route-rcx (commit
+34ecd3c), without ``--record``. It took 77 minutes on eight threads.
+Setup now passes at every corner in both modes (+0.042 ns at
+ss_100C_1v60), as does the antenna check: the flow's timing on OpenROAD's
+extraction and the diodes sized to each pin's excess closed the two items
+of signoff-full2. The record check failed only because the recorded
+setup figure was still signoff-full2's. The misses that remain:
+
+.. code-block:: text
+
+   OPEN  electrical  fail slew/func/ss_100C_1v60: 125 pins over; worst antbuf63365/A 3.121 ns (at most 0.75)
+   OPEN  electrical  fail capacitance/func/ss_100C_1v60: 17 pins over; worst rebuffer28183/Y 557.9 fF
+                     (at most 360.7)
+   OPEN  drc         fail rule/npc.2: 7 of 'npc.2 : min. npc spacing ... 0.27um' at (131.64, 512.98) ...
+   OPEN  rtl         fail registers: 260 of 16014 registers' next states differ from the RTL
+   OPEN  gatesim     fail final/test=resets: link active in reset or before CTRL.RUN
+
+The seven npc.2 markers stand where they stood in signoff-full2, and the
+layout there shows no tie cell: each marker lies at the left edge of an
+``and2_0``, beside an ``o21ai_0`` (five markers) or a
+``clkbuf_1``. ``and2_0`` now keeps a free site on each side in every
+legalization, as tie cells do. The rtl check named the registers that it
+could not pair: ``partial_q[124]`` to ``[126]`` of each lane in the RTL
+and ``partial_q[0][12]`` to ``[14]`` in the netlist, three bits of the
+lane multiplier's unpacked partial-sum array. The array is now three
+named registers (``partial0_q`` to ``partial2_q`` in ``rtl/cov_lane.sv``),
+whose names read the same in both. The slew and load misses are the
+detoured nets of section 6 of ``routing.rst``.
+
+4. Run on the Channel Layout (run signoff-chan90)
+=================================================
+
+The fourth whole run, with ``--record``, was made on the layout of run
+route-chan90 (commit 426dde5) and took 86 minutes on eight threads. 26
+checks pass. Setup passes at every corner in both modes (+0.014 ns at
+ss_100C_1v60) and hold with +0.109 ns. The rtl check now pairs every
+register, and passes; 404 of its 48,496 compare points, in the NCO command
+unit's partial products, rest on 20,000 random cycles rather than on a
+proof. The design rule check passes: the seven npc.2 markers are gone
+with the ``and2_0`` padding. Antennas, IR drop (1.28% on ``vccd1``,
+1.27% on ``vssd1``), LVS and the record pass. The misses:
+
+.. code-block:: text
+
+   OPEN  electrical  fail slew/func/ss_100C_1v60: 15 pins over; worst
+                     u_cov_array.g_bank[1].u_cov_bank.u_sram.u_macro_clk1_buffer/A 0.9249 ns (at most 0.75)
+   FAIL  clocks      fail port_skew/func/ss_100C_1v60/clk: 0.77735 ns (at most 0.5),
+                     u_cov_array.g_bank[1].u_cov_bank.write_data_q[27]$_DFF_P_/CLK at 7.326, mean 6.549;
+                     2 of 329 port registers over
+   OPEN  gatesim     fail final/test=resets: BENCH FAIL 17 errors in test resets
+
+Thirteen of the fifteen slew pins lie on one clock branch net: the
+``clkbuf_16`` ``clkbuf_13_2__f_clk_root42800`` drives eight leaf buffers
+and the SRAM clock buffers of both ports of banks 1 and 2, round the two
+banks, and its far end reaches 0.925 ns. The other two are the net from
+``rebuffer22562`` (an ``inv_2``) to ``rebuffer22556`` (0.818 ns), which
+the flow's extraction reads under the limit. The same clock branch takes
+the clock late to the first flop of scan chain 3 and the last of chain
+2 (bank 1's ``write_data_q[27]`` and ``[25]``), which the scan ports make
+port registers: hence the port skew. The clocks item was not listed
+when the run was made, so it reads FAIL; it is now listed. Splitting
+that branch in the clock tree is the next layout change.
+
+=========================  ==============  ==============  ==============
+Figure                     signoff-full2   signoff-rcx     signoff-chan90
+=========================  ==============  ==============  ==============
+Worst setup, ns            -0.214          +0.042          +0.014
+Slew, pins over at ss      135             125             15
+Load, pins over at ss      17              17              0
+Antenna nets               1               0               0
+npc.2 markers              7               7               0
+RTL registers unproved     260             260             0
+Port skew, ns              passes          passes          0.777
+IR drop, vccd1             1.32%           1.32%           1.28%
+=========================  ==============  ==============  ==============

@@ -168,8 +168,11 @@ the flow's extraction reads under the limit. The same clock branch takes
 the clock late to the first flop of scan chain 3 and the last of chain
 2 (bank 1's ``write_data_q[27]`` and ``[25]``), which the scan ports make
 port registers: hence the port skew. The clocks item was not listed
-when the run was made, so it reads FAIL; it is now listed. Splitting
-that branch in the clock tree is the next layout change.
+when the run was made, so it reads FAIL; it is now listed. A run of
+the three checks alone on the same layout with the committed pending list
+(``--only clocks,electrical,gatesim``, commit 5fa8343) read all three as
+OPEN, with the same figures. Splitting that branch in the clock tree is
+the next layout change.
 
 =========================  ==============  ==============  ==============
 Figure                     signoff-full2   signoff-rcx     signoff-chan90

@@ -107,6 +107,7 @@ proc port_leaf {inst patterns} {
 }
 
 set sram_report {}
+set sram_buffers {}
 foreach entry $sram_clock_pins {
     lassign $entry inst pin original
     set leaf [port_leaf $inst [dict get $port_pins $pin]]
@@ -144,9 +145,68 @@ foreach entry $sram_clock_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend sram_report [format "%-60s %-5s %s beside %s" [$inst getName] $pin $leaf [$driver getName]]
+    lappend sram_buffers $buffer
+}
+
+# A read port's clock pin lies at the far corner of its macro, up to
+# 1,150 um from the buffer that drives its leaf's buffer. On the same net
+# as that leaf, two such pins took the net of clkbuf_13_2__f to 0.925 ns
+# of slew at the slow corner and its eight leaves 0.78 ns late (run
+# signoff-chan90). Such a pin's buffer takes its clock from a copy of the
+# parent buffer, on the parent's own input net and halfway from that
+# net's driver to the pin: the same number of stages as the leaf, and no
+# span of over about half the distance.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set branch_report {}
+foreach buffer $sram_buffers {
+    set parent [net_driver [[$buffer findITerm A] getNet]]
+    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
+        continue
+    }
+    set reach [distance $parent $buffer]
+    if {$reach <= $sram_clock_reach} {
+        continue
+    }
+    set parent_net [[$parent findITerm A] getNet]
+    set source [net_driver $parent_net]
+    if {$source eq ""} {
+        continue
+    }
+    set name "[$buffer getName]_branch"
+    set branch [odb::dbInst_create $block [$parent getMaster] $name]
+    [$branch findITerm A] connect $parent_net
+    set branch_net [odb::dbNet_create $block "${name}_net"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm X] connect $branch_net
+    set buffer_input [$buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $branch_net
+    lassign [$source getLocation] sx sy
+    lassign [$buffer getLocation] bx by
+    $branch setLocation [expr {($sx + $bx) / 2}] [expr {($sy + $by) / 2}]
+    $branch setPlacementStatus PLACED
+    lappend branch_report [format "%-64s %6.0f um from %s, branch from %s" \
+        [$buffer getName] $reach [$parent getName] [$source getName]]
 }
 global_connect
 detailed_placement
+foreach line $branch_report {
+    puts "sram clock branch: $line"
+}
 
 # ----------------------------------------------------------------------
 # Timing with the tree
@@ -171,7 +231,7 @@ check_placement
 # ----------------------------------------------------------------------
 set reports [file join [stage_dir cts] reports]
 file mkdir $reports
-write_text [file join $reports sram_clocks.rpt] [join $sram_report "\n"]
+write_text [file join $reports sram_clocks.rpt] [join [concat $sram_report $branch_report] "\n"]
 with_output_to_variable clocks {
     foreach corner [dict keys $corner_libs] {
         set scene [lindex $flow_modes 0]_$corner

@@ -154,18 +154,23 @@ proc extract_corners {} {
 }
 set extract_script [file join [file dirname [info script]] extract.tcl]
 
-# Pins over their slew or load limit in any scene
+# Pins over their slew or load limit in any scene, the test pins' nets
+# included
 proc electrical_misses {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators
+    with_test_pins_free {
+        with_output_to_variable text {
+            report_check_types -max_slew -max_capacitance -violators
+        }
     }
     return [regexp -all {VIOLATED} $text]
 }
 
 # Pins over a slew or load limit, by name
 proc electrical_pins {} {
-    with_output_to_variable text {
-        report_check_types -max_slew -max_capacitance -violators
+    with_test_pins_free {
+        with_output_to_variable text {
+            report_check_types -max_slew -max_capacitance -violators
+        }
     }
     set pins {}
     foreach line [split $text "\n"] {

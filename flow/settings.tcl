@@ -107,6 +107,9 @@ set clock_max_skew     0.15
 set clock_sink_slew    0.24
 set clock_sink_cluster 30
 set hold_margin        0.10
+# An SRAM clock pin further than this (um) from the parent of its leaf's
+# buffer gets a branch of its own (cts.tcl)
+set sram_clock_reach   450
 
 # ----------------------------------------------------------------------
 # Routing

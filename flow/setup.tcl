@@ -56,19 +56,28 @@ proc read_timing_views {} {
 # Slew and load repair
 # ----------------------------------------------------------------------
 # Both modes hold scan_en and test_mode by case analysis, so the timer
-# carries no slew on their nets and repair would leave the scan enable
-# tree unbuffered. Repair runs with them free, and the constraints are
-# read again after it.
-proc repair_design_all_nets {} {
+# carries no slew on their nets, while sign-off judges the slew and load
+# of every net: the scan enable tree reached 0.818 ns at the slow corner
+# there (run signoff-chan90) and read 0 in the flow. Repair and the
+# electrical checks run with them free, and the constraints are read
+# again after.
+proc with_test_pins_free {script} {
     foreach {mode sdc} $::flow_modes {
         set_mode $mode
         unset_case_analysis [get_ports $::test_pins]
     }
-    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    catch {uplevel 1 $script} result options
     foreach {mode sdc} $::flow_modes {
         read_sdc -mode $mode $sdc
     }
     set_mode [lindex $::flow_modes 0]
+    return -options $options $result
+}
+
+proc repair_design_all_nets {} {
+    with_test_pins_free {
+        repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    }
 }
 
 # ----------------------------------------------------------------------

@@ -136,12 +136,83 @@ foreach {name box limit} $regions {
 }
 
 # ----------------------------------------------------------------------
+# Reset synchronizer in the middle of the die
+# ----------------------------------------------------------------------
+# The main reset's synchronizer, through the test-mode mux, drives a tree
+# that reaches every unit on clk. Placed freely, it sat beside the rst_n
+# pin on the south edge, 4.2 mm of wire from the farthest loads, and the
+# buffered net took 8.6 ns at the slow corner: the one path that repair
+# could not close (run route-branch, -0.489 ns into bank 2). The
+# registers and the gates up to the first net of more than two loads are
+# held in the middle of the die during global placement, so that the
+# tree grows from there, and are legalized with the rest after it.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+set centred {}
+foreach pattern $centred_registers {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend centred $inst
+        }
+    }
+}
+if {[llength $centred] != [llength $centred_registers]} {
+    error "place: [llength $centred] registers match the [llength $centred_registers] centred patterns"
+}
+set gate [lindex $centred end]
+set wide_net ""
+for {set depth 0} {$depth < 4} {incr depth} {
+    set net [output_net $gate]
+    if {$net eq ""} {
+        break
+    }
+    if {[llength [$net getITerms]] > 3} {
+        set wide_net $net
+        break
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        break
+    }
+    lappend centred $gate
+}
+if {$wide_net eq ""} {
+    error "place: no net of more than two loads within four gates of $centred_registers"
+}
+set die [$block getDieArea]
+set x [$die xCenter]
+set y [$die yCenter]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $centred {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "centred: %s held at (%.1f, %.1f)" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr x [[$inst getMaster] getWidth]
+}
+puts "centred: [llength $centred] cells ahead of [$wide_net getName], [llength [$wide_net getITerms]] pins"
+
+# ----------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density \
     -routability_max_density $place_density_most -random_seed $place_seed
 foreach blockage $limits {
     odb::dbBlockage_destroy $blockage
+}
+foreach inst $centred {
+    $inst setPlacementStatus PLACED
 }
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -57,6 +57,9 @@ set hold_cells         {sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4
 # ----------------------------------------------------------------------
 set threads            4
 set place_seed         1
+# Registers whose output, through a few gates, fans out over the whole
+# die: they are held in its middle during global placement (place.tcl)
+set centred_registers  {u_rst_sync.stage1* u_rst_sync.stage2*}
 
 # ----------------------------------------------------------------------
 # Floorplan

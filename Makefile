@@ -12,6 +12,9 @@ BUILD         := build
 OUT           := $(BUILD)/$(DESIGN)
 LANES         ?= 6
 THREADS       ?= 2
+# Synthesis and layout repeat exactly only at a fixed thread count, and
+# the recorded runs used four
+FLOW_THREADS  ?= 4
 
 CONFIG        := signoff/$(DESIGN).toml
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

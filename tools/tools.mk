@@ -16,14 +16,14 @@ SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>&1 | head -1)
 # Synthesis
 # ======================================================================
 # $(call synthesize,OUT_DIR,LANES,SRAM_VIEW_DIR,SDC,RTL_FILES)
-synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) out=$(1) lanes=$(2) threads=$(THREADS) \
+synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) out=$(1) lanes=$(2) threads=$(FLOW_THREADS) \
              views=$(3) sdc=$(4) $(5)
 
 # ======================================================================
 # Layout
 # ======================================================================
 # $(PNR) SCRIPT: the router sources a flow script and exits
-PNR = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
+PNR = $(ROUTER) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 # Repair of routed timing, which the route stage sources after routing
 export POST_ROUTE_HOOK := tools/post_route.tcl

@@ -900,7 +900,11 @@ that the chip's grid must match.
 ``clk`` enters on the south edge and is carried to a root buffer at the die
 centre, from which one tree spreads. The SRAM clock pins are joined to the
 leaf that clocks their own read capture registers, because the read path,
-which starts after the falling edge, has the least slack of any path. The
+which starts after the falling edge, has the least slack of any path. Each
+pin has a buffer of its own beside it, at the level of that leaf's buffer;
+a read port's pin lies at the far corner of its macro, so a pin more than
+450 um from the buffer above the leaf takes its clock from a copy of that
+buffer placed halfway, and no clock net spans the macro. The
 ring node's tree on ``ring_clk`` is separate and starts at its pin. Clock
 gates (``clock_gate``, test enable on ``scan_en``) sit in front of the lane
 column store, the CORDIC pipeline, the NCO command unit and the link
@@ -914,7 +918,10 @@ at the ports are specified in Kilsyth-VPLL Interface Specification, section
 5. Datapath registers have no reset. Control registers are reset
 asynchronously from the synchronized reset. Registers that drive SRAM
 enables are reset synchronously from the synchronized reset, so an
-asynchronous reset cannot violate an SRAM setup time.
+asynchronous reset cannot violate an SRAM setup time. The main reset's
+synchronizer and its test-mode mux are placed at the die centre, from
+which the reset tree reaches every unit within one clock period at the
+slow corner.
 
 14.3 Scan
 ---------

@@ -149,13 +149,9 @@ foreach entry $sram_clock_pins {
 }
 
 # A read port's clock pin lies at the far corner of its macro, up to
-# 1,150 um from the buffer that drives its leaf's buffer. On the same net
-# as that leaf, two such pins took the net of clkbuf_13_2__f to 0.925 ns
-# of slew at the slow corner and its eight leaves 0.78 ns late (run
-# signoff-chan90). Such a pin's buffer takes its clock from a copy of the
-# parent buffer, on the parent's own input net and halfway from that
-# net's driver to the pin: the same number of stages as the leaf, and no
-# span of over about half the distance.
+# 1,150 um from the buffer above its leaf, and two such pins on one net
+# broke the slew limit (run signoff-chan90). A pin that far takes its
+# clock from a copy of that buffer, halfway from the net's driver.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

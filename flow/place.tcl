@@ -138,14 +138,9 @@ foreach {name box limit} $regions {
 # ----------------------------------------------------------------------
 # Reset synchronizer in the middle of the die
 # ----------------------------------------------------------------------
-# The main reset's synchronizer, through the test-mode mux, drives a tree
-# that reaches every unit on clk. Placed freely, it sat beside the rst_n
-# pin on the south edge, 4.2 mm of wire from the farthest loads, and the
-# buffered net took 8.6 ns at the slow corner: the one path that repair
-# could not close (run route-branch, -0.489 ns into bank 2). The
-# registers and the gates up to the first net of more than two loads are
-# held in the middle of the die during global placement, so that the
-# tree grows from there, and are legalized with the rest after it.
+# Placed freely, the main reset's synchronizer sat beside the rst_n pin,
+# and its tree took 8.6 ns to the far banks (run route-branch). It is held
+# at the die centre through global placement and legalized after it.
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

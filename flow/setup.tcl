@@ -56,11 +56,8 @@ proc read_timing_views {} {
 # Slew and load repair
 # ----------------------------------------------------------------------
 # Both modes hold scan_en and test_mode by case analysis, so the timer
-# carries no slew on their nets, while sign-off judges the slew and load
-# of every net: the scan enable tree reached 0.818 ns at the slow corner
-# there (run signoff-chan90) and read 0 in the flow. Repair and the
-# electrical checks run with them free, and the constraints are read
-# again after.
+# sees no slew on their trees, which sign-off still judges. Repair and the
+# electrical checks run with them free.
 proc with_test_pins_free {script} {
     foreach {mode sdc} $::flow_modes {
         set_mode $mode

@@ -787,20 +787,20 @@ column's limit, they filled with crossbar and column-store logic fed by
 every lane, and their horizontal tracks overflowed at global route. The
 registers at the memory pins are put beside their pins after global
 placement. The densities after placement and clock tree synthesis of run
-route-chan90 are given below.
+route-centre are given below.
 
 =========================  ===============  ========  ==========  =====
 Region                     Free area (um2)  Placed    Clock tree  Limit
 =========================  ===============  ========  ==========  =====
-West strip                 412,879          44.2%     45.6%       65%
-West memories              125,894          43.1%     44.6%       65%
-Access strip               265,584          44.1%     45.0%       65%
-North area                 254,754          37.2%     38.8%       55%
-South area                 187,500          44.6%     45.5%       65%
-West bank column           323,352          12.6%     13.0%       65%
-Lane band                  1,014,794        45.2%     46.9%       65%
-East bank column           394,497          19.8%     20.6%       65%
-``recip`` and sequencer    630,007          40.4%     41.4%       55%
+West strip                 412,879          44.3%     45.5%       65%
+West memories              125,894          43.2%     44.5%       65%
+Access strip               265,584          43.9%     45.2%       65%
+North area                 254,754          37.6%     39.1%       55%
+South area                 187,500          44.3%     45.7%       65%
+West bank column           323,352          12.2%     12.8%       65%
+Lane band                  1,014,794        44.7%     46.0%       65%
+East bank column           394,497          18.6%     19.1%       65%
+``recip`` and sequencer    643,249          41.6%     42.7%       55%
 =========================  ===============  ========  ==========  =====
 
 12.3 Keep-out

@@ -273,6 +273,42 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0 router violations, DRC passes
      - 26 checks pass; 15 slew pins, port skew 0.777 ns, gatesim open
+   * - route-branch
+     - cc6974a
+     - final layout
+     - -0.489
+     - -0.539
+     - +0.106
+     - 1,812 H, 3,657 V gcells
+     - 0
+     - far SRAM clock pins on branches of their own; 0 pins over a limit; the reset tree into bank 2 misses setup
+   * - signoff-branch
+     - cc6974a
+     - sign-off of route-branch, ``--only clocks,electrical,slack``
+     - -0.489
+     - --
+     - +0.106
+     - --
+     - --
+     - electrical passes, port skew 0.228 ns passes, slack fails on the reset tree
+   * - route-centre
+     - fa99798
+     - final layout
+     - +0.140
+     - 0.000
+     - +0.133
+     - 1,374 H, 2,146 V gcells
+     - 0
+     - reset synchronizer held at the die centre; 0 antenna pins, 0 pins over a limit
+   * - signoff-centre
+     - fa99798
+     - sign-off of route-centre
+     - +0.140
+     - 0.000
+     - +0.150
+     - --
+     - 0 router violations, DRC passes
+     - 28 checks pass; gatesim open (resets run)
 
 2. Records
 ==========
@@ -285,10 +321,11 @@ deciding run.
 - ``clock_and_route.rst``: the clock tree latency, congestion and the
   failed detailed route.
 - ``routing.rst``: the die sized for the channels, the ideas dropped, the
-  repair on routed wires, the extraction and the channel density.
+  repair on routed wires, the extraction, the channel density, the SRAM
+  clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
 
-The layout picture ``layout.png`` is the final layout of run route-chan90,
+The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

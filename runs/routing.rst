@@ -314,3 +314,95 @@ scan-shift`` (17 chains, 986 to 987 flops on ``clk`` and 93 on
 ``ring_clk``) and ``make equiv-final`` pass; ``make floorplan-check``
 fails only on the starting utilization (32.0%), and ``make route-check``
 only on the 13 pins.
+
+7. SRAM Clock Branches and the Reset Synchronizer (runs route-branch, route-centre)
+====================================================================================
+
+The clock branch net of ``clkbuf_13_2__f`` in route-chan90 was read in
+its clock-tree database. Its twelve loads were eight leaf buffers and the
+SRAM clock buffers of both ports of banks 1 and 2; each SRAM clock pin is
+joined to the leaf of its capture registers through a buffer beside the
+pin, a sibling of that leaf's buffer. The read ports' pins (``clk1``) lie
+at the far corner of their macros, 1,141 and 1,147 um from
+``clkbuf_13_2__f``, so the net ran round both banks. Every bank's
+``clk1`` buffer stood 754 to 1,153 um from the buffer above its leaf,
+those of ``u_gain`` and ``u_state`` 593 and 538 um; the other pins 37 to
+482 um.
+
+The sign-off slew pins on the data net from ``rebuffer22562`` were traced
+back to the ``scan_en`` port: the net is part of the scan enable tree,
+which both modes hold constant by case analysis, so the flow read it at
+0 ns while sign-off judged it at 0.818 ns.
+
+Commit cc6974a made two changes. ``flow/cts.tcl`` hangs each SRAM pin
+buffer more than 450 um (``sram_clock_reach``) from the buffer above its
+leaf on a copy of that buffer, on the same input net and halfway from
+that net's driver to the pin: the pin keeps the leaf's number of stages,
+and no clock net spans a macro. Eleven pins took such a branch. The
+route stage's slew and load checks (``electrical_misses`` and
+``electrical_pins`` in ``flow/route.tcl``) now run with ``scan_en`` and
+``test_mode`` free, as ``repair_design`` already did
+(``with_test_pins_free`` in ``flow/setup.tcl``); on route-chan90's
+routed database they then read the same 15 pins as sign-off.
+
+The whole flow at that commit (run route-branch, four threads) ended
+with 0 pins over a limit and 0 router violations, and a run of
+``--only clocks,electrical,slack`` on its layout (run signoff-branch)
+passed electrical (worst 0.640 ns, a macro address pin held to the SDC's
+limit) and clocks (port skew 0.228 ns at ss_100C_1v60 against 0.5 ns).
+Setup failed by 0.489 ns, in the flow and at sign-off alike, on one
+path: ``u_rst_sync.stage2`` to bank 2's ``write_pending_q[4]``, 8.6 ns
+through 33 buffers and inverters. The synchronizer stood at (653, 318)
+um, beside the ``rst_n`` pin on the south edge, 4.2 mm of wire from the
+farthest loads, and the earlier capture clock of the mended branch took
+away the 0.4 ns that had hidden the path in route-chan90. Every other
+reset path into the banks had 0.04 to 2 ns to spare.
+
+Commit fa99798 holds the two synchronizer stages and the gates up to the
+test-mode mux in the middle of the die through global placement
+(``centred_registers`` in ``flow/settings.tcl``, section "Reset
+synchronizer in the middle of the die" of ``flow/place.tcl``), so that
+the reset tree grows from there. Judged at global route and then routed
+(run route-centre, four threads):
+
+==========================  ==============  ==============  ==============
+Figure                      route-chan90    route-branch    route-centre
+==========================  ==============  ==============  ==============
+Setup at global route, ns   -0.380          -0.611          -0.353
+Gcells over, H and V        1,715 / 4,177   1,812 / 3,657   1,374 / 2,146
+Route stage, s              2,276           2,221           1,157
+Setup, routed, ns           +0.030          -0.489          +0.140
+Hold, routed, ns            +0.112          +0.106          +0.133
+Pins over a limit           13              0               0
+Router violations           0               0               0
+==========================  ==============  ==============  ==============
+
+The gcell counts are from the first global route's congestion report.
+In route-centre, 1,206 of the 2,146 vertical gcells over capacity still
+lie in the access strip, and 821 of the horizontal ones in the west bank
+column. The routed repair kept two rounds (setup +0.058 ns after the
+first, 4 then 0 pins over a limit, 24 repeaters added), and the route
+stage printed:
+
+.. code-block:: text
+
+   antenna round 1: 8 pins fail OpenROAD's check
+   antenna round 2: 0 pins fail OpenROAD's check
+   router_violations       0
+   antenna_pins            0
+   electrical_pins         0
+   unrouted_nets           0
+   unconstrained_endpoints 0
+   setup_wns_ns            0.140
+   hold_wns_ns             0.133
+
+On the layout of route-centre, ``make route-check``, ``make eco-margin``
+(5.091, 4.648 and 5.124 ns, at least 3 ns; 166 of 166 sequencer leaves
+ungated), ``make feed-check``, ``make scan-shift`` (17 chains, 986 to 987
+flops on ``clk`` and 93 on ``ring_clk``), ``make xcheck`` and ``make
+equiv-final`` pass; ``make floorplan-check`` fails only on the starting
+utilization (32.0%). The clock latency after the tree is 5.75 to 7.08 ns
+at the slow corner (``cts/reports/clocks.rpt``), an estimate.
+
+CI runs the flow with four threads since this commit, the count of every
+recorded run, because the layout repeats exactly only at a fixed count.

@@ -186,3 +186,52 @@ RTL registers unproved     260             260             0
 Port skew, ns              passes          passes          0.777
 IR drop, vccd1             1.32%           1.32%           1.28%
 =========================  ==============  ==============  ==============
+
+5. Run on the Centred Reset Layout (run signoff-centre)
+=======================================================
+
+The fifth whole run, with ``--record``, was made on the layout of run
+route-centre (commit fa99798, ``routing.rst`` section 7) and took 82
+minutes on eight threads. Before it, the same command with ``--only
+clocks,electrical,slack`` on the layout of run route-branch (commit
+cc6974a, run signoff-branch) had passed electrical and clocks and failed
+setup by 0.489 ns on the reset tree alone.
+
+28 checks pass, and the only open item is gatesim, listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   PASS  clocks       16 of 16 items passed
+   OPEN  gatesim      23 of 24 items passed
+           fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL 9 errors in test resets
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN kilsyth_vpll (not signed off): 28 passed; open: gatesim
+
+The gatesim errors all fall between 960.9 and 961.0 us of the resets run,
+in the four ``ring_clk`` cycles after the main reset in shift mode, where
+the bench still holds ``scan_en`` high and the chains shift scan data onto
+the link outputs. The cause is the one listed since run signoff-full2.
+The rtl check passes with 407 of its 48,496 compare points, all in the
+NCO command unit's partial products, resting on 20,000 random cycles.
+The mutant check passes (26 of 30 and 19 of 20), with five survivors
+listed in the testbench's README.
+
+Timing paths that touch the SRAMs rest on their typical-only views, so
+the slack and the SRAMs' share of power and IR drop are estimates.
+
+=========================  ==============  ==============  ==============
+Figure                     signoff-chan90  signoff-branch  signoff-centre
+=========================  ==============  ==============  ==============
+Worst setup, ns            +0.014          -0.489          +0.140
+Worst hold, ns             +0.109          +0.106          +0.150
+Slew, pins over at ss      15              0               0
+Worst slew at ss, ns       0.925           0.640           0.549
+Port skew at ss, ns        0.777           0.228           0.151
+IR drop, vccd1             1.28%           --              1.33%
+IR drop, vssd1             1.27%           --              1.32%
+Power at tt, mW            249.5           --              248.3
+=========================  ==============  ==============  ==============

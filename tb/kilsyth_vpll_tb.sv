@@ -1664,6 +1664,42 @@ module kilsyth_vpll_tb;
   // --------------------------------------------------------------------
   // An access in the first ring_clk cycle after each reset ends
   // --------------------------------------------------------------------
+  int headers_in_ring_reset = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0 && ring_in_frame === 1'b1) begin
+      headers_in_ring_reset++;
+    end
+  end
+
+  // A header taken at the last ring_clk edge of a ring reset reaches the
+  // node while it is held, so the packet is dropped and its write not made.
+  // The node must not leave reset one cycle early.
+  task automatic check_header_in_reset(input real phase);
+    logic [1:0]  status;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit          replied;
+    int          seen;
+
+    reg_read(REG_INIT_EXP, old_value);
+    seen = headers_in_ring_reset;
+    start_ring_reset(0, 1'b0, RING_RESET_CYCLES, phase);
+    wait (ring_rst_n === 1'b0);
+    repeat (RING_RESET_CYCLES - 1) @(posedge ring_clk);
+    ring_access(1'b1, REG_INIT_EXP, old_value ^ 32'h0000_005A, status, data, replied);
+    wait_resets();
+    if (headers_in_ring_reset != seen + 1) begin
+      fail($sformatf("the test header was seen at %0d ring_clk edges in reset, expected exactly one",
+                     headers_in_ring_reset - seen));
+    end
+    if (replied) begin
+      fail($sformatf("a packet whose header arrived in the last cycle of a ring reset was answered, status %0d",
+                     status));
+    end
+    reg_check(REG_INIT_EXP, old_value);
+  endtask
+
   initial begin
     wait (selected == TEST_FIRST_ACCESS);
     if (!$value$plusargs("case=%s", reset_case)) reset_case = default_cases;
@@ -1693,6 +1729,10 @@ module kilsyth_vpll_tb;
     ring_reset(RING_RESET_CYCLES, 0.41 * RING_PERIOD);
     check_forwarding(1'b1);
     stop_case();
+
+    // A header one cycle earlier, still in reset
+    check_header_in_reset(0.41 * RING_PERIOD);
+    check_header_in_reset(0.77 * RING_PERIOD);
     test_done = 1'b1;
   end
 

@@ -309,6 +309,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0 router violations, DRC passes
      - 28 checks pass; gatesim open (resets run)
+   * - signoff-bench
+     - 8dd9748
+     - ``--only bench,coverage,mutants``, then ``--only gatesim``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
 
 2. Records
 ==========

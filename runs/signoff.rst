@@ -235,3 +235,27 @@ IR drop, vccd1             1.28%           --              1.33%
 IR drop, vssd1             1.27%           --              1.32%
 Power at tt, mW            249.5           --              248.3
 =========================  ==============  ==============  ==============
+
+6. Bench Checks after the Ring Reset Test (run signoff-bench)
+=============================================================
+
+The mutant check of signoff-centre left mutant 22 alive: the ring reset
+synchronizer's first stage never reset, so that the ring node leaves a
+later ring reset one edge early. The first_access run now sends a header
+in the last ``ring_clk`` cycle of a minimum ring reset, for two release
+phases, and requires that the packet be dropped. With that change, ``--only
+bench,coverage,mutants`` passed on eight threads, and mutant 22 was
+caught by that run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+A run of --only gatesim at the same commit (8dd9748) read gatesim as OPEN
+with the same 9 errors in the resets run, and the first_access run passed
+on the final netlist. The remaining survivors are listed with their
+reasons in the testbench's README.

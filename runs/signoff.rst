@@ -243,8 +243,8 @@ The mutant check of signoff-centre left mutant 22 alive: the ring reset
 synchronizer's first stage never reset, so that the ring node leaves a
 later ring reset one edge early. The first_access run now sends a header
 in the last ``ring_clk`` cycle of a minimum ring reset, for two release
-phases, and requires that the packet be dropped. With that change, ``--only
-bench,coverage,mutants`` passed on eight threads, and mutant 22 was
+phases, and requires that the packet be dropped. At commit 8dd9748,
+``--only bench,coverage,mutants`` passed on eight threads, and mutant 22 was
 caught by that run:
 
 .. code-block:: text
@@ -255,7 +255,7 @@ caught by that run:
    all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
    control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
-A run of --only gatesim at the same commit (8dd9748) read gatesim as OPEN
+A run of ``--only gatesim`` at the same commit (8dd9748) read gatesim as OPEN
 with the same 9 errors in the resets run, and the first_access run passed
 on the final netlist. The remaining survivors are listed with their
 reasons in the testbench's README.

@@ -93,10 +93,13 @@ output_ns = [0.0, 10.0]
 figure = "bench_epoch_cycles"
 max = 80000
 
-# Outline within 7 mm2
+# Outline at the specification's 54% starting utilization: 906,274 um2 of
+# cells after scan insertion at the first synthesis (82,487 cells), taps
+# added, over the core less every macro and the keep-out with their halos,
+# gives 2,688 x 2,016 um at 4:3. This lies within the 7 mm2 limit.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5420000
 
 # Outline is a 4:3 rectangle
 [[goal]]

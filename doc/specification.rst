@@ -655,153 +655,108 @@ sequencer's ``mem_ack`` pulse with ``mem_rdata`` (32).
 12.1 Die and Utilization
 ------------------------
 
-The block is a 2,982.4 x 2,239.5 um rectangle (6.68 mm2, ratio 1.332) with
-a 10 um core margin. It is 4:3 to within the site width (0.46 um) and the
-row height (2.72 um) on which the core is laid out, and it stays within
-the 7 mm2 limit (3,055 x 2,291 um at 4:3). Utilization is the area of the
-standard cells with their taps over the core area less every macro with
-its 10 um halo and less the keep-out with its halo. The free area of the
-die is derived below.
+The block is a 2,688.0 x 2,013.8 um rectangle (5.41 mm2, ratio 1.335)
+with a 10 um core margin. It is the 4:3 outline at which the cells after
+scan insertion, with their taps, fill 54% of the free area, rounded down
+to the site width (0.46 um) and row height (2.72 um) of the core.
+Utilization is the area of the standard cells with their taps over the
+core area less every macro with its 10 um halo and less the keep-out with
+its halo. The free area of the die is derived below.
 
 =================================================  ===============
 Item                                               Area (um2)
 =================================================  ===============
-Core, 2,962.4 x 2,219.5                            6,575,106
+Core, 2,668.0 x 1,993.8                            5,319,352
 Eight 512x32 banks with halo, 703.1 x 436.5 each   -2,455,450
 Five 256x32 memories with halo, 499.8 x 417.5      -1,043,291
 Keep-out with halo inside the core, 310 x 310      -96,100
-Free area                                          2,980,265
+Free area                                          1,724,511
 =================================================  ===============
 
-At 54% the die would hold 1,609,000 um2 of cells and taps. The first
-synthesis gives 906,274 um2 of cells after scan insertion, which with the
-taps is a starting utilization of 32.1%.
+The first synthesis gives 906,274 um2 of cells after scan insertion,
+which with the taps (1.6% of the rows) is a starting utilization of
+54.2%. The die lies within the 5.42 mm2 of the 54% outline and the
+7 mm2 limit.
 
-The die is made up of the widths and heights below. From west to east
-they are the core margin (10), the west strip (222.8), a 256x32 memory
-(479.8), the access strip (192.8), a bank column (683.1), the lane band
-(660.8), a bank column (683.1), the east gap (40) and the core margin
-(10), 2,982.4 um in all. The lane band holds a 256x32 memory at each end
-with 90.5 um on either side, where at least 90 um is required: the write
-ports of the north and south bank rows are reached from the band through
-these side gaps, which overflowed at global route with 74 um (54 um
-clear of the halos). Four bank
-rows of 416.5 um leave 2,219.5 - 1,666.2 = 553.4 um of the core height for
-five channels of 110.7 um. The west stack of three 256x32 memories 100 um
-apart is 3 x 397.5 + 2 x 100 = 1,392.5 um high and starts at y = 340 um.
+From west to east the die is made up of the core margin (10), the west
+strip (151.1), the memory column (479.8), a side gap (30), a bank column
+(683.1), the lane band (611.3), a bank column (683.1), a side gap (29.8)
+and the core margin (10). Four bank rows of 416.5 um take 1,666.2 um of
+the core height, and five channels the remaining 327.6 um: an edge
+channel of 50 um at the south and north edges, which serves one bank
+face, and three middle channels of 75.9 um, which serve two. Every SRAM
+is placed with its top edge 0.8 um above a multiple of 6.9 um, so the
+channels as placed measure 50.4, 73.4, 80.3, 73.4 and 50.3 um from the
+south.
 
-Every SRAM is placed with its top edge 0.8 um above a multiple of 6.9 um,
-an alignment on which the pin rows route cleanly. The banks move to the
-nearest such place and the memories of the west stack to the next one up,
-so the channels as placed measure 107.9 to 114.8 um and the west stack
-runs from y = 341.6 to 1,746.5 um with gaps of 106.2 um.
+12.2 Arrangement
+----------------
 
-The die is set after the first synthesis. Keeping 4:3 and the arrangement,
-it takes the largest of three sizes:
+At 54% the macros with their halos take 66% of the core, so the free
+area is mostly what lies between them. The channels between the bank
+rows and the side gaps therefore hold logic at the density of the die,
+and no strip is kept for routing alone. The nets between the units and
+memories (12.5) set the order from west to east: the correlator ports and
+their memories on the west edge, the covariance banks in two columns on
+either side of the lanes, and the lanes between them.
 
-- the size that gives 54% utilization on the cell area after scan
-  insertion (every flop counted as its scan twin),
-- the smallest that holds the arrangement with 100 um between the
-  memories of the west stack and every region within its density limit
-  (12.2),
-- the smallest that holds the arrangement with the access strip and bank
-  channels that routing needs, 200 um and 110 um.
+=================  ==============================  =====  ========================================
+Region             Place (um)                      Limit  Contents
+=================  ==============================  =====  ========================================
+Keep-out           (0, 0) to (300, 300)            0%     process and temperature monitor of the
+                                                          chip, 20 um halo (12.3)
+West strip         x 10 to 161.1,                  65%    correlator link registers, discriminator,
+                   y 320 to 2,003.8                       NCO command unit
+West memories      x 161.1 to 670.9,               65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
+                   y 340 to 1,723.7                       bottom to top, 60 um apart, and the side
+                                                          gap to the west bank column
+North area         x 161.1 to 670.9,               65%    navigation links and the units that the
+                   y 1,723.7 to 2,003.8                   placer draws to them
+South area         x 320 to 670.9, y 10 to 340     65%    ring node, register block, reset
+                                                          synchronizers, test ports
+West bank column   x 670.9 to 1,354.0              65%    four banks, and in the channels their
+                                                          address, capture and write registers
+                                                          with logic of the neighbouring units
+Lane band          x 1,354.0 to 1,964.9            65%    lanes, crossbar, column store, gain
+                                                          broadcast, ``u_state`` at the north end
+                                                          and ``u_gain`` at the south end
+East bank column   x 1,964.9 to 2,678.0            65%    as the west bank column, with the 30 um
+                                                          east side gap
+=================  ==============================  =====  ========================================
 
-The die must stay within 7 mm2. If the arrangement sets the size and
-utilization falls below 54%, the strips are narrowed before that is
-accepted, and a remaining shortfall is listed with its cause.
+The bank columns alternate orientation so that read ports face shared
+read channels. From the south, the west column is R0, MX, R0, MX and the
+east column MY, R180, MY, R180. The data pins of port 1 of rows 0 and 1
+then share one middle channel, as do those of rows 2 and 3, the data pins
+of port 0 of rows 1 and 2 share the third, and those of rows 0 and 3 face
+the edge channels. The pins of port 1's read address lie on the lane-band
+side of each bank and its top and bottom corners there. The control pins
+of port 0 lie on the outer side within 185 um of the port 0 face, so the
+30 um side gaps need only reach them from the channel beside them. The
+macros block met1 to met4, so memory pins are reached only from the
+channels and side gaps.
 
-The first synthesis gives the heights and sizes below.
+``u_gain`` and ``u_state`` stand at the south and north ends of the band,
+level with the lowest and highest bank rows, with 65.8 um to each bank
+column. The edge channels therefore run unbroken across the die, and the
+band reaches the banks of the outer rows through them as well as through
+the side gaps beside the two memories. The read ports of ``u_gain`` (R0)
+and ``u_state`` (MX) face the middle of the band.
 
-============================================  ===================  =========
-Size                                          Die (um)             Area (mm2)
-============================================  ===================  =========
-54% utilization                               2,688 x 2,016        5.42
-West stack with 100 um gaps and the 300 um    2,857 x 2,143        6.12
-north area, 2,142.5 um high
-Four bank rows with 110 um channels,          2,982 x 2,236        6.67
-4 x 416.5 + 5 x 110 + 20 = 2,236.2 um high
-============================================  ===================  =========
+The channels are sized from the nets that cross them. An edge channel
+carries the write register of one bank in each column, 32 data, 4 mask,
+9 address and 2 control nets, from the band along the channel. At 50 um
+it holds 73 tracks on met3 and 147 on met1, of which the cells of the
+channel use about half. A middle channel carries two such faces, 94 nets
+for a write channel and 86 for a read channel (32 data, 9 address, chip
+select and clock each), and at 75.9 um holds 111 tracks on met3 and 223
+on met1. The remaining tracks serve the logic placed in the channel.
 
-The bank rows set the die, and the site and row grids take it to
-2,982.4 x 2,239.5 um. Narrowing the strips cannot recover utilization,
-because the width follows from the height. The shortfall against 54% is
-accepted because the routing of the macro channels, not the cell area,
-sets the die. The arrangement was planned on a trial die of 2,707 x
-2,030 um (5.50 mm2). The first detailed route, on a die of 2,697 x
-2,025 um (5.46 mm2) with the trial widths, left 10,182 violations after
-six rounds (*Clock Tree and Routing Attempts*, section 1). Most of them
-lay in the 68 um access strip and the bank channels, where the memory
-pins and all traffic between the west strip, the sequencer and the lane
-band meet under macros that block met1 to met4. A trial run on the
-enlarged die routed in detail with no violation.
-
-12.2 Regions
-------------
-
-The data flow sets the regions below, given on the die of 12.1. The
-density limit of a region is the cell area with taps over its free area.
-The channels of a bank column count as that column's free area.
-
-=================  ==============================  ===============  =====  ========================================
-Region             Place (um)                      Size (um)        Limit  Contents
-=================  ==============================  ===============  =====  ========================================
-Keep-out           (0, 0) to (300, 300)            300 x 300        0%     process and temperature monitor of the
-                                                                           chip, 20 um halo (12.3)
-West strip         x 10 to 232.8,                  222.8 x 1,909.5  65%    correlator link registers, discriminator,
-                   y 320 to 2,229.5                                        NCO command unit
-West memories      x 232.8 to 712.6,               479.8 x 1,506.5  65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
-                   y 340 to 1,846.5                                        bottom to top, 100 um apart
-Access strip       x 712.6 to 905.4,               192.8 x 1,506.5  65%    pin access to the memories' east edges
-                   y 340 to 1,846.5                                        and the west banks' west face
-North area         x 232.8 to 905.4,               672.6 x 383      55%    sequencer, reciprocal, navigation links
-                   y 1,846.5 to 2,229.5
-South area         x 320 to 905.4, y 10 to 340     585.4 x 330      65%    ring node, register block, reset
-                                                                           synchronizers, test ports
-West bank column   x 905.4 to 1,588.5              683.1 x 2,219.5  65%    four banks, and in the channels their
-                                                                           address, capture and write registers and
-                                                                           crossbar slices
-Lane band          x 1,588.5 to 2,249.3            660.8 x 2,219.5  65%    lanes, crossbar, column store, gain
-                                                                           broadcast, ``u_state`` at the north end
-                                                                           and ``u_gain`` at the south end
-East bank column   x 2,249.3 to 2,972.4            723.1 x 2,219.5  65%    as the west bank column, with the 40 um
-                                                                           east gap
-=================  ==============================  ===============  =====  ========================================
-
-The north area holds the units that the late changes touch, hence its lower
-limit (14.4). The bank columns alternate orientation so that read ports face
-shared read channels. From the south, the west column is R0, MX, R0, MX and
-the east column MY, R180, MY, R180. The data pins of port 1 of rows 0 and 1
-then share one channel, as do those of rows 2 and 3, and the data pins of
-port 0 face the middle and outer channels. Seven of the nine read address
-pins of a bank lie at its port 0 end, so each bank's read address register
-sits at the port 0 corner on the lane-band side and reaches the other pins
-through the side gap. The east column stands 40 um from the core edge
-because the side pins of its port 0 face east. The macros block met1 to
-met4, so memory pins are reached only from the channels and side gaps.
-
-Placement runs at a target density of 0.50, and every region is held
-under its limit less five points to leave room for repair. The channels
-of the bank columns are held to 15% in global placement: placed at the
-column's limit, they filled with crossbar and column-store logic fed by
-every lane, and their horizontal tracks overflowed at global route. The
-registers at the memory pins are put beside their pins after global
-placement. The densities after placement and clock tree synthesis of run
-route-centre are given below.
-
-=========================  ===============  ========  ==========  =====
-Region                     Free area (um2)  Placed    Clock tree  Limit
-=========================  ===============  ========  ==========  =====
-West strip                 412,879          44.3%     45.5%       65%
-West memories              125,894          43.2%     44.5%       65%
-Access strip               265,584          43.9%     45.2%       65%
-North area                 254,754          37.6%     39.1%       55%
-South area                 187,500          44.3%     45.7%       65%
-West bank column           323,352          12.2%     12.8%       65%
-Lane band                  1,014,794        44.7%     46.0%       65%
-East bank column           394,497          18.6%     19.1%       65%
-``recip`` and sequencer    643,249          41.6%     42.7%       55%
-=========================  ===============  ========  ==========  =====
+Placement runs at a target density of 0.65, and every region is held
+under its limit less three points to leave room for repair. The registers
+at the memory pins are put beside their pins after global placement.
+The density of each region after placement and clock tree synthesis is
+reported by the flow and checked by the floorplan check.
 
 12.3 Keep-out
 -------------
@@ -817,20 +772,75 @@ y = 340 um.
 
 Correlator pins sit on the west edge above y = 340 um, the dump ports in
 the lower half beside ``u_dump`` and the command ports in the upper half.
-Navigation pins sit on the north edge over the west region, beside the
-sequencer. Ring, clock, reset and test pins sit on the south edge between
+Navigation pins sit on the north edge over the west region, above the
+north area. Ring, clock, reset and test pins sit on the south edge between
 the keep-out halo and the west bank column. The east edge has no pins. The
 pin counts leave ample room, as the table below shows.
 
 ==========  ====  ============  ==================
 Edge        Pins  Length (um)   Length per pin
 ==========  ====  ============  ==================
-West        140   1,889.5       13.5 um
-North       164   928.4         5.7 um
-South       58    618.4         10.7 um
+West        140   1,663.8       11.9 um
+North       164   660.9         4.0 um
+South       58    350.9         6.0 um
 ==========  ====  ============  ==================
 
 Signals use met1 to met4. met5 carries the chip's grid (section 13).
+
+12.5 Connections Between Units
+------------------------------
+
+The arrangement follows from the cell area of each unit and the nets
+between units, counted on the first synthesis by ``flow/net_table.py``.
+A gate belongs to the unit that holds most of the registers its output
+reaches, and a net counts once for each pair of units among its pins.
+Clock and constant nets are left out. The cell areas after scan insertion
+are given below.
+
+==================================  ==========  =====  =====
+Unit                                Area (um2)  Share  Flops
+==================================  ==========  =====  =====
+Covariance array without its SRAMs  488,724     54%    8,285
+Sequencer                           113,292     13%    1,865
+Costas discriminator                103,562     11%    2,014
+NCO command unit                    75,948      8%     1,229
+Register block and ring node        38,547      4%     827
+Reciprocal                          32,186      4%     358
+Navigation links                    17,611      2%     492
+Correlator links                    15,880      2%     393
+Dump buffer                         15,064      2%     280
+Memory wrappers, synchronizers      5,460       1%     128
+==================================  ==========  =====  =====
+
+The largest counts between units follow. The covariance array has at most
+one net to any unit but the sequencer.
+
+====================================  =====
+Units                                 Nets
+====================================  =====
+Covariance array and its eight banks  672
+Sequencer and register block          608
+Sequencer and covariance array        381
+Sequencer and navigation links        364
+Sequencer and dump buffer             224
+Correlator links and NCO command      224
+Correlator links and dump buffer      173
+Dump buffer and register block        166
+Sequencer and NCO command unit        151
+Sequencer and discriminator           95
+Register block and ring node          85
+Sequencer and ``u_chan_a``            87
+Sequencer and ``u_gain``              48
+Sequencer and ``u_chan_b``            44
+Sequencer and ``u_state``             40
+====================================  =====
+
+The covariance array, more than half of the logic, therefore forms one
+block with its banks, and the sequencer is the only unit that joins it to
+the rest. The sequencer also draws on the register block, the navigation
+links and the dump buffer, so it belongs between the west units and the
+lane band, near the south and north edges where the ring and navigation
+ports lie.
 
 13. Power Grid
 ==============

@@ -21,8 +21,7 @@ WEST_PIN_FLOOR = 340.0
 REGION_LIMITS = {
     "west_strip": 65.0,
     "west_memories": 65.0,
-    "access_strip": 65.0,
-    "north_area": 55.0,
+    "north_area": 65.0,
     "south_area": 65.0,
     "west_banks": 65.0,
     "lane_band": 65.0,

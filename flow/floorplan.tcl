@@ -8,15 +8,13 @@ source [file join [file dirname [info script]] scan.tcl]
 # ----------------------------------------------------------------------
 # Sizes (um)
 # ----------------------------------------------------------------------
-# The die is the sum of the widths below from west to east (strip,
-# memory column, access strip, bank column, lane band, bank column, east
-# gap) and of four bank rows and five channels from south to north. The
-# access strip and the bank channels are sized for routing, because the
-# macros block met1 to met4 and every memory pin is reached from them.
-# The strips give and take width when the die is resized. The band's
-# memories leave 90 um to each bank column: the write ports of the north
-# and south bank rows are reached from the band through those side gaps,
-# which overflowed at global route with 54 um clear of the halos.
+# The die is sized for the target utilization. From west to east it holds
+# the west strip, the memory column, a side gap, a bank column, the lane
+# band, a bank column and a side gap. Four bank rows and five channels
+# fill its height: an edge channel serves one bank face and a middle
+# channel two, so the middle channels take the rest of the height. The
+# channels hold logic at the density of the die, and the side gaps only
+# reach the control pins near each bank's port 0 corner.
 set core_margin      10.0
 set aspect           0.75
 set die_area_limit   7.0e6
@@ -24,14 +22,14 @@ set target_util      0.54
 set keepout          300.0
 set keepout_halo     20.0
 set macro_halo       10.0
-set macro_gap        100.0
-set bank_channel     110.0
-set band_clearance   90.0
-set east_gap         40.0
-set stack_gap        20.0
-set north_area_least 300.0
-set west_strip       {230.0 150.0}
-set access_strip     {200.0 120.0}
+set stack_gap        60.0
+set edge_channel     50.0
+set middle_least     70.0
+set side_gap         30.0
+set band_clearance   60.0
+set west_strip_least 140.0
+set north_area_least 250.0
+set pin_clearance    20.0
 set sram_grid        6.9
 set sram_offset      0.8
 set flush_rows       14.0
@@ -127,38 +125,27 @@ set qb [expr {-2.0 * $m * (1.0 + $aspect)}]
 set qc [expr {4.0 * $m * $m - $fixed}]
 set width_util [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 
-# Width that holds the arrangement with nominal strips, with the least
-# strips, and at the height that the bank rows and the memory stack need
-set band_least [expr {$memory_w + 2 * $band_clearance + 1.0}]
-set fixed_width [expr {2 * $m + $memory_w + 2 * $bank_w + $band_least + $east_gap}]
-set width_plan [expr {$fixed_width + [lindex $west_strip 0] + [lindex $access_strip 0]}]
-set width_strips [expr {$fixed_width + [lindex $west_strip 1] + [lindex $access_strip 1]}]
-set bank_height [expr {2 * $m + 4 * $bank_h + 5 * $bank_channel}]
-set stack_height [expr {$keepout + $keepout_halo + $stack_gap + 3 * $memory_h + 3 * $macro_gap
+# Least width and height that hold the arrangement
+set band_least [expr {$memory_w + 2 * $band_clearance}]
+set fixed_width [expr {2 * $m + $memory_w + 2 * $side_gap + 2 * $bank_w}]
+set width_least [expr {$fixed_width + $west_strip_least + $band_least}]
+set bank_height [expr {2 * $m + 4 * $bank_h + 2 * $edge_channel + 3 * $middle_least}]
+set stack_height [expr {$keepout + $keepout_halo + $stack_gap / 3.0 + 3 * $memory_h + 2 * $stack_gap
                         + $north_area_least + $m}]
 set height_least [expr {max($bank_height, $stack_height)}]
-set width_least [expr {max($width_strips, $height_least / $aspect)}]
 
-if {$width_util >= max($width_plan, $width_least)} {
+if {$width_util >= max($width_least, $height_least / $aspect)} {
     set sizing "target utilization"
-    set die_w [expr {ceil($width_util)}]
-} elseif {$width_util >= $width_least} {
-    set sizing "target utilization, strips narrowed"
-    set die_w [expr {ceil($width_util)}]
-} elseif {$width_strips < $height_least / $aspect} {
-    set sizing "arrangement, height of the bank rows and memory stack"
+    set die_w $width_util
+} elseif {$width_least >= $height_least / $aspect} {
+    set sizing "arrangement, width"
     set die_w [expr {ceil($width_least)}]
 } else {
-    set sizing "arrangement, strips at their least"
-    set die_w [expr {ceil($width_least)}]
+    set sizing "arrangement, height"
+    set die_w [expr {ceil($height_least / $aspect)}]
 }
-set die_h [expr {round($die_w * $aspect)}]
-if {$die_h < $height_least} {
-    set die_h [expr {ceil($height_least)}]
-    set die_w [expr {ceil($die_h / $aspect)}]
-}
+set die_h [expr {$die_w * $aspect}]
 
-# Core on whole sites and rows, so that no edge is lost to the rows
 foreach lib [$db getLibs] {
     set site_object [$lib findSite $site]
     if {$site_object ne "NULL"} {
@@ -167,28 +154,20 @@ foreach lib [$db getLibs] {
 }
 set site_w [um [$site_object getWidth]]
 set row_h  [um [$site_object getHeight]]
-set die_w  [expr {2 * $m + ceil(($die_w - 2 * $m) / $site_w) * $site_w}]
-set die_h  [expr {2 * $m + ceil(($die_h - 2 * $m) / $row_h) * $row_h}]
+# Core on whole sites and rows, so that no edge is lost to the rows. The
+# utilization size is rounded down, so that utilization stays at or above
+# its target, and the least size up.
+set whole [expr {$sizing eq "target utilization" ? "floor" : "ceil"}]
+set die_w  [expr {2 * $m + [tcl::mathfunc::$whole [expr {($die_w - 2 * $m) / $site_w}]] * $site_w}]
+set die_h  [expr {2 * $m + [tcl::mathfunc::$whole [expr {($die_h - 2 * $m) / $row_h}]] * $row_h}]
 if {$die_w * $die_h > $die_area_limit} {
     error "floorplan: die $die_w x $die_h exceeds [expr {$die_area_limit / 1e6}] mm2"
 }
 
-# Strip widths for this die: spare width goes to the west strip and the
-# lane band, a shortfall comes off the west and access strips.
-set strip_w  [lindex $west_strip 0]
-set access_w [lindex $access_strip 0]
-set band_w   $band_least
-set spare [expr {$die_w - $width_plan}]
-if {$spare >= 0} {
-    set strip_w [expr {$strip_w + $spare * $strip_w / ($strip_w + $band_w)}]
-    set band_w [expr {$die_w - $fixed_width - $strip_w - $access_w + $band_least}]
-} else {
-    set slack_strip [expr {[lindex $west_strip 0] - [lindex $west_strip 1]}]
-    set slack_access [expr {[lindex $access_strip 0] - [lindex $access_strip 1]}]
-    set share [expr {min(1.0, -$spare / ($slack_strip + $slack_access))}]
-    set strip_w [expr {$strip_w - $share * $slack_strip}]
-    set access_w [expr {$die_w - $fixed_width - $strip_w}]
-}
+# Spare width goes to the west strip and the lane band alike
+set spare    [expr {$die_w - $width_least}]
+set strip_w  [expr {$west_strip_least + $spare / 2.0}]
+set band_w   [expr {$band_least + $spare / 2.0}]
 
 # ----------------------------------------------------------------------
 # Die, rows and tracks
@@ -255,33 +234,35 @@ proc place_sram {inst x y orient w h} {
 }
 
 set x_memory [expr {$m + $strip_w}]
-set x_west   [expr {$x_memory + $memory_w + $access_w}]
+set x_west   [expr {$x_memory + $memory_w + $side_gap}]
 set x_band   [expr {$x_west + $bank_w}]
 set x_east   [expr {$x_band + $band_w}]
-set channel  [expr {($die_h - 2 * $m - 4 * $bank_h) / 5.0}]
+set middle   [expr {($die_h - 2 * $m - 4 * $bank_h - 2 * $edge_channel) / 3.0}]
 
 set placed {}
 for {set row 0} {$row < 4} {incr row} {
-    set y [sram_bottom [expr {$m + $channel + $row * ($bank_h + $channel)}] $bank_h]
+    set y [sram_bottom [expr {$m + $edge_channel + $row * ($bank_h + $middle)}] $bank_h]
     dict set placed [lindex $banks $row] [place_sram [lindex $banks $row] $x_west $y \
         [lindex $west_orients $row] $bank_w $bank_h]
     dict set placed [lindex $banks [expr {$row + 4}]] [place_sram [lindex $banks [expr {$row + 4}]] \
         $x_east $y [lindex $east_orients $row] $bank_w $bank_h]
 }
 
-# Read ports of u_state and u_gain face the middle of the band
+# u_gain and u_state line up with the lowest and highest bank rows, so
+# the edge channels run unbroken along the die, and their read ports face
+# the middle of the band.
 set x_band_memory [expr {$x_band + ($band_w - $memory_w) / 2.0}]
 set top_bank [lindex [dict get $placed [lindex $banks 3]] 3]
 set low_bank [lindex [dict get $placed [lindex $banks 0]] 1]
 dict set placed $state_memory [place_sram $state_memory $x_band_memory \
-    [expr {$top_bank - $memory_h}] MX $memory_w $memory_h]
+    [sram_bottom [expr {$top_bank - $memory_h}] $memory_h floor] MX $memory_w $memory_h]
 dict set placed $gain_memory [place_sram $gain_memory $x_band_memory \
     [sram_bottom $low_bank $memory_h ceil] R0 $memory_w $memory_h]
 
-set y [sram_bottom [expr {$keepout + $keepout_halo + $stack_gap}] $memory_h ceil]
+set y [sram_bottom [expr {$keepout + $keepout_halo + $stack_gap / 3.0}] $memory_h ceil]
 foreach inst $stack {
     dict set placed $inst [place_sram $inst $x_memory $y R0 $memory_w $memory_h]
-    set y [sram_bottom [expr {$y + $memory_h + $macro_gap}] $memory_h ceil]
+    set y [sram_bottom [expr {$y + $memory_h + $stack_gap}] $memory_h ceil]
 }
 set stack_top [lindex [dict get $placed [lindex $stack end]] 3]
 
@@ -355,7 +336,7 @@ proc constrain_buses {names region} {
     }
 }
 
-set west_low  [expr {$keep_top + $stack_gap}]
+set west_low  [expr {$keep_top + $pin_clearance}]
 set west_high [expr {$die_h - $m}]
 set west_mid  [expr {($west_low + $west_high) / 2.0}]
 set corr_dump [ports_matching corr_dump_*]
@@ -378,16 +359,14 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $
 # Regions
 # ----------------------------------------------------------------------
 # Region boxes and density limits for the reports and the floorplan
-# check. The north area holds the sequencer and the reciprocal, which the
-# late changes need room beside.
+# check
 set x_core1 [expr {$die_w - $m}]
 set y_core1 [expr {$die_h - $m}]
-set y_north [expr {$stack_top + $macro_gap}]
+set y_north [expr {$stack_top + $stack_gap}]
 set regions [list \
     west_strip    [list $m $keep_top $x_memory $y_core1]            65 \
-    west_memories [list $x_memory $west_low [expr {$x_memory + $memory_w}] $y_north] 65 \
-    access_strip  [list [expr {$x_memory + $memory_w}] $west_low $x_west $y_north] 65 \
-    north_area    [list $x_memory $y_north $x_west $y_core1]        55 \
+    west_memories [list $x_memory $west_low $x_west $y_north]          65 \
+    north_area    [list $x_memory $y_north $x_west $y_core1]        65 \
     south_area    [list $keep_top $m $x_west $west_low]             65 \
     west_banks    [list $x_west $m $x_band $y_core1]                65 \
     lane_band     [list $x_band $m $x_east $y_core1]                65 \
@@ -417,7 +396,8 @@ puts $facts [format {  "cell_area_after_scan_um2": %.0f,} $cell_area]
 puts $facts [format {  "starting_util_pct": %.2f,} $starting_util]
 puts $facts [format {  "target_util_pct": %.2f,} [expr {100.0 * $target_util}]]
 puts $facts [format {  "sizing": "%s",} $sizing]
-puts $facts [format {  "strips_um": {"west_strip": %.2f, "access_strip": %.2f, "lane_band": %.2f},} $strip_w $access_w $band_w]
+puts $facts [format {  "strips_um": {"west_strip": %.2f, "side_gap": %.2f, "lane_band": %.2f},} $strip_w $side_gap $band_w]
+puts $facts [format {  "channels_um": {"edge": %.2f, "middle": %.2f},} $edge_channel $middle]
 puts $facts "  \"regions\": \{"
 set entries {}
 foreach {name box limit} $regions {
@@ -430,7 +410,7 @@ close $facts
 
 puts [format "die %.0f x %.0f um (%.2f mm2), sized by %s" $die_w $die_h [expr {$die_w * $die_h / 1e6}] $sizing]
 puts [format "cell area after scan %.0f um2, starting utilization %.1f%%" $cell_area $starting_util]
-puts [format "widths: west strip %.1f, access %.1f, lane band %.1f, channel %.1f" \
-    $strip_w $access_w $band_w $channel]
+puts [format "widths: west strip %.1f, side gaps %.1f, lane band %.1f; channels %.1f and %.1f" \
+    $strip_w $side_gap $band_w $edge_channel $middle]
 
 save_stage floorplan

@@ -64,19 +64,13 @@ foreach inst [$block getInsts] {
 # Density limits
 # ----------------------------------------------------------------------
 # Each region of the floorplan is held under its density limit less the
-# room that repair and the clock tree take later. The north area, where
-# the sequencer and the reciprocal sit, has the lower limit, which keeps
-# room for the late changes. The limits steer global placement alone: the
-# legalizer takes a blockage for a wall, taps included.
+# room that repair and the clock tree take later. The limits steer global
+# placement alone: the legalizer takes a blockage for a wall, taps
+# included.
 #
-# The bank channels carry every bank's data and address nets to the lane
-# band and the traffic between the west of the die and the band. Logic
-# placed in them, such as a crossbar slice that draws every lane's bus
-# along a channel, overfilled their horizontal tracks at global route (run
-# route-rcx), so the channels of the bank columns take a lower limit of
-# their own: they keep the registers at the memory pins, which are put
-# there after global placement, and the rest goes to the band. A bank
-# column's side gap keeps the region's limit.
+# The channels of a bank column are held separately, so that the column's
+# macros do not count as free area in the limit of the channels between
+# them.
 proc bank_channels {column} {
     global block bank_master
     lassign $column cx0 cy0 cx1 cy1

@@ -87,13 +87,13 @@ set block_power        0.250
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-set place_density      0.50
-set place_density_most 0.56
-set repair_room        5
+set place_density      0.65
+set place_density_most 0.70
+set repair_room        3
 # Density limit (%) of the channels between the banks of the regions
 # named, for global placement (place.tcl)
 set bank_columns       {west_banks east_banks}
-set channel_density    15
+set channel_density    62
 set test_pins          {scan_en test_mode}
 set scan_chains_clk    16
 set scan_chains_ring   1

@@ -10,11 +10,13 @@ source [file join [file dirname [info script]] scan.tcl]
 # ----------------------------------------------------------------------
 # The die is sized for the target utilization. From west to east it holds
 # the west strip, the memory column, a side gap, a bank column, the lane
-# band, a bank column and a side gap. Four bank rows and five channels
-# fill its height: an edge channel serves one bank face and a middle
-# channel two, so the middle channels take the rest of the height. The
-# channels hold logic at the density of the die, and the side gaps only
-# reach the control pins near each bank's port 0 corner.
+# band, a bank column and a side gap. From south to north, four bank rows
+# stand over an edge channel, with middle channels between them, and the
+# rest of the height is a north strip across the banks and the band. The
+# channels, the gaps between memories and the side gaps are kept for the
+# memory pins and their registers, because logic placed in them overflowed
+# at global route, and the north strip gives the units that join the west
+# to the band a place of their own.
 set core_margin      10.0
 set aspect           0.75
 set die_area_limit   7.0e6
@@ -23,8 +25,9 @@ set keepout          300.0
 set keepout_halo     20.0
 set macro_halo       10.0
 set stack_gap        60.0
-set edge_channel     50.0
-set middle_least     70.0
+set edge_channel     30.0
+set middle_channel   40.0
+set north_strip_least 100.0
 set side_gap         30.0
 set band_clearance   60.0
 set west_strip_least 140.0
@@ -37,6 +40,7 @@ set flush_rows       14.0
 set west_memories    {*u_dump.* *u_chan_a.* *u_chan_b.*}
 set north_memory     *u_state.*
 set south_memory     *u_gain.*
+set stack_orients    {R0 MX R0}
 set west_orients     {R0 MX R0 MX}
 set east_orients     {MY R180 MY R180}
 
@@ -129,7 +133,7 @@ set width_util [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 set band_least [expr {$memory_w + 2 * $band_clearance}]
 set fixed_width [expr {2 * $m + $memory_w + 2 * $side_gap + 2 * $bank_w}]
 set width_least [expr {$fixed_width + $west_strip_least + $band_least}]
-set bank_height [expr {2 * $m + 4 * $bank_h + 2 * $edge_channel + 3 * $middle_least}]
+set bank_height [expr {2 * $m + 4 * $bank_h + $edge_channel + 3 * $middle_channel + $north_strip_least}]
 set stack_height [expr {$keepout + $keepout_halo + $stack_gap / 3.0 + 3 * $memory_h + 2 * $stack_gap
                         + $north_area_least + $m}]
 set height_least [expr {max($bank_height, $stack_height)}]
@@ -237,7 +241,7 @@ set x_memory [expr {$m + $strip_w}]
 set x_west   [expr {$x_memory + $memory_w + $side_gap}]
 set x_band   [expr {$x_west + $bank_w}]
 set x_east   [expr {$x_band + $band_w}]
-set middle   [expr {($die_h - 2 * $m - 4 * $bank_h - 2 * $edge_channel) / 3.0}]
+set middle   $middle_channel
 
 set placed {}
 for {set row 0} {$row < 4} {incr row} {
@@ -249,8 +253,8 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # u_gain and u_state line up with the lowest and highest bank rows, so
-# the edge channels run unbroken along the die, and their read ports face
-# the middle of the band.
+# the edge channel and the north strip run unbroken along the die, and
+# their read ports face the middle of the band.
 set x_band_memory [expr {$x_band + ($band_w - $memory_w) / 2.0}]
 set top_bank [lindex [dict get $placed [lindex $banks 3]] 3]
 set low_bank [lindex [dict get $placed [lindex $banks 0]] 1]
@@ -260,11 +264,43 @@ dict set placed $gain_memory [place_sram $gain_memory $x_band_memory \
     [sram_bottom $low_bank $memory_h ceil] R0 $memory_w $memory_h]
 
 set y [sram_bottom [expr {$keepout + $keepout_halo + $stack_gap / 3.0}] $memory_h ceil]
-foreach inst $stack {
-    dict set placed $inst [place_sram $inst $x_memory $y R0 $memory_w $memory_h]
+foreach inst $stack orient $stack_orients {
+    dict set placed $inst [place_sram $inst $x_memory $y $orient $memory_w $memory_h]
     set y [sram_bottom [expr {$y + $memory_h + $stack_gap}] $memory_h ceil]
 }
 set stack_top [lindex [dict get $placed [lindex $stack end]] 3]
+set strip_low [lindex [dict get $placed [lindex $banks 3]] 3]
+
+# Boxes kept for the memory pins: the channels of each column of macros,
+# the side gaps of the bank columns and the band's gaps beside u_gain and
+# u_state
+proc column_gaps {macros x0 x1 y0 y1} {
+    set spans [lsort -real -index 1 $macros]
+    set gaps {}
+    set y $y0
+    foreach box $spans {
+        if {[lindex $box 1] - $y > 1.0} {
+            lappend gaps [list $x0 $y $x1 [lindex $box 1]]
+        }
+        set y [lindex $box 3]
+    }
+    return $gaps
+}
+set west_column [lmap bank [lrange $banks 0 3] {dict get $placed $bank}]
+set east_column [lmap bank [lrange $banks 4 7] {dict get $placed $bank}]
+set memory_column [lmap inst $stack {dict get $placed $inst}]
+set state_box [dict get $placed $state_memory]
+set gain_box [dict get $placed $gain_memory]
+set reserved [concat \
+    [column_gaps $west_column $x_west $x_band $m $strip_low] \
+    [column_gaps $east_column $x_east [expr {$x_east + $bank_w}] $m $strip_low] \
+    [lrange [column_gaps $memory_column $x_memory [expr {$x_memory + $memory_w}] 0 $stack_top] 1 end] \
+    [list [list [expr {$x_memory + $memory_w}] [lindex $memory_column 0 1] $x_west $stack_top] \
+          [list [expr {$x_east + $bank_w}] $m [expr {$die_w - $m}] $strip_low] \
+          [list $x_band [lindex $gain_box 1] [lindex $gain_box 0] [lindex $gain_box 3]] \
+          [list [lindex $gain_box 2] [lindex $gain_box 1] $x_east [lindex $gain_box 3]] \
+          [list $x_band [lindex $state_box 1] [lindex $state_box 0] [lindex $state_box 3]] \
+          [list [lindex $state_box 2] [lindex $state_box 1] $x_east [lindex $state_box 3]]]]
 
 # ----------------------------------------------------------------------
 # Keep-out
@@ -368,9 +404,10 @@ set regions [list \
     west_memories [list $x_memory $west_low $x_west $y_north]          65 \
     north_area    [list $x_memory $y_north $x_west $y_core1]        65 \
     south_area    [list $keep_top $m $x_west $west_low]             65 \
-    west_banks    [list $x_west $m $x_band $y_core1]                65 \
-    lane_band     [list $x_band $m $x_east $y_core1]                65 \
-    east_banks    [list $x_east $m $x_core1 $y_core1]               65]
+    west_banks    [list $x_west $m $x_band $strip_low]              65 \
+    lane_band     [list $x_band $m $x_east $strip_low]              65 \
+    east_banks    [list $x_east $m $x_core1 $strip_low]             65 \
+    north_strip   [list $x_west $strip_low $x_core1 $y_core1]       65]
 
 set dir [stage_dir floorplan]
 file mkdir $dir
@@ -379,6 +416,11 @@ puts $table "set macro_halo  $macro_halo"
 puts $table "set regions {"
 foreach {name box limit} $regions {
     puts $table [format "    %-14s {%s} %s" $name [lmap v $box {format %.2f $v}] $limit]
+}
+puts $table "}"
+puts $table "set reserved {"
+foreach box $reserved {
+    puts $table "    {[lmap v $box {format %.2f $v}]}"
 }
 puts $table "}"
 close $table
@@ -397,7 +439,8 @@ puts $facts [format {  "starting_util_pct": %.2f,} $starting_util]
 puts $facts [format {  "target_util_pct": %.2f,} [expr {100.0 * $target_util}]]
 puts $facts [format {  "sizing": "%s",} $sizing]
 puts $facts [format {  "strips_um": {"west_strip": %.2f, "side_gap": %.2f, "lane_band": %.2f},} $strip_w $side_gap $band_w]
-puts $facts [format {  "channels_um": {"edge": %.2f, "middle": %.2f},} $edge_channel $middle]
+puts $facts [format {  "channels_um": {"edge": %.2f, "middle": %.2f, "north_strip": %.2f},} $edge_channel $middle [expr {$y_core1 - $strip_low}]]
+puts $facts "  \"reserved\": \[[join [lmap box $reserved {format {[%s]} [join [lmap v $box {format %.2f $v}] {, }]}] {, }]\],"
 puts $facts "  \"regions\": \{"
 set entries {}
 foreach {name box limit} $regions {
@@ -410,7 +453,7 @@ close $facts
 
 puts [format "die %.0f x %.0f um (%.2f mm2), sized by %s" $die_w $die_h [expr {$die_w * $die_h / 1e6}] $sizing]
 puts [format "cell area after scan %.0f um2, starting utilization %.1f%%" $cell_area $starting_util]
-puts [format "widths: west strip %.1f, side gaps %.1f, lane band %.1f; channels %.1f and %.1f" \
-    $strip_w $side_gap $band_w $edge_channel $middle]
+puts [format "widths: west strip %.1f, side gaps %.1f, lane band %.1f; channels %.1f and %.1f, north strip %.1f" \
+    $strip_w $side_gap $band_w $edge_channel $middle [expr {$y_core1 - $strip_low}]]
 
 save_stage floorplan

@@ -63,71 +63,34 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 # Density limits
 # ----------------------------------------------------------------------
-# Each region of the floorplan is held under its density limit less the
-# room that repair and the clock tree take later. The limits steer global
-# placement alone: the legalizer takes a blockage for a wall, taps
-# included.
-#
-# The channels of a bank column are held separately, so that the column's
-# macros do not count as free area in the limit of the channels between
-# them.
-proc bank_channels {column} {
-    global block bank_master
-    lassign $column cx0 cy0 cx1 cy1
-    set dbu [$block getDbUnitsPerMicron]
-    set spans {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $bank_master} {
-            continue
-        }
-        lassign [inst_box $inst $dbu] x0 y0 x1 y1
-        set x_mid [expr {($x0 + $x1) / 2.0}]
-        if {$x_mid > $cx0 && $x_mid < $cx1} {
-            lappend spans [list $y0 $y1 $x0 $x1]
-        }
-    }
-    if {[llength $spans] == 0} {
-        error "place: no bank in the column {$column}"
-    }
-    set spans [lsort -real -index 0 $spans]
-    lassign [lindex $spans 0] - - bx0 bx1
-    set channels {}
-    set y $cy0
-    foreach span $spans {
-        lassign $span y0 y1 x0 x1
-        if {$x0 != $bx0 || $x1 != $bx1} {
-            error "place: the banks of the column {$column} are not aligned"
-        }
-        lappend channels [list $bx0 $y $bx1 $y0]
-        set y $y1
-    }
-    lappend channels [list $bx0 $y $bx1 $cy1]
-    set sides {}
-    if {$bx0 > $cx0} {
-        lappend sides [list $cx0 $cy0 $bx0 $cy1]
-    }
-    if {$bx1 < $cx1} {
-        lappend sides [list $bx1 $cy0 $cx1 $cy1]
-    }
-    return [list $channels $sides]
+# The channels and gaps between macros keep the memory pins and their
+# registers, which are put there after global placement. Logic placed in
+# them at the density of the die overfilled their tracks at global route
+# (run place-a1), so they are held to a low density. Every region that
+# holds no such box is held under its limit less the room that repair and
+# the clock tree take later. The limits steer global placement alone: the
+# legalizer takes a blockage for a wall, taps included.
+proc boxes_overlap {a b} {
+    return [expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+                  && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}]
 }
 
 set limits {}
-foreach {name box limit} $regions {
-    set room [expr {$limit - $repair_room}]
-    if {$name ni $bank_columns} {
-        lappend limits [create_blockage -region $box -max_density $room]
-        continue
-    }
-    lassign [bank_channels $box] channels sides
-    foreach channel $channels {
-        lappend limits [create_blockage -region $channel -max_density $channel_density]
-    }
-    foreach side $sides {
-        lappend limits [create_blockage -region $side -max_density $room]
-    }
-    puts "place: [llength $channels] channels of $name held to $channel_density%"
+foreach box $reserved {
+    lappend limits [create_blockage -region $box -max_density $channel_density]
 }
+foreach {name box limit} $regions {
+    set kept 0
+    foreach reserved_box $reserved {
+        if {[boxes_overlap $box $reserved_box]} {
+            set kept 1
+        }
+    }
+    if {!$kept} {
+        lappend limits [create_blockage -region $box -max_density [expr {$limit - $repair_room}]]
+    }
+}
+puts "place: [llength $reserved] channels and gaps held to $channel_density%"
 
 # ----------------------------------------------------------------------
 # Reset synchronizer in the middle of the die

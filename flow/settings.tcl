@@ -90,10 +90,9 @@ set block_power        0.250
 set place_density      0.65
 set place_density_most 0.70
 set repair_room        3
-# Density limit (%) of the channels between the banks of the regions
-# named, for global placement (place.tcl)
-set bank_columns       {west_banks east_banks}
-set channel_density    62
+# Density limit (%) of the channels and gaps kept for the memory pins,
+# for global placement (place.tcl)
+set channel_density    15
 set test_pins          {scan_en test_mode}
 set scan_chains_clk    16
 set scan_chains_ring   1

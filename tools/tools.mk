@@ -25,6 +25,9 @@ synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) out=$(1) lanes=$(2) threads=$(FLOW
 # $(PNR) SCRIPT: the router sources a flow script and exits
 PNR = $(ROUTER) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
+# The hand-off views and their read-back repeat at any thread count
+VIEW_PNR = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
+
 # Repair of routed timing, which the route stage sources after routing
 export POST_ROUTE_HOOK := tools/post_route.tcl
 

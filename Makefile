@@ -136,36 +136,67 @@ signoff: gds
 # ======================================================================
 # Hand-off views
 # ======================================================================
-# One router session writes the abstract, the netlists and the SDC of each
-# mode, and one more for each corner writes that corner's timing models
-# with no other corner loaded.
-VIEWS_DIR     := $(OUT)/views
+# Each revision has its own layout folder with the stages of the base. One
+# router session writes the abstract, keep-out, pin order, netlists and
+# SDC of each mode, and one more for each corner writes that corner's
+# timing models with no other corner loaded. Every view is then read back
+# by the tool that uses it.
+REVISIONS     := base eco1 eco2
+REVISION      ?= base
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+    $(error REVISION $(REVISION) is none of $(REVISIONS))
+endif
+REVISION_DIR  := $(if $(filter base,$(REVISION)),$(OUT),$(OUT)_$(REVISION))
+VIEWS_DIR     ?= $(REVISION_DIR)/views
 VIEW_CORNERS  := slow fast
 VIEW_POINTS   := ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES    := func shift
-VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v) \
+VIEW_INPUTS   := $(addprefix $(REVISION_DIR)/,final/final.odb final/final.gds \
+                 $(foreach corner,$(VIEW_CORNERS),route/$(corner).spef))
+VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv _keepout.def) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach mode,$(VIEW_MODES),$(foreach point,$(VIEW_POINTS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(point).lib)) \
                  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
                  $(addprefix $(VIEWS_DIR)/constraints/,$(notdir $(SDC_FILES)))
+TIMER         ?= sta -no_init -no_splash -exit
 
-.PHONY: views
-views: gds
+# $(call timed_session,NAME,COMMAND) runs COMMAND into run/NAME.log and
+# adds its wall time to run/times.txt
+define timed_session
+	start=$$(date +%s)
+	$(2) > $(VIEWS_DIR)/run/$(1).log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/run/$(1).log; echo "views: $(1) failed, log in $(VIEWS_DIR)/run/$(1).log"; exit 1; }
+	printf '%-18s %5d s\n' $(1) $$(( $$(date +%s) - start )) | tee -a $(VIEWS_DIR)/run/times.txt
+endef
+
+.PHONY: views views-check $(addprefix views-,$(REVISIONS))
+$(addprefix views-,$(REVISIONS)): views-%:
+	$(MAKE) views REVISION=$*
+
+views: $(if $(filter base,$(REVISION)),gds)
+	@for file in $(VIEW_INPUTS); do
+	    [[ -s $$file ]] || { echo "views: revision $(REVISION) has no $$file"; exit 1; }
+	done
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/run
 	for corner in "" $(VIEW_CORNERS); do
-	    log=$(VIEWS_DIR)/run/$${corner:-physical}.log
-	    start=$$(date +%s)
-	    VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $$log 2>&1 \
-	        || { tail -30 $$log; echo "views: $${corner:-physical} session failed"; exit 1; }
-	    echo "views: $${corner:-physical} session, $$(( $$(date +%s) - start )) s"
+	    session=$${corner:-physical}
+	    $(call timed_session,$$session,LAYOUT_DIR=$(REVISION_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) $(VIEW_PNR) flow/views.tcl)
 	done
-	cp $(LAYOUT_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(REVISION_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do
-	    cp $(LAYOUT_DIR)/route/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
+	    cp $(REVISION_DIR)/route/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
 	done
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(SDC_FILES) $(VIEWS_DIR)/constraints/
+	$(check_views)
+
+# The views of VIEWS_DIR read back: the abstract with the keep-out and pin
+# order, both netlists linked, each SPEF and SDC on the linked netlist, the
+# timing models in the timer and the GDS against the die
+define check_views
+	@mkdir -p $(VIEWS_DIR)/run
+	rm -f $(VIEWS_DIR)/run/check-*.log
 	missing=0
 	for file in $(VIEW_FILES); do
 	    if [[ ! -s $$file ]]; then
@@ -176,7 +207,22 @@ views: gds
 	if (( missing > 0 )); then
 	    exit 1
 	fi
-	echo "views: $(words $(VIEW_FILES)) views in $(VIEWS_DIR)"
+	export VIEWS_DIR=$(VIEWS_DIR)
+	$(call timed_session,check-abstract,VIEW_CHECK=abstract $(VIEW_PNR) flow/check_views.tcl)
+	$(call timed_session,check-netlist-pg,VIEW_CHECK=netlist VIEW_NETLIST=_pg.v $(VIEW_PNR) flow/check_views.tcl)
+	for corner in $(VIEW_CORNERS); do
+	    $(call timed_session,check-netlist-$$corner,VIEW_CHECK=netlist VIEW_NETLIST=.v VIEW_CORNER=$$corner VIEW_TIMING=1 $(VIEW_PNR) flow/check_views.tcl)
+	done
+	for model in $(foreach mode,$(VIEW_MODES),$(foreach point,$(VIEW_POINTS),$(mode)_$(point))); do
+	    $(call timed_session,check-$$model,VIEW_CHECK=liberty VIEW_LIBERTY=_$$model.lib $(TIMER) flow/check_views.tcl)
+	done
+	$(call timed_session,check-gds,$(KLAYOUT) -zz -rd gds=$(VIEWS_DIR)/$(DESIGN).gds -rd die_def=$(VIEWS_DIR)/$(DESIGN)_keepout.def -rd top=$(DESIGN) -r flow/check_gds.py)
+	grep -h '^check_' $(VIEWS_DIR)/run/check-*.log
+	echo "views: $(words $(VIEW_FILES)) views of revision $(REVISION) in $(VIEWS_DIR) read back"
+endef
+
+views-check:
+	$(check_views)
 
 # ======================================================================
 # CI

@@ -16,84 +16,186 @@ the *Kilsyth-VPLL Interface Specification* and its plan in the block
 specification, *Kilsyth-VPLL Vector Phase-Locked Loop Engine*. These notes
 give what the chip needs to place, supply, clock and time the block.
 
-2. Outline and Pins
-===================
+Figures below come from the views of run views-centre, which were written
+from the layout of run route-centre, or from the runs named beside them.
 
-2.1 Outline and Keep-out
-------------------------
+2. Revisions
+============
 
-The outline is a 2,982.40 x 2,239.52 um rectangle (6.68 mm2), 4:3 on the
-block's site and row grids and within the 7 mm2 allowed. It was set after
-the first synthesis (block specification, section 12.1), and the LEF view
-gives it. The block uses met1 to met4 for its signals and met5 for its
-supply straps.
+Three revisions are handed off, because both late changes await approval.
+The ECO revisions change the frozen base layout with macro placement and
+clock trees kept and at most 400 existing instances moved, so the outline,
+pins, power grid and clock trees of all three are the same. eco2 holds the
+change of eco1 too. The revisions are listed below.
 
-The south-west corner of the outline holds the chip's process and
-temperature monitor in a 300 x 300 um keep-out, which the chip places and
-routes. Inside the block no cell lies within the 20 um halo around it, no
-block metal from met1 to met5 crosses the 300 x 300 um square and no pin
-lies along its edges. The LEF view must show that square free of
-obstructions, and the GDS holds nothing in it.
+========  ===================================  ==================================
+Revision  Change                               Seen at the ports
+========  ===================================  ==================================
+base      none                                 as the interface specification
+                                               gives it, ``CLAMP_STICKY``
+                                               (0x000F) reads 0
+eco1      innovation-variance floor, so an     state and NCO commands differ only
+          S below 2^-20 of full scale takes    for updates whose S was below the
+          the floor in the reciprocal          floor, registers as in base
+          (block specification, section 14.4)
+eco2      eco1, and the sticky full-scale      ``CLAMP_STICKY`` is set when a lane
+          flag (block specification, section   saturates in any cycle, and is
+          14.4)                                cleared by writing one through the
+                                               ring
+========  ===================================  ==================================
 
-2.2 Pin Sides and Order
------------------------
+The views of a revision are built by ``make views REVISION=eco1`` (or
+``make views-eco1``) from its own layout folder, with ``base`` as the
+default. Only the base views have been built (run views-centre). The
+layouts of eco1 and eco2 do not exist yet, so ``make views-eco1`` fails
+with a message naming the missing database.
 
-The pins lie on the sides planned in the block specification, section
-12.4. The table below gives, for the die above, where each group is placed
-and on which layer. Every bus is kept together as one group, in index
-order, and the pin placer chooses the place of each group within its range.
-The LEF view gives the final positions.
+3. Outline, Pins and Keep-out
+=============================
 
-=====================  =====  ==============================  =====
-Ports                  Edge   Range                           Layer
-=====================  =====  ==============================  =====
-``corr_dump_*``        west   y = 340 um to the middle of     met3
-                              the west pin range
-                              (1,284.8 um)
-``corr_cmd_*``         west   the middle of the west pin      met3
-                              range to 10 um below the north
-                              edge
-``nav_*``              north  x = 10 um to the west bank      met2
-                              column (905.4 um)
-``clk``, ``rst_n``,    south  x = 320 um (keep-out halo) to   met2
-``ring_clk``,                 905.4 um (west bank column)
-``ring_rst_n``,
-``ring_*``,
-``scan_*``,
-``test_mode``
-none                   east
-=====================  =====  ==============================  =====
+3.1 Outline
+-----------
 
-The correlator pins face the correlator bank, and the navigation pins sit
-beside the sequencer, which is why the correlator is planned west of the
-block and the navigation processor to its north.
+The outline is a 2,982.40 x 2,239.52 um rectangle (6.68 mm2, run
+route-centre), within the 7 mm2 allowed. The die is set after synthesis
+(block specification, section 12.1) and can change with the floorplan, so
+the chip must take the size from the LEF view of the revision it places. Signals use met1 to
+met4, and met5 carries the supply straps.
 
-3. Clocks and Resets
-====================
+3.2 Pin Order
+-------------
 
-The block has two clocks, listed below with their modes.
+``kilsyth_vpll_pins.csv`` lists every pin shape of the LEF view, grouped
+by edge and numbered in order along it. West and east run from the south,
+north and south from the west. A supply strap that spans the die appears
+under both the west and the east edge, and a shape that reaches no edge is
+listed as ``inside``. Its columns are given below.
 
-=============  ==============  ==============  =====================================
-Clock          ``func``        ``shift``       Notes
-=============  ==============  ==============  =====================================
-``clk``        9.615 ns        40 ns           root buffer at the die centre, pin on
-                                               the south edge
-``ring_clk``   50 ns           40 ns           asynchronous to ``clk``, own tree
-=============  ==============  ==============  =====================================
+================  ===========================================================
+Column            Contents
+================  ===========================================================
+``edge``          ``west``, ``north``, ``east``, ``south`` or ``inside``
+``order``         position along the edge, from 1
+``pin``           port name
+``direction``     ``input``, ``output`` or ``inout``
+``use``           ``signal``, ``power`` or ``ground``
+``layer``         metal layer of the shape
+``position_um``   centre of the shape along the edge
+``x_min_um`` to   the shape, in um from the south-west corner of the die
+``y_max_um``
+================  ===========================================================
 
-The mode is set by ``scan_en`` and ``test_mode``, both 0 in ``func`` and
-both 1 in ``shift``. The Liberty view gives each clock's insertion delay.
-Scan chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``.
+The signal pins lie on the sides planned in the block specification,
+section 12.4. Their spread in run views-centre is given below.
+
+=======================  =====  =====  ====  ================================
+Ports                    Edge   Layer  Pins  Centres (um)
+=======================  =====  =====  ====  ================================
+``corr_dump_*``          west   met3   66    y = 386.6 to 513.1
+``corr_cmd_*``           west   met3   74    y = 1,285.5 to 1,384.8
+``nav_*``                north  met2   164   x = 644.2 to 903.7
+clock, reset, ring,      south  met2   58    x = 320.4 to 904.6
+scan and test pins
+=======================  =====  =====  ====  ================================
+
+The east edge has no signal pins. Every bus is kept together in index
+order.
+
+3.3 Keep-out
+------------
+
+The south-west corner holds the chip's process and temperature monitor in
+a 300 x 300 um square with a 20 um halo (block specification, section
+12.3). The block has no cell within the halo, no metal from met1 to met5
+over the square and no pin along it. The views give the keep-out to the
+chip as a blockage in two forms:
+
+- the LEF view obstructs the square on every layer from met1 to met5, as
+  part of obstructions that cover the whole die,
+- ``kilsyth_vpll_keepout.def`` holds the die area, a blockage over the
+  square on each of met1 to met5 and a placement blockage over the square
+  with its halo, in the block's coordinates.
+
+Note that the monitor overlaps the obstructions of the LEF view where it
+is placed in the square, so the chip's placement and routing checks must
+accept that overlap.
+
+4. Power Grid
+=============
+
+The block's supply pins are its met5 straps, which run east to west over
+the die in pairs of one ``vccd1`` and one ``vssd1`` strap. The chip's grid
+joins them at the strap ends on the west and east edges and must match
+them. The grid is derived in the block specification, section 13, and its
+contract is given below, with y from the south edge of the outline.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Nets                        ``vccd1`` and ``vssd1``, 1.8 V nominal
+Strap width                 1.6 um
+Pitch, pair to pair         75.24 um, 29 straps per net
+Offset                      ``vccd1`` centres at y = 62.57 + k x 75.24 um for
+                            k = 0 to 28, ``vssd1`` centres 6.6 um above
+Strap ends                  both edges for k = 4 to 28, the east edge only for
+                            k = 0 to 3, which start at x = 301.6 um, east of
+                            the keep-out
+==========================  ==================================================
+
+The pin order confirms these positions for run views-centre. The feed
+points are the 1.6 um end pieces of the straps, 54 for each net, listed in
+``signoff/kilsyth_vpll.feeds.toml``. The two short met5 pieces listed as
+``inside`` (y = 314.5 and 321.3 um) are part of the block's grid and are
+not feed points.
+
+The block's share of the static IR budget is 3% of the supply (54 mV) on
+each rail, counted from the strap ends. Sign-off measured 24.0 mV on
+``vccd1`` and 23.8 mV on ``vssd1`` (1.33% and 1.32%, run signoff-centre),
+an estimate that rests on 6 mW in each SRAM. The drop in the chip's grid
+up to the strap ends adds to the block's own, so the chip's budget for the
+path to the block must leave room for the block's 3%. No chip met5 may
+cross the block except in line with its straps.
+
+5. Clocks, Resets and Mode Pins
+===============================
+
+The block has two clocks, listed below with their periods in each mode.
+
+=============  ==========  ==========  ======================================
+Clock          ``func``    ``shift``   Tree
+=============  ==========  ==========  ======================================
+``clk``        9.615 ns    40 ns       root buffer at the die centre, pin on
+                                       the south edge
+``ring_clk``   50 ns       40 ns       own tree from its pin, asynchronous
+                                       to ``clk``
+=============  ==========  ==========  ======================================
+
+The clock latency after the tree is 5.7 to 7.1 ns at the slow corner (run
+route-centre), and the Liberty views give each clock's insertion delay at
+their corner. Scan chains 0 to 15 run on ``clk`` and chain 16 on
+``ring_clk``.
+
+The mode pins select the mode as given below.
+
+=============  ========================  ====================================
+Mode           Pins                      Use
+=============  ========================  ====================================
+``func``       ``scan_en`` = 0,          normal operation
+               ``test_mode`` = 0
+``shift``      ``scan_en`` = 1,          scan shift at 25 MHz on both clocks
+               ``test_mode`` = 1
+=============  ========================  ====================================
 
 Both resets are active low, asserted asynchronously and released inside
 the block through a synchronizer on their own clock. In ``shift`` the
 synchronizers are bypassed, so the chip's test control drives the resets
-directly. The minimum length of each reset is given in the Kilsyth-VPLL Interface
-Specification, section 5.1. The reset pins are bounded by a maximum delay
-of 9.6 ns from the pin, with no hold check, so the chip may route them as
-ordinary asynchronous nets.
+directly. The minimum length of each reset, and the rule that ``scan_en``
+and ``test_mode`` must be low before a reset is released, are given in the
+Kilsyth-VPLL Interface Specification, section 5.1. In ``func`` the reset
+pins are bounded by a maximum delay of 9.6 ns with no hold check, so the
+chip may route them as ordinary asynchronous nets.
 
-4. Port Timing Budgets
+6. Port Timing Budgets
 ======================
 
 Each port has one register at the block edge. The budgets below are the
@@ -113,110 +215,120 @@ Ports                Clock         ``func`` budget  ``shift`` budget
 ``scan_*``           both          4.3 ns           10 ns
 ===================  ============  ===============  ================
 
-The correlator bank is planned adjacent to the west edge and the navigation
-processor across the die, hence their different budgets. The part left
-inside the block is derived in the block specification, section 15.2.
+The part left inside the block is derived in the block specification,
+section 15.2.
 
-5. Power Grid Contract
-======================
-
-The block's supply pins are its met5 straps, which run east to west across
-the whole die and end on the west and east edges. The chip's grid connects
-to them there and must match them. The contract is given below, with y
-measured from the south edge of the outline.
-
-==========================  ==================================================
-Item                        Value
-==========================  ==================================================
-Nets                        ``vccd1`` and ``vssd1``, 1.8 V nominal
-Strap layer and direction   met5, horizontal, full die width (2,982.40 um)
-Strap width                 1.6 um
-Pair                        one ``vccd1`` strap south of one ``vssd1`` strap,
-                            5.0 um apart edge to edge (6.6 um centre to
-                            centre)
-Straps per net              29
-met5 pitch (pair to pair)   75.24 um
-met5 offset                 ``vccd1`` strap centres at y = 62.57 + k x
-                            75.24 um for k = 0 to 28, up to 2,169.29 um, so
-                            the lowest pair is centred in the lowest bank
-                            channel
-Lowest full-width pair      ``vccd1`` strap centre at y = 363.53 um (k = 4)
-Straps within 300 um of     the four lowest pairs (k = 0 to 3), which start
-the south edge              at x = 301.6 um, east of the keep-out, and end on
-                            the east edge only
-Estimated current           139 mA per rail (250 mW, of which 78 mW in the
-                            SRAMs), an estimate
-Block IR budget             3% of the supply (54 mV) inside the block,
-                            counted from the strap ends on the die edge
-Block IR estimate           31.8 mV along met5 and 31.84 mV at the worst
-                            point, a planning estimate on the power above
-==========================  ==================================================
-
-The drop in the chip's grid up to the strap ends adds to the block's own,
-so the chip's budget for the path to the block must leave room for the
-block's 3%. No chip met5 may cross the block except in line with its
-straps, and none may cross the keep-out from the block's side.
-
-6. Hand-off Views
+7. Hand-off Views
 =================
 
-``make views`` builds the views below into ``build/kilsyth_vpll/views/``.
-Each Liberty model is written in a session with only its corner loaded,
-from constraints without the driving cells, so that the fast model does
-not take the slow corner's clock-to-output.
+``make views`` writes the views of a revision into ``views/`` of its
+layout folder (``build/kilsyth_vpll/views`` for the base) and reads every
+one back with the tool that uses it. The views of run views-centre are
+listed below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 46 42
+================================  ========  ==================================
+File                              Size      Read back by
+================================  ========  ==================================
+``kilsyth_vpll.gds``              190 MB    KLayout: one top cell
+                                            ``kilsyth_vpll``, bounding box
+                                            equal to the die, no met1 to met5
+                                            in the keep-out square
+``kilsyth_vpll.lef``              183 kB    router: macro of class BLOCK, size
+                                            equal to the die, keep-out
+                                            obstructed on met1 to met5
+``kilsyth_vpll_keepout.def``      0.5 kB    router, as a DEF
+``kilsyth_vpll_pins.csv``         46 kB     compared shape by shape with the
+                                            LEF pins
+``kilsyth_vpll.v``                31 MB     router: linked to the cell and
+                                            SRAM views
+``kilsyth_vpll_pg.v``             56 MB     router: linked, with supply ports
+``kilsyth_vpll_slow.spef``,       164 MB,   router: read on the linked
+``kilsyth_vpll_fast.spef``        159 MB    netlist, every loaded driver
+                                            annotated
+``kilsyth_vpll_func.sdc``,        2.5 MB    router: read on the linked
+``kilsyth_vpll_shift.sdc``        each      netlist, both clocks defined,
+                                            timed at each corner
+``kilsyth_vpll_<mode>_<point>``   0.8 to    OpenSTA: library and cell found,
+``.lib``, four files              1.0 MB    pins equal to the LEF signal pins
+``constraints/``                  8 kB      copied only
+================================  ========  ==================================
 
-   * - View
-     - Files
-     - Note
-   * - GDS
-     - ``kilsyth_vpll.gds``
-     - cells and SRAMs from their own layouts, pin metal drawn on the
-       drawing datatype
-   * - LEF
-     - ``kilsyth_vpll.lef``
-     - abstract, met5 supply pins, keep-out left open
-   * - Liberty
-     - ``kilsyth_vpll_<mode>_ss_100C_1v60.lib``,
-       ``kilsyth_vpll_<mode>_ff_n40C_1v95.lib``
-     - both modes at the slow and fast corners
-   * - Netlist
-     - ``kilsyth_vpll.v``, ``kilsyth_vpll_pg.v``
-     - the second with supplies
-   * - SPEF
-     - ``kilsyth_vpll_slow.spef``, ``kilsyth_vpll_fast.spef``
-     - max and min extraction
-   * - SDC
-     - ``kilsyth_vpll_func.sdc``, ``kilsyth_vpll_shift.sdc``,
-       ``constraints/``
-     - the first two as written by the router with their references
-       resolved, the folder as kept in the repository
+The netlists, abstract, pin order, keep-out and SDC are written in one
+router session, and each corner's Liberty models in a session of their own.
+The SPEF files are those of the routed layout. The session times of run
+views-centre are given below.
+
+===================================  ==========
+Session                              Wall time
+===================================  ==========
+Abstract, netlists, pin order, SDC   46 s
+Liberty models at ss_100C_1v60       51 s
+Liberty models at ff_n40C_1v95       62 s
+Read-back of every view              42 s
+===================================  ==========
+
+The whole target took 3 min 23 s at two threads, on a machine shared with
+other runs.
 
 The SDC files in ``constraints/`` source the sign-off command's
-clock-arrival procedures for the port reference, so only the written
-files stand alone outside this repository. ``make views`` builds all 15
-files from the final layout in about two minutes.
+clock-arrival procedures for the port reference, so only the written SDC
+files stand alone outside this repository. In those, the port budgets take
+a register clock pin of the block as their reference, and the driving cell
+names no library, so each corner reads its own cell.
 
-7. Estimates
+8. Use of the Timing Views
+==========================
+
+The block is timed at two corners, each with its own files. The Liberty
+models serve a top that times the block as one cell. The netlist, SPEF and
+SDC serve flat timing of the block or of the chip with the block inside.
+The files for each check are listed below.
+
+======  ============  ======================================  ============================
+Check   Corner        Liberty model                           Flat timing
+======  ============  ======================================  ============================
+setup   ss_100C_1v60  ``kilsyth_vpll_<mode>_ss_100C_1v60``    ``kilsyth_vpll.v``,
+                                                              ``kilsyth_vpll_slow.spef``,
+                                                              ss_100C_1v60 cells
+hold    ff_n40C_1v95  ``kilsyth_vpll_<mode>_ff_n40C_1v95``    ``kilsyth_vpll.v``,
+                                                              ``kilsyth_vpll_fast.spef``,
+                                                              ff_n40C_1v95 cells
+======  ============  ======================================  ============================
+
+The ``func`` model must be used with ``scan_en`` and ``test_mode`` at 0,
+and the ``shift`` model with both at 1. No typical-corner view is written.
+
+Each model was written with only its own corner loaded, because with both
+corners in one session the fast model can take the slow clock-to-output,
+which hides hold misses at the top. Each was also written from constraints
+without the port driving cells, because the writer counts the clock port's
+driver into every arc. The top must therefore apply its own drivers at the
+block's inputs.
+
+Read back on the linked netlist with the written SDC, the views give a
+worst setup slack of +0.140 ns in ``func`` at the slow corner and a worst
+hold slack of +0.133 ns at the fast corner (run views-centre), the figures
+of the layout flow in run route-centre. These rest on the SRAMs'
+typical-only timing views and are estimates.
+
+9. Estimates
 ============
 
 The SRAMs have a typical Liberty view only, which serves both corners with
-a 10% derate. The figures below rest on that view, or on planning values,
-and are estimates until they are measured on the final layout.
+a 10% derate. Every figure that rests on that view, or on a planning value,
+is an estimate until it is measured with real views. They are listed
+below.
 
 ==================================  ==========================================
 Figure                              Basis
 ==================================  ==========================================
 SRAM read data at about 5.4 ns      typical clock-to-data time, derated
 Setup and hold at every SRAM pin    typical view at the ss and ff corners
+Slack of the views and of           SRAM read paths and pins in the typical
+sign-off                            view
 SRAM pin slews up to 0.75 ns        the view's 0.04 ns limit on address and
                                     mask pins is replaced by the block limit,
                                     so the SRAM delays there are extrapolated
 6 mW per SRAM                       planning value, not read from the view
-Block power of 250 mW               planning value for the grid
-IR drop figures of the grid         the two planning values above
-Die size and ``LANES``              set after the first synthesis
+IR drop of the grid                 the SRAM power above
 ==================================  ==========================================

@@ -319,6 +319,16 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
 
+   * - views-centre
+     - 4fbf126
+     - hand-off views of route-centre, read back
+     - +0.140
+     - --
+     - +0.133
+     - --
+     - --
+     - 17 views, every one read back
+
 2. Records
 ==========
 
@@ -333,6 +343,7 @@ deciding run.
   repair on routed wires, the extraction, the channel density, the SRAM
   clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
+- ``views.rst``: the hand-off views and their read-back.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

@@ -12,11 +12,13 @@ source [file join [file dirname [info script]] scan.tcl]
 # the west strip, the memory column, a side gap, a bank column, the lane
 # band, a bank column and a side gap. From south to north, four bank rows
 # stand over an edge channel, with middle channels between them, and the
-# rest of the height is a north strip across the banks and the band. The
-# channels, the gaps between memories and the side gaps are kept for the
-# memory pins and their registers, because logic placed in them overflowed
-# at global route, and the north strip gives the units that join the west
-# to the band a place of their own.
+# rest of the height is a north strip across the west bank column and the
+# band. The channels of the west column, the gaps between memories and the
+# side gaps are kept for the memory pins and their registers, because
+# logic placed in them overflowed at global route, and the north strip
+# gives the units that join the west to the band a place of their own.
+# The east column spans the die with wider channels, which take lane logic
+# since they border the band alone.
 set core_margin      10.0
 set aspect           0.75
 set die_area_limit   7.0e6
@@ -28,6 +30,7 @@ set stack_gap        60.0
 set edge_channel     30.0
 set middle_channel   40.0
 set north_strip_least 100.0
+set east_edge        50.0
 set side_gap         30.0
 set band_clearance   60.0
 set west_strip_least 140.0
@@ -243,25 +246,29 @@ set x_band   [expr {$x_west + $bank_w}]
 set x_east   [expr {$x_band + $band_w}]
 set middle   $middle_channel
 
+set east_middle [expr {($die_h - 2 * $m - 4 * $bank_h - 2 * $east_edge) / 3.0}]
+
 set placed {}
 for {set row 0} {$row < 4} {incr row} {
     set y [sram_bottom [expr {$m + $edge_channel + $row * ($bank_h + $middle)}] $bank_h]
     dict set placed [lindex $banks $row] [place_sram [lindex $banks $row] $x_west $y \
         [lindex $west_orients $row] $bank_w $bank_h]
+    set y [sram_bottom [expr {$m + $east_edge + $row * ($bank_h + $east_middle)}] $bank_h]
     dict set placed [lindex $banks [expr {$row + 4}]] [place_sram [lindex $banks [expr {$row + 4}]] \
         $x_east $y [lindex $east_orients $row] $bank_w $bank_h]
 }
 
-# u_gain and u_state line up with the lowest and highest bank rows, so
-# the edge channel and the north strip run unbroken along the die, and
-# their read ports face the middle of the band.
+# u_gain and u_state stand on each other at the south end of the band,
+# level with the lowest west bank, so that the band's logic is one piece
+# up to the north strip. The read port of u_gain and the write port of
+# u_state share the channel between them, and u_state reads out to the
+# band.
 set x_band_memory [expr {$x_band + ($band_w - $memory_w) / 2.0}]
-set top_bank [lindex [dict get $placed [lindex $banks 3]] 3]
 set low_bank [lindex [dict get $placed [lindex $banks 0]] 1]
+set y_gain [sram_bottom $low_bank $memory_h ceil]
+dict set placed $gain_memory [place_sram $gain_memory $x_band_memory $y_gain R0 $memory_w $memory_h]
 dict set placed $state_memory [place_sram $state_memory $x_band_memory \
-    [sram_bottom [expr {$top_bank - $memory_h}] $memory_h floor] MX $memory_w $memory_h]
-dict set placed $gain_memory [place_sram $gain_memory $x_band_memory \
-    [sram_bottom $low_bank $memory_h ceil] R0 $memory_w $memory_h]
+    [sram_bottom [expr {$y_gain + $memory_h + $middle}] $memory_h ceil] R0 $memory_w $memory_h]
 
 set y [sram_bottom [expr {$keepout + $keepout_halo + $stack_gap / 3.0}] $memory_h ceil]
 foreach inst $stack orient $stack_orients {
@@ -293,14 +300,12 @@ set state_box [dict get $placed $state_memory]
 set gain_box [dict get $placed $gain_memory]
 set reserved [concat \
     [column_gaps $west_column $x_west $x_band $m $strip_low] \
-    [column_gaps $east_column $x_east [expr {$x_east + $bank_w}] $m $strip_low] \
     [lrange [column_gaps $memory_column $x_memory [expr {$x_memory + $memory_w}] 0 $stack_top] 1 end] \
     [list [list [expr {$x_memory + $memory_w}] [lindex $memory_column 0 1] $x_west $stack_top] \
-          [list [expr {$x_east + $bank_w}] $m [expr {$die_w - $m}] $strip_low] \
-          [list $x_band [lindex $gain_box 1] [lindex $gain_box 0] [lindex $gain_box 3]] \
-          [list [lindex $gain_box 2] [lindex $gain_box 1] $x_east [lindex $gain_box 3]] \
-          [list $x_band [lindex $state_box 1] [lindex $state_box 0] [lindex $state_box 3]] \
-          [list [lindex $state_box 2] [lindex $state_box 1] $x_east [lindex $state_box 3]]]]
+          [list [expr {$x_east + $bank_w}] $m [expr {$die_w - $m}] [expr {$die_h - $m}]] \
+          [list $x_band [lindex $gain_box 1] [lindex $gain_box 0] [lindex $state_box 3]] \
+          [list [lindex $gain_box 2] [lindex $gain_box 1] $x_east [lindex $state_box 3]] \
+          [list [lindex $gain_box 0] [lindex $gain_box 3] [lindex $gain_box 2] [lindex $state_box 1]]]]
 
 # ----------------------------------------------------------------------
 # Keep-out
@@ -406,8 +411,8 @@ set regions [list \
     south_area    [list $keep_top $m $x_west $west_low]             65 \
     west_banks    [list $x_west $m $x_band $strip_low]              65 \
     lane_band     [list $x_band $m $x_east $strip_low]              65 \
-    east_banks    [list $x_east $m $x_core1 $strip_low]             65 \
-    north_strip   [list $x_west $strip_low $x_core1 $y_core1]       65]
+    east_banks    [list $x_east $m $x_core1 $y_core1]               65 \
+    north_strip   [list $x_west $strip_low $x_east $y_core1]        65]
 
 set dir [stage_dir floorplan]
 file mkdir $dir

@@ -106,7 +106,7 @@ equiv-final: $(OUT)/final/final.odb
 # ======================================================================
 # Sign-off
 # ======================================================================
-CI_CHECKS     := lock,design,bench,mutants
+CI_CHECKS     := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-ci early signoff
 signoff-ci: sram

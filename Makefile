@@ -38,12 +38,14 @@ NETLIST       := $(SYNTH_DIR)/synth.v
 # $(call stage_signature,STAGE,FILES,WORDS) keeps OUT/STAGE.sig, the sha256
 # of the files and the words. The file is replaced only when that content
 # changes, so a stage that depends on it is redone for a change of content,
-# not of date.
+# not of date. Each make writes its own temporary file, because CI runs
+# several makes over the same stages at once.
 define stage_signature
 $(OUT)/$(1).sig: FORCE
 	@mkdir -p $$(@D)
-	{ sha256sum $(2); printf '%s\n' $(3); } > $$@.new
-	if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+	new=$$$$(mktemp $$@.XXXXXX)
+	{ sha256sum $(2); printf '%s\n' $(3); } > $$$$new
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 include tools/tools.mk

@@ -39,11 +39,13 @@ FINAL_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/finish.tcl
 # Rules
 # ----------------------------------------------------------------------
 # A stage runs again only when the content of one of its inputs changes,
-# because its signature file is rewritten only then.
+# because its signature file is rewritten only then. The new signature
+# goes to a temporary file of its own, so that makes running side by side
+# never read one another's half-written file.
 define signature
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+	    { if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi; }
 endef
 
 define run_stage

@@ -183,35 +183,126 @@ views: gds
 # ======================================================================
 # CI
 # ======================================================================
-# An own check that fails is open, not failed, while signoff/pending lists
-# its name. A listed check that passes fails, so that its row is removed.
-define own_check
-	if $(MAKE) $(1); then \
-	    if grep -q '^$(1)[[:space:]]' signoff/pending; then \
-	        echo "$(1): passes, remove its row from signoff/pending"; exit 1; \
-	    fi; \
-	elif grep -q '^$(1)[[:space:]]' signoff/pending; then \
-	    echo "$(1): OPEN, listed in signoff/pending"; \
-	else \
-	    exit 1; \
-	fi
-endef
+# The simulations run beside the layout flow, the early check beside the
+# stages after placement, and the checks of the layout side by side once
+# the flow ends. Each step keeps its log in CI_DIR, and CI fails if any
+# step fails or is not run. CI_MAKE runs the steps, and tests/ci puts
+# stand-ins in its place.
+CI_DIR        := $(BUILD)/ci
+CI_MAKE       := $(MAKE)
 
 .PHONY: ci
 ci:
-	test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the layout flow can't run"; exit 1; }
-	$(MAKE) signoff-ci
-	$(MAKE) xcheck
-	$(MAKE) synth
-	$(MAKE) $(CI_STAGE)
-	$(MAKE) early
-	$(MAKE) eco-margin
-	$(MAKE) feed-check
-	$(call own_check,floorplan-check)
-	$(call own_check,route-check)
-	$(MAKE) scan-shift
-	$(MAKE) equiv-final
+	@test -f flow/flow.mk || { echo "ci: flow/flow.mk is missing, so the layout flow can't run"; exit 1; }
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+
+	# Thread shares
+	# The flow keeps its fixed count, and the steps beside it share the rest
+	side=$$(( $(THREADS) - $(FLOW_THREADS) ))
+	signoff_threads=$$(( side > 3 ? side - 2 : 1 ))
+	equiv_threads=$$(( side > 4 ? side - 3 : 1 ))
+	echo "ci: $(THREADS) threads, flow $(FLOW_THREADS), sign-off $$signoff_threads," \
+	     "early and simulations 2, equivalence $$equiv_threads"
+
+	# Step control
+	# Each step runs in a process group of its own, so that an interrupted
+	# CI stops every tool that a step started.
+	set -m
+	declare -A job began result
+	passed=0
+	failed=()
+	start() {
+	    local name=$$1
+	    shift
+	    began[$$name]=$$SECONDS
+	    ( "$$@" ) > $(CI_DIR)/$$name.log 2>&1 &
+	    job[$$name]=$$!
+	    echo "ci: $$name started at $$SECONDS s"
+	}
+	finish() {
+	    local name
+	    for name; do
+	        if [[ -z "$${job[$$name]:-}" ]]; then
+	            failed+=("$$name")
+	            echo "==== $$name FAILED: not run"
+	        elif wait "$${job[$$name]}"; then
+	            result[$$name]=pass
+	            passed=$$(( passed + 1 ))
+	            echo "==== $$name passed in $$(( SECONDS - began[$$name] )) s"
+	            cat $(CI_DIR)/$$name.log
+	        else
+	            failed+=("$$name")
+	            echo "==== $$name FAILED in $$(( SECONDS - began[$$name] )) s, last lines of $(CI_DIR)/$$name.log"
+	            tail -n 60 $(CI_DIR)/$$name.log
+	        fi
+	        unset "job[$$name]"
+	    done
+	}
+	stop() {
+	    local group
+	    for group in "$${job[@]}"; do
+	        kill -TERM -- "-$$group" 2> /dev/null || true
+	    done
+	}
+	trap stop EXIT
+	trap 'exit 1' INT TERM HUP
+
+	# An own check that fails is open, not failed, while signoff/pending
+	# lists its name. A listed check that passes fails, so that its row is
+	# removed.
+	own_check() {
+	    local listed=0
+	    if grep -q "^$$1[[:space:]]" signoff/pending; then
+	        listed=1
+	    fi
+	    if $(CI_MAKE) $$1; then
+	        if (( listed )); then
+	            echo "$$1: passes, remove its row from signoff/pending"
+	            return 1
+	        fi
+	    elif (( listed )); then
+	        echo "$$1: OPEN, listed in signoff/pending"
+	    else
+	        return 1
+	    fi
+	}
+
+	# SRAM views
+	# Made before the branches start, because every branch reads them
+	$(CI_MAKE) sram
+
+	# Simulations and placement
+	start signoff-ci $(CI_MAKE) signoff-ci THREADS=$$signoff_threads
+	start xcheck $(CI_MAKE) xcheck THREADS=2
+	start place $(CI_MAKE) synth place
+	finish place
+
+	# Placed design and the rest of the flow
+	if [[ "$${result[place]:-}" == pass ]]; then
+	    start early $(CI_MAKE) early THREADS=2
+	    start feed-check $(CI_MAKE) feed-check
+	    start $(CI_STAGE) $(CI_MAKE) $(CI_STAGE)
+	fi
+	finish signoff-ci xcheck early feed-check $(CI_STAGE)
+
+	# Final layout
+	if [[ "$${result[$(CI_STAGE)]:-}" == pass ]]; then
+	    start eco-margin $(CI_MAKE) eco-margin
+	    start route-check own_check route-check
+	    start floorplan-check own_check floorplan-check
+	    start scan-shift $(CI_MAKE) scan-shift THREADS=2
+	    start equiv-final $(CI_MAKE) equiv-final THREADS=$$equiv_threads
+	fi
+	finish eco-margin route-check floorplan-check scan-shift equiv-final
+
+	# Verdict
+	echo "ci: $$passed passed, $${#failed[@]} failed"
+	if (( $${#failed[@]} )); then
+	    echo "ci: failed steps: $${failed[*]}"
+	    exit 1
+	fi
 
 .PHONY: clean
 clean:
-	rm -rf $(OUT) $(BUILD)/signoff-ci $(BUILD)/signoff-early
+	rm -rf $(OUT) $(BUILD)/signoff-ci $(BUILD)/signoff-early $(CI_DIR)

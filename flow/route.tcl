@@ -135,14 +135,28 @@ set antenna_failing [antenna_rounds 3]
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 # Both corners are extracted by OpenROAD from the routed DEF (extract.tcl),
-# with the kit's cut resistances, and read back for timing.
+# with the kit's cut resistances, and read back for timing. The two
+# extractions run at the same time, each in an OpenROAD process of its own.
 proc extract_corners {} {
     set def [file join $::reports extract.def]
     write_def $def
+    set runs {}
     foreach corner {slow fast} {
         set spef [file join [stage_dir route] $corner.spef]
-        exec env EXTRACT_DEF=$def EXTRACT_RULES=[dict get $::corner_rules $corner] EXTRACT_SPEF=$spef \
-            {*}$::extractor $::extract_script > [file join $::reports extract_$corner.log] 2>@1
+        set command [list env EXTRACT_DEF=$def EXTRACT_RULES=[dict get $::corner_rules $corner] \
+            EXTRACT_SPEF=$spef {*}$::extractor $::extract_script >& [file join $::reports extract_$corner.log]]
+        lappend runs $corner $spef [open |$command w]
+    }
+    set failed {}
+    foreach {corner spef run} $runs {
+        if {[catch {close $run} message]} {
+            lappend failed "$corner: $message"
+        }
+    }
+    if {[llength $failed]} {
+        error "route: extraction failed ([join $failed {; }])"
+    }
+    foreach {corner spef run} $runs {
         if {![file exists $spef]} {
             error "route: extraction wrote no $spef"
         }

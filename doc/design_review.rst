@@ -326,3 +326,112 @@ below.
      - minor
      - The split is the middle of the west pin range.
      - Integration notes, section 2.2.
+
+4. Review of the 54% Floorplan
+==============================
+
+The first arrangement at 54% starting utilization (specification 12, as
+of run place-a1) was read in the same way, from the requirements and the
+floorplan, power grid and late-change sections of the specification
+alone, before it was built. It gave the cases below. The rows name the
+run that settled each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The west strip has 241,897 um2 free, and the correlator links,
+       discriminator and NCO command unit take 195,390 um2, 81% before
+       repair and the clock tree add 10 to 20%.
+     - serious
+     - No unit is held to a region: placement spreads the west units over
+       the west strip, the north area and the south area, which placed
+       at 53 to 64%.
+     - Region densities of runs place-a1 to place-a3.
+   * - G2
+     - No region holds the sequencer and the reciprocal, 145,478 um2, and
+       the west side would reach 79 to 87% with them.
+     - serious
+     - The second arrangement adds a north strip across the banks and the
+       band for the units that join the west to the band.
+     - Runs place-a2 and place-a3 (north strip at 54 to 56%).
+   * - G3
+     - After 10 to 20% growth the cells fill 58 to 63% of the free area,
+       so a 62% limit in every region can only just be met, and only if
+       the channels take their share.
+     - moderate
+     - Confirmed: 1,056,000 to 1,069,000 um2 were placed, and the
+       channels overflowed whenever they held that share. The 54% die is
+       listed as missed with this cause.
+     - Runs place-a1 to place-a3 (runs/floorplan_54.rst).
+   * - G4
+     - Every net between the west units and the band crosses the west
+       bank column's channels, 479 met3 tracks of which the banks use
+       320 to 360, against 469 or more nets to cross.
+     - serious
+     - The channels are kept for the banks' own nets, and the traffic
+       between the west and the band passes through the north strip.
+     - Run place-a2: the west column's channels carry no overflow but
+       one.
+   * - G5
+     - The port 1 face holds 35 pins and the port 0 face 47 with the two
+       read address pins at that end, not the counts given.
+     - minor
+     - The channel counts are taken from the pins of the LEF.
+     - Specification 12.2.
+   * - G6
+     - A met5 pitch of 75.24 um from y = 62.57 um puts three pairs above
+       the 2,013.8 um die and centres no pair in three channels.
+     - serious
+     - The grid script derives the pitch and offset from the die and the
+       bank rows (69.36 um on the 54% die), and section 13 gives the
+       figures of the die that is built.
+     - Power grid stage report of each run.
+   * - G7
+     - Section 13.2 gives the strap length, area and channel positions of
+       the earlier die.
+     - moderate
+     - Section 13.2 is restated for the die that is built.
+     - Specification 13.2.
+   * - G8
+     - The four lowest pairs, fed from the east end only, drop about
+       98 mV along their length without the ties to the full straps, and
+       the load peaks in the band, not evenly.
+     - serious
+     - No change: the sign-off static IR check measures the drop with
+       the feed points at the strap ends and the block's own current
+       map.
+     - Sign-off IR check of the signed-off layout.
+   * - G9
+     - The block takes the whole 54 mV, while a drop at the chip level
+       adds to it.
+     - moderate
+     - The integration notes give the block's share and the grid the
+       chip must match.
+     - Integration notes, section on the power grid.
+   * - G10
+     - The zone around the reciprocal must stay below 55% while the die
+       averages 58 to 63%.
+     - moderate
+     - Measured by the floorplan check's bins around the reciprocal and
+       the sequencer. At 54% the zone placed at 55 to 62% and misses.
+     - Runs place-a1 to place-a3 and the floorplan check.
+   * - G11
+     - The widths from west to east add to 2,688.2 um, the region table
+       to 2,688.0 um, and the gaps beside ``u_gain`` measure 65.55 um.
+     - minor
+     - The specification takes its figures from the floorplan stage.
+     - Specification 12.1 and 12.2.
+   * - G12
+     - The west memories' orientations are not given, and with all three
+       in R0 each 60 um gap holds 76 to 108 face nets.
+     - minor
+     - The west memories alternate R0, MX, R0, so that two read faces and
+       two write faces share the gaps.
+     - Runs place-a2 and place-a3.

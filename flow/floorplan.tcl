@@ -28,11 +28,15 @@ set keepout_halo     20.0
 set macro_halo       10.0
 set stack_gap        60.0
 set edge_channel     30.0
-set middle_channel   40.0
+set middle_channel   50.0
 set north_strip_least 100.0
 set east_edge        50.0
 set side_gap         30.0
 set band_clearance   60.0
+# The band holds the covariance array's logic at the region limit. Run
+# place-a3 put 639,000 um2 of it into the band and the east column, 74%
+# in a band of 611 um.
+set band_least_width 760.0
 set west_strip_least 140.0
 set north_area_least 250.0
 set pin_clearance    20.0
@@ -133,7 +137,7 @@ set qc [expr {4.0 * $m * $m - $fixed}]
 set width_util [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 
 # Least width and height that hold the arrangement
-set band_least [expr {$memory_w + 2 * $band_clearance}]
+set band_least [expr {max($memory_w + 2 * $band_clearance, $band_least_width)}]
 set fixed_width [expr {2 * $m + $memory_w + 2 * $side_gap + 2 * $bank_w}]
 set width_least [expr {$fixed_width + $west_strip_least + $band_least}]
 set bank_height [expr {2 * $m + 4 * $bank_h + $edge_channel + 3 * $middle_channel + $north_strip_least}]

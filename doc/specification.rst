@@ -343,14 +343,23 @@ closes, propagates and sends its commands.
 7.2 INS increment
 -----------------
 
-Epoch e expects an INS increment with TAG = e mod 2. The sequencer takes
-increments from the link when it starts the epoch's propagation. An
-increment with the other tag is stale: it is dropped and ``STALE_INS`` is
-incremented. If no increment with the expected tag has arrived
-``INS_DEADLINE`` cycles after the epoch closed, propagation runs with a
-zero increment and ``STATUS.INS_MISSED`` is set. Propagation starts as soon
-as the increment arrives, and may overlap the epoch's dump arrival. The
-link holds the next epoch's increment (back-pressure) until then.
+Epoch e expects an INS increment with TAG = e mod 2. An increment arrives
+in the cycle in which the link takes it. The sequencer examines the
+increments held on the link, in arrival order, when it starts the epoch's
+propagation. An increment with the other tag is stale: it is dropped and
+``STALE_INS`` is incremented. If no increment with the expected tag has
+arrived ``INS_DEADLINE`` cycles after the epoch closed, propagation runs
+with a zero increment and ``STATUS.INS_MISSED`` is set. Propagation starts
+as soon as the increment arrives, and may overlap the epoch's dump arrival.
+The link holds the next epoch's increment (back-pressure) until then.
+
+The deadline is judged by arrival, also when the epoch closes while the
+previous one is still processed. The link marks every increment that
+arrives after the deadline of the closed epoch waiting for propagation.
+When that epoch's turn comes, the unmarked increments are examined first,
+and a marked increment ends the search as missed and stays on the link.
+The marks are dropped when propagation starts, so the next epoch examines
+a late increment as stale.
 
 7.3 Processing order
 --------------------

@@ -52,6 +52,7 @@ class Case:
         self.expected_reads = []
         self.planned_end = None
         self.vertical_ratio = None
+        self.overlapping = False
 
     def write(self, address, data):
         self.writes.append((address, km.unsigned(data, 32)))
@@ -514,6 +515,47 @@ def case_faint():
     return case
 
 
+def case_overlap():
+    rng = random.Random(1111)
+    case = Case("overlap", "epochs that close while the previous one is processed, an increment after its "
+                           "deadline and a stale increment ahead of one in time", 4)
+    case.overlapping = True
+    channels = list(range(0, 64, 3))[:20]
+    mask = sum(1 << channel for channel in channels)
+    exponent = 8
+    configure(case, mask, 3000, 1500, 45000, exponent,
+              p0=[0x0800_0000, 0x0100_0000, 0x0100_0000, 0x1000_0000, 0x0040_0000, 0x0400_0000],
+              q=[0x4000 << exponent, 0x8000 << exponent, 0x2000 << exponent,
+                 0x40000 << exponent, 0x2000 << exponent, 0x10000 << exponent])
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel),
+                          0x0040_0000 << exponent, round(rng.uniform(-4.0, 4.0) * (1 << 24)))
+    start(case)
+
+    def epoch_dumps(first, tag):
+        phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+        spread_dumps(case, rng, first, channels, tag, phases)
+
+    # Epoch 1 closes while epoch 0 is processed, and its increment comes
+    # after its deadline but before epoch 0 has ended
+    case.increment(500, random_increment(rng, 400, 60), 0)
+    epoch_dumps(1000, 0)
+    epoch_dumps(4000, 1)
+    case.increment(7000, random_increment(rng, 400, 60), 1)
+
+    # Epoch 2's increment is in time and waits behind the late one
+    case.increment(15000, random_increment(rng, 400, 60), 0)
+    epoch_dumps(20000, 0)
+
+    # Epoch 3 finds a repeated increment of epoch 2 ahead of its own
+    case.increment(30000, random_increment(rng, 400, 60), 0)
+    case.increment(31000, random_increment(rng, 400, 60), 1)
+    epoch_dumps(36500, 1)
+    standard_reads(case, channels)
+    return case
+
+
 class SeedTargetModel(km.KilsythModel):
     """Chooses each update's R so that S uses one of the given entries of
     the reciprocal seed table, the one that needs the smallest R, and
@@ -627,7 +669,7 @@ def case_seeds(used=()):
 
 
 CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
-         case_faint, case_seeds]
+         case_faint, case_seeds, case_overlap]
 
 
 # ======================================================================
@@ -707,7 +749,14 @@ def check_timing(case):
         ready = work_start + PLANNED_FACTOR * (PLANNED_EPOCH_FIXED + PLANNED_UPDATE * len(record.updates))
         planned_ends.append(ready)
         following_start = records[position + 1].start if position + 1 < len(records) else following.start
-        if ready > following_start:
+        if case.overlapping and position + 1 < len(records):
+            # The next epoch may close during processing, but only after
+            # this one has passed its discriminator step
+            discriminated = work_start + PLANNED_FACTOR * PLANNED_EPOCH_FIXED
+            if records[position + 1].close < discriminated + DEADLINE_MARGIN:
+                problems.append("epoch %d closes at %d, before epoch %d is past its discriminator step at %d"
+                                % (record.index + 1, records[position + 1].close, record.index, discriminated))
+        elif ready > following_start:
             problems.append("epoch %d may still be processed at %d when the next starts at %d"
                             % (record.index, ready, following_start))
     case.planned_end = ready
@@ -897,6 +946,28 @@ def claim_long(case):
         raise AssertionError("long case: epoch 15 lacks the most negative increment")
 
 
+def claim_overlap(case):
+    model = case.model
+    records = model.epochs
+    if len(records) != 4 or len(case.increments) != 5:
+        raise AssertionError("overlap case: four epochs and five increments expected")
+    late = case.increments[1][0]
+    busy_until = records[0].close + PLANNED_UPDATE * len(records[0].updates)
+    wanted = [
+        (records[1].increment is None, "epoch 1 propagates with a zero increment"),
+        (records[1].ins_deadline < late < busy_until, "epoch 1's increment arrives late, while epoch 0 is processed"),
+        (records[1].close < busy_until, "epoch 1 closes while epoch 0 is processed"),
+        (records[2].increment_cycle == case.increments[2][0], "epoch 2 takes its increment behind the late one"),
+        (records[3].increment_cycle == case.increments[4][0], "epoch 3 takes its increment behind a stale one"),
+        (model.counters[km.REG_STALE_INS] == 2, "two stale increments"),
+    ]
+    for ok, text in wanted:
+        if not ok:
+            raise AssertionError("overlap case: " + text)
+    case.notes.append("epoch 1 deadline %d, its increment at %d, epoch 0 busy until at least %d"
+                      % (records[1].ins_deadline, late, busy_until))
+
+
 def claim_faint(case):
     update = case.model.epochs[0].updates[0]
     if update["bad"] or update["shift"] < 48:
@@ -923,6 +994,7 @@ CLAIMS = {
     "faults": claim_faults,
     "prop":   claim_prop,
     "limits": claim_limits,
+    "overlap": claim_overlap,
 }
 
 

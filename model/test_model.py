@@ -725,6 +725,21 @@ class TimingRuleTest(unittest.TestCase):
         with self.assertRaises(AssertionError):
             gen_cases.claim_seeds(case)
 
+    def test_rejects_close_before_discriminator(self):
+        case = gen_cases.case_overlap()
+        case.dumps = [(cycle - 3000 if cycle >= 20000 and cycle < 30000 else cycle, word) for cycle, word in case.dumps]
+        gen_cases.run_case(case)
+        with self.assertRaises(ValueError):
+            gen_cases.check_timing(case)
+
+    def test_overlap_claim_rejects_timely_increment(self):
+        case = gen_cases.case_overlap()
+        cycle, word = case.increments[1]
+        case.increments[1] = (5000, word)
+        gen_cases.run_case(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_overlap(case)
+
     def test_rejects_write_near_close(self):
         case = gen_cases.case_limits()
         cycle, address, data = case.timed_writes[0]

@@ -209,6 +209,8 @@ module kilsyth_vpll #(
   logic        ins_valid;
   logic        ins_ready;
   logic [95:0] ins_data;
+  logic        ins_late;
+  logic        ins_late_mark;
   logic        state_valid;
   logic        state_ready;
   logic [63:0] state_data;
@@ -246,6 +248,8 @@ module kilsyth_vpll #(
     .ins_valid       (ins_valid),
     .ins_ready       (ins_ready),
     .ins_data        (ins_data),
+    .ins_late_mark   (ins_late_mark),
+    .ins_late        (ins_late),
     .state_valid     (state_valid),
     .state_ready     (state_ready),
     .state_data      (state_data)
@@ -566,6 +570,8 @@ module kilsyth_vpll #(
     .ins_valid          (ins_valid),
     .ins_ready          (ins_ready),
     .ins_data           (ins_data),
+    .ins_late           (ins_late),
+    .ins_late_mark      (ins_late_mark),
     .state_valid        (state_valid),
     .state_ready        (state_ready),
     .state_data         (state_data),

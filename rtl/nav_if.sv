@@ -18,6 +18,8 @@ module nav_if (
   output logic        ins_valid,
   input  logic        ins_ready,
   output logic [95:0] ins_data,
+  input  logic        ins_late_mark,
+  output logic        ins_late,
 
   input  logic        state_valid,
   output logic        state_ready,
@@ -73,14 +75,37 @@ module nav_if (
   logic        ins_drain;
   logic        ins_slot_gclk;
 
+  logic        ins_slot_late_0;
+  logic        ins_slot_late_1;
+
   // an empty buffer passes the pin word straight through
   assign ins_valid = (ins_count != 2'd0) | ins_pin_take;
   assign ins_data  = (ins_count == 2'd0) ? ins_pin_data : (ins_read_pointer ? ins_slot_1 : ins_slot_0);
-  assign ins_pop   = ins_valid & ins_ready;
+  assign ins_late  = (ins_count == 2'd0) ? ins_late_mark : (ins_read_pointer ? ins_slot_late_1 : ins_slot_late_0);
+  assign ins_pop   = ins_valid & ins_ready & ~ins_late;
   assign ins_drain = ins_pop & (ins_count != 2'd0);
   assign ins_push  = ins_pin_take & ~(ins_pop & (ins_count == 2'd0));
 
   assign ins_count_next = ins_count + {1'b0, ins_push} - {1'b0, ins_drain};
+
+  // Words that arrive after the INS deadline of the epoch still waiting
+  // for its increment are marked, and stay in the buffer until that epoch
+  // has started propagation, which drops the mark.
+  always_ff @(posedge clk or negedge rst) begin
+    if (!rst) begin
+      ins_slot_late_0 <= 1'b0;
+      ins_slot_late_1 <= 1'b0;
+    end else if (!ins_late_mark) begin
+      ins_slot_late_0 <= 1'b0;
+      ins_slot_late_1 <= 1'b0;
+    end else if (ins_push) begin
+      if (!ins_write_pointer) begin
+        ins_slot_late_0 <= 1'b1;
+      end else begin
+        ins_slot_late_1 <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst) begin
     if (!rst) begin

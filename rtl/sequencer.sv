@@ -68,6 +68,8 @@ module sequencer (
     input  logic         ins_valid,
     output logic         ins_ready,
     input  logic [95:0]  ins_data,
+    input  logic         ins_late,
+    output logic         ins_late_mark,
     output logic         state_valid,
     input  logic         state_ready,
     output logic [63:0]  state_data,
@@ -745,9 +747,16 @@ module sequencer (
         end
     end
 
-    assign ins_take   = (phase == PHASE_INS) && ins_valid && ins_ready_q && (ins_data[95] == epoch[0]);
-    assign ins_stale  = (phase == PHASE_INS) && ins_valid && ins_ready_q && (ins_data[95] != epoch[0]);
-    assign ins_missed = (phase == PHASE_INS) && !ins_take && close_pending && deadline_passed;
+    // A late increment is left on the link, so every increment that came
+    // in time is examined before the epoch counts as missed.
+    assign ins_take   = (phase == PHASE_INS) && ins_valid && ins_ready_q && !ins_late && (ins_data[95] == epoch[0]);
+    assign ins_stale  = (phase == PHASE_INS) && ins_valid && ins_ready_q && !ins_late && (ins_data[95] != epoch[0]);
+    assign ins_missed = (phase == PHASE_INS) && close_pending && deadline_passed && (!ins_valid || ins_late);
+
+    // The closed epoch that waits for its increment is past its deadline
+    assign ins_late_mark = close_pending && deadline_passed
+                        && (phase == PHASE_DISCRIMINATE || phase == PHASE_UPDATE || phase == PHASE_COMMAND
+                            || phase == PHASE_MESSAGE || phase == PHASE_FEEDBACK || phase == PHASE_INS);
 
     // The deadline compare is registered, so the configuration value from
     // the register block reaches only this flop.

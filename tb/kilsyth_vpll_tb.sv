@@ -1861,7 +1861,7 @@ module kilsyth_vpll_tb;
     case (test_name)
       "workload": selected = TEST_WORKLOAD;
       "cases": begin
-        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds";
+        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap";
         selected      = TEST_CASES;
       end
       "ready_toggle": begin

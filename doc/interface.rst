@@ -287,6 +287,9 @@ Address     Name              Type   Description
 0x001C      Q_DRIFT           R/W    state 10
 0x001D      Q_RES             R/W    states 11 to 74
 0x0020      R_DEFAULT         --     reserved, no register (ERR_ADDR)
+0x0022      NOISE_EXP         R/W    bits 4:0 R_EXP, bits 12:8 Q_EXP: the
+                                     exponents at which R and Q are
+                                     configured (block specification, 4.3)
 0x1000+     CHAN_B            R/W    channel m word w at 0x1000 + 4m + w
                                      (4.3)
 0x2000+     CHAN_A            R/W    channel m word w at 0x2000 + 4m + w
@@ -314,7 +317,7 @@ CHAN_B    0-2   R/W    line of sight x, y, z (Q1.23) in bits 23:0. A ring
                        write changes bits 23:0 only. Word 0 bits 27:24 read
                        the lock counter, and bits 31:24 of words 1 and 2 read
                        zero after initialization.
-CHAN_B    3     R/W    measurement variance R, 32 bits
+CHAN_B    3     R/W    measurement variance R, 32 bits, at exponent R_EXP
 CHAN_A    0-2   R      phase p(m), rate r(m) and correction c(m) of the last
                        command (block specification, section 8). A write is an
                        ERR_ADDR.
@@ -392,7 +395,7 @@ must accept both.
    * - C1
      - A ring write to a main register that the block reads (CH_ENABLE_LO
        or _HI, DUMP_DEADLINE, INS_DEADLINE, EPOCH_PERIOD, LATCH_FRACTION,
-       P0, Q or INIT_EXP).
+       P0, Q, NOISE_EXP or INIT_EXP).
      - The word is written whole in one ``clk`` cycle and takes effect at
        the block's next read of it. Which epoch first uses it is free. The
        close test, the updates and the commands each read CH_ENABLE when

@@ -153,8 +153,21 @@ change the scale. A left step shifts by one bit, so a word below 2^28 is
 below 2^29 afterwards, which leaves room for propagation and for the
 five-term PHt sum.
 
-R and Q are configured at exponent 0 and used at E: R_E = sat32(rsh(R, E)),
-and Q likewise.
+R and Q are configured at their own exponents F_R and F_Q, the fields
+``R_EXP`` and ``Q_EXP`` of ``NOISE_EXP`` (0 to 31, Kilsyth-VPLL Interface
+Specification, section 4.2), so the variance they stand for is R x 2^F_R
+and Q x 2^F_Q. They are used at E::
+
+    R_E = sat32(rsh(R, E - F_R))
+    Q_E = sat32(rsh(Q, E - F_Q))
+
+A configured 32-bit R covers 0.0028 cycle standard deviation at F_R = 0,
+0.18 cycle at F_R = 12 and 0.71 cycle at F_R = 16. R_E saturates once R x
+2^F_R reaches 2^31 x 2^E. Once the scale steps have settled, the largest
+covariance word lies between 2^28 and 2^31, so R is used unsaturated up to
+at least the largest covariance entry, and up to eight times it when that
+word is near 2^28. Q_E is added to a 32-bit diagonal word at E and has the
+same limit.
 
 4.4 Gather
 ----------

@@ -668,8 +668,41 @@ def case_seeds(used=()):
     return case
 
 
+def case_noise():
+    rng = random.Random(1212)
+    case = Case("noise", "a measurement noise of 0.05 cycle and a residual process noise of 0.01 cycle, "
+                         "both beyond 32 bits at exponent 0", 2)
+    channels = [2, 13, 22, 29, 34, 45, 54, 61]
+    mask = sum(1 << channel for channel in channels)
+    exponent = 11
+    case.r_exp = 12
+    case.q_exp = 6
+    configure(case, mask, 2500, 1500, 20000, exponent,
+              p0=[variance_units(0.03, exponent), variance_units(0.004, exponent),
+                  round((1e-3 * 2 ** 24) ** 2 / 2 ** exponent), variance_units(0.06, exponent),
+                  variance_units(0.002, exponent), variance_units(0.05, exponent)],
+              q=[variance_units(0.001, case.q_exp), variance_units(0.0005, case.q_exp),
+                 round((1e-5 * 2 ** 24) ** 2 / 2 ** case.q_exp), variance_units(0.005, case.q_exp),
+                 variance_units(0.0002, case.q_exp), variance_units(0.01, case.q_exp)])
+    case.write(km.REG_NOISE_EXP, case.q_exp << 8 | case.r_exp)
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel),
+                          variance_units(0.05, case.r_exp), round(rng.uniform(-4.0, 4.0) * (1 << 24)))
+    start(case)
+
+    for epoch in range(2):
+        first = 1000 + 12000 * epoch
+        case.increment(first - 500, random_increment(rng, 300, 40), epoch % 2)
+        phases = {channel: rng.gauss(0, 0.05) for channel in channels}
+        spread_dumps(case, rng, first, channels, epoch % 2, phases)
+    standard_reads(case, channels)
+    case.reads.append(km.REG_NOISE_EXP)
+    return case
+
+
 CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
-         case_faint, case_seeds, case_overlap]
+         case_faint, case_seeds, case_overlap, case_noise]
 
 
 # ======================================================================
@@ -968,6 +1001,30 @@ def claim_overlap(case):
                       % (records[1].ins_deadline, late, busy_until))
 
 
+def claim_noise(case):
+    model = case.model
+    updates = [update for record in model.epochs for update in record.updates]
+    full = (1 << 31) - 1
+    largest = 0
+    for update in updates:
+        variance = km.signed(model.chan_b[4 * update["channel"] + 3], 32)
+        scaled = km.rsh(variance, update["exponent"] - case.r_exp)
+        if scaled >= full:
+            raise AssertionError("noise case: R saturates at E %d" % update["exponent"])
+        largest = max(largest, scaled)
+        if update["variance"] < (scaled << 8):
+            raise AssertionError("noise case: S below the R term")
+    sigma = math.sqrt(variance * 2.0 ** case.r_exp) / (1 << 24)
+    if variance << case.r_exp <= full or sigma < 0.049:
+        raise AssertionError("noise case: R fits the old range")
+    noise = km.signed(model.config[km.REG_Q_RES], 32) << case.q_exp
+    if noise <= full:
+        raise AssertionError("noise case: Q fits the old range")
+    case.notes.append("R of %.4f cycle at R_EXP %d, largest R_E 0x%08X, E from %d to %d"
+                      % (sigma, case.r_exp, largest, min(u["exponent"] for u in updates),
+                         max(u["exponent"] for u in updates)))
+
+
 def claim_faint(case):
     update = case.model.epochs[0].updates[0]
     if update["bad"] or update["shift"] < 48:
@@ -995,6 +1052,7 @@ CLAIMS = {
     "prop":   claim_prop,
     "limits": claim_limits,
     "overlap": claim_overlap,
+    "noise":   claim_noise,
 }
 
 

@@ -45,6 +45,7 @@ REG_Q_ATT          = 0x001A
 REG_Q_CLK          = 0x001B
 REG_Q_DRIFT        = 0x001C
 REG_Q_RES          = 0x001D
+REG_NOISE_EXP      = 0x0022
 CHAN_B_BASE        = 0x1000
 CHAN_A_BASE        = 0x2000
 
@@ -69,6 +70,12 @@ CONFIG_REGISTERS = {
     REG_Q_CLK:          (32, 0),
     REG_Q_DRIFT:        (32, 0),
     REG_Q_RES:          (32, 0),
+    REG_NOISE_EXP:      (13, 0),
+}
+
+# Bits that a write keeps, where they are not the low ones
+CONFIG_MASKS = {
+    REG_NOISE_EXP: 0x1F1F,
 }
 
 # State groups: (first state, last state, P0 register, Q register)
@@ -519,7 +526,7 @@ class KilsythModel:
                 self.full_seen = False
         elif address in CONFIG_REGISTERS:
             width, _ = CONFIG_REGISTERS[address]
-            self.config[address] = unsigned(data, width)
+            self.config[address] = unsigned(data, width) & CONFIG_MASKS.get(address, -1)
         elif CHAN_B_BASE <= address < CHAN_B_BASE + 256:
             offset = address - CHAN_B_BASE
             if offset % 4 == 3:
@@ -572,8 +579,12 @@ class KilsythModel:
     def measurement_variance(self, channel):
         return signed(self.chan_b[4 * channel + 3], 32)
 
-    def scaled_noise(self, value):
-        return sat32(rsh(signed(value, 32), self.exponent))
+    def noise_exponents(self):
+        field = self.config[REG_NOISE_EXP]
+        return field & 0x1F, field >> 8 & 0x1F
+
+    def scaled_noise(self, value, configured=0):
+        return sat32(rsh(signed(value, 32), self.exponent - configured))
 
     # ------------------------------------------------------------------
     # Covariance writes and scale flags
@@ -640,8 +651,9 @@ class KilsythModel:
         self.x[a] = sat32(self.x[a] + scaled(self.x[b]))
 
     def add_process_noise(self):
+        _, configured = self.noise_exponents()
         for i in range(STATES):
-            noise = self.scaled_noise(self.config[state_group(i)[1]])
+            noise = self.scaled_noise(self.config[state_group(i)[1]], configured)
             self.store(i, i, self.cov.read(i, i) + noise)
 
     def propagate(self, increment):
@@ -716,7 +728,7 @@ class KilsythModel:
     def update(self, channel, phase):
         row = self.measurement_row(channel)
         pht, nbits, saturated = self.gather(row)
-        noise = self.scaled_noise(self.measurement_variance(channel))
+        noise = self.scaled_noise(self.measurement_variance(channel), self.noise_exponents()[0])
         variance = sum(term(pht[c], h, unit) for c, h, unit in row) + (noise << 8)
         if not fits(variance, 48):
             raise ArithmeticError("innovation variance overflow")

@@ -530,6 +530,28 @@ class UpdateTest(unittest.TestCase):
         self.assertEqual(model.exponent, -1)
         self.assertEqual(model.cov.read(40, 40), 2 * 0x0010_0000)
 
+    def test_noise_exponent(self):
+        rng = random.Random(47)
+        matrix = random_covariance(rng, 0.3 * FULL)
+        records = []
+        for variance, fields in [(0x0123_4560 << 3, 0), (0x0123_4560, 3)]:
+            model = self.channel_model([q23 for q23 in (3000000, -2000000, 6000000)], variance, exponent=5)
+            model.ring_write(km.REG_NOISE_EXP, fields)
+            load_matrix(model, matrix)
+            records.append(model.update(0, 1000))
+        self.assertEqual(records[0]["variance"], records[1]["variance"])
+        model.ring_write(km.REG_NOISE_EXP, 0xFFFF_FFFF)
+        self.assertEqual(model.noise_exponents(), (31, 31))
+        self.assertEqual(model.scaled_noise(1 << 30, 31), (1 << 31) - 1)
+        self.assertEqual(model.scaled_noise(3 << 20, 0), 3 << 15)
+
+    def test_noise_claim_rejects_old_range(self):
+        case = gen_cases.case_noise()
+        case.r_exp = 0
+        gen_cases.run_case(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_noise(case)
+
     def test_bad_innovation_variance(self):
         model = self.channel_model([0, 0, 0], 0)
         load_matrix(model, [[0] * km.STATES for _ in range(km.STATES)])

@@ -112,6 +112,8 @@ module kilsyth_vpll #(
   logic [19:0] cfg_epoch_period;
   logic [15:0] cfg_latch_fraction;
   logic [7:0]  cfg_init_exp;
+  logic [4:0]  cfg_r_exp;
+  logic [4:0]  cfg_q_exp;
   logic [31:0] cfg_p0_pos;
   logic [31:0] cfg_p0_vel;
   logic [31:0] cfg_p0_att;
@@ -162,6 +164,8 @@ module kilsyth_vpll #(
     .cfg_epoch_period   (cfg_epoch_period),
     .cfg_latch_fraction (cfg_latch_fraction),
     .cfg_init_exp       (cfg_init_exp),
+    .cfg_r_exp          (cfg_r_exp),
+    .cfg_q_exp          (cfg_q_exp),
     .cfg_p0_pos         (cfg_p0_pos),
     .cfg_p0_vel         (cfg_p0_vel),
     .cfg_p0_att         (cfg_p0_att),
@@ -533,6 +537,8 @@ module kilsyth_vpll #(
     .cfg_ins_deadline   (cfg_ins_deadline),
     .cfg_latch_fraction (cfg_latch_fraction),
     .cfg_init_exp       (cfg_init_exp),
+    .cfg_r_exp          (cfg_r_exp),
+    .cfg_q_exp          (cfg_q_exp),
     .cfg_p0_pos         (cfg_p0_pos),
     .cfg_p0_vel         (cfg_p0_vel),
     .cfg_p0_att         (cfg_p0_att),

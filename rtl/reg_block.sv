@@ -23,6 +23,8 @@ module reg_block (
   output logic [19:0] cfg_epoch_period,
   output logic [15:0] cfg_latch_fraction,
   output logic [7:0]  cfg_init_exp,
+  output logic [4:0]  cfg_r_exp,
+  output logic [4:0]  cfg_q_exp,
   output logic [31:0] cfg_p0_pos,
   output logic [31:0] cfg_p0_vel,
   output logic [31:0] cfg_p0_att,
@@ -90,6 +92,7 @@ module reg_block (
   localparam logic [5:0]   ADDR_Q_CLK           = 6'h1B;
   localparam logic [5:0]   ADDR_Q_DRIFT         = 6'h1C;
   localparam logic [5:0]   ADDR_Q_RES           = 6'h1D;
+  localparam logic [5:0]   ADDR_NOISE_EXP       = 6'h22;
 
   localparam logic [7:0]   PAGE_CHAN_B          = 8'h10;
   localparam logic [7:0]   PAGE_CHAN_A          = 8'h20;
@@ -249,7 +252,8 @@ module reg_block (
       ADDR_Q_ATT,
       ADDR_Q_CLK,
       ADDR_Q_DRIFT,
-      ADDR_Q_RES: begin
+      ADDR_Q_RES,
+      ADDR_NOISE_EXP: begin
         register_mapped   = register_page;
         register_writable = register_page;
       end
@@ -307,6 +311,7 @@ module reg_block (
       ADDR_Q_CLK:          read_value = cfg_q_clk;
       ADDR_Q_DRIFT:        read_value = cfg_q_drift;
       ADDR_Q_RES:          read_value = cfg_q_res;
+      ADDR_NOISE_EXP:      read_value = {19'd0, cfg_q_exp, 3'd0, cfg_r_exp};
       default:             read_value = 32'd0;
     endcase
   end
@@ -371,6 +376,8 @@ module reg_block (
       cfg_q_clk          <= 32'd0;
       cfg_q_drift        <= 32'd0;
       cfg_q_res          <= 32'd0;
+      cfg_r_exp          <= 5'd0;
+      cfg_q_exp          <= 5'd0;
     end else if (write_strobe) begin
       case (register_index)
         ADDR_CTRL: begin
@@ -398,6 +405,10 @@ module reg_block (
         ADDR_Q_CLK:          cfg_q_clk          <= access_wdata;
         ADDR_Q_DRIFT:        cfg_q_drift        <= access_wdata;
         ADDR_Q_RES:          cfg_q_res          <= access_wdata;
+        ADDR_NOISE_EXP: begin
+          cfg_r_exp <= access_wdata[4:0];
+          cfg_q_exp <= access_wdata[12:8];
+        end
         default: begin
         end
       endcase

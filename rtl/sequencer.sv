@@ -23,6 +23,8 @@ module sequencer (
     input  logic [19:0]  cfg_ins_deadline,
     input  logic [15:0]  cfg_latch_fraction,
     input  logic [7:0]   cfg_init_exp,
+    input  logic [4:0]   cfg_r_exp,
+    input  logic [4:0]   cfg_q_exp,
     input  logic [31:0]  cfg_p0_pos,
     input  logic [31:0]  cfg_p0_vel,
     input  logic [31:0]  cfg_p0_att,
@@ -475,6 +477,8 @@ module sequencer (
 
     // R and Q scaling
     logic signed [7:0]  exponent_signed;
+    logic [4:0]         noise_exp;
+    logic signed [8:0]  scale_offset;
     logic [6:0]         scale_amount;
     logic [31:0]        scale_input;
     logic [31:0]        scaled_value;
@@ -1064,15 +1068,22 @@ module sequencer (
     // R and Q at the block exponent
     // ==================================================================
 
+    // R and Q are configured at their own exponents, so the shift is
+    // E - R_EXP or E - Q_EXP. Both inputs change long before R or Q is
+    // scaled, and the amount is registered to keep the subtraction off the
+    // shifter's path. Q is chosen from propagation on, so the amount is
+    // ready in the first cycle of the noise phase.
     assign exponent_signed = exponent;
+    assign noise_exp       = (phase == PHASE_PROPAGATE || phase == PHASE_NOISE) ? cfg_q_exp : cfg_r_exp;
+    assign scale_offset    = 9'(exponent_signed) - $signed({4'd0, noise_exp});
 
-    always_comb begin
-        if (exponent_signed > 8'sd32) begin
-            scale_amount = 7'd64;
-        end else if (exponent_signed < -8'sd32) begin
-            scale_amount = 7'd0;
+    always_ff @(posedge clk) begin
+        if (scale_offset > 9'sd32) begin
+            scale_amount <= 7'd64;
+        end else if (scale_offset < -9'sd32) begin
+            scale_amount <= 7'd0;
         end else begin
-            scale_amount = 7'(exponent_signed + 8'sd32);
+            scale_amount <= 7'(scale_offset + 9'sd32);
         end
     end
 

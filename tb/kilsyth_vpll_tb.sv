@@ -29,6 +29,7 @@ module kilsyth_vpll_tb;
   localparam logic [15:0] REG_P0_VEL         = 16'h0011;
   localparam logic [15:0] REG_Q_POS          = 16'h0018;
   localparam logic [15:0] REG_R_DEFAULT      = 16'h0020;
+  localparam logic [15:0] REG_NOISE_EXP      = 16'h0022;
   localparam logic [15:0] REG_CHAN_B         = 16'h1000;
   localparam logic [15:0] REG_CHAN_A         = 16'h2000;
   localparam logic [15:0] REG_RING_ID        = 16'hF000;
@@ -1178,6 +1179,7 @@ module kilsyth_vpll_tb;
       check_register(REG_P0_POS + 16'(k), 32'd0, '1);
       check_register(REG_Q_POS + 16'(k), 32'd0, '1);
     end
+    check_register(REG_NOISE_EXP, 32'd0, 32'h0000_1F1F);
     reg_check(REG_CTRL, 32'd0);
 
     // STATUS bits are cleared by writing one, READY is read only
@@ -1861,7 +1863,7 @@ module kilsyth_vpll_tb;
     case (test_name)
       "workload": selected = TEST_WORKLOAD;
       "cases": begin
-        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap";
+        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap,noise";
         selected      = TEST_CASES;
       end
       "ready_toggle": begin

@@ -257,7 +257,9 @@ Address     Name              Type   Description
 ==========  ================  =====  =========================================
 0x0000      CTRL              R/W    bit 0 RUN (set only)
 0x0001      STATUS            R/W1C  bit 0 READY (R), bit 1 INS_MISSED, bit 2
-                                     MSG_SKIPPED, bit 3 FULL_SEEN
+                                     MSG_SKIPPED, bit 3 FULL_SEEN, bit 4
+                                     EXP_LIMIT (a scale step was held at the
+                                     limit of E, block specification, 4.3)
 0x0002      EPOCH             R      number of epochs whose processing has
                                      ended, 16 bits
 0x0003      EXPONENT          R      block exponent E, bits 7:0, two's

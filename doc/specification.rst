@@ -147,6 +147,12 @@ not FULL, not NOTLOW   left (up)     E - 1
 otherwise              none          E
 =====================  ============  ==========================================
 
+E is held within -128 to 127. A right step chosen at E = 127, or a left
+step chosen at E = -128, is not taken: the sweep runs with no scale step
+and ``STATUS.EXP_LIMIT`` is set. A held right step leaves words at full
+scale, which can clamp later, and a held left step leaves the words below
+2^28, with fewer significant bits.
+
 The first sweep after initialization takes the flags of the initialization
 and propagation writes. Propagation, Q addition and initialization never
 change the scale. A left step shifts by one bit, so a word below 2^28 is

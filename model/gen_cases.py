@@ -701,8 +701,45 @@ def case_noise():
     return case
 
 
+def exponent_case(name, summary, init_exp, p0, q, variance, dvx):
+    rng = random.Random(1313)
+    case = Case(name, summary, 2)
+    channels = [9, 40]
+    mask = sum(1 << channel for channel in channels)
+    configure(case, mask, 1500, 1000, 16000, km.unsigned(init_exp, 8), p0=p0, q=q)
+    for channel in channels:
+        configure_channel(case, channel, [q23(0.6), q23(-0.3), q23(0.74)], variance,
+                          round(rng.uniform(-2.0, 2.0) * (1 << 24)))
+    start(case)
+    for epoch in range(2):
+        first = 1000 + 6000 * epoch
+        case.increment(first - 500, (dvx, 0, 0, 0, 0, 1), epoch % 2)
+        phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+        spread_dumps(case, rng, first, channels, epoch % 2, phases)
+    standard_reads(case, channels)
+    return case
+
+
+def case_exp_low():
+    """A zero covariance takes a left step in every sweep, which would
+    take E below -128."""
+    return exponent_case("exp_low", "left steps that reach the lowest block exponent", -125,
+                         [0] * 6, [0] * 6, 0x0100_0000, 100)
+
+
+def case_exp_high():
+    """Position and velocity near half of full scale make propagation
+    reach full scale in every epoch, which asks for a right step at the
+    highest block exponent."""
+    full = 1 << 31
+    return exponent_case("exp_high", "right steps that reach the highest block exponent", 126,
+                         [round(0.45 * full), round(0.45 * full), round(0.01 * full), round(0.3 * full),
+                          round(0.01 * full), round(0.05 * full)],
+                         [0] * 6, 0x0100_0000, 100)
+
+
 CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
-         case_faint, case_seeds, case_overlap, case_noise]
+         case_faint, case_seeds, case_overlap, case_noise, case_exp_low, case_exp_high]
 
 
 # ======================================================================
@@ -815,7 +852,8 @@ def check_timing(case):
     if model.vertex_clamps_alone and not convention_free(case):
         problems.append("the results depend on whether a saturated diagonal term of a propagation is a clamp")
     for record in records:
-        if record.message_full and not any(update.get("step") == "right" for update in record.updates):
+        if record.message_full and not any(update.get("step") == "right" or update.get("limited")
+                                           for update in record.updates):
             problems.append("epoch %d reports FULL without a right step" % record.index)
     if any(source == "init" for source, _ in model.full_sources):
         later = {epoch for source, epoch in model.full_sources if source != "init"}
@@ -1025,6 +1063,17 @@ def claim_noise(case):
                          max(u["exponent"] for u in updates)))
 
 
+def claim_exponent(case, limit, step):
+    model = case.model
+    updates = [update for record in model.epochs for update in record.updates]
+    held = [update for update in updates if update.get("limited")]
+    if model.exponent != limit or not held or not model.exp_limit:
+        raise AssertionError("%s case: E does not reach %d and hold there" % (case.name, limit))
+    if step not in [update.get("step") for update in updates]:
+        raise AssertionError("%s case: no %s step before the limit" % (case.name, step))
+    case.notes.append("%d of %d sweeps held at E = %d" % (len(held), len(updates), limit))
+
+
 def claim_faint(case):
     update = case.model.epochs[0].updates[0]
     if update["bad"] or update["shift"] < 48:
@@ -1053,6 +1102,8 @@ CLAIMS = {
     "limits": claim_limits,
     "overlap": claim_overlap,
     "noise":   claim_noise,
+    "exp_low":  lambda case: claim_exponent(case, -128, "left"),
+    "exp_high": lambda case: claim_exponent(case, 127, "right"),
 }
 
 

@@ -482,6 +482,7 @@ class KilsythModel:
         self.ins_missed = False
         self.msg_skipped = False
         self.full_seen = False
+        self.exp_limit = False
         self.counters = {
             REG_STALE_DUMPS: 0,
             REG_STALE_INS:   0,
@@ -504,6 +505,7 @@ class KilsythModel:
         self.vertex_clamp_signs = set()
         self.vertex_counts_as_clamp = True
         self.clamps = 0
+        self.step_limited = False
         self.current = None
 
     # ------------------------------------------------------------------
@@ -524,6 +526,8 @@ class KilsythModel:
                 self.msg_skipped = False
             if data & 8:
                 self.full_seen = False
+            if data & 16:
+                self.exp_limit = False
         elif address in CONFIG_REGISTERS:
             width, _ = CONFIG_REGISTERS[address]
             self.config[address] = unsigned(data, width) & CONFIG_MASKS.get(address, -1)
@@ -546,7 +550,8 @@ class KilsythModel:
             return (int(self.ready)
                     | int(self.ins_missed) << 1
                     | int(self.msg_skipped) << 2
-                    | int(self.full_seen) << 3)
+                    | int(self.full_seen) << 3
+                    | int(self.exp_limit) << 4)
         if address == REG_EPOCH:
             return self.epoch & 0xFFFF
         if address == REG_EXPONENT:
@@ -700,6 +705,10 @@ class KilsythModel:
             step = "left"
         else:
             step = "none"
+        self.step_limited = (step, self.exponent) in (("right", 127), ("left", -128))
+        if self.step_limited:
+            step = "none"
+            self.exp_limit = True
         self.scale_full = False
         self.scale_notlow = False
         return step
@@ -772,6 +781,7 @@ class KilsythModel:
             "shift":         shift,
             "innovation":    nu,
             "step":          step,
+            "limited":       self.step_limited,
             "clamps":        self.clamps - clamps_before,
             "exponent_after": self.exponent,
         })

@@ -552,6 +552,25 @@ class UpdateTest(unittest.TestCase):
         with self.assertRaises(AssertionError):
             gen_cases.claim_noise(case)
 
+    def test_exponent_held_at_limits(self):
+        for exponent, flags, step in [(127, (True, True), "right"), (-128, (False, False), "left")]:
+            model = started_model([(km.REG_INIT_EXP, km.unsigned(exponent + (-1 if step == "right" else 1), 8))])
+            model.scale_full, model.scale_notlow = flags
+            self.assertEqual(model.choose_step(), step)
+            self.assertFalse(model.exp_limit)
+            model.exponent = exponent
+            model.scale_full, model.scale_notlow = flags
+            self.assertEqual(model.choose_step(), "none")
+            self.assertTrue(model.exp_limit)
+            model.ring_write(km.REG_STATUS, 16)
+            self.assertFalse(model.exp_limit)
+
+    def test_exponent_claim_rejects_other_limit(self):
+        case = gen_cases.case_exp_low()
+        gen_cases.run_case(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_exponent(case, 127, "right")
+
     def test_bad_innovation_variance(self):
         model = self.channel_model([0, 0, 0], 0)
         load_matrix(model, [[0] * km.STATES for _ in range(km.STATES)])

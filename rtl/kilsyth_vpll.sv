@@ -133,6 +133,7 @@ module kilsyth_vpll #(
   logic        ev_ins_missed;
   logic        ev_msg_skipped;
   logic        ev_full_seen;
+  logic        ev_exp_limit;
   logic        ev_stale_ins;
   logic        ev_skipped;
   logic        ev_bad_s;
@@ -184,6 +185,7 @@ module kilsyth_vpll #(
     .ev_ins_missed      (ev_ins_missed),
     .ev_msg_skipped     (ev_msg_skipped),
     .ev_full_seen       (ev_full_seen),
+    .ev_exp_limit       (ev_exp_limit),
     .ev_stale_ins       (ev_stale_ins),
     .ev_skipped         (ev_skipped),
     .ev_bad_s           (ev_bad_s),
@@ -557,6 +559,7 @@ module kilsyth_vpll #(
     .ev_ins_missed      (ev_ins_missed),
     .ev_msg_skipped     (ev_msg_skipped),
     .ev_full_seen       (ev_full_seen),
+    .ev_exp_limit       (ev_exp_limit),
     .ev_stale_ins       (ev_stale_ins),
     .ev_skipped         (ev_skipped),
     .ev_bad_s           (ev_bad_s),

@@ -45,6 +45,7 @@ module reg_block (
   input  logic        ev_ins_missed,
   input  logic        ev_msg_skipped,
   input  logic        ev_full_seen,
+  input  logic        ev_exp_limit,
   input  logic        ev_stale_ins,
   input  logic        ev_skipped,
   input  logic        ev_bad_s,
@@ -134,6 +135,7 @@ module reg_block (
   logic        ins_missed;
   logic        msg_skipped;
   logic        full_seen;
+  logic        exp_limit;
   logic [15:0] stale_dumps;
   logic [15:0] stale_ins;
   logic [15:0] skipped;
@@ -285,7 +287,7 @@ module reg_block (
   always_comb begin
     case (register_index)
       ADDR_CTRL:           read_value = {31'd0, cfg_run};
-      ADDR_STATUS:         read_value = {28'd0, full_seen, msg_skipped, ins_missed, st_ready};
+      ADDR_STATUS:         read_value = {27'd0, exp_limit, full_seen, msg_skipped, ins_missed, st_ready};
       ADDR_EPOCH:          read_value = {16'd0, st_epoch};
       ADDR_EXPONENT:       read_value = {24'd0, st_exponent};
       ADDR_CH_ENABLE_LO:   read_value = cfg_enable[31:0];
@@ -424,6 +426,7 @@ module reg_block (
       ins_missed  <= 1'b0;
       msg_skipped <= 1'b0;
       full_seen   <= 1'b0;
+      exp_limit   <= 1'b0;
     end else begin
       if (ev_ins_missed) begin
         ins_missed <= 1'b1;
@@ -441,6 +444,12 @@ module reg_block (
         full_seen <= 1'b1;
       end else if (status_write & access_wdata[3]) begin
         full_seen <= 1'b0;
+      end
+
+      if (ev_exp_limit) begin
+        exp_limit <= 1'b1;
+      end else if (status_write & access_wdata[4]) begin
+        exp_limit <= 1'b0;
       end
     end
   end

@@ -47,6 +47,7 @@ module sequencer (
     output logic         ev_ins_missed,
     output logic         ev_msg_skipped,
     output logic         ev_full_seen,
+    output logic         ev_exp_limit,
     output logic         ev_stale_ins,
     output logic         ev_skipped,
     output logic         ev_bad_s,
@@ -452,6 +453,9 @@ module sequencer (
     logic               gains_done;
     logic [1:0]         scale_step;
     logic               sweep_end;
+    logic               exponent_high;
+    logic               exponent_low;
+    logic               step_held;
 
     // Multiplier
     logic               mul_issue;
@@ -926,13 +930,32 @@ module sequencer (
         end
     end
 
+    // A step that would take E past -128 or 127 is not taken, so E and
+    // the stored words stay consistent.
     always_comb begin
+        step_held = 1'b0;
         if (full_flag || full_pulse) begin
-            scale_step = SCALE_RIGHT;
+            scale_step = exponent_high ? SCALE_NONE : SCALE_RIGHT;
+            step_held  = exponent_high;
         end else if (!(notlow_flag || notlow_pulse)) begin
-            scale_step = SCALE_LEFT;
+            scale_step = exponent_low ? SCALE_NONE : SCALE_LEFT;
+            step_held  = exponent_low;
         end else begin
             scale_step = SCALE_NONE;
+        end
+    end
+
+    // E changes only when a sweep or initialization ends, far ahead of the
+    // next sweep, so the limit compares are registered.
+    always_ff @(posedge clk or negedge rst) begin
+        if (!rst) begin
+            exponent_high <= 1'b0;
+            exponent_low  <= 1'b0;
+            ev_exp_limit  <= 1'b0;
+        end else begin
+            exponent_high <= (exponent == 8'h7F);
+            exponent_low  <= (exponent == 8'h80);
+            ev_exp_limit  <= sweep_issue && step_held;
         end
     end
 

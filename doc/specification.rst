@@ -333,6 +333,29 @@ shift. abs(phi) is at most the sum of the a(k), 4,654,881, which a zero
 input reaches. For an input well above the CORDIC's resolution phi lies
 within a few LSB of [-2^22, 2^22], and it is always odd.
 
+The discriminator is specified for inputs of magnitude A = sqrt(I^2 + Q^2)
+from 2^12 up to full scale. The correlator bank must scale its prompt sums
+so that every tracked signal gives at least 2^12, the weakest specified
+input. Over that range phi differs from the exact arctangent,
+2^24 x atan(Q / I) / (2 pi), by at most::
+
+    6.2 + 28.2 x 2^24 / (2 pi A)      (2^-24 cycle)
+
+which is 18,390 LSB (1.1 x 10^-3 cycle) at A = 2^12 and 21 LSB at A = 2^22.
+The bound has three parts. Rounding the 22 angles costs at most 4.9 LSB in
+all, and the angle left after the last step at most atan(2^-21), 1.3 LSB.
+The shifts truncate without guard bits, so from step 1 on each step moves
+the vector by less than 1 + 2^-(k-1) across its direction, while the vector
+is longer than 1.6468 A - 30 after the first steps. This error enters twice,
+once in the sum of the angles and once in the residual that the last
+decision leaves, which gives the second term. The 27-bit X and Y hold the
+largest vector, 1.6468 x 2^23.5 + 30, below 2^26.
+
+The bound at the weakest input is below 1/10 of the smallest Costas noise
+at 1 ms (0.02 cycle at 45 dB-Hz), so the CORDIC has no guard bits. Over
+every integer input with 2^12 <= A < 2^12 + 1 the reference model measures
+at most 2,399 LSB (1.4 x 10^-4 cycle).
+
 6.2 Lock indicator
 ------------------
 

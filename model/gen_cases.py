@@ -738,8 +738,63 @@ def case_exp_high():
                          [0] * 6, 0x0100_0000, 100)
 
 
+def weakest_ring():
+    """Every integer input (I, Q) whose magnitude lies in [2^12, 2^12 + 1),
+    with its discriminator error, largest first."""
+    radius = km.CORDIC_WEAKEST
+    points = []
+    for in_phase in range(0, radius + 2):
+        low = radius * radius - in_phase * in_phase
+        high = (radius + 1) ** 2 - in_phase * in_phase
+        first = 0 if low <= 0 else math.isqrt(low - 1) + 1
+        last = math.isqrt(high - 1) if high > 0 else -1
+        for magnitude in range(first, last + 1):
+            for i_value, q_value in {(in_phase, magnitude), (in_phase, -magnitude),
+                                     (-in_phase, magnitude), (-in_phase, -magnitude)}:
+                error = km.cordic_phase(i_value, q_value) - km.exact_phase(i_value, q_value)
+                points.append((abs(error), i_value, q_value))
+    points.sort(reverse=True)
+    return points
+
+
+def case_weak():
+    rng = random.Random(1414)
+    case = Case("weak", "dumps at the weakest specified magnitude, at the inputs with the largest "
+                        "discriminator error", 1)
+    channels = [1, 8, 19, 26, 37, 44, 52, 63]
+    mask = sum(1 << channel for channel in channels)
+    exponent = 10
+    configure(case, mask, 1500, 1000, 20000, exponent,
+              p0=[variance_units(0.002, exponent), variance_units(0.0002, exponent),
+                  variance_units(0.0002, exponent), variance_units(0.002, exponent),
+                  variance_units(0.0002, exponent), variance_units(0.05, exponent)],
+              q=[0] * 6)
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel),
+                          variance_units(0.002, 0), round(rng.uniform(-2.0, 2.0) * (1 << 24)))
+    start(case)
+
+    # One input from each of the worst classes of the ring, which differ by
+    # more than a quarter turn or a sign
+    chosen = []
+    for error, in_phase, quadrature in weakest_ring():
+        angle = km.exact_phase(in_phase, quadrature)
+        if all(abs(angle - km.exact_phase(i, q)) > 1000 for _, i, q in chosen):
+            chosen.append((error, in_phase, quadrature))
+        if len(chosen) == len(channels):
+            break
+    case.weak_inputs = chosen
+    case.increment(500, random_increment(rng, 300, 40), 0)
+    for position, (channel, (_, in_phase, quadrature)) in enumerate(zip(channels, chosen)):
+        case.dump(1000 + 6 * position, in_phase, quadrature, channel, 0)
+    standard_reads(case, channels)
+    return case
+
+
 CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
-         case_faint, case_seeds, case_overlap, case_noise, case_exp_low, case_exp_high]
+         case_faint, case_seeds, case_overlap, case_noise, case_exp_low, case_exp_high,
+         case_weak]
 
 
 # ======================================================================
@@ -1074,6 +1129,22 @@ def claim_exponent(case, limit, step):
     case.notes.append("%d of %d sweeps held at E = %d" % (len(held), len(updates), limit))
 
 
+def claim_weak(case):
+    worst = 0.0
+    for _, in_phase, quadrature in case.weak_inputs:
+        magnitude = math.hypot(in_phase, quadrature)
+        if not km.CORDIC_WEAKEST <= magnitude < km.CORDIC_WEAKEST + 1:
+            raise AssertionError("weak case: input magnitude %.2f off the weakest ring" % magnitude)
+        error = abs(km.cordic_phase(in_phase, quadrature) - km.exact_phase(in_phase, quadrature))
+        if error > km.cordic_bound(magnitude):
+            raise AssertionError("weak case: error %.1f LSB beyond the bound" % error)
+        worst = max(worst, error)
+    if worst < weakest_ring()[0][0]:
+        raise AssertionError("weak case: the worst input of the ring is not used")
+    case.notes.append("worst error %.1f LSB (%.2e cycle) against the bound %.1f LSB at magnitude 2^12"
+                      % (worst, worst / (1 << 24), km.cordic_bound(km.CORDIC_WEAKEST)))
+
+
 def claim_faint(case):
     update = case.model.epochs[0].updates[0]
     if update["bad"] or update["shift"] < 48:
@@ -1104,6 +1175,7 @@ CLAIMS = {
     "noise":   claim_noise,
     "exp_low":  lambda case: claim_exponent(case, -128, "left"),
     "exp_high": lambda case: claim_exponent(case, 127, "right"),
+    "weak":     claim_weak,
 }
 
 

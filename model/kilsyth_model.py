@@ -273,6 +273,27 @@ def cordic_phase(in_phase, quadrature):
     return z
 
 
+# Specified input range and error bound of the discriminator
+CORDIC_WEAKEST   = 1 << 12
+CORDIC_FLOOR     = 6.2
+CORDIC_SPREAD    = 28.2
+
+
+def cordic_bound(magnitude):
+    """Largest error of phi against the exact arctangent, in 2^-24 cycle,
+    for an input of the given magnitude at or above CORDIC_WEAKEST."""
+    if magnitude < CORDIC_WEAKEST:
+        raise ValueError("input magnitude %g below the specified range" % magnitude)
+    return CORDIC_FLOOR + CORDIC_SPREAD * (1 << 24) / (2 * math.pi * magnitude)
+
+
+def exact_phase(in_phase, quadrature):
+    """Two-quadrant arctangent in 2^-24 cycle, as a float."""
+    if in_phase < 0:
+        in_phase, quadrature = -in_phase, -quadrature
+    return math.atan2(quadrature, in_phase) * (1 << 24) / (2 * math.pi)
+
+
 def next_lock(lock, phase):
     if abs(phase) < (1 << 20):
         return min(lock + 1, 15)

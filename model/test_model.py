@@ -23,8 +23,6 @@ FULL = 1 << 31
 
 # Stated bounds
 RECIP_BOUND_LSB      = 1.0
-CORDIC_FLOOR_LSB     = 3
-CORDIC_SHIFT_LOSS    = 8
 PHT_BOUND_LSB        = 1
 SWEEP_BOUND_LSB      = 1
 INNOVATION_TOLERANCE = 2 ** -14
@@ -192,28 +190,59 @@ class ReciprocalTest(unittest.TestCase):
 class CordicTest(unittest.TestCase):
 
     def excess(self, in_phase, quadrature):
-        """Error beyond the bound, which grows as the input shrinks because
-        the shifts truncate without guard bits."""
-        exact = math.atan(quadrature / in_phase) / (2 * math.pi) * (1 << 24)
+        """Error beyond the specified bound, which grows as the input
+        shrinks because the shifts truncate without guard bits."""
         magnitude = math.hypot(in_phase, quadrature)
-        bound = CORDIC_FLOOR_LSB + CORDIC_SHIFT_LOSS * (1 << 24) / (2 * math.pi * magnitude)
-        return abs(km.cordic_phase(in_phase, quadrature) - exact) - bound
+        error = abs(km.cordic_phase(in_phase, quadrature) - km.exact_phase(in_phase, quadrature))
+        return error - km.cordic_bound(magnitude)
+
+    @staticmethod
+    def derived_bound(magnitude):
+        """Bound from the step count and word width: table rounding, the
+        angle left after the last step, and the truncated shifts, each at
+        most 1 + 2^-(k-1) across the vector, counted once in the angle sum
+        and once in the residual that the last decision leaves."""
+        lsb = (1 << 24) / (2 * math.pi)
+        table = sum(abs(km.CORDIC_ANGLES[k] - math.atan(2.0 ** -k) * lsb) for k in range(km.CORDIC_STEPS))
+        residual = math.atan(2.0 ** -(km.CORDIC_STEPS - 1)) * lsb
+        gain = 1.0
+        spread = 0.0
+        drift = 0.0
+        for k in range(km.CORDIC_STEPS):
+            gain *= math.sqrt(1 + 4.0 ** -k)
+            if k == 0:
+                continue
+            drift = drift * math.sqrt(1 + 4.0 ** -k) + math.sqrt(2)
+            spread += math.asin((1 + 2.0 ** -(k - 1)) / (gain * magnitude - drift))
+        largest = gain * math.hypot(1 << 23, 1 << 23) + drift
+        return table + residual + 2 * spread * lsb, largest
 
     def test_angles(self):
         self.assertEqual(km.CORDIC_ANGLES[0], 1 << 21)
         self.assertEqual(len(km.CORDIC_ANGLES), 22)
         self.assertEqual(km.CORDIC_ANGLES[-1], 1)
 
+    def test_bound_covers_derivation(self):
+        for bits in range(12, 25):
+            derived, largest = self.derived_bound(2.0 ** bits)
+            self.assertLessEqual(derived, km.cordic_bound(2.0 ** bits))
+            self.assertLess(largest, 1 << (km.CORDIC_BITS - 1))
+        with self.assertRaises(ValueError):
+            km.cordic_bound(km.CORDIC_WEAKEST - 1)
+
+    def test_weakest_ring(self):
+        points = gen_cases.weakest_ring()
+        self.assertEqual(len(points), 25784)
+        self.assertLessEqual(max(self.excess(i, q) for _, i, q in points), 0)
+
     def test_accuracy(self):
         rng = random.Random(21)
-        worst = -1.0
-        for _ in range(6000):
+        worst = -1e9
+        for _ in range(20000):
             angle = rng.uniform(-0.2499, 0.2499) + rng.choice([0.0, 0.5])
-            amplitude = 2 ** rng.uniform(8, 22.9)
+            amplitude = 2 ** rng.uniform(12.001, 22.9)
             in_phase = round(amplitude * math.cos(2 * math.pi * angle))
             quadrature = round(amplitude * math.sin(2 * math.pi * angle))
-            if in_phase == 0:
-                continue
             worst = max(worst, self.excess(in_phase, quadrature))
         self.assertLessEqual(worst, 0)
 
@@ -221,7 +250,7 @@ class CordicTest(unittest.TestCase):
         saved = list(km.CORDIC_ANGLES)
         try:
             km.CORDIC_ANGLES[14:] = [0] * 8
-            self.assertGreater(self.excess(1 << 20, 12345), 0)
+            self.assertGreater(self.excess(8000000, 98765), 0)
         finally:
             km.CORDIC_ANGLES[:] = saved
 

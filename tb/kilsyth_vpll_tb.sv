@@ -1863,7 +1863,7 @@ module kilsyth_vpll_tb;
     case (test_name)
       "workload": selected = TEST_WORKLOAD;
       "cases": begin
-        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap,noise,exp_low,exp_high";
+        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap,noise,exp_low,exp_high,weak";
         selected      = TEST_CASES;
       end
       "ready_toggle": begin

@@ -671,7 +671,10 @@ its two links. ``enable`` (from the sequencer) holds both links idle while
 low. Inside, corr_if offers ``dump_valid``/``dump_ready``/``dump_data``
 (64) and takes ``cmd_valid``/``cmd_ready``/``cmd_data`` (72); nav_if offers
 ``ins_valid``/``ins_ready``/``ins_data`` (96) and takes ``state_valid``/
-``state_ready``/``state_data`` (64).
+``state_ready``/``state_data`` (64). nav_if keeps a mark with each held
+increment that arrived while the sequencer's ``ins_late_mark`` was high,
+offers the mark of the oldest as ``ins_late`` and never releases a marked
+increment, and it drops every mark when ``ins_late_mark`` falls (7.2).
 
 11.9 ring_node and reg_block
 ----------------------------

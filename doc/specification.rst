@@ -341,12 +341,13 @@ input. Over that range phi differs from the exact arctangent,
 
     6.2 + 28.2 x 2^24 / (2 pi A)      (2^-24 cycle)
 
-which is 18,390 LSB (1.1 x 10^-3 cycle) at A = 2^12 and 21 LSB at A = 2^22.
+which is 18,390 LSB (1.1 x 10^-3 cycle) at A = 2^12 and 24 LSB at A = 2^22.
 The bound has three parts. Rounding the 22 angles costs at most 4.9 LSB in
 all, and the angle left after the last step at most atan(2^-21), 1.3 LSB.
-The shifts truncate without guard bits, so from step 1 on each step moves
-the vector by less than 1 + 2^-(k-1) across its direction, while the vector
-is longer than 1.6468 A - 30 after the first steps. This error enters twice,
+The shifts truncate without guard bits, so from step 1 on step k moves the
+vector by less than 1 + 2^-(k-1) across its direction, while the vector is
+longer than K(k) A - 30, K(k) being the CORDIC gain after step k (1.6468
+after the last). This error enters twice,
 once in the sum of the angles and once in the residual that the last
 decision leaves, which gives the second term. The 27-bit X and Y hold the
 largest vector, 1.6468 x 2^23.5 + 30, below 2^26.
@@ -401,7 +402,8 @@ arrives after the deadline of the closed epoch waiting for propagation.
 When that epoch's turn comes, the unmarked increments are examined first,
 and a marked increment ends the search as missed and stays on the link.
 The marks are dropped when propagation starts, so the next epoch examines
-a late increment as stale.
+a late increment like any other, and drops one with the missed epoch's tag
+as stale.
 
 7.3 Processing order
 --------------------

@@ -147,14 +147,33 @@ not FULL, not NOTLOW   left (up)     E - 1
 otherwise              none          E
 =====================  ============  ==========================================
 
+E is held within -128 to 127. A right step chosen at E = 127, or a left
+step chosen at E = -128, is not taken: the sweep runs with no scale step
+and ``STATUS.EXP_LIMIT`` is set. A held right step leaves words at full
+scale, which can clamp later, and a held left step leaves the words below
+2^28, with fewer significant bits.
+
 The first sweep after initialization takes the flags of the initialization
 and propagation writes. Propagation, Q addition and initialization never
 change the scale. A left step shifts by one bit, so a word below 2^28 is
 below 2^29 afterwards, which leaves room for propagation and for the
 five-term PHt sum.
 
-R and Q are configured at exponent 0 and used at E: R_E = sat32(rsh(R, E)),
-and Q likewise.
+R and Q are configured at their own exponents F_R and F_Q, the fields
+``R_EXP`` and ``Q_EXP`` of ``NOISE_EXP`` (0 to 31, Kilsyth-VPLL Interface
+Specification, section 4.2), so the variance they stand for is R x 2^F_R
+and Q x 2^F_Q. They are used at E::
+
+    R_E = sat32(rsh(R, E - F_R))
+    Q_E = sat32(rsh(Q, E - F_Q))
+
+A configured 32-bit R covers 0.0028 cycle standard deviation at F_R = 0,
+0.18 cycle at F_R = 12 and 0.71 cycle at F_R = 16. R_E saturates once R x
+2^F_R reaches 2^31 x 2^E. Once the scale steps have settled, the largest
+covariance word lies between 2^28 and 2^31, so R is used unsaturated up to
+at least the largest covariance entry, and up to eight times it when that
+word is near 2^28. Q_E is added to a 32-bit diagonal word at E and has the
+same limit.
 
 4.4 Gather
 ----------
@@ -314,6 +333,30 @@ shift. abs(phi) is at most the sum of the a(k), 4,654,881, which a zero
 input reaches. For an input well above the CORDIC's resolution phi lies
 within a few LSB of [-2^22, 2^22], and it is always odd.
 
+The discriminator is specified for inputs of magnitude A = sqrt(I^2 + Q^2)
+from 2^12 up to full scale. The correlator bank must scale its prompt sums
+so that every tracked signal gives at least 2^12, the weakest specified
+input. Over that range phi differs from the exact arctangent,
+2^24 x atan(Q / I) / (2 pi), by at most::
+
+    6.2 + 28.2 x 2^24 / (2 pi A)      (2^-24 cycle)
+
+which is 18,390 LSB (1.1 x 10^-3 cycle) at A = 2^12 and 24 LSB at A = 2^22.
+The bound has three parts. Rounding the 22 angles costs at most 4.9 LSB in
+all, and the angle left after the last step at most atan(2^-21), 1.3 LSB.
+The shifts truncate without guard bits, so from step 1 on step k moves the
+vector by less than 1 + 2^-(k-1) across its direction, while the vector is
+longer than K(k) A - 30, K(k) being the CORDIC gain after step k (1.6468
+after the last). This error enters twice,
+once in the sum of the angles and once in the residual that the last
+decision leaves, which gives the second term. The 27-bit X and Y hold the
+largest vector, 1.6468 x 2^23.5 + 30, below 2^26.
+
+The bound at the weakest input is below 1/10 of the smallest Costas noise
+at 1 ms (0.02 cycle at 45 dB-Hz), so the CORDIC has no guard bits. Over
+every integer input with 2^12 <= A < 2^12 + 1 the reference model measures
+at most 2,399 LSB (1.4 x 10^-4 cycle).
+
 6.2 Lock indicator
 ------------------
 
@@ -343,14 +386,24 @@ closes, propagates and sends its commands.
 7.2 INS increment
 -----------------
 
-Epoch e expects an INS increment with TAG = e mod 2. The sequencer takes
-increments from the link when it starts the epoch's propagation. An
-increment with the other tag is stale: it is dropped and ``STALE_INS`` is
-incremented. If no increment with the expected tag has arrived
-``INS_DEADLINE`` cycles after the epoch closed, propagation runs with a
-zero increment and ``STATUS.INS_MISSED`` is set. Propagation starts as soon
-as the increment arrives, and may overlap the epoch's dump arrival. The
-link holds the next epoch's increment (back-pressure) until then.
+Epoch e expects an INS increment with TAG = e mod 2. An increment arrives
+in the cycle in which the link takes it. The sequencer examines the
+increments held on the link, in arrival order, when it starts the epoch's
+propagation. An increment with the other tag is stale: it is dropped and
+``STALE_INS`` is incremented. If no increment with the expected tag has
+arrived ``INS_DEADLINE`` cycles after the epoch closed, propagation runs
+with a zero increment and ``STATUS.INS_MISSED`` is set. Propagation starts
+as soon as the increment arrives, and may overlap the epoch's dump arrival.
+The link holds the next epoch's increment (back-pressure) until then.
+
+The deadline is judged by arrival, also when the epoch closes while the
+previous one is still processed. The link marks every increment that
+arrives after the deadline of the closed epoch waiting for propagation.
+When that epoch's turn comes, the unmarked increments are examined first,
+and a marked increment ends the search as missed and stays on the link.
+The marks are dropped when propagation starts, so the next epoch examines
+a late increment like any other, and drops one with the missed epoch's tag
+as stale.
 
 7.3 Processing order
 --------------------
@@ -620,7 +673,10 @@ its two links. ``enable`` (from the sequencer) holds both links idle while
 low. Inside, corr_if offers ``dump_valid``/``dump_ready``/``dump_data``
 (64) and takes ``cmd_valid``/``cmd_ready``/``cmd_data`` (72); nav_if offers
 ``ins_valid``/``ins_ready``/``ins_data`` (96) and takes ``state_valid``/
-``state_ready``/``state_data`` (64).
+``state_ready``/``state_data`` (64). nav_if keeps a mark with each held
+increment that arrived while the sequencer's ``ins_late_mark`` was high,
+offers the mark of the oldest as ``ins_late`` and never releases a marked
+increment, and it drops every mark when ``ins_late_mark`` falls (7.2).
 
 11.9 ring_node and reg_block
 ----------------------------

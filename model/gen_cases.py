@@ -52,6 +52,7 @@ class Case:
         self.expected_reads = []
         self.planned_end = None
         self.vertical_ratio = None
+        self.overlapping = False
 
     def write(self, address, data):
         self.writes.append((address, km.unsigned(data, 32)))
@@ -514,6 +515,47 @@ def case_faint():
     return case
 
 
+def case_overlap():
+    rng = random.Random(1111)
+    case = Case("overlap", "epochs that close while the previous one is processed, an increment after its "
+                           "deadline and a stale increment ahead of one in time", 4)
+    case.overlapping = True
+    channels = list(range(0, 64, 3))[:20]
+    mask = sum(1 << channel for channel in channels)
+    exponent = 8
+    configure(case, mask, 3000, 1500, 45000, exponent,
+              p0=[0x0800_0000, 0x0100_0000, 0x0100_0000, 0x1000_0000, 0x0040_0000, 0x0400_0000],
+              q=[0x4000 << exponent, 0x8000 << exponent, 0x2000 << exponent,
+                 0x40000 << exponent, 0x2000 << exponent, 0x10000 << exponent])
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel),
+                          0x0040_0000 << exponent, round(rng.uniform(-4.0, 4.0) * (1 << 24)))
+    start(case)
+
+    def epoch_dumps(first, tag):
+        phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+        spread_dumps(case, rng, first, channels, tag, phases)
+
+    # Epoch 1 closes while epoch 0 is processed, and its increment comes
+    # after its deadline but before epoch 0 has ended
+    case.increment(500, random_increment(rng, 400, 60), 0)
+    epoch_dumps(1000, 0)
+    epoch_dumps(4000, 1)
+    case.increment(7000, random_increment(rng, 400, 60), 1)
+
+    # Epoch 2's increment is in time and waits behind the late one
+    case.increment(15000, random_increment(rng, 400, 60), 0)
+    epoch_dumps(20000, 0)
+
+    # Epoch 3 finds a repeated increment of epoch 2 ahead of its own
+    case.increment(30000, random_increment(rng, 400, 60), 0)
+    case.increment(31000, random_increment(rng, 400, 60), 1)
+    epoch_dumps(36500, 1)
+    standard_reads(case, channels)
+    return case
+
+
 class SeedTargetModel(km.KilsythModel):
     """Chooses each update's R so that S uses one of the given entries of
     the reciprocal seed table, the one that needs the smallest R, and
@@ -626,8 +668,133 @@ def case_seeds(used=()):
     return case
 
 
+def case_noise():
+    rng = random.Random(1212)
+    case = Case("noise", "a measurement noise of 0.05 cycle and a residual process noise of 0.01 cycle, "
+                         "both beyond 32 bits at exponent 0", 2)
+    channels = [2, 13, 22, 29, 34, 45, 54, 61]
+    mask = sum(1 << channel for channel in channels)
+    exponent = 11
+    case.r_exp = 12
+    case.q_exp = 6
+    configure(case, mask, 2500, 1500, 20000, exponent,
+              p0=[variance_units(0.03, exponent), variance_units(0.004, exponent),
+                  round((1e-3 * 2 ** 24) ** 2 / 2 ** exponent), variance_units(0.06, exponent),
+                  variance_units(0.002, exponent), variance_units(0.05, exponent)],
+              q=[variance_units(0.001, case.q_exp), variance_units(0.0005, case.q_exp),
+                 round((1e-5 * 2 ** 24) ** 2 / 2 ** case.q_exp), variance_units(0.005, case.q_exp),
+                 variance_units(0.0002, case.q_exp), variance_units(0.01, case.q_exp)])
+    case.write(km.REG_NOISE_EXP, case.q_exp << 8 | case.r_exp)
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel),
+                          variance_units(0.05, case.r_exp), round(rng.uniform(-4.0, 4.0) * (1 << 24)))
+    start(case)
+
+    for epoch in range(2):
+        first = 1000 + 12000 * epoch
+        case.increment(first - 500, random_increment(rng, 300, 40), epoch % 2)
+        phases = {channel: rng.gauss(0, 0.05) for channel in channels}
+        spread_dumps(case, rng, first, channels, epoch % 2, phases)
+    standard_reads(case, channels)
+    case.reads.append(km.REG_NOISE_EXP)
+    return case
+
+
+def exponent_case(name, summary, init_exp, p0, q, variance, dvx):
+    rng = random.Random(1313)
+    case = Case(name, summary, 2)
+    channels = [9, 40]
+    mask = sum(1 << channel for channel in channels)
+    configure(case, mask, 1500, 1000, 16000, km.unsigned(init_exp, 8), p0=p0, q=q)
+    for channel in channels:
+        configure_channel(case, channel, [q23(0.6), q23(-0.3), q23(0.74)], variance,
+                          round(rng.uniform(-2.0, 2.0) * (1 << 24)))
+    start(case)
+    for epoch in range(2):
+        first = 1000 + 6000 * epoch
+        case.increment(first - 500, (dvx, 0, 0, 0, 0, 1), epoch % 2)
+        phases = {channel: rng.gauss(0, 0.01) for channel in channels}
+        spread_dumps(case, rng, first, channels, epoch % 2, phases)
+    standard_reads(case, channels)
+    return case
+
+
+def case_exp_low():
+    """A zero covariance takes a left step in every sweep, which would
+    take E below -128."""
+    return exponent_case("exp_low", "left steps that reach the lowest block exponent", -125,
+                         [0] * 6, [0] * 6, 0x0100_0000, 100)
+
+
+def case_exp_high():
+    """Position and velocity near half of full scale make propagation
+    reach full scale in every epoch, which asks for a right step at the
+    highest block exponent."""
+    full = 1 << 31
+    return exponent_case("exp_high", "right steps that reach the highest block exponent", 126,
+                         [round(0.45 * full), round(0.45 * full), round(0.01 * full), round(0.3 * full),
+                          round(0.01 * full), round(0.05 * full)],
+                         [0] * 6, 0x0100_0000, 100)
+
+
+def weakest_ring():
+    """Every integer input (I, Q) whose magnitude lies in [2^12, 2^12 + 1),
+    with its discriminator error, largest first."""
+    radius = km.CORDIC_WEAKEST
+    points = []
+    for in_phase in range(0, radius + 2):
+        low = radius * radius - in_phase * in_phase
+        high = (radius + 1) ** 2 - in_phase * in_phase
+        first = 0 if low <= 0 else math.isqrt(low - 1) + 1
+        last = math.isqrt(high - 1) if high > 0 else -1
+        for magnitude in range(first, last + 1):
+            for i_value, q_value in {(in_phase, magnitude), (in_phase, -magnitude),
+                                     (-in_phase, magnitude), (-in_phase, -magnitude)}:
+                error = km.cordic_phase(i_value, q_value) - km.exact_phase(i_value, q_value)
+                points.append((abs(error), i_value, q_value))
+    points.sort(reverse=True)
+    return points
+
+
+def case_weak():
+    rng = random.Random(1414)
+    case = Case("weak", "dumps at the weakest specified magnitude, at the inputs with the largest "
+                        "discriminator error", 1)
+    channels = [1, 8, 19, 26, 37, 44, 52, 63]
+    mask = sum(1 << channel for channel in channels)
+    exponent = 10
+    configure(case, mask, 1500, 1000, 20000, exponent,
+              p0=[variance_units(0.002, exponent), variance_units(0.0002, exponent),
+                  variance_units(0.0002, exponent), variance_units(0.002, exponent),
+                  variance_units(0.0002, exponent), variance_units(0.05, exponent)],
+              q=[0] * 6)
+    directions = sky(rng, 32)
+    for channel in channels:
+        configure_channel(case, channel, channel_direction(directions, channel),
+                          variance_units(0.002, 0), round(rng.uniform(-2.0, 2.0) * (1 << 24)))
+    start(case)
+
+    # One input from each of the worst classes of the ring, which differ by
+    # more than a quarter turn or a sign
+    chosen = []
+    for error, in_phase, quadrature in weakest_ring():
+        angle = km.exact_phase(in_phase, quadrature)
+        if all(abs(angle - km.exact_phase(i, q)) > 1000 for _, i, q in chosen):
+            chosen.append((error, in_phase, quadrature))
+        if len(chosen) == len(channels):
+            break
+    case.weak_inputs = chosen
+    case.increment(500, random_increment(rng, 300, 40), 0)
+    for position, (channel, (_, in_phase, quadrature)) in enumerate(zip(channels, chosen)):
+        case.dump(1000 + 6 * position, in_phase, quadrature, channel, 0)
+    standard_reads(case, channels)
+    return case
+
+
 CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
-         case_faint, case_seeds]
+         case_faint, case_seeds, case_overlap, case_noise, case_exp_low, case_exp_high,
+         case_weak]
 
 
 # ======================================================================
@@ -707,7 +874,14 @@ def check_timing(case):
         ready = work_start + PLANNED_FACTOR * (PLANNED_EPOCH_FIXED + PLANNED_UPDATE * len(record.updates))
         planned_ends.append(ready)
         following_start = records[position + 1].start if position + 1 < len(records) else following.start
-        if ready > following_start:
+        if case.overlapping and position + 1 < len(records):
+            # The next epoch may close during processing, but only after
+            # this one has passed its discriminator step
+            discriminated = work_start + PLANNED_FACTOR * PLANNED_EPOCH_FIXED
+            if records[position + 1].close < discriminated + DEADLINE_MARGIN:
+                problems.append("epoch %d closes at %d, before epoch %d is past its discriminator step at %d"
+                                % (record.index + 1, records[position + 1].close, record.index, discriminated))
+        elif ready > following_start:
             problems.append("epoch %d may still be processed at %d when the next starts at %d"
                             % (record.index, ready, following_start))
     case.planned_end = ready
@@ -733,7 +907,8 @@ def check_timing(case):
     if model.vertex_clamps_alone and not convention_free(case):
         problems.append("the results depend on whether a saturated diagonal term of a propagation is a clamp")
     for record in records:
-        if record.message_full and not any(update.get("step") == "right" for update in record.updates):
+        if record.message_full and not any(update.get("step") == "right" or update.get("limited")
+                                           for update in record.updates):
             problems.append("epoch %d reports FULL without a right step" % record.index)
     if any(source == "init" for source, _ in model.full_sources):
         later = {epoch for source, epoch in model.full_sources if source != "init"}
@@ -897,6 +1072,79 @@ def claim_long(case):
         raise AssertionError("long case: epoch 15 lacks the most negative increment")
 
 
+def claim_overlap(case):
+    model = case.model
+    records = model.epochs
+    if len(records) != 4 or len(case.increments) != 5:
+        raise AssertionError("overlap case: four epochs and five increments expected")
+    late = case.increments[1][0]
+    busy_until = records[0].close + PLANNED_UPDATE * len(records[0].updates)
+    wanted = [
+        (records[1].increment is None, "epoch 1 propagates with a zero increment"),
+        (records[1].ins_deadline < late < busy_until, "epoch 1's increment arrives late, while epoch 0 is processed"),
+        (records[1].close < busy_until, "epoch 1 closes while epoch 0 is processed"),
+        (records[2].increment_cycle == case.increments[2][0], "epoch 2 takes its increment behind the late one"),
+        (records[3].increment_cycle == case.increments[4][0], "epoch 3 takes its increment behind a stale one"),
+        (model.counters[km.REG_STALE_INS] == 2, "two stale increments"),
+    ]
+    for ok, text in wanted:
+        if not ok:
+            raise AssertionError("overlap case: " + text)
+    case.notes.append("epoch 1 deadline %d, its increment at %d, epoch 0 busy until at least %d"
+                      % (records[1].ins_deadline, late, busy_until))
+
+
+def claim_noise(case):
+    model = case.model
+    updates = [update for record in model.epochs for update in record.updates]
+    full = (1 << 31) - 1
+    largest = 0
+    for update in updates:
+        variance = km.signed(model.chan_b[4 * update["channel"] + 3], 32)
+        scaled = km.rsh(variance, update["exponent"] - case.r_exp)
+        if scaled >= full:
+            raise AssertionError("noise case: R saturates at E %d" % update["exponent"])
+        largest = max(largest, scaled)
+        if update["variance"] < (scaled << 8):
+            raise AssertionError("noise case: S below the R term")
+    sigma = math.sqrt(variance * 2.0 ** case.r_exp) / (1 << 24)
+    if variance << case.r_exp <= full or sigma < 0.049:
+        raise AssertionError("noise case: R fits the old range")
+    noise = km.signed(model.config[km.REG_Q_RES], 32) << case.q_exp
+    if noise <= full:
+        raise AssertionError("noise case: Q fits the old range")
+    case.notes.append("R of %.4f cycle at R_EXP %d, largest R_E 0x%08X, E from %d to %d"
+                      % (sigma, case.r_exp, largest, min(u["exponent"] for u in updates),
+                         max(u["exponent"] for u in updates)))
+
+
+def claim_exponent(case, limit, step):
+    model = case.model
+    updates = [update for record in model.epochs for update in record.updates]
+    held = [update for update in updates if update.get("limited")]
+    if model.exponent != limit or not held or not model.exp_limit:
+        raise AssertionError("%s case: E does not reach %d and hold there" % (case.name, limit))
+    if step not in [update.get("step") for update in updates]:
+        raise AssertionError("%s case: no %s step before the limit" % (case.name, step))
+    case.notes.append("%d of %d sweeps held at E = %d" % (len(held), len(updates), limit))
+
+
+def claim_weak(case):
+    worst = 0.0
+    for _, in_phase, quadrature in case.weak_inputs:
+        magnitude = math.hypot(in_phase, quadrature)
+        if not km.CORDIC_WEAKEST <= magnitude < km.CORDIC_WEAKEST + 1:
+            raise AssertionError("weak case: input magnitude %.2f off the weakest ring" % magnitude)
+        error = abs(km.cordic_phase(in_phase, quadrature) - km.exact_phase(in_phase, quadrature))
+        if error > km.cordic_bound(magnitude):
+            raise AssertionError("weak case: error %.1f LSB beyond the bound" % error)
+        worst = max(worst, error)
+    if worst < weakest_ring()[0][0]:
+        raise AssertionError("weak case: the worst input of the ring is not used")
+    case.notes.append("worst error %.1f LSB (%.2e cycle) against the bound %.1f LSB at magnitude 2^12"
+                      % (worst, worst / (1 << 24), km.cordic_bound(km.CORDIC_WEAKEST)))
+
+
 def claim_faint(case):
     update = case.model.epochs[0].updates[0]
     if update["bad"] or update["shift"] < 48:
@@ -923,6 +1171,11 @@ CLAIMS = {
     "faults": claim_faults,
     "prop":   claim_prop,
     "limits": claim_limits,
+    "overlap": claim_overlap,
+    "noise":   claim_noise,
+    "exp_low":  lambda case: claim_exponent(case, -128, "left"),
+    "exp_high": lambda case: claim_exponent(case, 127, "right"),
+    "weak":     claim_weak,
 }
 
 

@@ -45,6 +45,7 @@ REG_Q_ATT          = 0x001A
 REG_Q_CLK          = 0x001B
 REG_Q_DRIFT        = 0x001C
 REG_Q_RES          = 0x001D
+REG_NOISE_EXP      = 0x0022
 CHAN_B_BASE        = 0x1000
 CHAN_A_BASE        = 0x2000
 
@@ -69,6 +70,12 @@ CONFIG_REGISTERS = {
     REG_Q_CLK:          (32, 0),
     REG_Q_DRIFT:        (32, 0),
     REG_Q_RES:          (32, 0),
+    REG_NOISE_EXP:      (13, 0),
+}
+
+# Bits that a write keeps, where they are not the low ones
+CONFIG_MASKS = {
+    REG_NOISE_EXP: 0x1F1F,
 }
 
 # State groups: (first state, last state, P0 register, Q register)
@@ -264,6 +271,27 @@ def cordic_phase(in_phase, quadrature):
         if not (fits(x, CORDIC_BITS) and fits(y, CORDIC_BITS)):
             raise ArithmeticError("CORDIC overflow at step %d" % step)
     return z
+
+
+# Specified input range and error bound of the discriminator
+CORDIC_WEAKEST   = 1 << 12
+CORDIC_FLOOR     = 6.2
+CORDIC_SPREAD    = 28.2
+
+
+def cordic_bound(magnitude):
+    """Largest error of phi against the exact arctangent, in 2^-24 cycle,
+    for an input of the given magnitude at or above CORDIC_WEAKEST."""
+    if magnitude < CORDIC_WEAKEST:
+        raise ValueError("input magnitude %g below the specified range" % magnitude)
+    return CORDIC_FLOOR + CORDIC_SPREAD * (1 << 24) / (2 * math.pi * magnitude)
+
+
+def exact_phase(in_phase, quadrature):
+    """Two-quadrant arctangent in 2^-24 cycle, as a float."""
+    if in_phase < 0:
+        in_phase, quadrature = -in_phase, -quadrature
+    return math.atan2(quadrature, in_phase) * (1 << 24) / (2 * math.pi)
 
 
 def next_lock(lock, phase):
@@ -475,6 +503,7 @@ class KilsythModel:
         self.ins_missed = False
         self.msg_skipped = False
         self.full_seen = False
+        self.exp_limit = False
         self.counters = {
             REG_STALE_DUMPS: 0,
             REG_STALE_INS:   0,
@@ -497,6 +526,7 @@ class KilsythModel:
         self.vertex_clamp_signs = set()
         self.vertex_counts_as_clamp = True
         self.clamps = 0
+        self.step_limited = False
         self.current = None
 
     # ------------------------------------------------------------------
@@ -517,9 +547,11 @@ class KilsythModel:
                 self.msg_skipped = False
             if data & 8:
                 self.full_seen = False
+            if data & 16:
+                self.exp_limit = False
         elif address in CONFIG_REGISTERS:
             width, _ = CONFIG_REGISTERS[address]
-            self.config[address] = unsigned(data, width)
+            self.config[address] = unsigned(data, width) & CONFIG_MASKS.get(address, -1)
         elif CHAN_B_BASE <= address < CHAN_B_BASE + 256:
             offset = address - CHAN_B_BASE
             if offset % 4 == 3:
@@ -539,7 +571,8 @@ class KilsythModel:
             return (int(self.ready)
                     | int(self.ins_missed) << 1
                     | int(self.msg_skipped) << 2
-                    | int(self.full_seen) << 3)
+                    | int(self.full_seen) << 3
+                    | int(self.exp_limit) << 4)
         if address == REG_EPOCH:
             return self.epoch & 0xFFFF
         if address == REG_EXPONENT:
@@ -572,8 +605,12 @@ class KilsythModel:
     def measurement_variance(self, channel):
         return signed(self.chan_b[4 * channel + 3], 32)
 
-    def scaled_noise(self, value):
-        return sat32(rsh(signed(value, 32), self.exponent))
+    def noise_exponents(self):
+        field = self.config[REG_NOISE_EXP]
+        return field & 0x1F, field >> 8 & 0x1F
+
+    def scaled_noise(self, value, configured=0):
+        return sat32(rsh(signed(value, 32), self.exponent - configured))
 
     # ------------------------------------------------------------------
     # Covariance writes and scale flags
@@ -640,8 +677,9 @@ class KilsythModel:
         self.x[a] = sat32(self.x[a] + scaled(self.x[b]))
 
     def add_process_noise(self):
+        _, configured = self.noise_exponents()
         for i in range(STATES):
-            noise = self.scaled_noise(self.config[state_group(i)[1]])
+            noise = self.scaled_noise(self.config[state_group(i)[1]], configured)
             self.store(i, i, self.cov.read(i, i) + noise)
 
     def propagate(self, increment):
@@ -688,6 +726,10 @@ class KilsythModel:
             step = "left"
         else:
             step = "none"
+        self.step_limited = (step, self.exponent) in (("right", 127), ("left", -128))
+        if self.step_limited:
+            step = "none"
+            self.exp_limit = True
         self.scale_full = False
         self.scale_notlow = False
         return step
@@ -716,7 +758,7 @@ class KilsythModel:
     def update(self, channel, phase):
         row = self.measurement_row(channel)
         pht, nbits, saturated = self.gather(row)
-        noise = self.scaled_noise(self.measurement_variance(channel))
+        noise = self.scaled_noise(self.measurement_variance(channel), self.noise_exponents()[0])
         variance = sum(term(pht[c], h, unit) for c, h, unit in row) + (noise << 8)
         if not fits(variance, 48):
             raise ArithmeticError("innovation variance overflow")
@@ -760,6 +802,7 @@ class KilsythModel:
             "shift":         shift,
             "innovation":    nu,
             "step":          step,
+            "limited":       self.step_limited,
             "clamps":        self.clamps - clamps_before,
             "exponent_after": self.exponent,
         })

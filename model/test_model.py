@@ -23,8 +23,6 @@ FULL = 1 << 31
 
 # Stated bounds
 RECIP_BOUND_LSB      = 1.0
-CORDIC_FLOOR_LSB     = 3
-CORDIC_SHIFT_LOSS    = 8
 PHT_BOUND_LSB        = 1
 SWEEP_BOUND_LSB      = 1
 INNOVATION_TOLERANCE = 2 ** -14
@@ -192,28 +190,59 @@ class ReciprocalTest(unittest.TestCase):
 class CordicTest(unittest.TestCase):
 
     def excess(self, in_phase, quadrature):
-        """Error beyond the bound, which grows as the input shrinks because
-        the shifts truncate without guard bits."""
-        exact = math.atan(quadrature / in_phase) / (2 * math.pi) * (1 << 24)
+        """Error beyond the specified bound, which grows as the input
+        shrinks because the shifts truncate without guard bits."""
         magnitude = math.hypot(in_phase, quadrature)
-        bound = CORDIC_FLOOR_LSB + CORDIC_SHIFT_LOSS * (1 << 24) / (2 * math.pi * magnitude)
-        return abs(km.cordic_phase(in_phase, quadrature) - exact) - bound
+        error = abs(km.cordic_phase(in_phase, quadrature) - km.exact_phase(in_phase, quadrature))
+        return error - km.cordic_bound(magnitude)
+
+    @staticmethod
+    def derived_bound(magnitude):
+        """Bound from the step count and word width: table rounding, the
+        angle left after the last step, and the truncated shifts, each at
+        most 1 + 2^-(k-1) across the vector, counted once in the angle sum
+        and once in the residual that the last decision leaves."""
+        lsb = (1 << 24) / (2 * math.pi)
+        table = sum(abs(km.CORDIC_ANGLES[k] - math.atan(2.0 ** -k) * lsb) for k in range(km.CORDIC_STEPS))
+        residual = math.atan(2.0 ** -(km.CORDIC_STEPS - 1)) * lsb
+        gain = 1.0
+        spread = 0.0
+        drift = 0.0
+        for k in range(km.CORDIC_STEPS):
+            gain *= math.sqrt(1 + 4.0 ** -k)
+            if k == 0:
+                continue
+            drift = drift * math.sqrt(1 + 4.0 ** -k) + math.sqrt(2)
+            spread += math.asin((1 + 2.0 ** -(k - 1)) / (gain * magnitude - drift))
+        largest = gain * math.hypot(1 << 23, 1 << 23) + drift
+        return table + residual + 2 * spread * lsb, largest
 
     def test_angles(self):
         self.assertEqual(km.CORDIC_ANGLES[0], 1 << 21)
         self.assertEqual(len(km.CORDIC_ANGLES), 22)
         self.assertEqual(km.CORDIC_ANGLES[-1], 1)
 
+    def test_bound_covers_derivation(self):
+        for bits in range(12, 25):
+            derived, largest = self.derived_bound(2.0 ** bits)
+            self.assertLessEqual(derived, km.cordic_bound(2.0 ** bits))
+            self.assertLess(largest, 1 << (km.CORDIC_BITS - 1))
+        with self.assertRaises(ValueError):
+            km.cordic_bound(km.CORDIC_WEAKEST - 1)
+
+    def test_weakest_ring(self):
+        points = gen_cases.weakest_ring()
+        self.assertEqual(len(points), 25784)
+        self.assertLessEqual(max(self.excess(i, q) for _, i, q in points), 0)
+
     def test_accuracy(self):
         rng = random.Random(21)
-        worst = -1.0
-        for _ in range(6000):
+        worst = -1e9
+        for _ in range(20000):
             angle = rng.uniform(-0.2499, 0.2499) + rng.choice([0.0, 0.5])
-            amplitude = 2 ** rng.uniform(8, 22.9)
+            amplitude = 2 ** rng.uniform(12.001, 22.9)
             in_phase = round(amplitude * math.cos(2 * math.pi * angle))
             quadrature = round(amplitude * math.sin(2 * math.pi * angle))
-            if in_phase == 0:
-                continue
             worst = max(worst, self.excess(in_phase, quadrature))
         self.assertLessEqual(worst, 0)
 
@@ -221,7 +250,7 @@ class CordicTest(unittest.TestCase):
         saved = list(km.CORDIC_ANGLES)
         try:
             km.CORDIC_ANGLES[14:] = [0] * 8
-            self.assertGreater(self.excess(1 << 20, 12345), 0)
+            self.assertGreater(self.excess(8000000, 98765), 0)
         finally:
             km.CORDIC_ANGLES[:] = saved
 
@@ -530,6 +559,47 @@ class UpdateTest(unittest.TestCase):
         self.assertEqual(model.exponent, -1)
         self.assertEqual(model.cov.read(40, 40), 2 * 0x0010_0000)
 
+    def test_noise_exponent(self):
+        rng = random.Random(47)
+        matrix = random_covariance(rng, 0.3 * FULL)
+        records = []
+        for variance, fields in [(0x0123_4560 << 3, 0), (0x0123_4560, 3)]:
+            model = self.channel_model([q23 for q23 in (3000000, -2000000, 6000000)], variance, exponent=5)
+            model.ring_write(km.REG_NOISE_EXP, fields)
+            load_matrix(model, matrix)
+            records.append(model.update(0, 1000))
+        self.assertEqual(records[0]["variance"], records[1]["variance"])
+        model.ring_write(km.REG_NOISE_EXP, 0xFFFF_FFFF)
+        self.assertEqual(model.noise_exponents(), (31, 31))
+        self.assertEqual(model.scaled_noise(1 << 30, 31), (1 << 31) - 1)
+        self.assertEqual(model.scaled_noise(3 << 20, 0), 3 << 15)
+
+    def test_noise_claim_rejects_old_range(self):
+        case = gen_cases.case_noise()
+        case.r_exp = 0
+        gen_cases.run_case(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_noise(case)
+
+    def test_exponent_held_at_limits(self):
+        for exponent, flags, step in [(127, (True, True), "right"), (-128, (False, False), "left")]:
+            model = started_model([(km.REG_INIT_EXP, km.unsigned(exponent + (-1 if step == "right" else 1), 8))])
+            model.scale_full, model.scale_notlow = flags
+            self.assertEqual(model.choose_step(), step)
+            self.assertFalse(model.exp_limit)
+            model.exponent = exponent
+            model.scale_full, model.scale_notlow = flags
+            self.assertEqual(model.choose_step(), "none")
+            self.assertTrue(model.exp_limit)
+            model.ring_write(km.REG_STATUS, 16)
+            self.assertFalse(model.exp_limit)
+
+    def test_exponent_claim_rejects_other_limit(self):
+        case = gen_cases.case_exp_low()
+        gen_cases.run_case(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_exponent(case, 127, "right")
+
     def test_bad_innovation_variance(self):
         model = self.channel_model([0, 0, 0], 0)
         load_matrix(model, [[0] * km.STATES for _ in range(km.STATES)])
@@ -724,6 +794,21 @@ class TimingRuleTest(unittest.TestCase):
         case.targets = list(range(km.SEED_ENTRIES))
         with self.assertRaises(AssertionError):
             gen_cases.claim_seeds(case)
+
+    def test_rejects_close_before_discriminator(self):
+        case = gen_cases.case_overlap()
+        case.dumps = [(cycle - 3000 if cycle >= 20000 and cycle < 30000 else cycle, word) for cycle, word in case.dumps]
+        gen_cases.run_case(case)
+        with self.assertRaises(ValueError):
+            gen_cases.check_timing(case)
+
+    def test_overlap_claim_rejects_timely_increment(self):
+        case = gen_cases.case_overlap()
+        cycle, word = case.increments[1]
+        case.increments[1] = (5000, word)
+        gen_cases.run_case(case)
+        with self.assertRaises(AssertionError):
+            gen_cases.claim_overlap(case)
 
     def test_rejects_write_near_close(self):
         case = gen_cases.case_limits()

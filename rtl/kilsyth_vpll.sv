@@ -112,6 +112,8 @@ module kilsyth_vpll #(
   logic [19:0] cfg_epoch_period;
   logic [15:0] cfg_latch_fraction;
   logic [7:0]  cfg_init_exp;
+  logic [4:0]  cfg_r_exp;
+  logic [4:0]  cfg_q_exp;
   logic [31:0] cfg_p0_pos;
   logic [31:0] cfg_p0_vel;
   logic [31:0] cfg_p0_att;
@@ -131,6 +133,7 @@ module kilsyth_vpll #(
   logic        ev_ins_missed;
   logic        ev_msg_skipped;
   logic        ev_full_seen;
+  logic        ev_exp_limit;
   logic        ev_stale_ins;
   logic        ev_skipped;
   logic        ev_bad_s;
@@ -162,6 +165,8 @@ module kilsyth_vpll #(
     .cfg_epoch_period   (cfg_epoch_period),
     .cfg_latch_fraction (cfg_latch_fraction),
     .cfg_init_exp       (cfg_init_exp),
+    .cfg_r_exp          (cfg_r_exp),
+    .cfg_q_exp          (cfg_q_exp),
     .cfg_p0_pos         (cfg_p0_pos),
     .cfg_p0_vel         (cfg_p0_vel),
     .cfg_p0_att         (cfg_p0_att),
@@ -180,6 +185,7 @@ module kilsyth_vpll #(
     .ev_ins_missed      (ev_ins_missed),
     .ev_msg_skipped     (ev_msg_skipped),
     .ev_full_seen       (ev_full_seen),
+    .ev_exp_limit       (ev_exp_limit),
     .ev_stale_ins       (ev_stale_ins),
     .ev_skipped         (ev_skipped),
     .ev_bad_s           (ev_bad_s),
@@ -209,6 +215,8 @@ module kilsyth_vpll #(
   logic        ins_valid;
   logic        ins_ready;
   logic [95:0] ins_data;
+  logic        ins_late;
+  logic        ins_late_mark;
   logic        state_valid;
   logic        state_ready;
   logic [63:0] state_data;
@@ -246,6 +254,8 @@ module kilsyth_vpll #(
     .ins_valid       (ins_valid),
     .ins_ready       (ins_ready),
     .ins_data        (ins_data),
+    .ins_late_mark   (ins_late_mark),
+    .ins_late        (ins_late),
     .state_valid     (state_valid),
     .state_ready     (state_ready),
     .state_data      (state_data)
@@ -529,6 +539,8 @@ module kilsyth_vpll #(
     .cfg_ins_deadline   (cfg_ins_deadline),
     .cfg_latch_fraction (cfg_latch_fraction),
     .cfg_init_exp       (cfg_init_exp),
+    .cfg_r_exp          (cfg_r_exp),
+    .cfg_q_exp          (cfg_q_exp),
     .cfg_p0_pos         (cfg_p0_pos),
     .cfg_p0_vel         (cfg_p0_vel),
     .cfg_p0_att         (cfg_p0_att),
@@ -547,6 +559,7 @@ module kilsyth_vpll #(
     .ev_ins_missed      (ev_ins_missed),
     .ev_msg_skipped     (ev_msg_skipped),
     .ev_full_seen       (ev_full_seen),
+    .ev_exp_limit       (ev_exp_limit),
     .ev_stale_ins       (ev_stale_ins),
     .ev_skipped         (ev_skipped),
     .ev_bad_s           (ev_bad_s),
@@ -566,6 +579,8 @@ module kilsyth_vpll #(
     .ins_valid          (ins_valid),
     .ins_ready          (ins_ready),
     .ins_data           (ins_data),
+    .ins_late           (ins_late),
+    .ins_late_mark      (ins_late_mark),
     .state_valid        (state_valid),
     .state_ready        (state_ready),
     .state_data         (state_data),

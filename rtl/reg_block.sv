@@ -23,6 +23,8 @@ module reg_block (
   output logic [19:0] cfg_epoch_period,
   output logic [15:0] cfg_latch_fraction,
   output logic [7:0]  cfg_init_exp,
+  output logic [4:0]  cfg_r_exp,
+  output logic [4:0]  cfg_q_exp,
   output logic [31:0] cfg_p0_pos,
   output logic [31:0] cfg_p0_vel,
   output logic [31:0] cfg_p0_att,
@@ -43,6 +45,7 @@ module reg_block (
   input  logic        ev_ins_missed,
   input  logic        ev_msg_skipped,
   input  logic        ev_full_seen,
+  input  logic        ev_exp_limit,
   input  logic        ev_stale_ins,
   input  logic        ev_skipped,
   input  logic        ev_bad_s,
@@ -90,6 +93,7 @@ module reg_block (
   localparam logic [5:0]   ADDR_Q_CLK           = 6'h1B;
   localparam logic [5:0]   ADDR_Q_DRIFT         = 6'h1C;
   localparam logic [5:0]   ADDR_Q_RES           = 6'h1D;
+  localparam logic [5:0]   ADDR_NOISE_EXP       = 6'h22;
 
   localparam logic [7:0]   PAGE_CHAN_B          = 8'h10;
   localparam logic [7:0]   PAGE_CHAN_A          = 8'h20;
@@ -131,6 +135,7 @@ module reg_block (
   logic        ins_missed;
   logic        msg_skipped;
   logic        full_seen;
+  logic        exp_limit;
   logic [15:0] stale_dumps;
   logic [15:0] stale_ins;
   logic [15:0] skipped;
@@ -249,7 +254,8 @@ module reg_block (
       ADDR_Q_ATT,
       ADDR_Q_CLK,
       ADDR_Q_DRIFT,
-      ADDR_Q_RES: begin
+      ADDR_Q_RES,
+      ADDR_NOISE_EXP: begin
         register_mapped   = register_page;
         register_writable = register_page;
       end
@@ -281,7 +287,7 @@ module reg_block (
   always_comb begin
     case (register_index)
       ADDR_CTRL:           read_value = {31'd0, cfg_run};
-      ADDR_STATUS:         read_value = {28'd0, full_seen, msg_skipped, ins_missed, st_ready};
+      ADDR_STATUS:         read_value = {27'd0, exp_limit, full_seen, msg_skipped, ins_missed, st_ready};
       ADDR_EPOCH:          read_value = {16'd0, st_epoch};
       ADDR_EXPONENT:       read_value = {24'd0, st_exponent};
       ADDR_CH_ENABLE_LO:   read_value = cfg_enable[31:0];
@@ -307,6 +313,7 @@ module reg_block (
       ADDR_Q_CLK:          read_value = cfg_q_clk;
       ADDR_Q_DRIFT:        read_value = cfg_q_drift;
       ADDR_Q_RES:          read_value = cfg_q_res;
+      ADDR_NOISE_EXP:      read_value = {19'd0, cfg_q_exp, 3'd0, cfg_r_exp};
       default:             read_value = 32'd0;
     endcase
   end
@@ -371,6 +378,8 @@ module reg_block (
       cfg_q_clk          <= 32'd0;
       cfg_q_drift        <= 32'd0;
       cfg_q_res          <= 32'd0;
+      cfg_r_exp          <= 5'd0;
+      cfg_q_exp          <= 5'd0;
     end else if (write_strobe) begin
       case (register_index)
         ADDR_CTRL: begin
@@ -398,6 +407,10 @@ module reg_block (
         ADDR_Q_CLK:          cfg_q_clk          <= access_wdata;
         ADDR_Q_DRIFT:        cfg_q_drift        <= access_wdata;
         ADDR_Q_RES:          cfg_q_res          <= access_wdata;
+        ADDR_NOISE_EXP: begin
+          cfg_r_exp <= access_wdata[4:0];
+          cfg_q_exp <= access_wdata[12:8];
+        end
         default: begin
         end
       endcase
@@ -413,6 +426,7 @@ module reg_block (
       ins_missed  <= 1'b0;
       msg_skipped <= 1'b0;
       full_seen   <= 1'b0;
+      exp_limit   <= 1'b0;
     end else begin
       if (ev_ins_missed) begin
         ins_missed <= 1'b1;
@@ -430,6 +444,12 @@ module reg_block (
         full_seen <= 1'b1;
       end else if (status_write & access_wdata[3]) begin
         full_seen <= 1'b0;
+      end
+
+      if (ev_exp_limit) begin
+        exp_limit <= 1'b1;
+      end else if (status_write & access_wdata[4]) begin
+        exp_limit <= 1'b0;
       end
     end
   end

@@ -23,6 +23,8 @@ module sequencer (
     input  logic [19:0]  cfg_ins_deadline,
     input  logic [15:0]  cfg_latch_fraction,
     input  logic [7:0]   cfg_init_exp,
+    input  logic [4:0]   cfg_r_exp,
+    input  logic [4:0]   cfg_q_exp,
     input  logic [31:0]  cfg_p0_pos,
     input  logic [31:0]  cfg_p0_vel,
     input  logic [31:0]  cfg_p0_att,
@@ -45,6 +47,7 @@ module sequencer (
     output logic         ev_ins_missed,
     output logic         ev_msg_skipped,
     output logic         ev_full_seen,
+    output logic         ev_exp_limit,
     output logic         ev_stale_ins,
     output logic         ev_skipped,
     output logic         ev_bad_s,
@@ -68,6 +71,8 @@ module sequencer (
     input  logic         ins_valid,
     output logic         ins_ready,
     input  logic [95:0]  ins_data,
+    input  logic         ins_late,
+    output logic         ins_late_mark,
     output logic         state_valid,
     input  logic         state_ready,
     output logic [63:0]  state_data,
@@ -448,6 +453,9 @@ module sequencer (
     logic               gains_done;
     logic [1:0]         scale_step;
     logic               sweep_end;
+    logic               exponent_high;
+    logic               exponent_low;
+    logic               step_held;
 
     // Multiplier
     logic               mul_issue;
@@ -473,6 +481,8 @@ module sequencer (
 
     // R and Q scaling
     logic signed [7:0]  exponent_signed;
+    logic [4:0]         noise_exp;
+    logic signed [8:0]  scale_offset;
     logic [6:0]         scale_amount;
     logic [31:0]        scale_input;
     logic [31:0]        scaled_value;
@@ -745,9 +755,16 @@ module sequencer (
         end
     end
 
-    assign ins_take   = (phase == PHASE_INS) && ins_valid && ins_ready_q && (ins_data[95] == epoch[0]);
-    assign ins_stale  = (phase == PHASE_INS) && ins_valid && ins_ready_q && (ins_data[95] != epoch[0]);
-    assign ins_missed = (phase == PHASE_INS) && !ins_take && close_pending && deadline_passed;
+    // A late increment is left on the link, so every increment that came
+    // in time is examined before the epoch counts as missed.
+    assign ins_take   = (phase == PHASE_INS) && ins_valid && ins_ready_q && !ins_late && (ins_data[95] == epoch[0]);
+    assign ins_stale  = (phase == PHASE_INS) && ins_valid && ins_ready_q && !ins_late && (ins_data[95] != epoch[0]);
+    assign ins_missed = (phase == PHASE_INS) && close_pending && deadline_passed && (!ins_valid || ins_late);
+
+    // The closed epoch that waits for its increment is past its deadline
+    assign ins_late_mark = close_pending && deadline_passed
+                        && (phase == PHASE_DISCRIMINATE || phase == PHASE_UPDATE || phase == PHASE_COMMAND
+                            || phase == PHASE_MESSAGE || phase == PHASE_FEEDBACK || phase == PHASE_INS);
 
     // The deadline compare is registered, so the configuration value from
     // the register block reaches only this flop.
@@ -913,13 +930,32 @@ module sequencer (
         end
     end
 
+    // A step that would take E past -128 or 127 is not taken, so E and
+    // the stored words stay consistent.
     always_comb begin
+        step_held = 1'b0;
         if (full_flag || full_pulse) begin
-            scale_step = SCALE_RIGHT;
+            scale_step = exponent_high ? SCALE_NONE : SCALE_RIGHT;
+            step_held  = exponent_high;
         end else if (!(notlow_flag || notlow_pulse)) begin
-            scale_step = SCALE_LEFT;
+            scale_step = exponent_low ? SCALE_NONE : SCALE_LEFT;
+            step_held  = exponent_low;
         end else begin
             scale_step = SCALE_NONE;
+        end
+    end
+
+    // E changes only when a sweep or initialization ends, far ahead of the
+    // next sweep, so the limit compares are registered.
+    always_ff @(posedge clk or negedge rst) begin
+        if (!rst) begin
+            exponent_high <= 1'b0;
+            exponent_low  <= 1'b0;
+            ev_exp_limit  <= 1'b0;
+        end else begin
+            exponent_high <= (exponent == 8'h7F);
+            exponent_low  <= (exponent == 8'h80);
+            ev_exp_limit  <= sweep_issue && step_held;
         end
     end
 
@@ -1055,15 +1091,22 @@ module sequencer (
     // R and Q at the block exponent
     // ==================================================================
 
+    // R and Q are configured at their own exponents, so the shift is
+    // E - R_EXP or E - Q_EXP. Both inputs change long before R or Q is
+    // scaled, and the amount is registered to keep the subtraction off the
+    // shifter's path. Q is chosen from propagation on, so the amount is
+    // ready in the first cycle of the noise phase.
     assign exponent_signed = exponent;
+    assign noise_exp       = (phase == PHASE_PROPAGATE || phase == PHASE_NOISE) ? cfg_q_exp : cfg_r_exp;
+    assign scale_offset    = 9'(exponent_signed) - $signed({4'd0, noise_exp});
 
-    always_comb begin
-        if (exponent_signed > 8'sd32) begin
-            scale_amount = 7'd64;
-        end else if (exponent_signed < -8'sd32) begin
-            scale_amount = 7'd0;
+    always_ff @(posedge clk) begin
+        if (scale_offset > 9'sd32) begin
+            scale_amount <= 7'd64;
+        end else if (scale_offset < -9'sd32) begin
+            scale_amount <= 7'd0;
         end else begin
-            scale_amount = 7'(exponent_signed + 8'sd32);
+            scale_amount <= 7'(scale_offset + 9'sd32);
         end
     end
 

@@ -48,6 +48,7 @@ endef
 
 include tools/tools.mk
 include tools/simulation.mk
+include eco/eco.mk
 
 # ======================================================================
 # Layout flow

@@ -318,6 +318,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
+   * - eco-bench
+     - 9e6950e
+     - RTL bench of the patched trees
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco1 16 of 16 and eco2 17 of 17 bench items pass
+   * - eco-synth
+     - 9e6950e
+     - synthesis of the patched trees
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco1 82,504 cells, 15,871 registers; eco2 83,396, 15,873
 
 2. Records
 ==========
@@ -333,6 +351,7 @@ deciding run.
   repair on routed wires, the extraction, the channel density, the SRAM
   clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
+- ``eco.rst``: the bench and size of the two late changes.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

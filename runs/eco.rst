@@ -1,0 +1,96 @@
+.. ======================================================================
+.. eco.rst  Bench and synthesis of the two late changes
+.. ======================================================================
+
+============================
+Late Changes: Bench and Size
+============================
+
+1. Changes
+==========
+
+The base ships unchanged. Each late change is a patch applied to a copy of
+the tracked files by ``make eco1-source`` and ``make eco2-source``, and the
+second patch applies on top of the first.
+
+The innovation-variance floor (first change) replaces a positive S below
+2^19 by 2^19, which is 2^-20 of a covariance word's full scale at the 8
+guard bits of S. The floor is a compare of the leading-zero count with 28
+and a select on the outputs of ``recip``, with no new stage. The
+threshold was read against the word's full scale rather than that of the
+48-bit S (2^27), because an S of about 2^26.5 occurs in the innovation
+case, and a floor there would change a realistic update. S <= 0 is still
+skipped and counted in ``BAD_S``.
+
+The sticky clamp flag (second change) is ``CLAMP_STICKY``, bit 0, cleared
+by writing one. A new net of ``cov_array``, ``write_clamp``, carries the
+written-word clamps, PHt saturation and vertex saturation without the
+full-scale words, and two sequencer flops hold the flag.
+
+2. Bench
+========
+
+Run eco-bench is ``make eco1-bench`` and ``make eco2-bench`` at commit
+9e6950e, each the model's self-checks and the sign-off bench inside the
+patched tree. The results are listed below.
+
+=======  ============  ===============  =====================================
+Tree     Model checks  Bench items      New runs and cases
+=======  ============  ===============  =====================================
+eco1     53 pass       16 of 16 pass    floor case in the cases run
+eco2     55 pass       17 of 17 pass    clamp_sticky run
+=======  ============  ===============  =====================================
+
+Each new check was also run on a wrong design, with the results below.
+
+=================================================  ==========================================
+Wrong design                                       Result
+=================================================  ==========================================
+eco1 cases on the base ``recip``                   cases run fails in the limits case, and
+                                                   the floor case alone fails on channels 0
+                                                   and 4 (below the floor)
+flag cleared when a clamp meets the clear          clamp_sticky run fails
+flag fed from ``write_full``                       cases, state_stall and clamp_sticky runs
+                                                   fail (scale case reads 1)
+flag loaded only outside the feedback phase        clamp_sticky run fails at the last cycle
+vertex saturation left out of ``write_clamp``      every run passes
+=================================================  ==========================================
+
+The last line is a gap. Every case in which a vertex saturates also clamps
+words, so a vertex saturation on its own is not seen by the bench.
+
+3. Size
+=======
+
+Run eco-synth synthesized each patched tree with the project's script at
+two threads (``FLOW_THREADS=2``), beside the base at the same setting.
+
+=======  ======  =========  ==========  ===========
+Tree     Cells   Registers  Cells add   Regs add
+=======  ======  =========  ==========  ===========
+base     82,487  15,871     --          --
+eco1     82,504  15,871     +17         0
+eco2     83,396  15,873     +892        +2
+=======  ======  =========  ==========  ===========
+
+Synthesis maps the whole design again, so the cell difference mixes the
+change with a new mapping of unchanged logic (``fa_1`` cells alone fell
+by 362 from eco1 to eco2). The added logic synthesized on its
+own with the same library and cell limits gives 33 cells for the floor
+(25 of them ``nor2b``, with one tie cell), and 11 gates and 2 flops for
+the flag. Only those figures estimate the physical change.
+
+Every register of the base keeps its name in both trees. The new
+registers are ``u_sequencer.clamp_pulse`` and ``u_sequencer.clamp_sticky``.
+Read from the RTL, the registers whose fan-in changes are ``u_sequencer.reciprocal[23:0]``
+and ``u_sequencer.reciprocal_zeros[5:0]`` (floor), and
+``u_reg_block.ack_rdata[0]`` and ``u_reg_block.ack_status[1]`` (flag).
+
+4. Not Checked
+==============
+
+The patched netlists were not proved equal to the patched RTL. One
+equivalence job of the eco1 netlist against the base RTL ran out of its
+600 s budget without a verdict, after it had found 30 differing points,
+the count of ``reciprocal`` and ``reciprocal_zeros``. The physical change,
+its timing on the routed database and its sign-off are not done.

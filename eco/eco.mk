@@ -36,12 +36,13 @@ $(ECO2_DIR)/source/.patched: $(ECO1_DIR)/source/.patched
 # ======================================================================
 # Bench
 # ======================================================================
-# The model's self-checks, then the sign-off bench check, both run inside
-# the patched tree, whose design file names its own RTL, bench and cases.
+# The model's self-checks, then the sign-off design and bench checks, run
+# inside the patched tree, whose design file names its own RTL, bench and
+# cases.
 # $(call eco_bench,DIR)
 define eco_bench
 	( cd $(1)/source && python3 -m unittest model/test_model.py )
-	( cd $(1)/source && signoff run signoff/$(DESIGN).toml -j $(THREADS) --only bench \
+	( cd $(1)/source && signoff run signoff/$(DESIGN).toml -j $(THREADS) --only design,bench \
 	      --out $(abspath $(1))/bench )
 endef
 

@@ -1,14 +1,3 @@
-diff -ruN -x .patched -x __pycache__ -x eco base/design.json edit/design.json
---- base/design.json
-+++ edit/design.json
-@@ -56,6 +56,7 @@
-       "+test=reset_write",
-       "+test=first_access",
-       "+test=state_stall",
-+      "+test=clamp_sticky",
-       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
-     ]
-   },
 diff -ruN -x .patched -x __pycache__ -x eco base/doc/interface.rst edit/doc/interface.rst
 --- base/doc/interface.rst
 +++ edit/doc/interface.rst
@@ -86,7 +75,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  through the sequencer by ``mem_req``, ``mem_write``, ``mem_sel`` (0 chan_a,
  1 chan_b), ``mem_addr`` (8), ``mem_wdata`` (32), ``mem_mask`` (4) and the
  sequencer's ``mem_ack`` pulse with ``mem_rdata`` (32).
-@@ -955,11 +970,16 @@
+@@ -955,11 +970,18 @@
  corner, and so do the paths out of its result and zero-count registers.
  The placement density around ``recip`` stays below 55%.
  
@@ -104,14 +93,82 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
 +and cleared by ``clamp_clear``. A clamp that reaches ``clamp_sticky`` in
 +the cycle of a clear leaves it set. Both flops are loaded in every cycle on
 +an ungated clock leaf of the sequencer, so a saturation in any cycle is
-+captured, and they are cleared by the main reset alone.
++captured, and they are cleared by the main reset alone. The sequencer
++asserts that a clamp always sets the flag and that a clear without a clamp
++clears it.
  
  15. Timing Budget
  =================
 diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/gen_cases.py
 --- base/model/gen_cases.py
 +++ edit/model/gen_cases.py
-@@ -836,6 +836,8 @@
+@@ -564,6 +564,56 @@
+     return floor_case(variances)
+ 
+ 
++def sticky_case(name, summary, epochs, last_variance=None, clear_at=None):
++    """Channels 62 and 63 with a zero line of sight. Without last_variance
++    the position variance clamps in the first propagation operations, and
++    with it channel 63's R leaves S far below the variance floor, so that
++    its sweep clamps P(74, 74), the last word written in the epoch."""
++    rng = random.Random(1313)
++    case = Case(name, summary, epochs)
++    full = 1 << 31
++    channels = [62, 63]
++    if last_variance is None:
++        p0 = [round(0.45 * full), round(0.6 * full), 0, 0, 0, round(0.1 * full)]
++        variances = {62: round(0.05 * full), 63: round(0.05 * full)}
++    else:
++        p0 = [0x0010_0000, 0x0010_0000, 0, 0, 0, 1 << 30]
++        variances = {62: (1 << 30) - 1, 63: last_variance}
++    configure(case, sum(1 << channel for channel in channels), 1500, 1000, 20000, 0, p0=p0, q=[0] * 6)
++    for channel in channels:
++        configure_channel(case, channel, [0, 0, 0], variances[channel], round(rng.uniform(-2.0, 2.0) * (1 << 24)))
++    start(case)
++    if clear_at is not None:
++        case.write_at(clear_at, km.REG_CLAMP_STICKY, 1)
++    for epoch in range(epochs):
++        first = 1000 + 12000 * epoch
++        case.increment(first - 500, random_increment(rng, 300, 40), epoch % 2)
++        phases = {channel: rng.uniform(0.02, 0.05) for channel in channels}
++        spread_dumps(case, rng, first, channels, epoch % 2, phases)
++    standard_reads(case, channels)
++    return case
++
++
++def last_clamp_variance(name, summary, epochs, clear_at=None):
++    """R of channel 63 that leaves S at 2^8 in epoch 0, from a run with R = 0."""
++    probe = sticky_case(name, summary, epochs, 0, clear_at)
++    variance, exponent = innovation_variance(probe, 0, 63)
++    return sticky_case(name, summary, epochs, (1 - (variance >> 8)) << exponent, clear_at)
++
++
++def case_sticky_first():
++    return sticky_case("sticky_first", "a clamp in the first propagation operations of the epoch alone", 1)
++
++
++def case_sticky_last():
++    return last_clamp_variance("sticky_last", "a clamp in the last covariance word of the epoch alone", 1)
++
++
++def case_sticky_clear():
++    return last_clamp_variance("sticky_clear", "a clamp in the last word of epoch 0, a ring clear of "
++                                               "CLAMP_STICKY and an epoch without a clamp", 2, clear_at=9000)
++
++
+ class SeedTargetModel(km.KilsythModel):
+     """Chooses each update's R so that S uses one of the given entries of
+     the reciprocal seed table, the one that needs the smallest R, and
+@@ -677,7 +727,7 @@
+ 
+ 
+ CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
+-         case_faint, case_seeds, case_floor]
++         case_faint, case_seeds, case_floor, case_sticky_first, case_sticky_last, case_sticky_clear]
+ 
+ 
+ # ======================================================================
+@@ -836,6 +886,8 @@
                        % (first["exponent"], first["pht"][9] / full))
      lefts = [index for index, step in enumerate(steps) if step == "left"]
      case.notes.append("left steps at updates %s" % lefts)
@@ -120,7 +177,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
  
  
  def claim_gain(case):
-@@ -909,6 +911,7 @@
+@@ -909,6 +961,7 @@
          (clamped, "a sweep that clamps"),
          (saturated, "a gather that saturates"),
          (model.full_seen, "STATUS.FULL_SEEN"),
@@ -128,18 +185,45 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
          (model.line_of_sight(20) == [q23(-0.6), q23(0.3), q23(0.74)], "the new line of sight of channel 20"),
          (model.vertex_clamp_signs == {1, -1}, "propagation diagonal terms saturated at both ends"),
      ]
+@@ -980,7 +1033,25 @@
+                              update["gain_exponent"]))
+ 
+ 
++def claim_sticky(case):
++    model = case.model
++    events = model.clamp_events
++    if case.name == "sticky_first":
++        wanted = {("propagation", 0, row, row) for row in range(3)}
++        ok = set(events) == wanted and model.clamp_sticky
++    elif case.name == "sticky_last":
++        ok = events == [("update", 0, 74, 74)] and model.clamp_sticky
++    else:
++        ok = events == [("update", 0, 74, 74)] and not model.clamp_sticky and model.full_seen
++    if not ok:
++        raise AssertionError("%s case: clamps %s, CLAMP_STICKY %d" % (case.name, events, model.clamp_sticky))
++    case.notes.append("clamps %s" % events)
++
++
+ CLAIMS = {
++    "sticky_first": claim_sticky,
++    "sticky_last":  claim_sticky,
++    "sticky_clear": claim_sticky,
+     "floor":  claim_floor,
+     "long":   claim_long,
+     "faint":  claim_faint,
 diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/model/kilsyth_model.py
 --- base/model/kilsyth_model.py
 +++ edit/model/kilsyth_model.py
-@@ -480,6 +480,7 @@
+@@ -480,6 +480,8 @@
          self.ins_missed = False
          self.msg_skipped = False
          self.full_seen = False
 +        self.clamp_sticky = False
++        self.clamp_events = []
          self.counters = {
              REG_STALE_DUMPS: 0,
              REG_STALE_INS:   0,
-@@ -522,6 +523,9 @@
+@@ -522,6 +524,9 @@
                  self.msg_skipped = False
              if data & 8:
                  self.full_seen = False
@@ -149,7 +233,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/mod
          elif address in CONFIG_REGISTERS:
              width, _ = CONFIG_REGISTERS[address]
              self.config[address] = unsigned(data, width)
-@@ -554,7 +558,7 @@
+@@ -554,7 +559,7 @@
          if address in self.counters:
              return self.counters[address]
          if address == REG_CLAMP_STICKY:
@@ -158,30 +242,46 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/mod
          if CHAN_B_BASE <= address < CHAN_B_BASE + 256:
              offset = address - CHAN_B_BASE
              if offset % 4 == 0:
-@@ -596,6 +600,7 @@
+@@ -596,6 +601,8 @@
              clamp = True
          if clamp:
              self.clamps += 1
 +            self.clamp_sticky = True
++            self.clamp_events.append((self.phase, self.epoch, i, j))
          if clamp or full_scale(word):
              self.raise_full()
          if not_low_scale(word):
-@@ -633,6 +638,7 @@
+@@ -633,6 +640,8 @@
          vertex = sat32(vertex_raw)
          if vertex != vertex_raw:
              self.vertex_clamps += 1
 +            self.clamp_sticky = True
++            self.clamp_events.append(("vertex", self.epoch, a, a))
              self.vertex_clamp_signs.add(1 if vertex_raw > 0 else -1)
              if not full_scale(sat32(self.cov.read(a, a) + scaled(vertex))):
                  self.vertex_clamps_alone += 1
-@@ -676,6 +682,7 @@
+@@ -676,6 +685,8 @@
              saturated |= pht[-1] != value
          if saturated:
              self.raise_full()
 +            self.clamp_sticky = True
++            self.clamp_events.append(("gather", self.epoch, None, None))
          largest = max(p if p >= 0 else -p - 1 for p in pht)
          return pht, bitlen(largest), saturated
  
+@@ -846,9 +857,10 @@
+         if not self.running:
+             raise ValueError("CTRL.RUN was not written")
+ 
+-        # Configuration registers are read ahead, so only channel words may change
++        # Configuration registers are read ahead, so only channel words and
++        # the clamp flag may change
+         for cycle, address, _ in writes:
+-            if not CHAN_B_BASE <= address < CHAN_A_BASE + 256:
++            if not (CHAN_B_BASE <= address < CHAN_A_BASE + 256 or address == REG_CLAMP_STICKY):
+                 raise ValueError("ring write to 0x%04X at cycle %d is not a channel word" % (address, cycle))
+ 
+         enabled = self.enabled_channels()
 diff -ruN -x .patched -x __pycache__ -x eco base/model/test_model.py edit/model/test_model.py
 --- base/model/test_model.py
 +++ edit/model/test_model.py
@@ -375,7 +475,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/rtl/sequencer.sv edit/rtl/seque
      logic               full_flag;
      logic               notlow_flag;
      logic               epoch_full;
-@@ -978,6 +983,24 @@
+@@ -978,6 +983,30 @@
      assign st_exponent = exponent;
  
      // ==================================================================
@@ -396,6 +496,12 @@ diff -ruN -x .patched -x __pycache__ -x eco base/rtl/sequencer.sv edit/rtl/seque
 +
 +    assign st_clamp_sticky = clamp_sticky;
 +
++    assert property (@(posedge clk) disable iff (!rst) clamp_pulse |=> clamp_sticky)
++        else $error("clamp_sticky: a clamp was lost");
++
++    assert property (@(posedge clk) disable iff (!rst) (clamp_clear && !clamp_pulse) |=> !clamp_sticky)
++        else $error("clamp_sticky: a clear was lost");
++
 +    // ==================================================================
      // Shared multiplier, 33 x 24, two stages
      // ==================================================================
@@ -403,47 +509,48 @@ diff -ruN -x .patched -x __pycache__ -x eco base/rtl/sequencer.sv edit/rtl/seque
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rst
 --- base/tb/README.rst
 +++ edit/tb/README.rst
-@@ -89,6 +89,10 @@
-                                                                   ring reset (see below).
- ``+test=state_stall``                                             A state message stalled across the next epoch (see
-                                                                   below), on the scale case.
-+``+test=clamp_sticky``                                            ``CLAMP_STICKY`` on the scale case: a clamp in the
-+                                                                  first and in the last cycle of an epoch, a clamp
-+                                                                  in the cycle of a clear, and each reset alone (see
-+                                                                  below).
- ``+test=random_start +verilator+rand+reset+2 +verilator+seed+7``  The innovation case from a random start state.
- ================================================================  ====================================================
+@@ -53,8 +53,9 @@
+                                                                   largest count of cycles from the acceptance of an
+                                                                   epoch's last dump to that of its last command.
+ ``+test=cases``                                                   scale, gain, prop, faults, innovation, limits, long,
+-                                                                  faint, seeds and floor, with a minimum main reset
+-                                                                  between cases
++                                                                  faint, seeds, floor, sticky_first, sticky_last and
++                                                                  sticky_clear, with a minimum main reset between
++                                                                  cases
+                                                                   (``+cases=`` takes another comma-separated list).
+ ``+test=ready_toggle``                                            The workload with both output readies toggling every
+                                                                   cycle, so that exactly one transfer per command and
+@@ -78,8 +79,10 @@
+                                                                   alone while dumps arrive, a long main reset with
+                                                                   refused accesses, a main reset in shift mode, both
+                                                                   resets together, accesses during initialization,
+-                                                                  and the faults case run to its end after the
+-                                                                  resets.
++                                                                  the faults case run to its end after the resets,
++                                                                  and ``CLAMP_STICKY``, set by the sticky_last case,
++                                                                  kept by a minimum ring reset alone and cleared by
++                                                                  a minimum main reset alone.
+ ``+test=reset_write``                                             A minimum main reset in each ``clk`` cycle of a
+                                                                   channel memory write (see below).
+ ``+test=first_access``                                            The ring node's input stage: forwarding in exactly
+@@ -161,7 +164,11 @@
+ ====================================  ===============================================
  
-@@ -133,6 +137,17 @@
- words are read through the ring, and the reads must return the configured
- values.
- 
-+In the clamp_sticky run the clamp net of ``cov_array`` (``write_clamp``)
-+is forced high for single cycles while the scale case runs, whose words
-+reach full scale without a clamp. No other logic reads that net, so the
-+case must still match the model. The flag must read 0 after the
-+configuration, and 1 after a clamp in the first cycle of propagation and
-+after one in the last cycle of feedback, each time cleared by writing one.
-+A write of zero keeps it. A clear that meets a clamp at the flag must leave
-+it set, and the run fails unless they meet in exactly one cycle. After the
-+case a clamp is forced between epochs, a minimum ring reset alone must keep
-+the flag and a minimum main reset alone must clear it.
-+
- 3. Checks
- =========
+ The read-modify-write timing of the covariance banks is asserted inside
+-``cov_array``. A run stops after 40 errors. Its last line is ``BENCH PASS``,
++``cov_array``. The sequencer asserts that a clamp that reaches
++``CLAMP_STICKY`` always sets it, even in the cycle of a clear, and that a
++clear without a clamp clears it. The bench cannot reach inside the design
++to make a clamp meet a clear in one cycle, so only those assertions cover
++that case, in whatever cycles the runs bring them together. A run stops after 40 errors. Its last line is ``BENCH PASS``,
+ or ``BENCH FAIL`` followed by an error, so that a four-state simulator also
+ exits with a failure.
  
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/kilsyth_vpll_tb.sv
 --- base/tb/kilsyth_vpll_tb.sv
 +++ edit/tb/kilsyth_vpll_tb.sv
-@@ -1052,6 +1052,7 @@
-   localparam int TEST_FIRST_ACCESS = 6;
-   localparam int TEST_RESET_WRITE  = 7;
-   localparam int TEST_STATE_STALL  = 8;
-+  localparam int TEST_CLAMP_STICKY = 9;
- 
-   int    selected  = 0;
-   bit    test_done = 1'b0;
-@@ -1141,9 +1142,9 @@
+@@ -1141,9 +1141,9 @@
      logic [7:0]  reply [7];
      bit          seen;
      logic [15:0] unmapped [14];
@@ -456,7 +563,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/k
  
      wait (selected == TEST_REGISTERS);
      wait_main_ready();
-@@ -1161,17 +1162,17 @@
+@@ -1161,17 +1161,17 @@
      // Main registers: reset value and the bits that a write keeps
      registers = '{REG_EPOCH, REG_EXPONENT, REG_CH_ENABLE_LO, REG_CH_ENABLE_HI, REG_DUMP_DEADLINE,
                    REG_INS_DEADLINE, REG_EPOCH_PERIOD, REG_LATCH_FRACTION, REG_INIT_EXP, REG_STALE_DUMPS,
@@ -478,7 +585,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/k
        check_register(registers[k], defaults[k], writable[k]);
      end
      for (int k = 1; k < 5; k++) begin
-@@ -1180,10 +1181,13 @@
+@@ -1180,10 +1180,13 @@
      end
      reg_check(REG_CTRL, 32'd0);
  
@@ -493,138 +600,69 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/k
  
      // A seven-byte packet cut short by a new frame is no request. The read
      // that cuts it is served, and a foreign packet that cuts it passes.
-@@ -1838,6 +1842,116 @@
+@@ -1446,7 +1449,7 @@
+     wait (selected == TEST_RESETS);
+     if (!$value$plusargs("case=%s", reset_case)) reset_case = default_cases;
+     reset_step = 1;
+-    wait (reset_step == 6);
++    wait (reset_step == 7);
      test_done = 1'b1;
    end
  
-+  // --------------------------------------------------------------------
-+  // Sticky clamp flag
-+  // --------------------------------------------------------------------
-+  // The clamp net of the array is forced high for one chosen cycle, in a
-+  // case whose words reach full scale without a clamp. Nothing but the
-+  // flag reads that net, so the case's results still hold.
-+  localparam int PHASE_INS       = 2;
-+  localparam int PHASE_PROPAGATE = 3;
-+  localparam int PHASE_FEEDBACK  = 10;
-+
-+  int clamp_with_clear = 0;
-+
-+  always @(negedge clk) begin
-+    if (dut.u_sequencer.clamp_pulse && dut.u_reg_block.clamp_clear) clamp_with_clear++;
-+  end
-+
-+  // Called within a cycle, which the clamp then covers
-+  task automatic force_clamp();
-+    force dut.u_cov_array.write_clamp = 1'b1;
-+    @(posedge clk);
-+    #1 release dut.u_cov_array.write_clamp;
-+  endtask
-+
-+  task automatic check_sticky(input logic expected, input string when);
-+    logic [31:0] data;
-+    reg_read(REG_CLAMP_STICKY, data);
-+    if (data !== {31'd0, expected}) begin
-+      fail($sformatf("CLAMP_STICKY reads %h %s, expected %0d", data, when, expected));
-+    end
-+  endtask
-+
-+  task automatic clear_sticky(input string when);
-+    reg_write(REG_CLAMP_STICKY, 32'd1);
-+    check_sticky(1'b0, when);
-+  endtask
-+
-+  // Returns 1 ns into the first cycle of a phase, or into the last cycle of
-+  // the feedback before the sequencer waits for the next increment
-+  task automatic wait_epoch_edge(input bit last);
-+    int previous;
-+    int waited;
-+    previous = dut.u_sequencer.phase;
-+    for (waited = 0; waited < 400000; waited++) begin
-+      @(posedge clk);
-+      #1;
-+      if (!last && dut.u_sequencer.phase == PHASE_PROPAGATE && previous == PHASE_INS) return;
-+      if (last && dut.u_sequencer.phase == PHASE_FEEDBACK && dut.u_sequencer.phase_next == PHASE_INS) return;
-+      previous = dut.u_sequencer.phase;
-+    end
-+    fail($sformatf("no %s cycle of an epoch within 400,000 cycles", last ? "last" : "first"));
-+  endtask
-+
+@@ -1572,6 +1575,21 @@
+     reset_step = 6;
+   end
+ 
++  // CLAMP_STICKY set by a case, kept by a ring reset and cleared by a main
++  // reset, each alone
 +  initial begin
-+    string sticky_case;
-+
-+    wait (selected == TEST_CLAMP_STICKY);
-+    if (!$value$plusargs("case=%s", sticky_case)) sticky_case = default_cases;
-+    wait_main_ready();
-+    start_case(sticky_case);
-+    check_sticky(1'b0, "after the configuration");
-+
-+    // First cycle of propagation, and last cycle of feedback
-+    wait_epoch_edge(1'b0);
-+    force_clamp();
-+    check_sticky(1'b1, "after a clamp in the first cycle of an epoch");
-+    clear_sticky("after the clear that follows the first-cycle clamp");
-+    wait_epoch_edge(1'b1);
-+    force_clamp();
-+    if (dut.u_sequencer.phase != PHASE_INS) begin
-+      fail("the forced clamp missed the last cycle of the epoch");
-+    end
-+    check_sticky(1'b1, "after a clamp in the last cycle of an epoch");
-+
-+    // A write of zero keeps the flag, and a clamp that reaches it in the
-+    // cycle of the clear leaves it set
-+    reg_write(REG_CLAMP_STICKY, 32'hFFFF_FFFE);
-+    check_sticky(1'b1, "after a write of zero");
-+    clear_sticky("after a clear");
-+    fork
-+      reg_write(REG_CLAMP_STICKY, 32'd1);
-+      begin
-+        int waited;
-+        for (waited = 0; waited < 4000; waited++) begin
-+          @(posedge clk);
-+          #1;
-+          if (dut.u_reg_block.state == 0 && dut.u_reg_block.req_sync
-+              && dut.u_reg_block.req_write && dut.u_reg_block.req_addr == REG_CLAMP_STICKY) break;
-+        end
-+        force_clamp();
-+      end
-+    join
-+    if (clamp_with_clear != 1) begin
-+      fail($sformatf("the clamp met the clear in %0d cycles, not in one", clamp_with_clear));
-+    end
-+    check_sticky(1'b1, "after a clamp in the cycle of the clear");
-+    clear_sticky("before the end of the case");
-+    case_step(CASE_FINISH);
-+
-+    // Each reset alone: the flag lies in the main domain
-+    repeat (20) @(posedge clk);
-+    #1 force_clamp();
-+    check_sticky(1'b1, "after a clamp between epochs");
-+    ring_reset(RING_RESET_CYCLES, RING_PERIOD * 0.41);
-+    check_sticky(1'b1, "after a ring reset alone");
++    wait (reset_step == 6);
++    reset_between_cases();
++    run_case("sticky_last");
++    reg_check(REG_CLAMP_STICKY, 32'd1);
++    ring_reset(RING_RESET_CYCLES, 0.41 * RING_PERIOD);
++    reg_check(REG_CLAMP_STICKY, 32'd1);
 +    main_reset(MAIN_RESET_CYCLES, clk_period * 0.37);
 +    wait_main_ready();
-+    check_sticky(1'b0, "after a main reset alone");
-+    test_done = 1'b1;
++    reg_check(REG_CLAMP_STICKY, 32'd0);
++    reset_step = 7;
 +  end
 +
-   // ====================================================================
-   // Watchdog and main sequence
-   // ====================================================================
-@@ -1886,6 +2000,10 @@
+   // --------------------------------------------------------------------
+   // Main reset in each clk cycle of a channel memory write
+   // --------------------------------------------------------------------
+@@ -1861,7 +1879,7 @@
+     case (test_name)
+       "workload": selected = TEST_WORKLOAD;
+       "cases": begin
+-        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,floor";
++        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,floor,sticky_first,sticky_last,sticky_clear";
+         selected      = TEST_CASES;
        end
-       "reset_write": selected = TEST_RESET_WRITE;
-       "state_stall": selected = TEST_STATE_STALL;
-+      "clamp_sticky": begin
-+        default_cases = "scale";
-+        selected      = TEST_CLAMP_STICKY;
-+      end
-       "first_access": begin
-         default_cases = "faults";
-         selected      = TEST_FIRST_ACCESS;
+       "ready_toggle": begin
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/README.rst edit/tests/cases/README.rst
 --- base/tests/cases/README.rst
 +++ edit/tests/cases/README.rst
-@@ -112,7 +112,7 @@
+@@ -81,6 +81,18 @@
+                                          is met just below, at and just above,
+                                          and far below it. S = 0 is skipped
+                                          and counted in ``BAD_S``.
++sticky_first  1       2         5,000    The position variance clamps in the
++                                         first three propagation operations
++                                         and nowhere else, so
++                                         ``CLAMP_STICKY`` reads 1.
++sticky_last   1       2         5,000    Channel 63 has S far below the
++                                         floor, so its sweep clamps P(74, 74),
++                                         the last covariance word written in
++                                         the epoch, and nothing else clamps.
++sticky_clear  2       2         17,000   As sticky_last, then a ring write of
++                                         one clears ``CLAMP_STICKY`` between
++                                         the epochs, and epoch 1 has no
++                                         clamp, so the flag reads 0.
+ ============  ======  ========  =======  ========================================
+ 
+ The faults case contains the events below, in this order:
+@@ -112,7 +124,7 @@
    and channel 45 takes the right step. Channels 58 and 61 then gather
    saturated PHt values with S < 0, although another ring write gives
    channel 61 a positive R. The message of epoch 3 carries FULL, and
@@ -633,15 +671,28 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/README.rst edit/tes
  - epoch 4 propagates the clamped words, so diagonal terms of propagation
    saturate at both ends, and further gathers saturate.
  
-@@ -197,6 +197,11 @@
+@@ -137,8 +149,9 @@
+                       to read through the ring at the end, with the value
+                       expected.
+ ``writes.hex``  80    {cycle[31:0], address[15:0], data[31:0]}: ring writes to
+-                      channel words made from that cycle on, in file order,
+-                      while the case runs. Most cases have none.
++                      channel words or ``CLAMP_STICKY`` made from that cycle
++                      on, in file order, while the case runs. Most cases have
++                      none.
+ ==============  ====  ==========================================================
+ 
+ Cycle 0 is the ``clk`` cycle in which ``corr_dump_ready`` first rises after
+@@ -197,6 +210,12 @@
    rest on the initialization alone.
  - INSZ marks a missing increment. No case sends an increment whose fields
    are all zero.
 +- ``CLAMP_STICKY`` is set by every clamp of specification 4.3, in
 +  propagation, Q addition, gather and sweep alike, and ``CTRL.RUN`` does
-+  not clear it. Of the cases only limits sets it. Scale, prop and long
-+  set ``STATUS.FULL_SEEN`` with full-scale words and no clamp, and the
-+  generator checks this for the scale case.
++  not clear it. Scale, prop and long set ``STATUS.FULL_SEEN`` with
++  full-scale words and no clamp, so the flag reads 0 there, and the
++  generator checks this for the scale case. The generator also checks
++  that the sticky cases clamp only where the table above says.
  - A saturation of the diagonal term v of a propagation operation counts as
    a clamp. Only the limits case causes some, and the generator checks that
    its results are the same if they do not count.
@@ -657,3 +708,437 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/regs.hex edi
  200cda8ceb00
  200d80e4d56e
  200e80dd290d
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/cmds.hex edit/tests/cases/sticky_clear/cmds.hex
+--- base/tests/cases/sticky_clear/cmds.hex
++++ edit/tests/cases/sticky_clear/cmds.hex
+@@ -0,0 +1,5 @@
++000000000000000004
++3e0182e4f7052b7e00
++3f0186a30dffffff00
++7e0182e4f789151000
++7f0186a30d86a30c00
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/config.hex edit/tests/cases/sticky_clear/config.hex
+--- base/tests/cases/sticky_clear/config.hex
++++ edit/tests/cases/sticky_clear/config.hex
+@@ -0,0 +1,30 @@
++00000000001d
++000400000000
++0005c0000000
++0006000005dc
++0007000003e8
++000800004e20
++000a00000000
++001000100000
++001100100000
++001200000000
++001300000000
++001400000000
++001540000000
++001800000000
++001900000000
++001a00000000
++001b00000000
++001c00000000
++001d00000000
++10f800000000
++10f900000000
++10fa00000000
++10fb3fffffff
++20fb0182e4f7
++10fc00000000
++10fd00000000
++10fe00000000
++10ffc0000002
++20ff0186a30d
++000000000001
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/dumps.hex edit/tests/cases/sticky_clear/dumps.hex
+--- base/tests/cases/sticky_clear/dumps.hex
++++ edit/tests/cases/sticky_clear/dumps.hex
+@@ -0,0 +1,5 @@
++000000000000000000000004
++000003e8003ffa2a4decdac1
++000003ee003e0331cd0c5118
++000032c8007efe337bf5adcf
++000032ce007ffce1c2ee95b5
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/ins.hex edit/tests/cases/sticky_clear/ins.hex
+--- base/tests/cases/sticky_clear/ins.hex
++++ edit/tests/cases/sticky_clear/ins.hex
+@@ -0,0 +1,3 @@
++00000000000000000000000000000002
++000001f4000dfffdfff9004cffaa0084
++000030d4ffed0018ffe700ddff7300da
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/regs.hex edit/tests/cases/sticky_clear/regs.hex
+--- base/tests/cases/sticky_clear/regs.hex
++++ edit/tests/cases/sticky_clear/regs.hex
+@@ -0,0 +1,24 @@
++000000000017
++000000000001
++000100000009
++000200000002
++000300000002
++000400000000
++0005c0000000
++00090000c4ec
++000b00000000
++000c00000000
++000d0000007c
++000e00000001
++000f00000000
++20f889151000
++20f90182e4f7
++20fa0001049b
++20fb0182e4f7
++20fc86a30c00
++20fd0186a30d
++20fe00000000
++20ff0186a30d
++10f900000000
++10fa00000000
++10fb3fffffff
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/states.hex edit/tests/cases/sticky_clear/states.hex
+--- base/tests/cases/sticky_clear/states.hex
++++ edit/tests/cases/sticky_clear/states.hex
+@@ -0,0 +1,77 @@
++000000000000004c
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++00052b7e00000000
++020100007fffffff
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0001049b00000000
++0202000100000000
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_clear/writes.hex edit/tests/cases/sticky_clear/writes.hex
+--- base/tests/cases/sticky_clear/writes.hex
++++ edit/tests/cases/sticky_clear/writes.hex
+@@ -0,0 +1,2 @@
++00000000000000000001
++00002328000f00000001
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/cmds.hex edit/tests/cases/sticky_first/cmds.hex
+--- base/tests/cases/sticky_first/cmds.hex
++++ edit/tests/cases/sticky_first/cmds.hex
+@@ -0,0 +1,3 @@
++000000000000000002
++3e0182e4f706e4a700
++3f0186a30d0808fe00
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/config.hex edit/tests/cases/sticky_first/config.hex
+--- base/tests/cases/sticky_first/config.hex
++++ edit/tests/cases/sticky_first/config.hex
+@@ -0,0 +1,30 @@
++00000000001d
++000400000000
++0005c0000000
++0006000005dc
++0007000003e8
++000800004e20
++000a00000000
++00103999999a
++00114ccccccd
++001200000000
++001300000000
++001400000000
++00150ccccccd
++001800000000
++001900000000
++001a00000000
++001b00000000
++001c00000000
++001d00000000
++10f800000000
++10f900000000
++10fa00000000
++10fb06666666
++20fb0182e4f7
++10fc00000000
++10fd00000000
++10fe00000000
++10ff06666666
++20ff0186a30d
++000000000001
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/dumps.hex edit/tests/cases/sticky_first/dumps.hex
+--- base/tests/cases/sticky_first/dumps.hex
++++ edit/tests/cases/sticky_first/dumps.hex
+@@ -0,0 +1,3 @@
++000000000000000000000002
++000003e8003ffa2a4decdac1
++000003ee003e0331cd0c5118
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/ins.hex edit/tests/cases/sticky_first/ins.hex
+--- base/tests/cases/sticky_first/ins.hex
++++ edit/tests/cases/sticky_first/ins.hex
+@@ -0,0 +1,2 @@
++00000000000000000000000000000001
++000001f4000dfffdfff9004cffaa0084
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/regs.hex edit/tests/cases/sticky_first/regs.hex
+--- base/tests/cases/sticky_first/regs.hex
++++ edit/tests/cases/sticky_first/regs.hex
+@@ -0,0 +1,24 @@
++000000000017
++000000000001
++000100000009
++000200000001
++000300000002
++000400000000
++0005c0000000
++00090000c4ec
++000b00000000
++000c00000000
++000d0000003e
++000e00000000
++000f00000001
++20f806e4a700
++20f90182e4f7
++20fa0006e4a7
++20fb0182e4f7
++20fc0808fe00
++20fd0186a30d
++20fe000808fe
++20ff0186a30d
++10f900000000
++10fa00000000
++10fb06666666
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/states.hex edit/tests/cases/sticky_first/states.hex
+--- base/tests/cases/sticky_first/states.hex
++++ edit/tests/cases/sticky_first/states.hex
+@@ -0,0 +1,39 @@
++0000000000000026
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0006e4a700000000
++02020000000808fe
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_first/writes.hex edit/tests/cases/sticky_first/writes.hex
+--- base/tests/cases/sticky_first/writes.hex
++++ edit/tests/cases/sticky_first/writes.hex
+@@ -0,0 +1 @@
++00000000000000000000
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/cmds.hex edit/tests/cases/sticky_last/cmds.hex
+--- base/tests/cases/sticky_last/cmds.hex
++++ edit/tests/cases/sticky_last/cmds.hex
+@@ -0,0 +1,3 @@
++000000000000000002
++3e0182e4f7052b7e00
++3f0186a30dffffff00
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/config.hex edit/tests/cases/sticky_last/config.hex
+--- base/tests/cases/sticky_last/config.hex
++++ edit/tests/cases/sticky_last/config.hex
+@@ -0,0 +1,30 @@
++00000000001d
++000400000000
++0005c0000000
++0006000005dc
++0007000003e8
++000800004e20
++000a00000000
++001000100000
++001100100000
++001200000000
++001300000000
++001400000000
++001540000000
++001800000000
++001900000000
++001a00000000
++001b00000000
++001c00000000
++001d00000000
++10f800000000
++10f900000000
++10fa00000000
++10fb3fffffff
++20fb0182e4f7
++10fc00000000
++10fd00000000
++10fe00000000
++10ffc0000002
++20ff0186a30d
++000000000001
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/dumps.hex edit/tests/cases/sticky_last/dumps.hex
+--- base/tests/cases/sticky_last/dumps.hex
++++ edit/tests/cases/sticky_last/dumps.hex
+@@ -0,0 +1,3 @@
++000000000000000000000002
++000003e8003ffa2a4decdac1
++000003ee003e0331cd0c5118
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/ins.hex edit/tests/cases/sticky_last/ins.hex
+--- base/tests/cases/sticky_last/ins.hex
++++ edit/tests/cases/sticky_last/ins.hex
+@@ -0,0 +1,2 @@
++00000000000000000000000000000001
++000001f4000dfffdfff9004cffaa0084
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/regs.hex edit/tests/cases/sticky_last/regs.hex
+--- base/tests/cases/sticky_last/regs.hex
++++ edit/tests/cases/sticky_last/regs.hex
+@@ -0,0 +1,24 @@
++000000000017
++000000000001
++000100000009
++000200000001
++000300000001
++000400000000
++0005c0000000
++00090000c4ec
++000b00000000
++000c00000000
++000d0000003e
++000e00000000
++000f00000001
++20f8052b7e00
++20f90182e4f7
++20fa00052b7e
++20fb0182e4f7
++20fcffffff00
++20fd0186a30d
++20fe7fffffff
++20ff0186a30d
++10f900000000
++10fa00000000
++10fb3fffffff
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/states.hex edit/tests/cases/sticky_last/states.hex
+--- base/tests/cases/sticky_last/states.hex
++++ edit/tests/cases/sticky_last/states.hex
+@@ -0,0 +1,39 @@
++0000000000000026
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++0000000000000000
++00052b7e00000000
++020100007fffffff
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/writes.hex edit/tests/cases/sticky_last/writes.hex
+--- base/tests/cases/sticky_last/writes.hex
++++ edit/tests/cases/sticky_last/writes.hex
+@@ -0,0 +1 @@
++00000000000000000000

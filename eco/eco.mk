@@ -49,8 +49,14 @@ endef
 eco1-bench: $(ECO1_DIR)/source/.patched
 	$(call eco_bench,$(ECO1_DIR))
 
+# The set and clear rules of CLAMP_STICKY are proved as well, because no
+# bench run makes a clamp meet a clear
 eco2-bench: $(ECO2_DIR)/source/.patched
 	$(call eco_bench,$(ECO2_DIR))
+	rm -rf $(ECO2_DIR)/proof
+	( cd $(ECO2_DIR)/source/tests/formal && sby -f -d $(abspath $(ECO2_DIR))/proof clamp_sticky.sby ) \
+	    > $(ECO2_DIR)/proof.log 2>&1 || { tail -20 $(ECO2_DIR)/proof.log; exit 1; }
+	tail -1 $(ECO2_DIR)/proof.log
 
 # ======================================================================
 # Synthesis

@@ -496,10 +496,10 @@ diff -ruN -x .patched -x __pycache__ -x eco base/rtl/sequencer.sv edit/rtl/seque
 +
 +    assign st_clamp_sticky = clamp_sticky;
 +
-+    assert property (@(posedge clk) disable iff (!rst) clamp_pulse |=> clamp_sticky)
++    assert property (@(posedge clk) disable iff (!rst) !$past(clamp_pulse) || clamp_sticky)
 +        else $error("clamp_sticky: a clamp was lost");
 +
-+    assert property (@(posedge clk) disable iff (!rst) (clamp_clear && !clamp_pulse) |=> !clamp_sticky)
++    assert property (@(posedge clk) disable iff (!rst) !$past(clamp_clear && !clamp_pulse) || !clamp_sticky)
 +        else $error("clamp_sticky: a clear was lost");
 +
 +    // ==================================================================
@@ -534,7 +534,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rs
  ``+test=reset_write``                                             A minimum main reset in each ``clk`` cycle of a
                                                                    channel memory write (see below).
  ``+test=first_access``                                            The ring node's input stage: forwarding in exactly
-@@ -161,7 +164,11 @@
+@@ -161,7 +164,12 @@
  ====================================  ===============================================
  
  The read-modify-write timing of the covariance banks is asserted inside
@@ -542,8 +542,9 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rs
 +``cov_array``. The sequencer asserts that a clamp that reaches
 +``CLAMP_STICKY`` always sets it, even in the cycle of a clear, and that a
 +clear without a clamp clears it. The bench cannot reach inside the design
-+to make a clamp meet a clear in one cycle, so only those assertions cover
-+that case, in whatever cycles the runs bring them together. A run stops after 40 errors. Its last line is ``BENCH PASS``,
++to make a clamp meet a clear in one cycle, so a proof of both assertions
++on the sequencer (``tests/formal/clamp_sticky.sby``, run by ``make
++eco2-bench``) covers that case. The proof fails when a clear is made to win. A run stops after 40 errors. Its last line is ``BENCH PASS``,
  or ``BENCH FAIL`` followed by an error, so that a four-state simulator also
  exits with a failure.
  
@@ -1142,3 +1143,29 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/sticky_last/writes.
 +++ edit/tests/cases/sticky_last/writes.hex
 @@ -0,0 +1 @@
 +00000000000000000000
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/formal/clamp_sticky.sby edit/tests/formal/clamp_sticky.sby
+--- base/tests/formal/clamp_sticky.sby
++++ edit/tests/formal/clamp_sticky.sby
+@@ -0,0 +1,22 @@
++# ======================================================================
++# clamp_sticky.sby  Proof of the sticky clamp flag's set and clear rules
++# ======================================================================
++
++# The sequencer's own assertions are proved from an all-zero start with
++# the reset free, because the bench cannot make a clamp meet a clear.
++
++[options]
++mode prove
++
++[engines]
++abc pdr
++
++[script]
++read_slang sequencer.sv --top sequencer
++prep -top sequencer
++async2sync
++dffunmap
++setundef -undriven -init -zero
++
++[files]
++../../rtl/sequencer.sv

@@ -319,14 +319,14 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
    * - eco-bench
-     - 9e6950e
+     - 4db328a
      - RTL bench of the patched trees
      - --
      - --
      - --
      - --
      - --
-     - eco1 16 of 16 and eco2 17 of 17 bench items pass
+     - eco1 and eco2 16 of 16 bench items pass, eco2 proof passes
    * - eco-synth
      - 9e6950e
      - synthesis of the patched trees

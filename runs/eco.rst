@@ -31,15 +31,29 @@ full-scale words, and two sequencer flops hold the flag.
 ========
 
 Run eco-bench is ``make eco1-bench`` and ``make eco2-bench`` at commit
-9e6950e, each the model's self-checks and the sign-off bench inside the
-patched tree. The results are listed below.
+4db328a: the model's self-checks, the sign-off design and bench checks
+inside each patched tree, and for eco2 a proof of the flag's set and clear
+rules. Coverage was run on each tree with ``--only coverage``. The results
+are listed below.
 
-=======  ============  ===============  =====================================
-Tree     Model checks  Bench items      New runs and cases
-=======  ============  ===============  =====================================
-eco1     53 pass       16 of 16 pass    floor case in the cases run
-eco2     55 pass       17 of 17 pass    clamp_sticky run
-=======  ============  ===============  =====================================
+=======  ======  =======  ========  ==================  =====================
+Tree     Model   Design   Bench     Coverage (lines,    New checks
+                                    branches)
+=======  ======  =======  ========  ==================  =====================
+eco1     53 OK   14 of    16 of 16  99.69%, 99.35%      floor case
+                 14
+eco2     55 OK   14 of    16 of 16  99.69%, 99.34%      three sticky cases,
+                 14                                     flag step in the
+                                                        resets run, proof
+=======  ======  =======  ========  ==================  =====================
+
+The bench may not reach inside the design, so a clamp is made by the
+cases' own data. The sticky_first case clamps only in the first three
+propagation operations, and sticky_last only in P(74, 74), the last word
+that the epoch's last sweep writes. Neither is the first or last clock
+cycle of the epoch, which no bench run can pick. The flag's flops are
+loaded in every cycle with no enable and no clock gate, which the
+sequencer's assertions and the proof rest on.
 
 Each new check was also run on a wrong design, with the results below.
 
@@ -49,11 +63,15 @@ Wrong design                                       Result
 eco1 cases on the base ``recip``                   cases run fails in the limits case, and
                                                    the floor case alone fails on channels 0
                                                    and 4 (below the floor)
-flag cleared when a clamp meets the clear          clamp_sticky run fails
-flag fed from ``write_full``                       cases, state_stall and clamp_sticky runs
-                                                   fail (scale case reads 1)
-flag loaded only outside the feedback phase        clamp_sticky run fails at the last cycle
-vertex saturation left out of ``write_clamp``      every run passes
+flag fed from ``write_full``                       cases and state_stall runs fail (the scale
+                                                   case reads 1)
+flag loaded only in the update phase               cases run fails (sticky_first reads 0)
+flag never loaded in the update phase              cases and resets runs fail (sticky_last
+                                                   reads 0)
+clear never made                                   cases run fails (sticky_clear reads 1)
+flag cleared by the ring reset                     resets run fails
+flag cleared when a clamp meets the clear          bench passes, proof fails
+vertex saturation left out of ``write_clamp``      bench passes (run at commit 9e6950e)
 =================================================  ==========================================
 
 The last line is a gap. Every case in which a vertex saturates also clamps
@@ -63,7 +81,9 @@ words, so a vertex saturation on its own is not seen by the bench.
 =======
 
 Run eco-synth synthesized each patched tree with the project's script at
-two threads (``FLOW_THREADS=2``), beside the base at the same setting.
+two threads (``FLOW_THREADS=2``), beside the base at the same setting, at
+commit 9e6950e. The RTL has since changed only in the form of two
+assertions, which synthesis ignores.
 
 =======  ======  =========  ==========  ===========
 Tree     Cells   Registers  Cells add   Regs add
@@ -94,3 +114,6 @@ equivalence job of the eco1 netlist against the base RTL ran out of its
 600 s budget without a verdict, after it had found 30 differing points,
 the count of ``reciprocal`` and ``reciprocal_zeros``. The physical change,
 its timing on the routed database and its sign-off are not done.
+
+The sign-off mutant and gate-level checks were not run on the patched
+trees, and ``make ci`` does not run the ECO targets.

@@ -319,7 +319,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
    * - eco-bench
-     - 4db328a
+     - 71d79b7
      - RTL bench of the patched trees
      - --
      - --

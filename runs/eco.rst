@@ -31,7 +31,7 @@ full-scale words, and two sequencer flops hold the flag.
 ========
 
 Run eco-bench is ``make eco1-bench`` and ``make eco2-bench`` at commit
-4db328a: the model's self-checks, the sign-off design and bench checks
+71d79b7 (eco1 at 4db328a, whose eco1 tree is the same): the model's self-checks, the sign-off design and bench checks
 inside each patched tree, and for eco2 a proof of the flag's set and clear
 rules. Coverage was run on each tree with ``--only coverage``. The results
 are listed below.
@@ -42,20 +42,24 @@ Tree     Model   Design   Bench     Coverage (lines,    New checks
 =======  ======  =======  ========  ==================  =====================
 eco1     53 OK   14 of    16 of 16  99.69%, 99.35%      floor case
                  14
-eco2     55 OK   14 of    16 of 16  99.69%, 99.34%      three sticky cases,
+eco2     55 OK   14 of    16 of 16  99.69%, 99.34%      four clamp cases,
                  14                                     flag step in the
                                                         resets run, proof
 =======  ======  =======  ========  ==================  =====================
 
 The bench may not reach inside the design, so a clamp is made by the
-cases' own data. The sticky_first case clamps only in the first three
-propagation operations, and sticky_last only in P(74, 74), the last word
-that the epoch's last sweep writes. Neither is the first or last clock
+cases' own data. The clamp_first case clamps only in the first three
+propagation operations, clamp_last only in P(74, 74), the last word that
+the epoch's last sweep writes, and clamp_vertex only in the vertex of
+propagation. Neither is the first or last clock
 cycle of the epoch, which no bench run can pick. The flag's flops are
 loaded in every cycle with no enable and no clock gate, which the
 sequencer's assertions and the proof rest on.
 
 Each new check was also run on a wrong design, with the results below.
+The runs were made at commit 4db328a, where the first three clamp cases
+had the names sticky_first, sticky_last and sticky_clear, and the last
+line at 71d79b7. Coverage was measured at 4db328a.
 
 =================================================  ==========================================
 Wrong design                                       Result
@@ -65,17 +69,14 @@ eco1 cases on the base ``recip``                   cases run fails in the limits
                                                    and 4 (below the floor)
 flag fed from ``write_full``                       cases and state_stall runs fail (the scale
                                                    case reads 1)
-flag loaded only in the update phase               cases run fails (sticky_first reads 0)
-flag never loaded in the update phase              cases and resets runs fail (sticky_last
+flag loaded only in the update phase               cases run fails (clamp_first reads 0)
+flag never loaded in the update phase              cases and resets runs fail (clamp_last
                                                    reads 0)
-clear never made                                   cases run fails (sticky_clear reads 1)
+clear never made                                   cases run fails (flag_clear reads 1)
 flag cleared by the ring reset                     resets run fails
 flag cleared when a clamp meets the clear          bench passes, proof fails
-vertex saturation left out of ``write_clamp``      bench passes (run at commit 9e6950e)
+vertex saturation left out of ``write_clamp``      cases run fails (clamp_vertex reads 0)
 =================================================  ==========================================
-
-The last line is a gap. Every case in which a vertex saturates also clamps
-words, so a vertex saturation on its own is not seen by the bench.
 
 3. Size
 =======

@@ -30,10 +30,10 @@ full-scale words, and two sequencer flops hold the flag.
 2. Bench
 ========
 
-Run eco-bench is ``make eco1-bench`` and ``make eco2-bench`` at commit
-71d79b7 (eco1 at 4db328a, whose eco1 tree is the same): the model's self-checks, the sign-off design and bench checks
-inside each patched tree, and for eco2 a proof of the flag's set and clear
-rules. Coverage was run on each tree with ``--only coverage``. The results
+Run eco-bench is ``make eco2-bench`` at commit 71d79b7 and ``make
+eco1-bench`` at 4db328a, which has the same eco1 tree. Each runs the
+model's self-checks and the sign-off design and bench checks inside its
+patched tree, and eco2 adds a proof of the flag's set and clear rules. Coverage was run on each tree with ``--only coverage``. The results
 are listed below.
 
 =======  ======  =======  ========  ==================  =====================
@@ -51,8 +51,8 @@ The bench may not reach inside the design, so a clamp is made by the
 cases' own data. The clamp_first case clamps only in the first three
 propagation operations, clamp_last only in P(74, 74), the last word that
 the epoch's last sweep writes, and clamp_vertex only in the vertex of
-propagation. Neither is the first or last clock
-cycle of the epoch, which no bench run can pick. The flag's flops are
+propagation. None of these is the first or last clock cycle of the
+epoch, which no bench run can pick. The flag's flops are
 loaded in every cycle with no enable and no clock gate, which the
 sequencer's assertions and the proof rest on.
 

@@ -85,11 +85,19 @@ eco2-synth: $(ECO2_DIR)/source/.patched $(SRAM_LEFS) $(SRAM_LIBERTY)
 # patch into it, leaving conflict marks where the base has moved. After
 # the files there are mended and the cases regenerated, ecoN-patch writes
 # eco/ecoN.patch from the difference.
+# The tree below the change is hashed when the edit tree is made. A patch
+# is written only against the same tree, because a file that moved below
+# since then would otherwise enter the patch as a reversed change.
+# $(call eco_tree_hash,DIR)
+eco_tree_hash = ( cd $(1) && find . -type f ! -name .patched ! -path './eco/*' -print0 \
+                  | LC_ALL=C sort -z | xargs -0 sha256sum ) | sha256sum | cut -d' ' -f1
+
 # $(call eco_edit,DIR,PATCH,BELOW)
 define eco_edit
 	test ! -e $(1)/edit || { echo "$(1)/edit exists, remove it first"; exit 1; }
 	mkdir -p $(1)/edit
 	$(3)
+	$(call eco_tree_hash,$(1)/edit) > $(1)/edit.below
 	patch -p1 --batch --merge --no-backup-if-mismatch -d $(1)/edit < $(2) \
 	    || echo "$(1)/edit: conflicts to mend, see the marks in the files above"
 endef
@@ -99,6 +107,10 @@ define eco_diff
 	test -d $(1)/edit || { echo "$(1)/edit is missing, run the edit target first"; exit 1; }
 	rm -rf $(1)/base && mkdir -p $(1)/base
 	$(3)
+	if [[ "$$($(call eco_tree_hash,$(1)/base))" != "$$(cat $(1)/edit.below 2>/dev/null)" ]]; then
+	    echo "$(1): the tree below moved since the edit tree was made, merge it again with the edit target"
+	    exit 1
+	fi
 	status=0
 	( cd $(1) && LC_ALL=C diff -ruN -x .patched -x __pycache__ -x eco base edit ) > $(1)/diff.txt || status=$$?
 	if (( status > 1 )); then exit 1; fi

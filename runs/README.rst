@@ -319,7 +319,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
    * - eco-bench
-     - 71d79b7
+     - 6760c9a
      - RTL bench of the patched trees
      - --
      - --
@@ -328,7 +328,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - eco1 and eco2 16 of 16 bench items pass, eco2 proof passes
    * - eco-synth
-     - 9e6950e
+     - 6760c9a
      - synthesis of the patched trees
      - --
      - --

@@ -30,7 +30,7 @@ full-scale words, and two sequencer flops hold the flag.
 2. Bench
 ========
 
-Run eco-bench is ``make eco2-bench`` at commit 71d79b7 and ``make
+Run eco-bench is ``make eco2-bench`` at commit 6760c9a and ``make
 eco1-bench`` at 4db328a, which has the same eco1 tree. Each runs the
 model's self-checks and the sign-off design and bench checks inside its
 patched tree, and eco2 adds a proof of the flag's set and clear rules. Coverage was run on each tree with ``--only coverage``. The results
@@ -83,8 +83,7 @@ vertex saturation left out of ``write_clamp``      cases run fails (clamp_vertex
 
 Run eco-synth synthesized each patched tree with the project's script at
 two threads (``FLOW_THREADS=2``), beside the base at the same setting, at
-commit 9e6950e. The RTL has since changed only in the form of two
-assertions, which synthesis ignores.
+commit 9e6950e, and again at 6760c9a with the same counts.
 
 =======  ======  =========  ==========  ===========
 Tree     Cells   Registers  Cells add   Regs add

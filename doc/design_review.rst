@@ -129,8 +129,10 @@ and minor where a budget or estimate was off.
      - The flag takes the lanes' clamp indication on an ungated leaf of
        the sequencer and is cleared by writing one. Its address is
        reserved in the base revision.
-     - The ECO 2 run on the frozen database and its bench case (not run
-       yet).
+     - Bench cases clamp_first, clamp_last, flag_clear and clamp_vertex
+       and the proof of the flag's set and clear rules, on the second
+       change's RTL (run eco-bench). The ECO run on the frozen database is
+       not made yet.
    * - R12
      - The slack kept for the variance floor (1.5 ns) was below the 2.0 to
        2.2 ns that the compare, buffer and select take at the slow corner.
@@ -278,7 +280,8 @@ below.
        synthesis. The second change takes the clamp from the lanes'
        saturation logic as its own net (R11), and the README lists the
        gap.
-     - The second change's run and bench case (not run yet).
+     - The second change's own clamp net and its bench cases (run
+       eco-bench). Its ECO run on the frozen database is not made yet.
    * - F3
      - A chain that ends in the north-east channel is about 4.3 mm from
        the south ``scan_out`` pins, and func gives the port 5.0 ns inside

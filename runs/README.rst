@@ -318,7 +318,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
-
+   * - eco-bench
+     - 6760c9a
+     - RTL bench of the patched trees
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco1 and eco2 16 of 16 bench items pass, eco2 proof passes
+   * - eco-synth
+     - 6760c9a
+     - synthesis of the patched trees
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco1 82,504 cells, 15,871 registers; eco2 83,396, 15,873
    * - views-centre
      - 4fbf126
      - hand-off views of route-centre, read back
@@ -344,6 +361,7 @@ deciding run.
   clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
 - ``views.rst``: the hand-off views and their read-back.
+- ``eco.rst``: the bench and size of the two late changes.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

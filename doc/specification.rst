@@ -711,108 +711,113 @@ sequencer's ``mem_ack`` pulse with ``mem_rdata`` (32).
 12.1 Die and Utilization
 ------------------------
 
-The block is a 2,688.0 x 2,013.8 um rectangle (5.41 mm2, ratio 1.335)
-with a 10 um core margin. It is the 4:3 outline at which the cells after
-scan insertion, with their taps, fill 54% of the free area, rounded down
-to the site width (0.46 um) and row height (2.72 um) of the core.
-Utilization is the area of the standard cells with their taps over the
-core area less every macro with its 10 um halo and less the keep-out with
-its halo. The free area of the die is derived below.
+The block is a 2,826.0 x 2,119.8 um rectangle (5.99 mm2, ratio 1.333)
+with a 10 um core margin, on the site width (0.46 um) and row height
+(2.72 um) of the core. Utilization is the area of the standard cells with
+their taps over the core area less every macro with its 10 um halo and
+less the keep-out with its halo. The free area of the die is derived
+below.
 
 =================================================  ===============
 Item                                               Area (um2)
 =================================================  ===============
-Core, 2,668.0 x 1,993.8                            5,319,352
+Core, 2,806.0 x 2,099.8                            5,892,151
 Eight 512x32 banks with halo, 703.1 x 436.5 each   -2,455,450
 Five 256x32 memories with halo, 499.8 x 417.5      -1,043,291
 Keep-out with halo inside the core, 310 x 310      -96,100
-Free area                                          1,724,511
+Free area                                          2,297,310
 =================================================  ===============
 
 The first synthesis gives 906,274 um2 of cells after scan insertion,
 which with the taps (1.6% of the rows) is a starting utilization of
-54.2%. The die lies within the 5.42 mm2 of the 54% outline and the
-7 mm2 limit.
+41.1%. The target of 54% gives a die of 2,688.0 x 2,013.8 um (5.41 mm2).
+Three arrangements were placed and globally routed on that die, and each
+overflowed (*Arrangements at 54% Starting Utilization*, run records).
+The 13 macros with their halos take 66% of its core. The cells after
+repair and the clock tree fill 61 to 62% of its free area, and the part
+of that area which lies between macros, 18% of it, overflows whenever it
+holds logic at that density. The die is therefore set by the arrangement
+of 12.2 with a lane band wide enough to hold the covariance array near
+the region limit, and the shortfall against 54% stays listed with this
+cause.
 
-From west to east the die is made up of the core margin (10), the west
-strip (151.1), the memory column (479.8), a side gap (30), a bank column
-(683.1), the lane band (611.3), a bank column (683.1), a side gap (29.8)
-and the core margin (10). Four bank rows of 416.5 um take 1,666.2 um of
-the core height, and five channels the remaining 327.6 um: an edge
-channel of 50 um at the south and north edges, which serves one bank
-face, and three middle channels of 75.9 um, which serve two. Every SRAM
-is placed with its top edge 0.8 um above a multiple of 6.9 um, so the
-channels as placed measure 50.4, 73.4, 80.3, 73.4 and 50.3 um from the
-south.
+The die is made up of the widths below, from west to east: the core
+margin (10), the west strip (140.0), the memory column (479.8), a side
+gap (30), a bank column (683.1), the lane band (760.0), a bank column
+(683.1), a side gap (30) and the core margin (10). The band's width is the
+least that holds the covariance array (639,000 um2 placed in the band and
+the east column in run place-a3, 74% of a 611 um band) at the limit, and
+the 4:3 ratio sets the height. Every SRAM is placed with its top edge
+0.8 um above a multiple of 6.9 um.
 
 12.2 Arrangement
 ----------------
 
-At 54% the macros with their halos take 66% of the core, so the free
-area is mostly what lies between them. The channels between the bank
-rows and the side gaps therefore hold logic at the density of the die,
-and no strip is kept for routing alone. The nets between the units and
-memories (12.5) set the order from west to east: the correlator ports and
-their memories on the west edge, the covariance banks in two columns on
-either side of the lanes, and the lanes between them.
+The nets between the units (12.5) set the arrangement. The covariance
+array and its banks form one block on the east, the correlator ports and
+their memories lie on the west edge, and a north strip across the west
+bank column and the band holds the units that join the west to the band.
+The channels of the west bank column, the gaps between the west
+memories and the side gaps hold the memory pins and their registers
+alone, because logic placed in them at the density of the die overflowed
+at global route. The east column's channels border the band alone and
+take lane logic.
 
 =================  ==============================  =====  ========================================
 Region             Place (um)                      Limit  Contents
 =================  ==============================  =====  ========================================
 Keep-out           (0, 0) to (300, 300)            0%     process and temperature monitor of the
                                                           chip, 20 um halo (12.3)
-West strip         x 10 to 161.1,                  65%    correlator link registers, discriminator,
-                   y 320 to 2,003.8                       NCO command unit
-West memories      x 161.1 to 670.9,               65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
-                   y 340 to 1,723.7                       bottom to top, 60 um apart, and the side
-                                                          gap to the west bank column
-North area         x 161.1 to 670.9,               65%    navigation links and the units that the
-                   y 1,723.7 to 2,003.8                   placer draws to them
-South area         x 320 to 670.9, y 10 to 340     65%    ring node, register block, reset
-                                                          synchronizers, test ports
-West bank column   x 670.9 to 1,354.0              65%    four banks, and in the channels their
-                                                          address, capture and write registers
-                                                          with logic of the neighbouring units
-Lane band          x 1,354.0 to 1,964.9            65%    lanes, crossbar, column store, gain
-                                                          broadcast, ``u_state`` at the north end
-                                                          and ``u_gain`` at the south end
-East bank column   x 1,964.9 to 2,678.0            65%    as the west bank column, with the 30 um
-                                                          east side gap
+West strip         x 10 to 150.0,                  65%    correlator link registers and the logic
+                   y 320 to 2,109.8                       placed beside them
+West memories      x 150.0 to 659.8,               65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
+                   y 340 to 1,723.7                       bottom to top in R0, MX and R0, and the
+                                                          side gap to the west bank column
+North area         x 150.0 to 659.8,               65%    navigation links and the units that the
+                   y 1,723.7 to 2,109.8                   placer draws to them
+South area         x 320 to 659.8, y 10 to 340     65%    ring node, reset synchronizers, test
+                                                          ports
+West bank column   x 659.8 to 1,342.9,             65%    four banks, their registers in the
+                   y 10 to 1,856.9                        channels
+Lane band          x 1,342.9 to 2,102.9,           65%    lanes, crossbar, column store, gain
+                   y 10 to 1,856.9                        broadcast, ``u_gain`` and ``u_state`` at
+                                                          the south end
+East bank column   x 2,102.9 to 2,816.0            65%    four banks, lane logic in the channels,
+                                                          and the 30 um east side gap
+North strip        x 659.8 to 2,102.9,             65%    sequencer, reciprocal, register block
+                   y 1,856.9 to 2,109.8                   and the logic that joins them to the band
 =================  ==============================  =====  ========================================
 
 The bank columns alternate orientation so that read ports face shared
 read channels. From the south, the west column is R0, MX, R0, MX and the
-east column MY, R180, MY, R180. The data pins of port 1 of rows 0 and 1
-then share one middle channel, as do those of rows 2 and 3, the data pins
-of port 0 of rows 1 and 2 share the third, and those of rows 0 and 3 face
-the edge channels. The pins of port 1's read address lie on the lane-band
-side of each bank and its top and bottom corners there. The control pins
-of port 0 lie on the outer side within 185 um of the port 0 face, so the
-30 um side gaps need only reach them from the channel beside them. The
-macros block met1 to met4, so memory pins are reached only from the
-channels and side gaps.
+east column MY, R180, MY, R180. The port 1 face of a bank holds its 32
+read data pins, two read address pins and the clock (35 pins). The port 0
+face holds the 32 write data pins, the mask, two write address pins and
+the two read address pins at that end (47 pins). The remaining address
+and control pins lie on the two sides near the port 0 face (port 0) and
+on the band side (port 1), within 185 um of a channel, so the 30 um side
+gaps need only reach them from the channel beside them.
 
-``u_gain`` and ``u_state`` stand at the south and north ends of the band,
-level with the lowest and highest bank rows, with 65.8 um to each bank
-column. The edge channels therefore run unbroken across the die, and the
-band reaches the banks of the outer rows through them as well as through
-the side gaps beside the two memories. The read ports of ``u_gain`` (R0)
-and ``u_state`` (MX) face the middle of the band.
+The west column stands on a 30 um edge channel with 50 um middle
+channels between its rows, and the north strip (252.9 um) fills the
+height above it. A middle channel carries the 70 to 94 face nets of two
+banks to the band along 683 um, on 73 met3 tracks and the met1 tracks that
+its pin registers leave. The east column spans the height with 50 um
+edge channels and 111.2 um middle channels. ``u_gain`` (R0) and
+``u_state`` (R0) stand on each other at the south end of the band, level
+with the lowest west bank, 140 um from each bank column, so that the
+band's logic reaches the north strip in one piece. The read port of
+``u_gain`` and the write port of ``u_state`` share the channel between
+them, and ``u_state`` reads out to the band.
 
-The channels are sized from the nets that cross them. An edge channel
-carries the write register of one bank in each column, 32 data, 4 mask,
-9 address and 2 control nets, from the band along the channel. At 50 um
-it holds 73 tracks on met3 and 147 on met1, of which the cells of the
-channel use about half. A middle channel carries two such faces, 94 nets
-for a write channel and 86 for a read channel (32 data, 9 address, chip
-select and clock each), and at 75.9 um holds 111 tracks on met3 and 223
-on met1. The remaining tracks serve the logic placed in the channel.
-
-Placement runs at a target density of 0.65, and every region is held
-under its limit less three points to leave room for repair. The registers
-at the memory pins are put beside their pins after global placement.
-The density of each region after placement and clock tree synthesis is
-reported by the flow and checked by the floorplan check.
+Placement runs at a target density of 0.65. The channels of the west
+column, the gaps between the west memories, the side gaps and the band's
+gaps beside ``u_gain`` and ``u_state`` are held to 15% in global
+placement, and every region without such a box is held under its limit
+less three points to leave room for repair. The registers at the memory
+pins are put beside their pins after global placement. The density of
+each region after placement and clock tree synthesis is reported by the
+flow and checked by the floorplan check.
 
 12.3 Keep-out
 -------------
@@ -836,9 +841,9 @@ pin counts leave ample room, as the table below shows.
 ==========  ====  ============  ==================
 Edge        Pins  Length (um)   Length per pin
 ==========  ====  ============  ==================
-West        140   1,663.8       11.9 um
-North       164   660.9         4.0 um
-South       58    350.9         6.0 um
+West        140   1,769.8       12.6 um
+North       164   649.8         4.0 um
+South       58    339.8         5.9 um
 ==========  ====  ============  ==================
 
 Signals use met1 to met4. met5 carries the chip's grid (section 13).
@@ -909,8 +914,8 @@ straps that run east to west across the whole die, over the macros, in
 pairs of one ``vccd1`` and one ``vssd1`` strap 5 um apart. Via4 stacks
 connect them to vertical met4 straps in the logic areas and to the met4
 supply pins of each SRAM. The met4 straps stop at the macro halos, and met1
-rails follow the cell rows. A pair of met5 straps is centred in every bank
-channel, so that the rails of the channel logic reach met5 directly.
+rails follow the cell rows. A pair is centred in the lowest and in the
+highest bank channel.
 
 13.2 Static IR Budget
 ---------------------
@@ -924,38 +929,36 @@ rail. The estimate is replaced by the sign-off power figure once the
 workload activity is available.
 
 met5 is given 60% of the budget, 32.4 mV, and met4, the rails and the vias
-share the rest. A 1.6 um met5 strap across the 2,982.4 um die is
-0.0285 x 2,982.4 / 1.6 = 53.1 ohm. Fed at both ends and loaded evenly, a
+share the rest. A 1.6 um met5 strap across the 2,826.0 um die is
+0.0285 x 2,826.0 / 1.6 = 50.3 ohm. Fed at both ends and loaded evenly, a
 strap that carries I drops I x R / 8 at its middle. Each strap may
-therefore carry 8 x 32.4 mV / 53.1 ohm = 4.88 mA, which needs at least
-139 / 4.88 = 28.5, so 29, straps per net, a pitch of at most 76.5 um
-(2,219.5 / 29).
+therefore carry 8 x 32.4 mV / 50.3 ohm = 5.15 mA, which needs at least
+139 / 5.15 = 27 straps per net.
 
-Because a pair sits in every bank channel, the pitch divides the span
-between the middles of the lowest and the highest channel into equal
-steps. Measured from the first and last cell rows, the middles lie at
-y = 66.7 and 2,173.4 um, 2,106.7 um apart, which is four bank row pitches
-of 526.7 um on average. Seven steps a row, 28 in all, give a pitch of
-75.24 um and 29 straps per net, which drop 139 / 29 x 53.1 / 8 = 31.8 mV.
-The met4 straps have the same pitch and width. A met4 segment between two
-met5 straps carries the current of one pitch square, 139 mA x 75.24^2 /
-6.58 mm2 = 0.12 mA, through 0.047 x 75.24 / 1.6 = 2.2 ohm, and drops
-0.03 mV. The met1 rails add 0.01 mV. The worst point is therefore estimated at 31.84 mV, which
-leaves 22.2 mV for the vias and for the SRAM hook-ups, which each carry
-6 mW / 1.8 V = 3.3 mA. These drops rest on the planning power and are
-estimates until the sign-off IR check is run on the routed layout.
+The pitch divides the span between the middles of the lowest and the
+highest bank channel into equal steps, so that a pair is centred in each
+of them. Thirty-two steps give a pitch of 64.29 um and 33 straps per net,
+which drop at most
+139 / 28 x 50.3 / 8 = 31.2 mV on the 28 full-width straps. The met4 straps
+have the same pitch and width. A met4 segment between two met5 straps
+carries the current of one pitch square, 139 mA x 64.29^2 / 5.89 mm2 =
+0.10 mA, through 0.047 x 64.29 / 1.6 = 1.9 ohm, and drops 0.02 mV. The
+met1 rails add 0.01 mV. The worst point on the full straps is therefore
+estimated at 31.2 mV, which leaves 22.8 mV for the vias and for the SRAM
+hook-ups, which each carry 6 mW / 1.8 V = 3.3 mA. These drops rest on the
+planning power and are estimates until the sign-off IR check is run on
+the routed layout.
 
-The lowest pair is centred, to within 1 um, in the lowest bank channel.
-The ``vccd1`` straps therefore have their centres at y = 62.57 + k x
-75.24 um for k = 0 to 28, and each ``vssd1`` strap lies 6.6 um above its
-``vccd1`` strap, centre to centre. The four pairs in the lowest 300 um of
-the die (k = 0 to 3) stop at the keep-out, at x = 301.6 um, because no
-metal crosses the monitor. They are fed from the east edge alone, and the
-met4 straps that tie them to the full straps above carry part of their
-current. The sign-off IR check, with the feed points above, measures their
-drop. The lowest full-width pair has its ``vccd1`` strap centre at
-y = 363.53 um. The integration notes give the met5 pitch, width and offset
-that the chip's grid must match.
+The ``vccd1`` straps have their centres at y = 21.17 + k x 64.29 um for
+k = 0 to 32, and each ``vssd1`` strap lies 6.6 um above its ``vccd1``
+strap, centre to centre. The five pairs in the lowest 320 um of the die
+(k = 0 to 4) stop at the keep-out, because no metal crosses the monitor.
+They are fed from the east edge alone, so a strap that carries I drops
+I x R / 2 at its west end, and the met4 straps that tie them to the full
+straps above carry part of their current. The sign-off IR check, with
+the feed points at the strap ends, measures their drop. The integration
+notes give the met5 pitch, width and offset that the chip's grid must
+match.
 
 14. Clocking, Resets and Scan
 =============================

@@ -48,9 +48,8 @@ set met5_drop   [expr {$met5_share * $budget}]
 set met5_least  [expr {int(ceil($current * $met5_rho * $die_w / (8.0 * $strap_width * $met5_drop)))}]
 set met5_most   [expr {$core_h / $met5_least}]
 
-# A pair of straps sits in the middle of every bank channel, so the
-# channel rails reach met5 directly: the met5 pitch divides the span from
-# the lowest to the highest channel into equal steps.
+# A pair of straps sits in the middle of the lowest and the highest bank
+# channel: the met5 pitch divides the span between them into equal steps.
 set bank_rows {}
 foreach inst [$block getInsts] {
     if {[string match *32x512* [[$inst getMaster] getName]]} {

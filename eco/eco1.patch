@@ -1,7 +1,7 @@
 diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/specification.rst
 --- base/doc/specification.rst
 +++ edit/doc/specification.rst
-@@ -177,10 +177,20 @@
+@@ -196,10 +196,20 @@
      S = sum over the five c of term(PHt(c), h_c, u_c) + R_E x 2^8
  
  S is a 48-bit value. If S <= 0 the update is skipped and ``BAD_S`` is
@@ -24,7 +24,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  The reciprocal x of s (Q2.22, 1/s in units where s is read as a fraction
  of 2^24) is formed from a table and two Newton steps::
  
-@@ -202,7 +212,7 @@
+@@ -221,7 +231,7 @@
  
      k(i) = sat24(rnd(PHt(i) x x, n))     for i in 0 to 74
      g    = n + z - 39
@@ -33,7 +33,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  
  The gain is K(i) = k(i) x 2^(g-23). If n = 0 every k(i) is 0.
  
-@@ -535,8 +545,8 @@
+@@ -588,8 +598,8 @@
  s_value         in   48    S (4.5)
  done            out  1     pulse, at most 20 cycles after start
  bad             out  1     with done: S <= 0
@@ -44,7 +44,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  ==============  ===  ====  ==================================================
  
  11.5 costas_disc
-@@ -936,12 +946,14 @@
+@@ -1002,12 +1012,14 @@
  14.4 Provision for the Late Changes
  -----------------------------------
  
@@ -68,7 +68,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
 diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/gen_cases.py
 --- base/model/gen_cases.py
 +++ edit/model/gen_cases.py
-@@ -386,7 +386,7 @@
+@@ -387,7 +387,7 @@
      return case
  
  
@@ -77,7 +77,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
      rng = random.Random(7007)
      case = Case("limits", "an innovation variance of zero and below zero, a sweep that clamps, a gather "
                            "that saturates, propagation of the clamped words, and ring writes to channel "
-@@ -422,6 +422,11 @@
+@@ -423,6 +423,11 @@
      case.write_at(33500, km.CHAN_B_BASE + 4 * 45 + 3, small_variance)
      case.write_at(34000, km.CHAN_B_BASE + 4 * 61 + 3, round(0.05 * full))
  
@@ -89,7 +89,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
      for epoch in range(5):
          first = 1000 + 12000 * epoch
          case.increment(first - 500, random_increment(rng, 300, 40), epoch % 2)
-@@ -429,7 +434,7 @@
+@@ -430,7 +435,7 @@
          spread_dumps(case, rng, first, channels, epoch % 2, phases)
      standard_reads(case, channels)
      case.reads += [km.CHAN_B_BASE + 4 * 20 + word for word in (1, 2)]
@@ -98,7 +98,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
      return case
  
  
-@@ -444,17 +449,21 @@
+@@ -445,17 +450,21 @@
  
  def case_limits():
      """R of channel 3 is set so that its first S is exactly zero, and the
@@ -124,7 +124,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
  
  
  def case_long():
-@@ -514,6 +523,47 @@
+@@ -556,6 +565,47 @@
      return case
  
  
@@ -172,16 +172,16 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
  class SeedTargetModel(km.KilsythModel):
      """Chooses each update's R so that S uses one of the given entries of
      the reciprocal seed table, the one that needs the smallest R, and
-@@ -627,7 +677,7 @@
- 
+@@ -794,7 +844,7 @@
  
  CASES = [case_workload, case_scale, case_gain, case_prop, case_faults, case_innovation, case_limits, case_long,
--         case_faint, case_seeds]
-+         case_faint, case_seeds, case_floor]
+          case_faint, case_seeds, case_overlap, case_noise, case_exp_low, case_exp_high,
+-         case_weak]
++         case_weak, case_floor]
  
  
  # ======================================================================
-@@ -914,7 +964,24 @@
+@@ -1162,7 +1212,24 @@
      case.notes.append("seed entries steered: %d" % len(case.targets))
  
  
@@ -209,7 +209,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/gen_cases.py edit/model/g
 diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/model/kilsyth_model.py
 --- base/model/kilsyth_model.py
 +++ edit/model/kilsyth_model.py
-@@ -220,6 +220,11 @@
+@@ -227,6 +227,11 @@
  RECIP_SEED = [seed_value(index) for index in range(SEED_ENTRIES)]
  
  
@@ -221,7 +221,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/mod
  def normalize(variance):
      leading = 48 - variance.bit_length()
      mantissa = (variance << (leading - 1)) >> 23
-@@ -729,12 +734,13 @@
+@@ -771,12 +776,13 @@
              "variance":  variance,
              "exponent":  self.exponent,
              "bad":       variance <= 0,
@@ -236,7 +236,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/mod
          inverse = reciprocal(mantissa)
          if nbits == 0:
              gains = [0] * STATES
-@@ -742,7 +748,7 @@
+@@ -784,7 +790,7 @@
              gains = [sat24(rnd(p * inverse, nbits)) for p in pht]
          gain_exponent = nbits + leading - 39
          shift = 23 - gain_exponent
@@ -256,7 +256,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/test_model.py edit/model/
  
  import numpy as np
  
-@@ -538,6 +539,36 @@
+@@ -608,6 +609,36 @@
          self.assertEqual(model.ring_read(km.REG_BAD_S), 1)
          self.assertEqual(model.x, [0] * km.STATES)
  
@@ -293,7 +293,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/test_model.py edit/model/
  
  # ======================================================================
  # Innovation with a common clock error
-@@ -765,7 +796,7 @@
+@@ -850,7 +881,7 @@
          case = gen_cases.case_limits()
          model = gen_cases.run_case(case)
          clamped = [update for update in model.epochs[3].updates if not update["bad"] and update["clamps"]]
@@ -328,33 +328,34 @@ diff -ruN -x .patched -x __pycache__ -x eco base/rtl/recip.sv edit/rtl/recip.sv
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rst
 --- base/tb/README.rst
 +++ edit/tb/README.rst
-@@ -53,8 +53,8 @@
+@@ -53,8 +53,9 @@
                                                                    largest count of cycles from the acceptance of an
                                                                    epoch's last dump to that of its last command.
  ``+test=cases``                                                   scale, gain, prop, faults, innovation, limits, long,
--                                                                  faint and seeds, with a minimum main reset between
--                                                                  cases
-+                                                                  faint, seeds and floor, with a minimum main reset
-+                                                                  between cases
+-                                                                  faint, seeds, overlap, noise, exp_low, exp_high and
+-                                                                  weak, with a minimum main reset between cases
++                                                                  faint, seeds, overlap, noise, exp_low, exp_high,
++                                                                  weak and floor, with a minimum main reset between
++                                                                  cases
                                                                    (``+cases=`` takes another comma-separated list).
  ``+test=ready_toggle``                                            The workload with both output readies toggling every
                                                                    cycle, so that exactly one transfer per command and
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/kilsyth_vpll_tb.sv
 --- base/tb/kilsyth_vpll_tb.sv
 +++ edit/tb/kilsyth_vpll_tb.sv
-@@ -1861,7 +1861,7 @@
+@@ -1863,7 +1863,7 @@
      case (test_name)
        "workload": selected = TEST_WORKLOAD;
        "cases": begin
--        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds";
-+        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,floor";
+-        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap,noise,exp_low,exp_high,weak";
++        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap,noise,exp_low,exp_high,weak,floor";
          selected      = TEST_CASES;
        end
        "ready_toggle": begin
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/README.rst edit/tests/cases/README.rst
 --- base/tests/cases/README.rst
 +++ edit/tests/cases/README.rst
-@@ -72,9 +72,15 @@
+@@ -72,7 +72,7 @@
  seeds         3       35        71,000   The R of each update is chosen (and
                                           written again for epoch 2) so that S
                                           uses a reciprocal seed entry that no
@@ -362,6 +363,17 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/README.rst edit/tes
 +                                         other case uses, 70 in all. Epoch 1
                                           has no dumps and is started by the
                                           period timer with tag 1.
+ overlap       4       20        64,000   Epochs 1 to 3 close while the previous
+@@ -95,10 +95,18 @@
+                                          scale reach full scale in propagation,
+                                          so the first sweep steps E from 126 to
+                                          127 and the sweeps of epoch 1 are held.
++                                         S of channel 40 in epoch 1 (17,772) is
++                                         below the variance floor.
+ weak          1       8         11,000   Dumps of magnitude 2^12, the weakest
+                                          specified input, at the inputs of that
+                                          ring with the largest discriminator
+                                          error (2,399 LSB at (2,901, 2,892)).
 +floor         1       5         6,000    Channels with a zero line of sight and
 +                                         S of 2^19 - 2^8, 2^19 and 2^19 + 2^8,
 +                                         0 and 2^8, so that the variance floor
@@ -371,7 +383,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/README.rst edit/tes
  ============  ======  ========  =======  ========================================
  
  The faults case contains the events below, in this order:
-@@ -101,10 +107,11 @@
+@@ -125,10 +133,11 @@
    of these updates, and the sweep and state update are skipped);
  - channel 20's line of sight is rewritten through the ring between the end
    of epoch 0 and the start of epoch 1, so epoch 1 uses the new geometry;
@@ -387,6 +399,77 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/README.rst edit/tes
    ``STATUS.FULL_SEEN`` is set;
  - epoch 4 propagates the clamped words, so diagonal terms of propagation
    saturate at both ends, and further gathers saturate.
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/cmds.hex edit/tests/cases/exp_high/cmds.hex
+--- base/tests/cases/exp_high/cmds.hex
++++ edit/tests/cases/exp_high/cmds.hex
+@@ -1,5 +1,5 @@
+ 000000000000000004
+ 090182c26efcd2b800
+ 28018680840273b800
+-49018265bf843bc000
+-68018623d588fae700
++49018804c184b04d00
++68018bc2d78de74200
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/regs.hex edit/tests/cases/exp_high/regs.hex
+--- base/tests/cases/exp_high/regs.hex
++++ edit/tests/cases/exp_high/regs.hex
+@@ -11,13 +11,13 @@
+ 000d0000007c
+ 000e00000000
+ 000f00000000
+-2024843bc000
+-2025018265bf
+-20260004a69a
++202484b04d00
++2025018804c1
++202600051b27
+ 20270182e4f7
+-20a088fae700
+-20a1018623d5
+-20a2000006ab
++20a08de74200
++20a1018bc2d7
++20a20004f306
+ 20a30186a30d
+ 102500d9999a
+ 1026005eb852
+diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/states.hex edit/tests/cases/exp_high/states.hex
+--- base/tests/cases/exp_high/states.hex
++++ edit/tests/cases/exp_high/states.hex
+@@ -37,17 +37,17 @@
+ 0000000000000000
+ 0000000000000000
+ 027f000000000000
+-fffe26f60005d507
+-ffffc10500001d2b
+-0000ff950001cfb9
+-000083a8000012cb
+-fffe69d70000a92d
+-00000000ffff748e
++fffe6f9600047c12
++0003042d00054a86
++0003c3a6fffe8c91
++00000492000000a3
++fffe2137000005c7
++00000000000017f4
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+-0000000000021973
++00000000ffffe6a0
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+@@ -62,7 +62,7 @@
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+-fffd798400000000
++ffffbe7f00000000
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/floor/cmds.hex edit/tests/cases/floor/cmds.hex
 --- base/tests/cases/floor/cmds.hex
 +++ edit/tests/cases/floor/cmds.hex

@@ -340,6 +340,15 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rs
                                                                    (``+cases=`` takes another comma-separated list).
  ``+test=ready_toggle``                                            The workload with both output readies toggling every
                                                                    cycle, so that exactly one transfer per command and
+@@ -94,7 +95,7 @@
+ 
+ The resets and first_access runs use the faults case, and
+ ``+case=`` names another. The runs take about 27 s together in Verilator at
+-``LANES`` = 6, 11 s of it in the cases run, which ends at 7.5 ms of
++``LANES`` = 6, 11 s of it in the cases run, which ends at 7.6 ms of
+ simulated time, close to the 8 ms watchdog.
+ 
+ In the reset_write run the word is read back after each reset, and the
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/kilsyth_vpll_tb.sv
 --- base/tb/kilsyth_vpll_tb.sv
 +++ edit/tb/kilsyth_vpll_tb.sv

@@ -336,6 +336,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - eco1 82,504 cells, 15,871 registers; eco2 83,396, 15,873
+   * - eco-bench-2
+     - 21a0307
+     - RTL bench of the patched trees after their rebase
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eco1 and eco2 16 of 16 bench items pass, eco2 proof passes
    * - views-centre
      - 4fbf126
      - hand-off views of route-centre, read back

@@ -78,7 +78,65 @@ flag cleared when a clamp meets the clear          bench passes, proof fails
 vertex saturation left out of ``write_clamp``      cases run fails (clamp_vertex reads 0)
 =================================================  ==========================================
 
-3. Size
+3. Rebased Bench
+================
+
+Both patches were merged again onto the base that gained the INS
+deadline fix, ``NOISE_EXP`` (0x0022), ``STATUS.EXP_LIMIT`` (bit 4) and
+the cases overlap, noise, exp_low, exp_high and weak, with ``make
+eco1-edit`` and ``make eco1-patch``, then the same for eco2 on the new
+eco1. The conflicts lay in the case lists of the generator, the bench
+and the READMEs, in the model's ``STATUS`` clear, and in the address
+decode of ``reg_block``, where ``CLAMP_STICKY`` is now listed as
+writable beside ``NOISE_EXP``. ``CLAMP_STICKY`` keeps its reserved
+address 0x000F and bit 0, and no base register or ``STATUS`` bit moved.
+Both patches apply with no fuzz to a clean checkout of 21a0307, and no
+base file changed.
+
+Every case was regenerated in each patched tree. The cases that differ
+from the base tree are listed below.
+
+=======  ======================  ===========================================
+Tree     Case                    Change
+=======  ======================  ===========================================
+eco1     limits, seeds, floor    as before the rebase
+eco1     exp_high                S of channel 40 in epoch 1 is 17,772, below
+                                 the floor, so its gain exponent is -4
+                                 rather than 1 and the states, commands and
+                                 registers read follow
+eco2     limits                  ``CLAMP_STICKY`` reads 1, as before
+eco2     exp_high                ``CLAMP_STICKY`` reads 1, because P(1, 1)
+                                 clamps in the propagation of epoch 1 at
+                                 E = 127
+eco2     four clamp cases        as before the rebase
+=======  ======================  ===========================================
+
+The cases overlap, noise, exp_low and weak are the same in all three
+trees and read ``CLAMP_STICKY`` as 0. The first eco2 bench failed in the
+cases run::
+
+    ERROR 8000000 ns [flag_clear] watchdog: test cases still running after 8000 us
+
+With the four clamp cases that run ends at 8.31 ms of simulated time
+(7.62 ms in eco1), so the eco2 bench now gives the cases run a 12 ms
+watchdog and keeps 8 ms for every other run. Run eco-bench-2 is ``make
+eco1-bench`` and ``make eco2-bench`` at commit 21a0307, with the base
+bench beside them and coverage on each patched tree (``--only
+coverage``). Its results are listed below.
+
+=======  ======  ========  ========  ======  ==================
+Tree     Model   Design    Bench     Proof   Coverage (lines,
+                                             branches)
+=======  ======  ========  ========  ======  ==================
+base     59 OK   14 of 14  16 of 16  --      --
+eco1     61 OK   14 of 14  16 of 16  --      99.61%, 99.29%
+eco2     63 OK   14 of 14  16 of 16  PASS    99.61%, 99.28%
+=======  ======  ========  ========  ======  ==================
+
+Read from the RTL at 21a0307, the registers whose fan-in each change
+alters are the same as in section 4.
+
+4. Size
 =======
 
 Run eco-synth synthesized each patched tree with the project's script at
@@ -106,7 +164,7 @@ Read from the RTL, the registers whose fan-in changes are ``u_sequencer.reciproc
 and ``u_sequencer.reciprocal_zeros[5:0]`` (floor), and
 ``u_reg_block.ack_rdata[0]`` and ``u_reg_block.ack_status[1]`` (flag).
 
-4. Not Checked
+5. Not Checked
 ==============
 
 The patched netlists were not proved equal to the patched RTL. One
@@ -117,3 +175,8 @@ its timing on the routed database and its sign-off are not done.
 
 The sign-off mutant and gate-level checks were not run on the patched
 trees, and ``make ci`` does not run the ECO targets.
+
+After the rebase (run eco-bench-2) the wrong designs of section 2 and
+the synthesis of section 4 were not run again, so the cell counts are
+those of the earlier base. Coverage of the base was not measured at
+21a0307.

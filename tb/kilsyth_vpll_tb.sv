@@ -1513,15 +1513,28 @@ module kilsyth_vpll_tb;
     reg_check(REG_INIT_EXP, 32'd0);
     reg_check(REG_CHAN_B + 16'd3, 32'h7700_0000);
 
-    // A main reset in shift mode, where test_mode bypasses the synchronizers
+    // Main reset asserted in shift. scan_en falls two cycles into the reset,
+    // before any ring_clk edge, because a domain that shifts out of reset or
+    // is released in shift keeps scan data (Kilsyth-VPLL Interface
+    // Specification, section 5.1). test_mode stays high over the release to
+    // exercise the synchronizer bypass.
     reg_write(REG_RING_STATUS, 32'h0000_0001);
     reg_check(REG_RING_STATUS, 32'd0);
     reg_write(REG_INIT_EXP, 32'h0000_0011);
+    @(posedge ring_clk);
+    @(posedge clk);
+    #(0.2 * clk_period);
     scan_en   = 1'b1;
     test_mode = 1'b1;
-    main_reset(MAIN_RESET_CYCLES, 0.61 * clk_period);
+    #(0.41 * clk_period);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #(0.2 * clk_period);
+    scan_en = 1'b0;
+    repeat (MAIN_RESET_CYCLES - 2) @(posedge clk);
+    #(0.61 * clk_period);
+    rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
-    scan_en   = 1'b0;
     test_mode = 1'b0;
     wait_main_ready();
     reg_check(REG_RING_STATUS, 32'h0000_0001);

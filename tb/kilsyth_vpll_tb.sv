@@ -1275,6 +1275,12 @@ module kilsyth_vpll_tb;
   // One write with a ring reset asserted phase ns after the (k + 1)-th
   // rising edge that follows its first byte. outcome is 0 for not done, 1
   // for done with the reply lost, and 2 for a reply.
+  longint ring_reset_fall_cycle;
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_fall_cycle = master.cycle;
+  end
+
   task automatic cut_write(input  int          k,
                            input  real         phase,
                            input  logic [15:0] address,
@@ -1285,9 +1291,14 @@ module kilsyth_vpll_tb;
     logic [31:0] data;
     bit          replied;
 
+    // A reply must have left the node before the reset, never after it
+    ring_reset_fall_cycle = -1;
     start_ring_reset(k, 1'b1, RING_RESET_CYCLES, phase);
     ring_access(1'b1, address, new_value, status, data, replied);
     wait_resets();
+    if (replied && master.job_reply.start_cycle > ring_reset_fall_cycle) begin
+      fail($sformatf("ring reset in cycle %0d of a write: a reply started after the reset", k));
+    end
     repeat (8) @(posedge ring_clk);
 
     reg_read(address, data);
@@ -1316,6 +1327,15 @@ module kilsyth_vpll_tb;
     reg_check(address, old_value);
   endtask
 
+  // Once the main side has sampled the request, a later reset cannot undo it
+  task automatic check_order(input int outcome, inout int reached, input int position);
+    if (outcome < reached) begin
+      fail($sformatf("ring reset at position %0d of a sweep: write not done after an earlier reset left it done", position));
+    end else begin
+      reached = outcome;
+    end
+  endtask
+
   initial begin
     logic [1:0]  status;
     logic [31:0] data;
@@ -1325,6 +1345,7 @@ module kilsyth_vpll_tb;
     logic [15:0] address;
     int          counts [3];
     int          outcome;
+    int          reached;
     int          first_done;
     real         phase;
 
@@ -1346,10 +1367,12 @@ module kilsyth_vpll_tb;
       address   = (pass == 0) ? REG_P0_POS : REG_CHAN_B + 16'd7;
       old_value = 32'h0101_0101;
       outcome   = 0;
+      reached = 0;
       for (int k = 0; k < 80 && outcome != 2; k++) begin
         new_value = {8'(2 * k + 64 * pass + 2), 8'(2 * k + 64 * pass + 3), 8'(k + 64), 8'(k + 128)};
         cut_write(k, phase, address, new_value, old_value, outcome);
         counts[outcome]++;
+        check_order(outcome, reached, k);
         if (pass == 0 && outcome == 1 && first_done < 0) begin
           first_done = k;
         end
@@ -1367,10 +1390,12 @@ module kilsyth_vpll_tb;
     end else begin
       old_value = 32'h0101_0101;
       reg_write(REG_P0_POS, old_value);
+      reached = 0;
       for (int step = 0; step < 12; step++) begin
         new_value = {8'(first_done), 8'(step), 8'hC3, 8'h5A};
         cut_write(first_done, 0.5 + step, REG_P0_POS, new_value, old_value, outcome);
         counts[outcome]++;
+        check_order(outcome, reached, step);
         if (outcome == 2) begin
           fail($sformatf("ring reset %0.1f ns into cycle %0d of a write: the reply came back", 0.5 + step, first_done));
         end
@@ -1679,11 +1704,40 @@ module kilsyth_vpll_tb;
   // --------------------------------------------------------------------
   int headers_in_ring_reset = 0;
 
+  // ring_clk edges from each release to the next header on ring_in
+  int edges_after_main = 1000;
+  int edges_after_ring = 1000;
+  int header_after_main;
+  int header_after_ring;
+  bit header_armed = 1'b0;
+
+  always @(posedge rst_n) begin
+    edges_after_main = 0;
+  end
+
+  always @(posedge ring_rst_n) begin
+    edges_after_ring = 0;
+  end
+
   always @(posedge ring_clk) begin
     if (ring_rst_n === 1'b0 && ring_in_frame === 1'b1) begin
       headers_in_ring_reset++;
     end
+    edges_after_main++;
+    edges_after_ring++;
+    if (header_armed && ring_in_frame === 1'b1) begin
+      header_after_main = edges_after_main;
+      header_after_ring = edges_after_ring;
+      header_armed      = 1'b0;
+    end
   end
+
+  task automatic check_first_edge(input string reset_name, input int edges);
+    if (edges != 1) begin
+      fail($sformatf("the access after %s reached the node %0d ring_clk edges after the release, not at the first",
+                     reset_name, edges));
+    end
+  endtask
 
   // A header taken at the last ring_clk edge of a ring reset reaches the
   // node while it is held, so the packet is dropped and its write not made.
@@ -1721,26 +1775,37 @@ module kilsyth_vpll_tb;
     start_case(reset_case);
     wait_commands(enabled_count / 4);
 
-    // Main reset alone
+    // Main reset alone. Started after a ring_clk edge, it ends in the first
+    // half of a ring_clk cycle, so the header is taken at the next edge.
+    @(posedge ring_clk);
     main_reset(MAIN_RESET_CYCLES, 0.53 * clk_period);
+    header_armed = 1'b1;
     write_either(REG_DUMP_DEADLINE, 32'd12345, 32'd20000);
+    check_first_edge("rst_n alone", header_after_main);
 
     // Both together, with the access after the later release
+    @(posedge ring_clk);
     start_main_reset(0, 1'b0, MAIN_RESET_CYCLES, 0.29 * clk_period);
     start_ring_reset(0, 1'b0, RING_RESET_CYCLES, 0.29 * RING_PERIOD);
     wait_resets();
+    header_armed = 1'b1;
     write_either(REG_INS_DEADLINE, 32'd777, 32'd4000);
+    check_first_edge("both resets", header_after_main);
 
     // Ring reset alone, in traffic
     wait_main_ready();
     start_case(reset_case);
     wait_commands(enabled_count / 4);
     ring_reset(RING_RESET_CYCLES, 0.41 * RING_PERIOD);
+    header_armed = 1'b1;
     reg_check(REG_RING_ID, RING_ID_VALUE);
+    check_first_edge("ring_rst_n alone", header_after_ring);
     ring_reset(RING_RESET_CYCLES, 0.77 * RING_PERIOD);
     reg_check(REG_CH_ENABLE_LO, enabled[31:0]);
     ring_reset(RING_RESET_CYCLES, 0.41 * RING_PERIOD);
+    header_armed = 1'b1;
     check_forwarding(1'b1);
+    check_first_edge("ring_rst_n alone", header_after_ring);
     stop_case();
 
     // A header one cycle earlier, still in reset

@@ -48,6 +48,11 @@ module kilsyth_vpll_tb;
   localparam int          FILE_RECORDS       = 8192;
   localparam int          ERROR_LIMIT        = 40;
 
+  // The schedule's cycle count is not specified. This one is pinned so
+  // that a change to it is seen, such as a discriminator step that spends
+  // two cycles on a channel without a dump.
+  localparam longint      PROP_EPOCH_CYCLES  = 3913;
+
   // ====================================================================
   // Ports and design
   // ====================================================================
@@ -639,6 +644,10 @@ module kilsyth_vpll_tb;
       if (group_start >= 0) begin
         note($sformatf("epoch with tag %0d: last dump in cycle %0d, last command in cycle %0d, %0d cycles",
                        tag, group_start, cycle, cycle - group_start));
+        if (case_name == "prop" && cycle - group_start != PROP_EPOCH_CYCLES) begin
+          fail($sformatf("prop epoch took %0d cycles from its last dump to its last command, not %0d",
+                         cycle - group_start, PROP_EPOCH_CYCLES));
+        end
       end
       close_group();
     end

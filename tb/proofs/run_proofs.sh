@@ -1,0 +1,30 @@
+#!/bin/sh
+# ======================================================================
+# run_proofs.sh  Runs the mutant proofs and their failing controls
+# ======================================================================
+# Usage: tb/proofs/run_proofs.sh [build folder]
+
+out=$(realpath -m "${1:-build/proofs}")
+cd "$(dirname "$0")" || exit 2
+mkdir -p "$out"
+status=0
+
+# file, task, expected verdict
+while read -r file task expected; do
+  name=${file%.sby}_$task
+  timeout 1200 sby -f -d "$out/$name" "$file" "$task" > "$out/$name.log" 2>&1
+  verdict=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$out/$name.log" | tail -n 1)
+  if [ "$verdict" = "$expected" ]; then
+    echo "ok    $name: $verdict"
+  else
+    echo "FAIL  $name: ${verdict:-no verdict}, expected $expected"
+    status=1
+  fi
+done <<'LIST'
+row_command.sby proof    PASS
+row_command.sby source   PASS
+row_command.sby free_row FAIL
+row_command.sby no_valid FAIL
+LIST
+
+exit $status

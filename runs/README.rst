@@ -318,6 +318,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
+   * - gatesim-before
+     - 856b3a4
+     - resets run on the final netlist, first random start
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 9 errors at 960.9 to 961.0 us
+   * - gatesim-resets
+     - 06bc280
+     - ``--only gatesim``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every run passes on both netlists from four starts
 
 2. Records
 ==========
@@ -333,6 +351,8 @@ deciding run.
   repair on routed wires, the extraction, the channel density, the SRAM
   clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
+- ``gatesim_resets.rst``: the gate-level resets run before and after
+  ``scan_en`` was lowered inside the main reset in shift.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

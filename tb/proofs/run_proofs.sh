@@ -25,6 +25,10 @@ row_command.sby proof    PASS
 row_command.sby source   PASS
 row_command.sby free_row FAIL
 row_command.sby no_valid FAIL
+xop_coefficient.sby busy       PASS
+xop_coefficient.sby proof      PASS
+xop_coefficient.sby any_op     FAIL
+xop_coefficient.sby free_ready UNKNOWN
 LIST
 
 exit $status

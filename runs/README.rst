@@ -336,6 +336,16 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - every run passes on both netlists from four starts
+   * - bench-resets
+     - 0ec10a7, c9bc989
+     - ``--only mutants``, then ``--only bench,coverage``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench passes; lines 99.7%, branches 99.3%; mutants 28 of 30 and
+       18 of 20 caught
 
 2. Records
 ==========

@@ -75,4 +75,4 @@ Starts per run and netlist     1               4
 Run gatesim-before covered one start of one run. The other gate-level
 runs were not repeated with the old bench. The release through the
 bypass with ``test_mode`` high is checked in a zero-delay simulation
-only, where it lies 0.61 of a cycle from the nearest ``clk`` edge.
+only, where it falls 0.61 of a cycle after a ``clk`` edge.

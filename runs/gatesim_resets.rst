@@ -60,7 +60,8 @@ starts and from all ones:
 
 The one failing item is the pending row itself, which is removed with
 this record. The bench commit also carries the first-edge and ring reset
-order checks (testbench README, section 4), which passed in the same run.
+order checks (Kilsyth-VPLL Top Testbench, section 4), which passed in
+the same run.
 
 The table below compares the two runs.
 

@@ -29,6 +29,8 @@ xop_coefficient.sby busy       PASS
 xop_coefficient.sby proof      PASS
 xop_coefficient.sby any_op     FAIL
 xop_coefficient.sby free_ready UNKNOWN
+disc_q.sby      proof    PASS
+disc_q.sby      hold     FAIL
 LIST
 
 exit $status

@@ -346,6 +346,16 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - bench passes; lines 99.7%, branches 99.3%; mutants 28 of 30 and
        18 of 20 caught
+   * - proofs-mutants
+     - b07b262
+     - ``tb/proofs/run_proofs.sh``, SymbiYosys
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 26, 104 and 106 proved equivalent; the six controls fail or
+       stay undecided as expected
 
 2. Records
 ==========

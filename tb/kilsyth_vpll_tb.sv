@@ -1281,15 +1281,15 @@ module kilsyth_vpll_tb;
   // --------------------------------------------------------------------
   // Ring reset in each cycle of a register write
   // --------------------------------------------------------------------
-  // One write with a ring reset asserted phase ns after the (k + 1)-th
-  // rising edge that follows its first byte. outcome is 0 for not done, 1
-  // for done with the reply lost, and 2 for a reply.
   longint ring_reset_fall_cycle;
 
   always @(negedge ring_rst_n) begin
     ring_reset_fall_cycle = master.cycle;
   end
 
+  // One write with a ring reset asserted phase ns after the (k + 1)-th
+  // rising edge that follows its first byte. outcome is 0 for not done, 1
+  // for done with the reply lost, and 2 for a reply.
   task automatic cut_write(input  int          k,
                            input  real         phase,
                            input  logic [15:0] address,
@@ -1376,7 +1376,7 @@ module kilsyth_vpll_tb;
       address   = (pass == 0) ? REG_P0_POS : REG_CHAN_B + 16'd7;
       old_value = 32'h0101_0101;
       outcome   = 0;
-      reached = 0;
+      reached   = 0;
       for (int k = 0; k < 80 && outcome != 2; k++) begin
         new_value = {8'(2 * k + 64 * pass + 2), 8'(2 * k + 64 * pass + 3), 8'(k + 64), 8'(k + 128)};
         cut_write(k, phase, address, new_value, old_value, outcome);

@@ -337,8 +337,8 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - every run passes on both netlists from four starts
    * - bench-resets
-     - 0ec10a7, c9bc989
-     - ``--only mutants``, then ``--only bench,coverage``
+     - 0ec10a7, 772d6bb
+     - ``--only mutants`` at the first, ``--only bench,coverage`` at both
      - --
      - --
      - --

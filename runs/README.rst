@@ -354,6 +354,45 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views, every one read back
+   * - gatesim-before
+     - 856b3a4
+     - resets run on the final netlist, first random start
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 9 errors at 960.9 to 961.0 us
+   * - gatesim-resets
+     - 06bc280
+     - ``--only gatesim``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every run passes on both netlists from four starts
+   * - bench-resets
+     - 0ec10a7, 772d6bb
+     - ``--only mutants`` at the first, ``--only bench,coverage`` at both
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bench passes; lines 99.7%, branches 99.3%; mutants 28 of 30 and
+       18 of 20 caught
+   * - proofs-mutants
+     - b07b262
+     - ``tb/proofs/run_proofs.sh``, SymbiYosys
+     - --
+     - --
+     - --
+     - --
+     - --
+     - mutants 26, 104 and 106 proved equivalent; the six controls fail or
+       stay undecided as expected
+
 
 2. Records
 ==========
@@ -371,6 +410,13 @@ deciding run.
 - ``signoff.rst``: the sign-off runs and their misses.
 - ``views.rst``: the hand-off views and their read-back.
 - ``eco.rst``: the bench and size of the two late changes.
+- ``gatesim_resets.rst``: the gate-level resets run before and after
+  ``scan_en`` was lowered inside the main reset in shift.
+
+The layout picture ``layout.png`` is the final layout of run route-centre,
+drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
+and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
+64 layout.png``), because cells are not drawn at a smaller width.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

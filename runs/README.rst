@@ -417,8 +417,3 @@ The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.
-
-The layout picture ``layout.png`` is the final layout of run route-centre,
-drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
-and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
-64 layout.png``), because cells are not drawn at a smaller width.

@@ -100,3 +100,44 @@ too. At 54% there is no free area to spare for the 18% of it that lies
 between macros, so the goal cannot be met with these macros on four
 routing layers. The covariance array, 54% of the logic, sets the band's
 width: its column store and gain broadcast alone share 2,433 nets.
+
+6. The Die Sized by the Band (Run route-s1)
+===========================================
+
+Arrangement 3 showed how much band the covariance array needs: 639,000
+um2 of it went into the band and the east column, 74% of a 611 um band.
+Run route-s1 (commit c8e2eaa) widened the band to 760 um and the west
+column's middle channels to 50 um, and let the 4:3 ratio set the height,
+which went to the north strip (252.9 um). The die is 2,826.0 x 2,119.8 um
+(5.99 mm2, 41.1% starting utilization), against 6.68 mm2 and 32.0% for
+the first arrangement (run route-centre).
+
+The band then placed at 51% and the east column at 58%. Global routing
+left 7% of the die over capacity (6,469 horizontal and 3,743 vertical
+cells, at most 136%), in the west column's channels, the east column's
+channels and the band's gaps beside ``u_gain`` and ``u_state``, with no
+cell edge short of free tracks. Detailed routing converged to no
+violation in its sixth pass, and the whole route stage took 56 minutes on
+a shared machine.
+
+==========================  ==============  ==============
+Figure                      route-centre    route-s1
+==========================  ==============  ==============
+Die (mm2)                   6.68            5.99
+Starting utilization        32.0%           41.1%
+Overflowing cells (H / V)   1,374 / 2,146   6,469 / 3,743
+Router violations           0               0
+Setup, routed (ns)          +0.140          +0.022
+Hold, routed (ns)           +0.133          +0.124
+Pins over a limit           0               5
+==========================  ==============  ==============
+
+The setup slack after global routing was -2.51 ns, on a path from the NCO
+command unit to the read address register at ``u_chan_b``'s pins, whose
+net took a detour of about 3 mm around the overflowing cells. The routed
+repair brought it back to +0.022 ns. The five pins over a limit are left
+to the closing stage of the signed-off run.
+
+.. image:: floorplan_s1.png
+   :width: 480
+   :alt: Global-routing overflow of run route-s1

@@ -997,8 +997,9 @@ slow corner.
 
 Scan is full mux-D scan, inserted on the placed netlist by the flow.
 Sixteen chains run on ``clk`` and one on ``ring_clk``, so no chain crosses
-a domain, and the chains are balanced to about 700 flops each. No chain
-ends on the first stage of a synchronizer. In ``shift`` both clocks run at
+a domain, and the chains on ``clk`` are balanced to within one flop (987 or
+988 flops each at ``LANES`` = 6, run route-m1, and 93 on ``ring_clk``). No
+chain ends on the first stage of a synchronizer. In ``shift`` both clocks run at
 25 MHz, the reset synchronizers are bypassed by ``test_mode`` and every
 clock gate is open.
 

@@ -392,6 +392,51 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - mutants 26, 104 and 106 proved equivalent; the six controls fail or
        stay undecided as expected
+   * - place-a1
+     - 3fdd7fc
+     - global route, 5.41 mm2
+     - -0.506
+     - -12.9
+     - +0.098
+     - 19% of the die
+     - --
+     - 1,063,933 um2 placed; logic in every channel (floorplan_54.rst)
+   * - place-a2
+     - 15af1a6
+     - global route, 5.41 mm2
+     - +0.045 after CTS
+     - 0.000
+     - +0.100
+     - 14% of the die
+     - --
+     - channels kept for the memory pins; band at 81%
+   * - place-a3
+     - 6c60397
+     - global route, 5.41 mm2
+     - +0.115 after CTS
+     - 0.000
+     - +0.100
+     - 19% of the die
+     - --
+     - east channels open to lanes; band at 77%
+   * - route-s1
+     - c8e2eaa
+     - routed, 5.99 mm2
+     - +0.022
+     - 0.000
+     - +0.124
+     - 7% of the die
+     - 0
+     - RTL of synth-l6; 5 pins over a limit
+   * - route-m1
+     - 63fe7a5
+     - final layout, 5.99 mm2
+     - +0.144
+     - 0.000
+     - +0.118
+     - 8 to 9% of the die
+     - 0
+     - 83,018 cells after synthesis; 0 antenna pins, 19 pins over the slew limit on 6 nets
 
 
 2. Records
@@ -410,6 +455,8 @@ deciding run.
 - ``signoff.rst``: the sign-off runs and their misses.
 - ``views.rst``: the hand-off views and their read-back.
 - ``eco.rst``: the bench and size of the two late changes.
+- ``floorplan_54.rst``: the three arrangements at 54% and the die sized
+  by the lane band.
 - ``gatesim_resets.rst``: the gate-level resets run before and after
   ``scan_en`` was lowered inside the main reset in shift.
 

@@ -106,6 +106,13 @@ set setup_margin       0.05
 # ----------------------------------------------------------------------
 set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The trunk is built of inverters: at the slow corner a clkinv_16 with
+# 0.3 pF of wire takes about 0.35 ns, a clkbuf_16 about 0.55 ns
+set clock_trunk_cell   sky130_fd_sc_hd__clkinv_16
+set clock_tap_sinks    600
+set clock_pad_buffer   sky130_fd_sc_hd__clkbuf_8
+set clock_pad_step     0.25
+set clock_pad_rounds   8
 set clock_max_skew     0.15
 set clock_sink_slew    0.24
 set clock_sink_cluster 30

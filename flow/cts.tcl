@@ -184,19 +184,45 @@ set pin_net   [trunk_cell ${clock_port}_pin $pin_cell $pin_x $pin_y $port_net]
 set die       [$block getDieArea]
 trunk_node ${clock_port}_trunk $points [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $pin_net 0
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # Registers join the tap of their part. A clock gate takes the lowest
 # trunk net of the right polarity above its tap, so that its branch is
-# not a sink of a local tree, and moves once the branches are timed.
+# not a sink of a local tree, and moves once the branches are timed. It
+# hangs on a feed buffer beside that net's driver: wired straight to the
+# gates, the root's net carried 0.83 pF and a slew of 0.89 ns after
+# routing (run route-trunk).
+proc hang_feed {feed feed_net} {
+    lassign [[net_driver $feed_net] getLocation] x y
+    set input [$feed findITerm A]
+    $input disconnect
+    $input connect $feed_net
+    lassign [free_point $x $y] x y
+    $feed setLocation $x $y
+}
+
+set feed_cells {}
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     set tap [tap_of $x $y]
     set inst [$iterm getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
-        $iterm connect [$block findNet [lindex [trunk_feeds [$tap getName]] end]]
-        lappend clock_gates $inst
-    } else {
+    if {[$inst findITerm GCLK] eq "NULL"} {
         $iterm connect $tap
+        continue
     }
+    set feed_net [$block findNet [lindex [trunk_feeds [$tap getName]] end]]
+    lassign [[net_driver $feed_net] getLocation] x y
+    set gate_net [trunk_cell clk_feed_[llength $clock_gates] $clock_root_buffer $x $y $feed_net]
+    $iterm connect $gate_net
+    dict set feed_cells [$inst getName] [net_driver $gate_net]
+    lappend clock_gates $inst
 }
 global_connect
 detailed_placement
@@ -326,15 +352,6 @@ foreach entry $sram_clock_pins {
 # 1,150 um from the buffer above its leaf, and two such pins on one net
 # broke the slew limit (run signoff-chan90). A pin that far takes its
 # clock from a copy of that buffer, halfway from the net's driver.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -369,6 +386,14 @@ foreach buffer $sram_buffers {
     lassign [$buffer getLocation] bx by
     $branch setLocation [expr {($sx + $bx) / 2}] [expr {($sy + $by) / 2}]
     $branch setPlacementStatus PLACED
+
+    # The branch's wire loads a buffer that the tree builder sized for its
+    # own loads: a clkbuf_4 behind u_gain's branch reached 0.6 ns of slew
+    # and put its registers 0.7 ns after the rest of the tap (run
+    # cts-feed). That buffer takes the root's cell.
+    if {[$source findITerm X] ne "NULL" && [[$source getMaster] getName] ne $clock_root_buffer} {
+        $source swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    }
     lappend branch_report [format "%-64s %6.0f um from %s, branch from %s" \
         [$buffer getName] $reach [$parent getName] [$source getName]]
 }
@@ -449,23 +474,24 @@ set latencies [branch_latencies]
 set aim [tcl::mathfunc::max {*}[lmap key [dict keys $latencies tap:*] { dict get $latencies $key }]]
 set gate_report {}
 foreach gate $clock_gates {
-    set clock_pin [$gate findITerm CLK]
-    set branch [expr {[dict get $latencies gate:[$gate getName]] - [pin_arrival $clock_pin]}]
-    lassign [$clock_pin getAvgXY] found x y
-    set best [[$clock_pin getNet] getName]
-    set best_end [expr {[pin_arrival $clock_pin] + $branch}]
-    foreach feed [trunk_feeds [[tap_of $x $y] getName]] {
-        set feed_net [$block findNet $feed]
-        set driver [lindex [lmap iterm [$feed_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
-        set end [expr {[pin_arrival $driver] + $branch}]
+    set feed [dict get $feed_cells [$gate getName]]
+    set feed_input [$feed findITerm A]
+    set branch [expr {[dict get $latencies gate:[$gate getName]] - [pin_arrival $feed_input]}]
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set best [[$feed_input getNet] getName]
+    set best_end [expr {[pin_arrival $feed_input] + $branch}]
+    foreach name [trunk_feeds [[tap_of $x $y] getName]] {
+        set output [lindex [lmap iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} { set iterm } else { continue }
+        }] 0]
+        set end [expr {[pin_arrival $output] + $branch}]
         if {$end <= $aim + $clock_pad_step / 2 && ($best_end > $aim + $clock_pad_step / 2 || $end > $best_end)} {
-            set best $feed
+            set best $name
             set best_end $end
         }
     }
-    if {$best ne [[$clock_pin getNet] getName]} {
-        $clock_pin disconnect
-        $clock_pin connect [$block findNet $best]
+    if {$best ne [[$feed_input getNet] getName]} {
+        hang_feed $feed [$block findNet $best]
     }
     lappend gate_report [format "%-64s branch %6.3f ns, on %s" [$gate getName] $branch $best]
 }

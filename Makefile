@@ -120,7 +120,7 @@ early: sram
 
 # The whole sign-off: the command on the final layout, then the own
 # checks. Every step runs, and the target fails if any failed.
-OWN_CHECKS    := xcheck scan-shift floorplan-check route-check eco-margin feed-check equiv-final
+OWN_CHECKS    := xcheck scan-shift floorplan-check route-check clock-check eco-margin feed-check equiv-final
 
 signoff: gds
 	failed=""
@@ -207,6 +207,7 @@ ci:
 	$(MAKE) feed-check
 	$(call own_check,floorplan-check)
 	$(call own_check,route-check)
+	$(call own_check,clock-check)
 	$(MAKE) scan-shift
 	$(MAKE) equiv-final
 

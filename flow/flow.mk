@@ -54,7 +54,7 @@ define run_stage
 	@cat $(LAYOUT_DIR)/$(1)/reports/summary.rpt
 endef
 
-.PHONY: floorplan pdn place cts groute route final gds layout-picture floorplan-check route-check eco-margin feed-points feed-check FORCE
+.PHONY: floorplan pdn place cts groute route final gds layout-picture floorplan-check route-check eco-margin feed-points feed-check clock-check FORCE
 FORCE:
 
 $(LAYOUT_DIR)/floorplan/inputs.sig: $(FLOORPLAN_IN) FORCE
@@ -145,3 +145,27 @@ MARGIN_STAGE ?= route
 export MARGIN_STAGE
 eco-margin: $(LAYOUT_DIR)/$(MARGIN_STAGE)/$(MARGIN_STAGE).odb
 	$(PNR) flow/eco_margin.tcl
+
+# Clock latency and skew of the final layout, or of CLOCK_CHECK_STAGE, at
+# both corners, one corner a session. CLOCK_LATENCY_MAX and
+# CLOCK_SKEW_MAX replace the targets.
+CLOCK_CHECK_STAGE ?= final
+export CLOCK_CHECK_STAGE
+clock-check: $(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)/$(CLOCK_CHECK_STAGE).odb flow/clock_check.tcl
+	@failed=""
+	for corner in slow fast; do
+	    report=$(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)/reports/clock_check_$$corner.rpt
+	    log=$(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log
+	    rm -f $$report
+	    CLOCK_CHECK_CORNER=$$corner $(PNR) flow/clock_check.tcl > $$log 2>&1 || failed="$$failed $$corner"
+	    if [[ -f $$report ]]; then
+	        cat $$report
+	    else
+	        tail -n 20 $$log
+	        failed="$$failed $$corner"
+	    fi
+	done
+	if [[ -n "$$failed" ]]; then
+	    echo "clock-check: failed at$$failed"
+	    exit 1
+	fi

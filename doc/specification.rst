@@ -897,18 +897,69 @@ that the chip's grid must match.
 14.1 Clock Trees
 ----------------
 
-``clk`` enters on the south edge and is carried to a root buffer at the die
-centre, from which one tree spreads. The SRAM clock pins are joined to the
-leaf that clocks their own read capture registers, because the read path,
-which starts after the falling edge, has the least slack of any path. Each
-pin has a buffer of its own beside it, at the level of that leaf's buffer;
-a read port's pin lies at the far corner of its macro, so a pin more than
-450 um from the buffer above the leaf takes its clock from a copy of that
-buffer placed halfway, and no clock net spans the macro. The
-ring node's tree on ``ring_clk`` is separate and starts at its pin. Clock
-gates (``clock_gate``, test enable on ``scan_en``) sit in front of the lane
-column store, the CORDIC pipeline, the NCO command unit and the link
-buffers.
+``clk`` enters on the south edge. A clkinv_16 at the pin drives a trunk of
+clkinv_16 inverters, which halves the registers that ``clk`` reaches
+directly at their median, along the longer side of their spread, until
+each part holds about 600 of them. Each trunk inverter sits at the centre
+of the registers below it, and the last ones are the taps. The 9,604
+registers give 16 taps behind four halvings, six inverters from the pin.
+Below each tap the tree builder grows a local tree of clkbuf cells with up
+to 30 sinks a leaf. Where the halvings are odd in number, the pin takes a
+clkbuf_16 instead, so that the inverters come in pairs.
+
+Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front of
+the lane column store, the CORDIC pipeline, the NCO command unit and the
+link buffers, and drive 6,174 registers. Each gate takes its clock through
+a clkbuf_16 feed buffer beside the driver of a trunk net of the clock's own
+polarity above its tap, the net that brings the end of its branch nearest
+the latest tap without passing it, so that no trunk net carries the wire
+to a gate. A tap or gate branch that still ends more than 0.125 ns before
+the latest tap gains clkbuf_8 pad buffers of about 0.25 ns each.
+
+The SRAM clock pins are joined to the leaf that clocks their own read
+capture registers, because the read path, which starts after the falling
+edge, has the least slack of any path. Each pin has a buffer of its own
+beside it, at the level of that leaf's buffer. A read port's pin lies at
+the far corner of its macro, so a pin more than 450 um from the buffer
+above the leaf takes its clock from a copy of that buffer placed halfway,
+and no clock net spans the macro. The buffer that drives such a copy
+becomes a clkbuf_16, because the tree builder sized it for its own loads.
+The ring node's tree on ``ring_clk`` is separate and starts at its pin.
+
+The trees are held to the targets below. Latency is the late arrival at a
+register or SRAM clock pin, with the 5% derate, as the timer reports it.
+The latches of the clock gates are points of the tree, not sinks. Skew is
+the latest sink's latency less the earliest's.
+
+==============  ===============  ==================  =========
+Clock           Corner           Latest sink         Skew
+==============  ===============  ==================  =========
+``clk``         ss_100C_1v60     5.5 ns              0.6 ns
+``clk``         ff_n40C_1v95     2.5 ns              0.3 ns
+``ring_clk``    ss_100C_1v60     3.0 ns              0.3 ns
+``ring_clk``    ff_n40C_1v95     1.4 ns              0.15 ns
+==============  ===============  ==================  =========
+
+The setup budget (15.1) leaves about 0.5 ns of the period to the clock.
+After the uncertainty and the data path's derate 8.9 ns remain, of which
+the flops take about 0.9 ns and a logic stage about 7.5 ns. The 5% late
+derate on the launch clock path and the 5% early derate on the capture
+clock path cost a path 0.1 x (L - C), where L is the latency and C the
+part of the clock path that launch and capture share. Registers on
+opposite sides of the die part at the trunk's root, which ``clk`` reaches
+after about 1.5 ns at the slow corner, so 0.4 ns of the 0.5 ns allows a
+latency of 5.5 ns. The port budgets count from the mean clock arrival at
+the registers (15.2), and the sign-off clock check holds the registers on
+port paths within 0.3 ns of that mean (0.5 ns with macros), which sets
+the skew of ``clk`` at 0.6 ns. The same bound keeps an SRAM clock pin
+within 0.6 ns of its capture registers, of the 3.5 ns that the read path
+has for its last wire and gate (15.3).
+
+At the fast corner the clock cells take about 0.45 times their slow delay
+(a clkbuf_16 driving 0.18 pF from a sharp edge, 0.17 ns against 0.38 ns),
+so the targets there are 0.45 times the slow ones, rounded up. ``ring_clk`` reaches the
+93 registers of the ring node, near its pin, and its skew is held within
+the 0.3 ns setup uncertainty.
 
 14.2 Resets
 -----------

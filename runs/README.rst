@@ -318,6 +318,33 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
+   * - route-trunk
+     - 601582b
+     - final layout, from the cts stage
+     - +0.287
+     - 0.000
+     - +0.113
+     - --
+     - 0
+     - own trunk for clk; 6 pins over the slew limit on the root's net
+   * - cts-feed
+     - working tree after 601582b
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gates on feed buffers; one tap 0.65 ns late behind an SRAM branch
+   * - route-feed
+     - 519977c
+     - final layout, from the cts stage
+     - +0.034
+     - 0.000
+     - +0.120
+     - 1,488 H, 2,347 V gcells
+     - 0
+     - clk 4.693 to 5.299 ns at ss, skew 0.606 ns (6 ps over its target); 0 pins over a limit
 
 2. Records
 ==========
@@ -333,6 +360,8 @@ deciding run.
   repair on routed wires, the extraction, the channel density, the SRAM
   clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
+- ``clock_tree.rst``: the latency of the clock tree, its own trunk for
+  ``clk`` and the clock check.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

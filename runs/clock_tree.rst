@@ -1,0 +1,265 @@
+.. ======================================================================
+.. clock_tree.rst  Trunk for clk and its branch balance
+.. ======================================================================
+
+====================================
+Clock Tree: Trunk and Branch Balance
+====================================
+
+1. The Tree of Run route-centre
+===============================
+
+The tree builder gave ``clk`` 1,228 buffers (1,004 clkbuf_16, 210
+clkbuf_8, 34 clkbuf_4) and 342,200 um of wire, with paths 14 to 19
+stages deep and a latency of 5.75 to 7.08 ns at the slow corner. Its tree
+was walked level by level in the clock tree database of route-centre, and
+the clock paths of the latest and earliest sinks were read.
+
+Three causes were found.
+
+- The port was joined to the root at the die centre by a tree of its own,
+  the port's buffer and one repeater, and the root's output came 1.60 ns
+  after the pin.
+  From the root, two more stages of fanout 1 and 2 led away before the
+  tree split.
+- The upper tree was almost binary, with fanout 1 or 2 at every level down
+  to level 13, and it wandered. The clock of ``u_state.rd_data[24]``, whose
+  leaf stands at (893, 1637) um, went from the root at (1484, 1121) to
+  (1093, 98), (755, 1564), (498, 2184) and (774, 2225) before it came back
+  to the leaf.
+- Every branch was padded to the widest gated branch. The CORDIC's gate
+  ``u_costas.u_pipe_gate`` drives 2,014 registers spread over 1,850 x
+  880 um, was reached at 4.52 ns and added 2.2 ns behind it (CTS-0927,
+  "clk reaches a clock gate or divider 2177.9 ps before its last
+  register"). 76 buffers drove a single load less than 60 um away, and
+  the path of ``u_sequencer.disc_valid`` held six of them in a row, 1.3 ns
+  of padding.
+
+The stages themselves were sound: 0.40 to 0.59 ns for a clkbuf_16 at the
+slow corner, 500 to 900 um of wire a net in the upper tree and slews of
+at most 0.57 ns inside the tree and 0.19 ns at the registers. In the
+estimates, which take met3 for clock wires (0.157 ohm/um), wire delay was
+small against the cells. The latency was the count of stages, and the
+count came from the shape.
+
+The path of ``u_state.rd_data[24]`` (clock tree database of route-centre,
+slow corner, placement estimates) shows the first stages:
+
+.. code-block:: text
+
+   clkbuf_0_clk                 clkbuf_16  at   886,   11 out  0.544 fanout 1
+   clkbuf_leaf_0_clk            clkbuf_16  at   886,  827 out  1.101 fanout 1
+   clk_root44954                clkbuf_16  at  1484, 1121 out  1.596 fanout 1
+   clkbuf_0_clk_root42556       clkbuf_16  at  1598,  664 out  2.040 fanout 1
+   clkbuf_2_0_0_clk_root42556   clkbuf_16  at  1139,  558 out  2.561 fanout 2
+   clkbuf_3_0_0_clk_root42556   clkbuf_16  at  1093,   98 out  3.134 fanout 2
+   ...
+   clkbuf_leaf_55_clk_root42556 clkbuf_16  at   893, 1637 out  7.081 fanout 23
+
+2. Trials on the Placed Design
+==============================
+
+Each idea below was tried once on the placed database of route-centre in
+one router session, and taken back after it was timed with placement
+estimates (slow corner, ``func``).
+
+====================================  ===========================  ============================
+Trial                                 Result                       Reading
+====================================  ===========================  ============================
+Tree limits raised                    no change                    the builder's per-net
+(``configure_cts_characterization``                                limits did not set the
+``-max_slew 0.5 -max_cap 0.6``)                                    fanout
+Gates copied by the builder           24 copies, still 15 to 22    the gates are not the only
+                                      stages, 6.9 to 7.0 ns        cause
+Own trunk of clkbuf_16, 16 taps by    taps at 3.8 to 4.0 ns,       gated branches not balanced
+area, gates left in the local trees   registers 4.8 to 8.0 ns,
+                                      the gated ones last
+The same trunk of clkinv_16           taps at 2.7 to 3.0 ns        an inverter stage costs
+                                                                   about 0.35 ns, a buffer 0.55
+Gates hung on the trunk               3.7 to 5.4 ns                taps differ by their local
+                                                                   trees
+Taps of equal register count,         tap medians 4.5 to 5.6 ns;   the local trees still differ;
+laypnr's ``repair_clock_tree``        the repair changed nothing   pads are needed
+====================================  ===========================  ============================
+
+3. The Trunk (runs route-trunk, cts-feed, route-feed)
+=====================================================
+
+``flow/cts.tcl`` now builds the top of the ``clk`` tree itself
+(specification, section 14.1). An inverter at the pin drives a trunk of
+clkinv_16 inverters that halves the registers at their median until each
+part holds about 600, 16 taps behind four halvings. The tree builder grows
+only the local trees below the taps, behind the clock gates and on
+``ring_clk`` (``-clk_nets``), and is kept from holding one tree back
+behind another for hold (``-no_tree_balance``, CTS-0957 had delayed a
+tap's tree by 585 ps). Each clock gate hangs on the trunk net whose
+arrival brings its branch nearest the latest tap, and every branch that
+still ends early gains clkbuf_8 pads, one a round, until it lies within
+0.125 ns of that tap.
+
+The whole flow from the cts stage was run at commit 601582b (run
+route-trunk). Its tree stage met setup by +0.284 ns, and its routed layout
+by +0.287 ns, but it left six pins over the 0.75 ns slew limit, all on the
+root's net:
+
+.. code-block:: text
+
+   Pin                                     Limit     Slew    Slack
+   clk_pad_10/A                            0.750    0.942   -0.192 (VIOLATED)
+   clk_trunk_0/A                           0.750    0.928   -0.178 (VIOLATED)
+   u_costas.u_pipe_gate.u_cell/CLK         0.750    0.919   -0.169 (VIOLATED)
+   clk_trunk/Y                             0.750    0.887   -0.137 (VIOLATED)
+
+The root drove its two halves and, straight across the die, the gates of
+the CORDIC and the NCO command unit that had been hung on it: 0.833 pF,
+and 0.80 ns in the root and 0.89 ns in the next stage. The routed skew
+was 0.96 ns, because the gates' wires had loaded the western half of the
+trunk more than the estimates had shown (tap outputs at 2.95 to 3.59 ns).
+Each gate now hangs on a clkbuf_16 feed buffer beside the driver of its
+trunk net, and only the feed buffer moves when the gate changes net.
+
+The tree stage with the feed buffers (run cts-feed, working tree after
+601582b) showed one more cause of skew. The registers of one tap reached
+5.70 ns where the tap's median was 5.05 ns:
+
+.. code-block:: text
+
+   2    0.072    0.207    0.384   13.174 ^ clkbuf_1_0_0_clk_trunk_1_0_0_0_net/X (sky130_fd_sc_hd__clkbuf_8)
+   2    0.129    0.598    0.662   13.835 ^ clkbuf_2_0_0_clk_trunk_1_0_0_0_net/X (sky130_fd_sc_hd__clkbuf_4)
+   9    0.159    0.263    0.576   14.412 ^ clkbuf_3_0__f_clk_trunk_1_0_0_0_net/X (sky130_fd_sc_hd__clkbuf_16)
+
+The clkbuf_4 drove the copy that carries ``u_gain``'s read clock across
+its macro, 702 um away, on top of the load that the tree builder had
+sized it for. A buffer that drives such a copy now becomes a clkbuf_16.
+The flow was then run again from the cts stage at commit 519977c (run
+route-feed).
+
+4. Before and After
+===================
+
+The table gives the clock check (``make clock-check``) on the final layouts,
+with the extraction of each route stage, and the flow's own figures. Latency
+is the late arrival at register and SRAM clock pins with the 5% derate,
+the same in ``func`` and ``shift``. The figures rest on the SRAMs'
+typical-only timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - route-centre
+     - route-trunk
+     - route-feed
+   * - ``clk`` at ss_100C_1v60, ns
+     - 5.969 to 6.857
+     - 4.548 to 5.512
+     - 4.693 to 5.299
+   * - Median and skew, ns
+     - 6.388, 0.888
+     - 4.913, 0.964
+     - 4.952, 0.606
+   * - ``clk`` at ff_n40C_1v95, ns
+     - 2.248 to 2.589
+     - 1.673 to 2.085
+     - 1.782 to 2.030
+   * - Median and skew, ns
+     - 2.419, 0.340
+     - 1.870, 0.412
+     - 1.887, 0.248
+   * - ``ring_clk``, slow and fast, ns
+     - 1.677 to 1.769, 0.635 to 0.660
+     - 2.329 to 2.392, 0.865 to 0.878
+     - 2.303 to 2.396, 0.860 to 0.879
+   * - Clock check
+     - fails latency and skew at both corners
+     - fails skew at both corners, slow latency by 12 ps
+     - fails slow skew by 6 ps, passes the rest
+   * - Setup at the tree stage, ns
+     - +0.108
+     - +0.284
+     - +0.303
+   * - Hold buffers at the tree stage
+     - 560
+     - 750
+     - 1,303
+   * - Setup at global route, ns
+     - -0.353
+     - -0.084
+     - +0.152
+   * - Setup and hold, routed, ns
+     - +0.140, +0.133
+     - +0.287, +0.113
+     - +0.034, +0.120
+   * - Pins over a limit, router violations
+     - 0, 0
+     - 6, 0
+     - 0, 0
+
+At the tree stage of route-feed, on placement estimates, ``clk`` spanned
+4.828 to 5.343 ns at the slow corner (skew 0.516 ns) and 1.972 to 2.225
+ns at the fast one (0.253 ns), with the SRAM clock pins of ``u_dump`` and
+``u_chan_a`` earliest and bank 2's write registers latest. The 32 trunk
+inverters, 21 feed buffers and 92 pads add 145 cells to the 1,382 of the
+local trees. Hold repair at the tree stage added 1,303 buffers against
+560 before, which was not looked into.
+
+5. The Check
+============
+
+``make clock-check`` fails when any clock misses its latency or skew
+target at either corner, and when a clock, a sink's arrival or the
+parasitics are missing. Given a tighter skew target on the tree stage of
+route-feed (``make clock-check CLOCK_CHECK_STAGE=cts CLOCK_SKEW_MAX=0.4``),
+it failed at the slow corner and passed at the fast one:
+
+.. code-block:: text
+
+   clock     mode    sinks      min   median      max     skew  max aim skew aim  result
+   clk       func    15804    4.828    5.060    5.343    0.516    5.500    0.400  FAIL
+   ring_clk  func       93    2.460    2.468    2.471    0.012    3.000    0.400  PASS
+   clock-check: failed at slow
+   make: *** [flow/flow.mk:155: clock-check] Error 1
+
+The layout of route-centre was checked with the same script from a copy of
+its final database and extraction, because the make target rebuilds the
+layout it names.
+
+The routed layout of route-feed misses the skew of ``clk`` at the slow
+corner by 6 ps. Its five earliest sinks are SRAM clock pins, those of
+``u_dump`` and ``u_chan_a`` first (4.693 and 4.746 ns), each on a sibling
+buffer that drives only the pin and so arrives before the registers of
+its leaf. The miss is listed in ``signoff/pending``. Its latest sink is
+bank 2's read clock pin at 5.299 ns, 1.56 ns earlier than the latest of
+route-centre. Setup on the routed wires (+0.034 ns) is set by the port
+path from ``nav_state_ready``, which carries the port buffer and two hold
+cells (``routing.rst``, section 4). Global route left 1,488 horizontal
+and 2,347 vertical gcells over capacity, against 1,374 and 2,146 in
+route-centre. The stages took 135 s (tree), 194 s (global route) and
+1,165 s (route) on four threads.
+
+The routed clock wire was measured by layer from the final DEFs. More than
+half of it lies on met1 and met2, whose resistance is 5.7 times that of
+met3 and met4, although the global router is given met3 and met4 for
+clock nets.
+
+========  ==============  ==============
+Layer     route-centre    route-feed
+========  ==============  ==============
+met1      93,103 um       91,820 um
+met2      110,474 um      110,887 um
+met3      87,491 um       105,812 um
+met4      72,497 um       81,617 um
+Total     363,564 um      390,136 um
+========  ==============  ==============
+
+6. Not Checked
+==============
+
+The sign-off command was not run on route-trunk or route-feed, and
+neither were ``make route-check``, ``make eco-margin``, ``make
+scan-shift``, ``make equiv-final`` nor the GDS. The extra hold buffers at
+the tree stage and the share of clock wire on met1 and met2 were not
+looked into. The common latency of about 1.5 ns in the derivation of the
+targets (specification, section 14.1) is the root's output on the clock
+path of ``u_sequencer.disc_valid`` in route-trunk (1.431 ns).

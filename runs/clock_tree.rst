@@ -256,9 +256,13 @@ Total     363,564 um      390,136 um
 6. Not Checked
 ==============
 
-The sign-off command was not run on route-trunk or route-feed, and
-neither were ``make route-check``, ``make eco-margin``, ``make
-scan-shift``, ``make equiv-final`` nor the GDS. The extra hold buffers at
+A sign-off run of ``--only clocks,electrical,slack`` on route-feed (run
+signoff-feed) passed electrical (19 of 19 items) and slack (48 of 48
+items, estimates on the SRAM paths). On route-feed ``make route-check``
+passes, and ``make eco-margin`` gives
+5.167, 4.623 and 5.287 ns (at least 3 ns) with 206 of 206 sequencer leaves
+ungated. ``make scan-shift``, ``make equiv-final`` and the GDS were not
+run on route-trunk or route-feed. The extra hold buffers at
 the tree stage and the share of clock wire on met1 and met2 were not
 looked into. The common latency of about 1.5 ns in the derivation of the
 targets (specification, section 14.1) is the root's output on the clock

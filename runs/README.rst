@@ -345,6 +345,15 @@ estimates. A dash marks a figure that the run did not give.
      - 1,488 H, 2,347 V gcells
      - 0
      - clk 4.693 to 5.299 ns at ss, skew 0.606 ns (6 ps over its target); 0 pins over a limit
+   * - signoff-feed
+     - 519977c
+     - ``--only clocks,electrical,slack`` on route-feed
+     - +0.034
+     - --
+     - +0.121
+     - --
+     - --
+     - clocks, electrical and slack pass
 
 2. Records
 ==========

@@ -257,8 +257,10 @@ Total     363,564 um      390,136 um
 ==============
 
 A sign-off run of ``--only clocks,electrical,slack`` on route-feed (run
-signoff-feed) passed electrical (19 of 19 items) and slack (48 of 48
-items, estimates on the SRAM paths). On route-feed ``make route-check``
+signoff-feed, 17 minutes on four threads) passed clocks (16 of 16 items,
+among them clock-pin slew and port skew), electrical (19 of 19) and slack
+(48 of 48, estimates on the SRAM paths), with setup +0.034 ns and hold
++0.121 ns. On route-feed ``make route-check``
 passes, and ``make eco-margin`` gives
 5.167, 4.623 and 5.287 ns (at least 3 ns) with 206 of 206 sequencer leaves
 ungated. ``make scan-shift``, ``make equiv-final`` and the GDS were not

@@ -123,7 +123,7 @@ early: sram
 
 # The whole sign-off: the command on the final layout, then the own
 # checks. Every step runs, and the target fails if any failed.
-OWN_CHECKS    := xcheck scan-shift floorplan-check route-check eco-margin feed-check equiv-final
+OWN_CHECKS    := xcheck scan-shift floorplan-check route-check clock-check eco-margin feed-check equiv-final
 
 signoff: gds
 	failed=""
@@ -338,10 +338,11 @@ ci:
 	    start eco-margin $(CI_MAKE) eco-margin
 	    start route-check own_check route-check
 	    start floorplan-check own_check floorplan-check
+	    start clock-check own_check clock-check
 	    start scan-shift $(CI_MAKE) scan-shift THREADS=2
 	    start equiv-final $(CI_MAKE) equiv-final THREADS=$$equiv_threads
 	fi
-	finish eco-margin route-check floorplan-check scan-shift equiv-final
+	finish eco-margin route-check floorplan-check clock-check scan-shift equiv-final
 
 	# Verdict
 	echo "ci: $$passed passed, $${#failed[@]} failed"

@@ -392,6 +392,42 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - mutants 26, 104 and 106 proved equivalent; the six controls fail or
        stay undecided as expected
+   * - route-trunk
+     - 601582b
+     - final layout, from the cts stage
+     - +0.287
+     - 0.000
+     - +0.113
+     - --
+     - 0
+     - own trunk for clk; 6 pins over the slew limit on the root's net
+   * - cts-feed
+     - working tree after 601582b
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gates on feed buffers; one tap 0.65 ns late behind an SRAM branch
+   * - route-feed
+     - 519977c
+     - final layout, from the cts stage
+     - +0.034
+     - 0.000
+     - +0.120
+     - 1,488 H, 2,347 V gcells
+     - 0
+     - clk 4.693 to 5.299 ns at ss, skew 0.606 ns (6 ps over its target); 0 pins over a limit
+   * - signoff-feed
+     - 519977c
+     - ``--only clocks,electrical,slack`` on route-feed
+     - +0.034
+     - --
+     - +0.121
+     - --
+     - --
+     - clocks, electrical and slack pass
    * - place-a1
      - 3fdd7fc
      - global route, 5.41 mm2
@@ -455,6 +491,8 @@ deciding run.
 - ``signoff.rst``: the sign-off runs and their misses.
 - ``views.rst``: the hand-off views and their read-back.
 - ``eco.rst``: the bench and size of the two late changes.
+- ``clock_tree.rst``: the latency of the clock tree, its own trunk for
+  ``clk`` and the clock check.
 - ``floorplan_54.rst``: the three arrangements at 54% and the die sized
   by the lane band.
 - ``gatesim_resets.rst``: the gate-level resets run before and after

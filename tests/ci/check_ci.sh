@@ -57,26 +57,26 @@ overlap() {
 }
 
 # Cases
-check open 0 "floorplan-check" \
+check open 0 "floorplan-check clock-check" \
     "floorplan-check: OPEN, listed in signoff/pending" \
     "signoff-ci: stand-in, THREADS=9" "equiv-final: stand-in, THREADS=8" \
-    "ci: 11 passed, 0 failed"
+    "ci: 12 passed, 0 failed"
 overlap open signoff-ci place
 overlap open early final
 overlap open eco-margin equiv-final
 
-check background 1 "floorplan-check xcheck" \
+check background 1 "floorplan-check clock-check xcheck" \
     "==== xcheck FAILED" "==== equiv-final passed" \
-    "ci: 10 passed, 1 failed" "ci: failed steps: xcheck"
+    "ci: 11 passed, 1 failed" "ci: failed steps: xcheck"
 
-check layout 1 "floorplan-check route-check equiv-final" \
+check layout 1 "floorplan-check clock-check route-check equiv-final" \
     "==== route-check FAILED" "==== equiv-final FAILED" "==== scan-shift passed" \
-    "ci: 9 passed, 2 failed"
+    "ci: 10 passed, 2 failed"
 
-check placement 1 "floorplan-check place" \
+check placement 1 "floorplan-check clock-check place" \
     "==== early FAILED: not run" "==== final FAILED: not run" \
     "==== equiv-final FAILED: not run" "==== signoff-ci passed" \
-    "ci: 2 passed, 9 failed"
+    "ci: 2 passed, 10 failed"
 
 check listed 1 "" \
     "floorplan-check: passes, remove its row from signoff/pending" \

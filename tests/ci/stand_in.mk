@@ -4,7 +4,7 @@
 
 SHELL   := /bin/bash
 STEPS   := sram synth place early feed-check final signoff-ci xcheck \
-           eco-margin route-check floorplan-check scan-shift equiv-final
+           eco-margin route-check floorplan-check clock-check scan-shift equiv-final
 FAIL    ?=
 TRACE   ?= /dev/null
 THREADS ?= 2

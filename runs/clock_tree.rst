@@ -269,3 +269,21 @@ the tree stage and the share of clock wire on met1 and met2 were not
 looked into. The common latency of about 1.5 ns in the derivation of the
 targets (specification, section 14.1) is the root's output on the clock
 path of ``u_sequencer.disc_valid`` in route-trunk (1.431 ns).
+
+7. The 5.99 mm2 Die (runs route-m1 and cts-m2)
+==============================================
+
+On the die of run route-m1 the flow's own tree gave ``clk`` 7.016 to
+8.007 ns at ss_100C_1v60 (skew 0.991 ns) and up to 2.974 ns at
+ff_n40C_1v95 (skew 0.400 ns), so ``make clock-check`` fails and is listed
+open. ``ring_clk`` passes at both corners.
+
+The trunk was tried on the same placed design (run cts-m2, commit 533e696
+on the same netlist and floorplan). After the tree stage the timer
+reported ``clk`` from 4.946 to 8.705 ns at the slow corner, against 6.584
+to 8.199 ns for route-m1's tree, with setup +0.004 ns against +0.153 ns.
+The latest sinks are the CORDIC pipeline's, whose 2,015 registers the
+placer spread over most of the die on this floorplan, so their gated
+branch ends far behind every tap. The run was stopped at global routing,
+and the trunk stays out of the flow until the CORDIC pipeline is held
+together or its gate is split.

@@ -12,6 +12,7 @@ array set setting {
     threads  2
     views    build/kilsyth_vpll/sram
     sdc      flow/constraints/func.sdc
+    like     {}
 }
 set sources {}
 foreach word $argv {
@@ -86,10 +87,17 @@ if {[llength $clock_gates]} {
 # ======================================================================
 # Build
 # ======================================================================
-synthesize -stages $out/stages
+# A revision of a laid-out design is built like its predecessor, so that
+# unchanged logic keeps the cells that the layout already holds
+if {$setting(like) ne ""} {
+    synthesize -stages $out/stages -like $setting(like)
+} else {
+    synthesize -stages $out/stages
+}
 
 report_results              > $out/results.txt
 report_cell_usage -flat     > $out/cells.txt
 report_estimate             > $out/estimate.txt
 report_checks -path_count 4 > $out/paths.txt
+report_choices              > $out/choices.txt
 write_netlist $out/synth.v

@@ -62,6 +62,14 @@ PLACED_DEF    := $(OUT)/place/place.def
 -include flow/flow.mk
 
 # ======================================================================
+# Late changes
+# ======================================================================
+# The patched source trees come from eco/eco.mk (targets eco1-source and
+# eco2-source), and flow/eco.mk lays each revision out on its predecessor.
+-include eco/eco.mk
+include flow/eco.mk
+
+# ======================================================================
 # SRAM views
 # ======================================================================
 SRAM_SOURCES  := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(macro).lef)

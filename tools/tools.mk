@@ -19,6 +19,10 @@ SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>&1 | head -1)
 synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) out=$(1) lanes=$(2) threads=$(FLOW_THREADS) \
              views=$(3) sdc=$(4) $(5)
 
+# A revision of a laid-out netlist, built like the run that wrote CHOICES
+# $(call synthesize_like,OUT_DIR,LANES,SRAM_VIEW_DIR,SDC,RTL_FILES,CHOICES)
+synthesize_like = $(call synthesize,$(1),$(2),$(3),$(4),$(5)) like=$(6)
+
 # ======================================================================
 # Layout
 # ======================================================================

@@ -65,9 +65,8 @@ PLACED_DEF    := $(OUT)/place/place.def
 # ======================================================================
 # Late changes
 # ======================================================================
-# The patched source trees come from eco/eco.mk (targets eco1-source and
-# eco2-source), and flow/eco.mk lays each revision out on its predecessor.
--include eco/eco.mk
+# eco/eco.mk makes the patched source trees (eco1-source, eco2-source),
+# and flow/eco.mk lays each revision out on its predecessor.
 include flow/eco.mk
 
 # ======================================================================
@@ -128,14 +127,29 @@ early: sram
 	signoff run $(CONFIG) -j $(THREADS) --early $$input --out $(BUILD)/signoff-early
 
 # The whole sign-off: the command on the final layout, then the own
-# checks. Every step runs, and the target fails if any failed.
+# checks, then each late revision with its own configuration and checks.
+# A revision's configuration runs in its patched source tree, whose design
+# file names its RTL and bench. Every step runs, and the target fails if
+# any failed.
 OWN_CHECKS    := xcheck scan-shift floorplan-check route-check eco-margin feed-check equiv-final
+ECO_CHECKS    := check scan-shift equiv
 
 signoff: gds
 	failed=""
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"
 	for check in $(OWN_CHECKS); do
 	    $(MAKE) $$check || failed="$$failed $$check"
+	done
+	for revision in $(ECO_REVISIONS); do
+	    if ! $(MAKE) $$revision; then
+	        failed="$$failed $$revision"
+	        continue
+	    fi
+	    ( cd $(BUILD)/$$revision/source && signoff run signoff/$(DESIGN)_$$revision.toml -j $(THREADS) \
+	          --out $(abspath $(BUILD))/signoff/$(DESIGN)_$$revision ) || failed="$$failed signoff-$$revision"
+	    for check in $(ECO_CHECKS); do
+	        $(MAKE) $$revision-$$check || failed="$$failed $$revision-$$check"
+	    done
 	done
 	if [[ -n "$$failed" ]]; then
 	    echo "signoff: failed: $$failed"

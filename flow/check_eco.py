@@ -96,6 +96,17 @@ def read_outputs(lefs):
     return outputs
 
 
+def write_exceptions(path, layout, names):
+    title = f"{path.name}  Cells removed and flops added by the ECO"
+    rule = "# " + "=" * 70
+    lines = [rule, f"# {title}", rule,
+             f"# Written by flow/check_eco.py from {layout}.", "",
+             "[frozen]", "except = ["]
+    lines += [f'    "{name.replace(chr(92), "")}",' for name in names]
+    lines += ["]", ""]
+    path.write_text("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count what an ECO moved, removed and added against the "
                                                  "routed layout it started from, and check that no macro moved "
@@ -104,6 +115,7 @@ def main():
     parser.add_argument("--after", required=True, help="DEF of the ECO")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for output pins")
     parser.add_argument("--max-moved", type=int, default=400)
+    parser.add_argument("--except-out", help="sign-off include that lists the removed cells and new flops")
     args = parser.parse_args()
 
     outputs = read_outputs(args.lef)
@@ -166,6 +178,8 @@ def main():
     print(f"new flops        {len(new_flops)}")
     for name in new_flops:
         print(f"    {name}")
+    if args.except_out:
+        write_exceptions(Path(args.except_out), args.after, removed + new_flops)
     for text in failures[:20]:
         print(f"FAIL {text}")
     if failures:

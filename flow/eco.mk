@@ -13,10 +13,13 @@ ECO_CHECK_MOVED ?= 400
 
 eco_dir         = $(BUILD)/$(DESIGN)_$(1)
 eco_from        = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ECO_PREDECESSOR)))
-eco_rtl         = $(addprefix $(BUILD)/$(1)/source/,$(RTL_FILES))
+eco_source      = $(BUILD)/$(1)/source
+eco_rtl         = $(addprefix $(call eco_source,$(1))/,$(shell python3 -c 'import json, sys; \
+                  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call eco_source,$(1))/design.json 2>/dev/null))
 
-.PHONY: $(ECO_REVISIONS) $(addsuffix -synth,$(ECO_REVISIONS)) $(addsuffix -equiv,$(ECO_REVISIONS)) \
-        $(addsuffix -scan-shift,$(ECO_REVISIONS)) $(addsuffix -check,$(ECO_REVISIONS))
+.PHONY: $(ECO_REVISIONS) $(addsuffix -equiv,$(ECO_REVISIONS)) \
+        $(addsuffix -scan-shift,$(ECO_REVISIONS)) $(addsuffix -check,$(ECO_REVISIONS)) \
+        $(addsuffix -frozen,$(ECO_REVISIONS))
 
 # ----------------------------------------------------------------------
 # Rules of one revision
@@ -28,6 +31,7 @@ $(1): $(1)-source
 # Synthesis, built like the predecessor's netlist
 $(call eco_dir,$(1))/synth.sig: $(call eco_from,$(1))/synth/synth.v FORCE
 	@mkdir -p $$(@D)
+	test -f $(call eco_source,$(1))/.patched || { echo "$(1): no patched source, run make $(1)-source"; exit 1; }
 	{ sha256sum $(call eco_rtl,$(1)) $(SYNTHESIS_SCRIPT) $(SDC_FILES) $(SRAM_LEFS) $(SRAM_LIBERTY) \
 	      $(call eco_from,$(1))/synth/choices.txt; \
 	  printf '%s\n' LANES=$(LANES) $(SYNTHESIS_VERSION); } > $$@.new
@@ -36,21 +40,17 @@ $(call eco_dir,$(1))/synth.sig: $(call eco_from,$(1))/synth/synth.v FORCE
 $(call eco_dir,$(1))/synth/synth.v: $(call eco_dir,$(1))/synth.sig
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	start=$$$$(date +%s)
-	$(call synthesize,$$(@D),$(LANES),$(SRAM_VIEWS),$(FUNC_SDC),$(call eco_rtl,$(1))) \
-	    like=$(call eco_from,$(1))/synth/choices.txt > $$(@D)/synth.log 2>&1 \
+	$(call synthesize_like,$$(@D),$(LANES),$(SRAM_VIEWS),$(FUNC_SDC),$(call eco_rtl,$(1)),$(call eco_from,$(1))/synth/choices.txt) \
+	    > $$(@D)/synth.log 2>&1 \
 	    || { tail -30 $$(@D)/synth.log; exit 1; }
 	echo "synthesis: $(1), $$$$(sed -n 's/^cells //p' $$(@D)/results.txt) cells," \
 	     "$$$$(( $$$$(date +%s) - start )) s" | tee $$(@D)/summary.txt
-
-$(1)-synth: $(1)-source
-	$$(MAKE) $(call eco_dir,$(1))/synth/synth.v
 
 # Patch: changed register inputs, their new cones, new and removed flops
 $(call eco_dir,$(1))/patch/patch.tcl: $(call eco_dir,$(1))/synth/synth.v $(call eco_from,$(1))/final/final.odb \
         flow/eco_patch.py
 	python3 flow/eco_patch.py --old $(call eco_from,$(1))/synth/synth.v --new $$< \
 	    --routed $(call eco_from,$(1))/final/final.v \
-	    $$(if $$(wildcard $(call eco_from,$(1))/patch/known.tsv),--known $(call eco_from,$(1))/patch/known.tsv) \
 	    --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(1) --out $$(@D)
 
 # Layout: patch, placement, route, extraction and fill in one session
@@ -65,7 +65,7 @@ $(call eco_dir,$(1))/final/final.odb: $(call eco_dir,$(1))/final/inputs.sig
 	echo "layout: $(1)"
 	start=$$$$(date +%s)
 	LAYOUT_DIR=$(call eco_dir,$(1)) ECO_NAME=$(1) ECO_FROM=$(call eco_from,$(1)) \
-	    ECO_PATCH=$(call eco_dir,$(1))/patch/patch.tcl FLOW_THREADS=$(FLOW_THREADS) \
+	    ECO_PATCH_FILE=$(call eco_dir,$(1))/patch/patch.tcl FLOW_THREADS=$(FLOW_THREADS) \
 	    $(PNR) flow/eco.tcl > $(call eco_dir,$(1))/final/eco.log 2>&1 \
 	    || { tail -n 30 $(call eco_dir,$(1))/final/eco.log; echo "layout: $(1) failed"; exit 1; }
 	cat $(call eco_dir,$(1))/route/reports/checks.rpt
@@ -82,6 +82,13 @@ $(call eco_dir,$(1))/final/final.gds: $(call eco_dir,$(1))/final/final.odb flow/
 $(1)-check: $(call eco_dir,$(1))/final/final.odb flow/check_eco.py
 	python3 flow/check_eco.py --before $(call eco_from,$(1))/route/route.def \
 	    --after $(call eco_dir,$(1))/route/route.def --lef $(ECO_LEFS) --max-moved $(ECO_CHECK_MOVED)
+
+# The cells that the revision removed and the flops it added, which the
+# frozen check of its sign-off configuration must pass over
+$(1)-frozen: $(call eco_dir,$(1))/final/final.odb flow/check_eco.py
+	python3 flow/check_eco.py --before $(call eco_from,$(1))/route/route.def \
+	    --after $(call eco_dir,$(1))/route/route.def --lef $(ECO_LEFS) --max-moved $(ECO_CHECK_MOVED) \
+	    --except-out signoff/$(DESIGN)_$(1).frozen.toml
 
 $(1)-equiv: $(call eco_dir,$(1))/final/final.odb
 	$$(call prove_equivalence,$(call eco_dir,$(1))/equiv,$(call eco_dir,$(1))/final/final.v,$(call eco_dir,$(1))/synth/stages,$(LANES),$(CELL_LIBERTY) $(SRAM_LIBERTY),$(call eco_rtl,$(1)))

@@ -10,7 +10,7 @@ set_thread_count [setting FLOW_THREADS $threads]
 
 set eco_name     $::env(ECO_NAME)
 set eco_from     $::env(ECO_FROM)
-set eco_patch    $::env(ECO_PATCH)
+set eco_patch    $::env(ECO_PATCH_FILE)
 set reports      [file join [stage_dir route] reports]
 file mkdir $reports [stage_dir final]
 set clock_tree_built 1
@@ -83,6 +83,51 @@ proc touch {net} {
     }
 }
 
+proc distance_um {ax ay bx by} {
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc instance_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+# Cells named in kept are locked through a legalization and set back to
+# PLACED after it, so that only cells added since move
+proc legalize_new_cells {kept} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $kept [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets of the cells added since kept, whose wires are routed again
+proc nets_of_new_cells {kept} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $kept [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
 proc reconnect {iterm net} {
     touch [$iterm getNet]
     $iterm disconnect
@@ -100,7 +145,11 @@ foreach name $eco_new_nets {
     touch [odb::dbNet_create $block $name]
 }
 
+# A pin with one net is joined at once. Where a buffered net offers its
+# buffers' outputs too, the pin takes the one whose driver lies nearest,
+# once the cell has a place.
 set new_cells {}
+set choices {}
 foreach entry $eco_cells {
     lassign $entry name master_name pins
     set master [$db findMaster $master_name]
@@ -108,10 +157,34 @@ foreach entry $eco_cells {
         error "eco: no cell $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
-    foreach {pin net} $pins {
-        [pin_of $inst $pin] connect [find_net $net]
+    foreach {pin nets} $pins {
+        if {[llength $nets] == 1} {
+            [pin_of $inst $pin] connect [find_net [lindex $nets 0]]
+        } else {
+            lappend choices [list $inst $pin $nets]
+        }
     }
     lappend new_cells $inst
+}
+
+proc nearest_net {names x y} {
+    set best ""
+    set nearest 1e12
+    foreach name $names {
+        set net [find_net $name]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            set reach 1e11
+        } else {
+            lassign [$driver getLocation] dx dy
+            set reach [distance_um $x $y $dx $dy]
+        }
+        if {$reach < $nearest} {
+            set nearest $reach
+            set best $net
+        }
+    }
+    return $best
 }
 
 # ----------------------------------------------------------------------
@@ -119,10 +192,11 @@ foreach entry $eco_cells {
 # ----------------------------------------------------------------------
 set orphans {}
 foreach entry $eco_rewires {
-    lassign $entry name pin net
-    set iterm [pin_of [find_inst $name] $pin]
+    lassign $entry name pin nets
+    set inst [find_inst $name]
+    set iterm [pin_of $inst $pin]
     lappend orphans [[$iterm getNet] getName]
-    reconnect $iterm [find_net $net]
+    reconnect $iterm [nearest_net $nets {*}[$inst getLocation]]
 }
 
 # ----------------------------------------------------------------------
@@ -191,10 +265,6 @@ proc trace_chains {} {
     return $chains
 }
 
-proc distance_um {ax ay bx by} {
-    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 # Centroid of the placed instances on a cell's signal nets
 proc connected_centroid {inst} {
     set sx 0.0
@@ -244,6 +314,13 @@ proc seed_locations {cells} {
     }
 }
 seed_locations $new_cells
+foreach choice $choices {
+    lassign $choice inst pin nets
+    set net [nearest_net $nets {*}[$inst getLocation]]
+    [pin_of $inst $pin] connect $net
+    touch $net
+}
+seed_locations $new_cells
 
 # ----------------------------------------------------------------------
 # New flops
@@ -266,10 +343,19 @@ foreach entry $eco_flops {
         error "eco: no scan twin of $master_name"
     }
     set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
-    foreach {pin net} $pins {
-        [pin_of $inst $pin] connect [find_net $net]
+    foreach {pin nets} $pins {
+        if {[llength $nets] == 1} {
+            [pin_of $inst $pin] connect [find_net [lindex $nets 0]]
+        }
     }
     seed_locations [list $inst]
+    foreach {pin nets} $pins {
+        if {[llength $nets] > 1} {
+            set net [nearest_net $nets {*}[$inst getLocation]]
+            [pin_of $inst $pin] connect $net
+            touch $net
+        }
+    }
     lassign [$inst getLocation] x y
 
     set best ""
@@ -447,21 +533,8 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-# Only the new cells move. Every other placed cell is locked through the
-# legalization and set back to PLACED after it.
 global_connect
-set moving [concat $new_cells $new_flops]
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_new_cells $before
 check_placement
 
 set moved 0
@@ -528,24 +601,100 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     set before_diodes [llength [$block getInsts]]
+    set kept [instance_names]
     global_route -start_incremental
     repair_antennas $diode_cell -ratio_margin $antenna_margin {*}$antenna_options
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match *ANTENNA* [$inst getName]]
-                && ![string match *antenna* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_new_cells $kept
+    destroy_wires [nets_of_new_cells $kept]
     global_route -end_incremental
     route_in_detail
     incr diodes [expr {[llength [$block getInsts]] - $before_diodes}]
 }
+set antenna_failing [antenna_violations]
+
+# ----------------------------------------------------------------------
+# Antennas by OpenROAD's check
+# ----------------------------------------------------------------------
+# OpenROAD's check on the flow platform's views fails some long met4 wires
+# that the router's own check passes (route stage). Each failing pin gets
+# diodes beside it, enough to pass the worst ratio by 10%, for up to three
+# rounds.
+proc failing_antenna_pins {report} {
+    set need {}
+    set net ""
+    set pin ""
+    set ratio 0.0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s+(Partial|Cumulative)[a-z ]* ratio:\s*([0-9.]+)} $line -> kind value]} {
+            set ratio $value
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            if {![regexp {Required ratio:\s*([0-9.]+)} $line -> allowed]} {
+                error "eco: no required ratio in the antenna report line: $line"
+            }
+            set count [expr {max($::antenna_diodes,
+                int(ceil((1.1 * $ratio - $allowed) / $::antenna_diode_gain)))}]
+            set key [list [string map {\\ {}} $net] [string map {\\ {}} $pin]]
+            if {![dict exists $need $key] || [dict get $need $key] < $count} {
+                dict set need $key $count
+            }
+        }
+    }
+    close $file
+    return $need
+}
+
+proc open_antenna_check {round} {
+    set def [file join $::reports antenna_check.def]
+    set report [file join $::reports antenna_open_$round.rpt]
+    write_def $def
+    exec env ANTENNA_DEF=$def ANTENNA_REPORT=$report {*}$::antenna_checker \
+        [file join $::flow_dir antenna_check.tcl] > [file join $::reports antenna_open_$round.log] 2>@1
+    file delete $def
+    if {![file exists $report]} {
+        error "eco: OpenROAD's antenna check wrote no $report"
+    }
+    return [failing_antenna_pins $report]
+}
+
+set flow_dir [file dirname [info script]]
+set diode_master [$db findMaster $diode_cell]
+set open_round 0
+while {1} {
+    set need [open_antenna_check [incr open_round]]
+    puts "OpenROAD antenna round $open_round: [dict size $need] pins fail"
+    if {![dict size $need] || $open_round > 3} {
+        break
+    }
+    set kept [instance_names]
+    global_route -start_incremental
+    dict for {entry count} $need {
+        lassign $entry net_name pin_path
+        set split [string last / $pin_path]
+        set inst [find_inst [string range $pin_path 0 [expr {$split - 1}]]]
+        set net [find_net $net_name]
+        lassign [[pin_of $inst [string range $pin_path [expr {$split + 1}] end]] getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            set diode [odb::dbInst_create $block $diode_master "${eco_name}_antenna_diode_[incr diodes]"]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            touch $net
+        }
+    }
+    global_connect
+    legalize_new_cells $kept
+    destroy_wires [nets_of_new_cells $kept]
+    global_route -end_incremental
+    route_in_detail
+}
+set antenna_open_failing [dict size $need]
 set antenna_failing [antenna_violations]
 
 # ----------------------------------------------------------------------
@@ -612,6 +761,7 @@ set lines [list \
     "antenna_diodes          $diodes" \
     "router_violations       $violations" \
     "antenna_nets            $antenna_failing" \
+    "antenna_pins_openroad   $antenna_open_failing" \
     "unrouted_nets           $unrouted" \
     "setup_wns_ns            [report_value {report_worst_slack -max}]" \
     "setup_tns_ns            [report_value {report_tns -max}]" \

@@ -14,6 +14,7 @@ from pathlib import Path
 sys.setrecursionlimit(200000)
 
 CELL_PREFIX = "sky130_fd_sc_hd__"
+CANDIDATES = 32
 SEQUENTIAL_PINS = {"CLK", "GATE", "GATE_N", "CLK_N"}
 SCAN_PINS = {"SCD", "SCE"}
 SUPPLY_PINS = {"VPWR", "VGND", "VPB", "VNB", "vccd1", "vssd1"}
@@ -358,20 +359,20 @@ class Patch:
             return self.net(self.new.assigns[synth_net], new_registers)
         signature = self.cones.signature(synth_net)
         if signature in self.known and not signature.startswith("const"):
-            return self.known[signature]
+            return self.known[signature][:CANDIDATES]
         leaf = self.cones.leaf(synth_net)
         if leaf is not None:
             kind, name, pin = leaf
             if kind == "register" and name in new_registers:
-                return new_registers[name][pin]
+                return [new_registers[name][pin]]
             if kind in ("register", "macro"):
                 if name not in self.database.cells or pin not in self.database.cells[name][1]:
                     raise SystemExit(f"eco patch: {name}/{pin} is not in the routed netlist")
-                return self.database.cells[name][1][pin]
+                return [self.database.cells[name][1][pin]]
             if kind == "port":
-                return name
+                return [name]
             if kind == "const":
-                return self.tie(name)
+                return [self.tie(name)]
             raise SystemExit(f"eco patch: {synth_net} has no driver in the new netlist")
         name, pin = self.cones.driver[synth_net]
         master, pins = self.new.cells[name]
@@ -386,7 +387,7 @@ class Patch:
                 connections[input_pin] = self.net(input_net, new_registers)
         outputs = {p: n for p, n in pins.items() if self.cones.directions[master].get(p) == "OUTPUT"}
         for output_pin, output_net in outputs.items():
-            connections[output_pin] = self.fresh_net(output_net)
+            connections[output_pin] = [self.fresh_net(output_net)]
             self.known.setdefault(self.cones.signature(output_net), connections[output_pin])
         self.cells.append((f"{self.prefix}_{name}", master, connections))
         return connections[pin]
@@ -399,6 +400,11 @@ class Patch:
             self.cells.append((name, TIE_CELL, {"HI" if value == "1" else "LO": net}))
             self.made[key] = net
         return self.made[key]
+
+
+def pin_list(connections):
+    """Pins with the candidate nets of each, as a Tcl list"""
+    return tcl_list(sum(((pin, tcl_list(nets)) for pin, nets in connections.items()), ()))
 
 
 def tcl_list(items):
@@ -421,11 +427,10 @@ def main():
     parser.add_argument("--old", required=True, help="netlist synthesized for the routed database")
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--routed", required=True, help="netlist written from the routed database")
-    parser.add_argument("--known", help="signature map of the routed database, if it came from an ECO")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", required=True, help="cell Liberty with the logic functions")
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
-    parser.add_argument("--out", required=True, help="folder for patch.tcl, known.tsv and patch.rpt")
+    parser.add_argument("--out", required=True, help="folder for patch.tcl and patch.rpt")
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
@@ -436,22 +441,14 @@ def main():
     old_cones = Cones(old, directions, functions)
     new_cones = Cones(new, directions, functions)
 
-    # Nets of the routed database by the signature of their function
-    routed_driven = set(routed.inputs)
-    for name, (master, pins) in routed.cells.items():
-        for pin, net in pins.items():
-            if directions.get(master, {}).get(pin) == "OUTPUT":
-                routed_driven.add(net)
+    # Nets of the routed database by their function. A buffered net and
+    # its buffers' outputs share one, and the layout step takes the nearest.
+    routed_cones = Cones(routed, directions, functions)
     known = {}
-    if args.known:
-        for line in Path(args.known).read_text().splitlines():
-            signature, net = line.split("\t")
-            if net in routed_driven:
-                known[signature] = net
-    else:
-        for net in old_cones.driver:
-            if net in routed_driven and old_cones.leaf(net) is None:
-                known.setdefault(old_cones.signature(net), net)
+    for net in sorted(set(routed_cones.driver) | routed.inputs):
+        signature = routed_cones.signature(net)
+        if not signature.startswith("const"):
+            known.setdefault(signature, []).append(net)
 
     old_sinks = old_cones.sinks()
     new_sinks = new_cones.sinks()
@@ -482,7 +479,7 @@ def main():
                        and old_cones.signature(old.cells[n][1][clock_pin(old.cells[n][0], directions)]) == clock)
         if not peers:
             raise SystemExit(f"eco patch: no register of the routed netlist shares the clock of {name}")
-        connections = dict(register_nets[name])
+        connections = {p: [n] for p, n in register_nets[name].items()}
         for pin, net in sorted(pins.items()):
             if directions[master].get(pin) == "INPUT" and pin not in SUPPLY_PINS \
                     and pin != clock_pin(master, directions):
@@ -502,23 +499,20 @@ def main():
             raise SystemExit(f"eco patch: the clock of {name} changed, which an ECO does not handle")
         rewires.append((name, pin, patch.net(net, register_nets)))
 
-    # Signature map of the patched database, for an ECO after this one
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "known.tsv").write_text("".join(f"{s}\t{n}\n" for s, n in sorted(patch.known.items())))
-
     with open(out / "patch.tcl", "w") as tcl:
         tcl.write(f"# Written by flow/eco_patch.py from {args.new} against {args.routed}\n")
         tcl.write(f"set eco_new_nets {tcl_list(sorted(patch.new_nets))}\n")
         tcl.write("set eco_cells {\n")
         for name, master, connections in patch.cells:
-            tcl.write(f"    {tcl_list([name, master, tcl_list(sum(connections.items(), ()))])}\n")
+            tcl.write(f"    {tcl_list([name, master, pin_list(connections)])}\n")
         tcl.write("}\nset eco_flops {\n")
         for name, master, clock, connections, peers in flops:
-            tcl.write(f"    {tcl_list([name, master, clock, tcl_list(sum(connections.items(), ())), tcl_list(peers)])}\n")
+            tcl.write(f"    {tcl_list([name, master, clock, pin_list(connections), tcl_list(peers)])}\n")
         tcl.write("}\nset eco_rewires {\n")
-        for name, pin, net in rewires:
-            tcl.write(f"    {tcl_list([name, pin, net])}\n")
+        for name, pin, nets in rewires:
+            tcl.write(f"    {tcl_list([name, pin, tcl_list(nets)])}\n")
         tcl.write("}\n")
         tcl.write(f"set eco_removed {tcl_list(removed)}\n")
 
@@ -536,7 +530,7 @@ def main():
     ]
     report += [f"added    {name} ({master})" for name, master, *_ in flops]
     report += [f"removed  {name}" for name in removed]
-    report += [f"rewired  {name}/{pin} to {net}" for name, pin, net in rewires]
+    report += [f"rewired  {name}/{pin} to {' or '.join(nets)}" for name, pin, nets in rewires]
     (out / "patch.rpt").write_text("\n".join(report) + "\n")
     print("\n".join(report[:10]))
     return 0

@@ -299,9 +299,12 @@ class Cones:
 
 # Random patterns at several densities of ones (an AND of n draws, or an
 # OR where n is negative), so that wide compares and counts that uniform
-# patterns never reach are still exercised
+# patterns never reach are still exercised. A load enable of the
+# sequencer's reciprocal register passed a change in about one pattern in
+# 4,000, and 6,144 patterns missed five of its 30 bits (run eco1-dev), so
+# there are eight times as many.
 DENSITIES = (1, 1, 3, -3, 6, -6)
-WIDTH = 1024
+WIDTH = 8192
 MASK = (1 << (WIDTH * len(DENSITIES))) - 1
 
 

@@ -55,7 +55,7 @@ $(call eco_dir,$(1))/patch/patch.tcl: $(call eco_dir,$(1))/synth/synth.v $(call 
 
 # Layout: patch, placement, route, extraction and fill in one session
 $(call eco_dir,$(1))/final/inputs.sig: $(call eco_from,$(1))/route/route.odb $(call eco_dir,$(1))/patch/patch.tcl \
-        $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/extract.tcl FORCE
+        $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/extract.tcl flow/antenna_check.tcl $(POST_ROUTE_HOOK) FORCE
 	$$(signature)
 
 $(call eco_dir,$(1))/final/final.odb: $(call eco_dir,$(1))/final/inputs.sig

@@ -579,6 +579,38 @@ route_in_detail
 set route_seconds [expr {[clock seconds] - $route_start}]
 
 # ----------------------------------------------------------------------
+# Timing repair on the routed wires
+# ----------------------------------------------------------------------
+# New logic that gathers flags from across the die leaves long wires on
+# small gates (run eco2-dev: -6.226 ns into the clamp flag). The route
+# stage's repair on extracted wires runs where the tool layer gives one,
+# with every old cell locked, so that only new and resized cells move.
+set repaired_cells 0
+if {$post_route_hook ne ""} {
+    set kept [instance_names]
+    set masters {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    unset_dont_use $hold_cells
+    source $post_route_hook
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $kept $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr repaired_cells
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------
 # New long wires can break the antenna rules again. Diodes are added and
@@ -758,6 +790,7 @@ set lines [list \
     "moved_cells             $moved" \
     "rerouted_nets           $rerouted" \
     "detailed_route_s        $route_seconds" \
+    "repair_cells            $repaired_cells" \
     "antenna_diodes          $diodes" \
     "router_violations       $violations" \
     "antenna_nets            $antenna_failing" \

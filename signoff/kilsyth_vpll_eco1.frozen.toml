@@ -6,6 +6,8 @@
 [frozen]
 except = [
     "_097897_",
+    "_097898_",
+    "_105481_",
     "_105482_",
     "_107007_",
     "_107018_",
@@ -13,9 +15,13 @@ except = [
     "_107020_",
     "_107202_",
     "_107203_",
+    "_107204_",
+    "_107205_",
+    "_107206_",
     "_107210_",
     "_107211_",
     "_107212_",
+    "_110253_",
     "_110254_",
     "_110255_",
     "_110256_",
@@ -29,6 +35,4 @@ except = [
     "_110736_",
     "_110737_",
     "_110738_",
-    "rebuffer5370",
-    "rebuffer5371",
 ]

@@ -302,10 +302,20 @@ class Cones:
 # patterns never reach are still exercised. A load enable of the
 # sequencer's reciprocal register passed a change in about one pattern in
 # 4,000, and 6,144 patterns missed five of its 30 bits (run eco1-dev), so
-# there are eight times as many.
+# each density has 8,192. Two more sets draw each bus as a whole, with
+# only its six low bits random and the others 0 or 1, because a compare of
+# a 16-bit register address with one value hid eco2's change from every
+# density (run eco2-dev).
 DENSITIES = (1, 1, 3, -3, 6, -6)
+WORDS = (0, 1)
 WIDTH = 8192
-MASK = (1 << (WIDTH * len(DENSITIES))) - 1
+MASK = (1 << (WIDTH * (len(DENSITIES) + len(WORDS)))) - 1
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\]$")
+
+
+def bus_and_bit(name):
+    match = BUS_BIT.match(re.sub(r"\$.*$", "", name))
+    return (match.group(1), int(match.group(2))) if match else (name, 0)
 
 
 @functools.lru_cache(maxsize=None)
@@ -321,6 +331,18 @@ def leaf_bits(leaf):
         word = draw.getrandbits(WIDTH)
         for _ in range(abs(draws) - 1):
             word = word & draw.getrandbits(WIDTH) if draws > 0 else word | draw.getrandbits(WIDTH)
+        bits = (bits << WIDTH) | word
+    if kind == "macro":
+        bus, bit = bus_and_bit(pin)
+        bus = f"{name}/{bus}"
+    else:
+        bus, bit = bus_and_bit(name)
+    for high in WORDS:
+        if bit < 6:
+            words = random.Random(digest(repr((kind, bus, high))))
+            word = [words.getrandbits(WIDTH) for _ in range(6)][bit]
+        else:
+            word = (1 << WIDTH) - 1 if high else 0
         bits = (bits << WIDTH) | word
     return bits
 

@@ -318,6 +318,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - bench and coverage pass; mutants 27 of 30 and 19 of 20 caught
+   * - eco1-dev
+     - 4f935ad
+     - variance floor on route-centre
+     - +0.139
+     - 0.000
+     - +0.151
+     - --
+     - 0
+     - 38 patched gates, 211 repair cells, 0 cells moved
+   * - eco2-dev
+     - 4f935ad
+     - sticky flag on eco1-dev
+     - -2.770
+     - -2.770
+     - +0.151
+     - --
+     - 0
+     - 35 patched gates and 2 flops, 91 repair cells, 0 cells moved
 
 2. Records
 ==========
@@ -333,6 +351,7 @@ deciding run.
   repair on routed wires, the extraction, the channel density, the SRAM
   clock branches and the reset synchronizer's place.
 - ``signoff.rst``: the sign-off runs and their misses.
+- ``eco.rst``: the development runs of the two late changes.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

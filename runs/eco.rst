@@ -1,0 +1,208 @@
+.. ======================================================================
+.. eco.rst  Development runs of the two late changes
+.. ======================================================================
+
+=================
+Late-Change Runs
+=================
+
+1. Method
+=========
+
+Each revision is laid out on its predecessor's routed database, eco1
+(innovation-variance floor) on the base and eco2 (sticky full-scale flag)
+on eco1. The patched RTL is synthesized with the same script, built like
+the predecessor's netlist (its ``choices.txt``). Random logic is still
+mapped anew, so ``flow/eco_patch.py`` compares the two netlists by
+function: every net is simulated over 6,144 random patterns of the
+register outputs, ports and macro outputs, at densities of ones from
+1/64 to 63/64. A register, macro or output port whose input function
+changed is rewired to a copy of its new cone. Each gate of the cone that
+already has a net of the same function in the routed database is taken
+from it, at the buffer of that net's tree that lies nearest. The final
+proof, not the patterns, decides equality.
+
+``flow/eco.tcl`` then adds the cells, sweeps the gates left without a
+load, joins each new flop to the clock leaf of the nearest flop with the
+same clock in the synthesized netlist and inserts it into the nearest of
+the shortest chains of its clock. Only new cells are legalized, with
+every other cell locked. The changed nets lose their wires and are
+routed again by an incremental global route and a detailed route.
+
+2. Development Runs on the First Routed Base
+============================================
+
+These runs were made on the first routed base (the layout of run
+route-centre), which a new die will replace. They used the patches of
+``eco/eco1.patch`` and ``eco/eco2.patch`` as merged at commit 81eebae,
+at two router threads. Run eco1-dev used the layout step of commit
+4f935ad and the patch script of commit f3a9dee. Run eco2-dev used the
+patch script of commit 5318417, which draws buses as a whole. Slack is at
+ss_100C_1v60 over both modes on OpenROAD's extraction, hold at
+ff_n40C_1v95, and rests on the SRAMs' typical views, so both are
+estimates. The table compares the base with runs eco1-dev and eco2-dev.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base (route-centre)
+     - eco1-dev
+     - eco2-dev
+   * - Changed register inputs
+     - --
+     - 30 (``u_sequencer.reciprocal``, ``reciprocal_zeros``)
+     - 1 (``u_reg_block.ack_rdata[0]``)
+   * - Patched gates, new flops
+     - --
+     - 38, 0
+     - 35, 2 (``u_sequencer.clamp_pulse``, ``clamp_sticky``)
+   * - Cells added by the routed repair
+     - --
+     - 211 (202 hold buffers)
+     - 91 (63 hold buffers, 27 slew buffers)
+   * - Swept cells
+     - --
+     - 30
+     - 27
+   * - Existing cells moved
+     - --
+     - 0
+     - 0
+   * - Nets routed again before repair
+     - --
+     - 114
+     - 153
+   * - First detailed route
+     - 1,157 s (whole route stage)
+     - 8 s
+     - 7 s
+   * - Whole ECO layout step
+     - --
+     - 747 s
+     - 685 s
+   * - Router violations, antenna pins
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Setup WNS, TNS
+     - +0.140 ns, 0
+     - +0.139 ns, 0
+     - -2.770 ns, -2.770 ns (one endpoint)
+   * - Hold WNS
+     - +0.133 ns
+     - +0.151 ns
+     - +0.151 ns
+
+About half of each ECO layout step is OpenROAD's antenna check on the
+platform's views and the two extractions, which ran on a shared machine.
+The count of new instances in ``make ecoN-check`` can exceed the patched
+gates by the load gates that the router's own antenna repair adds during
+the detailed route.
+
+Three trials failed before these runs, and each led to a change of the
+flow:
+
+- The first eco1 trial took each reused net at the root of its buffer
+  tree. Twenty-five new gates then hung on the output of one ``nand3_1``
+  whose loads the base had buffered, and setup fell to -5.334 ns (TNS
+  -135.2 ns) on that net's 7.3 ns slew. Taking the nearest buffer of the
+  tree restored +0.140 ns.
+
+  .. code-block:: text
+
+     26    0.316    7.269    5.497   14.016 v _097818_/Y (sky130_fd_sc_hd__nand3_1)
+                                      -5.334   slack (VIOLATED)
+
+- The second eco1 trial compared functions over 6,144 patterns. The load
+  enable of ``u_sequencer.reciprocal`` passed the change in one or two
+  patterns a bit, and five of the 30 bits (``reciprocal[5]``,
+  ``reciprocal[23]`` and ``reciprocal_zeros[2:4]``) showed no difference
+  and were not rewired. The proof of that netlist stayed open on six
+  points after 600 s and was stopped. With 49,152 patterns all 30 bits
+  differ.
+- The first eco2 trial, on the second eco1 trial, met hold but missed
+  setup by 6.226 ns (TNS -9.369 ns) into ``u_sequencer.clamp_pulse``,
+  whose new cone gathers the lanes' clamp flags from across the die
+  through small gates. The ECO step now runs the route stage's repair on
+  the extracted wires with every old cell locked.
+- The second eco2 trial rewired only ``u_reg_block.ack_rdata[0]``. Its
+  proof stayed open on ``u_reg_block.ack_status``, ``ack_rdata`` and
+  ``u_sequencer.clamp_sticky``, because a write to ``CLAMP_STICKY`` needs
+  the 16-bit register address to equal 0x000F, which no density reached.
+  Two more pattern sets now draw each bus as a whole with only its six
+  low bits random, and ``ack_status[1]`` is rewired as well.
+
+  .. code-block:: text
+
+     1    0.158    5.561    5.120   18.227 ^ eco2__094763_/Y (sky130_fd_sc_hd__a31oi_1)
+                                     -6.226   slack (VIOLATED)
+
+3. Checks
+=========
+
+The checks of each revision are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - eco1-dev
+     - eco2-dev
+   * - ``make ecoN-check``
+     - pass: 0 moved, 0 resized, 30 removed, 249 new gates, macros and
+       1,308 clock nets unchanged
+     - pass: 0 moved, 0 resized, 27 removed, 126 new gates, 2 new
+       flops, macros and clock nets unchanged
+   * - ``make ecoN-equiv``
+     - EQUIVALENT (exit 0) in 90 s at one thread
+     - ECO2_EQUIV
+   * - ``make ecoN-scan-shift``
+     - CHECK PASS in 16 s: 14 chains of 986 flops, 2 of 987, 1 of 93
+     - ECO2_SCAN
+   * - sign-off ``--only lock,design,frozen``
+     - frozen passes 5 of 5 items in 292 s (cells added 249, removed 32,
+       moved 0, nets rerouted 703), design passes, lock not applicable
+     - ECO2_FROZEN
+
+``flow/check_eco.py`` was seen to fail on three copies of the base's
+routed DEF, compared with the base: one with 401 standard cells moved by
+one site, one with an SRAM moved by 4.6 um and one with a clock leaf
+buffer moved by one site. Each exited 1:
+
+.. code-block:: text
+
+   moved            401 (at most 400)
+   FAIL 401 existing instances moved, more than 400
+   FAIL macro u_chan_a.u_macro moved or changed: ('FIXED', 232760, 845300, 'N') to ('FIXED', 237360, 845300, 'N')
+   FAIL clock tree cell clkbuf_leaf_0__000833_ moved or changed
+
+4. Open Items
+=============
+
+- eco2-dev misses setup by 2.770 ns at one endpoint,
+  ``u_reg_block.ack_rdata[0]``, whose new read-mux gates follow the
+  register address decode and its buffers. One round of the routed
+  repair left it.
+- ``cov_write_clamp`` reaches ``u_sequencer.clamp_pulse`` through logic
+  from the lane registers in the same cycle, where ``cov_write_full`` is
+  registered in ``cov_array``. It missed setup by 6.226 ns before the
+  repair. A register in ``cov_array`` would leave the crossing of the die
+  a flop-to-flop wire.
+- The routed repair also adds hold buffers on old paths (202 in eco1-dev,
+  63 in eco2-dev), because it judges hold on its own extraction with the
+  flow's 0.10 ns margin. They are new cells, so nothing moved.
+- A new flop takes the clock leaf of the nearest flop that shares its
+  clock in the synthesized netlist, which need not be a flop of its own
+  unit. ``u_sequencer.clamp_pulse`` took ``clknet_leaf_139``, beside bank
+  2 of ``cov_array``. The leaf is ungated, as section 14.4 of the
+  specification requires, but it is not a sequencer leaf.
+- Functions are compared over random patterns, so a change that only a
+  rarer condition than one in several thousand patterns shows can be
+  missed. The proof of each final netlist against its RTL catches it.
+- Lock is not applicable when a revision's configuration runs in its
+  patched tree. No whole sign-off run has been made on either revision,
+  so timing, antennas, DRC and LVS of the revisions rest on the flow's
+  own reports above.

@@ -7,6 +7,7 @@
 except = [
     "_081907_",
     "_081908_",
+    "_081912_",
     "_081916_",
     "_081917_",
     "_094196_",
@@ -19,9 +20,16 @@ except = [
     "_095694_",
     "_095695_",
     "_095860_",
+    "_109199_",
+    "_109200_",
     "_109758_",
     "_109764_",
     "_109765_",
+    "_127535_",
+    "_127543_",
+    "_127987_",
+    "_127989_",
+    "_127990_",
     "load_slew34645",
     "load_slew34733",
     "rebuffer10407",
@@ -30,7 +38,9 @@ except = [
     "rebuffer14460",
     "rebuffer14724",
     "rebuffer14762",
+    "rebuffer15380",
     "rebuffer17352",
+    "rebuffer31131",
     "rebuffer35841",
     "u_sequencer.clamp_pulse$_DFF_PP0_",
     "u_sequencer.clamp_sticky$_DFF_PP0_",

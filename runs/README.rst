@@ -328,14 +328,14 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - 38 patched gates, 211 repair cells, 0 cells moved
    * - eco2-dev
-     - 4f935ad
+     - 5318417
      - sticky flag on eco1-dev
-     - -2.770
-     - -2.770
-     - +0.151
+     - +0.139
+     - 0.000
+     - +0.149
      - --
      - 0
-     - 35 patched gates and 2 flops, 91 repair cells, 0 cells moved
+     - 67 patched gates and 2 flops, 106 repair cells, 1 old diode moved
 
 2. Records
 ==========

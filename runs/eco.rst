@@ -37,7 +37,8 @@ route-centre), which a new die will replace. They used the patches of
 ``eco/eco1.patch`` and ``eco/eco2.patch`` as merged at commit 81eebae,
 at two router threads. Run eco1-dev used the layout step of commit
 4f935ad and the patch script of commit f3a9dee. Run eco2-dev used the
-patch script of commit 5318417, which draws buses as a whole. Slack is at
+patch script of commit 5318417, which draws buses as a whole, on the
+eco1-dev layout, which was not made again with it. Slack is at
 ss_100C_1v60 over both modes on OpenROAD's extraction, hold at
 ff_n40C_1v95, and rests on the SRAMs' typical views, so both are
 estimates. The table compares the base with runs eco1-dev and eco2-dev.
@@ -53,35 +54,35 @@ estimates. The table compares the base with runs eco1-dev and eco2-dev.
    * - Changed register inputs
      - --
      - 30 (``u_sequencer.reciprocal``, ``reciprocal_zeros``)
-     - 1 (``u_reg_block.ack_rdata[0]``)
+     - 2 (``u_reg_block.ack_rdata[0]``, ``ack_status[1]``)
    * - Patched gates, new flops
      - --
      - 38, 0
-     - 35, 2 (``u_sequencer.clamp_pulse``, ``clamp_sticky``)
+     - 67, 2 (``u_sequencer.clamp_pulse``, ``clamp_sticky``)
    * - Cells added by the routed repair
      - --
      - 211 (202 hold buffers)
-     - 91 (63 hold buffers, 27 slew buffers)
+     - 106
    * - Swept cells
      - --
      - 30
-     - 27
+     - 38
    * - Existing cells moved
      - --
      - 0
-     - 0
+     - 1 (section 4)
    * - Nets routed again before repair
      - --
      - 114
-     - 153
+     - 204
    * - First detailed route
      - 1,157 s (whole route stage)
      - 8 s
-     - 7 s
+     - 10 s
    * - Whole ECO layout step
      - --
      - 747 s
-     - 685 s
+     - 651 s
    * - Router violations, antenna pins
      - 0, 0
      - 0, 0
@@ -89,11 +90,11 @@ estimates. The table compares the base with runs eco1-dev and eco2-dev.
    * - Setup WNS, TNS
      - +0.140 ns, 0
      - +0.139 ns, 0
-     - -2.770 ns, -2.770 ns (one endpoint)
+     - +0.139 ns, 0
    * - Hold WNS
      - +0.133 ns
      - +0.151 ns
-     - +0.151 ns
+     - +0.149 ns
 
 About half of each ECO layout step is OpenROAD's antenna check on the
 platform's views and the two extractions, which ran on a shared machine.
@@ -154,18 +155,22 @@ The checks of each revision are listed below.
    * - ``make ecoN-check``
      - pass: 0 moved, 0 resized, 30 removed, 249 new gates, macros and
        1,308 clock nets unchanged
-     - pass: 0 moved, 0 resized, 27 removed, 126 new gates, 2 new
-       flops, macros and clock nets unchanged
+     - FAIL: 1 moved, 37 removed, 163 new gates, 2 new flops, macros
+       unchanged, but ``clknet_leaf_164_clk_root42556`` gained the old
+       diode ``ANTENNA_875``
    * - ``make ecoN-equiv``
      - EQUIVALENT (exit 0) in 90 s at one thread
-     - ECO2_EQUIV
+     - EQUIVALENT (exit 0) in 63 s at two threads
    * - ``make ecoN-scan-shift``
      - CHECK PASS in 16 s: 14 chains of 986 flops, 2 of 987, 1 of 93
-     - ECO2_SCAN
+     - CHECK PASS in 17 s: 12 chains of 986 flops, 4 of 987, 1 of 93
    * - sign-off ``--only lock,design,frozen``
      - frozen passes 5 of 5 items in 292 s (cells added 249, removed 32,
        moved 0, nets rerouted 703), design passes, lock not applicable
-     - ECO2_FROZEN
+     - not run on this layout. On the first eco2 trial frozen passed 5
+       of 5 items in 309 s, and design failed on the patched bench (13
+       runs, at most 12, and 14 places where it reaches inside the
+       design)
 
 ``flow/check_eco.py`` was seen to fail on three copies of the base's
 routed DEF, compared with the base: one with 401 standard cells moved by
@@ -182,17 +187,17 @@ buffer moved by one site. Each exited 1:
 4. Open Items
 =============
 
-- eco2-dev misses setup by 2.770 ns at one endpoint,
-  ``u_reg_block.ack_rdata[0]``, whose new read-mux gates follow the
-  register address decode and its buffers. One round of the routed
-  repair left it.
+- In eco2-dev the router's repair joined the old antenna diode
+  ``ANTENNA_875`` to the clock leaf ``clknet_leaf_164_clk_root42556`` and
+  moved it, although every old cell was locked, so ``make eco2-check``
+  fails (``gained 1 and lost 0 old loads, such as ANTENNA_875/DIODE``).
+  Run eco1-dev shows no such change.
 - ``cov_write_clamp`` reaches ``u_sequencer.clamp_pulse`` through logic
   from the lane registers in the same cycle, where ``cov_write_full`` is
   registered in ``cov_array``. It missed setup by 6.226 ns before the
   repair. A register in ``cov_array`` would leave the crossing of the die
   a flop-to-flop wire.
-- The routed repair also adds hold buffers on old paths (202 in eco1-dev,
-  63 in eco2-dev), because it judges hold on its own extraction with the
+- The routed repair also adds hold buffers on old paths (202 in eco1-dev), because it judges hold on its own extraction with the
   flow's 0.10 ns margin. They are new cells, so nothing moved.
 - A new flop takes the clock leaf of the nearest flop that shares its
   clock in the synthesized netlist, which need not be a flop of its own

@@ -96,6 +96,12 @@ estimates. The table compares the base with runs eco1-dev and eco2-dev.
      - +0.151 ns
      - +0.149 ns
 
+The slack kept around the reciprocal (``flow/eco_margin.tcl`` on each
+revision's routed database) holds. The paths out of the result and zero
+count registers, which now pass the floor's clamp, keep 4.446 ns in
+eco1-dev and 4.443 ns in eco2-dev, against 4.65 ns least in the base.
+All 166 sequencer leaves of eco1-dev and 167 of eco2-dev are ungated.
+
 About half of each ECO layout step is OpenROAD's antenna check on the
 platform's views and the two extractions, which ran on a shared machine.
 The count of new instances in ``make ecoN-check`` can exceed the patched

@@ -173,10 +173,10 @@ The checks of each revision are listed below.
    * - sign-off ``--only lock,design,frozen``
      - frozen passes 5 of 5 items in 292 s (cells added 249, removed 32,
        moved 0, nets rerouted 703), design passes, lock not applicable
-     - not run on this layout. On the first eco2 trial frozen passed 5
-       of 5 items in 309 s, and design failed on the patched bench (13
-       runs, at most 12, and 14 places where it reaches inside the
-       design)
+     - frozen passes 5 of 5 items in 272 s, so it does not count the
+       diode on the clock leaf. Design fails on the patched bench: 13
+       runs (at most 12), and 14 places where it reaches inside the
+       design, such as ``tb/kilsyth_vpll_tb.sv:1858 dut.u_sequencer``
 
 ``flow/check_eco.py`` was seen to fail on three copies of the base's
 routed DEF, compared with the base: one with 401 standard cells moved by

@@ -474,6 +474,24 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - 83,018 cells after synthesis; 0 antenna pins, 19 pins over the slew limit on 6 nets
 
+   * - eco1-dev
+     - 4f935ad
+     - variance floor on route-centre
+     - +0.139
+     - 0.000
+     - +0.151
+     - --
+     - 0
+     - 38 patched gates, 211 repair cells, 0 cells moved
+   * - eco2-dev
+     - 5318417
+     - sticky flag on eco1-dev
+     - +0.139
+     - 0.000
+     - +0.149
+     - --
+     - 0
+     - 67 patched gates and 2 flops, 106 repair cells, 1 old diode moved
 
 2. Records
 ==========
@@ -497,6 +515,7 @@ deciding run.
   by the lane band.
 - ``gatesim_resets.rst``: the gate-level resets run before and after
   ``scan_en`` was lowered inside the main reset in shift.
+- ``eco_layout.rst``: the development runs of the two late changes.
 
 The layout picture ``layout.png`` is the final layout of run route-centre,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels

@@ -79,14 +79,15 @@ The same trunk of clkinv_16           taps at 2.7 to 3.0 ns        an inverter s
 Gates hung on the trunk               3.7 to 5.4 ns                taps differ by their local
                                                                    trees
 Taps of equal register count,         tap medians 4.5 to 5.6 ns;   the local trees still differ;
-laypnr's ``repair_clock_tree``        the repair changed nothing   pads are needed
+the router's ``repair_clock_tree``   the repair changed nothing   pads are needed
 ====================================  ===========================  ============================
 
 3. The Trunk (runs route-trunk, cts-feed, route-feed)
 =====================================================
 
-``flow/cts.tcl`` now builds the top of the ``clk`` tree itself
-(specification, section 14.1). An inverter at the pin drives a trunk of
+The branch's ``flow/cts.tcl`` (commit 519977c) builds the top of the
+``clk`` tree itself. The flow of the 5.99 mm2 die keeps the tree
+builder's tree (section 7). An inverter at the pin drives a trunk of
 clkinv_16 inverters that halves the registers at their median until each
 part holds about 600, 16 taps behind four halvings. The tree builder grows
 only the local trees below the taps, behind the clock gates and on

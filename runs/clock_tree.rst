@@ -79,7 +79,7 @@ The same trunk of clkinv_16           taps at 2.7 to 3.0 ns        an inverter s
 Gates hung on the trunk               3.7 to 5.4 ns                taps differ by their local
                                                                    trees
 Taps of equal register count,         tap medians 4.5 to 5.6 ns;   the local trees still differ;
-the router's ``repair_clock_tree``   the repair changed nothing   pads are needed
+the router's repair_clock_tree        the repair changed nothing   pads are needed
 ====================================  ===========================  ============================
 
 3. The Trunk (runs route-trunk, cts-feed, route-feed)

@@ -492,6 +492,16 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - 67 patched gates and 2 flops, 106 repair cells, 1 old diode moved
+   * - signoff-m1
+     - 63fe7a5
+     - whole sign-off of route-m1, ``--record``
+     - +0.139
+     - 0.000
+     - +0.117
+     - --
+     - 0
+     - SIGNOFF FAIL: 26 checks pass, gatesim among them; electrical (19 pins) and clocks (slew at tt) fail; die area open
+
 
 2. Records
 ==========

@@ -259,3 +259,46 @@ A run of ``--only gatesim`` at the same commit (8dd9748) read gatesim as OPEN
 with the same 9 errors in the resets run, and the first_access run passed
 on the final netlist. The remaining survivors are listed with their
 reasons in the testbench's README.
+
+7. Run on the 5.99 mm2 Die (run signoff-m1)
+===========================================
+
+Run signoff-m1 is the whole sign-off on the final layout of run
+route-m1 (commit 63fe7a5, the RTL with the INS deadline, R and Q
+exponent and block exponent changes), with ``--record`` and eight
+threads. It took 67 minutes, most of it in DRC.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 669 s
+         fail slew/func/ss_100C_1v60: 19 pins over; worst rebuffer20076/A 1.066 ns (at most 0.75)
+   FAIL  clocks       14 of 16 items passed, 2644 s
+         fail slew/func/tt_025C_1v80: 549.29 ps (at most 150), u_costas.y_pipe[10][3]$_DFF_P_/CLK; 20 of 15894 pins over
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF FAIL kilsyth_vpll (not signed off): 26 passed; failed: clocks, electrical; open: goals
+
+The 19 slew misses lie on six nets, each with 1.6 to 2.3 mm of wire,
+among them two clock nets. One is the leaf below the CORDIC gate that
+clocks the 20 registers of pipeline stage 10, which the placer spread up
+to 2 mm apart, and that leaf also sets the clock slew miss at the typical
+corner. The route stage's last repair resizes drivers only, and these
+drivers were already the strongest of their family. Every other check
+passed, among them gatesim on all 24 items (the resets run included),
+slack, antenna, DRC, LVS, the RTL proof and the IR drop.
+
+=========================  ==============  ==============
+Figure                     signoff-centre  signoff-m1
+=========================  ==============  ==============
+Die, mm2                   6.68            5.99
+Worst setup, ns            +0.140          +0.139
+Worst hold, ns             +0.150          +0.117
+Slew, pins over at ss      0               19
+Port skew at ss, ns        0.151           0.480
+IR drop, vssd1             1.32%           1.19%
+Power at tt, mW            248.3           250.0
+Mutants, all and control   90%, 95%        97%, 90%
+Coverage, lines, branches  99.7%, 99.3%    99.6%, 99.3%
+=========================  ==============  ==============
+
+Timing paths that touch the SRAMs rest on their typical-only views, so
+the slack and the SRAMs' share of power and IR drop are estimates.

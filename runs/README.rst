@@ -527,7 +527,7 @@ deciding run.
   ``scan_en`` was lowered inside the main reset in shift.
 - ``eco_layout.rst``: the development runs of the two late changes.
 
-The layout picture ``layout.png`` is the final layout of run route-centre,
+The layout picture ``layout.png`` is the final layout of run route-m1,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

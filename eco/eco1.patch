@@ -44,7 +44,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  ==============  ===  ====  ==================================================
  
  11.5 costas_disc
-@@ -1002,12 +1012,14 @@
+@@ -1041,12 +1051,14 @@
  14.4 Provision for the Late Changes
  -----------------------------------
  
@@ -340,7 +340,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rs
                                                                    (``+cases=`` takes another comma-separated list).
  ``+test=ready_toggle``                                            The workload with both output readies toggling every
                                                                    cycle, so that exactly one transfer per command and
-@@ -94,7 +95,7 @@
+@@ -92,7 +93,7 @@
  
  The resets and first_access runs use the faults case, and
  ``+case=`` names another. The runs take about 27 s together in Verilator at
@@ -348,11 +348,11 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rs
 +``LANES`` = 6, 11 s of it in the cases run, which ends at 7.6 ms of
  simulated time, close to the 8 ms watchdog.
  
- In the reset_write run the word is read back after each reset, and the
+ In the ring_reset run each write is read back after the reset, and the
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/kilsyth_vpll_tb.sv
 --- base/tb/kilsyth_vpll_tb.sv
 +++ edit/tb/kilsyth_vpll_tb.sv
-@@ -1863,7 +1863,7 @@
+@@ -1950,7 +1950,7 @@
      case (test_name)
        "workload": selected = TEST_WORKLOAD;
        "cases": begin

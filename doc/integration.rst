@@ -16,8 +16,8 @@ the *Kilsyth-VPLL Interface Specification* and its plan in the block
 specification, *Kilsyth-VPLL Vector Phase-Locked Loop Engine*. These notes
 give what the chip needs to place, supply, clock and time the block.
 
-Figures below come from the views of run views-centre, which were written
-from the layout of run route-centre, or from the runs named beside them.
+Figures below come from the views of run views-m1, which were written
+from the layout of run route-m1, or from the runs named beside them.
 
 2. Revisions
 ============
@@ -46,9 +46,9 @@ eco2      eco1, and the sticky full-scale      ``CLAMP_STICKY`` is set when a la
 
 The views of a revision are built by ``make views REVISION=eco1`` (or
 ``make views-eco1``) from its own layout folder, with ``base`` as the
-default. Only the base views have been built (run views-centre). The
-layouts of eco1 and eco2 do not exist yet, so ``make views-eco1`` fails
-with a message naming the missing database.
+default. Only the base views have been built and read back (run
+views-m1). Without a revision's layout, ``make views-eco1`` fails with a
+message naming the missing database.
 
 3. Outline, Pins and Keep-out
 =============================
@@ -56,8 +56,8 @@ with a message naming the missing database.
 3.1 Outline
 -----------
 
-The outline is a 2,982.40 x 2,239.52 um rectangle (6.68 mm2, run
-route-centre), within the 7 mm2 allowed. The die is set after synthesis
+The outline is a 2,826.00 x 2,119.84 um rectangle (5.99 mm2, run
+route-m1), within the 7 mm2 allowed. The die is set after synthesis
 (block specification, section 12.1) and can change with the floorplan, so
 the chip must take the size from the LEF view of the revision it places. Signals use met1 to
 met4, and met5 carries the supply straps.
@@ -86,15 +86,15 @@ Column            Contents
 ================  ===========================================================
 
 The signal pins lie on the sides planned in the block specification,
-section 12.4. Their spread in run views-centre is given below.
+section 12.4. Their spread in run views-m1 is given below.
 
 =======================  =====  =====  ====  ================================
 Ports                    Edge   Layer  Pins  Centres (um)
 =======================  =====  =====  ====  ================================
-``corr_dump_*``          west   met3   66    y = 386.6 to 513.1
-``corr_cmd_*``           west   met3   74    y = 1,285.5 to 1,384.8
-``nav_*``                north  met2   164   x = 644.2 to 903.7
-clock, reset, ring,      south  met2   58    x = 320.4 to 904.6
+``corr_dump_*``          west   met3   66    y = 544.3 to 722.5
+``corr_cmd_*``           west   met3   74    y = 1,292.3 to 1,391.6
+``nav_*``                north  met2   164   x = 472.2 to 659.0
+clock, reset, ring,      south  met2   58    x = 320.4 to 659.0
 scan and test pins
 =======================  =====  =====  ====  ================================
 
@@ -134,23 +134,23 @@ Item                        Value
 ==========================  ==================================================
 Nets                        ``vccd1`` and ``vssd1``, 1.8 V nominal
 Strap width                 1.6 um
-Pitch, pair to pair         75.24 um, 29 straps per net
-Offset                      ``vccd1`` centres at y = 62.57 + k x 75.24 um for
-                            k = 0 to 28, ``vssd1`` centres 6.6 um above
-Strap ends                  both edges for k = 4 to 28, the east edge only for
-                            k = 0 to 3, which start at x = 301.6 um, east of
+Pitch, pair to pair         64.29 um, 33 straps per net
+Offset                      ``vccd1`` centres at y = 21.17 + k x 64.29 um for
+                            k = 0 to 32, ``vssd1`` centres 6.6 um above
+Strap ends                  both edges for k = 5 to 32, the east edge only for
+                            k = 0 to 4, which start at x = 301.6 um, east of
                             the keep-out
 ==========================  ==================================================
 
-The pin order confirms these positions for run views-centre. The feed
-points are the 1.6 um end pieces of the straps, 54 for each net, listed in
+The pin order confirms these positions for run views-m1. The feed
+points are the 1.6 um end pieces of the straps, 61 for each net, listed in
 ``signoff/kilsyth_vpll.feeds.toml``. The two short met5 pieces listed as
-``inside`` (y = 314.5 and 321.3 um) are part of the block's grid and are
-not feed points.
+``inside`` (y = 314.5 and 321.3 um), and the met5 pieces of the SRAM
+hook-ups, are part of the block's grid and are not feed points.
 
 The block's share of the static IR budget is 3% of the supply (54 mV) on
-each rail, counted from the strap ends. Sign-off measured 24.0 mV on
-``vccd1`` and 23.8 mV on ``vssd1`` (1.33% and 1.32%, run signoff-centre),
+each rail, counted from the strap ends. Sign-off measured 21.1 mV on
+``vccd1`` and 21.4 mV on ``vssd1`` (1.17% and 1.19%, run signoff-m1),
 an estimate that rests on 6 mW in each SRAM. The drop in the chip's grid
 up to the strap ends adds to the block's own, so the chip's budget for the
 path to the block must leave room for the block's 3%. No chip met5 may
@@ -170,9 +170,9 @@ Clock          ``func``    ``shift``   Tree
                                        to ``clk``
 =============  ==========  ==========  ======================================
 
-The clock latency after the tree is 5.7 to 7.1 ns at the slow corner (run
-route-centre), and the Liberty views give each clock's insertion delay at
-their corner. Scan chains 0 to 15 run on ``clk`` and chain 16 on
+The clock latency after the tree is 7.0 to 8.0 ns at the slow corner and
+up to 3.0 ns at the fast corner (run route-m1, ``make clock-check``), and
+the Liberty views give each clock's insertion delay at their corner. Scan chains 0 to 15 run on ``clk`` and chain 16 on
 ``ring_clk``.
 
 The mode pins select the mode as given below.
@@ -223,27 +223,27 @@ section 15.2.
 
 ``make views`` writes the views of a revision into ``views/`` of its
 layout folder (``build/kilsyth_vpll/views`` for the base) and reads every
-one back with the tool that uses it. The views of run views-centre are
+one back with the tool that uses it. The views of run views-m1 are
 listed below.
 
 ================================  ========  ==================================
 File                              Size      Read back by
 ================================  ========  ==================================
-``kilsyth_vpll.gds``              190 MB    KLayout: one top cell
+``kilsyth_vpll.gds``              189 MB    KLayout: one top cell
                                             ``kilsyth_vpll``, bounding box
                                             equal to the die, no met1 to met5
                                             in the keep-out square
-``kilsyth_vpll.lef``              183 kB    router: macro of class BLOCK, size
+``kilsyth_vpll.lef``              169 kB    router: macro of class BLOCK, size
                                             equal to the die, keep-out
                                             obstructed on met1 to met5
 ``kilsyth_vpll_keepout.def``      0.5 kB    router, as a DEF
-``kilsyth_vpll_pins.csv``         46 kB     compared shape by shape with the
+``kilsyth_vpll_pins.csv``         49 kB     compared shape by shape with the
                                             LEF pins
-``kilsyth_vpll.v``                31 MB     router: linked to the cell and
+``kilsyth_vpll.v``                26 MB     router: linked to the cell and
                                             SRAM views
-``kilsyth_vpll_pg.v``             56 MB     router: linked, with supply ports
-``kilsyth_vpll_slow.spef``,       164 MB,   router: read on the linked
-``kilsyth_vpll_fast.spef``        159 MB    netlist, every loaded driver
+``kilsyth_vpll_pg.v``             46 MB     router: linked, with supply ports
+``kilsyth_vpll_slow.spef``,       176 MB,   router: read on the linked
+``kilsyth_vpll_fast.spef``        171 MB    netlist, every loaded driver
                                             annotated
 ``kilsyth_vpll_func.sdc``,        2.5 MB    router: read on the linked
 ``kilsyth_vpll_shift.sdc``        each      netlist, both clocks defined,
@@ -256,18 +256,18 @@ File                              Size      Read back by
 The netlists, abstract, pin order, keep-out and SDC are written in one
 router session, and each corner's Liberty models in a session of their own.
 The SPEF files are those of the routed layout. The session times of run
-views-centre are given below.
+views-m1 are given below.
 
 ===================================  ==========
 Session                              Wall time
 ===================================  ==========
-Abstract, netlists, pin order, SDC   46 s
-Liberty models at ss_100C_1v60       51 s
-Liberty models at ff_n40C_1v95       62 s
-Read-back of every view              42 s
+Abstract, netlists, pin order, SDC   38 s
+Liberty models at ss_100C_1v60       44 s
+Liberty models at ff_n40C_1v95       33 s
+Read-back of every view              about 30 s
 ===================================  ==========
 
-The whole target took 3 min 23 s at two threads, on a machine shared with
+The whole target took 2 min 37 s at two threads, on a machine shared with
 other runs.
 
 The SDC files in ``constraints/`` source the sign-off command's
@@ -306,9 +306,9 @@ driver into every arc. The top must therefore apply its own drivers at the
 block's inputs.
 
 Read back on the linked netlist with the written SDC, the views give a
-worst setup slack of +0.140 ns in ``func`` at the slow corner and a worst
-hold slack of +0.133 ns at the fast corner (run views-centre), the figures
-of the layout flow in run route-centre. These rest on the SRAMs'
+worst setup slack of +0.144 ns in ``func`` at the slow corner and a worst
+hold slack of +0.118 ns at the fast corner (run views-m1), the figures
+of the layout flow in run route-m1. These rest on the SRAMs'
 typical-only timing views and are estimates.
 
 9. Estimates

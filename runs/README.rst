@@ -501,6 +501,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - SIGNOFF FAIL: 26 checks pass, gatesim among them; electrical (19 pins) and clocks (slew at tt) fail; die area open
+   * - views-m1
+     - 51486bc
+     - hand-off views of route-m1, read back
+     - +0.144
+     - --
+     - +0.118
+     - --
+     - --
+     - 17 views, every one read back, 2 min 37 s
 
 
 2. Records

@@ -1,38 +1,39 @@
 # ======================================================================
 # kilsyth_vpll_eco1.frozen.toml  Cells removed and flops added by the ECO
 # ======================================================================
-# Written by flow/check_eco.py from build/kilsyth_vpll_eco1/route/route.def.
+# Written by flow/check_eco.py from /var/cache/kilsyth-M/kilsyth_vpll_eco1/route/route.def.
 
 [frozen]
 except = [
-    "_097897_",
-    "_097898_",
-    "_105481_",
-    "_105482_",
-    "_107007_",
-    "_107018_",
-    "_107019_",
-    "_107020_",
-    "_107202_",
-    "_107203_",
-    "_107204_",
-    "_107205_",
-    "_107206_",
-    "_107210_",
-    "_107211_",
-    "_107212_",
-    "_110253_",
-    "_110254_",
-    "_110255_",
-    "_110256_",
-    "_110257_",
-    "_110258_",
-    "_110259_",
-    "_110260_",
-    "_110733_",
-    "_110734_",
-    "_110735_",
-    "_110736_",
-    "_110737_",
-    "_110738_",
+    "_115071_",
+    "_115287_",
+    "_115288_",
+    "_115289_",
+    "_115290_",
+    "_115291_",
+    "_115292_",
+    "_115293_",
+    "_121898_",
+    "_121902_",
+    "_121903_",
+    "_121904_",
+    "_121905_",
+    "_121906_",
+    "_121907_",
+    "_121908_",
+    "_121909_",
+    "_121910_",
+    "_121911_",
+    "_122378_",
+    "_122379_",
+    "_122380_",
+    "_122395_",
+    "_122396_",
+    "_125004_",
+    "_125005_",
+    "_125006_",
+    "_125007_",
+    "_125008_",
+    "_125009_",
+    "rebuffer32781",
 ]

@@ -510,6 +510,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views, every one read back, 2 min 37 s
+   * - eco1-m1
+     - 51486bc
+     - eco1 laid out on route-m1
+     - --
+     - --
+     - +0.118
+     - --
+     - 0
+     - 0 cells moved, 39 new gates; proved equal to its RTL; scan shift passes
+   * - eco2-m1
+     - 51486bc
+     - eco2 laid out on eco1-m1
+     - --
+     - --
+     - +0.117
+     - --
+     - 0
+     - 0 cells moved, 93 new gates and 2 flops; proved equal; scan shift passes
 
 
 2. Records

@@ -190,7 +190,45 @@ buffer moved by one site. Each exited 1:
    FAIL macro u_chan_a.u_macro moved or changed: ('FIXED', 232760, 845300, 'N') to ('FIXED', 237360, 845300, 'N')
    FAIL clock tree cell clkbuf_leaf_0__000833_ moved or changed
 
-4. Open Items
+4. Runs on the 5.99 mm2 Base (runs eco1-m1, eco2-m1)
+====================================================
+
+Both revisions were laid out again on the final layout of run route-m1,
+with the patches as rebased at commit 51486bc and the router at two
+threads (``make eco1 eco2``, 26 minutes for both with their checks, on a
+machine busy with other runs). The figures of each revision's route stage
+are given below. The setup figure of the stage reads the constraints
+before the parasitics and reports a port path at -0.032 ns, which the
+base's own final report shows too (-0.031 ns). The sign-off slack check
+of eco1, which reads them in order, passes (section 5).
+
+==========================  ============  ============
+Figure                      eco1-m1       eco2-m1
+==========================  ============  ============
+New gates, new flops        39, 0         93, 2
+Swept cells                 31            35
+Old cells moved             0             0
+Nets routed again           112           174
+Cells added by repair       159           41
+Router violations           0             0
+Antenna pins (OpenROAD)     0             0
+Hold, ns (estimate)         +0.118        +0.117
+Layout step                 690 s         552 s
+``make ecoN-check``         pass          pass
+``make ecoN-scan-shift``    pass          pass
+``make ecoN-equiv``         equivalent    equivalent
+==========================  ============  ============
+
+A second make, started while the first still ran, found the eco2 source
+tree missing when it read the Makefile and ran eco2's synthesis with no
+RTL, which deleted the synthesis folder after the layout was made. The
+synthesis was made again alone for the proof (82,581 cells), the layout
+was kept with ``make -o``, and the proof found the final netlist equal to
+the patched RTL. The revision's RTL list is read when
+make starts, so a make that starts before the patched trees exist can
+leave it empty. This was seen once and is open.
+
+6. Open Items
 =============
 
 - In eco2-dev the router's repair joined the old antenna diode

@@ -46,9 +46,12 @@ eco2      eco1, and the sticky full-scale      ``CLAMP_STICKY`` is set when a la
 
 The views of a revision are built by ``make views REVISION=eco1`` (or
 ``make views-eco1``) from its own layout folder, with ``base`` as the
-default. Only the base views have been built and read back (run
-views-m1). Without a revision's layout, ``make views-eco1`` fails with a
-message naming the missing database.
+default. The views of all three revisions have been built and read back
+(runs views-m1, views-eco1-m1 and views-eco2-m1). Read back on their own
+netlist, SPEF and SDC, eco1 and eco2 give +0.132 ns of setup in ``func``
+at the slow corner and +0.118 and +0.117 ns of hold at the fast corner
+(estimates). Without a revision's layout, ``make views-eco1`` fails with
+a message naming the missing database.
 
 3. Outline, Pins and Keep-out
 =============================

@@ -528,6 +528,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - 0 cells moved, 93 new gates and 2 flops; proved equal; scan shift passes
+   * - views-eco1-m1
+     - c94dd83
+     - hand-off views of eco1-m1, read back
+     - +0.132
+     - --
+     - +0.118
+     - --
+     - --
+     - 17 views, every one read back
+   * - views-eco2-m1
+     - c94dd83
+     - hand-off views of eco2-m1, read back
+     - +0.132
+     - --
+     - +0.117
+     - --
+     - --
+     - 17 views, every one read back
 
 
 2. Records

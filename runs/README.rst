@@ -546,6 +546,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views, every one read back
+   * - signoff-eco1-m1
+     - c94dd83
+     - whole sign-off of eco1-m1
+     - +0.137
+     - 0.000
+     - +0.117
+     - --
+     - 0
+     - SIGNOFF FAIL: 26 pass, frozen among them; the base's slew misses; record not written
 
 
 2. Records

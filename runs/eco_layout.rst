@@ -228,6 +228,26 @@ the patched RTL. The revision's RTL list is read when
 make starts, so a make that starts before the patched trees exist can
 leave it empty. This was seen once and is open.
 
+5. Sign-off of eco1 (run signoff-eco1-m1)
+=========================================
+
+The whole sign-off of eco1-m1 was run in its patched tree at commit
+c94dd83, at six threads, and took 68 minutes. It passed 26 checks, among
+them frozen (no existing cell moved, macros and clock tree kept), slack
+(+0.137 ns setup, +0.117 ns hold, estimates), gatesim on all 24 items,
+mutants, the RTL proof, antenna, DRC and LVS. It failed the base's slew
+misses (17 pins in electrical, the CORDIC leaf in clocks), and record,
+because it was not run with ``--record`` and ``runs/signoff.csv`` holds no
+row for the revision. The die area goal is open as for the base.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   FAIL  electrical   17 of 19 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for kilsyth_vpll_eco1: run once with --record, and commit it
+   SIGNOFF FAIL kilsyth_vpll_eco1 (not signed off): 26 passed; failed: clocks, electrical, record; open: goals
+
 6. Open Items
 =============
 

@@ -758,8 +758,8 @@ array and its banks form one block on the east, the correlator ports and
 their memories lie on the west edge, and a north strip across the west
 bank column and the band holds the units that join the west to the band.
 The channels of the west bank column, the gaps between the west
-memories and the side gaps hold the memory pins and their registers
-alone, because logic placed in them at the density of the die overflowed
+memories and below them, and the side gaps hold the memory pins and their
+registers alone, because logic placed in them at the density of the die overflowed
 at global route. The east column's channels border the band alone and
 take lane logic.
 
@@ -771,10 +771,10 @@ Keep-out           (0, 0) to (300, 300)            0%     process and temperatur
 West strip         x 10 to 150.0,                  65%    correlator link registers and the logic
                    y 320 to 2,109.8                       placed beside them
 West memories      x 150.0 to 659.8,               65%    ``u_dump``, ``u_chan_a``, ``u_chan_b``,
-                   y 340 to 1,723.7                       bottom to top in R0, MX and R0, and the
+                   y 340 to 1,765.1                       bottom to top in R0, MX and R0, and the
                                                           side gap to the west bank column
 North area         x 150.0 to 659.8,               65%    navigation links and the units that the
-                   y 1,723.7 to 2,109.8                   placer draws to them
+                   y 1,765.1 to 2,109.8                   placer draws to them
 South area         x 320 to 659.8, y 10 to 340     65%    ring node, reset synchronizers, test
                                                           ports
 West bank column   x 659.8 to 1,342.9,             65%    four banks, their registers in the
@@ -803,7 +803,11 @@ channels between its rows, and the north strip (252.9 um) fills the
 height above it. A middle channel carries the 70 to 94 face nets of two
 banks to the band along 683 um, on 73 met3 tracks and the met1 tracks that
 its pin registers leave. The east column spans the height with 50 um
-edge channels and 111.2 um middle channels. ``u_gain`` (R0) and
+edge channels and 111.2 um middle channels. The west memories stand 60 um apart, and 60 um above the keep-out's
+halo: the gap below ``u_dump`` is the only passage from the west strip to
+the south area, and at 20 um it overflowed at global route, so that the
+router led nets of 220 um round ``u_dump`` for up to 2 mm and broke the
+slew limit (run route-m1). ``u_gain`` (R0) and
 ``u_state`` (R0) stand on each other at the south end of the band, level
 with the lowest west bank, 140 um from each bank column, so that the
 band's logic reaches the north strip in one piece. The read port of
@@ -811,7 +815,7 @@ band's logic reaches the north strip in one piece. The read port of
 them, and ``u_state`` reads out to the band.
 
 Placement runs at a target density of 0.65. The channels of the west
-column, the gaps between the west memories, the side gaps and the band's
+column, the gaps between and below the west memories, the side gaps and the band's
 gaps beside ``u_gain`` and ``u_state`` are held to 15% in global
 placement, and every region without such a box is held under its limit
 less three points to leave room for repair. The registers at the memory

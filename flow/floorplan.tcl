@@ -141,7 +141,7 @@ set band_least [expr {max($memory_w + 2 * $band_clearance, $band_least_width)}]
 set fixed_width [expr {2 * $m + $memory_w + 2 * $side_gap + 2 * $bank_w}]
 set width_least [expr {$fixed_width + $west_strip_least + $band_least}]
 set bank_height [expr {2 * $m + 4 * $bank_h + $edge_channel + 3 * $middle_channel + $north_strip_least}]
-set stack_height [expr {$keepout + $keepout_halo + $stack_gap / 3.0 + 3 * $memory_h + 2 * $stack_gap
+set stack_height [expr {$keepout + $keepout_halo + 3 * $memory_h + 3 * $stack_gap
                         + $north_area_least + $m}]
 set height_least [expr {max($bank_height, $stack_height)}]
 
@@ -274,7 +274,12 @@ dict set placed $gain_memory [place_sram $gain_memory $x_band_memory $y_gain R0 
 dict set placed $state_memory [place_sram $state_memory $x_band_memory \
     [sram_bottom [expr {$y_gain + $memory_h + $middle}] $memory_h ceil] R0 $memory_w $memory_h]
 
-set y [sram_bottom [expr {$keepout + $keepout_halo + $stack_gap / 3.0}] $memory_h ceil]
+# The stack stands a full gap above the keep-out's halo. With a third of
+# it there, that gap was the only passage from the west strip to the south
+# area, global routing overflowed in it, and the router led 2-pin nets of
+# 220 um round u_dump for up to 2 mm (run route-m1). The gap is kept like
+# the others, from the foot of the west memories' region.
+set y [sram_bottom [expr {$keepout + $keepout_halo + $stack_gap}] $memory_h ceil]
 foreach inst $stack orient $stack_orients {
     dict set placed $inst [place_sram $inst $x_memory $y $orient $memory_w $memory_h]
     set y [sram_bottom [expr {$y + $memory_h + $stack_gap}] $memory_h ceil]
@@ -304,7 +309,8 @@ set state_box [dict get $placed $state_memory]
 set gain_box [dict get $placed $gain_memory]
 set reserved [concat \
     [column_gaps $west_column $x_west $x_band $m $strip_low] \
-    [lrange [column_gaps $memory_column $x_memory [expr {$x_memory + $memory_w}] 0 $stack_top] 1 end] \
+    [column_gaps $memory_column $x_memory [expr {$x_memory + $memory_w}] \
+        [expr {$keepout + $keepout_halo + $pin_clearance}] $stack_top] \
     [list [list [expr {$x_memory + $memory_w}] [lindex $memory_column 0 1] $x_west $stack_top] \
           [list [expr {$x_east + $bank_w}] $m [expr {$die_w - $m}] [expr {$die_h - $m}]] \
           [list $x_band [lindex $gain_box 1] [lindex $gain_box 0] [lindex $state_box 3]] \

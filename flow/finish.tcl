@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set clock_tree_built 1
-load_stage route
+load_stage close
 
 # ----------------------------------------------------------------------
 # Fill
@@ -27,7 +27,7 @@ write_stage final
 write_verilog [file join [stage_dir final] final.v]
 write_verilog -include_pwr_gnd [file join [stage_dir final] final_pg.v]
 foreach corner {slow fast} {
-    set spef [file join [stage_dir route] $corner.spef]
+    set spef [file join [stage_dir close] $corner.spef]
     foreach {mode sdc} $flow_modes {
         read_spef -corner ${mode}_$corner $spef
     }

@@ -33,7 +33,9 @@ CTS_IN       := $(LAYOUT_DIR)/place/place.odb $(FLOW_COMMON) flow/cts.tcl
 GROUTE_IN    := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/groute.tcl
 ROUTE_IN     := $(LAYOUT_DIR)/groute/groute.odb $(FLOW_COMMON) flow/route.tcl flow/antenna_check.tcl \
                 flow/extract.tcl $(POST_ROUTE_HOOK)
-FINAL_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/finish.tcl
+CLOSE_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/close.tcl flow/antenna_check.tcl \
+                flow/extract.tcl
+FINAL_IN     := $(LAYOUT_DIR)/close/close.odb $(FLOW_COMMON) flow/finish.tcl
 
 # ----------------------------------------------------------------------
 # Rules
@@ -56,7 +58,7 @@ define run_stage
 	@cat $(LAYOUT_DIR)/$(1)/reports/summary.rpt
 endef
 
-.PHONY: floorplan pdn place cts groute route final gds layout-picture floorplan-check route-check eco-margin feed-points feed-check FORCE
+.PHONY: floorplan pdn place cts groute route close final gds layout-picture floorplan-check route-check eco-margin feed-points feed-check FORCE
 FORCE:
 
 $(LAYOUT_DIR)/floorplan/inputs.sig: $(FLOORPLAN_IN) FORCE
@@ -89,6 +91,11 @@ $(LAYOUT_DIR)/route/inputs.sig: $(ROUTE_IN) FORCE
 $(LAYOUT_DIR)/route/route.odb: $(LAYOUT_DIR)/route/inputs.sig
 	$(call run_stage,route,route)
 
+$(LAYOUT_DIR)/close/inputs.sig: $(CLOSE_IN) FORCE
+	$(signature)
+$(LAYOUT_DIR)/close/close.odb: $(LAYOUT_DIR)/close/inputs.sig
+	$(call run_stage,close,close)
+
 $(LAYOUT_DIR)/final/inputs.sig: $(FINAL_IN) FORCE
 	$(signature)
 $(LAYOUT_DIR)/final/final.odb: $(LAYOUT_DIR)/final/inputs.sig
@@ -113,6 +120,7 @@ place:     $(LAYOUT_DIR)/place/place.odb
 cts:       $(LAYOUT_DIR)/cts/cts.odb
 groute:    $(LAYOUT_DIR)/groute/groute.odb
 route:     $(LAYOUT_DIR)/route/route.odb
+close:     $(LAYOUT_DIR)/close/close.odb
 final:     $(LAYOUT_DIR)/final/final.odb
 gds:       $(LAYOUT_DIR)/final/final.gds
 
@@ -138,12 +146,12 @@ feed-check: $(LAYOUT_DIR)/pdn/pdn.odb
 	    || { echo "feed-check: $(FEEDS_COPY) differs from the grid, run make feed-points"; exit 1; }
 
 # Routed design held to the CI bars
-route-check: $(LAYOUT_DIR)/route/route.odb flow/check_route.py
-	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/route/reports/checks.rpt
+route-check: $(LAYOUT_DIR)/close/close.odb flow/check_route.py
+	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/close/reports/checks.rpt
 
-# Setup slack kept for the variance-floor change, on the routed design
+# Setup slack kept for the variance-floor change, on the closed design
 # unless MARGIN_STAGE names an earlier stage
-MARGIN_STAGE ?= route
+MARGIN_STAGE ?= close
 export MARGIN_STAGE
 eco-margin: $(LAYOUT_DIR)/$(MARGIN_STAGE)/$(MARGIN_STAGE).odb
 	$(PNR) flow/eco_margin.tcl

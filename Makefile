@@ -56,7 +56,7 @@ include eco/eco.mk
 # Layout flow
 # ======================================================================
 # flow/flow.mk takes the netlist, the SDC and the SRAM views from here and
-# adds the stages floorplan, pdn, place, cts, route, final and gds.
+# adds the stages floorplan, pdn, place, cts, route, close, final and gds.
 LAYOUT_DIR    := $(OUT)
 SRAM_STAMP    := $(SRAM_LEFS) $(SRAM_LIBERTY)
 CI_STAGE      := final
@@ -155,7 +155,7 @@ VIEW_CORNERS  := slow fast
 VIEW_POINTS   := ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES    := func shift
 VIEW_INPUTS   := $(addprefix $(REVISION_DIR)/,final/final.odb final/final.gds \
-                 $(foreach corner,$(VIEW_CORNERS),route/$(corner).spef))
+                 $(foreach corner,$(VIEW_CORNERS),close/$(corner).spef))
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv _keepout.def) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach mode,$(VIEW_MODES),$(foreach point,$(VIEW_POINTS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(point).lib)) \
@@ -188,7 +188,7 @@ views: $(if $(filter base,$(REVISION)),gds)
 	done
 	cp $(REVISION_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do
-	    cp $(REVISION_DIR)/route/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
+	    cp $(REVISION_DIR)/close/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
 	done
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(SDC_FILES) $(VIEWS_DIR)/constraints/

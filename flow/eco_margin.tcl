@@ -4,17 +4,18 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set stage [setting MARGIN_STAGE cts]
+set stage [setting MARGIN_STAGE close]
 load_stage $stage
 set clock_tree_built 1
 foreach {mode sdc} $flow_modes {
     read_sdc -mode $mode $sdc
 }
 set_mode [lindex $flow_modes 0]
-if {$stage in {route final}} {
+if {$stage in {route close final}} {
+    set parasitics [expr {$stage eq "route" ? "route" : "close"}]
     foreach corner {slow fast} {
         foreach {mode sdc} $flow_modes {
-            read_spef -corner ${mode}_$corner [file join [stage_dir route] $corner.spef]
+            read_spef -corner ${mode}_$corner [file join [stage_dir $parasitics] $corner.spef]
         }
     }
 } else {

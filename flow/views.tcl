@@ -72,7 +72,7 @@ foreach lib $macro_libs {
 source $wire_rc_file
 
 foreach corner $corners {
-    read_spef -name $corner [file join [stage_dir route] $corner.spef]
+    read_spef -name $corner [file join [stage_dir close] $corner.spef]
 }
 foreach {mode sdc} $modes {
     set_mode $mode

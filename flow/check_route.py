@@ -31,7 +31,7 @@ def read_checks(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("checks", help="checks.rpt of the route stage")
+    parser.add_argument("checks", help="checks.rpt of the close stage")
     args = parser.parse_args()
 
     try:

@@ -32,4 +32,9 @@ foreach corner {slow fast} {
         read_spef -corner ${mode}_$corner $spef
     }
 }
+# Port budgets take their reference from the extracted tree
+foreach {mode sdc} $flow_modes {
+    read_sdc -mode $mode $sdc
+}
+set_mode [lindex $flow_modes 0]
 report_stage final

@@ -18,12 +18,19 @@ set clock_buffer  $clock_root_buffer
 # ----------------------------------------------------------------------
 # Parasitics and figures
 # ----------------------------------------------------------------------
+# The constraints are read again once the parasitics stand, so that the
+# port budgets take their reference from the extracted tree. Read before,
+# they left an input port path 0.17 ns short.
 proc read_corner_parasitics {stage} {
     foreach corner {slow fast} {
         foreach {mode sdc} $::flow_modes {
             read_spef -corner ${mode}_$corner [file join [stage_dir $stage] $corner.spef]
         }
     }
+    foreach {mode sdc} $::flow_modes {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode [lindex $::flow_modes 0]
 }
 
 proc worst_slacks {} {

@@ -393,6 +393,15 @@ estimates. A dash marks a figure that the run did not give.
      - mutants 26, 104 and 106 proved equivalent; the six controls fail or
        stay undecided as expected
 
+   * - close-m1
+     - 1fc307d, final at fd1bd57
+     - close stage on layout M
+     - +0.105
+     - 0.000
+     - +0.066
+     - --
+     - 0
+     - 6 buffers; pins over a limit 19 to 2, see ``close.rst``
 
 2. Records
 ==========
@@ -410,6 +419,8 @@ deciding run.
 - ``signoff.rst``: the sign-off runs and their misses.
 - ``views.rst``: the hand-off views and their read-back.
 - ``eco.rst``: the bench and size of the two late changes.
+- ``close.rst``: the buffers of the close stage for the last slew misses
+  after routing.
 - ``gatesim_resets.rst``: the gate-level resets run before and after
   ``scan_en`` was lowered inside the main reset in shift.
 

@@ -14,6 +14,7 @@ lassign [split $signal_layers -] bottom_layer top_layer
 
 set data_buffer   sky130_fd_sc_hd__buf_8
 set clock_buffer  $clock_root_buffer
+set close_rounds  3
 
 # ----------------------------------------------------------------------
 # Parasitics and figures
@@ -66,7 +67,7 @@ set pins_before [electrical_pins]
 puts "close: [llength $pins_before] pins over a limit, setup $setup_before ns, hold $hold_before ns"
 
 # ----------------------------------------------------------------------
-# Nets to split
+# Free spot near an aim
 # ----------------------------------------------------------------------
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -76,169 +77,397 @@ proc pin_xy {iterm} {
     return [list $x $y]
 }
 
-set nets {}
-foreach name $pins_before {
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
-    if {$net ne "NULL"} {
-        dict set nets [$net getName] $net
+# The legal site nearest to x y (dbu) where a master of the given width
+# fits between the placed cells, macros and hard blockages within reach,
+# or "" when the rows there are full. A site is kept free on each side.
+proc free_spot {x y width reach} {
+    set block [ord::get_db_block]
+    set window [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set halo [expr {[[$inst getMaster] isBlock] ? int($::macro_halo * $::dbu) : 0}]
+        lappend taken [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
-}
-
-set added {}
-set changed {}
-set count 0
-global_route -start_incremental
-dict for {name net} $nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+            continue
+        }
+        set box [$blockage getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $window wx0 wy0 wx1 wy1
+    set near {}
+    foreach box $taken {
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $wx0 && $x0 < $wx1 && $y1 > $wy0 && $y0 < $wy1} {
+            lappend near $box
         }
     }
-    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
-        puts "close: $name skipped, it has no cell driver or no cell load"
-        continue
-    }
-    lassign [pin_xy $driver] dx dy
 
-    # A clock net's far loads get a clock buffer at their centroid. A data
-    # net gets a buffer halfway between its driver and its loads' centroid.
-    set distances {}
-    foreach iterm $loads {
-        lassign [pin_xy $iterm] x y
-        lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$distances] / double([llength $distances])}]
-    if {[$net getSigType] eq "CLOCK"} {
-        set master $clock_buffer
-        set group {}
-        foreach iterm $loads distance $distances {
-            if {[llength $loads] == 1 || $distance >= $mean} {
-                lappend group $iterm
+    set best ""
+    set best_distance [expr {2 * $reach + 1}]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        set ry0 [$rbox yMin]
+        set ry1 [$rbox yMax]
+        if {$ry1 <= $wy0 || $ry0 >= $wy1 || abs($ry0 - $y) >= $best_distance} {
+            continue
+        }
+        set step [$row getSpacing]
+        set origin [$rbox xMin]
+        set spans {}
+        foreach box $near {
+            lassign $box x0 y0 x1 y1
+            if {$y1 > $ry0 && $y0 < $ry1} {
+                lappend spans [list [expr {$x0 - $step}] [expr {$x1 + $step}]]
             }
         }
-    } else {
-        set master $data_buffer
-        set group $loads
-    }
-    set sx 0.0
-    set sy 0.0
-    foreach iterm $group {
-        lassign [pin_xy $iterm] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set cx [expr {$sx / [llength $group]}]
-    set cy [expr {$sy / [llength $group]}]
-    if {[$net getSigType] ne "CLOCK" || [llength $group] == 1} {
-        set cx [expr {($cx + $dx) / 2.0}]
-        set cy [expr {($cy + $dy) / 2.0}]
-    }
-
-    set load_pins [lmap iterm $group { get_pins [$iterm getName] }]
-    incr count
-    insert_buffer -buffer_cell $master -load_pins $load_pins \
-        -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-        -buffer_name close_buffer_$count -net_name close_net_$count
-    set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
-    foreach iterm [$new_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend added [$iterm getInst]
+        lappend spans [list [expr {$origin - $width}] $origin] [list [$rbox xMax] [expr {[$rbox xMax] + $width}]]
+        set spans [lsort -integer -index 0 $spans]
+        # Gaps between the merged spans that hold the master
+        set edge [expr {max($wx0, $origin)}]
+        set gaps {}
+        foreach span $spans {
+            lassign $span s0 s1
+            if {$s0 > $edge} {
+                lappend gaps [list $edge $s0]
+            }
+            set edge [expr {max($edge, $s1)}]
+        }
+        if {$edge < min($wx1, [$rbox xMax])} {
+            lappend gaps [list $edge [expr {min($wx1, [$rbox xMax])}]]
+        }
+        foreach gap $gaps {
+            lassign $gap g0 g1
+            set g0 [expr {$origin + int(ceil(($g0 - $origin) / double($step))) * $step}]
+            set g1 [expr {$g1 - $width}]
+            if {$g1 < $g0} {
+                continue
+            }
+            set sx [expr {$origin + int(round(($x - $width / 2 - $origin) / double($step))) * $step}]
+            set sx [expr {min(max($sx, $g0), $origin + int(floor(($g1 - $origin) / double($step))) * $step)}]
+            if {$sx < $g0} {
+                continue
+            }
+            set distance [expr {abs($sx + $width / 2 - $x) + abs($ry0 - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $sx $ry0 [$row getOrient]]
+            }
         }
     }
-    lappend changed $net $new_net
-    puts [format "close: %s (%s, %d of %d loads) gets %s at %.1f %.1f um" $name [$net getSigType] \
-        [llength $group] [llength $loads] $master [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    return $best
 }
 
 # ----------------------------------------------------------------------
-# Legalize the new cells alone
+# Buffer round
 # ----------------------------------------------------------------------
-set locked {}
-if {[llength $added]} {
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# Each net with a pin over a limit gets one buffer. A clock net's far
+# loads get a clock buffer at their centroid; a data net gets a buffer
+# halfway between its driver and its loads' centroid. The buffer goes to
+# the nearest free site within 20 um of its aim, or failing that of an aim
+# moved a quarter, a half or three quarters of the way to the driver.
+# Returns the new cells.
+proc buffer_round {round pins} {
+    set block [ord::get_db_block]
+    set dbu $::dbu
+    set nets {}
+    foreach name $pins {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
         }
     }
-    foreach inst $added {
-        $inst setPlacementStatus PLACED
+
+    set added {}
+    set changed {}
+    global_route -start_incremental
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+            puts "close: $name skipped, it has no cell driver or no cell load"
+            continue
+        }
+        lassign [pin_xy $driver] dx dy
+
+        set distances {}
+        foreach iterm $loads {
+            lassign [pin_xy $iterm] x y
+            lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$distances] / double([llength $distances])}]
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        if {$clock} {
+            set master $::clock_buffer
+            set group {}
+            foreach iterm $loads distance $distances {
+                if {[llength $loads] == 1 || $distance >= $mean} {
+                    lappend group $iterm
+                }
+            }
+        } else {
+            set master $::data_buffer
+            set group $loads
+        }
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $group {
+            lassign [pin_xy $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        if {!$clock || [llength $group] == 1} {
+            set cx [expr {($cx + $dx) / 2.0}]
+            set cy [expr {($cy + $dy) / 2.0}]
+        }
+
+        set width [[[ord::get_db] findMaster $master] getWidth]
+        set spot ""
+        foreach share {0.0 0.25 0.5 0.75} {
+            set ax [expr {$cx + $share * ($dx - $cx)}]
+            set ay [expr {$cy + $share * ($dy - $cy)}]
+            set spot [free_spot $ax $ay $width [expr {20 * $dbu}]]
+            if {$spot ne ""} {
+                break
+            }
+        }
+        if {$spot eq ""} {
+            puts "close: $name skipped, no free site near its aim or on the way to its driver"
+            continue
+        }
+        lassign $spot px py orient
+
+        set load_pins [lmap iterm $group { get_pins [$iterm getName] }]
+        incr ::buffer_count
+        insert_buffer -buffer_cell $master -load_pins $load_pins \
+            -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+            -buffer_name close_buffer_$::buffer_count -net_name close_net_$::buffer_count
+        set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
+        foreach iterm [$new_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                $inst setOrient $orient
+                $inst setLocation $px $py
+                lappend added $inst
+            }
+        }
+        lappend changed $net $new_net
+        puts [format "close: round %d, %s (%d of %d loads) gets %s at %.1f %.1f um, %.1f um from its aim" \
+            $round $name [llength $group] [llength $loads] $master [expr {$px / double($dbu)}] \
+            [expr {$py / double($dbu)}] [expr {(abs($px + $width / 2 - $cx) + abs($py - $cy)) / $dbu}]]
     }
-    global_connect
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach net $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    legalize_and_route $added $changed
+    return $added
+}
+
+# ----------------------------------------------------------------------
+# Legalize and route a change
+# ----------------------------------------------------------------------
+# Only the given cells move; every other cell is locked for the step. The
+# changed nets lose their wires and are routed again.
+proc legalize_and_route {movable nets} {
+    set block [ord::get_db_block]
+    if {[llength $movable]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        foreach inst $movable {
+            $inst setPlacementStatus PLACED
+        }
+        global_connect
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
     }
+    global_route -end_incremental
+    if {[llength $movable]} {
+        detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
+            -output_drc [file join $::reports drc.rpt] -verbose 1 -droute_time_limit $::route_time_limit
+    }
 }
-global_route -end_incremental
 
 # ----------------------------------------------------------------------
-# Route the changed nets
+# Extraction and antenna check
 # ----------------------------------------------------------------------
-if {[llength $added]} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc [file join $reports drc.rpt] -verbose 1 -droute_time_limit $route_time_limit
-}
-write_stage close
-
-# ----------------------------------------------------------------------
-# Antennas by OpenROAD's check
-# ----------------------------------------------------------------------
-proc antenna_pins {} {
-    set def    [file join $::reports antenna_check.def]
-    set report [file join $::reports antenna.rpt]
-    write_def $def
-    exec env ANTENNA_DEF=$def ANTENNA_REPORT=$report {*}$::antenna_checker \
-        [file join [file dirname [info script]] antenna_check.tcl] \
-        > [file join $::reports antenna.log] 2>@1
-    file delete $def
-    set file [open $report]
-    set failing [regexp -all {VIOLATED} [read $file]]
-    close $file
-    return $failing
-}
-set antenna_failing [antenna_pins]
-puts "close: $antenna_failing antenna violations by OpenROAD's check"
-
-# ----------------------------------------------------------------------
-# Extraction of both corners
-# ----------------------------------------------------------------------
-if {[llength $added]} {
-    set def [file join $reports extract.def]
+# Both corners are extracted by OpenROAD from one DEF, each in a process
+# of its own, with the antenna check beside them when asked.
+proc extract_corners {with_antennas} {
+    set def [file join $::reports extract.def]
     write_def $def
     set runs {}
     foreach corner {slow fast} {
         set spef [file join [stage_dir close] $corner.spef]
-        set command [list env EXTRACT_DEF=$def EXTRACT_RULES=[dict get $corner_rules $corner] \
-            EXTRACT_SPEF=$spef {*}$extractor [file join [file dirname [info script]] extract.tcl] \
-            >& [file join $reports extract_$corner.log]]
-        lappend runs $corner [open |$command w]
+        file delete $spef
+        set command [list env EXTRACT_DEF=$def EXTRACT_RULES=[dict get $::corner_rules $corner] \
+            EXTRACT_SPEF=$spef {*}$::extractor [file join $::flow_dir extract.tcl] \
+            >& [file join $::reports extract_$corner.log]]
+        lappend runs "extraction $corner" $spef [open |$command w]
     }
-    foreach {corner run} $runs {
-        close $run
+    if {$with_antennas} {
+        set report [file join $::reports antenna.rpt]
+        file delete $report
+        set command [list env ANTENNA_DEF=$def ANTENNA_REPORT=$report {*}$::antenna_checker \
+            [file join $::flow_dir antenna_check.tcl] >& [file join $::reports antenna.log]]
+        lappend runs "antenna check" $report [open |$command w]
+    }
+    set failed {}
+    foreach {name output run} $runs {
+        if {[catch {close $run} message] || ![file exists $output]} {
+            lappend failed "$name: $message"
+        }
     }
     file delete $def
-} else {
-    foreach corner {slow fast} {
-        file copy -force [file join [stage_dir route] $corner.spef] [file join [stage_dir close] $corner.spef]
+    if {[llength $failed]} {
+        error "close: [join $failed {; }]"
+    }
+    read_corner_parasitics close
+}
+
+proc antenna_pins {} {
+    set file [open [file join $::reports antenna.rpt]]
+    set failing [regexp -all {VIOLATED} [read $file]]
+    close $file
+    return $failing
+}
+
+# Worst slack of a pin over a limit (ns or pF), 0 with none over
+proc worst_pin_slack {} {
+    with_test_pins_free {
+        with_output_to_variable text {
+            report_check_types -max_slew -max_capacitance -violators
+        }
+    }
+    set worst 0.0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\S+\s+\S+\s+\S+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# ----------------------------------------------------------------------
+# Rounds of buffers
+# ----------------------------------------------------------------------
+# A round is judged by its worst pin on both corners' extraction. Rounds
+# stop once no pin is over a limit, or when a round left the worst pin no
+# better.
+set flow_dir [file dirname [info script]]
+set buffer_count 0
+set added {}
+set rounds 0
+set pins $pins_before
+set worst [worst_pin_slack]
+while {[llength $pins] && $rounds < $close_rounds} {
+    incr rounds
+    set new [buffer_round $rounds $pins]
+    if {![llength $new]} {
+        break
+    }
+    lappend added {*}$new
+    extract_corners 0
+    set pins [electrical_pins]
+    set last_worst $worst
+    set worst [worst_pin_slack]
+    puts [format "close: round %d, %d buffers, %d pins over a limit, worst pin slack %.3f" \
+        $rounds [llength $new] [llength $pins] $worst]
+    foreach pin $pins {
+        puts "close: round $rounds leaves $pin over a limit"
+    }
+    if {$worst <= $last_worst} {
+        break
     }
 }
-read_corner_parasitics close
+
+# ----------------------------------------------------------------------
+# Timing lost on the new nets
+# ----------------------------------------------------------------------
+# Setup by sizing and pin swaps alone, hold by delay cells, to the route
+# stage's margins, which every end met before the buffers. Only resized
+# and new cells move.
+# A cell's master and the nets on its pins, so that a pin swap counts
+# as a change like a new size
+proc cell_signature {inst} {
+    set signature [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend signature [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $signature
+}
+
+lassign [worst_slacks] setup_buffered hold_buffered
+set sized {}
+set hold_cells_added {}
+if {[llength $added] && ($setup_buffered < $setup_margin || $hold_buffered < $hold_margin)} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_signature $inst]
+    }
+    unset_dont_use $hold_cells
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -sequence {size swap}
+    repair_timing -hold -hold_margin $hold_margin
+    set movable {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend hold_cells_added $inst
+        } elseif {[dict get $before $name] ne [cell_signature $inst]} {
+            lappend sized $inst
+        } else {
+            continue
+        }
+        lappend movable $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    legalize_and_route $movable $nets
+    lappend added {*}$hold_cells_added
+    puts [format "close: %d cells resized or swapped, %d delay cells added, setup %.3f, hold %.3f ns before" \
+        [llength $sized] [llength $hold_cells_added] $setup_buffered $hold_buffered]
+}
+write_stage close
+
+# The last figures rest on both corners' extraction of the written layout
+extract_corners 1
+set antenna_failing [antenna_pins]
+puts "close: $antenna_failing antenna violations by OpenROAD's check"
 
 lassign [worst_slacks] setup_after hold_after
 set pins_after [electrical_pins]
-puts [format "close: %d buffers, electrical pins %d to %d, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
-    [llength $added] [llength $pins_before] [llength $pins_after] $setup_before $setup_after \
-    $hold_before $hold_after]
+puts [format "close: %d rounds, %d cells added, %d resized, electrical pins %d to %d, worst pin slack %.3f, setup %.3f to %.3f ns, hold %.3f to %.3f ns" \
+    $rounds [llength $added] [llength $sized] [llength $pins_before] [llength $pins_after] \
+    [worst_pin_slack] $setup_before $setup_after $hold_before $hold_after]
 report_stage close
 
 # ----------------------------------------------------------------------

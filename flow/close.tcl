@@ -127,7 +127,8 @@ proc free_spot {x y width reach} {
                 lappend spans [list [expr {$x0 - $step}] [expr {$x1 + $step}]]
             }
         }
-        lappend spans [list [expr {$origin - $width}] $origin] [list [$rbox xMax] [expr {[$rbox xMax] + $width}]]
+        set end [expr {int(min($wx1, [$rbox xMax]))}]
+        lappend spans [list [expr {$origin - $width}] $origin] [list $end [expr {$end + $width}]]
         set spans [lsort -integer -index 0 $spans]
         # Gaps between the merged spans that hold the master
         set edge [expr {max($wx0, $origin)}]
@@ -138,9 +139,6 @@ proc free_spot {x y width reach} {
                 lappend gaps [list $edge $s0]
             }
             set edge [expr {max($edge, $s1)}]
-        }
-        if {$edge < min($wx1, [$rbox xMax])} {
-            lappend gaps [list $edge [expr {min($wx1, [$rbox xMax])}]]
         }
         foreach gap $gaps {
             lassign $gap g0 g1
@@ -409,7 +407,8 @@ while {[llength $pins] && $rounds < $close_rounds} {
 # ----------------------------------------------------------------------
 # Setup by sizing and pin swaps alone, hold by delay cells, to the route
 # stage's margins, which every end met before the buffers. Only resized
-# and new cells move.
+# and new cells move. Without -hold_missed_only the repair also pads ends
+# that meet the margin: 1,171 delay cells for 3 ends in run close-m2.
 # A cell's master and the nets on its pins, so that a pin swap counts
 # as a change like a new size
 proc cell_signature {inst} {
@@ -432,7 +431,7 @@ if {[llength $added] && ($setup_buffered < $setup_margin || $hold_buffered < $ho
     unset_dont_use $hold_cells
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -sequence {size swap}
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     set movable {}
     set nets {}
     foreach inst [$block getInsts] {

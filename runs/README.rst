@@ -402,6 +402,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - 6 buffers; pins over a limit 19 to 2, see ``close.rst``
+   * - close-m2
+     - eb77b3a
+     - close stage on layout M, failed
+     - +0.100
+     - 0.000
+     - +0.135
+     - --
+     - 0
+     - 5 buffers, 1,171 delay cells; pins over a limit 19 to 2, 2 antenna pins, see ``close.rst``
+   * - close-m3
+     - e9545ed
+     - close stage on layout M
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3 buffers, 1 delay cell; 7 pins over a limit after round 1, final figures not read, see ``close.rst``
 
 2. Records
 ==========

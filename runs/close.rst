@@ -111,3 +111,74 @@ figure. The sign-off electrical check was not run on this layout, and
 neither were ``make eco-margin``, the GDS, the hand-off views or the
 equivalence check of the final netlist. The slack figures rest on the SRAMs' typical-only timing
 views, derated by the SDC, and are estimates.
+
+5. Rounds and Slack Repair (runs close-m2 and close-m3)
+=======================================================
+
+Commit eb77b3a turned the stage into rounds. Up to three rounds buffer
+the nets with a pin over a limit, each followed by the incremental route
+and the extraction of both corners, and a round is judged by the worst pin
+after it: the rounds stop when no pin is over a limit or the worst pin got
+no better. Each new buffer goes to the nearest free site within 20 um of
+its aim, or of an aim moved a quarter, a half or three quarters of the way
+to the driver. Setup and hold are then repaired to the route stage's
+margins (0.05 and 0.10 ns) by sizing, pin swaps and delay cells, with
+every other cell locked, and the antenna check runs beside the last
+extraction.
+
+Run close-m2 ran ``make close final`` at eb77b3a on the copy of layout M
+(``make -o`` on ``route/route.odb``), 11 min of wall time in all, the close
+stage 624 s. It failed. The site search let a gap run past its search
+window to the row's end, so the spots it gave overlapped placed cells, and
+the legalizer still moved ``close_buffer_185298`` 183 um. net33192 found
+no spot and got no buffer. Round 1 left 8 pins over a limit, worst slack
+-0.540 ns, and the rounds stopped there. Hold repair then found 3 ends
+under the margin but added 1,171 delay cells and resized 175 cells,
+because without ``-hold_missed_only`` it also pads ends that meet the
+margin. Two antenna pins failed OpenROAD's check after the reroute of 832
+nets.
+
+=========================  ==========  ==========  ==========
+Figure                     route       close-m1    close-m2
+=========================  ==========  ==========  ==========
+Router violations          0           0           0
+Antenna pins, OpenROAD     0           0           2
+Pins over a limit          19          2           2
+Worst setup, ns            +0.144      +0.105      +0.100
+Worst hold, ns             +0.118      +0.066      +0.135
+Cells added                --          6           1,176
+Cells resized or swapped   --          0           938
+Rounds                     --          1           1
+=========================  ==========  ==========  ==========
+
+The 938 cells counted as resized or swapped include the loads of the new
+delay cells, whose input net changed; these were movable in the
+legalization too. The two pins left over a limit in close-m2 were not
+recorded.
+
+Run close-m3 clips the search at its window (and rounds the row end to
+whole units) and adds ``-hold_missed_only``.
+
+Run close-m3 ran ``make close final`` at e9545ed in the same way; a first
+start stopped on a Tcl error (a row end in microns in an integer sort)
+before any change. The search no longer finds a free site within 20 um of
+any of its four aims for net49886, clknet_leaf_19__000834_ and net33192,
+all near (200, 330) um, so those three got no buffer, and the other three
+nets one each. Round 1 left 7 pins over a limit (worst slack -0.320 ns):
+rebuffer20076/A, load_slew56627/A and five CLK pins of u_costas's
+x_pipe and y_pipe registers on the clock net that got no buffer. The
+worst pin did not improve on the figure before the round, so no second
+round ran; a second would have skipped the same three nets. Hold repair
+found 1 end under the margin and added 1 delay cell, setup repair
+changed 1 cell, with setup at +0.107 ns and hold +0.067 ns before it.
+
+The last extraction, the antenna check, ``checks.rpt`` and the final stage
+of close-m3 had not ended when this record was written, so its final pin
+count, slack, router and antenna figures, and run time are not given here.
+
+The stage still misses its aim of no pin over a limit. The next step is
+a wider search, or buffers nearer the driver, for the nets whose aim lies
+in the full rows near (200, 330) um. The route-check script, the
+sign-off electrical check, ``make eco-margin``, the GDS and the
+equivalence check were not run on either layout. Slack rests on the SRAMs'
+typical-only views and is an estimate.

@@ -65,6 +65,13 @@ PLACED_DEF    := $(OUT)/place/place.def
 -include flow/flow.mk
 
 # ======================================================================
+# Late changes
+# ======================================================================
+# eco/eco.mk makes the patched source trees (eco1-source, eco2-source),
+# and flow/eco.mk lays each revision out on its predecessor.
+include flow/eco.mk
+
+# ======================================================================
 # SRAM views
 # ======================================================================
 SRAM_SOURCES  := $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/lib/$(macro)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(macro).lef)
@@ -122,14 +129,29 @@ early: sram
 	signoff run $(CONFIG) -j $(THREADS) --early $$input --out $(BUILD)/signoff-early
 
 # The whole sign-off: the command on the final layout, then the own
-# checks. Every step runs, and the target fails if any failed.
-OWN_CHECKS    := xcheck scan-shift floorplan-check route-check eco-margin feed-check equiv-final
+# checks, then each late revision with its own configuration and checks.
+# A revision's configuration runs in its patched source tree, whose design
+# file names its RTL and bench. Every step runs, and the target fails if
+# any failed.
+OWN_CHECKS    := xcheck scan-shift floorplan-check route-check clock-check eco-margin feed-check equiv-final
+ECO_CHECKS    := check scan-shift equiv
 
 signoff: gds
 	failed=""
 	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || failed="signoff"
 	for check in $(OWN_CHECKS); do
 	    $(MAKE) $$check || failed="$$failed $$check"
+	done
+	for revision in $(ECO_REVISIONS); do
+	    if ! $(MAKE) $$revision; then
+	        failed="$$failed $$revision"
+	        continue
+	    fi
+	    ( cd $(BUILD)/$$revision/source && signoff run signoff/$(DESIGN)_$$revision.toml -j $(THREADS) \
+	          --out $(abspath $(BUILD))/signoff/$(DESIGN)_$$revision ) || failed="$$failed signoff-$$revision"
+	    for check in $(ECO_CHECKS); do
+	        $(MAKE) $$revision-$$check || failed="$$failed $$revision-$$check"
+	    done
 	done
 	if [[ -n "$$failed" ]]; then
 	    echo "signoff: failed: $$failed"
@@ -151,11 +173,13 @@ ifeq ($(filter $(REVISION),$(REVISIONS)),)
 endif
 REVISION_DIR  := $(if $(filter base,$(REVISION)),$(OUT),$(OUT)_$(REVISION))
 VIEWS_DIR     ?= $(REVISION_DIR)/views
+# The base's last routed stage is close, a revision's is its own route
+PARASITICS    := $(if $(filter base,$(REVISION)),close,route)
 VIEW_CORNERS  := slow fast
 VIEW_POINTS   := ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES    := func shift
 VIEW_INPUTS   := $(addprefix $(REVISION_DIR)/,final/final.odb final/final.gds \
-                 $(foreach corner,$(VIEW_CORNERS),close/$(corner).spef))
+                 $(foreach corner,$(VIEW_CORNERS),$(PARASITICS)/$(corner).spef))
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv _keepout.def) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach mode,$(VIEW_MODES),$(foreach point,$(VIEW_POINTS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(point).lib)) \
@@ -184,11 +208,11 @@ views: $(if $(filter base,$(REVISION)),gds)
 	mkdir -p $(VIEWS_DIR)/run
 	for corner in "" $(VIEW_CORNERS); do
 	    session=$${corner:-physical}
-	    $(call timed_session,$$session,LAYOUT_DIR=$(REVISION_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) $(VIEW_PNR) flow/views.tcl)
+	    $(call timed_session,$$session,LAYOUT_DIR=$(REVISION_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_PARASITICS=$(PARASITICS) VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) $(VIEW_PNR) flow/views.tcl)
 	done
 	cp $(REVISION_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do
-	    cp $(REVISION_DIR)/close/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
+	    cp $(REVISION_DIR)/$(PARASITICS)/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
 	done
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(SDC_FILES) $(VIEWS_DIR)/constraints/
@@ -338,10 +362,11 @@ ci:
 	    start eco-margin $(CI_MAKE) eco-margin
 	    start route-check own_check route-check
 	    start floorplan-check own_check floorplan-check
+	    start clock-check own_check clock-check
 	    start scan-shift $(CI_MAKE) scan-shift THREADS=2
 	    start equiv-final $(CI_MAKE) equiv-final THREADS=$$equiv_threads
 	fi
-	finish eco-margin route-check floorplan-check scan-shift equiv-final
+	finish eco-margin route-check floorplan-check clock-check scan-shift equiv-final
 
 	# Verdict
 	echo "ci: $$passed passed, $${#failed[@]} failed"

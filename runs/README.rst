@@ -392,6 +392,169 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - mutants 26, 104 and 106 proved equivalent; the six controls fail or
        stay undecided as expected
+   * - route-trunk
+     - 601582b
+     - final layout, from the cts stage
+     - +0.287
+     - 0.000
+     - +0.113
+     - --
+     - 0
+     - own trunk for clk; 6 pins over the slew limit on the root's net
+   * - cts-feed
+     - working tree after 601582b
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - gates on feed buffers; one tap 0.65 ns late behind an SRAM branch
+   * - route-feed
+     - 519977c
+     - final layout, from the cts stage
+     - +0.034
+     - 0.000
+     - +0.120
+     - 1,488 H, 2,347 V gcells
+     - 0
+     - clk 4.693 to 5.299 ns at ss, skew 0.606 ns (6 ps over its target); 0 pins over a limit
+   * - signoff-feed
+     - 519977c
+     - ``--only clocks,electrical,slack`` on route-feed
+     - +0.034
+     - --
+     - +0.121
+     - --
+     - --
+     - clocks, electrical and slack pass
+   * - place-a1
+     - 3fdd7fc
+     - global route, 5.41 mm2
+     - -0.506
+     - -12.9
+     - +0.098
+     - 19% of the die
+     - --
+     - 1,063,933 um2 placed; logic in every channel (floorplan_54.rst)
+   * - place-a2
+     - 15af1a6
+     - global route, 5.41 mm2
+     - +0.045 after CTS
+     - 0.000
+     - +0.100
+     - 14% of the die
+     - --
+     - channels kept for the memory pins; band at 81%
+   * - place-a3
+     - 6c60397
+     - global route, 5.41 mm2
+     - +0.115 after CTS
+     - 0.000
+     - +0.100
+     - 19% of the die
+     - --
+     - east channels open to lanes; band at 77%
+   * - route-s1
+     - c8e2eaa
+     - routed, 5.99 mm2
+     - +0.022
+     - 0.000
+     - +0.124
+     - 7% of the die
+     - 0
+     - RTL of synth-l6; 5 pins over a limit
+   * - route-m1
+     - 63fe7a5
+     - final layout, 5.99 mm2
+     - +0.144
+     - 0.000
+     - +0.118
+     - 8 to 9% of the die
+     - 0
+     - 83,018 cells after synthesis; 0 antenna pins, 19 pins over the slew limit on 6 nets
+
+   * - eco1-dev
+     - 4f935ad
+     - variance floor on route-centre
+     - +0.139
+     - 0.000
+     - +0.151
+     - --
+     - 0
+     - 38 patched gates, 211 repair cells, 0 cells moved
+   * - eco2-dev
+     - 5318417
+     - sticky flag on eco1-dev
+     - +0.139
+     - 0.000
+     - +0.149
+     - --
+     - 0
+     - 67 patched gates and 2 flops, 106 repair cells, 1 old diode moved
+   * - signoff-m1
+     - 63fe7a5
+     - whole sign-off of route-m1, ``--record``
+     - +0.139
+     - 0.000
+     - +0.117
+     - --
+     - 0
+     - SIGNOFF FAIL: 26 checks pass, gatesim among them; electrical (19 pins) and clocks (slew at tt) fail; die area open
+   * - views-m1
+     - 51486bc
+     - hand-off views of route-m1, read back
+     - +0.144
+     - --
+     - +0.118
+     - --
+     - --
+     - 17 views, every one read back, 2 min 37 s
+   * - eco1-m1
+     - 51486bc
+     - eco1 laid out on route-m1
+     - --
+     - --
+     - +0.118
+     - --
+     - 0
+     - 0 cells moved, 39 new gates; proved equal to its RTL; scan shift passes
+   * - eco2-m1
+     - 51486bc
+     - eco2 laid out on eco1-m1
+     - --
+     - --
+     - +0.117
+     - --
+     - 0
+     - 0 cells moved, 93 new gates and 2 flops; proved equal; scan shift passes
+   * - views-eco1-m1
+     - c94dd83
+     - hand-off views of eco1-m1, read back
+     - +0.132
+     - --
+     - +0.118
+     - --
+     - --
+     - 17 views, every one read back
+   * - views-eco2-m1
+     - c94dd83
+     - hand-off views of eco2-m1, read back
+     - +0.132
+     - --
+     - +0.117
+     - --
+     - --
+     - 17 views, every one read back
+   * - signoff-eco1-m1
+     - c94dd83
+     - whole sign-off of eco1-m1
+     - +0.137
+     - 0.000
+     - +0.117
+     - --
+     - 0
+     - SIGNOFF FAIL: 26 pass, frozen among them; the base's slew misses; record not written
 
    * - close-m1
      - 1fc307d, final at fd1bd57
@@ -437,12 +600,17 @@ deciding run.
 - ``signoff.rst``: the sign-off runs and their misses.
 - ``views.rst``: the hand-off views and their read-back.
 - ``eco.rst``: the bench and size of the two late changes.
+- ``clock_tree.rst``: the latency of the clock tree, its own trunk for
+  ``clk`` and the clock check.
+- ``floorplan_54.rst``: the three arrangements at 54% and the die sized
+  by the lane band.
 - ``close.rst``: the buffers of the close stage for the last slew misses
   after routing.
 - ``gatesim_resets.rst``: the gate-level resets run before and after
   ``scan_en`` was lowered inside the main reset in shift.
+- ``eco_layout.rst``: the development runs of the two late changes.
 
-The layout picture ``layout.png`` is the final layout of run route-centre,
+The layout picture ``layout.png`` is the final layout of run route-m1,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

@@ -56,7 +56,7 @@ include eco/eco.mk
 # Layout flow
 # ======================================================================
 # flow/flow.mk takes the netlist, the SDC and the SRAM views from here and
-# adds the stages floorplan, pdn, place, cts, route, final and gds.
+# adds the stages floorplan, pdn, place, cts, route, close, final and gds.
 LAYOUT_DIR    := $(OUT)
 SRAM_STAMP    := $(SRAM_LEFS) $(SRAM_LIBERTY)
 CI_STAGE      := final
@@ -173,11 +173,13 @@ ifeq ($(filter $(REVISION),$(REVISIONS)),)
 endif
 REVISION_DIR  := $(if $(filter base,$(REVISION)),$(OUT),$(OUT)_$(REVISION))
 VIEWS_DIR     ?= $(REVISION_DIR)/views
+# The base's last routed stage is close, a revision's is its own route
+PARASITICS    := $(if $(filter base,$(REVISION)),close,route)
 VIEW_CORNERS  := slow fast
 VIEW_POINTS   := ss_100C_1v60 ff_n40C_1v95
 VIEW_MODES    := func shift
 VIEW_INPUTS   := $(addprefix $(REVISION_DIR)/,final/final.odb final/final.gds \
-                 $(foreach corner,$(VIEW_CORNERS),route/$(corner).spef))
+                 $(foreach corner,$(VIEW_CORNERS),$(PARASITICS)/$(corner).spef))
 VIEW_FILES    := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _pg.v _pins.csv _keepout.def) \
                  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
                  $(foreach mode,$(VIEW_MODES),$(foreach point,$(VIEW_POINTS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(point).lib)) \
@@ -206,11 +208,11 @@ views: $(if $(filter base,$(REVISION)),gds)
 	mkdir -p $(VIEWS_DIR)/run
 	for corner in "" $(VIEW_CORNERS); do
 	    session=$${corner:-physical}
-	    $(call timed_session,$$session,LAYOUT_DIR=$(REVISION_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) $(VIEW_PNR) flow/views.tcl)
+	    $(call timed_session,$$session,LAYOUT_DIR=$(REVISION_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_PARASITICS=$(PARASITICS) VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) $(VIEW_PNR) flow/views.tcl)
 	done
 	cp $(REVISION_DIR)/final/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	for corner in $(VIEW_CORNERS); do
-	    cp $(REVISION_DIR)/route/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
+	    cp $(REVISION_DIR)/$(PARASITICS)/$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef
 	done
 	mkdir -p $(VIEWS_DIR)/constraints
 	cp $(SDC_FILES) $(VIEWS_DIR)/constraints/

@@ -7,12 +7,17 @@
 
 ECO_REVISIONS   := eco1 eco2
 ECO_PREDECESSOR := eco1=$(OUT) eco2=$(BUILD)/$(DESIGN)_eco1
+# The predecessor's last routed stage: the base's close stage, or the
+# route stage that a revision writes
+ECO_FROM_STAGE  := eco1=close eco2=route
 ECO_LIBERTY     := $(firstword $(CELL_LIBERTY))
 ECO_LEFS        := $(CELL_LEFS) $(SRAM_LEFS)
 ECO_CHECK_MOVED ?= 400
 
 eco_dir         = $(BUILD)/$(DESIGN)_$(1)
 eco_from        = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ECO_PREDECESSOR)))
+eco_stage       = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ECO_FROM_STAGE)))
+eco_routed      = $(call eco_from,$(1))/$(call eco_stage,$(1))/$(call eco_stage,$(1))
 eco_source      = $(BUILD)/$(1)/source
 eco_rtl         = $(addprefix $(call eco_source,$(1))/,$(shell python3 -c 'import json, sys; \
                   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call eco_source,$(1))/design.json 2>/dev/null))
@@ -54,7 +59,7 @@ $(call eco_dir,$(1))/patch/patch.tcl: $(call eco_dir,$(1))/synth/synth.v $(call 
 	    --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(1) --out $$(@D)
 
 # Layout: patch, placement, route, extraction and fill in one session
-$(call eco_dir,$(1))/final/inputs.sig: $(call eco_from,$(1))/route/route.odb $(call eco_dir,$(1))/patch/patch.tcl \
+$(call eco_dir,$(1))/final/inputs.sig: $(call eco_routed,$(1)).odb $(call eco_dir,$(1))/patch/patch.tcl \
         $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/extract.tcl flow/antenna_check.tcl $(POST_ROUTE_HOOK) FORCE
 	$$(signature)
 
@@ -65,6 +70,7 @@ $(call eco_dir,$(1))/final/final.odb: $(call eco_dir,$(1))/final/inputs.sig
 	echo "layout: $(1)"
 	start=$$$$(date +%s)
 	LAYOUT_DIR=$(call eco_dir,$(1)) ECO_NAME=$(1) ECO_FROM=$(call eco_from,$(1)) \
+	    ECO_FROM_STAGE=$(call eco_stage,$(1)) \
 	    ECO_PATCH_FILE=$(call eco_dir,$(1))/patch/patch.tcl FLOW_THREADS=$(FLOW_THREADS) \
 	    $(PNR) flow/eco.tcl > $(call eco_dir,$(1))/final/eco.log 2>&1 \
 	    || { tail -n 30 $(call eco_dir,$(1))/final/eco.log; echo "layout: $(1) failed"; exit 1; }
@@ -80,13 +86,13 @@ $(call eco_dir,$(1))/final/final.gds: $(call eco_dir,$(1))/final/final.odb flow/
 
 # Own checks of the revision
 $(1)-check: $(call eco_dir,$(1))/final/final.odb flow/check_eco.py
-	python3 flow/check_eco.py --before $(call eco_from,$(1))/route/route.def \
+	python3 flow/check_eco.py --before $(call eco_routed,$(1)).def \
 	    --after $(call eco_dir,$(1))/route/route.def --lef $(ECO_LEFS) --max-moved $(ECO_CHECK_MOVED)
 
 # The cells that the revision removed and the flops it added, which the
 # frozen check of its sign-off configuration must pass over
 $(1)-frozen: $(call eco_dir,$(1))/final/final.odb flow/check_eco.py
-	python3 flow/check_eco.py --before $(call eco_from,$(1))/route/route.def \
+	python3 flow/check_eco.py --before $(call eco_routed,$(1)).def \
 	    --after $(call eco_dir,$(1))/route/route.def --lef $(ECO_LEFS) --max-moved $(ECO_CHECK_MOVED) \
 	    --except-out signoff/$(DESIGN)_$(1).frozen.toml
 

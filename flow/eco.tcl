@@ -18,7 +18,8 @@ set clock_tree_built 1
 # ----------------------------------------------------------------------
 # Predecessor
 # ----------------------------------------------------------------------
-read_db [file join $eco_from route route.odb]
+set eco_stage    $::env(ECO_FROM_STAGE)
+read_db [file join $eco_from $eco_stage $eco_stage.odb]
 set_placement_padding -masters $padded_cells -left 1 -right 1
 read_timing_views
 source [file join $eco_from floorplan regions.tcl]

@@ -556,6 +556,33 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - SIGNOFF FAIL: 26 pass, frozen among them; the base's slew misses; record not written
 
+   * - close-m1
+     - 1fc307d, final at fd1bd57
+     - close stage on layout M
+     - +0.105
+     - 0.000
+     - +0.066
+     - --
+     - 0
+     - 6 buffers; pins over a limit 19 to 2, see ``close.rst``
+   * - close-m2
+     - eb77b3a
+     - close stage on layout M, failed
+     - +0.100
+     - 0.000
+     - +0.135
+     - --
+     - 0
+     - 5 buffers, 1,171 delay cells; pins over a limit 19 to 2, 2 antenna pins, see ``close.rst``
+   * - close-m3
+     - e9545ed
+     - close stage on layout M
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 3 buffers, 1 delay cell; 7 pins over a limit after round 1, final figures not read, see ``close.rst``
 
 2. Records
 ==========
@@ -577,6 +604,8 @@ deciding run.
   ``clk`` and the clock check.
 - ``floorplan_54.rst``: the three arrangements at 54% and the die sized
   by the lane band.
+- ``close.rst``: the buffers of the close stage for the last slew misses
+  after routing.
 - ``gatesim_resets.rst``: the gate-level resets run before and after
   ``scan_en`` was lowered inside the main reset in shift.
 - ``eco_layout.rst``: the development runs of the two late changes.

@@ -16,6 +16,12 @@ the *Kilsyth-VPLL Interface Specification* and its plan in the block
 specification, *Kilsyth-VPLL Vector Phase-Locked Loop Engine*. These notes
 give what the chip needs to place, supply, clock and time the block.
 
+One requirement falls on the correlator bank: it must scale the prompt
+sums that it writes to ``corr_dump_*`` so that every tracked signal
+reaches a magnitude sqrt(I^2 + Q^2) of at least 2^12. The discriminator's
+error bound holds from there up to full scale (block specification,
+section 6.1); below it the phase error grows as 1/A and is not specified.
+
 Figures below come from the views of run views-m1, which were written
 from the layout of run route-m1, or from the runs named beside them.
 

@@ -288,3 +288,34 @@ placer spread over most of the die on this floorplan, so their gated
 branch ends far behind every tap. The run was stopped at global routing,
 and the trunk stays out of the flow until the CORDIC pipeline is held
 together or its gate is split.
+
+8. Gate Copies under the Trunk (runs cts-n2a and cts-n2b)
+=========================================================
+
+Branch ``trunk2`` (commit 4995472) takes the trunk of commit 519977c onto
+the placed design of run route-n1 and copies every clock gate whose
+registers lie under more than one tap: each copy takes the gate's enable
+and test enable, and the registers under one tap, and stands at their
+centre. Only the tree stage was run, from route-n1's placement, on four
+threads; the figures are the stage's own report at ss_100C_1v60 with
+placement parasitics, and are estimates.
+
+==========================  ==========  ============  ============
+Figure                      route-n1    cts-n2a       cts-n2b
+==========================  ==========  ============  ============
+Registers a tap             --          600           300
+Taps, gate copies           --          16, 29        32, 46
+Earliest ``clk`` sink, ns   7.078       4.727         4.911
+Latest ``clk`` sink, ns     8.577       6.301         6.490
+Skew, ns                    1.499       1.574         1.579
+==========================  ==========  ============  ============
+
+The copies end the CORDIC branch's lag: the latest sink is now a bank
+register (cts-n2a) or a sequencer register (cts-n2b), and the gated
+registers arrive 5.5 to 5.6 ns. The bulk of the plain registers arrive
+6.0 to 6.3 ns, because the tree builder still puts five to seven
+buffers below each tap, after 3.2 ns of trunk. Halving the registers a
+tap adds an inverter pair to the trunk and took nothing off the local
+trees. Neither variant meets 5.5 ns or 0.6 ns, so neither was routed,
+and the flow keeps its own tree. Setup, hold, slew and the clock check
+were not run on these trees.

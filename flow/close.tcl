@@ -370,16 +370,126 @@ proc worst_pin_slack {} {
 }
 
 # ----------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------
+# Setup by sizing, pin swaps and buffers, hold by delay cells, to the
+# route stage's margins. No cell moves in the repair, and only new and
+# changed cells are legalized. Without -hold_missed_only the repair also
+# pads ends that meet the margin: 1,171 delay cells for 3 ends in run
+# close-m2.
+
+# A cell's master, place and the nets on its pins, so that a pin swap
+# counts as a change like a new size
+proc cell_signature {inst} {
+    set signature [list [[$inst getMaster] getName] [$inst getLocation]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend signature [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $signature
+}
+
+# The placement's slew repair strings buffers along a net in the order it
+# met the loads, and later moves can leave such a chain crossing the lane
+# band several times (2.1 mm of wire to loads 540 um away in run route-n1).
+# The plain buffers on failing paths are taken out, and their nets
+# buffered again from where the loads now stand.
+proc late_path_buffers {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[string first / [get_full_name $pin]] < 0} {
+                continue
+            }
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [get_full_name $cell]]
+            }
+            if {$inst eq "NULL"} {
+                error "close: no database cell for [get_full_name $cell]"
+            }
+            if {![regexp {__buf_[0-9]+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+                continue
+            }
+            lappend names [get_full_name $cell]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Repairs setup and hold, legalizes and routes what changed, and returns
+# the new and the changed cells
+proc repair_routed {rebuffer} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_signature $inst]
+    }
+    unset_dont_use $::hold_cells
+    global_route -start_incremental
+    if {$rebuffer} {
+        set chain [late_path_buffers]
+        if {[llength $chain]} {
+            puts "close: [llength $chain] buffers on failing paths taken out"
+            remove_buffers {*}$chain
+            estimate_parasitics -placement
+            repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+            read_corner_parasitics route
+        }
+    }
+    repair_timing -setup -setup_margin $::setup_margin -sequence {size swap buffer}
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only
+    set new {}
+    set changed {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend new $inst
+        } elseif {[dict get $before $name] ne [cell_signature $inst]} {
+            lappend changed $inst
+        } else {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    legalize_and_route [concat $new $changed] $nets
+    puts [format "close: %d cells added, %d resized or swapped" [llength $new] [llength $changed]]
+    return [list $new $changed]
+}
+
+set flow_dir [file dirname [info script]]
+set added {}
+set sized {}
+set pins $pins_before
+
+# Late paths of the route stage first, so that the buffer rounds below
+# see their nets
+if {$setup_before < $setup_margin} {
+    lassign [repair_routed 1] new changed
+    lappend added {*}$new
+    lappend sized {*}$changed
+    extract_corners 0
+    set pins [electrical_pins]
+}
+
+# ----------------------------------------------------------------------
 # Rounds of buffers
 # ----------------------------------------------------------------------
 # A round is judged by its worst pin on both corners' extraction. Rounds
 # stop once no pin is over a limit, or when a round left the worst pin no
 # better.
-set flow_dir [file dirname [info script]]
 set buffer_count 0
-set added {}
 set rounds 0
-set pins $pins_before
 set worst [worst_pin_slack]
 while {[llength $pins] && $rounds < $close_rounds} {
     incr rounds
@@ -402,64 +512,89 @@ while {[llength $pins] && $rounds < $close_rounds} {
     }
 }
 
-# ----------------------------------------------------------------------
 # Timing lost on the new nets
-# ----------------------------------------------------------------------
-# Setup by sizing and pin swaps alone, hold by delay cells, to the route
-# stage's margins, which every end met before the buffers. Only resized
-# and new cells move. Without -hold_missed_only the repair also pads ends
-# that meet the margin: 1,171 delay cells for 3 ends in run close-m2.
-# A cell's master and the nets on its pins, so that a pin swap counts
-# as a change like a new size
-proc cell_signature {inst} {
-    set signature [[$inst getMaster] getName]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        lappend signature [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    return $signature
-}
-
 lassign [worst_slacks] setup_buffered hold_buffered
-set sized {}
-set hold_cells_added {}
 if {[llength $added] && ($setup_buffered < $setup_margin || $hold_buffered < $hold_margin)} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [cell_signature $inst]
-    }
-    unset_dont_use $hold_cells
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -sequence {size swap}
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-    set movable {}
-    set nets {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            lappend hold_cells_added $inst
-        } elseif {[dict get $before $name] ne [cell_signature $inst]} {
-            lappend sized $inst
-        } else {
-            continue
-        }
-        lappend movable $inst
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-                lappend nets [$iterm getNet]
-            }
-        }
-    }
-    legalize_and_route $movable $nets
-    lappend added {*}$hold_cells_added
-    puts [format "close: %d cells resized or swapped, %d delay cells added, setup %.3f, hold %.3f ns before" \
-        [llength $sized] [llength $hold_cells_added] $setup_buffered $hold_buffered]
+    lassign [repair_routed 0] new changed
+    lappend added {*}$new
+    lappend sized {*}$changed
 }
 write_stage close
 
 # The last figures rest on both corners' extraction of the written layout
 extract_corners 1
 set antenna_failing [antenna_pins]
+
+# ----------------------------------------------------------------------
+# Antennas of the rerouted nets
+# ----------------------------------------------------------------------
+# A rerouted net can fail OpenROAD's antenna check again. Each failing pin
+# gets diodes beside it, as in the route stage: enough for the kit's ratio
+# to pass the worst violated one by 10%, and never fewer than
+# antenna_diodes. Only the diodes move, and their nets are routed again.
+proc add_antenna_diodes {report} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::diode_cell]
+    set diodes {}
+    set net ""
+    set pin ""
+    set ratio 0.0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s+(Partial|Cumulative)[a-z ]* ratio:\s*([0-9.]+)} $line -> kind value]} {
+            set ratio $value
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            if {![regexp {Required ratio:\s*([0-9.]+)} $line -> allowed]} {
+                error "close: no required ratio in the antenna report line: $line"
+            }
+            set count [expr {max($::antenna_diodes,
+                int(ceil((1.1 * $ratio - $allowed) / $::antenna_diode_gain)))}]
+            set pin_path [string map {\\ {}} $pin]
+            set split [string last / $pin_path]
+            set inst [$block findInst [string range $pin_path 0 [expr {$split - 1}]]]
+            set db_net [$block findNet [string map {\\ {}} $net]]
+            if {$inst eq "NULL" || $db_net eq "NULL"} {
+                error "close: antenna pin $pin_path on $net not found"
+            }
+            set iterm [$inst findITerm [string range $pin_path [expr {$split + 1}] end]]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [$inst getLocation] x y
+            }
+            for {set k 0} {$k < $count} {incr k} {
+                set diode [odb::dbInst_create $block $master "close_diode_[incr ::close_diodes]"]
+                [$diode findITerm DIODE] connect $db_net
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                lappend diodes $diode
+            }
+            set pin ""
+        }
+    }
+    close $file
+    if {$::antenna_failing && ![llength $diodes]} {
+        error "close: no failing pin read from $report"
+    }
+    return $diodes
+}
+
+set close_diodes 0
+set antenna_rounds 0
+while {$antenna_failing && $antenna_rounds < 2} {
+    incr antenna_rounds
+    global_route -start_incremental
+    set diodes [add_antenna_diodes [file join $reports antenna.rpt]]
+    lappend added {*}$diodes
+    global_connect
+    legalize_and_route $diodes [lmap diode $diodes {[$diode findITerm DIODE] getNet}]
+    write_stage close
+    extract_corners 1
+    set antenna_failing [antenna_pins]
+    puts "close: antenna round $antenna_rounds, $close_diodes diodes, $antenna_failing pins failing"
+}
 puts "close: $antenna_failing antenna violations by OpenROAD's check"
 
 lassign [worst_slacks] setup_after hold_after

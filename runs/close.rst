@@ -182,3 +182,96 @@ in the full rows near (200, 330) um. The route-check script, the
 sign-off electrical check, ``make eco-margin``, the GDS and the
 equivalence check were not run on either layout. Slack rests on the SRAMs'
 typical-only views and is an estimate.
+
+6. Layout N: Setup on the Routed Wires (runs close-n1 to close-n1f)
+===================================================================
+
+Layout N (run route-n1) is the base with the west memory stack raised
+above the keep-out's halo. It routed with no router violation, one pin
+over a limit and no antenna pin, but with setup at -0.236 ns (TNS
+-3.092 ns, 26 endpoints) where layout M had +0.144 ns. The worst paths
+all start at one coefficient flop of lane 3 and end in its partial
+product registers. The report reads as follows.
+
+.. code-block:: text
+
+   coef_q[7]$_DFF_P_/CLK (sdfxtp_4)                   7.886
+   _114915_/X (or2_4)            fanout 10           9.839
+   load_slew71484/X (buf_16)     0.163 pF            10.326
+   load_slew71485/X (buf_12)                         10.673
+   load_slew71465/X (buf_16)                         10.938
+   load_slew71538/X (buf_16)                         11.268
+   load_slew71519/X (buf_16)     0.248 pF            11.637
+   load_slew71466/X (buf_16)                         12.162
+   partial0_q[36]$_DFF_P_/D      arrival             16.355
+   required (capture clock at 7.043 ns)              16.119   slack -0.236
+
+The six buffers of the placement's slew repair stand at (2070, 2026),
+(2298, 1621), (2350, 1618), (2065, 1621), (2076, 2073) and
+(2798, 2005) um, so the chain crosses the lane band four times, about
+2.1 mm of wire, to reach loads about 540 um from the select gate. The
+chain was built in the order in which the repair met the loads, and the
+later placement steps moved the loads. The capture clock is also 0.84 ns
+earlier than the launch clock on these paths, within the 0.793 ns of skew
+that ``make clock-check`` reads at the slow corner plus the derate.
+
+The runs below tried to recover the slack. Each ran the close stage, or
+the global route stage for groute-n1a and groute-n1b, on a copy of
+layout N at commit 9473719 with the changes named.
+
+===========  ==============================================  ========  =====  =======
+Run          Change                                          Setup     Pins   Antenna
+===========  ==============================================  ========  =====  =======
+close-n1     the close stage as committed (one buffer)       -0.236    0      0
+close-n1a    setup repair may also add and remove buffers    -0.236    --     --
+close-n1b    and ``-area_per_period 20`` in the repair       -0.236    --     --
+groute-n1a   ``-area_per_period 20`` at global route         -1.287    --     --
+groute-n1b   default repair, then ``-few_cells`` at 20       -0.461    --     --
+close-n1c    buffers on failing paths removed, nets          +0.026    5      --
+             buffered again, setup repair
+close-n1d    the same ahead of the buffer rounds             +0.059    4      --
+close-n1e    and the new buffering on placement estimates    +0.061    0      1
+             with the flow's 20% slew and load margins
+close-n1f    and diodes for the pins failing OpenROAD's      +0.061    0      0
+             antenna check after the reroute
+===========  ==============================================  ========  =====  =======
+
+In close-n1, close-n1a and close-n1b the setup repair on the routed
+wires tried sizing, pin swaps and buffers and took every move back,
+because none gained on these paths. A variant of close-n1b that allowed
+cell moves took the detailed wires off 2,139 nets and was stopped. At
+global route, a higher price for period made the repair size 23,654
+cells and raised the east bank column's density from 58.8% to 63.4%. Its
+own figure was +0.009 ns, but after legalization and the incremental
+route the stage read -1.287 ns on nets that detoured around a new hot
+spot of 149% near (2415, 2070) um (groute-n1a). A second pass limited to
+the failing paths read -0.461 ns (groute-n1b). Neither change was kept.
+
+The kept fix (close-n1c to close-n1f) takes the plain buffers on the
+failing paths out (11 in layout N), buffers their nets again from where
+the loads stand, and repairs setup, before the rounds that buffer the pins
+over a limit. The new buffering first read the routed SPEF, which has no
+wire for a net that a removed buffer joined, and left two long nets
+unbuffered (close-n1c and close-n1d). It now runs on placement estimates
+with the slew and load margins of the other stages, and the route stage's
+SPEF is read again for the setup repair (close-n1e: 18 buffers in 16
+nets, 53 cells resized or swapped). One net then failed OpenROAD's
+antenna check after its reroute, so the stage now gives such pins diodes
+as the route stage does.
+
+Run close-n1f gave the figures below, with hold unchanged at +0.120 ns
+and no router violation. Four diodes on one net passed OpenROAD's check
+in the first round. The stage took about 14 minutes on four threads.
+
+.. code-block:: text
+
+   close: 11 buffers on failing paths taken out
+   close: 18 cells added, 53 resized or swapped
+   close: round 1, 1 buffers, 0 pins over a limit, worst pin slack 0.000
+   close: antenna round 1, 4 diodes, 0 pins failing
+   close: 1 rounds, 23 cells added, 54 resized, electrical pins 1 to 0,
+          worst pin slack 0.000, setup -0.236 to 0.061 ns, hold 0.120 to 0.120 ns
+
+The slack figures rest on the SRAMs' typical-only views and are
+estimates. The base's sign-off on this stage is recorded in
+``signoff.rst``.

@@ -35,6 +35,7 @@ MEMORY_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
 WEST_ORIENTS = ["R0", "MX", "R0", "MX"]
 EAST_ORIENTS = ["MY", "R180", "MY", "R180"]
 WEST_STACK = ["u_dump", "u_chan_a", "u_chan_b"]
+STACK_ORIENTS = ["R0", "MX", "R0"]
 STACK_GAP = 60.0
 BAND_CLEARANCE = 30.0
 SRAM_GRID = (6.9, 0.8, 0.05)
@@ -271,8 +272,9 @@ def check_macros(report, design, masters, core):
         boxes = [memories[n][1] for n in stack]
         gaps = [boxes[i + 1][1] - boxes[i][3] for i in range(2)]
         ok = (len({round(b[0], 2) for b in boxes}) == 1 and min(gaps) >= STACK_GAP - 0.01
-              and boxes[0][2] <= west[0][0] and all(memories[n][2] == "R0" for n in stack))
-        detail += " stacked at x %.2f, gaps %s um" % (boxes[0][0], ", ".join("%.1f" % g for g in gaps))
+              and boxes[0][2] <= west[0][0] and [memories[n][2] for n in stack] == STACK_ORIENTS)
+        detail += " stacked at x %.2f in %s, gaps %s um" % (boxes[0][0], " ".join(memories[n][2] for n in stack),
+                                                       ", ".join("%.1f" % g for g in gaps))
     report.check(ok, "west stack", detail)
 
     state, gain = named("u_state"), named("u_gain")

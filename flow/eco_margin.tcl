@@ -24,8 +24,11 @@ if {$stage in {route close final}} {
 
 # The floor compares S through the leading-zero count and clamps the
 # reciprocal's output, so it needs slack into and out of the first stage
-# and out of the result and zero-count registers.
+# and out of the result and zero-count registers. Only paths between
+# registers count: a chain that ends at one of these registers also
+# drives its scan_out port, a path that the floor leaves alone.
 set least [setting ECO_MARGIN_NS 3.0]
+set registers [all_registers -data_pins]
 set groups [list \
     "into the first stage"           -to   [get_pins -hierarchical {u_recip.variance*/D}] \
     "out of the first stage"         -from [get_pins -hierarchical {u_recip.variance*/CLK}] \
@@ -38,7 +41,8 @@ foreach {name direction pins} $groups {
         incr failed
         continue
     }
-    set path [lindex [find_timing_paths $direction $pins -scenes [lindex $flow_modes 0]_slow] 0]
+    set ends [expr {$direction eq "-from" ? [list -to $registers] : {}}]
+    set path [lindex [find_timing_paths $direction $pins {*}$ends -scenes [lindex $flow_modes 0]_slow] 0]
     set slack [get_property $path slack]
     set verdict [expr {$slack >= $least ? "PASS" : "FAIL"}]
     puts [format "%s %-30s %7.3f ns, at least %.1f ns, stage %s" $verdict $name $slack $least $stage]

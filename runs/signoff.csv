@@ -1,16 +1,30 @@
 name,figure,value
 kilsyth_vpll,bench_epoch_cycles,42072
-kilsyth_vpll,cell_area_um2,1.16589e+06
+kilsyth_vpll,cell_area_um2,1.11572e+06
 kilsyth_vpll,core_area_um2,5.88355e+06
 kilsyth_vpll,die_area_um2,5.99067e+06
 kilsyth_vpll,die_aspect,1.33312
-kilsyth_vpll,excepted_endpoints,358
+kilsyth_vpll,excepted_endpoints,354
 kilsyth_vpll,exceptions,8
-kilsyth_vpll,hold_slack_ns,0.117381
+kilsyth_vpll,hold_slack_ns,0.120093
 kilsyth_vpll,max_delays_ns,9.6
 kilsyth_vpll,period_ns,9.615
-kilsyth_vpll,power_mw,249.974
-kilsyth_vpll,setup_slack_ns,0.138535
+kilsyth_vpll,power_mw,246.945
+kilsyth_vpll,setup_slack_ns,0.061981
 kilsyth_vpll,synth_cells,83005
-kilsyth_vpll,timed_endpoints,67388
-kilsyth_vpll,wire_length_um,7.18261e+06
+kilsyth_vpll,timed_endpoints,67386
+kilsyth_vpll,wire_length_um,6.99981e+06
+kilsyth_vpll_eco1,bench_epoch_cycles,42072
+kilsyth_vpll_eco1,cell_area_um2,1.11667e+06
+kilsyth_vpll_eco1,core_area_um2,5.88355e+06
+kilsyth_vpll_eco1,die_area_um2,5.99067e+06
+kilsyth_vpll_eco1,excepted_endpoints,354
+kilsyth_vpll_eco1,exceptions,8
+kilsyth_vpll_eco1,hold_slack_ns,0.119929
+kilsyth_vpll_eco1,max_delays_ns,9.6
+kilsyth_vpll_eco1,period_ns,9.615
+kilsyth_vpll_eco1,power_mw,247.002
+kilsyth_vpll_eco1,setup_slack_ns,0.072152
+kilsyth_vpll_eco1,synth_cells,82247
+kilsyth_vpll_eco1,timed_endpoints,67386
+kilsyth_vpll_eco1,wire_length_um,7.00997e+06

@@ -1,7 +1,7 @@
 # ======================================================================
 # kilsyth_vpll_eco1.frozen.toml  Cells removed and flops added by the ECO
 # ======================================================================
-# Written by flow/check_eco.py from /var/cache/kilsyth-M/kilsyth_vpll_eco1/route/route.def.
+# Written by flow/check_eco.py from build/kilsyth_vpll_eco1/route/route.def.
 
 [frozen]
 except = [
@@ -35,5 +35,6 @@ except = [
     "_125007_",
     "_125008_",
     "_125009_",
-    "rebuffer32781",
+    "rebuffer13246",
+    "rebuffer32678",
 ]

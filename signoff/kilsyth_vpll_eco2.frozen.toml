@@ -1,7 +1,7 @@
 # ======================================================================
 # kilsyth_vpll_eco2.frozen.toml  Cells removed and flops added by the ECO
 # ======================================================================
-# Written by flow/check_eco.py from /var/cache/kilsyth-M/kilsyth_vpll_eco2/route/route.def.
+# Written by flow/check_eco.py from build/kilsyth_vpll_eco2/route/route.def.
 
 [frozen]
 except = [
@@ -32,14 +32,15 @@ except = [
     "_129571_",
     "_129572_",
     "_130883_",
-    "antbuf83056",
-    "load_slew30433",
-    "rebuffer13722",
-    "rebuffer14090",
-    "rebuffer14812",
-    "rebuffer15309",
-    "rebuffer16353",
-    "rebuffer27473",
+    "load_slew31276",
+    "rebuffer12887",
+    "rebuffer12888",
+    "rebuffer14211",
+    "rebuffer14621",
+    "rebuffer14963",
+    "rebuffer15486",
+    "rebuffer16609",
+    "rebuffer22380",
     "u_sequencer.clamp_pulse$_DFF_PP0_",
     "u_sequencer.clamp_sticky$_DFF_PP0_",
 ]

@@ -583,6 +583,87 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 3 buffers, 1 delay cell; 7 pins over a limit after round 1, final figures not read, see ``close.rst``
+   * - cts-n2a
+     - 4995472 (branch, not in main)
+     - clock tree with gate copies under an own trunk, 600 registers a tap
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 29 gate copies; clk 4.727 to 6.301 ns, skew 1.574 ns at ss (estimate), see ``clock_tree.rst``
+   * - cts-n2b
+     - 4995472 (branch, not in main)
+     - the same at 300 registers a tap
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 46 gate copies; clk 4.911 to 6.490 ns at ss (estimate), see ``clock_tree.rst``
+   * - route-n1
+     - 0803798, route at 119b36d
+     - layout N: west memories a full gap above the keep-out's halo; global and detailed route
+     - -0.236
+     - -3.092
+     - +0.120
+     - 1 gcell edge short of tracks, 8% of the die over 115% at global route
+     - 0
+     - 83,005 cells after synthesis; 1 pin over a limit, 0 antenna pins; global route -0.382 ns, see ``close.rst``
+   * - groute-n1a
+     - working tree at 9473719
+     - global route of layout N, setup repair at a higher price for period
+     - -1.287
+     - -15.069
+     - +0.113
+     - 9% of the die over 115%, 149% near (2415, 2070) um
+     - --
+     - 23,654 cells resized; not kept, see ``close.rst``
+   * - groute-n1b
+     - working tree at 9473719
+     - the same, a default pass then one on failing paths
+     - -0.461
+     - -1.714
+     - +0.110
+     - 8% of the die over 115%
+     - --
+     - not kept, see ``close.rst``
+   * - close-n1
+     - 119b36d
+     - close stage of layout N as committed
+     - -0.236
+     - -3.092
+     - +0.120
+     - --
+     - 0
+     - 1 buffer; pins over a limit 1 to 0
+   * - close-n1a to close-n1e
+     - working tree at 9473719
+     - close stage of layout N, repair variants
+     - -0.236 to +0.061
+     - --
+     - +0.120
+     - --
+     - 0
+     - see ``close.rst``
+   * - close-n1f
+     - 33221ae (working tree before it)
+     - close stage of layout N: failing paths rebuffered, then slew rounds and antenna diodes
+     - +0.061
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - 23 cells added, 54 resized; 0 pins over a limit, 0 antenna pins
+   * - signoff-base-n1
+     - 119b36d
+     - whole sign-off of layout N with the close stage of close-n1, no record
+     - -0.234
+     - -2.894
+     - +0.120
+     - --
+     - --
+     - SIGNOFF FAIL: 25 pass; slack fails; electrical and clocks pass, so their pending rows fail; record differs (wire length)
 
 2. Records
 ==========

@@ -248,7 +248,43 @@ row for the revision. The die area goal is open as for the base.
          error run: runs/signoff.csv has no row for kilsyth_vpll_eco1: run once with --record, and commit it
    SIGNOFF FAIL kilsyth_vpll_eco1 (not signed off): 26 passed; failed: clocks, electrical, record; open: goals
 
-6. Open Items
+6. Runs on Layout N (runs eco1-n1, eco2-n1)
+============================================
+
+Both revisions were laid out again at commit ef7fcf3 on layout N, eco1
+from the base's close stage (run close-n1f) and eco2 from eco1's route
+stage, at four threads (``make eco1``, then ``make eco2``). The route
+stage figures of each are given below. The stage's own setup figure
+comes from the router's extraction, which reads one input port path
+(``nav_state_ready`` to ``u_nav_if.state_count[0]``) 13 to 14 ps short.
+The sign-off slack check, on its own extraction, passes both revisions
+(runs eco1-record-n1 and eco2-record-n1).
+
+==========================  ============  ============
+Figure                      eco1-n1       eco2-n1
+==========================  ============  ============
+New gates, new flops        39, 0         57, 2
+Swept cells                 32            36
+Old cells moved             0             0
+Nets routed again           111           175
+Cells added by repair       156           114
+Router violations           0             0
+Antenna pins (OpenROAD)     0             0
+Setup, ns, router's view    -0.013        -0.014
+Hold, ns (estimate)         +0.120        +0.120
+Layout step                 390 s         360 s
+``make ecoN-check``         pass          pass
+``make ecoN-scan-shift``    pass          pass
+``make ecoN-equiv``         equivalent    equivalent
+==========================  ============  ============
+
+``make ecoN-check`` counts the repair cells among the new gates (193 in
+eco1, 168 in eco2) and finds no old cell moved or resized, 32 and 36
+cells removed, and in eco2 the two new flops ``u_sequencer.clamp_pulse``
+and ``u_sequencer.clamp_sticky``. The frozen lists of both sign-off
+configurations were written again from these layouts.
+
+7. Open Items
 =============
 
 - In eco2-dev the router's repair joined the old antenna diode

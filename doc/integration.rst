@@ -22,8 +22,9 @@ reaches a magnitude sqrt(I^2 + Q^2) of at least 2^12. The discriminator's
 error bound holds from there up to full scale (block specification,
 section 6.1); below it the phase error grows as 1/A and is not specified.
 
-Figures below come from the views of run views-m1, which were written
-from the layout of run route-m1, or from the runs named beside them.
+Figures below come from the views of run views-n1, which were written
+from layout N (run route-n1 with its close stage, run close-n1f), or from
+the runs named beside them.
 
 2. Revisions
 ============
@@ -53,11 +54,13 @@ eco2      eco1, and the sticky full-scale      ``CLAMP_STICKY`` is set when a la
 The views of a revision are built by ``make views REVISION=eco1`` (or
 ``make views-eco1``) from its own layout folder, with ``base`` as the
 default. The views of all three revisions have been built and read back
-(runs views-m1, views-eco1-m1 and views-eco2-m1). Read back on their own
-netlist, SPEF and SDC, eco1 and eco2 give +0.132 ns of setup in ``func``
-at the slow corner and +0.118 and +0.117 ns of hold at the fast corner
-(estimates). Without a revision's layout, ``make views-eco1`` fails with
-a message naming the missing database.
+on layout N (runs views-n1, views-eco1-n1 and views-eco2-n1), and the
+three give the same LEF view, pin order and keep-out view. Read back on
+their own netlist, SPEF and SDC, eco1 and eco2 give +0.072 and +0.073 ns
+of setup in ``func`` at the slow corner and +0.120 ns of hold at the fast
+corner (estimates). The figures of eco1 equal those of its sign-off (run
+eco1-record-n1). Without a revision's layout, ``make views-eco1`` fails
+with a message naming the missing database.
 
 3. Outline, Pins and Keep-out
 =============================
@@ -66,7 +69,7 @@ a message naming the missing database.
 -----------
 
 The outline is a 2,826.00 x 2,119.84 um rectangle (5.99 mm2, run
-route-m1), within the 7 mm2 allowed. The die is set after synthesis
+views-n1), within the 7 mm2 allowed. The die is set after synthesis
 (block specification, section 12.1) and can change with the floorplan, so
 the chip must take the size from the LEF view of the revision it places. Signals use met1 to
 met4, and met5 carries the supply straps.
@@ -95,14 +98,14 @@ Column            Contents
 ================  ===========================================================
 
 The signal pins lie on the sides planned in the block specification,
-section 12.4. Their spread in run views-m1 is given below.
+section 12.4. Their spread in run views-n1 is given below.
 
 =======================  =====  =====  ====  ================================
 Ports                    Edge   Layer  Pins  Centres (um)
 =======================  =====  =====  ====  ================================
-``corr_dump_*``          west   met3   66    y = 544.3 to 722.5
-``corr_cmd_*``           west   met3   74    y = 1,292.3 to 1,391.6
-``nav_*``                north  met2   164   x = 472.2 to 659.0
+``corr_dump_*``          west   met3   66    y = 526.7 to 676.3
+``corr_cmd_*``           west   met3   74    y = 1,278.7 to 1,378.0
+``nav_*``                north  met2   164   x = 406.0 to 659.0
 clock, reset, ring,      south  met2   58    x = 320.4 to 659.0
 scan and test pins
 =======================  =====  =====  ====  ================================
@@ -151,11 +154,24 @@ Strap ends                  both edges for k = 5 to 32, the east edge only for
                             the keep-out
 ==========================  ==================================================
 
-The pin order confirms these positions for run views-m1. The feed
+The pin order confirms these positions for run views-n1. The feed
 points are the 1.6 um end pieces of the straps, 61 for each net, listed in
-``signoff/kilsyth_vpll.feeds.toml``. The two short met5 pieces listed as
-``inside`` (y = 314.5 and 321.3 um), and the met5 pieces of the SRAM
-hook-ups, are part of the block's grid and are not feed points.
+``signoff/kilsyth_vpll.feeds.toml``.
+
+The pin order also lists six met5 pieces as ``inside``, given below. They
+and the met5 pieces of the SRAM hook-ups are part of the block's grid and
+are not feed points.
+
+=========  ==========  ==================
+Net        y (um)      x (um)
+=========  ==========  ==================
+``vccd1``  943.5       604.0 to 1,409.2
+``vssd1``  950.3       604.0 to 1,409.2
+``vccd1``  1,273.3     89.7 to 702.0
+``vssd1``  1,280.1     89.7 to 702.0
+``vccd1``  1,409.3     604.0 to 1,409.2
+``vssd1``  1,416.1     604.0 to 1,409.2
+=========  ==========  ==================
 
 The block's share of the static IR budget is 3% of the supply (54 mV) on
 each rail, counted from the strap ends. Sign-off measured 21.1 mV on
@@ -179,10 +195,20 @@ Clock          ``func``    ``shift``   Tree
                                        to ``clk``
 =============  ==========  ==========  ======================================
 
-The clock latency after the tree is 7.0 to 8.0 ns at the slow corner and
-up to 3.0 ns at the fast corner (run route-m1, ``make clock-check``), and
-the Liberty views give each clock's insertion delay at their corner. Scan chains 0 to 15 run on ``clk`` and chain 16 on
-``ring_clk``.
+Scan chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``. The
+clock latency after the tree, from the clock check of layout N (``make
+clock-check``, run close-n1f), is given below in ns. It is the same in
+both modes. The Liberty views give each clock's insertion delay at their
+corner.
+
+=============  ============  ================  =====
+Clock          Corner        Latency           Skew
+=============  ============  ================  =====
+``clk``        ss_100C_1v60  7.521 to 8.313    0.793
+``clk``        ff_n40C_1v95  2.802 to 3.077    0.275
+``ring_clk``   ss_100C_1v60  2.936 to 2.975    0.039
+``ring_clk``   ff_n40C_1v95  1.102 to 1.123    0.021
+=============  ============  ================  =====
 
 The mode pins select the mode as given below.
 
@@ -232,7 +258,7 @@ section 15.2.
 
 ``make views`` writes the views of a revision into ``views/`` of its
 layout folder (``build/kilsyth_vpll/views`` for the base) and reads every
-one back with the tool that uses it. The views of run views-m1 are
+one back with the tool that uses it. The views of run views-n1 are
 listed below.
 
 ================================  ========  ==================================
@@ -242,7 +268,7 @@ File                              Size      Read back by
                                             ``kilsyth_vpll``, bounding box
                                             equal to the die, no met1 to met5
                                             in the keep-out square
-``kilsyth_vpll.lef``              169 kB    router: macro of class BLOCK, size
+``kilsyth_vpll.lef``              163 kB    router: macro of class BLOCK, size
                                             equal to the die, keep-out
                                             obstructed on met1 to met5
 ``kilsyth_vpll_keepout.def``      0.5 kB    router, as a DEF
@@ -251,8 +277,8 @@ File                              Size      Read back by
 ``kilsyth_vpll.v``                26 MB     router: linked to the cell and
                                             SRAM views
 ``kilsyth_vpll_pg.v``             46 MB     router: linked, with supply ports
-``kilsyth_vpll_slow.spef``,       176 MB,   router: read on the linked
-``kilsyth_vpll_fast.spef``        171 MB    netlist, every loaded driver
+``kilsyth_vpll_slow.spef``,       172 MB,   router: read on the linked
+``kilsyth_vpll_fast.spef``        168 MB    netlist, every loaded driver
                                             annotated
 ``kilsyth_vpll_func.sdc``,        2.5 MB    router: read on the linked
 ``kilsyth_vpll_shift.sdc``        each      netlist, both clocks defined,
@@ -264,20 +290,20 @@ File                              Size      Read back by
 
 The netlists, abstract, pin order, keep-out and SDC are written in one
 router session, and each corner's Liberty models in a session of their own.
-The SPEF files are those of the routed layout. The session times of run
-views-m1 are given below.
+The SPEF files of the base are those of the close stage, and those of eco1
+and eco2 come from the revision's own route. The session times of run
+views-n1 are given below.
 
 ===================================  ==========
 Session                              Wall time
 ===================================  ==========
-Abstract, netlists, pin order, SDC   38 s
-Liberty models at ss_100C_1v60       44 s
-Liberty models at ff_n40C_1v95       33 s
-Read-back of every view              about 30 s
+Abstract, netlists, pin order, SDC   31 s
+Liberty models at ss_100C_1v60       25 s
+Liberty models at ff_n40C_1v95       29 s
+Read-back of every view              22 s
 ===================================  ==========
 
-The whole target took 2 min 37 s at two threads, on a machine shared with
-other runs.
+The whole target took 1 min 51 s at two threads.
 
 The SDC files in ``constraints/`` source the sign-off command's
 clock-arrival procedures for the port reference, so only the written SDC
@@ -315,9 +341,10 @@ driver into every arc. The top must therefore apply its own drivers at the
 block's inputs.
 
 Read back on the linked netlist with the written SDC, the views give a
-worst setup slack of +0.144 ns in ``func`` at the slow corner and a worst
-hold slack of +0.118 ns at the fast corner (run views-m1), the figures
-of the layout flow in run route-m1. These rest on the SRAMs'
+worst setup slack of +0.061 ns in ``func`` at the slow corner and a worst
+hold slack of +0.120 ns at the fast corner (run views-n1). The close stage
+gives the same figures (run close-n1f), and sign-off gives +0.062 ns
+(0.061981 ns) and +0.120 ns (run record-n1). These rest on the SRAMs'
 typical-only timing views and are estimates.
 
 9. Estimates

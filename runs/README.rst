@@ -602,7 +602,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 46 gate copies; clk 4.911 to 6.490 ns at ss (estimate), see ``clock_tree.rst``
    * - route-n1
-     - 0803798, route at 119b36d
+     - 9473719
      - layout N: west memories a full gap above the keep-out's halo; global and detailed route
      - -0.236
      - -3.092
@@ -629,7 +629,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - not kept, see ``close.rst``
    * - close-n1
-     - 119b36d
+     - 9473719
      - close stage of layout N as committed
      - -0.236
      - -3.092
@@ -656,7 +656,7 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - 23 cells added, 54 resized; 0 pins over a limit, 0 antenna pins
    * - signoff-base-n1
-     - 119b36d
+     - 9473719
      - whole sign-off of layout N with the close stage of close-n1, no record
      - -0.234
      - -2.894
@@ -664,6 +664,69 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - SIGNOFF FAIL: 25 pass; slack fails; electrical and clocks pass, so their pending rows fail; record differs (wire length)
+   * - eco1-n1
+     - ef7fcf3
+     - eco1 laid out on close-n1f
+     - -0.013 (router's view)
+     - -0.013
+     - +0.120
+     - --
+     - 0
+     - 0 cells moved, 39 new gates, 156 repair cells; proved equal; scan shift passes
+   * - eco2-n1
+     - ef7fcf3
+     - eco2 laid out on eco1-n1
+     - -0.014 (router's view)
+     - -0.014
+     - +0.120
+     - --
+     - 0
+     - 0 cells moved, 57 new gates and 2 flops, 114 repair cells; proved equal; scan shift passes
+   * - record-n1
+     - db0110c
+     - sign-off figures of layout N, ``--record --only``
+     - +0.062
+     - 0.000
+     - +0.120
+     - --
+     - --
+     - 20 checks pass; record written
+   * - eco1-record-n1
+     - ef7fcf3 (eco1 tree)
+     - sign-off figures of eco1-n1, ``--record --only``
+     - +0.072
+     - 0.000
+     - +0.120
+     - --
+     - --
+     - 21 checks pass, frozen among them; record written
+   * - eco2-record-n1
+     - ef7fcf3 (eco2 tree)
+     - sign-off figures of eco2-n1, ``--record --only``
+     - +0.073
+     - 0.000
+     - +0.120
+     - --
+     - --
+     - 21 checks pass, frozen among them; record written
+   * - release-n1
+     - 78ca255
+     - whole sign-off of layout N, ``--release``
+     - +0.062
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - SIGNOFF FAIL: 29 pass; goals fail on the listed die area
+   * - views-n1, views-eco1-n1, views-eco2-n1
+     - bc0ff11
+     - hand-off views of the three revisions, read back
+     - +0.061 to +0.073
+     - --
+     - +0.120
+     - --
+     - --
+     - 17 views of each revision, every one read back
 
 2. Records
 ==========
@@ -691,7 +754,7 @@ deciding run.
   ``scan_en`` was lowered inside the main reset in shift.
 - ``eco_layout.rst``: the development runs of the two late changes.
 
-The layout picture ``layout.png`` is the final layout of run route-m1,
+The layout picture ``layout.png`` is the final layout of run close-n1f,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

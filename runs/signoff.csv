@@ -28,3 +28,17 @@ kilsyth_vpll_eco1,setup_slack_ns,0.072152
 kilsyth_vpll_eco1,synth_cells,82247
 kilsyth_vpll_eco1,timed_endpoints,67386
 kilsyth_vpll_eco1,wire_length_um,7.00997e+06
+kilsyth_vpll_eco2,bench_epoch_cycles,42072
+kilsyth_vpll_eco2,cell_area_um2,1.11744e+06
+kilsyth_vpll_eco2,core_area_um2,5.88355e+06
+kilsyth_vpll_eco2,die_area_um2,5.99067e+06
+kilsyth_vpll_eco2,excepted_endpoints,354
+kilsyth_vpll_eco2,exceptions,8
+kilsyth_vpll_eco2,hold_slack_ns,0.119929
+kilsyth_vpll_eco2,max_delays_ns,9.6
+kilsyth_vpll_eco2,period_ns,9.615
+kilsyth_vpll_eco2,power_mw,247.054
+kilsyth_vpll_eco2,setup_slack_ns,0.073079
+kilsyth_vpll_eco2,synth_cells,82568
+kilsyth_vpll_eco2,timed_endpoints,67398
+kilsyth_vpll_eco2,wire_length_um,7.01835e+06

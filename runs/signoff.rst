@@ -302,3 +302,56 @@ Coverage, lines, branches  99.7%, 99.3%    99.6%, 99.3%
 
 Timing paths that touch the SRAMs rest on their typical-only views, so
 the slack and the SRAMs' share of power and IR drop are estimates.
+
+8. Runs on Layout N (runs record-n1, release-n1)
+================================================
+
+Layout N is the base after the close stage of run close-n1f. A first
+whole run on its earlier close stage (run signoff-base-n1, commit
+9473719, no record) failed slack alone: setup at -0.234 ns on lane 3's
+partial product registers, the path that ``close.rst`` (section 6)
+describes. It also showed that the electrical and clock classes now pass,
+so their pending rows failed and were removed.
+
+Run record-n1 wrote the record with ``--record --only`` on the checks
+that give the main figures, at commit db0110c. Run release-n1 then ran
+``signoff run --release`` whole at commit 78ca255 with that record (both
+committed in 081aec0), on eight threads, in 46 minutes. Its summary reads as follows.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 432 s
+   PASS  slack        48 of 48 items passed, 448 s
+   PASS  clocks       16 of 16 items passed, 770 s
+   PASS  ir           2 of 2 items passed, 1702 s
+   PASS  lvs          11 of 11 items passed, 1738 s
+   PASS  gatesim      24 of 24 items passed, 1929 s
+   PASS  drc          3 of 3 items passed, 2717 s
+   FAIL  goals        3 of 4 items passed, 0 s
+         fail die_area_um2: 5.9907e+06 (at most 5.42e+06) [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kilsyth_vpll (not signed off): 29 passed; failed: goals
+
+Every class passes but the goals, where the die of 5.99 mm2 misses the
+5.42 mm2 of the 54% outline. A release counts an open item as failed, so
+the listed die miss gives the verdict.
+
+=========================  ==============  ==============
+Figure                     signoff-m1      release-n1
+=========================  ==============  ==============
+Worst setup, ns            +0.139          +0.062
+Worst hold, ns             +0.117          +0.120
+Slew, pins over at ss      19              0
+Clock slew at tt           549 ps          within 150 ps
+IR drop, vccd1, vssd1      1.17%, 1.19%    1.15%, 1.16%
+Power at tt, mW            250.0           246.9
+Mutants, all and control   97%, 90%        97%, 90%
+Wire length, m             7.18            7.00
+=========================  ==============  ==============
+
+The RTL proof again rests 397 of its 48,565 compare points, in the NCO
+command unit's partial products, on 20,000 random cycles. Mutants 17,
+104 and 106 survive the sign-off's own draw. Their proofs stand in
+``tb/proofs`` and are listed in ``tb/README.rst``. Timing paths that touch
+the SRAMs rest on their typical-only views, so the slack and the SRAMs'
+share of power and IR drop are estimates.

@@ -727,6 +727,33 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views of each revision, every one read back
+   * - ci-n1
+     - 755434f
+     - CI on a clean clone, at seven threads beside other runs
+     - +0.061
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - 12 steps pass (floorplan and clock checks open as listed), 43 min 50 s
+   * - eco1-release-n1
+     - ef7fcf3 (eco1 tree)
+     - whole sign-off of eco1-n1, ``--release``
+     - +0.072
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - SIGNOFF FAIL: 28 pass; goals fail on the listed die area, record on the die aspect that was not yet recorded
+   * - eco1-aspect-n1, eco2-aspect-n1
+     - 755434f (eco trees)
+     - ``--record --only placement,goals`` on each revision
+     - --
+     - --
+     - --
+     - --
+     - --
+     - die aspect 1.3331 recorded for both revisions
 
 2. Records
 ==========

@@ -308,6 +308,6 @@ configurations were written again from these layouts.
   rarer condition than one in several thousand patterns shows can be
   missed. The proof of each final netlist against its RTL catches it.
 - Lock is not applicable when a revision's configuration runs in its
-  patched tree. No whole sign-off run has been made on either revision,
-  so timing, antennas, DRC and LVS of the revisions rest on the flow's
-  own reports above.
+  patched tree, because the locked limits are looked up beside the
+  checkout. The revisions' whole sign-off runs on layout N are recorded in
+  ``signoff.rst`` (section 9).

@@ -18,6 +18,7 @@ kilsyth_vpll_eco1,bench_epoch_cycles,42072
 kilsyth_vpll_eco1,cell_area_um2,1.11667e+06
 kilsyth_vpll_eco1,core_area_um2,5.88355e+06
 kilsyth_vpll_eco1,die_area_um2,5.99067e+06
+kilsyth_vpll_eco1,die_aspect,1.33312
 kilsyth_vpll_eco1,excepted_endpoints,354
 kilsyth_vpll_eco1,exceptions,8
 kilsyth_vpll_eco1,hold_slack_ns,0.119929
@@ -32,6 +33,7 @@ kilsyth_vpll_eco2,bench_epoch_cycles,42072
 kilsyth_vpll_eco2,cell_area_um2,1.11744e+06
 kilsyth_vpll_eco2,core_area_um2,5.88355e+06
 kilsyth_vpll_eco2,die_area_um2,5.99067e+06
+kilsyth_vpll_eco2,die_aspect,1.33312
 kilsyth_vpll_eco2,excepted_endpoints,354
 kilsyth_vpll_eco2,exceptions,8
 kilsyth_vpll_eco2,hold_slack_ns,0.119929

@@ -355,3 +355,31 @@ command unit's partial products, on 20,000 random cycles. Mutants 17,
 ``tb/proofs`` and are listed in ``tb/README.rst``. Timing paths that touch
 the SRAMs rest on their typical-only views, so the slack and the SRAMs'
 share of power and IR drop are estimates.
+
+9. Release Runs of the Late Revisions (runs eco1-release-n1, eco2-release-n1)
+=============================================================================
+
+Each revision's configuration ran in its patched tree, first with
+``--record --only`` on the checks that give the main figures (runs
+eco1-record-n1 and eco2-record-n1), then whole with ``--release`` at eight
+threads. Run eco1-release-n1 took 47 minutes. Its summary reads as
+follows.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 441 s
+   PASS  frozen       5 of 5 items passed, 708 s
+   PASS  gatesim      24 of 24 items passed, 1920 s
+   PASS  drc          3 of 3 items passed, 2820 s
+   FAIL  goals        4 of 5 items passed, 0 s
+   FAIL  record       15 of 16 items passed, 0 s
+         fail listed: 1 figures are not in runs/signoff.csv (--record writes them): die_aspect
+   SIGNOFF FAIL kilsyth_vpll_eco1 (not signed off): 28 passed; failed: goals, record
+
+Goals fail on the base's die, which the revision keeps and the pending
+list names. Record failed because the recording run had left out the
+goals check, which gives the die's aspect. A run with ``--record --only
+placement,goals`` on each revision wrote it (runs eco1-aspect-n1 and
+eco2-aspect-n1) before eco2's release run started, so eco1's release run
+was not made again with it. Every other check of eco1 passed, frozen
+among them (no existing cell moved, macros and clock tree kept).

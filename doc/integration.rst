@@ -174,8 +174,8 @@ Net        y (um)      x (um)
 =========  ==========  ==================
 
 The block's share of the static IR budget is 3% of the supply (54 mV) on
-each rail, counted from the strap ends. Sign-off measured 21.1 mV on
-``vccd1`` and 21.4 mV on ``vssd1`` (1.17% and 1.19%, run signoff-m1),
+each rail, counted from the strap ends. Sign-off measured 20.7 mV on
+``vccd1`` and 20.9 mV on ``vssd1`` (1.15% and 1.16%, run release-n1),
 an estimate that rests on 6 mW in each SRAM. The drop in the chip's grid
 up to the strap ends adds to the block's own, so the chip's budget for the
 path to the block must leave room for the block's 3%. No chip met5 may

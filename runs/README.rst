@@ -754,6 +754,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - die aspect 1.3331 recorded for both revisions
+   * - eco2-release-n1
+     - 755434f (eco2 tree)
+     - whole sign-off of eco2-n1, ``--release``
+     - +0.073
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - SIGNOFF FAIL: 29 pass; goals fail on the listed die area alone
 
 2. Records
 ==========

@@ -383,3 +383,21 @@ placement,goals`` on each revision wrote it (runs eco1-aspect-n1 and
 eco2-aspect-n1) before eco2's release run started, so eco1's release run
 was not made again with it. Every other check of eco1 passed, frozen
 among them (no existing cell moved, macros and clock tree kept).
+
+Run eco2-release-n1 took 53 minutes, with the die aspect recorded. Every
+check passed but goals, which fail on the base's die alone, as in the
+base's own release run.
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 473 s
+   PASS  frozen       5 of 5 items passed, 658 s
+   PASS  lvs          11 of 11 items passed, 2344 s
+   PASS  drc          3 of 3 items passed, 3076 s
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail die_area_um2: 5.9907e+06 (at most 5.42e+06) [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kilsyth_vpll_eco2 (not signed off): 29 passed; failed: goals
+
+The slack of both revisions rests on the SRAMs' typical-only views and is
+an estimate.

@@ -692,7 +692,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 20 checks pass; record written
    * - eco1-record-n1
-     - ef7fcf3 (eco1 tree)
+     - 78ca255 (patched tree)
      - sign-off figures of eco1-n1, ``--record --only``
      - +0.072
      - 0.000
@@ -701,7 +701,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 21 checks pass, frozen among them; record written
    * - eco2-record-n1
-     - ef7fcf3 (eco2 tree)
+     - 78ca255 (patched tree)
      - sign-off figures of eco2-n1, ``--record --only``
      - +0.073
      - 0.000
@@ -737,7 +737,7 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - 12 steps pass (floorplan and clock checks open as listed), 43 min 50 s
    * - eco1-release-n1
-     - ef7fcf3 (eco1 tree)
+     - 78ca255 (patched tree)
      - whole sign-off of eco1-n1, ``--release``
      - +0.072
      - 0.000
@@ -746,7 +746,7 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - SIGNOFF FAIL: 28 pass; goals fail on the listed die area, record on the die aspect that was not yet recorded
    * - eco1-aspect-n1, eco2-aspect-n1
-     - 755434f (eco trees)
+     - 78ca255 (patched trees)
      - ``--record --only placement,goals`` on each revision
      - --
      - --
@@ -755,7 +755,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - die aspect 1.3331 recorded for both revisions
    * - eco2-release-n1
-     - 755434f (eco2 tree)
+     - 78ca255 (patched tree)
      - whole sign-off of eco2-n1, ``--release``
      - +0.073
      - 0.000

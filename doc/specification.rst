@@ -798,9 +798,12 @@ and control pins lie on the two sides near the port 0 face (port 0) and
 on the band side (port 1), within 185 um of a channel, so the 30 um side
 gaps need only reach them from the channel beside them.
 
-The west column stands on a 30 um edge channel with 50 um middle
-channels between its rows, and the north strip (252.9 um) fills the
-height above it. A middle channel carries the 70 to 94 face nets of two
+The west column stands on a 30 um edge channel with middle channels of
+at least 60 um between its rows, each row's top edge rounded up to the
+SRAM grid, and the north strip fills the height above it. The 50 um
+that the face nets need, rounded to the nearest grid step, had left
+45.8 um in the middle of the column (run route-n1), and stacked memories
+keep 60 um apart, as the west memories do. A middle channel carries the 70 to 94 face nets of two
 banks to the band along 683 um, on 73 met3 tracks and the met1 tracks that
 its pin registers leave. The east column spans the height with 50 um
 edge channels and 111.2 um middle channels. The west memories stand 60 um apart, and 60 um above the keep-out's
@@ -808,7 +811,7 @@ halo: the gap below ``u_dump`` is the only passage from the west strip to
 the south area, and at 20 um it overflowed at global route, so that the
 router led nets of 220 um round ``u_dump`` for up to 2 mm and broke the
 slew limit (run route-m1). ``u_gain`` (R0) and
-``u_state`` (R0) stand on each other at the south end of the band, level
+``u_state`` (R0) stand on each other, 60 um apart, at the south end of the band, level
 with the lowest west bank, 140 um from each bank column, so that the
 band's logic reaches the north strip in one piece. The read port of
 ``u_gain`` and the write port of ``u_state`` share the channel between

@@ -28,7 +28,7 @@ set keepout_halo     20.0
 set macro_halo       10.0
 set stack_gap        60.0
 set edge_channel     30.0
-set middle_channel   50.0
+set middle_channel   60.0
 set north_strip_least 100.0
 set east_edge        50.0
 set side_gap         30.0
@@ -252,11 +252,16 @@ set middle   $middle_channel
 
 set east_middle [expr {($die_h - 2 * $m - 4 * $bank_h - 2 * $east_edge) / 3.0}]
 
+# Each west row stands a full middle channel above the row below it, its
+# top edge rounded up to the SRAM grid: rounded to the nearest step from
+# nominal places, the channels came to 52.7, 45.8 and 52.7 um (run
+# route-n1), under the 60 um that stacked memories keep.
 set placed {}
+set y_row [sram_bottom [expr {$m + $edge_channel}] $bank_h]
 for {set row 0} {$row < 4} {incr row} {
-    set y [sram_bottom [expr {$m + $edge_channel + $row * ($bank_h + $middle)}] $bank_h]
-    dict set placed [lindex $banks $row] [place_sram [lindex $banks $row] $x_west $y \
+    dict set placed [lindex $banks $row] [place_sram [lindex $banks $row] $x_west $y_row \
         [lindex $west_orients $row] $bank_w $bank_h]
+    set y_row [sram_bottom [expr {$y_row + $bank_h + $middle}] $bank_h ceil]
     set y [sram_bottom [expr {$m + $east_edge + $row * ($bank_h + $east_middle)}] $bank_h]
     dict set placed [lindex $banks [expr {$row + 4}]] [place_sram [lindex $banks [expr {$row + 4}]] \
         $x_east $y [lindex $east_orients $row] $bank_w $bank_h]

@@ -973,18 +973,32 @@ match.
 14.1 Clock Trees
 ----------------
 
-``clk`` enters on the south edge and is carried to a root buffer at the die
-centre, from which one tree spreads. The SRAM clock pins are joined to the
-leaf that clocks their own read capture registers, because the read path,
-which starts after the falling edge, has the least slack of any path. Each
-pin has a buffer of its own beside it, at the level of that leaf's buffer;
-a read port's pin lies at the far corner of its macro, so a pin more than
-450 um from the buffer above the leaf takes its clock from a copy of that
-buffer placed halfway, and no clock net spans the macro. The
-ring node's tree on ``ring_clk`` is separate and starts at its pin. Clock
-gates (``clock_gate``, test enable on ``scan_en``) sit in front of the lane
-column store, the CORDIC pipeline, the NCO command unit and the link
-buffers.
+``clk`` enters on the south edge, where a buffer drives a trunk of
+clkinv_16 inverters: the root stands at the centre of the clock's sinks,
+and five halvings of the sinks at their median, along the longer side of
+their spread, lead to 32 taps of about 500 sinks each. Below each tap
+the flow builds a local tree of two levels: a leaf buffer (clkbuf_16)
+for each part of at most 24 sinks within 200 um (width plus height), and
+a middle buffer for each group of at most four leaf drivers within 300
+um. Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front
+of the lane column store, the CORDIC pipeline, the NCO command unit and
+the link buffers, and each stands in for a leaf buffer: a gate's
+registers are split into parts of at most 12 within 200 um, and each part
+has a copy of the gate at its centre on the same enable and test enable,
+so that gated and plain registers lie the same number of stages below the
+root. The SRAM clock pins are sinks of the local trees like the
+registers, so that the read path, which starts after the falling edge
+and has the least slack of any path, sees the tree's skew alone. The taps
+are balanced to the latest: an early tap gains clkbuf_8 pads ahead of its
+inverter, one for each whole pad of shortfall, and a tap still 0.15 ns or
+more early takes a clkinv_8; a leaf or middle buffer whose sinks come
+0.15 ns or more before the median takes a clkbuf_8 and then a clkbuf_4.
+On the routed wires the close stage trims the tree again against the
+median of all sinks: taps, then middle buffers, then leaf buffers 0.15 ns
+or more off take the next stronger or weaker cell, and a leaf or gate
+copy still a pad's delay early gains a pad ahead of it.
+The ring node's tree on ``ring_clk`` is separate, built by the tree
+builder from its pin.
 
 The trees are held to the targets below. Latency is the late arrival at a
 register or SRAM clock pin, with the 5% derate, as the timer reports it.

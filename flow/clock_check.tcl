@@ -30,8 +30,10 @@ foreach {mode sdc} $flow_modes {
 }
 source $wire_rc_file
 
-if {$stage in {route final}} {
-    set spef [file join $layout_dir route $corner.spef]
+# The final layout is the close stage's with fill, so it takes the close
+# stage's extraction; the route stage its own
+if {$stage in {route close final}} {
+    set spef [file join $layout_dir [expr {$stage eq "route" ? "route" : "close"}] $corner.spef]
     if {![file exists $spef]} {
         error "clock-check: no parasitics in $spef"
     }

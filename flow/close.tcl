@@ -468,6 +468,211 @@ proc repair_routed {rebuffer} {
 }
 
 set flow_dir [file dirname [info script]]
+
+# ----------------------------------------------------------------------
+# Clock skew on the routed wires
+# ----------------------------------------------------------------------
+# The tree stage balances clk on placement estimates. Routed, the spread
+# of its sinks at the slow corner grew from 0.53 to 0.88 ns (run
+# route-t3a), set by a few taps and leaves whose wires came out longer or
+# shorter than estimated. In three rounds, first the taps, then the
+# middle buffers, then the leaf buffers, each driver whose sinks' median
+# lies clock_trim or more off the median of all sinks takes the next
+# stronger or weaker cell of its kind, and the changed cells are
+# legalized, routed and extracted again. A gate copy keeps its cell, the
+# largest of its kind; a fourth round pads the early ones (below).
+set clock_ladders [list \
+    [list sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16] \
+    [list sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16]]
+
+proc clock_sinks_below {net} {
+    set found {}
+    set stack [list $net]
+    while {[llength $stack]} {
+        set stack [lassign $stack current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set next ""
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                    set next [$other getNet]
+                }
+            }
+            if {$next ne ""} {
+                lappend stack $next
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_median {net} {
+    set values [lsort -real [lmap iterm [clock_sinks_below $net] {
+        get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    }]]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Taps, middle and leaf drivers of clk, each with its parent: a tap is a
+# trunk cell whose loads are middle buffers
+proc clock_levels {} {
+    set block [ord::get_db_block]
+    set levels {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {_(?:net|tree)_(mid|leaf)[0-9]*_[0-9]+$} $name -> kind]} {
+            set parent [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
+            }] 0]
+            dict set levels $name [list $kind $inst $parent]
+        } elseif {[regexp {^clk_trunk(_[01])*$} $name]} {
+            set net [output_net $inst]
+            set mids [lmap iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match *_net_mid_* [[$iterm getInst] getName]]} { set iterm } else { continue }
+            }]
+            if {[llength $mids]} {
+                dict set levels $name [list tap $inst ""]
+            }
+        }
+    }
+    return $levels
+}
+
+proc clock_trim_round {round level} {
+    set levels [clock_levels]
+    set medians {}
+    dict for {name entry} $levels {
+        if {[lindex $entry 0] eq $level} {
+            dict set medians $name [clock_median [output_net [lindex $entry 1]]]
+        }
+    }
+    set all [clock_median [[[ord::get_db_block] findBTerm clk] getNet]]
+    set changed {}
+    set nets {}
+    set counts {stronger 0 weaker 0}
+    dict for {name entry} $levels {
+        lassign $entry kind inst parent
+        if {$kind ne $level} {
+            continue
+        }
+        set offset [expr {[dict get $medians $name] - $all}]
+        if {abs($offset) < $::clock_trim} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        foreach ladder $::clock_ladders {
+            set index [lsearch -exact $ladder $master]
+            if {$index < 0} {
+                continue
+            }
+            set step [expr {$offset > 0 ? 1 : -1}]
+            set other [lindex $ladder [expr {$index + $step}]]
+            if {$other ne "" && $index + $step >= 0} {
+                # The tree's cells are kept from the repairs by dont_touch,
+                # which a change of master must lift for its moment
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $inst swapMaster [[ord::get_db] findMaster $other]
+                $inst setDoNotTouch $kept
+                lappend changed $inst
+                dict incr counts [expr {$step > 0 ? "stronger" : "weaker"}]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                        lappend nets [$iterm getNet]
+                    }
+                }
+            }
+        }
+    }
+    puts [format "close: clock trim round %d (%s), median %.3f ns, %d stronger, %d weaker" $round $level $all \
+        [dict get $counts stronger] [dict get $counts weaker]]
+    return [list $changed $nets]
+}
+
+# A gate copy or a leaf buffer that still lies a pad's delay or more
+# before the median gains a pad buffer ahead of it: a leaf of two
+# registers one cell weaker, and gate copies that drive one or two
+# registers, set the earliest sinks (runs close-t3c and close-t3d).
+proc clock_pad_round {round} {
+    set block [ord::get_db_block]
+    set all [clock_median [[$block findBTerm clk] getNet]]
+    set changed {}
+    set nets {}
+    set pads 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+        if {!$gate && ![regexp {_(?:net|tree)_leaf_[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set output [output_net $inst]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {$all - [clock_median $output] < $::clock_pad_step} {
+            continue
+        }
+        set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
+        set feed [$input getNet]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_[incr ::clock_close_pads]"]
+        [$pad findITerm A] connect $feed
+        set pad_net [odb::dbNet_create $block "clk_close_pad_$::clock_close_pads"]
+        $pad_net setSigType CLOCK
+        [$pad findITerm X] connect $pad_net
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $input disconnect
+        $input connect $pad_net
+        $inst setDoNotTouch $kept
+        lassign [$inst getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        lappend changed $pad
+        lappend nets $feed $pad_net
+        incr pads
+    }
+    puts [format "close: clock trim round %d (pads), median %.3f ns, %d pads" $round $all $pads]
+    return [list $changed $nets]
+}
+
+set_mode [lindex $flow_modes 0]
+set clock_trimmed {}
+set clock_close_pads 0
+set round 0
+foreach level {tap mid leaf pad} {
+    incr round
+    global_route -start_incremental
+    if {$level eq "pad"} {
+        lassign [clock_pad_round $round] changed nets
+    } else {
+        lassign [clock_trim_round $round $level] changed nets
+    }
+    if {![llength $changed]} {
+        global_route -end_incremental
+        continue
+    }
+    lappend clock_trimmed {*}$changed
+    legalize_and_route $changed $nets
+    extract_corners 0
+}
+if {[llength $clock_trimmed]} {
+    lassign [worst_slacks] setup_before hold_before
+    set pins_before [electrical_pins]
+    puts "close: after the clock trim [llength $pins_before] pins over a limit, setup $setup_before ns, hold $hold_before ns"
+}
 set added {}
 set sized {}
 set pins $pins_before

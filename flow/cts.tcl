@@ -1,5 +1,5 @@
 # ======================================================================
-# cts.tcl  Clock trees, SRAM clock pins and timing repair
+# cts.tcl  Clock trees and timing repair
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -9,149 +9,275 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock pins
 # ----------------------------------------------------------------------
-# The tree builder would give the SRAMs a tree of their own, clocked well
-# ahead of the registers around them. Their clock pins are taken off
-# here and joined to the leaves of their own port registers once the
-# tree stands, so that the read path, which starts after the falling
-# edge, sees no skew.
+# The SRAM clock pins are sinks of the trunk's local trees like the
+# registers, each on the leaf of the registers nearest to it, so that they
+# take the registers' latency. The tree builder had given them a tree of
+# their own, clocked well ahead of the registers around them.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend sram_clock_pins [list $inst $pin [[$iterm getNet] getName]]
-            $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin {clk0 clk1} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend sram_clock_pins $iterm
+            }
         }
     }
 }
 
 # ----------------------------------------------------------------------
-# Trees
+# Trunk
 # ----------------------------------------------------------------------
-# clk enters on the south edge and is carried to a root buffer in the
-# middle of the die, from which its tree spreads. ring_clk has a tree of
-# its own from its pin.
-set die [$block getDieArea]
-set centre [list [expr {[$die xCenter] / double($dbu)}] [expr {[$die yCenter] / double($dbu)}]]
-set clock_root [insert_buffer -buffer_cell $clock_root_buffer -net clk -location $centre \
-    -buffer_name clk_root -net_name clk_root]
-set_dont_touch $clock_root
-detailed_placement
-
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_sink_cluster {*}$tree_options
-
-# Each SRAM clock pin joins the leaf that clocks most of the registers on
-# its own port: clk1 those fed from the read data pins, clk0 those that
-# drive the write pins. The two pins lie at opposite corners of
-# the macro, far apart for one leaf.
-set port_pins [dict create clk1 {dout1*} clk0 {din0* addr0* wmask0* csb0 web0}]
-
-proc matches_any {name patterns} {
-    foreach pattern $patterns {
-        if {[string match $pattern $name]} {
-            return 1
+# Left to itself, the tree builder led clk from the die centre back and
+# forth across the die in pairs of buffers, 14 to 19 stages deep, and
+# padded every branch to match the widest clock gate (run route-centre).
+# clk therefore gets a trunk of its own: a cell at the pin, then a tree
+# of inverters that halves the sinks at their median, along the longer
+# side of their spread, until each part holds about clock_tap_sinks of
+# them. Each node sits at the centre of its sinks, and the last ones are
+# the taps, below which the local trees are built here too.
+proc macro_boxes {} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         }
     }
-    return 0
+    return $boxes
 }
 
-# Registers within a few gates of a pin: forward from an output pin,
-# backward to an input pin. Their clock nets are counted.
-proc port_leaf {inst patterns} {
-    set leaves {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || ![matches_any [[$iterm getMTerm] getName] $patterns]} {
+# Nearest point to (x, y) outside every macro and its halo
+proc free_point {x y} {
+    set step [expr {round(5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach box $::trunk_blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
             continue
         }
-        set forward [$iterm isOutputSignal]
-        set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach other [$net getITerms] {
-                    set cell [$other getInst]
-                    if {$cell eq $inst || [$other isOutputSignal] == $forward} {
-                        continue
-                    }
-                    set clock [$cell findITerm CLK]
-                    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-                        dict incr leaves [[$clock getNet] getName]
-                        continue
-                    }
-                    foreach pin [$cell getITerms] {
-                        if {[$pin getNet] ne "NULL" && [$pin isOutputSignal] == $forward
-                                && [$pin getSigType] eq "SIGNAL"} {
-                            lappend next [$pin getNet]
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
+        set choices [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
+                          [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]]
+        set choices [lmap point $choices {
+            lassign $point px py
+            list $px $py [expr {abs($px - $x) + abs($py - $y)}]
+        }]
+        lassign [lindex [lsort -real -index 2 $choices] 0] x y
     }
-    set best ""
-    set most 0
-    dict for {net count} $leaves {
-        if {$count > $most} {
-            set best $net
-            set most $count
-        }
-    }
-    return $best
+    return [list $x $y]
 }
 
-set sram_report {}
-set sram_buffers {}
-foreach entry $sram_clock_pins {
-    lassign $entry inst pin original
-    set leaf [port_leaf $inst [dict get $port_pins $pin]]
-    if {$leaf eq ""} {
-        set leaf [port_leaf $inst [concat {*}[dict values $port_pins]]]
-    }
-    if {$leaf eq ""} {
-        set leaf $original
-    }
-
-    # The pin gets a buffer of its own beside it, a sibling of the leaf's
-    # buffer on the same input net, so that its latency matches the leaf
-    # and the leaf net does not reach across the macro.
-    set leaf_net [$block findNet $leaf]
-    set driver ""
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+proc trunk_cell {name master x y input_net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master]
+    set cell [odb::dbInst_create $block $master $name]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin([$mterm getIoType]) [$mterm getName]
         }
     }
-    set sram_pin [$inst findITerm $pin]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [$driver findITerm X] eq "NULL"} {
-        $sram_pin connect $leaf_net
-        lappend sram_report [format "%-60s %-5s %s" [$inst getName] $pin $leaf]
+    [$cell findITerm $pin(INPUT)] connect $input_net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$cell findITerm $pin(OUTPUT)] connect $net
+    lassign [free_point $x $y] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend ::trunk_cells $cell
+    return $net
+}
+
+proc trunk_node {name points box input_net depth} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        lassign $point x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $points]
+    set net [trunk_cell $name $::clock_trunk_cell [expr {round($sx / $n)}] [expr {round($sy / $n)}] $input_net]
+    dict set ::trunk_parents [$net getName] [$input_net getName]
+    if {$depth == $::trunk_depth} {
+        lappend ::clock_taps [list $net $box]
+        return
+    }
+
+    lassign $box x0 y0 x1 y1
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+        set axis 0
+        set cut [lindex $xs [expr {$n / 2}]]
+        set halves [list [list $x0 $y0 $cut $y1] [list $cut $y0 $x1 $y1]]
+    } else {
+        set axis 1
+        set cut [lindex $ys [expr {$n / 2}]]
+        set halves [list [list $x0 $y0 $x1 $cut] [list $x0 $cut $x1 $y1]]
+    }
+    set low  [lmap point $points { if {[lindex $point $axis] < $cut} { set point } else { continue } }]
+    set high [lmap point $points { if {[lindex $point $axis] >= $cut} { set point } else { continue } }]
+    trunk_node ${name}_0 $low  [lindex $halves 0] $net [expr {$depth + 1}]
+    trunk_node ${name}_1 $high [lindex $halves 1] $net [expr {$depth + 1}]
+}
+
+proc tap_of {x y} {
+    foreach entry $::clock_taps {
+        lassign [lindex $entry 1] x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return [lindex $entry 0]
+        }
+    }
+    error "cts: no tap region holds ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
+}
+
+# Parts of at most limit items ({object x y}), halved at the median
+# along the longer side of their spread, and parts wider than span um
+# halved too
+proc bisect {items limit {span 0}} {
+    if {[llength $items] < 2} {
+        return [list $items]
+    }
+    set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
+    set ys [lsort -integer [lmap item $items { lindex $item 2 }]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    set wide [expr {$span > 0 && $width + $height > $span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {[llength $items] <= $limit && !$wide} {
+        return [list $items]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [bisect [lrange $sorted $half end] $limit $span]]
+}
+
+proc centre {items} {
+    set sx 0.0
+    set sy 0.0
+    foreach item $items {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+    }
+    return [list [expr {round($sx / [llength $items])}] [expr {round($sy / [llength $items])}]]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    return $loads
+}
+
+set clock_port     clk
+set trunk_blocked  [macro_boxes]
+set trunk_cells    {}
+set trunk_parents  {}
+set clock_taps     {}
+set port_net [[$block findBTerm $clock_port] getNet]
+set sinks    [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+
+# ----------------------------------------------------------------------
+# Clock gates as leaf drivers
+# ----------------------------------------------------------------------
+# A clock gate takes the place of a leaf buffer: the registers of each
+# gate are halved by place, at most clock_leaf_sinks a part, and each
+# part has a copy of the gate at its centre, on the gate's enable and
+# test enable. Every register, gated or not, then lies the same number of
+# stages below the root. A gate copied once for each tap had kept 1,600
+# CORDIC registers across 900 um, and its branch came 1 ns after the
+# rest (run cts-t3, probes on the placement of route-n1).
+set clock_gates {}
+set gate_count 0
+set clone_count 0
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
         continue
     }
-    set name "[$inst getName]_${pin}_buffer"
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    set pin_net [odb::dbNet_create $block "${name}_net"]
-    $pin_net setSigType CLOCK
-    [$buffer findITerm X] connect $pin_net
-    $sram_pin connect $pin_net
-    lassign [$sram_pin getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend sram_report [format "%-60s %-5s %s beside %s" [$inst getName] $pin $leaf [$driver getName]]
-    lappend sram_buffers $buffer
+    set parts [bisect [net_loads [$output getNet]] $clock_gate_sinks $clock_leaf_span]
+    incr gate_count
+    foreach part $parts index [lsearch -all $parts *] {
+        if {$index == 0} {
+            set gate $inst
+            set net [$output getNet]
+        } else {
+            set name "[$inst getName]_clone_[incr clone_count]"
+            set gate [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin {GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach item $part {
+                set load [lindex $item 0]
+                $load disconnect
+                $load connect $net
+            }
+        }
+        lassign [free_point {*}[centre $part]] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend clock_gates $gate
+    }
+}
+puts "trunk: $gate_count clock gates, $clone_count copies"
+
+# The trunk halves every register and SRAM clock pin; a gate goes with
+# the tap where it stands
+set points {}
+foreach iterm $sinks {
+    if {[[$iterm getInst] findITerm GCLK] eq "NULL"} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+}
+foreach gate $clock_gates {
+    foreach item [net_loads [[$gate findITerm GCLK] getNet]] {
+        lappend points [lrange $item 1 2]
+    }
+}
+foreach iterm $sinks {
+    $iterm disconnect
+}
+set sinks [lmap iterm $sinks { if {[[$iterm getInst] findITerm GCLK] ne "NULL"} { continue } else { set iterm } }]
+foreach gate $clock_gates {
+    lappend sinks [$gate findITerm CLK]
 }
 
-# A read port's clock pin lies at the far corner of its macro, up to
-# 1,150 um from the buffer above its leaf, and two such pins on one net
-# broke the slew limit (run signoff-chan90). A pin that far takes its
-# clock from a copy of that buffer, halfway from the net's driver.
+# Taps lie one stage below the root for each halving. An odd count takes
+# a buffer at the pin, so that the inverters come in pairs.
+set trunk_depth [expr {max(0, round(log(double([llength $points]) / $clock_tap_sinks) / log(2)))}]
+set pin_box   [[$block findBTerm $clock_port] getBBox]
+set core      [$block getCoreArea]
+set pin_x     [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
+set pin_y     [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+set pin_cell  [expr {$trunk_depth % 2 ? $clock_root_buffer : $clock_trunk_cell}]
+set pin_net   [trunk_cell ${clock_port}_pin $pin_cell $pin_x $pin_y $port_net]
+set die       [$block getDieArea]
+trunk_node ${clock_port}_trunk $points [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $pin_net 0
+puts "trunk: [llength $trunk_cells] cells, [llength $clock_taps] taps of [llength $points] sinks"
+
+# ----------------------------------------------------------------------
+# Local trees
+# ----------------------------------------------------------------------
+# The tree builder grew binary local trees, five to seven buffers below
+# each tap after 3.2 ns of trunk (runs cts-n2a and cts-n2b), so the
+# local trees of clk are built here, two levels deep: the plain sinks of
+# a tap are halved at their median until each part holds at most
+# clock_leaf_sinks, with a leaf buffer at its centre; the leaf buffers
+# and the gates of the tap are grouped the same way, at most
+# clock_mid_fanout a group, under a middle buffer at the group's centre.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -161,51 +287,85 @@ proc net_driver {net} {
     return ""
 }
 
-proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Buffers a level below net: one for each part of items (input pins with
+# their places); returns the new buffers' input pins with their places
+proc tree_level {net items limit cell prefix {span 0}} {
+    set level {}
+    set index 0
+    foreach part [bisect $items $limit $span] {
+        lassign [centre $part] x y
+        set part_net [trunk_cell ${prefix}_$index $cell $x $y $net]
+        incr index
+        foreach item $part {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        set buffer [net_driver $part_net]
+        lappend ::local_cells $buffer
+        lassign [$buffer getLocation] bx by
+        lappend level [list [$buffer findITerm A] $bx $by]
+    }
+    return $level
 }
 
-set branch_report {}
-foreach buffer $sram_buffers {
-    set parent [net_driver [[$buffer findITerm A] getNet]]
-    if {$parent eq "" || [$parent findITerm A] eq "NULL"} {
-        continue
+set tap_items {}
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set tap [tap_of $x $y]
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        dict lappend tap_items [$tap getName] gate [list $iterm $x $y]
+    } else {
+        dict lappend tap_items [$tap getName] plain [list $iterm $x $y]
     }
-    set reach [distance $parent $buffer]
-    if {$reach <= $sram_clock_reach} {
-        continue
+}
+set local_cells {}
+foreach entry $clock_taps {
+    set net [lindex $entry 0]
+    set items [dict get $tap_items [$net getName]]
+    set plain [concat {*}[lmap {kind item} $items { if {$kind eq "plain"} { list $item } else { continue } }]]
+    set gates [concat {*}[lmap {kind item} $items { if {$kind eq "gate"} { list $item } else { continue } }]]
+    set plain [lmap item $plain { list [lindex $item 0] {*}[lrange $item 1 2] }]
+    foreach item [concat $plain $gates] {
+        [lindex $item 0] connect $net
     }
-    set parent_net [[$parent findITerm A] getNet]
-    set source [net_driver $parent_net]
-    if {$source eq ""} {
-        continue
+    set leaves [tree_level $net $plain $clock_leaf_sinks $clock_leaf_cell [$net getName]_leaf $clock_leaf_span]
+    # A tap drives at most clock_tap_fanout middle buffers: the tap of the
+    # CORDIC's gate copies drove 27 and broke the slew limit at them (run
+    # route-t3), so a crowded tap's middle buffers take more loads each
+    set items [concat $leaves $gates]
+    set fanout $clock_mid_fanout
+    set span $clock_mid_span
+    while {[llength [bisect $items $fanout $span]] > $clock_tap_fanout} {
+        if {$span > 0} {
+            set span 0
+        } else {
+            incr fanout
+        }
     }
-    set name "[$buffer getName]_branch"
-    set branch [odb::dbInst_create $block [$parent getMaster] $name]
-    [$branch findITerm A] connect $parent_net
-    set branch_net [odb::dbNet_create $block "${name}_net"]
-    $branch_net setSigType CLOCK
-    [$branch findITerm X] connect $branch_net
-    set buffer_input [$buffer findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $branch_net
-    lassign [$source getLocation] sx sy
-    lassign [$buffer getLocation] bx by
-    $branch setLocation [expr {($sx + $bx) / 2}] [expr {($sy + $by) / 2}]
-    $branch setPlacementStatus PLACED
-    lappend branch_report [format "%-64s %6.0f um from %s, branch from %s" \
-        [$buffer getName] $reach [$parent getName] [$source getName]]
+    tree_level $net $items $fanout $clock_mid_cell [$net getName]_mid $span
 }
 global_connect
 detailed_placement
-foreach line $branch_report {
-    puts "sram clock branch: $line"
+puts "local trees: [llength $local_cells] buffers below [llength $clock_taps] taps"
+
+# The tree builder grows the trees of the other clocks
+set tree_nets {}
+foreach clock [all_clocks] {
+    set source [get_full_name [get_property $clock sources]]
+    if {$source ne $clock_port} {
+        lappend tree_nets [[[$block findBTerm $source] getNet] getName]
+    }
 }
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_sink_cluster {*}$tree_options
+
+set sram_report [lmap iterm $sram_clock_pins {
+    format "%-60s %-5s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+}]
 
 # ----------------------------------------------------------------------
-# Timing with the tree
+# Tap balance
 # ----------------------------------------------------------------------
 # Port delays follow the mean clock arrival once the tree is built, so
 # the constraints are read again.
@@ -214,6 +374,142 @@ foreach {mode sdc} $flow_modes {
     read_sdc -mode $mode $sdc
 }
 set_mode [lindex $flow_modes 0]
+
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+# Register and SRAM clock pins below a net, through buffers and gates
+proc sinks_below {net} {
+    set found {}
+    set stack [list $net]
+    while {[llength $stack]} {
+        set stack [lassign $stack current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set next ""
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                    set next [$other getNet]
+                }
+            }
+            if {$next ne ""} {
+                lappend stack $next
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc tap_latencies {} {
+    estimate_parasitics -placement
+    set latencies {}
+    foreach entry $::clock_taps {
+        set net [lindex $entry 0]
+        dict set latencies [$net getName] [median [lmap iterm [sinks_below $net] { pin_arrival $iterm }]]
+    }
+    return $latencies
+}
+
+# The taps' regions differ in spread and load, so their medians differ.
+# Each tap whose median lies a pad or more before the latest gains a pad
+# buffer ahead of its inverter, one a round. A pad is only added where the
+# shortfall is at least a whole pad, since a pad added for half a pad put
+# its tap past the latest, which then rose round by round (run cts-t3,
+# probes on the placement of route-n1).
+set pads 0
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    set latencies [tap_latencies]
+    set aim [tcl::mathfunc::max {*}[dict values $latencies]]
+    set added 0
+    dict for {name latency} $latencies {
+        if {$aim - $latency < $clock_pad_step} {
+            continue
+        }
+        incr pads
+        incr added
+        set driver [net_driver [$block findNet $name]]
+        set input [$driver findITerm A]
+        lassign [$driver getLocation] x y
+        set pad_net [trunk_cell clk_pad_$pads $clock_pad_buffer $x $y [$input getNet]]
+        $input disconnect
+        $input connect $pad_net
+    }
+    puts "clock balance round $round: aim [format %.3f $aim] ns, $added pad buffers"
+    if {$added == 0} {
+        break
+    }
+}
+# A pad is a step of about a quarter of a nanosecond, so the taps' medians
+# still spread over a step. A tap that lies clock_trim or more before the
+# latest takes the weaker tap cell, and goes back where that puts it more
+# than half a trim past the latest.
+set latencies [tap_latencies]
+set aim [tcl::mathfunc::max {*}[dict values $latencies]]
+set strong [[ord::get_db] findMaster $clock_trunk_cell]
+set weak   [[ord::get_db] findMaster $clock_tap_trim_cell]
+set trimmed {}
+dict for {name latency} $latencies {
+    if {$aim - $latency >= $clock_trim} {
+        set cell [net_driver [$block findNet $name]]
+        $cell swapMaster $weak
+        lappend trimmed $name
+    }
+}
+set latencies [tap_latencies]
+set kept 0
+foreach name $trimmed {
+    if {[dict get $latencies $name] > $aim + $clock_trim / 2} {
+        [net_driver [$block findNet $name]] swapMaster $strong
+    } else {
+        incr kept
+    }
+}
+puts "clock tap trim: aim [format %.3f $aim] ns, $kept of [llength $trimmed] taps on the weaker cell"
+
+# Within a tap a leaf or middle buffer with a light load comes early: a
+# buffer whose sinks' median lies more than clock_trim before the median
+# of all sinks takes the next weaker cell, clkbuf_8 and then clkbuf_4
+# (run cts-t3, probes on the placement of route-n1: four registers of
+# one leaf set the earliest sink, 0.38 ns before the median).
+proc driver_median {cell} {
+    return [median [lmap iterm [sinks_below [[$cell findITerm X] getNet]] { pin_arrival $iterm }]]
+}
+set trims 0
+foreach weaker $clock_trim_cells {
+    estimate_parasitics -placement
+    set all [median [concat {*}[lmap entry $clock_taps {
+        lmap iterm [sinks_below [lindex $entry 0]] { pin_arrival $iterm }
+    }]]]
+    set master [[ord::get_db] findMaster $weaker]
+    foreach cell $local_cells {
+        if {[[$cell getMaster] getName] ne $weaker && [driver_median $cell] < $all - $clock_trim} {
+            $cell swapMaster $master
+            incr trims
+        }
+    }
+    puts "clock trim: median [format %.3f $all] ns, $trims buffers weaker"
+}
+global_connect
+detailed_placement
+foreach cell $trunk_cells {
+    set_dont_touch [get_cells [$cell getName]]
+}
+set gate_report {}
+
+# ----------------------------------------------------------------------
+# Timing with the tree
+# ----------------------------------------------------------------------
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
@@ -227,7 +523,12 @@ check_placement
 # ----------------------------------------------------------------------
 set reports [file join [stage_dir cts] reports]
 file mkdir $reports
-write_text [file join $reports sram_clocks.rpt] [join [concat $sram_report $branch_report] "\n"]
+write_text [file join $reports sram_clocks.rpt] [join $sram_report "\n"]
+set trunk_report $gate_report
+dict for {key latency} [tap_latencies] {
+    lappend trunk_report [format "%-70s %6.3f ns" $key $latency]
+}
+write_text [file join $reports trunk.rpt] [join $trunk_report "\n"]
 with_output_to_variable clocks {
     foreach corner [dict keys $corner_libs] {
         set scene [lindex $flow_modes 0]_$corner

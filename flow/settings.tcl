@@ -105,13 +105,28 @@ set setup_margin       0.05
 # ----------------------------------------------------------------------
 set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_trunk_cell   sky130_fd_sc_hd__clkinv_16
+set clock_tap_sinks    600
+set clock_leaf_sinks   24
+set clock_leaf_cell    sky130_fd_sc_hd__clkbuf_16
+# A leaf's or gate's sinks span at most this (um, width plus height)
+set clock_leaf_span    200
+# A gate drives fewer sinks than a leaf buffer, being weaker
+set clock_gate_sinks   12
+set clock_mid_fanout   4
+set clock_mid_span     300
+set clock_tap_fanout   12
+set clock_mid_cell     sky130_fd_sc_hd__clkbuf_16
+set clock_pad_buffer   sky130_fd_sc_hd__clkbuf_8
+set clock_pad_step     0.25
+set clock_pad_rounds   12
+set clock_trim         0.15
+set clock_tap_trim_cell sky130_fd_sc_hd__clkinv_8
+set clock_trim_cells   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_max_skew     0.15
 set clock_sink_slew    0.24
 set clock_sink_cluster 30
 set hold_margin        0.10
-# An SRAM clock pin further than this (um) from the parent of its leaf's
-# buffer gets a branch of its own (cts.tcl)
-set sram_clock_reach   450
 
 # ----------------------------------------------------------------------
 # Routing

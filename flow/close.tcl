@@ -629,7 +629,7 @@ proc clock_pad_round {round} {
         set feed [$input getNet]
         set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_[incr ::clock_close_pads]"]
         [$pad findITerm A] connect $feed
-        set pad_net [odb::dbNet_create $block "clk_close_pad_$::clock_close_pads"]
+        set pad_net [odb::dbNet_create $block "clk_close_pad_${::clock_close_pads}_net"]
         $pad_net setSigType CLOCK
         [$pad findITerm X] connect $pad_net
         set kept [$inst isDoNotTouch]

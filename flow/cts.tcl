@@ -195,8 +195,12 @@ set sinks    [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { s
 # test enable. Every register, gated or not, then lies the same number of
 # stages below the root. A gate copied once for each tap had kept 1,600
 # CORDIC registers across 900 um, and its branch came 1 ns after the
-# rest (run cts-t3, probes on the placement of route-n1).
+# rest (run cts-t3, probes on the placement of route-n1). Only a gate
+# whose registers spread wider than clock_gate_copy_spread is copied, since
+# eqcheck did not decide a netlist with copies of every gate (run
+# equiv-t3): the others stay whole, below.
 set clock_gates {}
+set whole_gates {}
 set gate_count 0
 set clone_count 0
 foreach iterm $sinks {
@@ -205,7 +209,20 @@ foreach iterm $sinks {
     if {$output eq "NULL"} {
         continue
     }
-    set parts [bisect [net_loads [$output getNet]] $clock_gate_sinks $clock_leaf_span]
+    set loads [net_loads [$output getNet]]
+    set xs [lsort -integer [lmap item $loads { lindex $item 1 }]]
+    set ys [lsort -integer [lmap item $loads { lindex $item 2 }]]
+    set spread [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$spread <= $clock_gate_copy_spread} {
+        # kept whole, with a tree of its own below it
+        lassign [free_point {*}[centre $loads]] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend whole_gates $inst
+        incr gate_count
+        continue
+    }
+    set parts [bisect $loads $clock_gate_sinks $clock_leaf_span]
     incr gate_count
     foreach part $parts index [lsearch -all $parts *] {
         if {$index == 0} {
@@ -232,7 +249,7 @@ foreach iterm $sinks {
         lappend clock_gates $gate
     }
 }
-puts "trunk: $gate_count clock gates, $clone_count copies"
+puts "trunk: $gate_count clock gates, [llength $whole_gates] kept whole, $clone_count copies"
 
 # The trunk halves every register and SRAM clock pin; a gate goes with
 # the tap where it stands
@@ -242,7 +259,7 @@ foreach iterm $sinks {
         lappend points [lrange [$iterm getAvgXY] 1 2]
     }
 }
-foreach gate $clock_gates {
+foreach gate [concat $clock_gates $whole_gates] {
     foreach item [net_loads [[$gate findITerm GCLK] getNet]] {
         lappend points [lrange $item 1 2]
     }
@@ -345,9 +362,28 @@ foreach entry $clock_taps {
     }
     tree_level $net $items $fanout $clock_mid_cell [$net getName]_mid $span
 }
+
+# A gate kept whole keeps all its registers and gets a tree of its
+# own below it, built level by level like a tap's until it drives at most
+# clock_gate_fanout cells; the balance below hangs it on the trunk.
+foreach gate $whole_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set items [tree_level $net [net_loads $net] $clock_leaf_sinks $clock_leaf_cell [$gate getName]_tree_leaf $clock_leaf_span]
+    set level 0
+    # The span limit holds at the first middle level alone, so that
+    # each level at least quarters the count
+    while {[llength $items] > $clock_gate_fanout} {
+        set span [expr {$level == 0 ? $clock_mid_span : 0}]
+        if {[llength [bisect $items $clock_mid_fanout $span]] >= [llength $items]} {
+            set span 0
+        }
+        set items [tree_level $net $items $clock_mid_fanout $clock_mid_cell [$gate getName]_tree_mid$level $span]
+        incr level
+    }
+}
 global_connect
 detailed_placement
-puts "local trees: [llength $local_cells] buffers below [llength $clock_taps] taps"
+puts "local trees: [llength $local_cells] buffers below [llength $clock_taps] taps and [llength $whole_gates] whole gates"
 
 # The tree builder grows the trees of the other clocks
 set tree_nets {}
@@ -450,6 +486,89 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         break
     }
 }
+# Each gate kept whole hangs on a feed buffer beside the driver of a
+# trunk net of the clock's polarity above its tap: the one that brings
+# its branch's median nearest the latest tap without passing it. Early
+# gates then gain pads ahead of them like the taps.
+proc polar_nets {tap} {
+    set nets [list $tap]
+    set net $tap
+    while {[dict exists $::trunk_parents $net]} {
+        set net [dict get $::trunk_parents $net]
+        lappend nets $net
+    }
+    return [lmap net $nets index [lsearch -all $nets *] { if {$index % 2 == 0} { set net } else { continue } }]
+}
+
+proc gate_median {gate} {
+    return [median [lmap iterm [sinks_below [[$gate findITerm GCLK] getNet]] { pin_arrival $iterm }]]
+}
+
+if {[llength $whole_gates]} {
+    set feeds {}
+    foreach gate $whole_gates {
+        lassign [$gate getLocation] x y
+        # the tap's own net is left to the tap's median
+        set nets [lrange [polar_nets [[tap_of $x $y] getName]] 1 end]
+        set net [$block findNet [lindex $nets 0]]
+        lassign [[net_driver $net] getLocation] dx dy
+        set feed_net [trunk_cell clk_feed_[dict size $feeds] $clock_root_buffer $dx $dy $net]
+        [$gate findITerm CLK] connect $feed_net
+        dict set feeds [$gate getName] [list [net_driver $feed_net] $nets]
+    }
+    estimate_parasitics -placement
+    set aim [tcl::mathfunc::max {*}[dict values [tap_latencies]]]
+    set moved 0
+    dict for {name entry} $feeds {
+        lassign $entry feed nets
+        set gate [$block findInst $name]
+        set input [$feed findITerm A]
+        set branch [expr {[gate_median $gate] - [pin_arrival $input]}]
+        set best ""
+        set best_end 0
+        foreach net_name $nets {
+            set driver [net_driver [$block findNet $net_name]]
+            set output [lindex [lmap iterm [$driver getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
+            set end [expr {[pin_arrival $output] + $branch}]
+            if {$best eq "" || ($end <= $aim && ($best_end > $aim || $end > $best_end))
+                    || ($end > $aim && $best_end > $aim && $end < $best_end)} {
+                set best $net_name
+                set best_end $end
+            }
+        }
+        if {$best ne [[$input getNet] getName]} {
+            set net [$block findNet $best]
+            lassign [[net_driver $net] getLocation] dx dy
+            $input disconnect
+            $input connect $net
+            lassign [free_point $dx $dy] dx dy
+            $feed setLocation $dx $dy
+            incr moved
+        }
+    }
+    puts "clock gates: aim [format %.3f $aim] ns, $moved of [dict size $feeds] feeds moved up the trunk"
+    for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+        estimate_parasitics -placement
+        set added 0
+        foreach gate $whole_gates {
+            if {$aim - [gate_median $gate] < $clock_pad_step} {
+                continue
+            }
+            incr pads
+            incr added
+            set input [$gate findITerm CLK]
+            lassign [$gate getLocation] x y
+            set pad_net [trunk_cell clk_pad_$pads $clock_pad_buffer $x $y [$input getNet]]
+            $input disconnect
+            $input connect $pad_net
+        }
+        puts "clock gate balance round $round: $added pad buffers"
+        if {$added == 0} {
+            break
+        }
+    }
+}
+
 # A pad is a step of about a quarter of a nanosecond, so the taps' medians
 # still spread over a step. A tap that lies clock_trim or more before the
 # latest takes the weaker tap cell, and goes back where that puts it more

@@ -113,6 +113,11 @@ set clock_leaf_cell    sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_span    200
 # A gate drives fewer sinks than a leaf buffer, being weaker
 set clock_gate_sinks   12
+# A gate whose registers spread wider (um, width plus height) is copied
+# as leaf drivers; the others stay whole, each with a tree of its own
+# hung on the trunk, at most clock_gate_fanout cells below the gate
+set clock_gate_copy_spread 1500
+set clock_gate_fanout  4
 set clock_mid_fanout   4
 set clock_mid_span     300
 set clock_tap_fanout   12

@@ -366,9 +366,54 @@ foreach entry $clock_taps {
 # A gate kept whole keeps all its registers and gets a tree of its
 # own below it, built level by level like a tap's until it drives at most
 # clock_gate_fanout cells; the balance below hangs it on the trunk.
+# A whole gate whose registers spread wider than clock_gate_trunk_spread
+# drives a trunk of its own, an inverter at the centre of its registers
+# and then clock_gate_trunk_depth halvings (odd, so that the inverters
+# come in pairs), with the two-level local trees of a tap below each end:
+# a plain tree below the CORDIC's gate took five levels and 5.45 ns at
+# its median (run cts-t3, probes on the placement of route-n1).
+proc gate_trunk {name items net depth} {
+    lassign [centre $items] x y
+    set node [trunk_cell $name $::clock_trunk_cell $x $y $net]
+    if {$depth == 0} {
+        return [list [list $node $items]]
+    }
+    set parts [bisect $items [expr {([llength $items] + 1) / 2}]]
+    set ends {}
+    foreach part $parts index {0 1} {
+        lappend ends {*}[gate_trunk ${name}_$index $part $node [expr {$depth - 1}]]
+    }
+    return $ends
+}
+
+set gate_ends {}
+set gate_end_map {}
 foreach gate $whole_gates {
     set net [[$gate findITerm GCLK] getNet]
-    set items [tree_level $net [net_loads $net] $clock_leaf_sinks $clock_leaf_cell [$gate getName]_tree_leaf $clock_leaf_span]
+    set loads [net_loads $net]
+    set xs [lsort -integer [lmap item $loads { lindex $item 1 }]]
+    set ys [lsort -integer [lmap item $loads { lindex $item 2 }]]
+    set spread [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    if {$spread > $clock_gate_trunk_spread} {
+        foreach end [gate_trunk [$gate getName]_trunk $loads $net $clock_gate_trunk_depth] {
+            lassign $end end_net items
+            lappend gate_ends $end_net
+            dict lappend gate_end_map [$gate getName] $end_net
+            set leaves [tree_level $end_net $items $clock_leaf_sinks $clock_leaf_cell [$end_net getName]_leaf $clock_leaf_span]
+            set fanout $clock_mid_fanout
+            set span $clock_mid_span
+            while {[llength [bisect $leaves $fanout $span]] > $clock_tap_fanout} {
+                if {$span > 0} {
+                    set span 0
+                } else {
+                    incr fanout
+                }
+            }
+            tree_level $end_net $leaves $fanout $clock_mid_cell [$end_net getName]_mid $span
+        }
+        continue
+    }
+    set items [tree_level $net $loads $clock_leaf_sinks $clock_leaf_cell [$gate getName]_tree_leaf $clock_leaf_span]
     set level 0
     # The span limit holds at the first middle level alone, so that
     # each level at least quarters the count
@@ -500,7 +545,14 @@ proc polar_nets {tap} {
     return [lmap net $nets index [lsearch -all $nets *] { if {$index % 2 == 0} { set net } else { continue } }]
 }
 
+# A gate with a trunk of its own is judged by its latest end, since its
+# early ends gain pads of their own
 proc gate_median {gate} {
+    if {[dict exists $::gate_end_map [$gate getName]]} {
+        return [tcl::mathfunc::max {*}[lmap net [dict get $::gate_end_map [$gate getName]] {
+            median [lmap iterm [sinks_below $net] { pin_arrival $iterm }]
+        }]]
+    }
     return [median [lmap iterm [sinks_below [[$gate findITerm GCLK] getNet]] { pin_arrival $iterm }]]
 }
 
@@ -563,6 +615,29 @@ if {[llength $whole_gates]} {
             $input connect $pad_net
         }
         puts "clock gate balance round $round: $added pad buffers"
+        if {$added == 0} {
+            break
+        }
+    }
+
+    # The ends of a gate's own trunk are padded like taps
+    for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+        estimate_parasitics -placement
+        set added 0
+        foreach end_net $gate_ends {
+            if {$aim - [median [lmap iterm [sinks_below $end_net] { pin_arrival $iterm }]] < $clock_pad_step} {
+                continue
+            }
+            incr pads
+            incr added
+            set driver [net_driver $end_net]
+            set input [$driver findITerm A]
+            lassign [$driver getLocation] x y
+            set pad_net [trunk_cell clk_pad_$pads $clock_pad_buffer $x $y [$input getNet]]
+            $input disconnect
+            $input connect $pad_net
+        }
+        puts "clock gate trunk balance round $round: $added pad buffers"
         if {$added == 0} {
             break
         }

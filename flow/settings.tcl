@@ -116,7 +116,10 @@ set clock_gate_sinks   12
 # A gate whose registers spread wider (um, width plus height) is copied
 # as leaf drivers; the others stay whole, each with a tree of its own
 # hung on the trunk, at most clock_gate_fanout cells below the gate
-set clock_gate_copy_spread 1500
+set clock_gate_copy_spread 100000
+# A whole gate whose registers spread wider drives a trunk of its own
+set clock_gate_trunk_spread 1500
+set clock_gate_trunk_depth 3
 set clock_gate_fanout  4
 set clock_mid_fanout   4
 set clock_mid_span     300

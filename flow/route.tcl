@@ -245,7 +245,17 @@ proc size_electrical_drivers {} {
     foreach inst [dict keys $drivers] {
         set twin [strongest_twin [get_property [get_cells $inst] ref_name]]
         if {$twin ne ""} {
+            # The clock tree's own cells are dont_touch against the
+            # repairs; a driver over a limit is sized all the same
+            set db_inst [[ord::get_db_block] findInst $inst]
+            set kept [expr {$db_inst ne "NULL" && [$db_inst isDoNotTouch]}]
+            if {$kept} {
+                $db_inst setDoNotTouch 0
+            }
             replace_cell $inst $twin
+            if {$kept} {
+                $db_inst setDoNotTouch 1
+            }
             incr sized
         }
     }

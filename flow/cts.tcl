@@ -378,12 +378,41 @@ proc gate_trunk {name items net depth} {
     if {$depth == 0} {
         return [list [list $node $items]]
     }
-    set parts [bisect $items [expr {([llength $items] + 1) / 2}]]
+    set parts [halve_box $items]
     set ends {}
     foreach part $parts index {0 1} {
-        lappend ends {*}[gate_trunk ${name}_$index $part $node [expr {$depth - 1}]]
+        if {[llength $part]} {
+            lappend ends {*}[gate_trunk ${name}_$index $part $node [expr {$depth - 1}]]
+        }
     }
     return $ends
+}
+
+# Two parts of items, split at the middle of their box along its longer
+# side: halved at the median instead, an end of the CORDIC's trunk took
+# registers strewn over the west half and drove 0.8 pF (run cts-t3p)
+proc halve_box {items} {
+    set xs [lsort -integer [lmap item $items { lindex $item 1 }]]
+    set ys [lsort -integer [lmap item $items { lindex $item 2 }]]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width == 0 && $height == 0} {
+        set half [expr {[llength $items] / 2}]
+        return [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set values [expr {$axis == 1 ? $xs : $ys}]
+    set middle [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+    set low {}
+    set high {}
+    foreach item $items {
+        if {[lindex $item $axis] <= $middle} {
+            lappend low $item
+        } else {
+            lappend high $item
+        }
+    }
+    return [list $low $high]
 }
 
 set gate_ends {}

@@ -251,10 +251,24 @@ proc buffer_round {round pins} {
         lassign $spot px py orient
 
         set load_pins [lmap iterm $group { get_pins [$iterm getName] }]
+        # The clock tree's cells are dont_touch, which the buffer's insertion
+        # lifts for its moment: a tap's net with dont_touch middle buffers
+        # stopped the stage (RSZ-3006, run close-t3k)
+        set kept {}
+        foreach iterm [concat [list $driver] $group] {
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend kept $inst
+            }
+        }
         incr ::buffer_count
         insert_buffer -buffer_cell $master -load_pins $load_pins \
             -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
             -buffer_name close_buffer_$::buffer_count -net_name close_net_$::buffer_count
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
         set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
         foreach iterm [$new_net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -475,15 +489,23 @@ set flow_dir [file dirname [info script]]
 # The tree stage balances clk on placement estimates. Routed, the spread
 # of its sinks at the slow corner grew from 0.53 to 0.88 ns (run
 # route-t3a), set by a few taps and leaves whose wires came out longer or
-# shorter than estimated. In three rounds, first the taps, then the
-# middle buffers, then the leaf buffers, each driver whose sinks' median
-# lies clock_trim or more off the median of all sinks takes the next
-# stronger or weaker cell of its kind, and the changed cells are
-# legalized, routed and extracted again. A gate copy keeps its cell, the
-# largest of its kind; a fourth round pads the early ones (below).
+# shorter than estimated. Only the drivers whose sinks reach outside a
+# window of clock_window either side of the median of all sinks are
+# changed: in turn the taps, the middle buffers and the leaf drivers take
+# the next stronger cell of their kind where their latest sink is late,
+# or the next weaker where their earliest is early. A change stands only
+# where it brings that end in, keeps the other end within the window and
+# keeps the slew on the driver's net within its limit; a last round pads
+# the leaves and gates still early. Trimmed against a bound of 0.15 ns on
+# every driver's median, with no regard to slew, the rounds changed 379
+# cells and added 135 pads, and left 47 pins over a limit (run close-t3k).
 set clock_ladders [list \
     [list sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16] \
     [list sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16]]
+# Half the skew aim of the specification (section 14.1), less a margin
+set clock_window     0.27
+# The slew on a trimmed driver's net stays within clock_sink_slew_limit
+# or clock_tree_slew_limit (settings)
 
 proc clock_sinks_below {net} {
     set found {}
@@ -510,10 +532,18 @@ proc clock_sinks_below {net} {
     return $found
 }
 
-proc clock_median {net} {
-    set values [lsort -real [lmap iterm [clock_sinks_below $net] {
-        get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_arrivals {net} {
+    return [lsort -real [lmap iterm [clock_sinks_below $net] {
+        get_property [sta_pin $iterm] arrival_max_rise
     }]]
+}
+
+proc clock_median {net} {
+    set values [clock_arrivals $net]
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
@@ -526,94 +556,133 @@ proc output_net {inst} {
     return NULL
 }
 
-# Taps, middle and leaf drivers of clk, each with its parent: a tap is a
-# trunk cell whose loads are middle buffers
+# Worst slew at the loads of a net, and whether every load is a sink
+proc net_slew {net} {
+    set worst 0.0
+    set sinks 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        set inst [$iterm getInst]
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                set sinks 0
+            }
+        }
+    }
+    return [list $worst $sinks]
+}
+
+proc slew_ok {net} {
+    lassign [net_slew $net] slew sinks
+    return [expr {$slew <= ($sinks ? $::clock_sink_slew_limit : $::clock_tree_slew_limit)}]
+}
+
+# Taps, middle and leaf drivers of clk: a tap is a trunk inverter whose
+# loads are middle buffers (the main trunk's and a gate trunk's ends); a
+# gate kept whole counts as a leaf driver
 proc clock_levels {} {
     set block [ord::get_db_block]
     set levels {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[regexp {_(?:net|tree)_(mid|leaf)[0-9]*_[0-9]+$} $name -> kind]} {
-            set parent [lindex [lmap iterm [[[$inst findITerm A] getNet] getITerms] {
-                if {[$iterm isOutputSignal]} { $iterm getInst } else { continue }
-            }] 0]
-            dict set levels $name [list $kind $inst $parent]
-        } elseif {[regexp {^clk_trunk(_[01])*$} $name]} {
+            dict set levels $name [list $kind $inst]
+        } elseif {[regexp {_trunk(_[01])*$} $name]} {
             set net [output_net $inst]
+            if {$net eq "NULL"} {
+                continue
+            }
             set mids [lmap iterm [$net getITerms] {
                 if {[$iterm isInputSignal] && [string match *_net_mid_* [[$iterm getInst] getName]]} { set iterm } else { continue }
             }]
             if {[llength $mids]} {
-                dict set levels $name [list tap $inst ""]
+                dict set levels $name [list tap $inst]
             }
         }
     }
     return $levels
 }
 
+proc swap_kept {inst master} {
+    # The tree's cells are kept from the repairs by dont_touch, which a
+    # change of master lifts for its moment
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+
 proc clock_trim_round {round level} {
-    set levels [clock_levels]
-    set medians {}
-    dict for {name entry} $levels {
-        if {[lindex $entry 0] eq $level} {
-            dict set medians $name [clock_median [output_net [lindex $entry 1]]]
-        }
-    }
     set all [clock_median [[[ord::get_db_block] findBTerm clk] getNet]]
+    set low  [expr {$all - $::clock_window}]
+    set high [expr {$all + $::clock_window}]
     set changed {}
     set nets {}
-    set counts {stronger 0 weaker 0}
-    dict for {name entry} $levels {
-        lassign $entry kind inst parent
+    set counts {stronger 0 weaker 0 refused 0}
+    dict for {name entry} [clock_levels] {
+        lassign $entry kind inst
         if {$kind ne $level} {
             continue
         }
-        set offset [expr {[dict get $medians $name] - $all}]
-        if {abs($offset) < $::clock_trim} {
+        set net [output_net $inst]
+        set values [clock_arrivals $net]
+        if {![llength $values]} {
+            continue
+        }
+        set first [lindex $values 0]
+        set last  [lindex $values end]
+        if {$last > $high && $first >= $low} {
+            set step 1
+        } elseif {$first < $low && $last <= $high} {
+            set step -1
+        } else {
             continue
         }
         set master [[$inst getMaster] getName]
         foreach ladder $::clock_ladders {
             set index [lsearch -exact $ladder $master]
-            if {$index < 0} {
+            if {$index < 0 || $index + $step < 0 || $index + $step >= [llength $ladder]} {
                 continue
             }
-            set step [expr {$offset > 0 ? 1 : -1}]
-            set other [lindex $ladder [expr {$index + $step}]]
-            if {$other ne "" && $index + $step >= 0} {
-                # The tree's cells are kept from the repairs by dont_touch,
-                # which a change of master must lift for its moment
-                set kept [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $inst swapMaster [[ord::get_db] findMaster $other]
-                $inst setDoNotTouch $kept
-                lappend changed $inst
-                dict incr counts [expr {$step > 0 ? "stronger" : "weaker"}]
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-                        lappend nets [$iterm getNet]
-                    }
-                }
+            swap_kept $inst [lindex $ladder [expr {$index + $step}]]
+            set after [clock_arrivals $net]
+            set new_first [lindex $after 0]
+            set new_last  [lindex $after end]
+            set better [expr {$step > 0 ? $new_last < $last && $new_first >= min($low, $first)
+                                        : $new_first > $first && $new_last <= max($high, $last)}]
+            set parent [[$inst findITerm A] getNet]
+            if {!$better || ![slew_ok $net] || ![slew_ok $parent]} {
+                swap_kept $inst $master
+                dict incr counts refused
+                continue
             }
+            lappend changed $inst
+            dict incr counts [expr {$step > 0 ? "stronger" : "weaker"}]
+            lappend nets $net $parent
         }
     }
-    puts [format "close: clock trim round %d (%s), median %.3f ns, %d stronger, %d weaker" $round $level $all \
-        [dict get $counts stronger] [dict get $counts weaker]]
+    puts [format "close: clock trim round %d (%s), median %.3f ns, window %.3f to %.3f ns, %d stronger, %d weaker, %d refused" \
+        $round $level $all $low $high [dict get $counts stronger] [dict get $counts weaker] [dict get $counts refused]]
     return [list $changed $nets]
 }
 
-# A gate copy or a leaf buffer that still lies a pad's delay or more
-# before the median gains a pad buffer ahead of it: a leaf of two
-# registers one cell weaker, and gate copies that drive one or two
-# registers, set the earliest sinks (runs close-t3c and close-t3d).
+# A leaf driver or a gate whose earliest sink still lies before the
+# window, and whose latest stays within it a pad's delay later, gains a
+# pad buffer ahead of it: a leaf of two registers one cell weaker, and
+# gates that drive one or two registers, set the earliest sinks (runs
+# close-t3c and close-t3d).
 proc clock_pad_round {round} {
     set block [ord::get_db_block]
     set all [clock_median [[$block findBTerm clk] getNet]]
+    set low  [expr {$all - $::clock_window}]
+    set high [expr {$all + $::clock_window}]
     set changed {}
     set nets {}
     set pads 0
     foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
         set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
         if {!$gate && ![regexp {_(?:net|tree)_leaf_[0-9]+$} [$inst getName]]} {
             continue
@@ -622,14 +691,16 @@ proc clock_pad_round {round} {
         if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
             continue
         }
-        if {$all - [clock_median $output] < $::clock_pad_step} {
+        set values [clock_arrivals $output]
+        if {![llength $values] || [lindex $values 0] >= $low || [lindex $values end] + $::clock_pad_step > $high} {
             continue
         }
         set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
         set feed [$input getNet]
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_[incr ::clock_close_pads]"]
+        incr ::clock_close_pads
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_$::clock_close_pads"]
         [$pad findITerm A] connect $feed
-        set pad_net [odb::dbNet_create $block "clk_close_pad_${::clock_close_pads}_net"]
+        set pad_net [odb::dbNet_create $block "clk_close_pad_net_$::clock_close_pads"]
         $pad_net setSigType CLOCK
         [$pad findITerm X] connect $pad_net
         set kept [$inst isDoNotTouch]
@@ -640,6 +711,7 @@ proc clock_pad_round {round} {
         lassign [$inst getLocation] x y
         $pad setLocation $x $y
         $pad setPlacementStatus PLACED
+        $pad setDoNotTouch 1
         lappend changed $pad
         lappend nets $feed $pad_net
         incr pads

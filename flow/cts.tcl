@@ -673,6 +673,29 @@ if {[llength $whole_gates]} {
     }
 }
 
+# Worst slew at a net's loads against its limit: clock_sink_slew_limit
+# where every load is a register or SRAM clock pin, clock_tree_slew_limit
+# where the loads are tree cells. Weaker leaf cells, chosen by latency
+# alone, put 138 clock pins over the sign-off limit of 150 ps at
+# tt_025C_1v80 on estimates (run route-t3p).
+proc slew_ok {net} {
+    set worst 0.0
+    set sinks 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                set sinks 0
+            }
+        }
+    }
+    return [expr {$worst <= ($sinks ? $::clock_sink_slew_limit : $::clock_tree_slew_limit)}]
+}
+
 # A pad is a step of about a quarter of a nanosecond, so the taps' medians
 # still spread over a step. A tap that lies clock_trim or more before the
 # latest takes the weaker tap cell, and goes back where that puts it more
@@ -692,7 +715,7 @@ dict for {name latency} $latencies {
 set latencies [tap_latencies]
 set kept 0
 foreach name $trimmed {
-    if {[dict get $latencies $name] > $aim + $clock_trim / 2} {
+    if {[dict get $latencies $name] > $aim + $clock_trim / 2 || ![slew_ok [$block findNet $name]]} {
         [net_driver [$block findNet $name]] swapMaster $strong
     } else {
         incr kept
@@ -709,19 +732,30 @@ proc driver_median {cell} {
     return [median [lmap iterm [sinks_below [[$cell findITerm X] getNet]] { pin_arrival $iterm }]]
 }
 set trims 0
+set refused 0
 foreach weaker $clock_trim_cells {
     estimate_parasitics -placement
     set all [median [concat {*}[lmap entry $clock_taps {
         lmap iterm [sinks_below [lindex $entry 0]] { pin_arrival $iterm }
     }]]]
     set master [[ord::get_db] findMaster $weaker]
+    set early {}
     foreach cell $local_cells {
         if {[[$cell getMaster] getName] ne $weaker && [driver_median $cell] < $all - $clock_trim} {
-            $cell swapMaster $master
-            incr trims
+            lappend early $cell
         }
     }
-    puts "clock trim: median [format %.3f $all] ns, $trims buffers weaker"
+    foreach cell $early {
+        set before [$cell getMaster]
+        $cell swapMaster $master
+        if {[slew_ok [[$cell findITerm X] getNet]]} {
+            incr trims
+        } else {
+            $cell swapMaster $before
+            incr refused
+        }
+    }
+    puts "clock trim: median [format %.3f $all] ns, $trims buffers weaker, $refused kept for slew"
 }
 global_connect
 detailed_placement

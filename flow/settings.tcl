@@ -133,6 +133,12 @@ set clock_tap_trim_cell sky130_fd_sc_hd__clkinv_8
 set clock_trim_cells   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
 set clock_max_skew     0.15
 set clock_sink_slew    0.24
+# Slew limits at ss_100C_1v60 for a driver that a trim makes weaker: at
+# register and SRAM clock pins 0.20 ns, since the slew at tt_025C_1v80 is
+# about two thirds of it (1.51 on the estimates of run route-t3p) and
+# sign-off allows 150 ps there; on nets into tree cells 0.45 ns
+set clock_sink_slew_limit 0.20
+set clock_tree_slew_limit 0.45
 set clock_sink_cluster 30
 set hold_margin        0.10
 

@@ -199,6 +199,30 @@ proc buffer_round {round pins} {
             puts "close: $name skipped, it has no cell driver or no cell load"
             continue
         }
+        # A buffer on a net of the clock tree would put its loads a stage
+        # later than the rest: a buffer on the root's net put half the
+        # tree 0.4 ns late (run close-t3p). The tree's driver takes the
+        # next stronger cell of its kind instead, where there is one.
+        set driver_inst [$driver getInst]
+        if {[$driver_inst isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+            set master_name [[$driver_inst getMaster] getName]
+            set stronger ""
+            foreach ladder $::clock_ladders {
+                set index [lsearch -exact $ladder $master_name]
+                if {$index >= 0 && $index + 1 < [llength $ladder]} {
+                    set stronger [lindex $ladder [expr {$index + 1}]]
+                }
+            }
+            if {$stronger eq ""} {
+                puts "close: $name skipped, a clock tree net whose driver $master_name is the strongest of its kind"
+                continue
+            }
+            swap_kept $driver_inst $stronger
+            lappend added $driver_inst
+            lappend changed $net [[$driver_inst findITerm A] getNet]
+            puts "close: round $round, $name: its clock tree driver takes $stronger"
+            continue
+        }
         lassign [pin_xy $driver] dx dy
 
         set distances {}
@@ -251,24 +275,10 @@ proc buffer_round {round pins} {
         lassign $spot px py orient
 
         set load_pins [lmap iterm $group { get_pins [$iterm getName] }]
-        # The clock tree's cells are dont_touch, which the buffer's insertion
-        # lifts for its moment: a tap's net with dont_touch middle buffers
-        # stopped the stage (RSZ-3006, run close-t3k)
-        set kept {}
-        foreach iterm [concat [list $driver] $group] {
-            set inst [$iterm getInst]
-            if {[$inst isDoNotTouch]} {
-                $inst setDoNotTouch 0
-                lappend kept $inst
-            }
-        }
         incr ::buffer_count
         insert_buffer -buffer_cell $master -load_pins $load_pins \
             -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
             -buffer_name close_buffer_$::buffer_count -net_name close_net_$::buffer_count
-        foreach inst $kept {
-            $inst setDoNotTouch 1
-        }
         set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
         foreach iterm [$new_net getITerms] {
             if {[$iterm isOutputSignal]} {

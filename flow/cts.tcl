@@ -281,6 +281,31 @@ set pin_x     [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
 set pin_y     [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
 set pin_cell  [expr {$trunk_depth % 2 ? $clock_root_buffer : $clock_trunk_cell}]
 set pin_net   [trunk_cell ${clock_port}_pin $pin_cell $pin_x $pin_y $port_net]
+# The pin lies on the south edge, 2 mm from the centre of the sinks where
+# the trunk's root stands; driven by one cell the wire put 0.79 ns of
+# slew at the root, over the 0.75 ns limit (run route-t3p). Repeaters at
+# most clock_root_span apart carry it, each a buffer, so that the
+# polarity holds; halving the wire's length quarters its own delay, so
+# the latency stays about the same.
+set sx 0.0
+set sy 0.0
+foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
+}
+set root_x [expr {round($sx / [llength $points])}]
+set root_y [expr {round($sy / [llength $points])}]
+set root_length [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($dbu)}]
+set root_chain [list $pin_net]
+set repeaters [expr {int(ceil($root_length / $clock_root_span)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+    set share [expr {$index / double($repeaters + 1)}]
+    set x [expr {round($pin_x + $share * ($root_x - $pin_x))}]
+    set y [expr {round($pin_y + $share * ($root_y - $pin_y))}]
+    set pin_net [trunk_cell ${clock_port}_root_$index $clock_root_buffer $x $y $pin_net]
+    lappend root_chain $pin_net
+}
+puts "trunk: [format %.0f $root_length] um from the pin to the root, $repeaters repeaters"
 set die       [$block getDieArea]
 trunk_node ${clock_port}_trunk $points [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $pin_net 0
 puts "trunk: [llength $trunk_cells] cells, [llength $clock_taps] taps of [llength $points] sinks"
@@ -571,7 +596,14 @@ proc polar_nets {tap} {
         set net [dict get $::trunk_parents $net]
         lappend nets $net
     }
-    return [lmap net $nets index [lsearch -all $nets *] { if {$index % 2 == 0} { set net } else { continue } }]
+    set polar [lmap net $nets index [lsearch -all $nets *] { if {$index % 2 == 0} { set net } else { continue } }]
+    # the nets of the root's repeaters share the polarity of the root's input
+    if {[lindex $polar end] eq [[lindex $::root_chain end] getName]} {
+        foreach chain_net [lreverse [lrange $::root_chain 0 end-1]] {
+            lappend polar [$chain_net getName]
+        }
+    }
+    return $polar
 }
 
 # A gate with a trunk of its own is judged by its latest end, since its

@@ -107,6 +107,8 @@ set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_trunk_cell   sky130_fd_sc_hd__clkinv_16
 set clock_tap_sinks    600
+# Longest stretch of the wire from the clock pin to the trunk's root, um
+set clock_root_span    1000
 set clock_leaf_sinks   24
 set clock_leaf_cell    sky130_fd_sc_hd__clkbuf_16
 # A leaf's or gate's sinks span at most this (um, width plus height)

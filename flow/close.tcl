@@ -730,15 +730,167 @@ proc clock_pad_round {round} {
     return [list $changed $nets]
 }
 
+# A gate kept whole hangs on a feed buffer beside the driver of a trunk
+# net (tree stage), and its branch came out late on the routed wires: the
+# gate of column store group 6 put its registers at 5.558 ns against a
+# median of 5.031 (run route-t3s), with every cell below it the
+# strongest of its kind. Such a gate, whose latest sink lies past the
+# window, moves up the trunk: a pad ahead of it is taken out, or else its
+# feed buffer becomes an inverter on the input net of the trunk inverter
+# that drives the feed, so that the gate gains that inverter's delay. A
+# move stands only where the estimated gain keeps its earliest sink
+# within the window.
+proc max_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc clock_feed_round {round} {
+    set block [ord::get_db_block]
+    set all [clock_median [[$block findBTerm clk] getNet]]
+    set low  [expr {$all - $::clock_window}]
+    set high [expr {$all + $::clock_window}]
+    set changed {}
+    set nets {}
+    set moves 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm GCLK] eq "NULL"} {
+            continue
+        }
+        set output [output_net $inst]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        set values [clock_arrivals $output]
+        if {![llength $values] || [lindex $values end] <= $high} {
+            continue
+        }
+        set first [lindex $values 0]
+        set last  [lindex $values end]
+        set input [$inst findITerm CLK]
+        set feed_net [$input getNet]
+        set feed ""
+        foreach iterm [$feed_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set feed [$iterm getInst]
+            }
+        }
+        if {$feed eq ""} {
+            continue
+        }
+        set feed_name [$feed getName]
+        set feed_in [[$feed findITerm A] getNet]
+        if {[string match clk_*pad_* $feed_name]} {
+            # the pad ahead of the gate is taken out
+            set gain [expr {[max_arrival [get_pins $feed_name/X]] - [max_arrival [get_pins $feed_name/A]]}]
+            if {$first - $gain < $low} {
+                puts [format "close: gate %s kept, %.3f to %.3f ns, its pad would put it %.3f ns early" \
+                    [$inst getName] $first $last $gain]
+                continue
+            }
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $input disconnect
+            $input connect $feed_in
+            $inst setDoNotTouch $kept
+            foreach iterm [$feed getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+            lappend changed $inst
+            lappend nets $feed_in
+            puts [format "close: gate %s, %.3f to %.3f ns, loses pad %s (%.3f ns)" [$inst getName] $first $last $feed_name $gain]
+            incr moves
+            continue
+        }
+        if {![string match clk_*feed_* $feed_name]} {
+            continue
+        }
+        # the trunk inverter that drives the feed's net, and its input net
+        set trunk ""
+        foreach iterm [$feed_in getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set trunk [$iterm getInst]
+            }
+        }
+        if {$trunk eq "" || ![string match *clkinv* [[$trunk getMaster] getName]]} {
+            puts "close: gate [$inst getName] kept, its feed hangs below no trunk inverter"
+            continue
+        }
+        set trunk_in [[$trunk findITerm A] getNet]
+        # A stage up gains the trunk inverter's and the feed's delay less
+        # the new inverter's; pads after it give some back. Of the counts
+        # of pads that keep the earliest sink within the window, the one
+        # that centres the gate's span on the median stands.
+        set stage [expr {[max_arrival [get_pins $feed_name/X]] - [max_arrival [get_pins [$trunk getName]/A]] - $::clock_pad_step}]
+        set best ""
+        foreach count {0 1 2} {
+            set gain [expr {$stage - $count * $::clock_pad_step}]
+            if {$gain <= 0 || $first - $gain < $low} {
+                continue
+            }
+            set off [expr {abs(($first + $last) / 2.0 - $gain - $all)}]
+            if {$best eq "" || $off < [lindex $best 1]} {
+                set best [list $count $off $gain]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "close: gate %s kept, %.3f to %.3f ns, a stage up would gain %.3f ns" \
+                [$inst getName] $first $last $stage]
+            continue
+        }
+        lassign $best pad_count off gain
+        lassign [$feed getLocation] x y
+        set orient [$feed getOrient]
+        foreach iterm [$feed getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $feed
+        incr ::clock_close_feeds
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_cell] "clk_close_feed_$::clock_close_feeds"]
+        [$inverter findITerm A] connect $trunk_in
+        $inverter setOrient $orient
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        $inverter setDoNotTouch 1
+        lappend changed $inverter
+        lappend nets $trunk_in $feed_in $feed_net
+        set tail [$inverter findITerm Y]
+        for {set index 0} {$index < $pad_count} {incr index} {
+            incr ::clock_close_pads
+            set pad_net [odb::dbNet_create $block "clk_close_pad_net_$::clock_close_pads"]
+            $pad_net setSigType CLOCK
+            $tail connect $pad_net
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_$::clock_close_pads"]
+            [$pad findITerm A] connect $pad_net
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            $pad setDoNotTouch 1
+            lappend changed $pad
+            lappend nets $pad_net
+            set tail [$pad findITerm X]
+        }
+        $tail connect $feed_net
+        puts [format "close: gate %s, %.3f to %.3f ns, feed %s moves a stage up to %s with %d pads (%.3f ns)" \
+            [$inst getName] $first $last $feed_name [$trunk_in getName] $pad_count $gain]
+        incr moves
+    }
+    puts [format "close: clock trim round %d (feeds), median %.3f ns, %d gates moved" $round $all $moves]
+    return [list $changed $nets]
+}
+
 set_mode [lindex $flow_modes 0]
 set clock_trimmed {}
 set clock_close_pads 0
+set clock_close_feeds 0
 set round 0
-foreach level {tap mid leaf pad} {
+foreach level {feed tap mid leaf pad} {
     incr round
     global_route -start_incremental
     if {$level eq "pad"} {
         lassign [clock_pad_round $round] changed nets
+    } elseif {$level eq "feed"} {
+        lassign [clock_feed_round $round] changed nets
     } else {
         lassign [clock_trim_round $round $level] changed nets
     }

@@ -651,24 +651,47 @@ proc clock_trim_round {round level} {
         } else {
             continue
         }
-        set master [[$inst getMaster] getName]
-        foreach ladder $::clock_ladders {
-            set index [lsearch -exact $ladder $master]
-            if {$index < 0 || $index + $step < 0 || $index + $step >= [llength $ladder]} {
-                continue
+        # Step along the ladder while the end still lies outside and each
+        # step brings it in: a leaf of one register, one step weaker and
+        # padded once, still came 0.08 ns before the window (run close-t3s)
+        set ladder ""
+        foreach candidate $::clock_ladders {
+            if {[lsearch -exact $candidate [[$inst getMaster] getName]] >= 0} {
+                set ladder $candidate
             }
-            swap_kept $inst [lindex $ladder [expr {$index + $step}]]
+        }
+        if {$ladder eq ""} {
+            continue
+        }
+        set parent [[$inst findITerm A] getNet]
+        set moved 0
+        while 1 {
+            set master [[$inst getMaster] getName]
+            set index [expr {[lsearch -exact $ladder $master] + $step}]
+            if {$index < 0 || $index >= [llength $ladder]} {
+                break
+            }
+            swap_kept $inst [lindex $ladder $index]
             set after [clock_arrivals $net]
             set new_first [lindex $after 0]
             set new_last  [lindex $after end]
             set better [expr {$step > 0 ? $new_last < $last && $new_first >= min($low, $first)
                                         : $new_first > $first && $new_last <= max($high, $last)}]
-            set parent [[$inst findITerm A] getNet]
             if {!$better || ![slew_ok $net] || ![slew_ok $parent]} {
                 swap_kept $inst $master
-                dict incr counts refused
-                continue
+                if {!$moved} {
+                    dict incr counts refused
+                }
+                break
             }
+            set moved 1
+            set first $new_first
+            set last  $new_last
+            if {($step > 0 && $last <= $high) || ($step < 0 && $first >= $low)} {
+                break
+            }
+        }
+        if {$moved} {
             lappend changed $inst
             dict incr counts [expr {$step > 0 ? "stronger" : "weaker"}]
             lappend nets $net $parent
@@ -705,26 +728,37 @@ proc clock_pad_round {round} {
         if {![llength $values] || [lindex $values 0] >= $low || [lindex $values end] + $::clock_pad_step > $high} {
             continue
         }
+        # as many pads as the shortfall asks, while the latest stays inside
+        set first [lindex $values 0]
+        set last  [lindex $values end]
+        set count 1
+        while {$first + $count * $::clock_pad_step < $low && $last + ($count + 1) * $::clock_pad_step <= $high && $count < 3} {
+            incr count
+        }
         set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
         set feed [$input getNet]
-        incr ::clock_close_pads
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_$::clock_close_pads"]
-        [$pad findITerm A] connect $feed
-        set pad_net [odb::dbNet_create $block "clk_close_pad_net_$::clock_close_pads"]
-        $pad_net setSigType CLOCK
-        [$pad findITerm X] connect $pad_net
+        lassign [$inst getLocation] x y
+        lappend nets $feed
+        for {set index 0} {$index < $count} {incr index} {
+            incr ::clock_close_pads
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_pad_$::clock_close_pads"]
+            [$pad findITerm A] connect $feed
+            set pad_net [odb::dbNet_create $block "clk_close_pad_net_$::clock_close_pads"]
+            $pad_net setSigType CLOCK
+            [$pad findITerm X] connect $pad_net
+            $pad setLocation $x $y
+            $pad setPlacementStatus PLACED
+            $pad setDoNotTouch 1
+            lappend changed $pad
+            lappend nets $pad_net
+            set feed $pad_net
+            incr pads
+        }
         set kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         $input disconnect
-        $input connect $pad_net
+        $input connect $feed
         $inst setDoNotTouch $kept
-        lassign [$inst getLocation] x y
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        $pad setDoNotTouch 1
-        lappend changed $pad
-        lappend nets $feed $pad_net
-        incr pads
     }
     puts [format "close: clock trim round %d (pads), median %.3f ns, %d pads" $round $all $pads]
     return [list $changed $nets]

@@ -517,6 +517,19 @@ set clock_window     0.27
 # The slew on a trimmed driver's net stays within clock_sink_slew_limit
 # or clock_tree_slew_limit (settings)
 
+# A clock gate's output net keeps the netlist's SIGNAL type, so a gate
+# counts as a point of the tree by its GCLK pin: read as a sink, it hid
+# its registers from the trims (run close-t3s)
+proc tree_output {inst} {
+    foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"
+                && ([[$other getNet] getSigType] eq "CLOCK" || [[$other getMTerm] getName] eq "GCLK")} {
+            return [$other getNet]
+        }
+    }
+    return ""
+}
+
 proc clock_sinks_below {net} {
     set found {}
     set stack [list $net]
@@ -526,12 +539,7 @@ proc clock_sinks_below {net} {
             if {[$iterm isOutputSignal]} {
                 continue
             }
-            set next ""
-            foreach other [[$iterm getInst] getITerms] {
-                if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
-                    set next [$other getNet]
-                }
-            }
+            set next [tree_output [$iterm getInst]]
             if {$next ne ""} {
                 lappend stack $next
             } else {
@@ -575,11 +583,8 @@ proc net_slew {net} {
             continue
         }
         set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-        set inst [$iterm getInst]
-        foreach other [$inst getITerms] {
-            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
-                set sinks 0
-            }
+        if {[tree_output [$iterm getInst]] ne ""} {
+            set sinks 0
         }
     }
     return [list $worst $sinks]
@@ -721,7 +726,7 @@ proc clock_pad_round {round} {
             continue
         }
         set output [output_net $inst]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        if {$output eq "NULL" || [tree_output $inst] eq ""} {
             continue
         }
         set values [clock_arrivals $output]
@@ -791,7 +796,7 @@ proc clock_feed_round {round} {
             continue
         }
         set output [output_net $inst]
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+        if {$output eq "NULL" || [tree_output $inst] eq ""} {
             continue
         }
         set values [clock_arrivals $output]

@@ -779,6 +779,11 @@ proc clock_pad_round {round} {
 # that drives the feed, so that the gate gains that inverter's delay. A
 # move stands only where the estimated gain keeps its earliest sink
 # within the window.
+# The new feed is a small inverter: thirteen column store gates moved onto
+# one trunk net as clkinv_16 feeds would load it with 0.57 pF (run
+# close-t3s)
+set clock_feed_inverter sky130_fd_sc_hd__clkinv_4
+
 proc max_arrival {pin} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
@@ -791,10 +796,10 @@ proc clock_feed_round {round} {
     set changed {}
     set nets {}
     set moves 0
-    foreach inst [$block getInsts] {
-        if {[$inst findITerm GCLK] eq "NULL"} {
-            continue
-        }
+    # the gates are gathered first, since a move destroys cells
+    set gates [lmap inst [$block getInsts] { if {[$inst findITerm GCLK] ne "NULL"} { $inst getName } else { continue } }]
+    foreach gate_name $gates {
+        set inst [$block findInst $gate_name]
         set output [output_net $inst]
         if {$output eq "NULL" || [tree_output $inst] eq ""} {
             continue
@@ -831,6 +836,7 @@ proc clock_feed_round {round} {
             $input disconnect
             $input connect $feed_in
             $inst setDoNotTouch $kept
+            $feed setDoNotTouch 0
             foreach iterm [$feed getITerms] {
                 $iterm disconnect
             }
@@ -881,17 +887,17 @@ proc clock_feed_round {round} {
         lassign $best pad_count off gain
         lassign [$feed getLocation] x y
         set orient [$feed getOrient]
+        $feed setDoNotTouch 0
         foreach iterm [$feed getITerms] {
             $iterm disconnect
         }
         odb::dbInst_destroy $feed
         incr ::clock_close_feeds
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_cell] "clk_close_feed_$::clock_close_feeds"]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_feed_inverter] "clk_close_feed_$::clock_close_feeds"]
         [$inverter findITerm A] connect $trunk_in
         $inverter setOrient $orient
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
-        $inverter setDoNotTouch 1
         lappend changed $inverter
         lappend nets $trunk_in $feed_in $feed_net
         set tail [$inverter findITerm Y]
@@ -904,12 +910,14 @@ proc clock_feed_round {round} {
             [$pad findITerm A] connect $pad_net
             $pad setLocation $x $y
             $pad setPlacementStatus PLACED
-            $pad setDoNotTouch 1
             lappend changed $pad
             lappend nets $pad_net
             set tail [$pad findITerm X]
         }
         $tail connect $feed_net
+        foreach cell [lrange $changed end-$pad_count end] {
+            $cell setDoNotTouch 1
+        }
         puts [format "close: gate %s, %.3f to %.3f ns, feed %s moves a stage up to %s with %d pads (%.3f ns)" \
             [$inst getName] $first $last $feed_name [$trunk_in getName] $pad_count $gain]
         incr moves

@@ -214,10 +214,15 @@ foreach iterm $sinks {
     set ys [lsort -integer [lmap item $loads { lindex $item 2 }]]
     set spread [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
     if {$spread <= $clock_gate_copy_spread} {
-        # kept whole, with a tree of its own below it
+        # kept whole, with a tree of its own below it. Its output net keeps
+        # the netlist's SIGNAL type unless set here: routed as a signal
+        # below the clock layers, the gates' branches came out 0.3 to 0.5
+        # ns later than their estimates, against about 0.15 ns for the taps
+        # (runs route-t3s and close-t3s)
         lassign [free_point {*}[centre $loads]] x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        [$output getNet] setSigType CLOCK
         lappend whole_gates $inst
         incr gate_count
         continue

@@ -973,30 +973,55 @@ match.
 14.1 Clock Trees
 ----------------
 
-``clk`` enters on the south edge, where a buffer drives a trunk of
-clkinv_16 inverters: the root stands at the centre of the clock's sinks,
-and five halvings of the sinks at their median, along the longer side of
-their spread, lead to 32 taps of about 500 sinks each. Below each tap
-the flow builds a local tree of two levels: a leaf buffer (clkbuf_16)
-for each part of at most 24 sinks within 200 um (width plus height), and
-a middle buffer for each group of at most four leaf drivers within 300
-um. Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front
-of the lane column store, the CORDIC pipeline, the NCO command unit and
-the link buffers, and each stands in for a leaf buffer: a gate's
-registers are split into parts of at most 12 within 200 um, and each part
-has a copy of the gate at its centre on the same enable and test enable,
-so that gated and plain registers lie the same number of stages below the
-root. The SRAM clock pins are sinks of the local trees like the
+``clk`` enters on the south edge, where a buffer, and a repeater for
+each further 1,000 um of the wire, carry it to the trunk's root: a
+clkinv_16 at the centre of the clock's sinks, from which five halvings of
+the sinks at their median, along the longer side of their spread, lead
+to 32 taps of about 500 sinks each. Below each tap the flow builds a
+local tree of two levels: a leaf buffer (clkbuf_16) for each part of at
+most 24 sinks within 200 um (width plus height), and a middle buffer for
+each group of at most four leaf drivers within 300 um, at most 12 middle
+buffers a tap. The SRAM clock pins are sinks of the local trees like the
 registers, so that the read path, which starts after the falling edge
-and has the least slack of any path, sees the tree's skew alone. The taps
-are balanced to the latest: an early tap gains clkbuf_8 pads ahead of its
-inverter, one for each whole pad of shortfall, and a tap still 0.15 ns or
-more early takes a clkinv_8; a leaf or middle buffer whose sinks come
+and has the least slack of any path, sees the tree's skew alone.
+
+Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front of
+the lane column store, the CORDIC pipeline, the NCO command unit and the
+link buffers. Each gate is kept whole, since copies of a gate, one for
+each part of its registers, gave netlists whose equivalence to the RTL
+was not decided. A gate drives a tree of its own, built level by level
+like a tap's until the gate drives at most four cells, and its output
+net is a clock net like the tree's. It hangs on a feed buffer beside the
+driver of the trunk net, of the polarity of the registers, that brings
+its registers' median nearest the latest tap without passing it. The
+CORDIC's gate, whose registers spread over more than 1,500 um, drives an
+inverter trunk of its own, halved three times at the middle of its
+registers' box, with a tap's local tree below each end; it hangs by its
+latest end.
+
+The taps, the gates and the ends of the CORDIC's trunk are balanced to
+the latest tap: each early one gains clkbuf_8 pads ahead of it, one for
+each whole pad (about 0.25 ns) of shortfall; a tap still 0.15 ns or more
+early takes a clkinv_8, and a leaf or middle buffer whose sinks come
 0.15 ns or more before the median takes a clkbuf_8 and then a clkbuf_4.
-On the routed wires the close stage trims the tree again against the
-median of all sinks: taps, then middle buffers, then leaf buffers 0.15 ns
-or more off take the next stronger or weaker cell, and a leaf or gate
-copy still a pad's delay early gains a pad ahead of it.
+A weaker cell stands only where the slew at its loads stays within
+0.20 ns (register and SRAM clock pins) or 0.45 ns (tree cells) at
+ss_100C_1v60; 0.20 ns there is about 0.13 ns at tt_025C_1v80, within the
+150 ps that sign-off allows at the clock pins.
+
+On the routed wires the close stage trims the tree again within a window
+of 0.27 ns either side of the median of all sinks. A whole gate whose
+latest sink lies past the window moves up the trunk: a pad ahead of it
+is taken out, or its feed becomes a clkinv_4 on the input of the trunk
+inverter above, with the number of pads that centres its span on the
+median. Then, in turn, the taps (and the ends of the CORDIC's trunk),
+the middle buffers and the leaf buffers whose latest sink is late, or
+whose earliest is early, step to stronger or weaker cells of their kind
+while each step brings that end in, keeps the other end within the
+window and keeps the slews within the limits above. Leaf buffers and
+gates still early gain as many pads as their shortfall asks while their
+latest sink stays inside. No buffer is inserted on a net of the tree: a
+tree net over a limit takes a stronger driver.
 The ring node's tree on ``ring_clk`` is separate, built by the tree
 builder from its pin.
 

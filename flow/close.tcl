@@ -463,7 +463,8 @@ proc repair_routed {rebuffer} {
             remove_buffers {*}$chain
             estimate_parasitics -placement
             repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
-            read_corner_parasitics route
+            # the latest extraction: the clock trim's, where it changed cells
+            read_corner_parasitics [expr {[llength $::clock_trimmed] ? "close" : "route"}]
         }
     }
     repair_timing -setup -setup_margin $::setup_margin -sequence {size swap buffer}
@@ -931,7 +932,10 @@ set clock_trimmed {}
 set clock_close_pads 0
 set clock_close_feeds 0
 set round 0
-foreach level {feed tap mid leaf pad} {
+# A second round of gate moves follows the trims, which load the trunk:
+# after the first moves and trims the NCO command unit's gate came out
+# past the window (run close-t3g)
+foreach level {feed tap mid leaf feed pad} {
     incr round
     global_route -start_incremental
     if {$level eq "pad"} {
@@ -959,8 +963,9 @@ set sized {}
 set pins $pins_before
 
 # Late paths of the route stage first, so that the buffer rounds below
-# see their nets
-if {$setup_before < $setup_margin} {
+# see their nets; hold too, since the clock trim moves registers against
+# each other (hold at -0.109 ns after the trim of run close-t3g)
+if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     lassign [repair_routed 1] new changed
     lappend added {*}$new
     lappend sized {*}$changed

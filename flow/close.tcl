@@ -204,7 +204,7 @@ proc buffer_round {round pins} {
         # tree 0.4 ns late (run close-t3p). The tree's driver takes the
         # next stronger cell of its kind instead, where there is one.
         set driver_inst [$driver getInst]
-        if {[$driver_inst isDoNotTouch] && [$net getSigType] eq "CLOCK"} {
+        if {[$net getSigType] eq "CLOCK"} {
             set master_name [[$driver_inst getMaster] getName]
             set stronger ""
             foreach ladder $::clock_ladders {
@@ -512,7 +512,8 @@ set flow_dir [file dirname [info script]]
 # cells and added 135 pads, and left 47 pins over a limit (run close-t3k).
 set clock_ladders [list \
     [list sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16] \
-    [list sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16]]
+    [list sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16] \
+    [list sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]]
 # Half the skew aim of the specification (section 14.1), less a margin
 set clock_window     0.27
 # The slew on a trimmed driver's net stays within clock_sink_slew_limit

@@ -754,6 +754,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - die aspect 1.3331 recorded for both revisions
+   * - eco1-release-n2
+     - 78ca255 (patched tree, record with the die aspect)
+     - whole sign-off of eco1-n1, ``--release``, made again
+     - +0.072
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - SIGNOFF FAIL: 29 pass; goals fail on the listed die area alone
    * - eco2-release-n1
      - 78ca255 (patched tree)
      - whole sign-off of eco2-n1, ``--release``

@@ -356,8 +356,8 @@ command unit's partial products, on 20,000 random cycles. Mutants 17,
 the SRAMs rest on their typical-only views, so the slack and the SRAMs'
 share of power and IR drop are estimates.
 
-9. Release Runs of the Late Revisions (runs eco1-release-n1, eco2-release-n1)
-=============================================================================
+9. Release Runs of the Late Revisions (runs eco1-release-n1, eco1-release-n2, eco2-release-n1)
+=============================================================================================
 
 Each revision's configuration ran in its patched tree, first with
 ``--record --only`` on the checks that give the main figures (runs
@@ -398,6 +398,22 @@ base's own release run.
          fail die_area_um2: 5.9907e+06 (at most 5.42e+06) [open: ...]
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL kilsyth_vpll_eco2 (not signed off): 29 passed; failed: goals
+
+With the die aspect in the record, eco1's release run was made again on
+the same layout and patched tree (run eco1-release-n2, 47 minutes at
+eight threads). Every check passed but goals, which fail on the base's
+die alone, as in the base's and eco2's release runs.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 773 s
+   PASS  gatesim      24 of 24 items passed, 1962 s
+   PASS  lvs          11 of 11 items passed, 2092 s
+   PASS  drc          3 of 3 items passed, 2835 s
+   FAIL  goals        4 of 5 items passed, 0 s
+         fail die_area_um2: 5.9907e+06 (at most 5.42e+06) [open: ...]
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL kilsyth_vpll_eco1 (not signed off): 29 passed; failed: goals
 
 The slack of both revisions rests on the SRAMs' typical-only views and is
 an estimate.

@@ -773,6 +773,25 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - SIGNOFF FAIL: 29 pass; goals fail on the listed die area alone
 
+   * - signoff-whole-n1
+     - 1d07767 (clean clone)
+     - ``make signoff THREADS=8`` from an empty build: base, eco1 and eco2 to GDS, sign-off and own checks
+     - +0.062
+     - 0.000
+     - +0.120
+     - --
+     - 0
+     - SIGNOFF OPEN for all three (28, 29, 29 pass; goals open); own checks pass but the listed floorplan-check and clock-check; 11,034 s
+   * - views-clean-n1
+     - 1d07767 (clean clone)
+     - ``make views`` for each revision after signoff-whole-n1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17 views of each revision read back, 162 s
+
 2. Records
 ==========
 

@@ -417,3 +417,48 @@ die alone, as in the base's and eco2's release runs.
 
 The slack of both revisions rests on the SRAMs' typical-only views and is
 an estimate.
+
+10. The Whole Sign-off from a Clean Checkout (runs signoff-whole-n1, views-clean-n1)
+=====================================================================================
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 1d07767 with an
+empty build folder, with the layout stages at their fixed four threads
+(run signoff-whole-n1, 11,034 s). It synthesized the RTL, laid out the
+base to GDS, ran the sign-off command on it, ran every own check, then
+built ``eco1`` and ``eco2`` on their predecessors' routed databases and
+signed off and checked each. The base's figures came out as in run
+release-n1, and each revision's as in its release run.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kilsyth_vpll (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN kilsyth_vpll_eco1 (not signed off): 29 passed; open: goals
+   SIGNOFF OPEN kilsyth_vpll_eco2 (not signed off): 29 passed; open: goals
+   signoff: failed:  floorplan-check clock-check
+   make signoff rc=2 11034 s
+
+=========================  ===============  ===============  ===============
+Figure                     base             eco1             eco2
+=========================  ===============  ===============  ===============
+Setup, hold (ns)           +0.062, +0.120   +0.072, +0.120   +0.073, +0.120
+Power (mW)                 246.94           247              247.05
+Moved cells                --               0 (at most 400)  0 (at most 400)
+Scan shift                 pass             pass             pass
+Final netlist proved       EQUIVALENT       EQUIVALENT       EQUIVALENT
+=========================  ===============  ===============  ===============
+
+Every own check of the base passed (xcheck, scan-shift, route-check,
+eco-margin, feed-check, equiv-final) but the two listed in
+``signoff/pending``: floorplan-check (starting utilization 41.2% and the
+macro spacing) and clock-check (latency and skew of ``clk``). The
+verdicts are OPEN, not FAIL, because without ``--release`` the listed die
+goal counts as open. The lock check was not applicable, since the clone
+stands where no lock folder lies beside it.
+
+``make views-base views-eco1 views-eco2 THREADS=8`` then built the
+hand-off views of all three revisions in the same clone and read each
+back (run views-clean-n1, 162 s): 17 views each. Each corner's timing
+models are written in a router session with that corner alone loaded;
+the fast models' clock-to-output was compared with the slow ones' in the
+base (``corr_cmd_valid``: 3.29 against 8.99 ns at the smallest load), so
+the fast view does not carry the slow delays.

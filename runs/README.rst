@@ -792,6 +792,79 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 17 views of each revision read back, 162 s
 
+   * - cts-t3
+     - working tree of branch tree3
+     - tree stage probes on route-n1's placement, own local trees
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clk 4.24 to 8.53 ns at ss over the variants (estimates), see ``clock_tree.rst`` section 9
+   * - route-t3a
+     - working tree of branch tree3
+     - flow from the floorplan with 60 um channels and the own tree, to route
+     - +0.133
+     - 0.000
+     - +0.125
+     - --
+     - 0
+     - 28 pins over the slew limit at one tap of 27 middle buffers; clk 4.555 to 5.439 ns at ss
+   * - route-t3b
+     - working tree of branch tree3
+     - the same with at most 12 middle buffers a tap
+     - +0.128
+     - 0.000
+     - +0.092
+     - --
+     - 0
+     - 0 pins over a limit; clk 4.317 to 5.035 ns at ss, 0.719 skew
+   * - close-t3b to close-t3d
+     - working tree of branch tree3
+     - close stage with the clock trim against parents, then against all sinks
+     - +0.147
+     - 0.000
+     - +0.091
+     - --
+     - 0
+     - skew 0.719 to 0.721 ns at ss, the ends unchanged
+   * - close-t3e
+     - working tree of branch tree3, committed as ffd0269
+     - close stage with pads for every early leaf and gate copy
+     - +0.147
+     - 0.000
+     - +0.091
+     - --
+     - 0
+     - clock-check passes: clk 4.487 to 5.036 ns at ss (skew 0.549), 1.704 to 1.910 at ff
+   * - signoff-t3e
+     - working tree of branch tree3, committed as ffd0269
+     - ``--only`` the layout and timing checks on close-t3e's final layout
+     - +0.147
+     - 0.000
+     - +0.091
+     - --
+     - --
+     - 12 pass; structure, equiv and crossings cannot read the netlist (pad and net names clash), parasitics miss one pad net, clock pin slew 269 ps at tt against 150
+   * - cts-t3h
+     - c5ac9de (branch tree3)
+     - tree stage probe on route-n1's placement: the CORDIC's gate alone copied, the other gates whole under trees of their own
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clk 4.700 to 5.092 ns at ss (estimates); eqcheck INCONCLUSIVE at 1,500 s, no relation between the registers found
+   * - equiv-t3
+     - working tree of branch tree3
+     - eqcheck with the job of ``make equiv-final`` on netlists with gate copies
+     - --
+     - --
+     - --
+     - --
+     - --
+     - INCONCLUSIVE at 1,500 and 3,600 s; route-n1's tree stage netlist proved in under a minute
+
 2. Records
 ==========
 

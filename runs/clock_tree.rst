@@ -319,3 +319,181 @@ tap adds an inverter pair to the trunk and took nothing off the local
 trees. Neither variant meets 5.5 ns or 0.6 ns, so neither was routed,
 and the flow keeps its own tree. Setup, hold, slew and the clock check
 were not run on these trees.
+
+9. Own Local Trees and Gates as Leaf Drivers (branch ``tree3``)
+================================================================
+
+Branch ``tree3`` builds the whole ``clk`` tree in ``flow/cts.tcl``
+(commit ffd0269) and stands the west bank rows and ``u_state`` 60 um or
+more apart, each top edge rounded up to the SRAM grid (commit c0c51a1):
+rounded to the nearest step, the middle channels of layout N are 52.7,
+45.8 and 52.7 um, which the floorplan check's spacing fails. The tree
+builder keeps ``ring_clk`` alone.
+
+Probes on the placement of route-n1
+-----------------------------------
+
+Each idea was timed in one router session on route-n1's placed database,
+with the tree stage's own script and its repairs left out (placement
+estimates, ss_100C_1v60, ``func``). The figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Tree
+     - Registers, ns
+     - Reading
+   * - trunk of 519977c, two-level own local trees (24 sinks a leaf,
+       6 leaves a middle buffer), gate copies for each tap, hung on the
+       trunk
+     - 4.36 to 8.53
+     - the CORDIC's gate kept 1,600 registers across 900 um and drove 16
+       middle buffers (branch 5.7 ns); pads for half a step put taps
+       past the latest, which rose round by round
+   * - gate copies as leaf drivers (24 registers a copy), SRAM clock pins
+       as sinks, pads only for a whole step
+     - 4.24 to 6.24
+     - tap medians 4.69 to 4.92 ns; copies whose registers lay far apart
+       drove 0.34 pF with a slew of 1.5 ns
+   * - parts within 200 um (width plus height), 16 registers a copy
+     - 4.585 to 5.328
+     - skew 0.743 ns
+   * - 12 registers a copy, early leaves on weaker cells
+     - 4.493 to 5.183
+     - skew 0.690 ns
+   * - middle buffers weaker too, four loads a middle buffer within 300 um
+     - 4.754 to 5.352
+     - skew 0.598 ns
+   * - early taps on a clkinv_8
+     - 4.823 to 5.352
+     - skew 0.529 ns
+   * - at most 12 middle buffers a tap (flow of runs route-t3b on)
+     - 4.596 to 5.083
+     - skew 0.487 ns; 1% to 99% of the registers within 4.692 to 5.024
+   * - each gate whole with a tree of its own, hung on the trunk (no
+       copies)
+     - 4.721 to 6.309
+     - every gate but the CORDIC's within 4.88 to 4.94 ns at its median;
+       the CORDIC's 2,014 registers, five levels below its gate, reach
+       5.45 ns at their median even from the highest trunk net
+
+Routed runs on the floorplan with 60 um channels
+------------------------------------------------
+
+The flow ran from the floorplan on four threads. Clock figures are
+``make clock-check`` on each stage's extraction (its close stage reading
+the close stage's parasitics, ``flow/clock_check.tcl`` of the branch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 19 19
+
+   * - Figure
+     - route-n1 (main)
+     - route-t3a
+     - route-t3b
+     - close-t3e
+   * - ``clk`` at ss_100C_1v60, ns
+     - 7.521 to 8.313
+     - 4.555 to 5.439
+     - 4.317 to 5.035
+     - 4.487 to 5.036
+   * - skew at ss, ns (aim 0.6)
+     - 0.793
+     - 0.883
+     - 0.719
+     - 0.549
+   * - ``clk`` at ff_n40C_1v95, ns
+     - 2.802 to 3.077
+     - 1.760 to 2.015
+     - 1.677 to 1.941
+     - 1.704 to 1.910
+   * - setup, hold at the stage, ns
+     - -0.236, +0.120
+     - +0.133, +0.125
+     - +0.128, +0.092
+     - +0.147, +0.091
+   * - pins over a limit, router violations
+     - 1, 0
+     - 28, 0
+     - 0, 0
+     - 0, 0
+
+Run route-t3a drove 27 middle buffers from the tap of the CORDIC's gate
+copies, 0.82 ns of slew at them against the 0.75 ns limit, which the
+close stage could not buffer; the tap now drives at most 12, and a
+crowded tap's middle buffers take more loads each (route-t3b). Routed,
+the spread of ``clk`` at the slow corner grew from 0.49 ns on the
+estimates to 0.72 ns. Its ends were a leaf of two registers
+(``u_corr_if.dump_pin_valid`` and ``dump_pin_ready``, 4.317 ns) and the
+gate copies of column store group 0 (5.035 ns).
+
+The close stage therefore trims the tree on its routed wires: in turn
+the taps, the middle buffers and the leaf buffers whose sinks' median
+lies 0.15 ns or more off the median of all sinks take the next stronger
+or weaker cell, and a leaf or gate copy still a pad's delay early gains a
+pad ahead of it; each round is legalized, routed and extracted again.
+Comparing each driver with its parent's median instead moved 3 cells and
+left the spread as it was (close-t3b); against the median of all sinks,
+the rounds moved 78 cells and still left both ends (close-t3c, 0.721 ns),
+because the early leaf was on the cell above the weakest and the padding
+round (close-t3d, 35 pads) took only gate copies and leaves on the weakest
+cell. With every leaf and gate copy open to a pad (close-t3e, 47 pads)
+the spread came to 0.549 ns at the slow corner and 0.206 ns at the fast
+one, and ``make clock-check`` passes at both corners. On close-t3e
+``make floorplan-check`` fails on the starting utilization alone (the
+spacing now passes), and ``make route-check``, ``make scan-shift`` and
+``make eco-margin`` (5.072 ns least, 227 of 227 sequencer leaves
+ungated) pass.
+
+Equivalence
+-----------
+
+eqcheck, with the job of ``make equiv-final``, did not decide the netlists
+with gate copies. On the tree stage's netlist of route-t3a it stopped at
+its 1,500 s budget on two threads with 1,250 registers without a partner,
+the gate copies among them. With ``clock_gates: as_enables`` it stopped at
+1,500 s on four threads with 10 compare points of ``u_nco_cmd.partial[3]``
+open. The tree stage's netlist of route-n1, with the tree builder's tree,
+was proved equal in under a minute with the same job. On the routed
+netlist of route-t3b, with a budget of 3,600 s on four threads:
+INCONCLUSIVE at 3,600 s, on the same 10 points of ``u_nco_cmd.partial[3]``. No gate copy may enter the flow until its final netlist is
+proved equal to the RTL.
+
+Open
+----
+
+A sign-off run of ``--only`` the layout and timing checks on close-t3e's
+final layout (run signoff-t3e, commit ffd0269 of the branch) passed
+design, grid, placement, macros, antenna, electrical, slack (setup and
+hold, estimates on the SRAM paths), corners, exceptions, constrained, SDC
+and routing, and found three faults of the branch:
+
+- structure, equiv and crossings could not read the final netlist: the
+  close stage's pads and their nets share a name (``clk_close_pad_1``),
+  which Verilog does not allow;
+- parasitics misses one net, ``clk_close_pad_35``, likely by the same
+  clash;
+- clocks fails the clock pin slew at tt_025C_1v80: 2,005 of 15,894 clock
+  pins over 150 ps, the worst 269 ps at a gate copy of column store group
+  7. The gate copies and the buffers that the trims made weaker drive
+  slews that the slow-corner aim of 0.24 ns did not hold.
+
+A mix was timed on route-n1's placement: the CORDIC's gate alone, whose
+registers spread over 2,730 um (width plus height), copied as leaf
+drivers, and the other 20 gates whole, each with a tree of its own hung
+on the trunk. Its registers spanned 4.700 to 5.092 ns at the slow corner
+(skew 0.39 ns, estimates; run cts-t3h). eqcheck did not decide that
+netlist either: at 1,500 s on four threads it had found no relation
+between the registers, with the 278 gate copies among 798 registers
+without a partner. Gate copies thus stand in the way of the proof
+however few gates are copied. The CORDIC's lag needs another cure: its
+gate split in the RTL, with a reason from this record, or a tree below
+the whole gate as fast as the trunk (inverter halvings).
+
+The branch stays out of the flow. It closes the latency at both corners
+and the skew on the routed wires, and the macro spacing, but its netlist
+with gate copies is not proved equal to the RTL, its pads break the
+netlist's names, and its clock pin slews break the sign-off limit. No
+whole sign-off run, gate-level simulation or ECO was made on it.

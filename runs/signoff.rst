@@ -357,7 +357,7 @@ the SRAMs rest on their typical-only views, so the slack and the SRAMs'
 share of power and IR drop are estimates.
 
 9. Release Runs of the Late Revisions (runs eco1-release-n1, eco1-release-n2, eco2-release-n1)
-=============================================================================================
+==============================================================================================
 
 Each revision's configuration ran in its patched tree, first with
 ``--record --only`` on the checks that give the main figures (runs

@@ -855,6 +855,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - clk 4.700 to 5.092 ns at ss (estimates); eqcheck INCONCLUSIVE at 1,500 s, no relation between the registers found
+   * - cts-t3j, cts-t3k
+     - 82688ee (branch tree3)
+     - tree stage probes on route-n1's placement: no gate copies, the CORDIC's gate on an inverter trunk of its own (one, then three halvings)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clk 4.392 to 5.346 and 4.633 to 5.822 ns at ss (estimates); eqcheck EQUIVALENT on both netlists
    * - equiv-t3
      - working tree of branch tree3
      - eqcheck with the job of ``make equiv-final`` on netlists with gate copies

@@ -492,6 +492,28 @@ however few gates are copied. The CORDIC's lag needs another cure: its
 gate split in the RTL, with a reason from this record, or a tree below
 the whole gate as fast as the trunk (inverter halvings).
 
+The second cure was timed on the same placement (commit 82688ee of the
+branch): no gate is copied, and the CORDIC's gate, whose registers spread
+wider than 1,500 um, drives an inverter trunk of its own with the local
+trees of a tap below each end. Each end gains pads like a tap, and the
+gate is hung on the main trunk by its latest end.
+
+==========================  ==================  ==================
+Figure (estimates, ss)      one halving         three halvings
+==========================  ==================  ==================
+Registers, ns               4.392 to 5.346      4.633 to 5.822
+1% to 99% of them, ns       4.509 to 5.088      4.768 to 5.188
+eqcheck, job of             EQUIVALENT          EQUIVALENT
+``make equiv-final``        (under 2 minutes)   (under 2 minutes)
+==========================  ==================  ==================
+
+Without copies the proof is found as quickly as for the tree builder's
+tree. The last 0.1% of the registers (about 16) lie under one end of the
+CORDIC's trunk whose middle buffers drive leaves far apart (0.42 pF from
+a clkbuf_16), because the CORDIC's registers are strewn over the west half
+of the die. That variant was started through the flow from the floorplan
+at the end of this work; its result is not part of this record.
+
 The branch stays out of the flow. It closes the latency at both corners
 and the skew on the routed wires, and the macro spacing, but its netlist
 with gate copies is not proved equal to the RTL, its pads break the

@@ -864,6 +864,15 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - clk 4.392 to 5.346 and 4.633 to 5.822 ns at ss (estimates); eqcheck EQUIVALENT on both netlists
+   * - route-t3k, close-t3k
+     - 82688ee, bc5a2a0 (branch tree3)
+     - flow from the floorplan with the tree without gate copies
+     - -0.238
+     - --
+     - +0.093
+     - --
+     - 0
+     - route -0.158 ns and 21 pins over a limit; the close stage's clock trim left 47 pins over a limit and stopped on RSZ-3006 at a dont_touch middle buffer; not converging, stopped
    * - equiv-t3
      - working tree of branch tree3
      - eqcheck with the job of ``make equiv-final`` on netlists with gate copies

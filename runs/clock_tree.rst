@@ -511,8 +511,21 @@ Without copies the proof is found as quickly as for the tree builder's
 tree. The last 0.1% of the registers (about 16) lie under one end of the
 CORDIC's trunk whose middle buffers drive leaves far apart (0.42 pF from
 a clkbuf_16), because the CORDIC's registers are strewn over the west half
-of the die. That variant was started through the flow from the floorplan
-at the end of this work; its result is not part of this record.
+of the die. That variant was run through the flow from the floorplan on the 60 um
+floorplan (runs route-t3k and close-t3k, commits 82688ee and bc5a2a0 of
+the branch). Its tree stage gave ``clk`` 4.177 to 5.938 ns at ss by the
+stage's own report, with setup +0.529 ns; global route -0.073 ns. The
+route stage first stopped when its sizing of drivers over a limit met a
+dont_touch tap (ODB-0368, now lifted for that sizing); rerun, it left 0
+router violations, setup at -0.158 ns and 21 pins over a limit. The
+close stage's clock trim then made 379 cells stronger or weaker and added
+135 pads, which raised the median of all sinks from 5.149 to 5.217 ns
+and left 47 pins over a limit and setup at -0.238 ns, and the close stage
+stopped when its buffer round met the dont_touch middle buffers of a
+tap's net (RSZ-3006). The run did not converge and was not taken
+further: the trim acts on every driver 0.15 ns off without regard to
+slew or to the setup it costs, which the copy variant, with fewer
+drivers off, had not shown.
 
 The branch stays out of the flow. It closes the latency at both corners
 and the skew on the routed wires, and the macro spacing, but its netlist

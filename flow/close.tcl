@@ -798,12 +798,22 @@ proc clock_feed_round {round} {
     set changed {}
     set nets {}
     set moves 0
-    # the gates are gathered first, since a move destroys cells
+    # the gates and taps are gathered first, since a move destroys cells.
+    # A late tap can only lose a pad: the taps of the column store's
+    # neighbours came out past the window on the strongest cells, behind
+    # pads of the tree stage's balance (run close-t3u)
     set gates [lmap inst [$block getInsts] { if {[$inst findITerm GCLK] ne "NULL"} { $inst getName } else { continue } }]
-    foreach gate_name $gates {
+    set taps {}
+    dict for {name entry} [clock_levels] {
+        if {[lindex $entry 0] eq "tap"} {
+            lappend taps $name
+        }
+    }
+    foreach gate_name [concat $gates $taps] {
         set inst [$block findInst $gate_name]
-        set output [output_net $inst]
-        if {$output eq "NULL" || [tree_output $inst] eq ""} {
+        set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
+        set output [tree_output $inst]
+        if {$output eq ""} {
             continue
         }
         set values [clock_arrivals $output]
@@ -812,7 +822,7 @@ proc clock_feed_round {round} {
         }
         set first [lindex $values 0]
         set last  [lindex $values end]
-        set input [$inst findITerm CLK]
+        set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
         set feed_net [$input getNet]
         set feed ""
         foreach iterm [$feed_net getITerms] {
@@ -825,8 +835,8 @@ proc clock_feed_round {round} {
         }
         set feed_name [$feed getName]
         set feed_in [[$feed findITerm A] getNet]
-        if {[string match clk_*pad_* $feed_name]} {
-            # the pad ahead of the gate is taken out
+        if {[string match clk_*pad_* $feed_name] && [llength [$feed_net getITerms]] == 2} {
+            # the pad ahead of the gate or tap is taken out
             set gain [expr {[max_arrival [get_pins $feed_name/X]] - [max_arrival [get_pins $feed_name/A]]}]
             if {$first - $gain < $low} {
                 puts [format "close: gate %s kept, %.3f to %.3f ns, its pad would put it %.3f ns early" \
@@ -850,7 +860,7 @@ proc clock_feed_round {round} {
             incr moves
             continue
         }
-        if {![string match clk_*feed_* $feed_name]} {
+        if {!$gate || ![string match clk_*feed_* $feed_name]} {
             continue
         }
         # the trunk inverter that drives the feed's net, and its input net
@@ -928,7 +938,73 @@ proc clock_feed_round {round} {
     return [list $changed $nets]
 }
 
+# A gate whose output net's slew passes clock_gate_slew_limit gets a
+# clkbuf_16 at the centre of its loads, driving them all, so that its
+# whole branch moves one stage later, which the gate moves below then
+# balance: the NCO command unit's gate, the strongest of its kind, drove
+# four middle buffers with 0.77 ns of slew against the 0.75 ns limit
+# (run close-t3u)
+set clock_gate_slew_limit 0.65
+
+proc clock_drive_round {round} {
+    set block [ord::get_db_block]
+    set changed {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm GCLK] eq "NULL"} {
+            continue
+        }
+        set net [tree_output $inst]
+        if {$net eq ""} {
+            continue
+        }
+        lassign [net_slew $net] slew sinks
+        if {$slew <= $::clock_gate_slew_limit} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+        set sx 0.0
+        set sy 0.0
+        foreach iterm $loads {
+            lassign [pin_xy $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set width [[[ord::get_db] findMaster $::clock_root_buffer] getWidth]
+        set spot [free_spot [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}] $width [expr {50 * $::dbu}]]
+        if {$spot eq ""} {
+            puts "close: gate [$inst getName] keeps its slew of [format %.3f $slew] ns, no free site near its loads"
+            continue
+        }
+        lassign $spot px py orient
+        incr ::clock_close_drives
+        set drive_net [odb::dbNet_create $block "clk_close_drive_net_$::clock_close_drives"]
+        $drive_net setSigType CLOCK
+        foreach iterm $loads {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $drive_net
+            $load setDoNotTouch $kept
+        }
+        set drive [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] "clk_close_drive_$::clock_close_drives"]
+        [$drive findITerm A] connect $net
+        [$drive findITerm X] connect $drive_net
+        $drive setOrient $orient
+        $drive setLocation $px $py
+        $drive setPlacementStatus PLACED
+        $drive setDoNotTouch 1
+        lappend changed $drive
+        lappend nets $net $drive_net
+        puts [format "close: gate %s, slew %.3f ns at its %d loads, gains a clkbuf_16 ahead of them" [$inst getName] $slew [llength $loads]]
+    }
+    puts "close: clock trim round $round (drives), [llength $changed] gates"
+    return [list $changed $nets]
+}
+
 set_mode [lindex $flow_modes 0]
+set clock_close_drives 0
 set clock_trimmed {}
 set clock_close_pads 0
 set clock_close_feeds 0
@@ -936,11 +1012,13 @@ set round 0
 # A second round of gate moves follows the trims, which load the trunk:
 # after the first moves and trims the NCO command unit's gate came out
 # past the window (run close-t3g)
-foreach level {feed tap mid leaf feed pad} {
+foreach level {drive feed tap mid leaf feed pad} {
     incr round
     global_route -start_incremental
     if {$level eq "pad"} {
         lassign [clock_pad_round $round] changed nets
+    } elseif {$level eq "drive"} {
+        lassign [clock_drive_round $round] changed nets
     } elseif {$level eq "feed"} {
         lassign [clock_feed_round $round] changed nets
     } else {

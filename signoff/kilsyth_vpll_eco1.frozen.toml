@@ -35,6 +35,6 @@ except = [
     "_125007_",
     "_125008_",
     "_125009_",
-    "rebuffer13246",
-    "rebuffer32678",
+    "rebuffer33475",
+    "rebuffer5372",
 ]

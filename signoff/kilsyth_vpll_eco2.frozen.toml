@@ -32,15 +32,13 @@ except = [
     "_129571_",
     "_129572_",
     "_130883_",
-    "load_slew31276",
-    "rebuffer12887",
-    "rebuffer12888",
-    "rebuffer14211",
-    "rebuffer14621",
-    "rebuffer14963",
-    "rebuffer15486",
-    "rebuffer16609",
-    "rebuffer22380",
+    "rebuffer13133",
+    "rebuffer13441",
+    "rebuffer13804",
+    "rebuffer14512",
+    "rebuffer14983",
+    "rebuffer16017",
+    "rebuffer49491",
     "u_sequencer.clamp_pulse$_DFF_PP0_",
     "u_sequencer.clamp_sticky$_DFF_PP0_",
 ]

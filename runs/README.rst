@@ -882,6 +882,78 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - INCONCLUSIVE at 1,500 and 3,600 s; route-n1's tree stage netlist proved in under a minute
+   * - cts-t3p
+     - 92ddc79 (branch tree3)
+     - tree stage probes on the placement of the 60 um floorplan: the CORDIC's own trunk halved at the median or at the middle of its box, three or five halvings
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clk 4.620 to 5.942 ns at ss halved at the median, 4.620 to 5.159 at the middle (three halvings); five halvings 5.645 and 5.356 ns latest (estimates)
+   * - route-t3p, close-t3p
+     - 92ddc79 (branch tree3), close stage of 993b041
+     - flow from the tree stage with the CORDIC's trunk halved at the middle
+     - -0.062 (route)
+     - --
+     - +0.107
+     - --
+     - 0
+     - clk 4.498 to 5.536 ns at ss routed (skew 1.037); 0.79 ns of slew at the trunk's root from the 2 mm pin wire; the close stage buffered the root's net and put half the tree a stage late; not taken further
+   * - cts-t3s
+     - 993b041 (branch tree3)
+     - tree stage probe: weaker clock cells only within the slew limits
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clk 4.613 to 5.126 ns at ss (estimates); no clock pin over 150 ps at tt (worst 140 ps), against 138 pins before
+   * - route-t3s
+     - 993b041 (branch tree3)
+     - flow from the floorplan, no repeater on the pin wire
+     - +0.149
+     - --
+     - +0.104
+     - --
+     - 0
+     - clk 4.523 to 5.558 ns at ss (skew 1.036); 3 pins over a limit
+   * - close-t3s, close-t3g
+     - 07fba0d, ae5070f and working tree (branch tree3)
+     - close stage on route-t3s: the window trim, then with the first gate moves
+     - +0.144, +0.065
+     - --
+     - +0.059, -0.109
+     - --
+     - 0
+     - clk 4.701 to 5.558 ns (skew 0.857), then 4.799 to 5.609 ns (skew 0.810) at ss; ff skew 0.328, then 0.293; hold left unrepaired after the trim
+   * - cts-t3r, route-t3r
+     - 1e7fd10 (branch tree3)
+     - a repeater on the pin wire to the trunk's root
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clk 4.798 to 5.261 ns at ss (estimates), root slew 0.44 ns; the route was stopped after 35 minutes of detailed routing, superseded by route-t3u
+   * - route-t3u, close-t3u
+     - 472d7c9, 4fe4d1f (branch tree3)
+     - flow from the floorplan with the gates' output nets typed CLOCK, and the close stage's gate moves
+     - +0.106
+     - --
+     - +0.101
+     - --
+     - 0
+     - route: clk 4.579 to 5.609 ns at ss (skew 1.030), 1.722 to 2.053 ns at ff; close: 4.848 to 5.493 ns (skew 0.645) at ss, 1.818 to 2.080 ns (skew 0.262) at ff; 5 pins over the slew limit at the NCO command unit's gate
+   * - close-t3v
+     - d77179a (branch tree3)
+     - close stage on route-t3u: a late tap loses a pad, a gate over 0.65 ns of slew gains a buffer ahead of its loads
+     - +0.121
+     - --
+     - +0.101
+     - --
+     - 0
+     - clk 4.848 to 5.448 ns (skew 0.600) at ss, 1.804 to 2.072 ns (skew 0.268) at ff: ``make clock-check`` passes at both corners; 0 pins over a limit
 
 2. Records
 ==========
@@ -909,7 +981,7 @@ deciding run.
   ``scan_en`` was lowered inside the main reset in shift.
 - ``eco_layout.rst``: the development runs of the two late changes.
 
-The layout picture ``layout.png`` is the final layout of run close-n1f,
+The layout picture ``layout.png`` is the final layout of run close-t3v,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

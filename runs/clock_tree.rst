@@ -532,3 +532,128 @@ and the skew on the routed wires, and the macro spacing, but its netlist
 with gate copies is not proved equal to the RTL, its pads break the
 netlist's names, and its clock pin slews break the sign-off limit. No
 whole sign-off run, gate-level simulation or ECO was made on it.
+
+10. Gates Whole, Trimmed on the Routed Wires (branch ``tree3``)
+================================================================
+
+No gate is copied (section 9). Each idea below was timed first at the
+tree stage on the placement of the 60 um floorplan (estimates), then run
+through the flow on four threads. Clock figures are ``flow/clock_check.tcl``
+on each stage's extraction, late arrival with the derates.
+
+The CORDIC's own trunk
+----------------------
+
+Halved by count at the median, an end of the CORDIC's trunk took
+registers strewn over the west half and drove 0.8 pF, and its latest
+register came at 5.94 ns (three halvings; five halvings, 5.65 ns, add two
+inverter stages). Halved at the middle of each part's box, every end
+covers a compact region and the balance pads the light ones (commit
+92ddc79, run cts-t3p):
+
+==========================  ==================  ==================
+Figure (estimates, ss)      halved at median    halved at middle
+==========================  ==================  ==================
+Registers, ns               4.620 to 5.942      4.620 to 5.159
+1% to 99% of them, ns       4.755 to 5.129      4.755 to 5.122
+==========================  ==================  ==================
+
+Slews and the root
+------------------
+
+The tree stage's trims, chosen by latency alone, put 138 clock pins over
+150 ps at tt_025C_1v80 on estimates (the slew at tt is about two thirds of
+that at ss: 0.259 against 0.391 ns at the worst pin). A weaker cell now
+stands only where the slew at its loads stays within 0.20 ns at ss
+(sinks) or 0.45 ns (tree cells): no pin over 150 ps at tt, the worst
+140 ps, and clk 4.613 to 5.126 ns at ss (commit 993b041, run cts-t3s).
+
+Routed (run route-t3p), the pin on the south edge drove the 2 mm wire to
+the trunk's root alone, with 0.79 ns of slew at the root against the
+0.75 ns limit; the close stage's buffer round then put a buffer on that
+net for the far load, half the tree a stage late (run close-t3p, not
+taken further). A repeater now carries the wire (slew at the root 0.44
+ns, about 0.17 ns more latency on estimates, run cts-t3r), and the close
+stage puts no buffer on any net of the tree: a tree net over a limit
+takes a stronger driver, or stays listed (commit 1e7fd10).
+
+The close stage's trim
+----------------------
+
+The trim of run close-t3k acted on every driver 0.15 ns off the median
+and did not converge. It now changes only the drivers whose sinks reach
+outside a window of 0.27 ns either side of the median of all sinks, step
+by step along the cell ladder while each step brings that end in, holds
+the other end in the window and keeps the slews within the limits above;
+pads follow for leaves and gates still early (commits 993b041, a3310fd).
+A clock gate's output net keeps the netlist's SIGNAL type, so the first
+trims counted the gates as sinks and never saw their registers
+(commit 07fba0d). The whole gates' branches came out late on the routed
+wires: the 13 column store gates, hung on the same tap's net, lay 0.15
+to 0.45 ns past the window, every cell below them the strongest of its
+kind. A gate past the window now moves up the trunk: a pad ahead of it
+is taken out, or its feed buffer becomes a clkinv_4 on the input of the
+trunk inverter above, with the count of pads that centres its span on
+the median (commit ae5070f). Giving the gates' output nets the CLOCK
+type at the tree stage (commit 472d7c9) did not shorten that lag: the
+column store group 6 came 0.50 ns past the median routed, against 0.53
+ns before; the lag is spread over the gate's five stages below its tap
+net, each with 20 to 30% more load routed than estimated.
+
+==============================  ===========  ===========  ===========  ===========
+Figure                          route-t3s    close-t3s    close-t3g    close-t3u
+==============================  ===========  ===========  ===========  ===========
+``clk`` at ss, ns               4.523-5.558  4.701-5.558  4.799-5.609  4.848-5.493
+skew at ss, ns (aim 0.6)        1.036        0.857        0.810        0.645
+``clk`` at ff, ns               --           1.710-2.038  1.775-2.068  1.818-2.080
+skew at ff, ns (aim 0.3)        --           0.328        0.293        0.262
+setup, hold at the stage, ns    +0.149,      +0.144,      +0.065,      +0.106,
+                                +0.104       +0.059       -0.109       +0.101
+pins over a limit               3            3            3            5
+==============================  ===========  ===========  ===========  ===========
+
+Runs route-t3s, close-t3s and close-t3g share route-t3s's layout
+(commit 993b041, no repeater), close-t3s with the window trim and
+close-t3g with the first gate moves; close-t3g's trims left hold at
+-0.109 ns unrepaired, since the repair after the trim ran only for setup
+(now for both, commit eca0bbe). Run route-t3u (commits 472d7c9 and on,
+with the repeater) routed with +0.132 ns of setup, +0.105 ns of hold and
+5 pins over a limit, ``clk`` at 4.579 to 5.609 ns at ss (skew 1.030) and
+1.722 to 2.053 ns at ff (skew 0.331). Its close stage (run close-t3u,
+commit 4fe4d1f) moved 14 gates, changed 72 drivers and added 2 pads,
+and repaired hold from -0.012 to +0.101 ns. The latest sinks it left lie
+under taps on the strongest cells (``u_cov_gain``, lane 4, 5.493 ns),
+and the NCO command unit's gate, the strongest of its kind, drives its
+four middle buffers with 0.77 ns of slew against the 0.75 ns limit (the
+5 pins over a limit). A run with the repeater before the gate moves
+(route-t3r) was stopped after 35 minutes of detailed routing, superseded
+by route-t3u.
+
+The last close stage (run close-t3v, commit d77179a, on route-t3u's
+layout) takes two more measures. A tap whose latest sink lies past the
+window loses a pad of the tree stage's balance, where its earliest sink
+stays inside. A gate whose output net's slew passes 0.65 ns gains a
+clkbuf_16 at the centre of its loads, driving them all, before the gate
+moves: the NCO command unit's gate got one, and the gate moves then
+balanced its branch. The rounds moved 17 gates, changed 85 drivers and
+added 2 pads; hold, at -0.012 ns after the trim, was repaired to +0.101
+ns, and setup stands at +0.121 ns with no pin over a limit.
+
+=============================  ======================  ======================
+Figure (run close-t3v)         ss_100C_1v60            ff_n40C_1v95
+=============================  ======================  ======================
+``clk`` registers, ns          4.848 to 5.448          1.804 to 2.072
+median, ns                     5.119                   1.930
+skew, ns (aim)                 0.600 (0.6)             0.268 (0.3)
+``ring_clk``, ns               2.705 to 2.779          1.027 to 1.055
+``make clock-check``           PASS                    PASS
+=============================  ======================  ======================
+
+The skew at the slow corner meets its aim with nothing to spare. The
+latest sinks lie under taps of lane 1 on the strongest cells, and the
+tap ``clk_trunk_1_0_1_1_1`` spans 0.75 ns within itself (4.700 to 5.448
+ns in the stage's own timing): its early leaves stayed on their cells for
+the slew limits, and its pad could not go without putting them before
+the window. The next gain lies in the tree stage: balancing the leaves
+within a tap on their estimated wires, which the close stage can only
+mend by steps of a cell or a pad.

@@ -1,19 +1,19 @@
 name,figure,value
 kilsyth_vpll,bench_epoch_cycles,42072
-kilsyth_vpll,cell_area_um2,1.11572e+06
+kilsyth_vpll,cell_area_um2,1.12201e+06
 kilsyth_vpll,core_area_um2,5.88355e+06
 kilsyth_vpll,die_area_um2,5.99067e+06
 kilsyth_vpll,die_aspect,1.33312
 kilsyth_vpll,excepted_endpoints,354
 kilsyth_vpll,exceptions,8
-kilsyth_vpll,hold_slack_ns,0.120093
+kilsyth_vpll,hold_slack_ns,0.100758
 kilsyth_vpll,max_delays_ns,9.6
 kilsyth_vpll,period_ns,9.615
-kilsyth_vpll,power_mw,246.945
-kilsyth_vpll,setup_slack_ns,0.061981
+kilsyth_vpll,power_mw,256.83
+kilsyth_vpll,setup_slack_ns,0.111831
 kilsyth_vpll,synth_cells,83005
 kilsyth_vpll,timed_endpoints,67386
-kilsyth_vpll,wire_length_um,6.99981e+06
+kilsyth_vpll,wire_length_um,6.93717e+06
 kilsyth_vpll_eco1,bench_epoch_cycles,42072
 kilsyth_vpll_eco1,cell_area_um2,1.11667e+06
 kilsyth_vpll_eco1,core_area_um2,5.88355e+06

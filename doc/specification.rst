@@ -1010,11 +1010,13 @@ ss_100C_1v60; 0.20 ns there is about 0.13 ns at tt_025C_1v80, within the
 150 ps that sign-off allows at the clock pins.
 
 On the routed wires the close stage trims the tree again within a window
-of 0.27 ns either side of the median of all sinks. A whole gate whose
-latest sink lies past the window moves up the trunk: a pad ahead of it
-is taken out, or its feed becomes a clkinv_4 on the input of the trunk
-inverter above, with the number of pads that centres its span on the
-median. Then, in turn, the taps (and the ends of the CORDIC's trunk),
+of 0.27 ns either side of the median of all sinks. First a gate whose
+output slew passes 0.65 ns gains a clkbuf_16 at the centre of its loads,
+driving them all. A whole gate whose latest sink lies past the window
+then moves up the trunk: a pad ahead of it is taken out, or its feed
+becomes a clkinv_4 on the input of the trunk inverter above, with the
+number of pads that centres its span on the median; a tap past the
+window loses a pad of the balance, where its earliest sink stays inside. Then, in turn, the taps (and the ends of the CORDIC's trunk),
 the middle buffers and the leaf buffers whose latest sink is late, or
 whose earliest is early, step to stronger or weaker cells of their kind
 while each step brings that end in, keeps the other end within the

@@ -536,7 +536,9 @@ whole sign-off run, gate-level simulation or ECO was made on it.
 10. Gates Whole, Trimmed on the Routed Wires (branch ``tree3``)
 ================================================================
 
-No gate is copied (section 9). Each idea below was timed first at the
+No gate is copied (section 9). The branch's flow, as of run close-t3v,
+is the project's flow from the merge that follows these records. Each
+idea below was timed first at the
 tree stage on the placement of the 60 um floorplan (estimates), then run
 through the flow on four threads. Clock figures are ``flow/clock_check.tcl``
 on each stage's extraction, late arrival with the derates.

@@ -954,6 +954,51 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - clk 4.848 to 5.448 ns (skew 0.600) at ss, 1.804 to 2.072 ns (skew 0.268) at ff: ``make clock-check`` passes at both corners; 0 pins over a limit
+   * - signoff-t3v
+     - d77179a to b4efa72 (branch tree3)
+     - the sign-off command with ``--record`` on close-t3v's final layout, eight threads, in a development build; the own checks
+     - +0.112
+     - 0.000
+     - +0.101
+     - --
+     - 0
+     - SIGNOFF OPEN, 27 pass, goals open on the listed die alone, lock not applicable there; clock pins at most 131 ps at tt; clock-check, equiv-final (EQUIVALENT), route-check, eco-margin, feed-check, xcheck and scan-shift pass; floorplan-check fails the listed utilization alone
+   * - eco1-t3v, eco2-t3v
+     - b4efa72 (branch tree3)
+     - ``make eco1``, ``make eco2`` on close-t3v's layout, the frozen lists made again, and the revisions' own checks
+     - +0.181, +0.183
+     - 0.000
+     - +0.096, +0.096
+     - --
+     - 0
+     - 0 cells moved in each; eco1-check, eco2-check, scan shift and the proofs of both final netlists (EQUIVALENT) pass
+   * - signoff-t3v-eco1, signoff-t3v-eco2
+     - b4efa72 (branch tree3)
+     - the sign-off command with ``--record`` on each revision in its patched tree, four threads each
+     - +0.113, +0.115
+     - 0.000
+     - +0.101, +0.101
+     - --
+     - 0
+     - eco1 SIGNOFF OPEN, 28 pass, goals open on the listed die alone; eco2 SIGNOFF OPEN: 28 checks pass; goals open on the listed die alone
+   * - flow-t3v
+     - b4efa72 (branch tree3)
+     - the flow again from the floorplan in an empty build (synthesis copied), four threads, to check that it repeats
+     - +0.121
+     - --
+     - +0.101
+     - --
+     - 0
+     - route and close stages repeat run route-t3u and close-t3v to the last figure (route: setup 0.049 to 0.132 ns, 5 pins to repair; close: 104 cells added, 100 resized); make clock-check on its final layout gives the same 4.848 to 5.448 ns at ss and 1.804 to 2.072 ns at ff, and passes
+   * - views-t3v
+     - b4efa72 (branch tree3)
+     - ``make views-base views-eco1 views-eco2 THREADS=8`` on the layouts of signoff-t3v and eco1-t3v, eco2-t3v
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17 views of each revision written and read back, 173 s
 
 2. Records
 ==========

@@ -462,3 +462,72 @@ models are written in a router session with that corner alone loaded;
 the fast models' clock-to-output was compared with the slow ones' in the
 base (``corr_cmd_valid``: 3.29 against 8.99 ns at the smallest load), so
 the fast view does not carry the slow delays.
+
+11. The Layout with the Own Clock Tree (runs signoff-t3v, eco1-t3v, eco2-t3v)
+=============================================================================
+
+The layout of run close-t3v (commits d77179a to b4efa72 of the flow,
+``runs/clock_tree.rst`` section 10) was taken to GDS in a development
+build and signed off stage by stage, not by one ``make signoff``: the
+sign-off command on the base with ``--record`` on eight threads (run
+signoff-t3v, 2,653 s), the own checks, then ``make eco1`` and ``make
+eco2`` on it, ``make eco1-frozen`` and ``make eco2-frozen``, whose lists
+changed with the base's routed repair and are committed, and the sign-off
+command on each revision in its patched tree with ``--record`` on four
+threads each (runs signoff-t3v-eco1 and signoff-t3v-eco2), with the
+revisions' own checks. The lock check was not applicable in that build,
+which stands where no lock folder lies beside it; CI runs it on the
+repository.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 378 s
+   PASS  slack        48 of 48 items passed, 383 s
+   PASS  clocks       16 of 16 items passed, 1334 s
+   PASS  lvs          11 of 11 items passed, 1579 s
+   PASS  ir           2 of 2 items passed, 1624 s
+   PASS  gatesim      24 of 24 items passed, 1638 s
+   PASS  drc          3 of 3 items passed, 2653 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN kilsyth_vpll (not signed off): 27 passed; open: goals; not
+   applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clock pins' slew at tt_025C_1v80 is at most 131 ps against 150 ps
+(``u_sequencer.gain_rd_addr_q[6]``), and the registers on port paths lie
+within 0.233 ns of the mean clock arrival at ss against 0.5 ns. The IR
+drop is 1.15% on ``vccd1`` and 1.16% on ``vssd1`` (estimates, 6 mW a
+SRAM), as before.
+
+Own checks of the base on the final layout: ``make clock-check`` passes
+at both corners, ``make equiv-final`` is EQUIVALENT, and route-check,
+eco-margin (4.592 ns least, 227 of 227 sequencer leaves ungated),
+feed-check, xcheck and scan-shift pass. ``make floorplan-check`` passes
+36 of its 37 rules, the macro spacing among them, and fails the listed
+starting utilization alone (41.2%).
+
+``make eco1`` and ``make eco2`` patched the revisions into the new base
+and its ``eco1`` layout with no existing cell moved (runs eco1-t3v and
+eco2-t3v: 39 gates, and 23 cells of the routed repair; 57 gates and 2
+flops, and 43 cells), setup +0.181 and +0.183 ns and hold +0.096 ns at
+their route stages. ``make eco1-check``, ``eco2-check``, both scan shift
+simulations and both proofs of the final netlists (EQUIVALENT) pass. The
+frozen lists name cells of the routed repair around the patched logic,
+whose names changed with the base, so ``make eco1-frozen`` and ``make
+eco2-frozen`` were run again and their lists committed.
+
+=========================  ===============  ===============  ===============
+Figure                     base             eco1             eco2
+=========================  ===============  ===============  ===============
+Setup, hold (ns)           +0.112, +0.101   +0.113, +0.101   +0.115, +0.101
+Power (mW)                 256.83           256.83           256.87
+Checks passing             27               28               28
+Verdict                    OPEN (goals)     OPEN (goals)     OPEN (goals)
+=========================  ===============  ===============  ===============
+
+The power is 10 mW above layout N's 246.9 mW, the cost of the own
+tree's repeater, feeds, pads and buffers (an estimate: the SRAMs' power
+is what their views and the configuration state). The first sign-off
+run of ``eco2`` was stopped by the kernel for want of memory, with the
+three revisions' runs and a layout at work side by side (13.5 GB in its
+own process); it was run again alone on twelve threads.

@@ -574,6 +574,7 @@ module sequencer (
 
     // Command unit
     logic               nco_active;
+    logic               nco_claim;
 
     // Client
     client_t            client_step;
@@ -1658,6 +1659,10 @@ module sequencer (
         end
     end
 
+    // The port registers load at the edge on which the command unit takes
+    // the ports, so nothing may be granted in the update step's last cycle.
+    assign nco_claim = nco_active || update_done;
+
     assign nco_tag            = close_tag_q;
     assign nco_state_rd_data  = state_rd_data;
     assign nco_chan_a_rd_data = chan_a_rd_data;
@@ -1672,9 +1677,9 @@ module sequencer (
     // one word in the same cycle undefined.
     always_comb begin
         if (client_sel) begin
-            client_free = !chan_b_read_want && !chan_b_write_want && !nco_active;
+            client_free = !chan_b_read_want && !chan_b_write_want && !nco_claim;
         end else begin
-            client_free = !chan_a_read_want && !chan_a_write_want && !nco_active;
+            client_free = !chan_a_read_want && !chan_a_write_want && !nco_claim;
         end
     end
 
@@ -1766,7 +1771,7 @@ module sequencer (
         end
     end
 
-    assign send_grant = send_want && !state_read_want && !nco_active;
+    assign send_grant = send_want && !state_read_want && !nco_claim;
 
     always_comb begin
         state_write_want   = 1'b0;

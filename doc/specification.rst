@@ -288,12 +288,17 @@ j)) and then::
     v        = sat32(2 cb(a) + term'(cb(b)))
     P(a, j) <- sat32(P(a, j) + term'(cb(j)))     for every j other than a
     P(a, a) <- sat32(P(a, a) + term'(v))
-    x(a)    <- sat32(x(a) + term'(x(b)))
+    x(a)    <- sat32(x(a) + term'(x(b)))          operations 4 to 15 only
 
-where term'(p) = p if u = 1, else rnd(p x g, 23). After the 16 operations,
-for every i, P(i, i) <- sat32(P(i, i) + Q_E(i)), where Q(i) is the
-configured process noise of the state's group (Kilsyth-VPLL Interface
-Specification, section 4.2). Then xp <- x.
+where term'(p) = p if u = 1, else rnd(p x g, 23). Operations 1 to 3 and
+16 leave x unchanged, because the advance that they describe is carried
+by each NCO command's rate r(m) (section 8). x(0..2) and x(9) therefore
+hold only the corrections of the epoch's updates when the commands are
+formed, so each command adds the predicted advance once.
+
+After the 16 operations, for every i, P(i, i) <- sat32(P(i, i) + Q_E(i)),
+where Q(i) is the configured process noise of the state's group
+(Kilsyth-VPLL Interface Specification, section 4.2). Then xp <- x.
 
 A missing INS increment (section 7.2) gives all coefficients of operations
 4 to 15 the value 0. Those operations are still run.

@@ -674,7 +674,9 @@ class KilsythModel:
                            vertex != vertex_raw and self.vertex_counts_as_clamp)
             else:
                 self.store(a, j, self.cov.read(a, j) + scaled(row_b[j]))
-        self.x[a] = sat32(self.x[a] + scaled(self.x[b]))
+        # The NCO commands' rates carry the advance of the unit operations
+        if not unit:
+            self.x[a] = sat32(self.x[a] + scaled(self.x[b]))
 
     def add_process_noise(self):
         _, configured = self.noise_exponents()

@@ -276,20 +276,25 @@ class CordicTest(unittest.TestCase):
 # ======================================================================
 
 def exact_propagation(matrix, state, operations, noise):
-    """F P F' + Q and F x in rational arithmetic, F the ordered product of
-    the elementary operations."""
+    """F P F' + Q and G x in rational arithmetic, F the ordered product of
+    the elementary operations and G that of the operations without the
+    unit flag, which alone move x."""
     size = km.STATES
     transform = [[Fraction(int(i == j)) for j in range(size)] for i in range(size)]
+    state_transform = [[Fraction(int(i == j)) for j in range(size)] for i in range(size)]
     for a, b, coefficient, unit in operations:
         value = Fraction(1) if unit else Fraction(coefficient, 1 << 23)
         for j in range(size):
             transform[a][j] += value * transform[b][j]
+            if not unit:
+                state_transform[a][j] += value * state_transform[b][j]
     terms = [[(k, value) for k, value in enumerate(transform[i]) if value != 0] for i in range(size)]
     left = [[sum(value * matrix[k][j] for k, value in terms[i]) for j in range(size)] for i in range(size)]
     result = [[sum(left[i][k] * value for k, value in terms[j]) for j in range(size)] for i in range(size)]
     for i in range(size):
         result[i][i] += noise[i]
-    moved = [sum(value * state[k] for k, value in terms[i]) for i in range(size)]
+    moved = [sum(value * state[k] for k, value in enumerate(state_transform[i]) if value != 0)
+             for i in range(size)]
     return result, moved
 
 
@@ -316,7 +321,8 @@ def rounding_bounds(operations):
                 put(a, a, get(a, a) + gain * vertex + step)
             else:
                 put(a, j, get(a, j) + gain * row_b[j] + step)
-        state_bound[a] += gain * state_bound[b] + step
+        if not unit:
+            state_bound[a] += gain * state_bound[b] + step
     return bound, state_bound
 
 
@@ -331,7 +337,8 @@ class TransposeModel(km.KilsythModel):
         for j in range(km.STATES):
             extra = 2 * scaled(row_b[j])
             self.store(a, j, self.cov.read(a, j) + extra)
-        self.x[a] = km.sat32(self.x[a] + scaled(self.x[b]))
+        if not unit:
+            self.x[a] = km.sat32(self.x[a] + scaled(self.x[b]))
 
 
 class PropagationTest(unittest.TestCase):

@@ -433,6 +433,7 @@ module sequencer (
     logic               sweep_issue;
     logic [1:0]         noise_settle;
     logic [3:0]         op_index;
+    logic               prop_unit;
     logic [31:0]        p0_value;
     logic [31:0]        q_value;
     logic [1:0]         sweep_scale;
@@ -493,7 +494,6 @@ module sequencer (
     logic [3:0]         xop_target;
     logic [3:0]         xop_source;
     logic [23:0]        xop_coefficient;
-    logic               xop_unit;
     logic [31:0]        xop_base;
     logic [32:0]        xop_term;
     logic [31:0]        xop_result;
@@ -816,6 +816,7 @@ module sequencer (
     assign command_free     = !cov_cmd_valid;
     assign command_accepted = cov_cmd_valid && cov_cmd_ready;
     assign op_index         = op[3:0];
+    assign prop_unit        = (op_index < 4'd3) || (op_index == 4'd15);
 
     always_comb begin
         case (state_group(row))
@@ -866,7 +867,7 @@ module sequencer (
             cov_cmd_row    <= {3'd0, prop_target(op_index)};
             cov_cmd_col    <= {3'd0, prop_source(op_index)};
             cov_cmd_coef_x <= prop_coefficient(op_index, ins_value);
-            cov_cmd_unit   <= (op_index < 4'd3) || (op_index == 4'd15);
+            cov_cmd_unit   <= prop_unit;
         end
         if (noise_issue) begin
             cov_cmd_op    <= OP_QADD;
@@ -1038,7 +1039,7 @@ module sequencer (
         case (partial_tag)
             TAG_SUM:       round_half = 57'd1 << 14;
             TAG_LATCH:     round_half = 57'd1 << 15;
-            TAG_PROPAGATE: round_half = xop_unit ? 57'd0 : 57'd1 << 22;
+            TAG_PROPAGATE: round_half = 57'd1 << 22;
             default:       round_half = 57'd0;
         endcase
     end
@@ -1117,11 +1118,15 @@ module sequencer (
     // Propagation of x
     // ==================================================================
 
+
     always_ff @(posedge clk or negedge rst) begin
         if (!rst) begin
             xop_busy <= 1'b0;
             xop_step <= '0;
-        end else if (prop_issue) begin
+        end else if (prop_issue && !prop_unit) begin
+            // Operations 1 to 3 and 16 leave x alone, because the NCO
+            // commands' rates already carry the advance from velocity and
+            // drift.
             xop_busy <= 1'b1;
             xop_step <= '0;
         end else if (xop_busy) begin
@@ -1137,14 +1142,13 @@ module sequencer (
             xop_target      <= prop_target(op_index);
             xop_source      <= prop_source(op_index);
             xop_coefficient <= prop_coefficient(op_index, ins_value);
-            xop_unit        <= (op_index < 4'd3) || (op_index == 4'd15);
         end
         if (xop_busy && xop_step == 3'd4) begin
             xop_base <= state_rd_data;
         end
     end
 
-    assign xop_term   = xop_unit ? product[32:0] : product[55:23];
+    assign xop_term   = product[55:23];
     assign xop_result = sat32(66'($signed(xop_base)) + 66'($signed(xop_term)));
 
     // ==================================================================
@@ -1469,7 +1473,7 @@ module sequencer (
         end else if (xop_busy && xop_step == 3'd3) begin
             mul_issue = 1'b1;
             mul_a     = 33'($signed(state_rd_data));
-            mul_b     = xop_unit ? 24'd1 : xop_coefficient;
+            mul_b     = xop_coefficient;
             mul_tag   = TAG_PROPAGATE;
         end else if (inno_busy && inno_step == 5'd0) begin
             mul_issue = 1'b1;

@@ -77,7 +77,6 @@ module xop_check #(
   input  logic [2:0]  cov_cmd_op,
   input  logic        xop_busy,
   input  logic [2:0]  xop_step,
-  input  logic        xop_unit,
   input  logic [23:0] xop_coefficient,
   input  logic [23:0] next_coefficient
 );
@@ -115,8 +114,8 @@ module xop_check #(
       if (propagating && op_index != 4'd0 && cov_cmd_valid) assert (cov_cmd_op == OP_PROP);
       if (xop_busy && !cov_cmd_valid) assert (busy_left + 6'(xop_step) >= 6'd13);
       if (prop_issue && !unit_op) assert (busy_left >= 6'd6);
-      if (xop_busy && xop_step <= 3'd1 && !xop_unit) assert (busy_left >= 6'd4);
-      if (xop_busy && xop_step <= 3'd2 && !xop_unit) assert (next_coefficient == xop_coefficient);
+      if (xop_busy && xop_step <= 3'd1) assert (busy_left >= 6'd4);
+      if (xop_busy && xop_step <= 3'd2) assert (next_coefficient == xop_coefficient);
     end
   end
 
@@ -134,7 +133,6 @@ bind sequencer xop_check #(.BUSY_CYCLES(`BUSY_CYCLES)) u_xop_check (
   .cov_cmd_op       (cov_cmd_op),
   .xop_busy         (xop_busy),
   .xop_step         (xop_step),
-  .xop_unit         (xop_unit),
   .xop_coefficient  (xop_coefficient),
   .next_coefficient (prop_coefficient(op_index, ins_value))
 );

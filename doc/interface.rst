@@ -74,7 +74,9 @@ stitched into the placed netlist, so ``scan_out`` is zero in the RTL.
 A transfer takes place on a rising edge of ``clk`` at which valid and
 ready are both high. Valid, once raised, is held with stable data until
 the transfer. The block keeps this rule on its own outputs except when
-``rst_n`` is asserted, which withdraws an offer (section 5.2).
+``rst_n`` is asserted, which withdraws an offer (section 5.2). The
+block raises valid without waiting for ready, so a receiver may wait for
+valid before it raises ready.
 
 Input links hold a two-entry skid buffer behind the pin register, so their
 registered ``*_ready`` may lag by one cycle. No offered word is lost or
@@ -160,9 +162,10 @@ Bits       Field   Description
                    ``CTRL.RUN``, modulo 2^16
 23:16      EXP     block exponent E, two's complement
 24         INSZ    the epoch was propagated with a zero INS increment
-25         FULL    a covariance write or PHt saturated since the previous
-                   epoch's message was due (for the first epoch, since
-                   ``CTRL.RUN``, initialization included)
+25         FULL    the FULL flag of the block specification, section 4.3,
+                   was set since the previous epoch's message was due (for
+                   the first epoch, since ``CTRL.RUN``, initialization
+                   included)
 31:26      --      zero
 =========  ======  ==========================================================
 
@@ -204,10 +207,14 @@ Status  Name       Meaning
 10      ERR_ADDR   no register at the address, nothing was accessed
 ======  =========  ==========================================================
 
+A reply with ERR_ADDR or ERR_RESET carries the request's data bytes.
+
 The ring master keeps at most one packet on the ring at a time and waits for
 it to return before sending the next. While the node holds a packet it
 sends idle bytes (frame low, data 0). A byte with frame low that does not
-belong to a packet is forwarded unchanged.
+belong to a packet is forwarded unchanged three ``ring_clk`` cycles later.
+While the node holds or answers a packet, only idle bytes may reach it.
+Another byte is then forwarded or dropped.
 
 3.2 Crossing to the Main Domain
 -------------------------------
@@ -218,7 +225,8 @@ handshake. The request, with address, operation and data, is held until
 the main side acknowledges it. The acknowledge is held, with the read data,
 until the request falls, and the main side lowers its acknowledge only
 after it sees the request low. The main side makes the access once, when
-it first sees the request high.
+it first sees the request high. A main-domain access is answered within 20
+``ring_clk`` cycles of its header, plus any wait of C5.
 
 If the main domain is in reset when the request would be raised, nothing
 is accessed and the node answers ERR_RESET. If the main domain enters
@@ -257,7 +265,8 @@ Address     Name              Type   Description
 ==========  ================  =====  =========================================
 0x0000      CTRL              R/W    bit 0 RUN (set only)
 0x0001      STATUS            R/W1C  bit 0 READY (R), bit 1 INS_MISSED, bit 2
-                                     MSG_SKIPPED, bit 3 FULL_SEEN, bit 4
+                                     MSG_SKIPPED, bit 3 FULL_SEEN (the FULL
+                                     flag was set since last cleared), bit 4
                                      EXP_LIMIT (a scale step was held at the
                                      limit of E, block specification, 4.3)
 0x0002      EPOCH             R      number of epochs whose processing has
@@ -276,13 +285,15 @@ Address     Name              Type   Description
 0x000D      SKIPPED           R      16-bit counter, saturating
 0x000E      BAD_S             R      16-bit counter, saturating
 0x000F      CLAMP_STICKY      R      reserved, reads 0
-0x0010      P0_POS            R/W    initial variance, states 0 to 2
+0x0010      P0_POS            R/W    initial variance, two's complement,
+                                     states 0 to 2
 0x0011      P0_VEL            R/W    states 3 to 5
 0x0012      P0_ATT            R/W    states 6 to 8
 0x0013      P0_CLK            R/W    state 9
 0x0014      P0_DRIFT          R/W    state 10
 0x0015      P0_RES            R/W    states 11 to 74
-0x0018      Q_POS             R/W    process noise, states 0 to 2
+0x0018      Q_POS             R/W    process noise, two's complement,
+                                     states 0 to 2
 0x0019      Q_VEL             R/W    states 3 to 5
 0x001A      Q_ATT             R/W    states 6 to 8
 0x001B      Q_CLK             R/W    state 9
@@ -301,10 +312,16 @@ Address     Name              Type   Description
 Registers without a stated default reset to 0. A write to a read-only
 register or address is an ERR_ADDR, and so is any access to an address
 that the tables do not list. The counters are cleared only by the main
-reset. Writing one to a W1C bit clears it, but an event in
-the same cycle leaves it set. SKIPPED counts every channel number that gets
-no update in an epoch, disabled channels included, so an epoch adds 64
-less the number of enabled channels whose dump arrived.
+reset. Writing one to a W1C bit clears it, but an event in the same cycle
+leaves it set. SKIPPED counts every channel that is not enabled or whose
+dump did not arrive, so an epoch adds 64 less the number of enabled
+channels whose dump arrived. An update skipped for S <= 0 counts in BAD_S
+alone.
+
+The correlator bank's epoch must be no longer than ``EPOCH_PERIOD`` on
+average, and ``EPOCH_PERIOD`` plus ``DUMP_DEADLINE`` less than two of its
+epochs. Otherwise its dumps fall into epochs of the other tag and are
+dropped as stale in every later epoch.
 
 4.3 Channel Words
 -----------------
@@ -319,7 +336,8 @@ CHAN_B    0-2   R/W    line of sight x, y, z (Q1.23) in bits 23:0. A ring
                        write changes bits 23:0 only. Word 0 bits 27:24 read
                        the lock counter, and bits 31:24 of words 1 and 2 read
                        zero after initialization.
-CHAN_B    3     R/W    measurement variance R, 32 bits, at exponent R_EXP
+CHAN_B    3     R/W    measurement variance R, 32 bits, two's complement, at
+                       exponent R_EXP
 CHAN_A    0-2   R      phase p(m), rate r(m) and correction c(m) of the last
                        command (block specification, section 8). A write is an
                        ERR_ADDR.
@@ -403,6 +421,8 @@ must accept both.
        close test, the updates and the commands each read CH_ENABLE when
        they run, so within one epoch they can see different enables, and
        the two halves of CH_ENABLE can take effect in different epochs.
+       NOISE_EXP is read for each diagonal of the Q addition and for each
+       update, so one Q addition can use both values of Q_EXP.
    * - C2
      - A ring read of a register that the block updates (STATUS, EPOCH,
        EXPONENT or a counter).
@@ -425,8 +445,9 @@ must accept both.
        command unit uses that memory.
      - The access waits for a free port and is made once. The block's own
        accesses go first. A ring read of CHAN_A or CHAN_B and a ring write
-       of CHAN_A wait while the epoch's commands are formed and sent, which
-       lasts as long as ``corr_cmd_ready`` holds the commands back.
+       of CHAN_A wait while the epoch's commands are formed and handed to
+       the command link, which holds three, so the wait lasts as long as
+       ``corr_cmd_ready`` holds back more than three commands.
    * - C6
      - A dump arriving during propagation or an update.
      - The dump is accepted and stored for the open epoch. Dumps are
@@ -497,10 +518,11 @@ must accept both.
        lost.
    * - C17
      - Back-pressure on the command link (``corr_cmd_ready`` low).
-     - The offered command is held. The epoch's processing waits in its
-       command step, so its state message, its feedback and the next
-       epoch's processing are delayed, and C5 and C12 apply. Dumps are
-       still accepted.
+     - The offered command is held, and the link takes two more. The
+       epoch's processing waits in its command step until its last command
+       is in the link, so with more than three enabled channels its state
+       message, its feedback and the next epoch's processing are delayed,
+       and C5 and C12 apply. Dumps are still accepted.
    * - C18
      - Back-pressure on the INS link (``nav_ins_ready`` low).
      - The navigation processor holds its increment until the transfer. If

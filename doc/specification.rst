@@ -259,8 +259,9 @@ nu uses x before the update of measurement m.
 4.9 Propagation
 ---------------
 
-Propagation applies P <- F P F' + Q and x <- F x. F is the ordered product
-of the 16 elementary operations E = I + g e_a e_b' below, first row first.
+Propagation applies P <- F P F' + Q, and operations 4 to 15 of F to x. F
+is the product of the 16 elementary operations E = I + g e_a e_b' below,
+applied in the order of the table, operation 1 first.
 
 =====  =====  =====  ================================
 Order  a      b      g
@@ -379,7 +380,9 @@ The dump buffer accepts dumps into the half of the dump memory named by the
 open epoch's tag. A dump whose tag differs from the open epoch's tag names
 a closed epoch: it is dropped and ``STALE_DUMPS`` is incremented. A repeated
 dump of a channel in the open epoch replaces the earlier one. Dumps of
-channels that are not enabled are stored and ignored.
+channels that are not enabled are stored and move the lock counter (6.2),
+but give no update and no command. A dump arrives in the cycle in which
+the link takes it.
 
 An epoch starts at its first accepted dump, or ``EPOCH_PERIOD`` cycles after
 the previous epoch started, whichever comes first. The first epoch after

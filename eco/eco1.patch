@@ -33,7 +33,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  
  The gain is K(i) = k(i) x 2^(g-23). If n = 0 every k(i) is 0.
  
-@@ -588,8 +598,8 @@
+@@ -596,8 +606,8 @@
  s_value         in   48    S (4.5)
  done            out  1     pulse, at most 20 cycles after start
  bad             out  1     with done: S <= 0
@@ -44,7 +44,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/doc/specification.rst edit/doc/
  ==============  ===  ====  ==================================================
  
  11.5 costas_disc
-@@ -1041,12 +1051,14 @@
+@@ -1097,12 +1107,14 @@
  14.4 Provision for the Late Changes
  -----------------------------------
  
@@ -221,7 +221,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/mod
  def normalize(variance):
      leading = 48 - variance.bit_length()
      mantissa = (variance << (leading - 1)) >> 23
-@@ -771,12 +776,13 @@
+@@ -773,12 +778,13 @@
              "variance":  variance,
              "exponent":  self.exponent,
              "bad":       variance <= 0,
@@ -236,7 +236,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/kilsyth_model.py edit/mod
          inverse = reciprocal(mantissa)
          if nbits == 0:
              gains = [0] * STATES
-@@ -784,7 +790,7 @@
+@@ -786,7 +792,7 @@
              gains = [sat24(rnd(p * inverse, nbits)) for p in pht]
          gain_exponent = nbits + leading - 39
          shift = 23 - gain_exponent
@@ -256,7 +256,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/test_model.py edit/model/
  
  import numpy as np
  
-@@ -608,6 +609,36 @@
+@@ -615,6 +616,36 @@
          self.assertEqual(model.ring_read(km.REG_BAD_S), 1)
          self.assertEqual(model.x, [0] * km.STATES)
  
@@ -293,7 +293,7 @@ diff -ruN -x .patched -x __pycache__ -x eco base/model/test_model.py edit/model/
  
  # ======================================================================
  # Innovation with a common clock error
-@@ -850,7 +881,7 @@
+@@ -857,7 +888,7 @@
          case = gen_cases.case_limits()
          model = gen_cases.run_case(case)
          clamped = [update for update in model.epochs[3].updates if not update["bad"] and update["clamps"]]
@@ -415,10 +415,10 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/cmds.hex e
  000000000000000004
  090182c26efcd2b800
  28018680840273b800
--49018265bf843bc000
--68018623d588fae700
-+49018804c184b04d00
-+68018bc2d78de74200
+-49018265bf845e4900
+-68018623d5891d7000
++49018804c184d2d700
++68018bc2d78e09cc00
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/regs.hex edit/tests/cases/exp_high/regs.hex
 --- base/tests/cases/exp_high/regs.hex
 +++ edit/tests/cases/exp_high/regs.hex
@@ -426,19 +426,19 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/regs.hex e
  000d0000007c
  000e00000000
  000f00000000
--2024843bc000
+-2024845e4900
 -2025018265bf
--20260004a69a
-+202484b04d00
+-20260004c923
++202484d2d700
 +2025018804c1
-+202600051b27
++202600053db1
  20270182e4f7
--20a088fae700
+-20a0891d7000
 -20a1018623d5
--20a2000006ab
-+20a08de74200
+-20a200002934
++20a08e09cc00
 +20a1018bc2d7
-+20a20004f306
++20a200051590
  20a30186a30d
  102500d9999a
  1026005eb852
@@ -449,17 +449,17 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/exp_high/states.hex
  0000000000000000
  0000000000000000
  027f000000000000
--fffe26f60005d507
--ffffc10500001d2b
+-fffe1ccd0005e959
+-ffffc1050000363b
 -0000ff950001cfb9
 -000083a8000012cb
--fffe69d70000a92d
+-fffe6a970000a92d
 -00000000ffff748e
-+fffe6f9600047c12
-+0003042d00054a86
++fffe656d00049064
++0003042d00056396
 +0003c3a6fffe8c91
 +00000492000000a3
-+fffe2137000005c7
++fffe21f7000005c7
 +00000000000017f4
  0000000000000000
  0000000000000000
@@ -633,33 +633,38 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/floor/writes.hex ed
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/cmds.hex edit/tests/cases/limits/cmds.hex
 --- base/tests/cases/limits/cmds.hex
 +++ edit/tests/cases/limits/cmds.hex
-@@ -22,15 +22,15 @@
- 3d023ca464785b9a00
- 4380000000fd63de00
- 4c8000000098761900
--54962598a17a89d000
--6180000000a91bdf00
--6d80000000a4be9800
--7a800000007ede3400
--7d023d02f8b54b0600
--03802a34fffd724400
-+5480000000ffa8d100
-+6180000000401fdf00
-+6d80000000839a9700
-+7ab4081af97ede3400
-+7d80000000b4fffe00
-+0380e4d56eda8ceb00
- 0c8000000098761900
--1495e1b156f02c5300
--2180000000a91bdf00
--2d80000000a4be9800
--3a800000007ede3400
--3d01903cc8f33c3a00
-+1480000000ffa8d100
-+2180000000401fdf00
-+2d80000000839a9700
-+3ab4bcd035204f1300
-+3d80000000b4fffe00
+@@ -20,17 +20,17 @@
+ 2d018c024b188f5300
+ 3a00d4ce50a9cfa000
+ 3d023ca425786a6e00
+-4380000000fd490100
+-4c8000000098455d00
+-54962598a17a85ce00
+-6180000000a90c4600
+-6d80000000a4919e00
+-7a800000007e9df000
+-7d023d02f8b5998a00
+-03802a35a1e8feeb00
+-0c800000007bb43700
+-1495e1b1df64205f00
+-218000000063882600
+-2d80000000a2353200
+-3a800000001f57bd00
+-3d01903cc9f359b100
++437fff6fadfd490000
++4c7fffffff98455c00
++547fffffffffa4ce00
++617fffffffed004500
++6d7fffffffc5b59d00
++7a4da1b4f97e9def00
++7d7fffffffb50e9200
++037fcaabc4c9d9ce00
++0c7fffffff4f6a2900
++147fffffff4187a200
++217fffffffbb50ca00
++2d7fffffffc5c19900
++3a4d5a7f28cdf24d00
++3d7fffffff4d5fae00
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/regs.hex edit/tests/cases/limits/regs.hex
 --- base/tests/cases/limits/regs.hex
 +++ edit/tests/cases/limits/regs.hex
@@ -680,19 +685,19 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/regs.hex edi
 -000e00000011
 +000e00000014
  000f00000000
--200cfd724400
--200d802a34ff
--200e80000e66
-+200cda8ceb00
-+200d80e4d56e
-+200e80dd290d
+-200ce8feeb00
+-200d802a35a1
+-200effebb5ea
++200cc9d9ce00
++200d7fcaabc4
++200effcd2121
  200fffff6fae
--20f4f33c3a00
--20f501903cc8
--20f60000ee3c
-+20f4b4fffe00
-+20f580000000
-+20f680000000
+-20f4f359b100
+-20f501903cc9
+-20f60000bd2f
++20f44d5fae00
++20f57fffffff
++20f6ff98511d
  20f7023d02f8
  100d00000000
  100e00000000
@@ -706,59 +711,50 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/regs.hex edi
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/states.hex edit/tests/cases/limits/states.hex
 --- base/tests/cases/limits/states.hex
 +++ edit/tests/cases/limits/states.hex
-@@ -113,11 +113,11 @@
- 0000000000000000
+@@ -114,11 +114,11 @@
  0000000000000000
  0000000200000000
--7fffffff80000000
+ 7fffffff80000000
 -8000000080000000
  800000007fffffff
- 7fffffff80000000
--800000007fffffff
-+8000000080000000
-+8000000080000000
-+8000000080000000
- 0000000080000000
- 0000000000000000
- 0000000000000000
-@@ -128,7 +128,7 @@
- 0000000000000000
- 0000000000000000
- 0000000000000000
--7fffffff00000000
-+8000000000000000
- 0000000000000000
- 0000000000000000
- 0000000000000000
-@@ -141,22 +141,23 @@
- 0000000000000000
- 0000000000000000
- 0000000000000000
--0000000080000000
-+000000007fffffff
-+0000000000000000
- 0000000000000000
- 0000000000000000
- 0000000000000000
- 0000000000000000
-+8000000000000000
- 0000000000000000
--7fffffff00000000
- 0000000000000000
--0000000000004b08
- 0201000300000000
 -7fffffff80000000
--80d78b8180000000
--802a2a877fd62a7b
--7fd558a9802ac0e4
--80000e667f8f5215
--00000000802ac551
-+80e5cc5e7f1a659c
-+7e5911dc80e4bbcc
-+820ef7d780e565c0
-+80e565c0811106b9
-+80dd290d810813a2
-+0000000080e565c0
+-800000007fffffff
+-0000000080000000
++7fffffff7fffffff
++7fffffff7fffffff
++7fffffff7fffffff
++000000007fffffff
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+@@ -135,7 +135,7 @@
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+-000000007fffffff
++0000000080000000
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
+@@ -149,14 +149,15 @@
+ 0000000000000000
+ 7fffffff00000000
+ 0000000000000000
+-0000000000008af7
++0000000000000000
+ 0201000300000000
+-00141e7fffebe103
+-80d78c22ffebd921
+-802a2b277fd629dd
+-7fd55807802ac186
+-ffebb5ea7f8f5173
+-00000000802ac5f3
++ffcb247d0034d004
++80e67cf7ffcb632f
++7eb9f9127fcb3c16
++7fcb3c167fa32b86
++ffcd21217fab6370
++000000007fcb3c16
 +0000000000000000
  0000000000000000
  0000000000000000
@@ -767,33 +763,33 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/states.hex e
  0000000000000000
  0000000000000000
  0000000000000000
-+00e565c000000000
++ffcb3c1700000000
  0000000000000000
--ffd51a7c00000000
- 0000000000000000
- 0000000000000000
- 0000000000000000
- 0000000000000000
- 0000000000000000
-+00000000ff1a9a40
- 0000000000000000
--00000000ffd53aaf
+-ffd519d900000000
  0000000000000000
  0000000000000000
  0000000000000000
  0000000000000000
-+00000000ff167bea
  0000000000000000
--00000000002ac551
++000000000034c3e9
+ 0000000000000000
+-00000000ffd53a0d
  0000000000000000
  0000000000000000
  0000000000000000
  0000000000000000
-+00e565c000000000
++000000000035b66c
  0000000000000000
--ffd53aaf00000000
+-00000000002ac5f3
  0000000000000000
--000000000000dfd6
+ 0000000000000000
+ 0000000000000000
+ 0000000000000000
++ffcb3c1700000000
+ 0000000000000000
+-ffd53a0d00000000
+ 0000000000000000
+-000000000000e848
 -0203000400000000
 +0202000400000000
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/limits/writes.hex edit/tests/cases/limits/writes.hex
@@ -849,76 +845,76 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/cmds.hex edit
 -3b003f0b470180e800
 -3d026b51ac057e0f00
 -3f00d3b8a4030cab00
--40034f536f5260c700
--42ff4e80014ea3eb00
--44fe933cc194e47400
--460084db3986cd4f00
--470356297252c11200
--49034825ed49d44800
--4bfecc7764c7466c00
--4d00b1a37bb2244900
--4f033e716442195300
--5100b2ddc9b0405e00
--5300f53ef7f6e47300
--5403feb1ed0014dc00
--5603541d3056952800
--580186ac2e87a82500
--5a002c0a942bd39800
--5cfdac24ffad013000
--5efce555a7e9565200
--60fc756bba7121cc00
--610080d29a7fa77500
--63fd0b31fd095dae00
--65ffefa6d6ef2ec000
--6701d47a6ed6b95100
--69ffd44c2fd3ff0800
--6b01cac070cc8a4800
--6c02d7bf7dd3f63700
--6efc5846135abaa200
--70fca5e3f9a7c51000
--72025a42a16045c700
--7400bc9936bb98a200
--760377a29f79cd4a00
--7802f48f2ffa28c400
--79018d0478904aaa00
--7b003f0b4740b1cc00
--7d026b51ac70f01b00
--7f00d3b8a4d6ed6000
--00034fbef49cf5d300
--02ff4e41bd9d0f0100
--04fe93105f27e71100
--060084d0620ba4eb00
--0703562b85a92d3800
--090347786f90242f00
--0bfecd341695275000
--0d00b14590627de400
--0f033dc1f9806eba00
--1100b2557e6326e600
--1300f50b30e8b8c000
--1403ffc21801e30400
--160353bc33a94eea00
--180188163411f9a900
--1a002c8afe560bd300
--1cfdab740f5ae11c00
--1efce5cd0ecf04af00
--20fc75e33be7435800
--21008090e0feaae800
--23fd0ace8a132b4400
--25ffef77d7e0c98200
--2701d49fc4aada7300
--29ffd3e8b8a6b03d00
--2b01cb77329833e900
--2c02d792caacbad900
--2efc5832cdb4ca3600
--30fca5c0d94cf74900
--32025ad000bbd0e700
--3400bd910377e42c00
--3603777ac4f30e5300
--3802f5cd01ef063800
--39018d36831fed4300
--3b003f1f4582169700
--3d026b2a0cdb338b00
--3f00d4eac3ab312b00
+-40034f536f52352a00
+-42ff4e80014e74a500
+-44fe933cc194bbd900
+-460084db3986d0c300
+-470356297252ba5400
+-49034825ed49ca9600
+-4bfecc7764c7340900
+-4d00b1a37bb2062100
+-4f033e71644210e400
+-5100b2ddc9b03e7e00
+-5300f53ef7f6c28900
+-5403feb1edffdc3800
+-5603541d3056707800
+-580186ac2e8788cd00
+-5a002c0a942bafb500
+-5cfdac24ffad013500
+-5efce555a7e936d900
+-60fc756bba70ff7a00
+-610080d29a7fa98a00
+-63fd0b31fd09592900
+-65ffefa6d6ef36ae00
+-6701d47a6ed6b3ba00
+-69ffd44c2fd3f72400
+-6b01cac070cc7b9e00
+-6c02d7bf7dd4036400
+-6efc5846135ab72f00
+-70fca5e3f9a7a62700
+-72025a42a160265100
+-7400bc9936bb6c2900
+-760377a29f79b05d00
+-7802f48f2ffa100200
+-79018d047890294f00
+-7b003f0b47408c2f00
+-7d026b51ac70cfbb00
+-7f00d3b8a4d6c54f00
+-00034fcfcf9cc03900
+-02ff4e53389cd4ce00
+-04fe931fc027b4ff00
+-060084cf1a0ba95e00
+-0703562df6a924c500
+-0903477c2390183f00
+-0bfecd3b0d9510a500
+-0d00b1510b6258ba00
+-0f033dc52f80646100
+-1100b2562063249400
+-1300f5182ae88f0500
+-1403ffd7c4019d5000
+-160353c9a9a921b500
+-180188225911d34800
+-1a002c984b55df9d00
+-1cfdab74335ae12100
+-1efce5d8b6ceddc900
+-20fc75f0a5e7195000
+-21008090a2fead9600
+-23fd0ad0631325e000
+-25ffef7588e0d34600
+-2701d4a1f3aad3ae00
+-29ffd3ebe2a6a6bb00
+-2b01cb7ce79821f400
+-2c02d78e21accb9a00
+-2efc5834beb4c63200
+-30fca5cc5d4cd0eb00
+-32025adbd2bba9ef00
+-3400bda22d77ada700
+-3603778589f2ea8a00
+-3802f5d6bfeee7d900
+-39018d436a1fc45900
+-3b003f2d9581e84300
+-3d026b3629db0b7d00
+-3f00d4fa3aab001400
 +00034f532c02e1cd00
 +02ff4e7f78fff48300
 +04fe933c3f017f1300
@@ -954,76 +950,76 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/cmds.hex edit
 +3b003f0aeb0180e900
 +3d026b5142057e0500
 +3f00d3b8d603111d00
-+40034f532c52605300
-+42ff4e7f784ea2b800
-+44fe933c3f94e36b00
-+460084db1d86cd1600
-+470356294f52c0d000
-+490348255f49d32800
-+4bfecc778bc746bf00
-+4d00b1a2f0b2232e00
-+4f033e70d942183900
-+5100b2dd63b03f9100
-+5300f53e78f6e36b00
-+5403feb1ee0014e100
-+5603541ca95693ef00
-+580186ac8f87a8eb00
-+5a002c0a842bd3b600
-+5cfdac247ead000500
-+5efce55599e9569a00
-+60fc756b8d7121ac00
-+610080d24a7fa6e100
-+63fd0b319e095ced00
-+65ffefa696ef2e3200
-+6701d47a5ad6b92900
-+69ffd44bc8d3fe3800
-+6b01cac095cc8a9300
-+6c02d7bf56d3f5f200
-+6efc5845ce5abbdf00
-+70fca5e396a7c44800
-+72025a42986045b300
-+7400bc993ebb8eca00
-+760377a23c79cc8200
-+7802f48f82fa594700
-+79018d042c904a0600
-+7b003f0aeb40b11500
-+7d026b514270ef3d00
-+7f00d3b8d6d6f23600
-+00034fa8cc9bde7300
-+02ff4de0119d0bb000
-+04fe92cbe527ad6f00
-+060084d9850bb9ec00
-+07035623a8a927ea00
-+09034742fa9021d800
-+0bfecd4ebb95066000
-+0d00b10659623d9a00
-+0f033d8d8980433400
-+1100b23235630c5c00
-+1300f4d398e8954f00
-+1403ffbec701a77e00
-+1603536192a9405d00
-+180188532d132a6000
-+1a002c711b56097d00
-+1cfdab50bc5ade9d00
-+1efce5b891cef78c00
-+20fc75e123e7419200
-+2100809b02feaed300
-+23fd0ab7e012774300
-+25ffef94dbe0c2b800
-+2701d4a8d0aa09ca00
-+29ffd3ce3ca5b0e100
-+2b01cb9b20987c4000
-+2c02d7ac52aeadf100
-+2efc58437cb4ebc700
-+30fca587624cb9e300
-+32025ac6f9bbc8a000
-+3400bd9d9977ef2400
-+3603774351f2ea4800
-+3802f60bafef9cdc00
-+39018d1ef91fe92000
-+3b003ef25882150c00
-+3d026aee9edaf79900
-+3f00d50c39aa438800
++40034f532c5234f900
++42ff4e7f784e73fb00
++44fe933c3f94bb5200
++460084db1d86d0a600
++470356294f52ba3500
++490348255f49ca0400
++4bfecc778bc7343500
++4d00b1a2f0b2059100
++4f033e70d942105500
++5100b2dd63b03e1700
++5300f53e78f6c20000
++5403feb1eeffdc3c00
++5603541ca9566fc600
++580186ac8f87893200
++5a002c0a842bafe300
++5cfdac247ead008b00
++5efce55599e9372f00
++60fc756b8d70ff8700
++610080d24a7fa94600
++63fd0b319e0958c700
++65ffefa696ef366000
++6701d47a5ad6b3a600
++69ffd44bc8d3f6bb00
++6b01cac095cc7bc400
++6c02d7bf56d4034600
++6efc5845ce5ab8b100
++70fca5e396a7a5c200
++72025a429860264600
++7400bc993ebb624900
++760377a23c79aff800
++7802f48f82fa403200
++79018d042c9028f700
++7b003f0aeb408bd400
++7d026b514270cf4700
++7f00d3b8d6d6c9f300
++00034fb97d9ba92200
++02ff4df1739cd23200
++04fe92db15277bfb00
++060084d8290bbe7400
++070356260ea91fa700
++090347466f9016a500
++0bfecd55c094ef9700
++0d00b1119a62192100
++0f033d908180398300
++1100b232ad630a8b00
++1300f4e059e86c3100
++1403ffd46e0161c200
++1603536eefa913da00
++1801885f6b13035900
++1a002c7e7555dd6400
++1cfdab509d5adf4700
++1efce5c445ced0c200
++20fc75ee64e717b200
++2100809a7dfeb1d500
++23fd0ab98512723000
++25ffef9241e0cccd00
++2701d4aaeeaa030500
++29ffd3d12da5a7af00
++2b01cba0d9986a1800
++2c02d7a77daebe5900
++2efc584526b4e7f700
++30fca592cb4c941000
++32025ad2cfbba1be00
++3400bdaeb877b88900
++3603774dfaf2c6fe00
++3802f61579ef7e0b00
++39018d2bb41fc08700
++3b003f008181e72800
++3d026afa9bdad01900
++3f00d51bb7aa121500
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/config.hex edit/tests/cases/seeds/config.hex
 --- base/tests/cases/seeds/config.hex
 +++ edit/tests/cases/seeds/config.hex
@@ -1126,19 +1122,19 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/regs.hex edit
  000d0000007a
  000e00000000
  000f00000000
--20009cf5d300
--2001034fbef4
--2002fffb419d
-+20009bde7300
-+2001034fa8cc
-+2002fffa2af4
+-20009cc03900
+-2001034fcfcf
+-2002fffb37a0
++20009ba92200
++2001034fb97d
++2002fffa20fd
  2003034f27d2
--20fcab312b00
--20fd00d4eac3
--20fe00008b27
-+20fcaa438800
-+20fd00d50c39
-+20feffff987c
+-20fcab001400
+-20fd00d4fa3a
+-20fe00008221
++20fcaa121500
++20fd00d51bb7
++20feffff8f4c
  20ff00d39093
  1001006e541a
  1002003a6309
@@ -1187,9 +1183,6 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/states.hex ed
 -000000000000099e
 -00000000000435e4
 -0001000000017f67
--00001e6a00001907
--0000190700002ef2
--00002ef200001e6a
 +0001117f0000e489
 +000019650001a121
 +00002e5400001e64
@@ -1228,13 +1221,14 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/states.hex ed
 +000000000000099f
 +0000000000043658
 +0001000000017ed9
-+00001e6400001965
-+0000196500002e54
+ 0000000000000000
+-0000190700000000
+-00002ef200001e6a
++0000196500000000
 +00002e5400001e64
  0000000000000000
--0000018600000000
+ 0000000000000000
 -0000000000000186
-+000001a500000000
 +00000000000001a5
  0000000000000000
  0000000000000000
@@ -1243,82 +1237,82 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/states.hex ed
  0000000000000000
  0000000000000000
  0001000100000000
--00000f2000010a78
--000110ddfffdc0fe
--ffff624a00008b62
--00000069ffffff82
--00015a7bffffff93
--fffb1b5d0000a353
--0000e87f00000000
--000083a100000000
--ffff9cce00000000
--00000000000003f0
--00000000ffff14a3
--0000000000003c4c
--00000000ffff8c8a
--000000000000cb24
--0000000000008e94
--00023209fffd3bd7
--ffff9a2100000000
--0001a5f900000000
--fffdbd1f00000000
--0002781a00000000
--ffffdf7700000000
--00004b8500000000
--00000000fffe30b3
--00000000fffef435
--000000000001b706
--00000000ffff294d
--00000000fffecf61
--0000a8e6ffffb1fe
--00019bda00000000
--ffffca2d00000000
--0000abf200000000
--fffeaf5800000000
--0002177f00000000
--fffe734f00000000
--0000000000029e3e
--000000000002a039
--00000000ffff7ca1
--00010002ffff1362
-+ffffc2f200010ce3
-+000123bafffc93e0
-+fffebd8300007e02
-+000000c2ffffff17
-+0001e181ffffff83
-+fffa493b0000e809
-+00018ff200000000
-+0000cb2f00000000
-+ffff6ba300000000
-+00000000ffffdf12
-+00000000ffff4bc4
-+00000000ffffd772
-+00000000ffffb726
-+000000000000d4d5
-+0000000000007d9c
-+00022a26fffd7f35
-+000019cd00000000
-+000277c300000000
-+fffdde8e00000000
-+0002869500000000
-+ffffe73000000000
-+000061a200000000
-+00000000fffe05cc
-+00000000fffe418b
-+0000000000015ec1
-+00000000fffe2229
-+00000000fffddee5
-+00023849ffffa789
-+00018e0300000000
-+ffffe3d500000000
-+0000accb00000000
-+fffece9200000000
-+0002444500000000
-+fffe723c00000000
-+000000000002cf36
-+000000000002f5b7
-+00000000ffff9f53
-+00010002fffdff9c
+-000009e100010650
+-00011a21fffdbb40
+-ffff72e80000970e
+-00000062ffffff8d
+-000157d4ffffff92
+-fffb1a3f0000a497
+-0000e5cd00000000
+-000081e200000000
+-ffff9e8c00000000
+-0000000000000476
+-00000000ffff14fc
+-0000000000003c90
+-00000000ffff8b92
+-000000000000cb98
+-0000000000008f65
+-0002300ffffd3ad3
+-ffff981400000000
+-0001a62f00000000
+-fffdbbae00000000
+-0002794700000000
+-ffffde3d00000000
+-00004b4f00000000
+-00000000fffe32d2
+-00000000fffef559
+-000000000001b9a8
+-00000000ffff2a71
+-00000000fffed05e
+-0000abfcffffb2d4
+-00019de100000000
+-ffffc8aa00000000
+-0000aae200000000
+-fffeae8500000000
+-0002164300000000
+-fffe73ed00000000
+-0000000000029dbc
+-0000000000029eef
+-00000000ffff7b2d
+-00010002ffff12ef
++ffffbdc0000108bf
++00012d37fffc8ebf
++fffece32000089aa
++000000baffffff21
++0001de8cffffff81
++fffa481f0000e92b
++00018d1e00000000
++0000c96100000000
++ffff6d6d00000000
++00000000ffffdfa6
++00000000ffff4c34
++00000000ffffd7d5
++00000000ffffb632
++000000000000d550
++0000000000007e7c
++00022825fffd7e33
++000017a500000000
++000277e500000000
++fffddd1100000000
++000287e200000000
++ffffe5f100000000
++0000617500000000
++00000000fffe0814
++00000000fffe42a2
++00000000000161ad
++00000000fffe234c
++00000000fffddfca
++00023b0bffffa874
++0001902500000000
++ffffe25200000000
++0000abc200000000
++fffecdc200000000
++0002430000000000
++fffe72f300000000
++000000000002ceb5
++000000000002f468
++00000000ffff9ddc
++00010002fffdff1d
 diff -ruN -x .patched -x __pycache__ -x eco base/tests/cases/seeds/writes.hex edit/tests/cases/seeds/writes.hex
 --- base/tests/cases/seeds/writes.hex
 +++ edit/tests/cases/seeds/writes.hex

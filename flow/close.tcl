@@ -12,6 +12,25 @@ set reports  [file join [stage_dir close] reports]
 file mkdir $reports
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# ----------------------------------------------------------------------
+# Router violations of the route stage
+# ----------------------------------------------------------------------
+# The stage folder keeps an earlier run's reports, so the ones that CI
+# reads are removed first. The route stage's count is carried into this
+# stage's checks.rpt, since a net that no round here routes again keeps
+# the route stage's wires; an unreadable count stays out of it.
+file delete [file join $reports checks.rpt] [file join $reports drc.rpt]
+set route_violations ""
+set route_checks [file join [stage_dir route] reports checks.rpt]
+if {[file exists $route_checks]} {
+    set file [open $route_checks]
+    regexp -line {^router_violations\s+(\d+)\s*$} [read $file] -> route_violations
+    close $file
+}
+if {$route_violations eq ""} {
+    puts "close: no router violation count in $route_checks"
+}
+
 set data_buffer   sky130_fd_sc_hd__buf_8
 set clock_buffer  $clock_root_buffer
 set close_rounds  3
@@ -301,7 +320,11 @@ proc buffer_round {round pins} {
 # Legalize and route a change
 # ----------------------------------------------------------------------
 # Only the given cells move; every other cell is locked for the step. The
-# changed nets lose their wires and are routed again.
+# changed nets lose their wires and are routed again. The router's count
+# after the latest reroute goes to checks.rpt, where it agrees with the
+# router's report, and stays out of it otherwise.
+set reroutes 0
+set reroute_violations 0
 proc legalize_and_route {movable nets} {
     set block [ord::get_db_block]
     if {[llength $movable]} {
@@ -328,8 +351,26 @@ proc legalize_and_route {movable nets} {
     }
     global_route -end_incremental
     if {[llength $movable]} {
+        file delete [file join $::reports drc.rpt]
         detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
             -output_drc [file join $::reports drc.rpt] -verbose 1 -droute_time_limit $::route_time_limit
+        incr ::reroutes
+        set ::reroute_violations ""
+        set report [file join $::reports drc.rpt]
+        if {[catch {detailed_route_num_drvs} count]} {
+            puts "close: reroute $::reroutes, no router violation count: $count"
+        } elseif {![file exists $report]} {
+            puts "close: reroute $::reroutes wrote no $report"
+        } else {
+            set file [open $report]
+            set listed [regexp -all {violation type:} [read $file]]
+            close $file
+            if {$listed != $count} {
+                puts "close: reroute $::reroutes, the router counts $count violations, $report lists $listed"
+            } else {
+                set ::reroute_violations $count
+            }
+        }
     }
 }
 
@@ -1187,12 +1228,14 @@ proc report_value {command} {
     return $value
 }
 
-set violations 0
-if {[file exists [file join $reports drc.rpt]]} {
-    set drc [open [file join $reports drc.rpt]]
-    set violations [regexp -all {violation type:} [read $drc]]
-    close $drc
+set lines {}
+foreach {name count} [list route_violations $route_violations reroute_violations $reroute_violations] {
+    if {$count ne ""} {
+        lappend lines [format "%-23s %s" $name $count]
+    }
 }
+puts "close: $reroutes reroutes, route stage violations [expr {$route_violations eq "" ? "unread" : $route_violations}],\
+    latest reroute [expr {$reroute_violations eq "" ? "unread" : $reroute_violations}]"
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -1226,8 +1269,7 @@ foreach {mode sdc} $flow_modes {
 }
 set_mode [lindex $flow_modes 0]
 
-set checks [join [list \
-    "router_violations       $violations" \
+lappend lines \
     "antenna_pins            $antenna_failing" \
     "electrical_pins         [llength $pins_after]" \
     "unrouted_nets           $unrouted" \
@@ -1235,6 +1277,7 @@ set checks [join [list \
     "setup_wns_ns            [report_value {report_worst_slack -max}]" \
     "setup_tns_ns            [report_value {report_tns -max}]" \
     "hold_wns_ns             [report_value {report_worst_slack -min}]" \
-    "hold_tns_ns             [report_value {report_tns -min}]"] "\n"]
+    "hold_tns_ns             [report_value {report_tns -min}]"
+set checks [join $lines "\n"]
 write_text [file join $reports checks.rpt] $checks
 puts $checks

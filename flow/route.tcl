@@ -9,12 +9,16 @@ load_stage groute
 set block [ord::get_db_block]
 set reports [file join [stage_dir route] reports]
 file mkdir $reports
+# The stage folder keeps an earlier run's reports, so the ones that CI and
+# the close stage read are removed before anything is routed
+file delete [file join $reports checks.rpt] [file join $reports drc.rpt]
 
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
 lassign [split $signal_layers -] bottom_layer top_layer
 proc route_in_detail {} {
+    file delete [file join $::reports drc.rpt]
     detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer \
         -output_drc [file join $::reports drc.rpt] \
         -verbose 1 -droute_time_limit $::route_time_limit
@@ -315,9 +319,25 @@ proc report_value {command} {
     return $value
 }
 
-set drc [open [file join $reports drc.rpt]]
-set violations [regexp -all {violation type:} [read $drc]]
-close $drc
+# Violations left by the last detailed route, by the router's count and
+# by its report. Where either can't be read or the two differ, the line is
+# left out of checks.rpt, so that route-check fails.
+set lines {}
+set drc_report [file join $reports drc.rpt]
+if {[catch {detailed_route_num_drvs} violations]} {
+    puts "route: no router violation count: $violations"
+} elseif {![file exists $drc_report]} {
+    puts "route: the last detailed route wrote no $drc_report"
+} else {
+    set drc [open $drc_report]
+    set listed [regexp -all {violation type:} [read $drc]]
+    close $drc
+    if {$listed != $violations} {
+        puts "route: the router counts $violations violations, $drc_report lists $listed"
+    } else {
+        lappend lines "router_violations       $violations"
+    }
+}
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -352,8 +372,7 @@ foreach {mode sdc} $flow_modes {
 }
 set_mode [lindex $flow_modes 0]
 
-set checks [join [list \
-    "router_violations       $violations" \
+lappend lines \
     "antenna_pins            $antenna_failing" \
     "electrical_pins         [electrical_misses]" \
     "unrouted_nets           $unrouted" \
@@ -361,6 +380,7 @@ set checks [join [list \
     "setup_wns_ns            [report_value {report_worst_slack -max}]" \
     "setup_tns_ns            [report_value {report_tns -max}]" \
     "hold_wns_ns             [report_value {report_worst_slack -min}]" \
-    "hold_tns_ns             [report_value {report_tns -min}]"] "\n"]
+    "hold_tns_ns             [report_value {report_tns -min}]"
+set checks [join $lines "\n"]
 write_text [file join $reports checks.rpt] $checks
 puts $checks

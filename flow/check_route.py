@@ -10,9 +10,11 @@ import sys
 # ----------------------------------------------------------------------
 # Bars
 # ----------------------------------------------------------------------
-# Counts must be zero and slacks at least zero
-COUNTS = ("router_violations", "antenna_pins", "electrical_pins", "unrouted_nets",
-          "unconstrained_endpoints")
+# Counts must be zero and slacks at least zero. The router's violations
+# come in two counts: the route stage's, carried over by the close stage,
+# and that of the close stage's latest reroute.
+COUNTS = ("route_violations", "reroute_violations", "antenna_pins", "electrical_pins",
+          "unrouted_nets", "unconstrained_endpoints")
 SLACKS = ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns")
 
 
@@ -25,6 +27,8 @@ def read_checks(path):
             match = re.fullmatch(r"(\w+)\s+(-?\d+(?:\.\d+)?)", line.strip())
             if not match:
                 raise ValueError("%s:%d: unparsed line %r" % (path, number, line.rstrip()))
+            if match.group(1) in figures:
+                raise ValueError("%s:%d: %s given twice" % (path, number, match.group(1)))
             figures[match.group(1)] = float(match.group(2))
     return figures
 
@@ -43,7 +47,7 @@ def main():
     failed = 0
     for name in COUNTS + SLACKS:
         if name not in figures:
-            print("%-24s %12s  FAIL (missing)" % (name, "-"))
+            print("%-24s %12s  FAIL (not in the report, so not measured)" % (name, "-"))
             failed += 1
             continue
         value = figures[name]

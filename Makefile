@@ -133,7 +133,8 @@ early: sram
 # A revision's configuration runs in its patched source tree, whose design
 # file names its RTL and bench. Every step runs, and the target fails if
 # any failed.
-OWN_CHECKS    := xcheck scan-shift floorplan-check route-check clock-check eco-margin feed-check equiv-final
+OWN_CHECKS    := xcheck scan-shift floorplan-check utilization-check route-check clock-check eco-margin \
+                 feed-check equiv-final
 ECO_CHECKS    := check scan-shift equiv
 
 signoff: gds
@@ -320,21 +321,28 @@ ci:
 	trap 'exit 1' INT TERM HUP
 
 	# An own check that fails is open, not failed, while signoff/pending
-	# lists its name. A listed check that passes fails, so that its row is
-	# removed.
+	# lists its name and the check printed its measured miss as a line
+	# "NAME: MISS". A crash or a missing input prints no such line, and so
+	# fails even when listed. A listed check that passes fails, so that its
+	# row is removed.
 	own_check() {
-	    local listed=0
+	    local listed=0 status=0 output
 	    if grep -q "^$$1[[:space:]]" signoff/pending; then
 	        listed=1
 	    fi
-	    if $(CI_MAKE) $$1; then
+	    output=$$($(CI_MAKE) $$1 2>&1) || status=$$?
+	    echo "$$output"
+	    if (( status == 0 )); then
 	        if (( listed )); then
 	            echo "$$1: passes, remove its row from signoff/pending"
 	            return 1
 	        fi
-	    elif (( listed )); then
+	    elif (( listed )) && grep -q "^$$1: MISS" <<< "$$output"; then
 	        echo "$$1: OPEN, listed in signoff/pending"
 	    else
+	        if (( listed )); then
+	            echo "$$1: listed in signoff/pending, but failed with no measured miss"
+	        fi
 	        return 1
 	    fi
 	}
@@ -362,11 +370,12 @@ ci:
 	    start eco-margin $(CI_MAKE) eco-margin
 	    start route-check own_check route-check
 	    start floorplan-check own_check floorplan-check
+	    start utilization-check own_check utilization-check
 	    start clock-check own_check clock-check
 	    start scan-shift $(CI_MAKE) scan-shift THREADS=2
 	    start equiv-final $(CI_MAKE) equiv-final THREADS=$$equiv_threads
 	fi
-	finish eco-margin route-check floorplan-check clock-check scan-shift equiv-final
+	finish eco-margin route-check floorplan-check utilization-check clock-check scan-shift equiv-final
 
 	# Verdict
 	echo "ci: $$passed passed, $${#failed[@]} failed"

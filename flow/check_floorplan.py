@@ -14,7 +14,6 @@ from collections import defaultdict
 # ----------------------------------------------------------------------
 ASPECT = (1.327, 1.340)
 DIE_AREA_LIMIT = 7.0e6
-TARGET_UTIL = 54.0
 KEEPOUT = 300.0
 KEEPOUT_HALO = 20.0
 WEST_PIN_FLOOR = 340.0
@@ -197,14 +196,14 @@ def grow(box, margin):
 class Report:
     def __init__(self):
         self.passed = 0
-        self.failed = 0
+        self.failed = []
 
     def check(self, ok, name, detail):
         print("%s %-14s %s" % ("PASS" if ok else "FAIL", name, detail))
         if ok:
             self.passed += 1
         else:
-            self.failed += 1
+            self.failed.append(name)
 
     def note(self, name, detail):
         print("NOTE %-14s %s" % (name, detail))
@@ -373,11 +372,8 @@ def check_density(report, design, masters, facts, core):
     cells = list(cell_boxes(design, masters))
     total = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b in cells)
     free = free_area(core, macro_boxes, halo)
+    # The starting utilization has a check of its own, utilization-check
     report.note("utilization", "%.1f%% now (cells and taps over the free core)" % (100 * total / free))
-    start = facts["starting_util_pct"]
-    ok = TARGET_UTIL - 1.0 <= start <= TARGET_UTIL + 1.0
-    report.check(ok, "starting util", "%.1f%% at the floorplan, target %.0f%%, die sized by %s"
-                 % (start, TARGET_UTIL, facts["sizing"]))
 
     regions = facts["regions"]
     missing = sorted(set(REGION_LIMITS) - set(regions))
@@ -495,7 +491,7 @@ def check_chains(report, design, masters, settings):
     flops = [n for n in components if is_scan(n)]
     stitched = [n for n in flops if (n, "SCD") in pin_net]
     if not stitched:
-        report.note("scan chains", "not stitched yet, %d scan flops" % len(flops))
+        report.check(False, "chains", "none stitched, %d scan flops" % len(flops))
         return
     domain = {n: clock_of(n) for n in flops}
 
@@ -625,8 +621,12 @@ def main():
         check_layers(report, design, settings)
         check_chains(report, design, masters, settings)
 
-    print("floorplan check: %d passed, %d failed" % (report.passed, report.failed))
-    return 1 if report.failed else 0
+    print("floorplan check: %d passed, %d failed" % (report.passed, len(report.failed)))
+    if report.failed:
+        print("floorplan-check: FAIL on %s" % ", ".join(sorted(set(report.failed))))
+        return 1
+    print("floorplan-check: PASS")
+    return 0
 
 
 if __name__ == "__main__":

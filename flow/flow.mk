@@ -58,7 +58,7 @@ define run_stage
 	@cat $(LAYOUT_DIR)/$(1)/reports/summary.rpt
 endef
 
-.PHONY: floorplan pdn place cts groute route close final gds layout-picture floorplan-check route-check eco-margin feed-points feed-check clock-check FORCE
+.PHONY: floorplan pdn place cts groute route close final gds layout-picture floorplan-check utilization-check route-check eco-margin feed-points feed-check clock-check FORCE
 FORCE:
 
 $(LAYOUT_DIR)/floorplan/inputs.sig: $(FLOORPLAN_IN) FORCE
@@ -130,11 +130,14 @@ layout-picture: $(LAYOUT_DIR)/$(PICTURE_STAGE)/$(PICTURE_STAGE).odb
 	PICTURE_STAGE=$(PICTURE_STAGE) $(LAYOUT_VIEW) flow/picture.tcl
 
 # Final layout held to the floorplan and scan targets, or the DEF that
-# CHECK_DEF names
+# CHECK_DEF names; the starting utilization has a check of its own
 CHECK_DEF ?= $(LAYOUT_DIR)/final/final.def
 floorplan-check: $(CHECK_DEF) flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(CHECK_DEF) --facts $(LAYOUT_DIR)/floorplan/floorplan.json \
 	    --settings flow/settings.tcl --lef $(CELL_LEFS) $(wildcard $(SRAM_VIEWS)/*.lef)
+
+utilization-check: $(LAYOUT_DIR)/floorplan/floorplan.odb flow/check_utilization.py
+	$(PYTHON) flow/check_utilization.py $(LAYOUT_DIR)/floorplan/floorplan.json
 
 # Feed points of the power grid, which the sign-off configuration reads
 # from its committed copy
@@ -145,7 +148,8 @@ feed-check: $(LAYOUT_DIR)/pdn/pdn.odb
 	cmp $(LAYOUT_DIR)/pdn/reports/feed_points.toml $(FEEDS_COPY) \
 	    || { echo "feed-check: $(FEEDS_COPY) differs from the grid, run make feed-points"; exit 1; }
 
-# Routed design held to the CI bars
+# Closed design held to the CI bars, with the route stage's router count
+# carried in the close stage's report
 route-check: $(LAYOUT_DIR)/close/close.odb flow/check_route.py
 	$(PYTHON) flow/check_route.py $(LAYOUT_DIR)/close/reports/checks.rpt
 

@@ -11,16 +11,16 @@ passed=0
 failed=0
 
 # Case runner
-# check NAME STATUS FAIL TEXT... runs make ci with the steps named in FAIL
-# failing, and wants exit status STATUS (0, or 1 for any failure) and every
-# TEXT in the output.
+# check NAME STATUS FAIL MISS TEXT... runs make ci with the steps named in
+# FAIL failing and those in MISS failing on a measured miss, and wants exit
+# status STATUS (0, or 1 for any failure) and every TEXT in the output.
 check() {
-    local name=$1 want=$2 fail=$3
-    shift 3
+    local name=$1 want=$2 fail=$3 miss=$4
+    shift 4
     local log=$work/$name.log
     local problems=()
     make --no-print-directory ci THREADS=15 CI_DIR="$work/$name" \
-        CI_MAKE="make -s -f tests/ci/stand_in.mk FAIL='$fail' TRACE=$work/$name.trace" \
+        CI_MAKE="make -s -f tests/ci/stand_in.mk FAIL='$fail' MISS='$miss' TRACE=$work/$name.trace" \
         > "$log" 2>&1
     local status=$?
     if (( want == 0 && status != 0 )) || (( want != 0 && status == 0 )); then
@@ -57,30 +57,40 @@ overlap() {
 }
 
 # Cases
-check open 0 "floorplan-check clock-check" \
-    "floorplan-check: OPEN, listed in signoff/pending" \
+check open 0 "" "utilization-check" \
+    "utilization-check: OPEN, listed in signoff/pending" \
     "signoff-ci: stand-in, THREADS=9" "equiv-final: stand-in, THREADS=8" \
-    "ci: 12 passed, 0 failed"
+    "ci: 13 passed, 0 failed"
 overlap open signoff-ci place
 overlap open early final
 overlap open eco-margin equiv-final
 
-check background 1 "floorplan-check clock-check xcheck" \
+check background 1 "xcheck" "utilization-check" \
     "==== xcheck FAILED" "==== equiv-final passed" \
-    "ci: 11 passed, 1 failed" "ci: failed steps: xcheck"
+    "ci: 12 passed, 1 failed" "ci: failed steps: xcheck"
 
-check layout 1 "floorplan-check clock-check route-check equiv-final" \
+check layout 1 "route-check equiv-final" "utilization-check" \
     "==== route-check FAILED" "==== equiv-final FAILED" "==== scan-shift passed" \
-    "ci: 10 passed, 2 failed"
+    "ci: 11 passed, 2 failed"
 
-check placement 1 "floorplan-check clock-check place" \
+check floorplan 1 "floorplan-check" "utilization-check" \
+    "==== floorplan-check FAILED" "ci: failed steps: floorplan-check"
+
+check unlisted-miss 1 "" "floorplan-check utilization-check" \
+    "==== floorplan-check FAILED" "ci: failed steps: floorplan-check"
+
+check listed-crash 1 "utilization-check" "" \
+    "utilization-check: listed in signoff/pending, but failed with no measured miss" \
+    "ci: failed steps: utilization-check"
+
+check placement 1 "place" "utilization-check" \
     "==== early FAILED: not run" "==== final FAILED: not run" \
     "==== equiv-final FAILED: not run" "==== signoff-ci passed" \
-    "ci: 2 passed, 10 failed"
+    "ci: 2 passed, 11 failed"
 
-check listed 1 "" \
-    "floorplan-check: passes, remove its row from signoff/pending" \
-    "ci: failed steps: floorplan-check"
+check listed 1 "" "" \
+    "utilization-check: passes, remove its row from signoff/pending" \
+    "ci: failed steps: utilization-check"
 
 echo "check_ci: $passed passed, $failed failed"
 (( failed == 0 ))

@@ -4,8 +4,10 @@
 
 SHELL   := /bin/bash
 STEPS   := sram synth place early feed-check final signoff-ci xcheck \
-           eco-margin route-check floorplan-check clock-check scan-shift equiv-final
+           eco-margin route-check floorplan-check utilization-check clock-check scan-shift \
+           equiv-final
 FAIL    ?=
+MISS    ?=
 TRACE   ?= /dev/null
 THREADS ?= 2
 
@@ -23,3 +25,4 @@ $(STEPS):
 	@sleep $(or $(delay_$@),1)
 	@echo "$@ end $$(date +%s.%N)" >> $(TRACE)
 	@if [[ " $(FAIL) " == *" $@ "* ]]; then echo "$@: fails on purpose"; exit 1; fi
+	@if [[ " $(MISS) " == *" $@ "* ]]; then echo "$@: MISS, a measured miss on purpose"; exit 1; fi

@@ -999,6 +999,33 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views of each revision written and read back, 173 s
+   * - checks-f1
+     - a575cc2
+     - ``make floorplan-check``, ``utilization-check`` and ``route-check`` on scratch inputs with one fault each
+     - --
+     - --
+     - --
+     - --
+     - --
+     - each check fails on each fault (port on the east edge, wire on met5, flop off the chains, utilization off target or unread, router counts of 3 and 2, count missing or unparsed) and passes the clean input
+   * - ci-f1
+     - a575cc2 and f62a014
+     - ``make ci`` with stand-ins for the flow and the three checks on the inputs of checks-f1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - before: each fault OPEN or passed, CI green; after: CI fails on each, and passes with the listed utilization as OPEN
+   * - reports-f1
+     - 0c16f9e
+     - report lines of the route and close stages in the router on the open flow's gcd example
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - stale reports deleted, route stage count of 3 carried as route_violations, unread counts left out
 
 2. Records
 ==========

@@ -531,3 +531,72 @@ is what their views and the configuration state). The first sign-off
 run of ``eco2`` was stopped by the kernel for want of memory, with the
 three revisions' runs and a layout at work side by side (13.5 GB in its
 own process); it was run again alone on twelve threads.
+
+12. Own Checks on Faulty Inputs (runs checks-f1, ci-f1, reports-f1)
+===================================================================
+
+Two own checks could pass without measuring. ``make floorplan-check``
+gave one exit status for all its sub-checks, and ``signoff/pending``
+listed it for the starting utilization, so CI took any failure of it as
+OPEN. The close stage wrote ``router_violations`` from a ``drc.rpt``
+that only its own reroutes write, as 0 where it rerouted nothing, and
+the route stage's count was read by no target. The starting utilization
+is now ``make utilization-check`` with a pending row of its own, and
+floorplan-check carries none. The close stage's ``checks.rpt`` holds
+``route_violations`` and ``reroute_violations`` (README section 2), and
+CI takes a listed check as OPEN only with its ``NAME: MISS`` line.
+
+No layout was run for these checks. Each was run by its make target on
+small inputs made in a scratch folder of the build (run checks-f1): a
+DEF with the block's die, 13 macros, ports and 17 scan chains of three
+flops that passes floorplan-check, three copies of it with one fault
+each, ``floorplan.json`` files and close-stage ``checks.rpt`` files. The
+layout folder was given as ``LAYOUT_DIR`` and the stage database as old
+(``make -o``), so that no stage ran. The deciding line that each run
+printed is given below, with runs of spaces shortened and long lines cut.
+
+.. code-block:: text
+
+   make floorplan-check   good DEF          floorplan-check: PASS
+                          corr_cmd_3 east   FAIL pins east      1 on the east edge, 0 inside
+                          q_5_1 on met5     FAIL signal wires   no signal wire above met4: met5
+                          chain 5 short     FAIL chain cover    50 of 51 scan flops on a chain
+   make utilization-check 41.2%             utilization-check: MISS, starting utilization 41.2% ...
+                          54.1%             utilization-check: PASS, starting utilization 54.1% ...
+                          no figure         utilization-check: FAIL, no starting utilization in ...
+   make route-check       all zero          route-check: PASS
+                          route stage 3     route_violations   3  FAIL
+                          reroute 2         reroute_violations 2  FAIL
+                          count left out    route_violations   -  FAIL (not in the report, so not measured)
+                          old format        router_violations  0.0  FAIL (unknown figure)
+                          no report         route-check: FAIL, [Errno 2] No such file or directory
+
+``make ci`` was then run with the flow's steps replaced by stand-ins and
+the three checks on the same inputs (run ci-f1), at this commit and at
+commit f62a014, before the change. The table below compares the CI
+verdicts.
+
+==========================================  =====================  =====================
+Input                                       Before (f62a014)       After
+==========================================  =====================  =====================
+Port on the east edge                       OPEN, CI passes        floorplan-check fails
+Signal wire on met5                         OPEN, CI passes        floorplan-check fails
+Flop off every chain                        OPEN, CI passes        floorplan-check fails
+Route stage left 3, no close reroute        route-check passes     route-check fails
+Utilization 41.2%, as listed                OPEN, CI passes        OPEN, CI passes
+``floorplan.json`` missing                  OPEN, CI passes        both checks fail
+Utilization 54.1%                           --                     fails, row to remove
+==========================================  =====================  =====================
+
+The new report lines of ``flow/route.tcl`` and ``flow/close.tcl`` were
+run in the router on a small routed design, the gcd example of the open
+flow scripts for sky130hd (run reports-f1). A stale ``checks.rpt`` and
+``drc.rpt`` were deleted at the stage's start, a route stage count of 3
+in ``route/reports/checks.rpt`` came through as ``route_violations 3``,
+and a missing, garbled or absent count left the line out. After one
+reroute the router's count and its ``drc.rpt`` agreed on 0. A count that
+disagrees with ``drc.rpt`` was not produced, since the small design
+routed clean. The block's own figures under the new counts stand until
+the layout is run again. The stand-in test of ``make ci``
+(``tests/ci/check_ci.sh``) passes its 11 cases, where 3 of 8 had failed
+since clock-check left the pending list.

@@ -27,7 +27,16 @@ module kilsyth_vpll_tb;
   localparam logic [15:0] REG_CLAMP_STICKY   = 16'h000F;
   localparam logic [15:0] REG_P0_POS         = 16'h0010;
   localparam logic [15:0] REG_P0_VEL         = 16'h0011;
+  localparam logic [15:0] REG_P0_ATT         = 16'h0012;
+  localparam logic [15:0] REG_P0_CLK         = 16'h0013;
+  localparam logic [15:0] REG_P0_DRIFT       = 16'h0014;
+  localparam logic [15:0] REG_P0_RES         = 16'h0015;
   localparam logic [15:0] REG_Q_POS          = 16'h0018;
+  localparam logic [15:0] REG_Q_VEL          = 16'h0019;
+  localparam logic [15:0] REG_Q_ATT          = 16'h001A;
+  localparam logic [15:0] REG_Q_CLK          = 16'h001B;
+  localparam logic [15:0] REG_Q_DRIFT        = 16'h001C;
+  localparam logic [15:0] REG_Q_RES          = 16'h001D;
   localparam logic [15:0] REG_R_DEFAULT      = 16'h0020;
   localparam logic [15:0] REG_NOISE_EXP      = 16'h0022;
   localparam logic [15:0] REG_CHAN_B         = 16'h1000;
@@ -527,6 +536,7 @@ module kilsyth_vpll_tb;
   int          cmd_hold_left;
   bit          stall_armed;
   int          stall_after;
+  bit          loop_running;
 
   // Epoch bookkeeping on the command link
   longint      last_dump_cycle [2];
@@ -555,6 +565,7 @@ module kilsyth_vpll_tb;
     state_trickle    = 1'b0;
     cmd_hold_left    = 0;
     stall_armed      = 1'b0;
+    loop_running     = 1'b0;
     corr_dump_valid  = 1'b0;
     corr_dump_data   = 64'd0;
     nav_ins_valid    = 1'b0;
@@ -691,6 +702,12 @@ module kilsyth_vpll_tb;
     end
     if (nav_state_valid === 1'b1 && nav_state_ready === 1'b1 && comparing) begin
       take_state(nav_state_data);
+    end
+    if (corr_cmd_valid === 1'b1 && corr_cmd_ready === 1'b1 && loop_running) begin
+      loop_command(corr_cmd_data);
+    end
+    if (nav_state_valid === 1'b1 && nav_state_ready === 1'b1 && loop_running) begin
+      loop_state(nav_state_data);
     end
 
     if (timing) begin
@@ -1062,6 +1079,7 @@ module kilsyth_vpll_tb;
   localparam int TEST_FIRST_ACCESS = 6;
   localparam int TEST_RESET_WRITE  = 7;
   localparam int TEST_STATE_STALL  = 8;
+  localparam int TEST_CLOSED_LOOP  = 9;
 
   int    selected  = 0;
   bit    test_done = 1'b0;
@@ -1927,6 +1945,408 @@ module kilsyth_vpll_tb;
     test_done = 1'b1;
   end
 
+  // --------------------------------------------------------------------
+  // Closed loop
+  // --------------------------------------------------------------------
+  // Time is counted in epochs from the start of epoch 0's integration,
+  // and the command of epoch n runs from its latch at n + 1 + G, G being
+  // LATCH_FRACTION / 2^16.
+  localparam int  LOOP_EPOCHS      = 42;
+  localparam int  LOOP_CHECK_FROM  = 40;
+  localparam int  LOOP_FIRST_DUMP  = 200;
+
+  // The latch is set late (G = 0.96) to keep the epochs short. An epoch of
+  // 8 or 16 channels takes 7,086 or 12,194 cycles to its last command.
+  localparam int  LOOP_LATCH       = 62915;
+  localparam int  LOOP_INIT_EXP    = 18;
+  localparam int  LOOP_R_EXP       = 12;
+  localparam real LOOP_AMPLITUDE   = 2097152.0;
+  localparam real LOOP_DRIFT       = 0.0163;
+  localparam real LOOP_RATE_BOUND  = 0.002;
+  localparam real LOOP_STATE_BOUND = 0.002;
+
+  // Half the 0.02 cycle deviation at which R is configured
+  localparam real LOOP_PHASE_BOUND = 0.01;
+  localparam real L2_OVER_L1       = 1227.6 / 1575.42;
+  localparam real PI               = 3.141592653589793;
+
+  int          loop_period;
+  int          loop_latch_cycles;
+  int          loop_channels [$];
+  real         loop_rate [64];
+  real         loop_offset [64];
+  logic [23:0] loop_line [64][3];
+  logic [31:0] loop_phase_word [64][LOOP_EPOCHS];
+  logic [31:0] loop_rate_word [64][LOOP_EPOCHS];
+  int          loop_commands;
+  longint      loop_longest;
+  int          loop_transfers;
+  logic [31:0] loop_words [76];
+  real         loop_truth [4];
+  real         loop_states [LOOP_EPOCHS][4];
+
+  // State words 3 to 5 and 10, the velocity and the clock drift
+  function automatic int loop_state_index(input int k);
+    return k < 3 ? 3 + k : 10;
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic real wrap_cycle(input real value);
+    return value - $floor(value + 0.5);
+  endfunction
+
+  // Commands in channel order, one per enabled channel and epoch
+  function automatic void loop_command(input logic [71:0] word);
+    int channel;
+    int epoch;
+    int expected;
+
+    channel  = int'(word[69:64]);
+    epoch    = loop_commands / loop_channels.size();
+    expected = loop_channels[loop_commands % loop_channels.size()];
+    loop_commands++;
+    if (epoch >= LOOP_EPOCHS) begin
+      fail($sformatf("command beyond the %0d epochs of the loop: %s", LOOP_EPOCHS, command_text(word)));
+      return;
+    end
+    if (channel != expected || word[70] != epoch[0]) begin
+      fail($sformatf("epoch %0d: expected the command of channel %0d with tag %0d, got %s",
+                     epoch, expected, epoch[0], command_text(word)));
+    end
+
+    // The command must arrive before the latch that takes it
+    if (cycle - last_dump_cycle[word[70]] > loop_longest) begin
+      loop_longest = cycle - last_dump_cycle[word[70]];
+    end
+    if (channel == loop_channels[loop_channels.size() - 1]
+        && cycle > last_dump_cycle[word[70]] + loop_latch_cycles) begin
+      fail($sformatf("epoch %0d: last command in cycle %0d, after its latch in cycle %0d",
+                     epoch, cycle, last_dump_cycle[word[70]] + loop_latch_cycles));
+    end
+    loop_phase_word[channel][epoch] = word[31:0];
+    loop_rate_word[channel][epoch]  = word[63:32];
+  endfunction
+
+  function automatic void loop_state(input logic [63:0] word);
+    int message;
+    int t;
+
+    message = loop_transfers / MESSAGE_TRANSFERS;
+    t       = loop_transfers % MESSAGE_TRANSFERS;
+    loop_transfers++;
+    if (message >= LOOP_EPOCHS) begin
+      fail($sformatf("state message beyond the %0d epochs of the loop", LOOP_EPOCHS));
+      return;
+    end
+    loop_words[2 * t]     = word[31:0];
+    loop_words[2 * t + 1] = word[63:32];
+    if (t == MESSAGE_TRANSFERS - 1) begin
+      if (loop_words[75][15:0] != 16'(message) || loop_words[75][24] || loop_words[75][31:26] != 6'd0) begin
+        fail($sformatf("state message %0d: status word %h, expected EPOCH %0d, INSZ clear and zero reserved bits",
+                       message, loop_words[75], message));
+      end
+      for (int k = 0; k < 4; k++) begin
+        loop_states[message][k] = real'($signed(loop_words[loop_state_index(k)])) / 16777216.0;
+      end
+    end
+  endfunction
+
+  // Phase and rate of command n in cycles, and its latch time. The block
+  // starts from phase and rate 0, which stand for the commands before the
+  // first.
+  function automatic void loop_replica(input  int  channel,
+                                       input  int  n,
+                                       output real phase,
+                                       output real rate,
+                                       output real latch);
+    latch = real'(n + 1) + real'(LOOP_LATCH) / 65536.0;
+    if (n < 0) begin
+      phase = 0.0;
+      rate  = 0.0;
+    end else begin
+      phase = real'(loop_phase_word[channel][n]) / 4294967296.0;
+      rate  = real'($signed(loop_rate_word[channel][n])) / 16777216.0;
+    end
+  endfunction
+
+  function automatic real loop_true_phase(input int channel, input real time_epochs);
+    return loop_offset[channel] + loop_rate[channel] * time_epochs;
+  endfunction
+
+  // Prompt sum of integration e, the integral of exp(j 2 pi (true -
+  // replica)) in closed form over the parts before and after the latch
+  function automatic logic [63:0] loop_dump(input int channel, input int epoch);
+    real sum_i;
+    real sum_q;
+    real fraction;
+    real start;
+    real width;
+    real phase;
+    real rate;
+    real latch;
+    real error;
+    real sweep;
+    real gain;
+    int  in_phase;
+    int  quadrature;
+
+    sum_i    = 0.0;
+    sum_q    = 0.0;
+    fraction = real'(LOOP_LATCH) / 65536.0;
+    for (int part = 0; part < 2; part++) begin
+      start = real'(epoch) + (part == 0 ? 0.0 : fraction);
+      width = part == 0 ? fraction : 1.0 - fraction;
+      loop_replica(channel, epoch - 2 + part, phase, rate, latch);
+      error = loop_true_phase(channel, start) - phase - rate * (start - latch);
+      sweep = (loop_rate[channel] - rate) * width;
+      gain  = (sweep > -1.0e-9 && sweep < 1.0e-9) ? 1.0 : $sin(PI * sweep) / (PI * sweep);
+      sum_i += width * gain * $cos(2.0 * PI * (error + sweep / 2.0));
+      sum_q += width * gain * $sin(2.0 * PI * (error + sweep / 2.0));
+    end
+    in_phase   = int'(LOOP_AMPLITUDE * sum_i);
+    quadrature = int'(LOOP_AMPLITUDE * sum_q);
+    return {9'd0, epoch[0], 6'(channel), 24'(quadrature), 24'(in_phase)};
+  endfunction
+
+  function automatic logic [31:0] variance_word(input real sigma, input int exponent);
+    return 32'(longint'(sigma * sigma * (2.0 ** (48 - exponent))));
+  endfunction
+
+  function automatic logic [23:0] q23(input real value);
+    return 24'(int'(value * 8388608.0));
+  endfunction
+
+  // Satellites spread in azimuth and elevation. Channels 32 to 63 are the
+  // same satellites on L2.
+  task automatic loop_geometry(input int channel);
+    real azimuth;
+    real elevation;
+    real scale;
+    int  satellite;
+
+    satellite = channel % 32;
+    azimuth   = (37.0 + 73.0 * satellite) * PI / 180.0;
+    elevation = (12.0 + real'((23 * satellite) % 70)) * PI / 180.0;
+    scale     = channel < 32 ? 1.0 : L2_OVER_L1;
+    loop_line[channel][0] = q23(scale * $cos(elevation) * $cos(azimuth));
+    loop_line[channel][1] = q23(scale * $cos(elevation) * $sin(azimuth));
+    loop_line[channel][2] = q23(scale * $sin(elevation));
+  endtask
+
+  task automatic run_loop(input int number);
+    real         velocity [3];
+    real         p0 [6];
+    real         q [6];
+    logic [15:0] p0_registers [6];
+    logic [15:0] q_registers [6];
+    int          channel;
+    longint      dump_cycle;
+    int          waited;
+    real         rate_worst;
+    real         phase_worst;
+    real         state_worst;
+    real         rate_product;
+    real         rate_square;
+    real         value;
+    string       where_rate;
+    string       where_phase;
+    string       where_state;
+
+    // Truth and filter settings of each loop
+    case_name = $sformatf("loop %0d", number);
+    loop_channels.delete();
+    p0_registers = '{REG_P0_POS, REG_P0_VEL, REG_P0_ATT, REG_P0_CLK, REG_P0_DRIFT, REG_P0_RES};
+    q_registers  = '{REG_Q_POS, REG_Q_VEL, REG_Q_ATT, REG_Q_CLK, REG_Q_DRIFT, REG_Q_RES};
+    p0 = '{0.0, 0.0, 0.0, 0.1, 0.05, 0.1};
+    q  = '{0.0, 0.0, 0.0, 0.0, 0.0002, 0.001};
+    if (number == 1) begin
+      velocity   = '{0.0, 0.0, 0.0};
+      loop_truth = '{0.0, 0.0, 0.0, LOOP_DRIFT};
+      for (int k = 0; k < 8; k++) loop_channels.push_back(9 * k);
+      loop_period = 7700;
+    end else begin
+      velocity   = '{0.0200, -0.0140, 0.0090};
+      loop_truth = '{0.0200, -0.0140, 0.0090, 0.0};
+      p0[0] = 0.1;
+      p0[1] = 0.05;
+      q[1]  = 0.0002;
+      for (int k = 4; k < 12; k++) loop_channels.push_back(k);
+      for (int k = 36; k < 44; k++) loop_channels.push_back(k);
+      loop_period = 13200;
+    end
+    loop_latch_cycles = int'((longint'(loop_period) * LOOP_LATCH) >>> 16);
+
+    enabled = 64'd0;
+    foreach (loop_channels[k]) begin
+      channel = loop_channels[k];
+      enabled[channel] = 1'b1;
+      loop_geometry(channel);
+      loop_rate[channel] = loop_truth[3];
+      for (int axis = 0; axis < 3; axis++) begin
+        loop_rate[channel] += real'($signed(loop_line[channel][axis])) / 8388608.0 * velocity[axis];
+      end
+      loop_offset[channel] = 0.07 * $sin(1.3 + 2.1 * k);
+    end
+    enabled_count = loop_channels.size();
+
+    // Configuration
+    stop_case();
+    clear_case_state();
+    dump_records.delete();
+    ins_records.delete();
+    case_serial++;
+    loop_commands  = 0;
+    loop_transfers = 0;
+    loop_longest   = 0;
+    reg_write(REG_CH_ENABLE_LO, enabled[31:0]);
+    reg_write(REG_CH_ENABLE_HI, enabled[63:32]);
+    reg_write(REG_DUMP_DEADLINE, 32'd1000);
+    reg_write(REG_INS_DEADLINE, 32'd1000);
+    reg_write(REG_EPOCH_PERIOD, 32'(loop_period));
+    reg_write(REG_LATCH_FRACTION, 32'(LOOP_LATCH));
+    reg_write(REG_INIT_EXP, 32'(LOOP_INIT_EXP));
+    reg_write(REG_NOISE_EXP, 32'(LOOP_R_EXP | LOOP_INIT_EXP << 8));
+    for (int g = 0; g < 6; g++) begin
+      reg_write(p0_registers[g], variance_word(p0[g], LOOP_INIT_EXP));
+      reg_write(q_registers[g], variance_word(q[g], LOOP_INIT_EXP));
+    end
+    foreach (loop_channels[k]) begin
+      channel = loop_channels[k];
+      for (int axis = 0; axis < 3; axis++) begin
+        reg_write(REG_CHAN_B + 16'(4 * channel + axis), {8'd0, loop_line[channel][axis]});
+      end
+      reg_write(REG_CHAN_B + 16'(4 * channel + 3), variance_word(0.02, LOOP_R_EXP));
+      reg_write(REG_CHAN_A + 16'(4 * channel + 3), 32'd0);
+    end
+    run_started  = 1'b1;
+    case_armed   = 1'b1;
+    loop_running = 1'b1;
+    reg_write(REG_CTRL, 32'd1);
+    wait_time_zero();
+
+    // Epochs
+    // Epoch e's dumps are made once the commands that its integration
+    // runs on are in, and offered at the end of the integration
+    for (int epoch = 0; epoch < LOOP_EPOCHS; epoch++) begin
+      dump_cycle = LOOP_FIRST_DUMP + longint'(epoch) * loop_period;
+      while (timing && cycle < dump_cycle) begin
+        @(posedge clk);
+      end
+      if (loop_commands < epoch * loop_channels.size()) begin
+        fail($sformatf("epoch %0d: %0d commands in by the end of epoch %0d's integration",
+                       epoch - 1, loop_commands - (epoch - 1) * loop_channels.size(), epoch));
+        break;
+      end
+      foreach (loop_channels[k]) begin
+        dump_records.push_back({32'(dump_cycle), loop_dump(loop_channels[k], epoch)});
+      end
+      ins_records.push_back({32'(dump_cycle), epoch[0], 95'd0});
+    end
+
+    waited = 0;
+    while ((loop_commands < LOOP_EPOCHS * loop_channels.size()
+            || loop_transfers < LOOP_EPOCHS * MESSAGE_TRANSFERS) && waited < 2 * loop_period) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (loop_commands != LOOP_EPOCHS * loop_channels.size()) begin
+      fail($sformatf("%0d commands, %0d expected", loop_commands, LOOP_EPOCHS * loop_channels.size()));
+    end
+    if (loop_transfers != LOOP_EPOCHS * MESSAGE_TRANSFERS) begin
+      fail($sformatf("%0d state transfers, %0d expected", loop_transfers, LOOP_EPOCHS * MESSAGE_TRANSFERS));
+    end
+    note($sformatf("at most %0d cycles from an epoch's last dump to a command, latch at %0d",
+                   loop_longest, loop_latch_cycles));
+
+    // Schedule as configured: no stale input, missed increment or skipped message
+    reg_check(REG_STALE_DUMPS, 32'd0);
+    reg_check(REG_STALE_INS, 32'd0);
+    reg_check(REG_BAD_S, 32'd0);
+    reg_check(REG_SKIPPED, 32'(LOOP_EPOCHS * (64 - loop_channels.size())));
+    reg_check(REG_EPOCH, 32'(LOOP_EPOCHS));
+    reg_check(REG_STATUS, 32'h1, 32'h17);
+    loop_running = 1'b0;
+    stop_case();
+
+    // Settled loop
+    // Commands against the true phase at their latch and the true rate,
+    // the state message against the true velocity and drift
+    rate_worst   = 0.0;
+    rate_product = 0.0;
+    rate_square  = 0.0;
+    phase_worst  = 0.0;
+    state_worst  = 0.0;
+    for (int epoch = 0; epoch < LOOP_EPOCHS; epoch++) begin
+      real epoch_rate;
+      real epoch_phase;
+      real epoch_state;
+      real phase;
+      real rate;
+      real latch;
+
+      epoch_rate  = 0.0;
+      epoch_phase = 0.0;
+      epoch_state = 0.0;
+      foreach (loop_channels[k]) begin
+        channel = loop_channels[k];
+        loop_replica(channel, epoch, phase, rate, latch);
+        value = rate - loop_rate[channel];
+        if (magnitude(value) > epoch_rate) epoch_rate = magnitude(value);
+        if (epoch >= LOOP_CHECK_FROM) begin
+          rate_product += rate * loop_rate[channel];
+          rate_square  += loop_rate[channel] * loop_rate[channel];
+        end
+        if (epoch >= LOOP_CHECK_FROM && magnitude(value) > rate_worst) begin
+          rate_worst = magnitude(value);
+          where_rate = $sformatf("channel %0d in epoch %0d: %.5f against %.5f", channel, epoch, rate, loop_rate[channel]);
+        end
+        value = wrap_cycle(phase - loop_true_phase(channel, latch));
+        if (magnitude(value) > epoch_phase) epoch_phase = magnitude(value);
+        if (epoch >= LOOP_CHECK_FROM && magnitude(value) > phase_worst) begin
+          phase_worst = magnitude(value);
+          where_phase = $sformatf("channel %0d in epoch %0d: %.5f cycle off", channel, epoch, value);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        value = loop_states[epoch][k] - loop_truth[k];
+        if (magnitude(value) > epoch_state) epoch_state = magnitude(value);
+        if (epoch >= LOOP_CHECK_FROM && magnitude(value) > state_worst) begin
+          state_worst = magnitude(value);
+          where_state = $sformatf("word %0d in epoch %0d: %.5f against %.5f",
+                                  loop_state_index(k), epoch, loop_states[epoch][k], loop_truth[k]);
+        end
+      end
+      if (epoch % 4 == 0 || epoch >= LOOP_CHECK_FROM) begin
+        note($sformatf("epoch %2d: RATE off by %.5f, PHASE by %.5f, state by %.5f; x3..x5 %.5f %.5f %.5f, x10 %.5f",
+                       epoch, epoch_rate, epoch_phase, epoch_state, loop_states[epoch][0],
+                       loop_states[epoch][1], loop_states[epoch][2], loop_states[epoch][3]));
+      end
+    end
+    if (rate_worst > LOOP_RATE_BOUND) begin
+      fail($sformatf("RATE off by %.5f cycle per epoch, more than %.3f: %s", rate_worst, LOOP_RATE_BOUND, where_rate));
+    end
+    if (phase_worst > LOOP_PHASE_BOUND) begin
+      fail($sformatf("PHASE off by %.5f cycle at the latch, more than %.3f: %s", phase_worst, LOOP_PHASE_BOUND, where_phase));
+    end
+    if (state_worst > LOOP_STATE_BOUND) begin
+      fail($sformatf("state off by %.5f cycle per epoch, more than %.3f: %s", state_worst, LOOP_STATE_BOUND, where_state));
+    end
+    note($sformatf("from epoch %0d: RATE off by at most %.5f and at %.3f of the true rate, PHASE off by %.5f, states by %.5f",
+                   LOOP_CHECK_FROM, rate_worst, rate_product / rate_square, phase_worst, state_worst));
+  endtask
+
+  initial begin
+    wait (selected == TEST_CLOSED_LOOP);
+    wait_main_ready();
+    run_loop(1);
+    reset_between_cases();
+    run_loop(2);
+    test_done = 1'b1;
+  end
+
   // ====================================================================
   // Watchdog and main sequence
   // ====================================================================
@@ -1975,6 +2395,7 @@ module kilsyth_vpll_tb;
       end
       "reset_write": selected = TEST_RESET_WRITE;
       "state_stall": selected = TEST_STATE_STALL;
+      "closed_loop": selected = TEST_CLOSED_LOOP;
       "first_access": begin
         default_cases = "faults";
         selected      = TEST_FIRST_ACCESS;

@@ -48,15 +48,15 @@
       "+test=workload",
       "+test=cases",
       "+test=ready_toggle",
-      "+test=ready_random +seed=1",
-      "+test=ready_random +seed=2",
+      "+test=ready_random +seed=1 +cases=workload,workload",
       "+test=registers",
       "+test=ring_reset",
       "+test=resets",
       "+test=reset_write",
       "+test=first_access",
       "+test=state_stall",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=closed_loop +watchdog_us=12000"
     ]
   },
   "spec": "doc/specification.rst",

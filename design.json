@@ -48,8 +48,7 @@
       "+test=workload",
       "+test=cases",
       "+test=ready_toggle",
-      "+test=ready_random +seed=1",
-      "+test=ready_random +seed=2",
+      "+test=ready_random +seeds=1,2",
       "+test=registers",
       "+test=ring_reset",
       "+test=resets",

@@ -1081,23 +1081,47 @@ module kilsyth_vpll_tb;
     test_done = 1'b1;
   end
 
-  initial begin
-    string list;
-    string names [$];
-    int    first;
+  function automatic void seed_draw(input longint value);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (value * 64'h2545_F491_4F6C_DD1D);
+    window_left  = 0;
+  endfunction
 
-    wait (selected == TEST_CASES);
-    if (!$value$plusargs("cases=%s", list)) list = default_cases;
+  function automatic void split_list(input string list, ref string items [$]);
+    int first;
+    items.delete();
     first = 0;
     for (int k = 0; k <= list.len(); k++) begin
       if (k == list.len() || list.getc(k) == ",") begin
-        if (k > first) names.push_back(list.substr(first, k - 1));
+        if (k > first) items.push_back(list.substr(first, k - 1));
         first = k + 1;
       end
     end
-    foreach (names[k]) begin
-      if (k != 0) reset_between_cases();
-      run_case(names[k]);
+  endfunction
+
+  // +seeds= repeats the list once for each seed, the draw restarted from
+  // that seed after the reset between cases
+  initial begin
+    string list;
+    string names [$];
+    string seeds [$];
+
+    wait (selected == TEST_CASES);
+    if (!$value$plusargs("cases=%s", list)) list = default_cases;
+    split_list(list, names);
+    if ($value$plusargs("seeds=%s", list)) begin
+      split_list(list, seeds);
+    end else begin
+      seeds.push_back($sformatf("%0d", seed));
+    end
+    foreach (seeds[s]) begin
+      foreach (names[k]) begin
+        if (s != 0 || k != 0) reset_between_cases();
+        if (s != 0 && k == 0) begin
+          seed_draw(longint'(seeds[s].atoi()));
+          note($sformatf("draw restarted from seed %s", seeds[s]));
+        end
+        run_case(names[k]);
+      end
     end
     test_done = 1'b1;
   end
@@ -1940,9 +1964,9 @@ module kilsyth_vpll_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("seed=%d", seed) && !$value$plusargs("seeds=%d", seed)) seed = 1;
     if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases";
-    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (seed * 64'h2545_F491_4F6C_DD1D);
+    seed_draw(seed);
     case_name = test_name;
 
     power_up();

@@ -55,6 +55,7 @@
       "+test=reset_write",
       "+test=first_access",
       "+test=state_stall",
+      "+test=handover",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

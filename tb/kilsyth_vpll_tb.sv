@@ -527,6 +527,8 @@ module kilsyth_vpll_tb;
   int          cmd_hold_left;
   bit          stall_armed;
   int          stall_after;
+  longint      state_release_at;
+  int          state_word_errors;
 
   // Epoch bookkeeping on the command link
   longint      last_dump_cycle [2];
@@ -538,30 +540,34 @@ module kilsyth_vpll_tb;
   bit          previous_valid;
   int          group_last_channel;
   longint      group_start;
+  longint      group_first_cycle;
+  longint      group_last_cycle;
   int          groups_done;
   longint      epoch_cycles_max;
 
   initial begin
-    case_armed       = 1'b0;
-    timing           = 1'b0;
-    comparing        = 1'b0;
-    cycle            = 0;
-    ready_mode       = 0;
-    case_serial      = 0;
-    cmd_chance       = 100;
-    state_chance     = 100;
-    window_left      = 0;
-    state_hold       = 1'b0;
-    state_trickle    = 1'b0;
-    cmd_hold_left    = 0;
-    stall_armed      = 1'b0;
-    corr_dump_valid  = 1'b0;
-    corr_dump_data   = 64'd0;
-    nav_ins_valid    = 1'b0;
-    nav_ins_data     = 96'd0;
-    corr_cmd_ready   = 1'b1;
-    nav_state_ready  = 1'b1;
-    epoch_cycles_max = -1;
+    case_armed        = 1'b0;
+    timing            = 1'b0;
+    comparing         = 1'b0;
+    cycle             = 0;
+    ready_mode        = 0;
+    case_serial       = 0;
+    cmd_chance        = 100;
+    state_chance      = 100;
+    window_left       = 0;
+    state_hold        = 1'b0;
+    state_trickle     = 1'b0;
+    cmd_hold_left     = 0;
+    stall_armed       = 1'b0;
+    state_release_at  = -1;
+    state_word_errors = 0;
+    corr_dump_valid   = 1'b0;
+    corr_dump_data    = 64'd0;
+    nav_ins_valid     = 1'b0;
+    nav_ins_data      = 96'd0;
+    corr_cmd_ready    = 1'b1;
+    nav_state_ready   = 1'b1;
+    epoch_cycles_max  = -1;
     clear_case_state();
   end
 
@@ -628,6 +634,7 @@ module kilsyth_vpll_tb;
       group_tag          = tag;
       group_last_channel = -1;
       group_start        = dump_seen[tag] ? last_dump_cycle[tag] : -1;
+      group_first_cycle  = cycle;
     end
     if (!enabled[channel]) begin
       fail($sformatf("command for channel %0d, which is not enabled", channel));
@@ -639,6 +646,7 @@ module kilsyth_vpll_tb;
     group_count++;
 
     if (group_count == enabled_count) begin
+      group_last_cycle = cycle;
       if (group_start >= 0 && cycle - group_start > epoch_cycles_max) begin
         epoch_cycles_max = cycle - group_start;
       end
@@ -662,6 +670,8 @@ module kilsyth_vpll_tb;
       fail($sformatf("state transfer %0d in cycle %0d is beyond the %0d expected: %h",
                      index, cycle, state_records.size(), word));
     end else if (word !== state_records[index]) begin
+      state_word_errors += int'(word[31:0] !== state_records[index][31:0])
+                         + int'(word[63:32] !== state_records[index][63:32]);
       fail($sformatf("state transfer %0d (message %0d, words %0d and %0d) in cycle %0d: expected %h, got %h",
                      index, index / MESSAGE_TRANSFERS, 2 * (index % MESSAGE_TRANSFERS),
                      2 * (index % MESSAGE_TRANSFERS) + 1, cycle, state_records[index], word));
@@ -756,6 +766,10 @@ module kilsyth_vpll_tb;
     if (stall_armed && state_count >= stall_after) begin
       state_hold  = 1'b1;
       stall_armed = 1'b0;
+    end
+    if (state_hold && state_release_at >= 0 && cycle >= state_release_at) begin
+      state_hold       = 1'b0;
+      state_release_at = -1;
     end
     if (state_hold) begin
       nav_state_ready <= 1'b0;
@@ -1062,6 +1076,7 @@ module kilsyth_vpll_tb;
   localparam int TEST_FIRST_ACCESS = 6;
   localparam int TEST_RESET_WRITE  = 7;
   localparam int TEST_STATE_STALL  = 8;
+  localparam int TEST_HANDOVER     = 9;
 
   int    selected  = 0;
   bit    test_done = 1'b0;
@@ -1951,6 +1966,320 @@ module kilsyth_vpll_tb;
     test_done = 1'b1;
   end
 
+  // --------------------------------------------------------------------
+  // Memory ports handed to and from the command unit
+  // --------------------------------------------------------------------
+  // The long case is run once to measure, for each epoch, the cycles from
+  // its last dump to its first and last commands. In the passes that
+  // follow, each epoch's dumps are placed so that a ring access or a state
+  // link release falls a chosen number of clk cycles from one of them.
+  // Every epoch carries one ring access. Each odd epoch releases the
+  // message of the even epoch before it, which was held from its start,
+  // so that the odd epoch's own message is skipped.
+  localparam int  ACCESS_STEPS      = 8;
+  localparam int  RELEASE_STEPS     = 12;
+  localparam int  ACCESS_KINDS      = 3;
+  localparam int  STEP_ENDS         = 2;
+  localparam int  EPOCH_GAP         = 2300;
+
+  // The header leaves on a ring_clk falling edge 0.5 to 2.45 ns after a
+  // clk rising edge. The node's request is then taken 53 clk cycles after
+  // that edge in every step, because the window keeps the request 3 ns or
+  // more away from the clk edge that samples it.
+  localparam real LAUNCH_PHASE      = 0.5;
+  localparam real LAUNCH_WINDOW     = 1.95;
+
+  // First offset of each sweep in clk cycles, from the epoch's first
+  // command transfer at the start of the command step and from its last
+  // at the end
+  localparam int  ACCESS_FIRST  [STEP_ENDS] = '{-87, -54};
+  localparam int  RELEASE_FIRST [STEP_ENDS] = '{-43, -6};
+
+  localparam logic [15:0] READ_B_ADDRESS  = REG_CHAN_B + 16'h00AB;
+  localparam logic [15:0] READ_A_ADDRESS  = REG_CHAN_A + 16'h001B;
+  localparam logic [15:0] WRITE_A_ADDRESS = REG_CHAN_A + 16'h00F7;
+  localparam logic [31:0] READ_B_WORD     = 32'h6A1C_3E95;
+  localparam logic [31:0] READ_A_WORD     = 32'hFD4E_8678;
+  localparam logic [31:0] WRITE_A_WORD    = 32'h0D87_A850;
+
+  realtime clk_rise_time;
+  realtime ring_fall_time;
+  realtime header_time;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  always @(negedge ring_clk) begin
+    ring_fall_time = $realtime;
+  end
+
+  always @(posedge ring_in_frame) begin
+    header_time = $realtime;
+  end
+
+  // Value of cycle at a later time, away from any clk rising edge
+  function automatic longint cycle_at(input realtime t);
+    return cycle + longint'($floor((t - clk_rise_time) / clk_period));
+  endfunction
+
+  function automatic real clk_phase(input realtime t);
+    real elapsed;
+    elapsed = t - clk_rise_time;
+    return elapsed - $floor(elapsed / clk_period) * clk_period;
+  endfunction
+
+  // The first ring_clk falling edge in the launch window from cycle first on
+  function automatic realtime launch_edge(input longint first);
+    realtime t;
+    t = ring_fall_time + RING_PERIOD;
+    while (cycle_at(t) < first || clk_phase(t) < LAUNCH_PHASE
+           || clk_phase(t) >= LAUNCH_PHASE + LAUNCH_WINDOW) begin
+      t = t + RING_PERIOD;
+    end
+    return t;
+  endfunction
+
+  // An epoch's dumps are the records between two changes of tag
+  function automatic void epoch_dumps(input int epoch, output int first, output int last);
+    int group;
+    first = -1;
+    last  = -1;
+    group = 0;
+    foreach (dump_records[k]) begin
+      if (k > 0 && dump_records[k][54] != dump_records[k - 1][54]) group++;
+      if (group == epoch) begin
+        if (first < 0) first = k;
+        last = k;
+      end
+    end
+  endfunction
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      0:       return "CHAN_B read";
+      1:       return "CHAN_A word 3 read";
+      default: return "CHAN_A word 3 write";
+    endcase
+  endfunction
+
+  initial begin
+    string       end_names [STEP_ENDS];
+    string       command_names [STEP_ENDS];
+    int          epochs;
+    int          pass;
+    int          access_next;
+    int          release_next;
+    int          access_step [$];
+    int          release_step [$];
+    int          kept [$];
+    longint      nominal [$];
+    longint      to_first [$];
+    longint      to_last [$];
+    longint      reference;
+    longint      earliest;
+    longint      last_dump;
+    realtime     launch_time;
+    int          first;
+    int          last;
+    int          step;
+    int          kind;
+    int          access_end;
+    int          offset;
+    int          release_index;
+    int          release_end;
+    int          release_offset;
+    int          word_errors;
+    int          failures [STEP_ENDS][ACCESS_KINDS + 1];
+    int          wrong_words [STEP_ENDS];
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic [31:0] written;
+    bit          replied;
+
+    wait (selected == TEST_HANDOVER);
+    end_names     = '{"start", "end"};
+    command_names = '{"first", "last"};
+    foreach (failures[s, k]) failures[s][k] = 0;
+    foreach (wrong_words[s]) wrong_words[s] = 0;
+
+    // Words that nothing but these accesses touches
+    wait_main_ready();
+    reg_write(READ_B_ADDRESS, READ_B_WORD);
+    reg_write(READ_A_ADDRESS, READ_A_WORD);
+    reg_write(WRITE_A_ADDRESS, WRITE_A_WORD);
+
+    access_next  = 0;
+    release_next = 0;
+    pass         = 0;
+    while (pass == 0 || access_next < STEP_ENDS * ACCESS_KINDS * ACCESS_STEPS
+           || release_next < STEP_ENDS * RELEASE_STEPS) begin
+      if (pass != 0) reset_between_cases();
+      case_step(CASE_LOAD, "long");
+      epochs = ins_records.size();
+      epoch_dumps(epochs - 1, first, last);
+      if (epochs < 2 || first < 0 || last != dump_records.size() - 1) begin
+        fail("the case needs one increment and one group of dumps in each epoch");
+        break;
+      end
+
+      // The steps of this pass, none in the measuring pass
+      access_step.delete();
+      release_step.delete();
+      for (int e = 0; e < epochs; e++) begin
+        access_step.push_back(-1);
+        release_step.push_back(-1);
+        if (pass != 0 && access_next < STEP_ENDS * ACCESS_KINDS * ACCESS_STEPS) begin
+          access_step[e] = access_next;
+          access_next++;
+        end
+        if (pass != 0 && e % 2 == 1 && release_next < STEP_ENDS * RELEASE_STEPS) begin
+          release_step[e] = release_next;
+          release_next++;
+        end
+      end
+
+      // Skipped messages leave the expected stream, and kept[e] counts the
+      // transfers of the messages before epoch e's
+      kept.delete();
+      kept.push_back(0);
+      for (int e = 0; e < epochs; e++) begin
+        kept.push_back(kept[e] + (release_step[e] >= 0 ? 0 : MESSAGE_TRANSFERS));
+      end
+      for (int e = epochs - 1; e >= 0; e--) begin
+        if (release_step[e] >= 0) begin
+          for (int k = 0; k < MESSAGE_TRANSFERS; k++) state_records.delete(e * MESSAGE_TRANSFERS);
+          foreach (reg_records[k]) begin
+            if (reg_records[k][47:32] == REG_STATUS) reg_records[k][2] = 1'b1;
+          end
+        end
+      end
+
+      // Records wait until their epoch is placed
+      nominal.delete();
+      foreach (dump_records[k]) begin
+        nominal.push_back(longint'(dump_records[k][95:64]));
+        dump_records[k][95:64] = '1;
+      end
+      foreach (ins_records[k]) ins_records[k][127:96] = '1;
+      case_step(CASE_CONFIGURE);
+      case_step(CASE_TIME_ZERO);
+      ins_records[0][127:96] = 32'(cycle);
+
+      for (int e = 0; e < epochs; e++) begin
+        step          = access_step[e];
+        release_index = release_step[e];
+
+        // The previous epoch's commands have left, and every message
+        // before this epoch's but a held one
+        while (timing && (cmd_count < e * enabled_count
+                          || state_count < kept[e] - (release_index >= 0 ? MESSAGE_TRANSFERS : 0))) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        earliest = cycle + EPOCH_GAP;
+
+        // Dumps at the offset of the step
+        if (step >= 0) begin
+          access_end  = step / (ACCESS_KINDS * ACCESS_STEPS);
+          kind        = step % ACCESS_KINDS;
+          offset      = ACCESS_FIRST[access_end] + (step / ACCESS_KINDS) % ACCESS_STEPS;
+          reference   = (access_end == 0) ? to_first[e] : to_last[e];
+          launch_time = launch_edge(earliest + reference + offset);
+          last_dump   = cycle_at(launch_time) - offset - reference;
+        end else begin
+          last_dump = earliest;
+        end
+        epoch_dumps(e, first, last);
+        for (int k = first; k <= last; k++) begin
+          dump_records[k][95:64] = 32'(last_dump - (nominal[last] - nominal[k]));
+        end
+
+        // The next increment waits on the link, so that propagation starts
+        // as soon as this epoch has ended
+        if (e + 1 < epochs) ins_records[e + 1][127:96] = 32'(last_dump + 1);
+
+        if (e + 1 < epochs && release_step[e + 1] >= 0) begin
+          state_hold = 1'b1;
+        end
+        if (release_index >= 0) begin
+          release_end      = release_index / RELEASE_STEPS;
+          release_offset   = RELEASE_FIRST[release_end] + release_index % RELEASE_STEPS;
+          state_release_at = last_dump + release_offset + (release_end == 0 ? to_first[e] : to_last[e]);
+          word_errors      = state_word_errors;
+        end
+
+        // The ring access, whose header leaves 1 ns after the chosen edge
+        if (step >= 0) begin
+          #(launch_time - RING_PERIOD / 2.0 - $realtime);
+          written = WRITE_A_WORD ^ 32'h7653_7FC2 ^ 32'(step << 8);
+          case (kind)
+            0:       ring_access(1'b0, READ_B_ADDRESS, 32'd0, status, data, replied);
+            1:       ring_access(1'b0, READ_A_ADDRESS, 32'd0, status, data, replied);
+            default: ring_access(1'b1, WRITE_A_ADDRESS, written, status, data, replied);
+          endcase
+          if (header_time < launch_time || header_time > launch_time + 2.0) begin
+            fail($sformatf("%s: header at %0.3f ns, planned just after %0.3f ns",
+                           access_name(kind), header_time, launch_time));
+          end
+          if (!replied || status !== STATUS_OK) begin
+            fail($sformatf("%s %0d cycles from the %s command: replied %b, status %0d",
+                           access_name(kind), offset, command_names[access_end], replied, status));
+            failures[access_end][kind]++;
+          end else if (kind < 2 && data !== (kind == 0 ? READ_B_WORD : READ_A_WORD)) begin
+            fail($sformatf("%s %0d cycles from the %s command: got %h, expected %h",
+                           access_name(kind), offset, command_names[access_end], data,
+                           kind == 0 ? READ_B_WORD : READ_A_WORD));
+            failures[access_end][kind]++;
+          end
+        end
+
+        // The epoch's commands, at the measured distance from its dumps
+        while (timing && cmd_count < (e + 1) * enabled_count) begin
+          @(posedge clk);
+        end
+        if (pass == 0) begin
+          to_first.push_back(group_first_cycle - last_dump);
+          to_last.push_back(group_last_cycle - last_dump);
+        end else if (group_first_cycle != last_dump + to_first[e] || group_last_cycle != last_dump + to_last[e]) begin
+          fail($sformatf("epoch %0d: commands %0d to %0d cycles after the last dump, %0d to %0d in the measuring pass",
+                         e, group_first_cycle - last_dump, group_last_cycle - last_dump, to_first[e], to_last[e]));
+        end
+
+        if (step >= 0 && kind == 2) begin
+          reg_read(WRITE_A_ADDRESS, data);
+          if (data !== written) begin
+            fail($sformatf("CHAN_A word 3 write %0d cycles from the %s command: answered OK, word reads %h, not %h",
+                           offset, command_names[access_end], data, written));
+            failures[access_end][kind]++;
+          end
+        end
+
+        // The released message, whole
+        if (release_index >= 0) begin
+          while (timing && state_count < kept[e]) begin
+            @(posedge clk);
+          end
+          if (state_word_errors != word_errors) begin
+            note($sformatf("state link released %0d cycles from the %s command: %0d wrong words",
+                           release_offset, command_names[release_end], state_word_errors - word_errors));
+            failures[release_end][ACCESS_KINDS]++;
+            wrong_words[release_end] += state_word_errors - word_errors;
+          end
+        end
+      end
+      case_step(CASE_FINISH);
+      pass++;
+    end
+
+    foreach (end_names[s]) begin
+      note($sformatf("%s of the command step: %0d of %0d CHAN_B reads wrong, %0d of %0d CHAN_A word 3 reads wrong, %0d of %0d CHAN_A word 3 writes lost, %0d of %0d releases with %0d wrong message words",
+                     end_names[s], failures[s][0], ACCESS_STEPS, failures[s][1], ACCESS_STEPS,
+                     failures[s][2], ACCESS_STEPS, failures[s][3], RELEASE_STEPS, wrong_words[s]));
+    end
+    test_done = 1'b1;
+  end
+
   // ====================================================================
   // Watchdog and main sequence
   // ====================================================================
@@ -1999,6 +2328,7 @@ module kilsyth_vpll_tb;
       end
       "reset_write": selected = TEST_RESET_WRITE;
       "state_stall": selected = TEST_STATE_STALL;
+      "handover":    selected = TEST_HANDOVER;
       "first_access": begin
         default_cases = "faults";
         selected      = TEST_FIRST_ACCESS;

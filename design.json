@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=cases",
       "+test=ready_toggle",
-      "+test=ready_random +seed=1 +cases=workload,workload",
+      "+test=ready_random +seeds=1,2",
       "+test=registers",
       "+test=ring_reset",
       "+test=resets",
@@ -56,7 +56,7 @@
       "+test=first_access",
       "+test=state_stall",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=closed_loop +watchdog_us=12000"
+      "+test=closed_loop,handover +watchdog_us=16000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -340,20 +340,20 @@ diff -ruN -x .patched -x __pycache__ -x eco base/tb/README.rst edit/tb/README.rs
                                                                    (``+cases=`` takes another comma-separated list).
  ``+test=ready_toggle``                                            The workload with both output readies toggling every
                                                                    cycle, so that exactly one transfer per command and
-@@ -92,7 +93,7 @@
+@@ -103,7 +104,7 @@
  
  The resets and first_access runs use the faults case, and
- ``+case=`` names another. The runs take about 27 s together in Verilator at
--``LANES`` = 6, 11 s of it in the cases run, which ends at 7.5 ms of
-+``LANES`` = 6, 11 s of it in the cases run, which ends at 7.6 ms of
- simulated time, close to the 8 ms watchdog.
- 
- In the ring_reset run each write is read back after the reset, and the
+ ``+case=`` names another. The runs take about 34 s together in Verilator at
+-``LANES`` = 6, 9.5 s of it in the cases run, which ends at 7.5 ms of
++``LANES`` = 6, 9.5 s of it in the cases run, which ends at 7.6 ms of
+ simulated time, close to the 8 ms watchdog, and about 12 s in the
+ closed_loop and handover run, which ends at about 11 ms and has a
+ watchdog of 16 ms. ``+test=`` takes a comma-separated list of tests,
 diff -ruN -x .patched -x __pycache__ -x eco base/tb/kilsyth_vpll_tb.sv edit/tb/kilsyth_vpll_tb.sv
 --- base/tb/kilsyth_vpll_tb.sv
 +++ edit/tb/kilsyth_vpll_tb.sv
-@@ -1950,7 +1950,7 @@
-     case (test_name)
+@@ -2739,7 +2739,7 @@
+     case (name)
        "workload": selected = TEST_WORKLOAD;
        "cases": begin
 -        default_cases = "scale,gain,prop,faults,innovation,limits,long,faint,seeds,overlap,noise,exp_low,exp_high,weak";

@@ -287,30 +287,86 @@ proc buffer_round {round pins} {
                 break
             }
         }
-        if {$spot eq ""} {
+        set parts {}
+        if {$spot ne ""} {
+            lappend parts [list $group $spot $cx $cy]
+        } elseif {!$clock} {
+            # The straight line to the loads can cross a macro, whose rows
+            # hold no buffer: a data net of the CORDIC ran from below bank
+            # 0 to loads on both sides of it (run close-w1). The loads on
+            # each side of the driver then get a buffer of their own, on
+            # one of the two right-angled paths to them.
+            set sides {}
+            foreach iterm $group {
+                lassign [pin_xy $iterm] x y
+                dict lappend sides [expr {$x < $dx}] $iterm
+            }
+            dict for {side part} $sides {
+                set px 0.0
+                set py 0.0
+                foreach iterm $part {
+                    lassign [pin_xy $iterm] x y
+                    set px [expr {$px + $x}]
+                    set py [expr {$py + $y}]
+                }
+                set px [expr {$px / [llength $part]}]
+                set py [expr {$py / [llength $part]}]
+                set run [expr {abs($px - $dx) + abs($py - $dy)}]
+                set part_spot ""
+                foreach share {0.5 0.25 0.75} {
+                    set along [expr {$share * $run}]
+                    set first_x [expr {abs($px - $dx)}]
+                    set first_y [expr {abs($py - $dy)}]
+                    set sx [expr {$px > $dx ? 1 : -1}]
+                    set sy [expr {$py > $dy ? 1 : -1}]
+                    # horizontal leg first, then vertical leg first
+                    set aims [list \
+                        [expr {$along <= $first_x ? $dx + $sx * $along : $px}] \
+                        [expr {$along <= $first_x ? $dy : $dy + $sy * ($along - $first_x)}] \
+                        [expr {$along <= $first_y ? $dx : $dx + $sx * ($along - $first_y)}] \
+                        [expr {$along <= $first_y ? $dy + $sy * $along : $py}]]
+                    foreach {ax ay} $aims {
+                        set part_spot [free_spot $ax $ay $width [expr {20 * $dbu}]]
+                        if {$part_spot ne ""} {
+                            break
+                        }
+                    }
+                    if {$part_spot ne ""} {
+                        break
+                    }
+                }
+                if {$part_spot ne ""} {
+                    lappend parts [list $part $part_spot $px $py]
+                }
+            }
+        }
+        if {![llength $parts]} {
             puts "close: $name skipped, no free site near its aim or on the way to its driver"
             continue
         }
-        lassign $spot px py orient
 
-        set load_pins [lmap iterm $group { get_pins [$iterm getName] }]
-        incr ::buffer_count
-        insert_buffer -buffer_cell $master -load_pins $load_pins \
-            -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-            -buffer_name close_buffer_$::buffer_count -net_name close_net_$::buffer_count
-        set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
-        foreach iterm [$new_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set inst [$iterm getInst]
-                $inst setOrient $orient
-                $inst setLocation $px $py
-                lappend added $inst
+        foreach part $parts {
+            lassign $part part_loads part_spot aim_x aim_y
+            lassign $part_spot px py orient
+            set load_pins [lmap iterm $part_loads { get_pins [$iterm getName] }]
+            incr ::buffer_count
+            insert_buffer -buffer_cell $master -load_pins $load_pins \
+                -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+                -buffer_name close_buffer_$::buffer_count -net_name close_net_$::buffer_count
+            set new_net [$block findNet [get_full_name [get_nets -of_objects [lindex $load_pins 0]]]]
+            foreach iterm [$new_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                    $inst setOrient $orient
+                    $inst setLocation $px $py
+                    lappend added $inst
+                }
             }
+            lappend changed $net $new_net
+            puts [format "close: round %d, %s (%d of %d loads) gets %s at %.1f %.1f um, %.1f um from its aim" \
+                $round $name [llength $part_loads] [llength $loads] $master [expr {$px / double($dbu)}] \
+                [expr {$py / double($dbu)}] [expr {(abs($px + $width / 2 - $aim_x) + abs($py - $aim_y)) / $dbu}]]
         }
-        lappend changed $net $new_net
-        puts [format "close: round %d, %s (%d of %d loads) gets %s at %.1f %.1f um, %.1f um from its aim" \
-            $round $name [llength $group] [llength $loads] $master [expr {$px / double($dbu)}] \
-            [expr {$py / double($dbu)}] [expr {(abs($px + $width / 2 - $cx) + abs($py - $cy)) / $dbu}]]
     }
     legalize_and_route $added $changed
     return $added

@@ -167,19 +167,35 @@ CLOCK_CHECK_STAGE ?= final
 export CLOCK_CHECK_STAGE
 clock-check: $(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)/$(CLOCK_CHECK_STAGE).odb flow/clock_check.tcl
 	@failed=""
+	missed=""
 	for corner in slow fast; do
 	    report=$(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)/reports/clock_check_$$corner.rpt
 	    log=$(LAYOUT_DIR)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log
 	    rm -f $$report
-	    CLOCK_CHECK_CORNER=$$corner $(PNR) flow/clock_check.tcl > $$log 2>&1 || failed="$$failed $$corner"
+	    status=0
+	    CLOCK_CHECK_CORNER=$$corner $(PNR) flow/clock_check.tcl > $$log 2>&1 || status=$$?
+	    verdict=""
 	    if [[ -f $$report ]]; then
 	        cat $$report
+	        verdict=$$(grep -E '^(PASS|FAIL)$$' $$report | tail -n 1 || true)
 	    else
 	        tail -n 20 $$log
+	    fi
+	    # A miss is a report that gives its figures over their targets; no
+	    # report or verdict is a failure
+	    if [[ $$verdict == PASS && $$status == 0 ]]; then
+	        continue
+	    elif [[ $$verdict == FAIL && $$status != 0 ]] && grep -q ' over ' $$report; then
+	        missed="$$missed $$corner"
+	    else
 	        failed="$$failed $$corner"
 	    fi
 	done
 	if [[ -n "$$failed" ]]; then
-	    echo "clock-check: failed at$$failed"
+	    echo "clock-check: FAIL, no verdict at$$failed"
+	    exit 1
+	fi
+	if [[ -n "$$missed" ]]; then
+	    echo "clock-check: MISS, targets missed at$$missed"
 	    exit 1
 	fi

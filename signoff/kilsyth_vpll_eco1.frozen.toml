@@ -5,36 +5,34 @@
 
 [frozen]
 except = [
-    "_115071_",
-    "_115287_",
-    "_115288_",
-    "_115289_",
-    "_115290_",
-    "_115291_",
-    "_115292_",
-    "_115293_",
-    "_121898_",
-    "_121902_",
-    "_121903_",
-    "_121904_",
-    "_121905_",
-    "_121906_",
-    "_121907_",
-    "_121908_",
-    "_121909_",
-    "_121910_",
-    "_121911_",
-    "_122378_",
-    "_122379_",
-    "_122380_",
-    "_122395_",
-    "_122396_",
-    "_125004_",
-    "_125005_",
-    "_125006_",
-    "_125007_",
-    "_125008_",
-    "_125009_",
-    "rebuffer33475",
-    "rebuffer5372",
+    "_113376_",
+    "_115811_",
+    "_115812_",
+    "_115813_",
+    "_115814_",
+    "_115815_",
+    "_115816_",
+    "_115817_",
+    "_115818_",
+    "_115819_",
+    "_115820_",
+    "_115821_",
+    "_115822_",
+    "_115823_",
+    "_115824_",
+    "_115868_",
+    "_115901_",
+    "_115902_",
+    "_115903_",
+    "_115904_",
+    "_115927_",
+    "_115928_",
+    "_117424_",
+    "_117430_",
+    "_117431_",
+    "_117432_",
+    "_117433_",
+    "_117434_",
+    "_117435_",
+    "_117436_",
 ]

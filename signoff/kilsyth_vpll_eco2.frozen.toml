@@ -5,40 +5,37 @@
 
 [frozen]
 except = [
-    "_088684_",
-    "_089296_",
-    "_091886_",
-    "_091887_",
-    "_103374_",
-    "_103375_",
-    "_103420_",
-    "_103421_",
-    "_104145_",
-    "_111236_",
-    "_111673_",
-    "_116562_",
-    "_116570_",
-    "_116655_",
-    "_116658_",
-    "_117202_",
-    "_117397_",
-    "_124986_",
-    "_125190_",
-    "_125243_",
-    "_125244_",
-    "_125245_",
-    "_129176_",
-    "_129515_",
-    "_129571_",
-    "_129572_",
-    "_130883_",
-    "rebuffer13133",
-    "rebuffer13441",
-    "rebuffer13804",
-    "rebuffer14512",
-    "rebuffer14983",
-    "rebuffer16017",
-    "rebuffer49491",
+    "_074767_",
+    "_101261_",
+    "_101262_",
+    "_101267_",
+    "_101269_",
+    "_101278_",
+    "_101280_",
+    "_101855_",
+    "_101955_",
+    "_112799_",
+    "_112803_",
+    "_112936_",
+    "_112937_",
+    "_113049_",
+    "_113050_",
+    "_116367_",
+    "_117429_",
+    "_124445_",
+    "_124446_",
+    "_124447_",
+    "_124528_",
+    "_124529_",
+    "_126101_",
+    "load_slew30977",
+    "rebuffer13426",
+    "rebuffer13427",
+    "rebuffer13767",
+    "rebuffer14801",
+    "rebuffer15031",
+    "rebuffer15563",
+    "rebuffer5501",
     "u_sequencer.clamp_pulse$_DFF_PP0_",
     "u_sequencer.clamp_sticky$_DFF_PP0_",
 ]

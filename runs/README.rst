@@ -1026,6 +1026,114 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - stale reports deleted, route stage count of 3 carried as route_violations, unread counts left out
+   * - bench-w1
+     - bf68ec1
+     - the sign-off command's lock, design, bench, coverage and mutant checks on the mended RTL, before the handover and closed-loop runs joined
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 of 16 bench items; lines 99.6%, branches 99.3%; mutants 93% and 95% caught, survivors 17, 26 and 105 (the former 104)
+   * - proofs-w1
+     - d2fcc1a
+     - ``tb/proofs/run_proofs.sh`` on ``xop_coefficient.sby`` after the unit operations stopped starting an x operation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - busy and proof PASS, any_op FAIL and free_ready UNKNOWN, as expected
+   * - ring-latency-w1
+     - 57960cf
+     - the registers, workload, first_access, state_stall, resets, reset_write and ring_reset runs in the simulator with the ring master printing each reply's latency (a local copy, not committed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - main-domain accesses answered 17 or 18 ``ring_clk`` cycles after their header, 20 once when a main reset met the request; the interface specification gives 20
+   * - handover-w1
+     - 7cdfaa5
+     - the bench run ``+test=closed_loop,handover`` in the simulator on the tree with the old grants, and with the old propagation too
+     - --
+     - --
+     - --
+     - --
+     - --
+     - old grants: 6 errors, all at the start of the command step (header at -83, releases at -38, -37 and -32); old propagation as well: RATE at 0.486 and 0.501 of the truth; both pass on the mended RTL
+   * - synth-w1
+     - d2fcc1a
+     - synthesis of the mended RTL, four threads
+     - -2.96 before repair
+     - -2,325
+     - --
+     - --
+     - --
+     - 82,155 cells, 15,893 registers
+   * - floorplan-w1
+     - d2fcc1a
+     - floorplan and grid of the mended netlist in an empty build
+     - --
+     - --
+     - --
+     - --
+     - --
+     - starting utilization 41.0%
+   * - route-w1
+     - d2fcc1a and 0c16f9e
+     - placement, tree and route of the mended netlist, four threads
+     - -0.531
+     - -7.43
+     - +0.108
+     - 0
+     - 0
+     - 17 pins over a limit; the worst paths run from the reset synchronizer into bank 4 through 8 ns of buffers
+   * - close-w1
+     - d2fcc1a and 0c16f9e
+     - close stage on route-w1
+     - +0.057
+     - 0.000
+     - +0.101
+     - --
+     - 0
+     - 3 pins over the slew limit on one CORDIC net below bank 0 (0.91 ns), no site for a buffer near the straight line to its loads
+   * - close-w2
+     - 56601b9
+     - close stage on route-w1 with a buffer for the loads on each side of such a net
+     - +0.057
+     - 0.000
+     - +0.101
+     - --
+     - 0
+     - 0 pins over a limit; ``make clock-check`` fails: clk 5.000 to 6.245 ns (skew 1.244) at ss, skew 0.582 ns at ff, bank 0's registers late behind a tap and a middle buffer that straddle the macro
+   * - cts-w3, close-w3
+     - 56601b9 with a tree stage that cuts parts at a macro (not committed)
+     - tree stage to close stage again from the placement of route-w1 in a second build
+     - +0.038
+     - 0.000
+     - +0.100
+     - 0
+     - 4
+     - clk 4.530 to 5.188 ns (skew 0.658) at ss, skew 0.288 ns at ff; 4 router violations after the last reroute and a final stage stopped by the grid check (PSM-0069), both at one ``probec_p_8`` cell that the slew repair used because the dont-use list misses it; not taken
+   * - signoff-w2
+     - 56601b9 to 610821a
+     - the sign-off command with ``--record`` on close-w2's final layout, eight threads, in a development build; the own checks
+     - +0.058
+     - 0.000
+     - +0.101
+     - --
+     - 0
+     - SIGNOFF OPEN, 28 pass, goals open on the listed die alone; lock PASS; power 258.3 mW, IR drop 1.16%, clock pins at most 131 ps at tt; route-check, floorplan-check, eco-margin, feed-check, xcheck, scan-shift and equiv-final (EQUIVALENT) pass; utilization-check and clock-check miss as listed
+   * - eco1-w2, eco2-w2
+     - 56601b9
+     - ``make eco1``, ``make eco2`` on close-w2's layout, the frozen lists made again, and the revisions' own checks
+     - +0.028, +0.031
+     - 0.000
+     - +0.101, +0.101
+     - --
+     - 0
+     - 0 cells moved in each; 40 gates and 279 cells of the routed repair in eco1, 53 gates, 2 flops and 75 repair cells in eco2; eco1-check, eco2-check, scan shift and the proofs of both final netlists (EQUIVALENT) pass
 
 2. Records
 ==========
@@ -1052,8 +1160,11 @@ deciding run.
 - ``gatesim_resets.rst``: the gate-level resets run before and after
   ``scan_en`` was lowered inside the main reset in shift.
 - ``eco_layout.rst``: the development runs of the two late changes.
+- ``command_step.rst``: the port hand-over at the start of the command
+  step, the NCO rate at half the truth, and the layout and sign-off of
+  the mended RTL.
 
-The layout picture ``layout.png`` is the final layout of run close-t3v,
+The layout picture ``layout.png`` is the final layout of run close-w2,
 drawn by ``flow/picture.tcl`` at 1,600 pixels and reduced to 800 pixels
 and 64 colours with ImageMagick (``magick final.png -resize 800x -colors
 64 layout.png``), because cells are not drawn at a smaller width.

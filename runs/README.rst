@@ -1134,6 +1134,24 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - 0
      - 0 cells moved in each; 40 gates and 279 cells of the routed repair in eco1, 53 gates, 2 flops and 75 repair cells in eco2; eco1-check, eco2-check, scan shift and the proofs of both final netlists (EQUIVALENT) pass
+   * - signoff-w2-eco1, signoff-w2-eco2
+     - 610821a to 75690c7
+     - the sign-off command with ``--record`` on each revision in its patched tree, six and four threads
+     - +0.029, +0.098
+     - 0.000
+     - +0.101, +0.101
+     - --
+     - 0
+     - each SIGNOFF OPEN, 28 pass, goals open on the listed die alone; power 258.40 and 258.45 mW
+   * - views-w2
+     - 75690c7
+     - ``make views-base views-eco1 views-eco2 THREADS=4`` on the layouts of signoff-w2 and eco1-w2, eco2-w2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17 views of each revision written and read back, 253 s
 
 2. Records
 ==========

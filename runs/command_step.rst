@@ -182,5 +182,22 @@ their checks, scan shift and proofs pass, and their frozen lists were
 made again, because the routed repair's cell names changed with the
 base.
 
+Both revisions give SIGNOFF OPEN with 28 checks passing and the die goal
+alone open (runs signoff-w2-eco1 and signoff-w2-eco2: setup +0.029 and
++0.098 ns, hold +0.101 ns), and the 17 hand-off views of each revision
+read back (run views-w2). ``runs/signoff.rst`` section 13 gives the
+figures.
+
 Timing paths that touch the SRAMs rest on their typical-only views, so
 the slacks, the power and the IR drop are estimates.
+
+5. Not Run or Open
+==================
+
+No whole ``make signoff`` from a clean checkout and no release run were
+made on this layout. The clock tree misses its targets (section 3), and
+the dont-use list misses ``probec_p`` cells, which this layout does not
+hold. The handover run sweeps one enabled channel, so the hand-back after
+a long command step with several channels is not swept, and the
+closed-loop run has no noise and one geometry a loop
+(``tb/README.rst``, section 7).

@@ -600,3 +600,69 @@ routed clean. The block's own figures under the new counts stand until
 the layout is run again. The stand-in test of ``make ci``
 (``tests/ci/check_ci.sh``) passes its 11 cases, where 3 of 8 had failed
 since clock-check left the pending list.
+
+13. The Layout of the Mended RTL (runs signoff-w2, eco1-w2, eco2-w2)
+====================================================================
+
+The mended RTL (``runs/command_step.rst``) was laid out again from the
+floorplan (run close-w2, flow of commit 56601b9) and taken to GDS in a
+development build, then signed off stage by stage as in section 11: the
+sign-off command on the base with ``--record`` on eight threads (run
+signoff-w2, 2,509 s), the own checks, ``make eco1`` and ``make eco2``,
+their frozen lists made again, and the sign-off command on each revision
+in its patched tree with ``--record`` (runs signoff-w2-eco1 and
+signoff-w2-eco2). The lock check passed in the base's run, where the
+lock folder was reachable, and was not applicable in the patched trees.
+The first run of ``eco1`` was stopped by the kernel for want of memory,
+while a stray flow run in a scratch folder took memory beside the two
+revisions' runs, and was made again.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 65 s
+   PASS  electrical   19 of 19 items passed, 364 s
+   PASS  slack        48 of 48 items passed, 369 s
+   PASS  clocks       16 of 16 items passed, 699 s
+   PASS  lvs          11 of 11 items passed, 1577 s
+   PASS  ir           2 of 2 items passed, 1622 s
+   PASS  gatesim      24 of 24 items passed, 2302 s
+   PASS  drc          3 of 3 items passed, 2509 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN kilsyth_vpll (not signed off): 28 passed; open: goals; not
+   applicable: frozen, rebuilt, levels, faults, record
+
+The clock pins' slew at tt_025C_1v80 is at most 131 ps, and the IR drop
+at most 1.16% (20.95 mV, an estimate with 6 mW a SRAM). The sign-off RTL
+proof rests 403 of its 48,562 compare points on 20,000 random cycles, as
+in earlier runs.
+
+Own checks of the base on the final layout: route-check, floorplan-check
+(36 of 36), eco-margin (3.730 ns least, 237 of 237 sequencer leaves
+ungated), feed-check, xcheck, scan-shift and equiv-final (EQUIVALENT)
+pass. utilization-check gives its listed miss (41.0%), and clock-check
+misses at both corners (5.000 to 6.245 ns, skew 1.244 ns at ss; skew
+0.582 ns at ff), as ``runs/command_step.rst`` section 3 explains.
+
+``make eco1`` and ``make eco2`` patched the revisions in with no existing
+cell moved (40 gates and 279 cells of the routed repair; 53 gates, 2
+flops and 75 cells), with setup +0.028 and +0.031 ns and hold +0.101 ns
+at their route stages. The routed repair is larger than on the layout of
+section 11 (23 and 43 cells), because the base now closes with +0.057 ns
+against +0.121 ns. ``make eco1-check``, ``eco2-check``, both scan shift
+simulations and both proofs of the final netlists (EQUIVALENT) pass. The
+17 hand-off views of each revision were written and read back (run
+views-w2, ``make views-base views-eco1 views-eco2``, 253 s on four
+threads).
+
+=========================  ===============  ===============  ===============
+Figure                     base             eco1             eco2
+=========================  ===============  ===============  ===============
+Setup, hold (ns)           +0.058, +0.101   +0.029, +0.101   +0.098, +0.101
+Power (mW)                 258.33           258.40           258.45
+Checks passing             28               28               28
+Verdict                    OPEN (goals)     OPEN (goals)     OPEN (goals)
+=========================  ===============  ===============  ===============
+
+Timing, power and IR drop rest on the SRAMs' typical-only views and are
+estimates.

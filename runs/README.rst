@@ -1116,6 +1116,15 @@ estimates. A dash marks a figure that the run did not give.
      - 0
      - 4
      - clk 4.530 to 5.188 ns (skew 0.658) at ss, skew 0.288 ns at ff; 4 router violations after the last reroute and a final stage stopped by the grid check (PSM-0069), both at one ``probec_p_8`` cell that the slew repair used because the dont-use list misses it; not taken
+   * - close-w4
+     - 56601b9 with the tree stage of close-w3 and ``probec_*`` in the dont-use list (not committed)
+     - floorplan to close stage again in the second build
+     - +0.048
+     - 0.000
+     - +0.102
+     - 0
+     - 0
+     - route stage -0.228 ns; 8 pins over a limit after the close stage, the trunk's first inverter among them; clk 4.614 to 5.443 ns (skew 0.829) at ss, skew 0.386 ns at ff; not taken
    * - signoff-w2
      - 56601b9 to 610821a
      - the sign-off command with ``--record`` on close-w2's final layout, eight threads, in a development build; the own checks

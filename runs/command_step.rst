@@ -150,6 +150,16 @@ the next layout run, which changes every stage's inputs. That tree stage
 is therefore not the flow's yet, and the layout of this section is the
 one signed off.
 
+The same tree stage with ``sky130_fd_sc_hd__probec_*`` added to the
+dont-use list was then run from the floorplan in that build (run
+close-w4). Its route stage left setup at -0.228 ns, and its close stage
++0.048 ns with hold at +0.102 ns and no router violation, but eight pins
+over a limit, among them the trunk's first inverter, and ``clk`` from
+4.614 to 5.443 ns (skew 0.829 ns) at ss and a skew of 0.386 ns at ff.
+Cutting the tree's parts at the macros thus did not bring the skew within
+its target on either placement, and the cause of the spread on this one
+was not read before the records were written.
+
 4. Sign-Off
 ===========
 

@@ -12,3 +12,9 @@ set extract_options {-allow_connection_faults}
 
 # Diodes only, no metal bridges or spare load gates
 set antenna_options {-diode_only}
+
+# laypnr's set_net_routing -max_length has the routers take a net first
+# and give way last, which bounds the clock tree's upper nets
+proc bound_net_length {nets length} {
+    set_net_routing -max_length $length $nets
+}

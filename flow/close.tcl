@@ -629,13 +629,16 @@ proc tree_output {inst} {
     return ""
 }
 
+# Antenna diodes on a clock net are no sinks: read as sinks, they put a
+# branch's earliest arrival near its driver and kept late branches from
+# every trim
 proc clock_sinks_below {net} {
     set found {}
     set stack [list $net]
     while {[llength $stack]} {
         set stack [lassign $stack current]
         foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
                 continue
             }
             set next [tree_output [$iterm getInst]]
@@ -692,6 +695,15 @@ proc net_slew {net} {
 proc slew_ok {net} {
     lassign [net_slew $net] slew sinks
     return [expr {$slew <= ($sinks ? $::clock_sink_slew_limit : $::clock_tree_slew_limit)}]
+}
+
+# A driver's input net already over its limit may stay so, as long as
+# the change does not raise its slew: a gate's output over 0.45 ns had
+# kept its late middle buffers on their weak cells.
+proc slew_kept {net before} {
+    lassign [net_slew $net] slew sinks
+    set limit [expr {$sinks ? $::clock_sink_slew_limit : $::clock_tree_slew_limit}]
+    return [expr {$slew <= max($limit, $before + 0.005)}]
 }
 
 # Taps, middle and leaf drivers of clk: a tap is a trunk inverter whose
@@ -768,6 +780,7 @@ proc clock_trim_round {round level} {
             continue
         }
         set parent [[$inst findITerm A] getNet]
+        set parent_slew [lindex [net_slew $parent] 0]
         set moved 0
         while 1 {
             set master [[$inst getMaster] getName]
@@ -781,7 +794,7 @@ proc clock_trim_round {round level} {
             set new_last  [lindex $after end]
             set better [expr {$step > 0 ? $new_last < $last && $new_first >= min($low, $first)
                                         : $new_first > $first && $new_last <= max($high, $last)}]
-            if {!$better || ![slew_ok $net] || ![slew_ok $parent]} {
+            if {!$better || ![slew_ok $net] || ![slew_kept $parent $parent_slew]} {
                 swap_kept $inst $master
                 if {!$moved} {
                     dict incr counts refused

@@ -38,9 +38,9 @@ foreach inst [$block getInsts] {
 # side of their spread, until each part holds about clock_tap_sinks of
 # them. Each node sits at the centre of its sinks, and the last ones are
 # the taps, below which the local trees are built here too.
-proc macro_boxes {} {
+proc macro_boxes {margin} {
     set block [ord::get_db_block]
-    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set halo [expr {round($margin * [$block getDbUnitsPerMicron])}]
     set boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -52,26 +52,54 @@ proc macro_boxes {} {
     return $boxes
 }
 
-# Nearest point to (x, y) outside every macro and its halo
-proc free_point {x y} {
-    set step [expr {round(5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    foreach box $::trunk_blocked {
+# Boxes of blocked that hold (x, y)
+proc boxes_at {x y blocked} {
+    lmap box $blocked {
         lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-            continue
-        }
-        set choices [list [list [expr {$x0 - $step}] $y] [list [expr {$x1 + $step}] $y] \
-                          [list $x [expr {$y0 - $step}]] [list $x [expr {$y1 + $step}]]]
-        set choices [lmap point $choices {
-            lassign $point px py
-            list $px $py [expr {abs($px - $x) + abs($py - $y)}]
-        }]
-        lassign [lindex [lsort -real -index 2 $choices] 0] x y
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} { continue }
+        set box
     }
-    return [list $x $y]
 }
 
-proc trunk_cell {name master x y input_net} {
+# Nearest point to (x, y) inside the core and outside every box of
+# blocked, by default the macros with their halo. Boxes can overlap, so
+# the exits of each box that holds a point are tried in turn.
+proc free_point {x y {blocked ""}} {
+    if {$blocked eq ""} {
+        set blocked $::trunk_blocked
+    }
+    set block [ord::get_db_block]
+    set step [expr {round(5 * [$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set points [list [list $x $y]]
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set free {}
+        set next {}
+        foreach point $points {
+            lassign $point px py
+            if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} {
+                continue
+            }
+            set holding [boxes_at $px $py $blocked]
+            if {![llength $holding]} {
+                lappend free [list $px $py [expr {abs($px - $x) + abs($py - $y)}]]
+                continue
+            }
+            foreach box $holding {
+                lassign $box x0 y0 x1 y1
+                lappend next [list [expr {$x0 - $step}] $py] [list [expr {$x1 + $step}] $py] \
+                                 [list $px [expr {$y0 - $step}]] [list $px [expr {$y1 + $step}]]
+            }
+        }
+        if {[llength $free]} {
+            return [lrange [lindex [lsort -integer -index 2 $free] 0] 0 1]
+        }
+        set points [lsort -unique $next]
+    }
+    error "cts: no free point near ([expr {$x / double([$block getDbUnitsPerMicron])}], [expr {$y / double([$block getDbUnitsPerMicron])}])"
+}
+
+proc trunk_cell {name master x y input_net {blocked ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master]
     set cell [odb::dbInst_create $block $master $name]
@@ -84,11 +112,85 @@ proc trunk_cell {name master x y input_net} {
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$cell findITerm $pin(OUTPUT)] connect $net
-    lassign [free_point $x $y] x y
+    lassign [free_point $x $y $blocked] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     lappend ::trunk_cells $cell
     return $net
+}
+
+# Axis (0 for x) and place of the cut that halves a part of the trunk.
+# The median along the longer side of the points' spread is the rule,
+# but a half whose centre lies within a macro's clearance would put a
+# node's sinks on both sides of that macro, with a wire around it. The
+# edges and middles of the macros under the points are therefore tried
+# too, and the cut taken that leaves the fewest such halves, then the
+# most even shares. A cut off the median must leave each half at least
+# clock_cut_share of the points.
+proc centre_blocked {points} {
+    if {![llength $points]} {
+        return 0
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    set n [llength $points]
+    return [expr {[llength [boxes_at [expr {round($sx / $n)}] [expr {round($sy / $n)}] $::node_blocked]] > 0}]
+}
+
+proc part_cut {points} {
+    set n [llength $points]
+    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
+    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
+    set long [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set candidates [list [list $long [lindex [expr {$long ? $ys : $xs}] [expr {$n / 2}]]] \
+                         [list [expr {1 - $long}] [lindex [expr {$long ? $xs : $ys}] [expr {$n / 2}]]]]
+    foreach box $::node_blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x1 <= [lindex $xs 0] || $x0 >= [lindex $xs end] || $y1 <= [lindex $ys 0] || $y0 >= [lindex $ys end]} {
+            continue
+        }
+        foreach value [list $x0 $x1 [expr {($x0 + $x1) / 2}]] {
+            lappend candidates [list 0 $value]
+        }
+        foreach value [list $y0 $y1 [expr {($y0 + $y1) / 2}]] {
+            lappend candidates [list 1 $value]
+        }
+    }
+    set best ""
+    foreach candidate $candidates index [lsearch -all $candidates *] {
+        lassign $candidate axis cut
+        set low  [lmap point $points { if {[lindex $point $axis] < $cut} { set point } else { continue } }]
+        set high [lmap point $points { if {[lindex $point $axis] >= $cut} { set point } else { continue } }]
+        set share [expr {min([llength $low], [llength $high]) / double($n)}]
+        if {$index > 1 && $share < $::clock_cut_share} {
+            continue
+        }
+        # shares within a tenth count as even, and the median along the
+        # longer side wins a tie
+        set score [list [expr {[centre_blocked $low] + [centre_blocked $high]}] \
+                        [expr {-round($share * 10)}] $index]
+        if {$best eq "" || [score_less $score $best_score]} {
+            set best $candidate
+            set best_score $score
+        }
+    }
+    return $best
+}
+
+proc score_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} {
+            return 1
+        }
+        if {$x > $y} {
+            return 0
+        }
+    }
+    return 0
 }
 
 proc trunk_node {name points box input_net depth} {
@@ -100,7 +202,8 @@ proc trunk_node {name points box input_net depth} {
         set sy [expr {$sy + $y}]
     }
     set n [llength $points]
-    set net [trunk_cell $name $::clock_trunk_cell [expr {round($sx / $n)}] [expr {round($sy / $n)}] $input_net]
+    set net [trunk_cell $name $::clock_trunk_cell [expr {round($sx / $n)}] [expr {round($sy / $n)}] \
+                 $input_net $::node_blocked]
     dict set ::trunk_parents [$net getName] [$input_net getName]
     if {$depth == $::trunk_depth} {
         lappend ::clock_taps [list $net $box]
@@ -108,15 +211,10 @@ proc trunk_node {name points box input_net depth} {
     }
 
     lassign $box x0 y0 x1 y1
-    set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
-    set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
-    if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
-        set axis 0
-        set cut [lindex $xs [expr {$n / 2}]]
+    lassign [part_cut $points] axis cut
+    if {$axis == 0} {
         set halves [list [list $x0 $y0 $cut $y1] [list $cut $y0 $x1 $y1]]
     } else {
-        set axis 1
-        set cut [lindex $ys [expr {$n / 2}]]
         set halves [list [list $x0 $y0 $x1 $cut] [list $x0 $cut $x1 $y1]]
     }
     set low  [lmap point $points { if {[lindex $point $axis] < $cut} { set point } else { continue } }]
@@ -179,7 +277,11 @@ proc net_loads {net} {
 }
 
 set clock_port     clk
-set trunk_blocked  [macro_boxes]
+set trunk_blocked  [macro_boxes $macro_halo]
+# Trunk nodes keep clock_node_clearance from the macros, because the
+# narrow channels between macro columns are the most crowded part of the
+# die, and a node there is routed round the column to its far child.
+set node_blocked   [macro_boxes [expr {max($macro_halo, $clock_node_clearance)}]]
 set trunk_cells    {}
 set trunk_parents  {}
 set clock_taps     {}
@@ -307,7 +409,7 @@ for {set index 1} {$index <= $repeaters} {incr index} {
     set share [expr {$index / double($repeaters + 1)}]
     set x [expr {round($pin_x + $share * ($root_x - $pin_x))}]
     set y [expr {round($pin_y + $share * ($root_y - $pin_y))}]
-    set pin_net [trunk_cell ${clock_port}_root_$index $clock_root_buffer $x $y $pin_net]
+    set pin_net [trunk_cell ${clock_port}_root_$index $clock_root_buffer $x $y $pin_net $node_blocked]
     lappend root_chain $pin_net
 }
 puts "trunk: [format %.0f $root_length] um from the pin to the root, $repeaters repeaters"
@@ -377,15 +479,19 @@ foreach entry $clock_taps {
         [lindex $item 0] connect $net
     }
     set leaves [tree_level $net $plain $clock_leaf_sinks $clock_leaf_cell [$net getName]_leaf $clock_leaf_span]
-    # A tap drives at most clock_tap_fanout middle buffers: the tap of the
-    # CORDIC's gate copies drove 27 and broke the slew limit at them (run
-    # route-t3), so a crowded tap's middle buffers take more loads each
+    # A tap drives at most clock_tap_fanout middle buffers, so a crowded
+    # tap's middle buffers take more loads each. Their span limit goes
+    # last, at clock_mid_fanout_max loads, since without it one middle
+    # buffer can drive leaves on both sides of a macro.
     set items [concat $leaves $gates]
     set fanout $clock_mid_fanout
     set span $clock_mid_span
     while {[llength [bisect $items $fanout $span]] > $clock_tap_fanout} {
-        if {$span > 0} {
+        if {$span > 0 && $fanout < $clock_mid_fanout_max} {
+            incr fanout
+        } elseif {$span > 0} {
             set span 0
+            set fanout $clock_mid_fanout
         } else {
             incr fanout
         }
@@ -472,6 +578,25 @@ foreach gate $whole_gates {
         }
         continue
     }
+    # A gate's latch drives its tree through a clkbuf_16 beside it, since
+    # the gate itself, the weakest cell of the tree, left 0.65 to 0.8 ns of
+    # slew on its middle buffers at the slow corner
+    set gate_net $net
+    lassign [$gate getLocation] gx gy
+    set net [odb::dbNet_create $block [$gate getName]_drive_net]
+    $net setSigType CLOCK
+    foreach item $loads {
+        set load [lindex $item 0]
+        $load disconnect
+        $load connect $net
+    }
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$gate getName]_drive]
+    [$drive findITerm A] connect $gate_net
+    [$drive findITerm X] connect $net
+    lassign [free_point $gx $gy] gx gy
+    $drive setLocation $gx $gy
+    $drive setPlacementStatus PLACED
+    lappend trunk_cells $drive
     set items [tree_level $net $loads $clock_leaf_sinks $clock_leaf_cell [$gate getName]_tree_leaf $clock_leaf_span]
     set level 0
     # The span limit holds at the first middle level alone, so that
@@ -515,6 +640,155 @@ foreach {mode sdc} $flow_modes {
 }
 set_mode [lindex $flow_modes 0]
 
+# ----------------------------------------------------------------------
+# Global routes of the tree
+# ----------------------------------------------------------------------
+# The tree is balanced on global routes, not on placement estimates: a
+# clock wire that the router leads round a macro column or a crowded
+# channel can be three times as long as its estimate. Each balance step
+# ends the incremental route of the cells that it added, and reads the
+# parasitics of the routes.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjust} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjust
+}
+bound_clock_routes
+global_route -allow_congestion
+set tree_incremental 0
+set tree_open 1
+
+proc tree_parasitics {} {
+    bound_clock_routes
+    if {$::tree_incremental} {
+        global_route -end_incremental
+        set ::tree_incremental 0
+    }
+    estimate_parasitics -global_routing
+    if {$::tree_open} {
+        global_route -start_incremental
+        set ::tree_incremental 1
+    }
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A trunk inverter whose routed wire to a far node leaves more than
+# clock_tree_slew_limit at some load gives each node farther than
+# clock_split_reach its own copy of the inverter, beside it on the same
+# input. The stage count and polarity stay, and the long wire has a
+# driver of its own.
+proc split_trunk_nodes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set trunk_master [[ord::get_db] findMaster $::clock_trunk_cell]
+    set copies 0
+    foreach cell $::trunk_cells {
+        if {[$cell getMaster] ne $trunk_master} {
+            continue
+        }
+        set net [[output_iterm $cell] getNet]
+        set worst 0.0
+        set far {}
+        lassign [$cell getLocation] cx cy
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [[$iterm getInst] getLocation] lx ly
+            set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+            if {[[$iterm getInst] getMaster] eq $trunk_master && $distance > $::clock_split_reach * $dbu} {
+                lappend far [list $iterm $distance]
+            }
+        }
+        # the nearest node stays on the inverter where no load is near
+        set far [lmap entry [lsort -integer -index 1 $far] { lindex $entry 0 }]
+        if {[llength $far] == $loads} {
+            set far [lrange $far 1 end]
+        }
+        if {$worst <= $::clock_tree_slew_limit || ![llength $far]} {
+            continue
+        }
+        set input_net [[$cell findITerm A] getNet]
+        foreach iterm $far {
+            set load [$iterm getInst]
+            set copy_net [trunk_cell [$cell getName]_split_[incr copies] $::clock_trunk_cell $cx $cy $input_net]
+            $iterm disconnect
+            $iterm connect $copy_net
+            if {[dict exists $::trunk_parents [$net getName]]} {
+                dict set ::trunk_parents [$copy_net getName] [dict get $::trunk_parents [$net getName]]
+            }
+            set load_net [[output_iterm $load] getNet]
+            if {[dict exists $::trunk_parents [$load_net getName]]} {
+                dict set ::trunk_parents [$load_net getName] [$copy_net getName]
+            }
+            puts [format "trunk: %s drives %s alone, slew %.3f ns before" \
+                      [[net_driver $copy_net] getName] [$load getName] $worst]
+        }
+    }
+    return $copies
+}
+
+# A tap whose wire to its middle buffers leaves more than
+# clock_tree_slew_limit at one of them is halved like a part of the
+# trunk: a copy of the tap inverter beside it drives the half of the
+# middle buffers farther from it.
+proc split_taps {} {
+    set copies 0
+    foreach entry $::clock_taps {
+        set net [lindex $entry 0]
+        set cell [net_driver $net]
+        set worst 0.0
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [[$iterm getInst] getLocation] x y
+            lappend items [list $iterm $x $y]
+        }
+        if {$worst <= $::clock_tree_slew_limit || [llength $items] < 2} {
+            continue
+        }
+        lassign [$cell getLocation] cx cy
+        set halves [bisect $items [expr {([llength $items] + 1) / 2}]]
+        set spans [lmap half $halves {
+            lassign [centre $half] x y
+            expr {abs($x - $cx) + abs($y - $cy)}
+        }]
+        set far [lindex $halves [expr {[lindex $spans 1] > [lindex $spans 0] ? 1 : 0}]]
+        set copy_net [trunk_cell [$cell getName]_split_[incr copies] [[$cell getMaster] getName] $cx $cy \
+                          [[$cell findITerm A] getNet]]
+        foreach item $far {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $copy_net
+        }
+        dict set ::trunk_parents [$copy_net getName] [dict get $::trunk_parents [$net getName]]
+        puts [format "trunk: tap %s gives %d of its %d loads to a copy, slew %.3f ns before" \
+                  [$cell getName] [llength $far] [llength $items] $worst]
+    }
+    return $copies
+}
+
+tree_parasitics
+set copies [split_trunk_nodes]
+puts "trunk: $copies inverters copied for their far nodes"
+tree_parasitics
+set copies [split_taps]
+puts "trunk: $copies taps halved for their far middle buffers"
+
 proc pin_arrival {iterm} {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     return [get_property $pin arrival_max_rise]
@@ -551,8 +825,28 @@ proc median {values} {
     return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+# The latest tap's median, but at most clock_aim_reach after the median
+# of all taps, so that one tap on a long wire does not set every other
+proc balance_aim {latencies} {
+    set values [dict values $latencies]
+    set latest [tcl::mathfunc::max {*}$values]
+    # the reach is set by the taps before any pad, since pads raise the median
+    if {![info exists ::balance_reach]} {
+        set ::balance_reach [expr {[median $values] + $::clock_aim_reach}]
+    }
+    set reach $::balance_reach
+    if {$latest > $reach} {
+        dict for {name latency} $latencies {
+            if {$latency > $reach} {
+                puts [format "clock balance: tap %s at %.3f ns, past the aim of %.3f ns" $name $latency $reach]
+            }
+        }
+    }
+    return [expr {min($latest, $reach)}]
+}
+
 proc tap_latencies {} {
-    estimate_parasitics -placement
+    tree_parasitics
     set latencies {}
     foreach entry $::clock_taps {
         set net [lindex $entry 0]
@@ -570,7 +864,7 @@ proc tap_latencies {} {
 set pads 0
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     set latencies [tap_latencies]
-    set aim [tcl::mathfunc::max {*}[dict values $latencies]]
+    set aim [balance_aim $latencies]
     set added 0
     dict for {name latency} $latencies {
         if {$aim - $latency < $clock_pad_step} {
@@ -634,8 +928,8 @@ if {[llength $whole_gates]} {
         [$gate findITerm CLK] connect $feed_net
         dict set feeds [$gate getName] [list [net_driver $feed_net] $nets]
     }
-    estimate_parasitics -placement
-    set aim [tcl::mathfunc::max {*}[dict values [tap_latencies]]]
+    tree_parasitics
+    set aim [balance_aim [tap_latencies]]
     set moved 0
     dict for {name entry} $feeds {
         lassign $entry feed nets
@@ -666,7 +960,7 @@ if {[llength $whole_gates]} {
     }
     puts "clock gates: aim [format %.3f $aim] ns, $moved of [dict size $feeds] feeds moved up the trunk"
     for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
-        estimate_parasitics -placement
+        tree_parasitics
         set added 0
         foreach gate $whole_gates {
             if {$aim - [gate_median $gate] < $clock_pad_step} {
@@ -688,7 +982,7 @@ if {[llength $whole_gates]} {
 
     # The ends of a gate's own trunk are padded like taps
     for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
-        estimate_parasitics -placement
+        tree_parasitics
         set added 0
         foreach end_net $gate_ends {
             if {$aim - [median [lmap iterm [sinks_below $end_net] { pin_arrival $iterm }]] < $clock_pad_step} {
@@ -738,7 +1032,7 @@ proc slew_ok {net} {
 # latest takes the weaker tap cell, and goes back where that puts it more
 # than half a trim past the latest.
 set latencies [tap_latencies]
-set aim [tcl::mathfunc::max {*}[dict values $latencies]]
+set aim [balance_aim $latencies]
 set strong [[ord::get_db] findMaster $clock_trunk_cell]
 set weak   [[ord::get_db] findMaster $clock_tap_trim_cell]
 set trimmed {}
@@ -771,7 +1065,7 @@ proc driver_median {cell} {
 set trims 0
 set refused 0
 foreach weaker $clock_trim_cells {
-    estimate_parasitics -placement
+    tree_parasitics
     set all [median [concat {*}[lmap entry $clock_taps {
         lmap iterm [sinks_below [lindex $entry 0]] { pin_arrival $iterm }
     }]]]
@@ -804,12 +1098,18 @@ set gate_report {}
 # ----------------------------------------------------------------------
 # Timing with the tree
 # ----------------------------------------------------------------------
+# Repair runs on placement estimates, because the global routes read
+# slower than they route: repaired on them, the logic of the east bank
+# rows grew by 5,400 um2 of larger cells and 2,600 um2 of buffers, past
+# the rows' density limit.
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+set tree_open 0
+tree_parasitics
 check_placement
 
 # ----------------------------------------------------------------------

@@ -60,7 +60,7 @@ $(call eco_dir,$(1))/patch/patch.tcl: $(call eco_dir,$(1))/synth/synth.v $(call 
 
 # Layout: patch, placement, route, extraction and fill in one session
 $(call eco_dir,$(1))/final/inputs.sig: $(call eco_routed,$(1)).odb $(call eco_dir,$(1))/patch/patch.tcl \
-        $(FLOW_COMMON) flow/eco.tcl flow/scan.tcl flow/extract.tcl flow/antenna_check.tcl $(POST_ROUTE_HOOK) FORCE
+        $(FLOW_COMMON) flow/eco.tcl flow/fill.tcl flow/scan.tcl flow/extract.tcl flow/antenna_check.tcl $(POST_ROUTE_HOOK) FORCE
 	$$(signature)
 
 $(call eco_dir,$(1))/final/final.odb: $(call eco_dir,$(1))/final/inputs.sig

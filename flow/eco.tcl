@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 # The router repeats exactly only at a fixed thread count
 set_thread_count [setting FLOW_THREADS $threads]
@@ -810,7 +811,7 @@ puts [join $flop_report "\n"]
 # ----------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------
-filler_placement [concat $decap_cells $fill_cells]
+fill_rows
 global_connect
 check_placement
 foreach net_name [list $power_net $ground_net] {

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 set clock_tree_built 1
 load_stage close
@@ -10,9 +11,7 @@ load_stage close
 # ----------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------
-# Decap first, plain fill in what is left. Both keep to li1 and the met1
-# rails, which the router left free.
-filler_placement [concat $decap_cells $fill_cells]
+fill_rows
 global_connect
 check_placement
 

@@ -30,12 +30,12 @@ FLOORPLAN_IN := $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_STAMP) $(FLOW_COMMON)
 PDN_IN       := $(LAYOUT_DIR)/floorplan/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl
 PLACE_IN     := $(LAYOUT_DIR)/pdn/pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl
 CTS_IN       := $(LAYOUT_DIR)/place/place.odb $(FLOW_COMMON) flow/cts.tcl
-GROUTE_IN    := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/groute.tcl
+GROUTE_IN    := $(LAYOUT_DIR)/cts/cts.odb $(FLOW_COMMON) flow/groute.tcl flow/clock_balance.tcl
 ROUTE_IN     := $(LAYOUT_DIR)/groute/groute.odb $(FLOW_COMMON) flow/route.tcl flow/antenna_check.tcl \
                 flow/extract.tcl $(POST_ROUTE_HOOK)
 CLOSE_IN     := $(LAYOUT_DIR)/route/route.odb $(FLOW_COMMON) flow/close.tcl flow/antenna_check.tcl \
                 flow/extract.tcl
-FINAL_IN     := $(LAYOUT_DIR)/close/close.odb $(FLOW_COMMON) flow/finish.tcl
+FINAL_IN     := $(LAYOUT_DIR)/close/close.odb $(FLOW_COMMON) flow/finish.tcl flow/fill.tcl
 
 # ----------------------------------------------------------------------
 # Rules

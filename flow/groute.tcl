@@ -3,6 +3,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 set clock_tree_built 1
 load_stage cts
@@ -36,6 +37,15 @@ repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------
+balance_clock_branches
+global_route -start_incremental
 detailed_placement
 check_placement
 global_route -end_incremental

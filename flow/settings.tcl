@@ -46,6 +46,7 @@ set cut_resistance     [dict create mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.
 set dont_use           {
     sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__probec_*
     sky130_fd_sc_hd__clkdlybuf4s*
     sky130_fd_sc_hd__dlygate4sd*
     sky130_fd_sc_hd__dlymetal6s*
@@ -107,6 +108,20 @@ set clock_root_buffer  sky130_fd_sc_hd__clkbuf_16
 set clock_buffers      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_trunk_cell   sky130_fd_sc_hd__clkinv_16
 set clock_tap_sinks    600
+# Trunk nodes stand this far from every macro (um), and a cut of the
+# trunk off the median leaves each half at least clock_cut_share
+set clock_node_clearance 40
+set clock_cut_share    0.3
+# A trunk inverter over the slew limit on its global route gives each
+# node farther than this (um) a copy of its own
+set clock_split_reach  100
+# Length bound on the clock nets above the leaves: this share of the
+# star from driver to loads plus an allowance in um
+set clock_length_share 1.2
+set clock_length_allowance 50
+# The balance aims at the latest tap, but no more than this (ns) after
+# the taps' median; a later tap is left for the report
+set clock_aim_reach    1.0
 # Longest stretch of the wire from the clock pin to the trunk's root, um
 set clock_root_span    1000
 set clock_leaf_sinks   24
@@ -124,6 +139,7 @@ set clock_gate_trunk_spread 1500
 set clock_gate_trunk_depth 3
 set clock_gate_fanout  4
 set clock_mid_fanout   4
+set clock_mid_fanout_max 8
 set clock_mid_span     300
 set clock_tap_fanout   12
 set clock_mid_cell     sky130_fd_sc_hd__clkbuf_16

@@ -94,6 +94,73 @@ proc load_stage {stage} {
     set_placement_padding -masters $::padded_cells -left 1 -right 1
     read_timing_views
     uplevel #0 [list source [file join [stage_dir floorplan] regions.tcl]]
+    if {$stage in {cts groute route}} {
+        bound_clock_routes
+    }
+}
+
+# ----------------------------------------------------------------------
+# Clock route bounds
+# ----------------------------------------------------------------------
+# Each net of the clock tree above the leaves is bounded in length, to
+# clock_length_share of the star from its driver to its loads plus
+# clock_length_allowance, so that the routers take it first and give way
+# last. Left to congestion, the global router led a trunk net round a
+# macro column at three times its estimated length.
+proc bound_clock_routes {} {
+    if {![llength [info commands bound_net_length]]} {
+        puts "clock routes: the layout tool sets no length bounds"
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set bounded 0
+    set unnamed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set onward 0
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+                    set onward 1
+                }
+            }
+            if {!$onward} {
+                incr sinks
+            }
+            lappend loads [$iterm getInst]
+        }
+        if {$driver eq "" || $sinks || ![llength $loads]} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        set star 0
+        foreach inst $loads {
+            lassign [$inst getLocation] x y
+            set star [expr {$star + abs($x - $dx) + abs($y - $dy)}]
+        }
+        set found [get_nets -quiet [$net getName]]
+        if {![llength $found]} {
+            incr unnamed
+            continue
+        }
+        set bound [expr {$::clock_length_share * $star / double($dbu) + $::clock_length_allowance}]
+        bound_net_length $found [format %.1f $bound]
+        incr bounded
+    }
+    puts "clock routes: $bounded nets of the tree above the leaves bounded in length, $unnamed not found by name"
 }
 
 proc write_stage {stage} {

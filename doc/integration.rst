@@ -189,25 +189,25 @@ The block has two clocks, listed below with their periods in each mode.
 =============  ==========  ==========  ======================================
 Clock          ``func``    ``shift``   Tree
 =============  ==========  ==========  ======================================
-``clk``        9.615 ns    40 ns       root buffer at the die centre, pin on
-                                       the south edge
+``clk``        9.615 ns    40 ns       inverter trunk from the centre of
+                                       its sinks, pin on the south edge
 ``ring_clk``   50 ns       40 ns       own tree from its pin, asynchronous
                                        to ``clk``
 =============  ==========  ==========  ======================================
 
 Scan chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``. The
-clock latency after the tree, from the clock check of layout N (``make
-clock-check``, run close-n1f), is given below in ns. It is the same in
+clock latency after the tree, from the clock check of the present layout
+(``make clock-check``, run close-x1), is given below in ns. It is the same in
 both modes. The Liberty views give each clock's insertion delay at their
 corner.
 
 =============  ============  ================  =====
 Clock          Corner        Latency           Skew
 =============  ============  ================  =====
-``clk``        ss_100C_1v60  7.521 to 8.313    0.793
-``clk``        ff_n40C_1v95  2.802 to 3.077    0.275
-``ring_clk``   ss_100C_1v60  2.936 to 2.975    0.039
-``ring_clk``   ff_n40C_1v95  1.102 to 1.123    0.021
+``clk``        ss_100C_1v60  4.361 to 5.425    1.064
+``clk``        ff_n40C_1v95  1.649 to 2.087    0.438
+``ring_clk``   ss_100C_1v60  2.598 to 2.657    0.059
+``ring_clk``   ff_n40C_1v95  0.988 to 1.013    0.025
 =============  ============  ================  =====
 
 The mode pins select the mode as given below.

@@ -984,22 +984,35 @@ match.
 ``clk`` enters on the south edge, where a buffer, and a repeater for
 each further 1,000 um of the wire, carry it to the trunk's root: a
 clkinv_16 at the centre of the clock's sinks, from which five halvings of
-the sinks at their median, along the longer side of their spread, lead
-to 32 taps of about 500 sinks each. Below each tap the flow builds a
-local tree of two levels: a leaf buffer (clkbuf_16) for each part of at
-most 24 sinks within 200 um (width plus height), and a middle buffer for
-each group of at most four leaf drivers within 300 um, at most 12 middle
-buffers a tap. The SRAM clock pins are sinks of the local trees like the
-registers, so that the read path, which starts after the falling edge
-and has the least slack of any path, sees the tree's skew alone.
+the sinks lead to 32 taps. A part is halved at its median, along the
+longer side of its spread, unless a half would then centre within 40 um
+of a macro, which would give a node sinks on both sides of that macro.
+The cut is then taken among the medians along both sides and the edges
+and middles of the macros under the part: the one that leaves the fewest
+such halves, with the most even shares and at least 30% of the sinks on
+each side. The taps hold from 31 to 518 sinks. Every trunk inverter
+stands at least 40 um from the macros, out of the narrow channels
+between them, which are the most crowded part of the die.
+
+Below each tap the flow builds a local tree of two levels: a leaf buffer
+(clkbuf_16) for each part of at most 24 sinks within 200 um (width plus
+height), and a middle buffer for each group of at most four leaf drivers
+within 300 um, at most 12 middle buffers a tap. A crowded tap's middle
+buffers take up to eight loads each before the 300 um bound is dropped.
+The SRAM clock pins are sinks of the local trees like the registers, so
+that the read path, which starts after the falling edge and has the
+least slack of any path, sees the tree's skew alone.
 
 Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front of
 the lane column store, the CORDIC pipeline, the NCO command unit and the
 link buffers. Each gate is kept whole, since copies of a gate, one for
 each part of its registers, gave netlists whose equivalence to the RTL
-was not decided. A gate drives a tree of its own, built level by level
-like a tap's until the gate drives at most four cells, and its output
-net is a clock net like the tree's. It hangs on a feed buffer beside the
+was not decided. A gate drives a clkbuf_16 beside it, which drives a tree
+of its own, built level by level like a tap's until the buffer drives at
+most four cells. The gate's latch, the weakest cell of the tree, would
+leave 0.65 to 0.8 ns of slew at ss_100C_1v60 on its middle buffers, and
+its delay would then track the corners unlike the rest of the tree. The
+gate's output net is a clock net like the tree's. It hangs on a feed buffer beside the
 driver of the trunk net, of the polarity of the registers, that brings
 its registers' median nearest the latest tap without passing it. The
 CORDIC's gate, whose registers spread over more than 1,500 um, drives an
@@ -1007,31 +1020,59 @@ inverter trunk of its own, halved three times at the middle of its
 registers' box, with a tap's local tree below each end; it hangs by its
 latest end.
 
-The taps, the gates and the ends of the CORDIC's trunk are balanced to
-the latest tap: each early one gains clkbuf_8 pads ahead of it, one for
-each whole pad (about 0.25 ns) of shortfall; a tap still 0.15 ns or more
-early takes a clkinv_8, and a leaf or middle buffer whose sinks come
-0.15 ns or more before the median takes a clkbuf_8 and then a clkbuf_4.
-A weaker cell stands only where the slew at its loads stays within
-0.20 ns (register and SRAM clock pins) or 0.45 ns (tree cells) at
-ss_100C_1v60; 0.20 ns there is about 0.13 ns at tt_025C_1v80, within the
-150 ps that sign-off allows at the clock pins.
+Every net of the tree above the leaf buffers is bounded in length to
+1.2 times the star from its driver to its loads plus 50 um, so that the
+routers take it first. The tree is balanced on global routes rather than
+placement estimates, because the router leads some trunk nets round a
+macro column or a crowded channel at up to three times their estimated
+length. The tree stage routes the design globally once the tree is
+built. A trunk inverter that leaves more than 0.45 ns of slew at one of
+its loads gives each trunk node more than 100 um away a copy of itself,
+beside it on the same input, so that the long wire has a driver of its
+own with the same stage count and polarity. A tap over the same limit
+gives the half of its middle buffers farther from it to a copy of itself
+beside it. The taps, the gates and the
+ends of the CORDIC's trunk are then balanced to the latest tap, or to
+1.0 ns after the taps' median if that comes first: each early one gains
+clkbuf_8 pads ahead of it, one for each whole pad (about 0.25 ns) of
+shortfall. A tap still 0.15 ns or more early takes a clkinv_8, and a
+leaf or middle buffer whose sinks come 0.15 ns or more before the median
+takes a clkbuf_8 and then a clkbuf_4. A weaker cell stands only where the
+slew at its loads stays within 0.20 ns (register and SRAM clock pins) or
+0.45 ns (tree cells) at ss_100C_1v60; 0.20 ns there is about 0.13 ns at
+tt_025C_1v80, within the 150 ps that sign-off allows at the clock pins.
+
+Timing repair after the tree changes the global routes of some trunk
+nets, so the global route stage balances the tree again on its final
+routes, before detailed routing. Each branch of the tree (a tap, a middle
+buffer, a gate kept whole or an end of the CORDIC's trunk) more than half
+a pad from the median of all branches gains a pad, or loses the pad
+ahead of it or else steps to the next stronger cell of its kind, in up
+to three rounds. The branches are taken from the root
+down, and one below a branch changed in the same round waits for the
+next. At the taps the routed arrivals come 0.2 to 0.4 ns earlier than on
+these routes, in the same order.
 
 On the routed wires the close stage trims the tree again within a window
-of 0.27 ns either side of the median of all sinks. First a gate whose
+of 0.27 ns either side of the median of all sinks. Here and in the global
+route stage a branch's sinks are the register and SRAM clock pins below
+it, never the antenna diodes on its nets. First a gate whose
 output slew passes 0.65 ns gains a clkbuf_16 at the centre of its loads,
 driving them all. A whole gate whose latest sink lies past the window
 then moves up the trunk: a pad ahead of it is taken out, or its feed
 becomes a clkinv_4 on the input of the trunk inverter above, with the
 number of pads that centres its span on the median; a tap past the
-window loses a pad of the balance, where its earliest sink stays inside. Then, in turn, the taps (and the ends of the CORDIC's trunk),
-the middle buffers and the leaf buffers whose latest sink is late, or
-whose earliest is early, step to stronger or weaker cells of their kind
-while each step brings that end in, keeps the other end within the
-window and keeps the slews within the limits above. Leaf buffers and
-gates still early gain as many pads as their shortfall asks while their
-latest sink stays inside. No buffer is inserted on a net of the tree: a
-tree net over a limit takes a stronger driver.
+window loses a pad of the balance, where its earliest sink stays inside.
+Then, in turn, the taps (and the ends of the CORDIC's trunk), the middle
+buffers and the leaf buffers whose latest sink is late, or whose
+earliest is early, step to stronger or weaker cells of their kind while
+each step brings that end in, keeps the other end within the window and
+keeps the slews within the limits above. A driver's input net that is
+already over its limit may stay so where the step does not raise its
+slew. Leaf buffers and gates still early gain as many pads as their
+shortfall asks while their latest sink stays inside. No buffer is
+inserted on a net of the tree: a tree net over a limit takes a stronger
+driver.
 The ring node's tree on ``ring_clk`` is separate, built by the tree
 builder from its pin.
 

@@ -1161,6 +1161,159 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views of each revision written and read back, 253 s
+   * - cts-w5
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - tree stage balanced on global routes, cut at macros, nodes 40 um clear, trunk inverters copied
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tap medians 5.05 to 5.62 ns on global routes; a CORDIC end at 6.36 ns behind a copy placed 540 um from its inverter
+   * - cts-w6
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - tree stage with the macro test at the halo and shares of 40%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - one tap at 7.10 ns on global routes, its trunk wire routed 3,327 um for a 1,330 um star; stopped
+   * - cts-w7
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - tree stage with length bounds on the upper tree and an aim 0.4 ns after the median
+     - --
+     - --
+     - --
+     - --
+     - --
+     - eight taps past the aim; stopped
+   * - close-w8
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - cts-w5 with copies beside their inverter, bounds and an aim within 1.0 ns, tree stage to close stage
+     - +0.210
+     - 0.000
+     - +0.101
+     - --
+     - 0
+     - clk 4.617 to 5.677 ns (skew 1.059) at ss, skew 0.310 ns at ff; 7 pins over a limit; not taken
+   * - close-w9
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - close-w8 with a second balance in the global route stage
+     - +0.087
+     - 0.000
+     - +0.102
+     - --
+     - 0
+     - clk 4.664 to 5.692 ns (skew 1.028) at ss, skew 0.306 ns at ff; 12 pins over a limit; not taken
+   * - close-w10
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - close-w9 balanced from the root down, the close stage's slew rule for a driver's input
+     - +0.060
+     - 0.000
+     - +0.100
+     - --
+     - 0
+     - the route stage left 79 pins over a limit, the close stage 86; not taken
+   * - close-w11
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - close-w10 with late branches stepping to a stronger cell
+     - +0.196
+     - 0.000
+     - +0.102
+     - --
+     - 0
+     - clk 4.643 to 5.475 ns (skew 0.832) at ss, skew 0.392 ns at ff; 12 pins over a limit; not taken
+   * - close-w12
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - close-w11 with a clkbuf_16 behind every gate kept whole, tree stage to close stage
+     - +0.050
+     - 0.000
+     - +0.100
+     - --
+     - 0
+     - clk 4.717 to 5.633 ns (skew 0.916) at ss, skew 0.344 ns at ff; 46 pins over a limit; not taken
+   * - close-w13
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - close-w12 with taps over the slew limit halved and antenna diodes no longer read as sinks, tree stage to final stage
+     - +0.067
+     - 0.000
+     - +0.105
+     - --
+     - 0
+     - clk 4.372 to 4.895 ns (skew 0.523) at ss, 1.660 to 1.868 ns (skew 0.208) at ff; no pin over a limit; floorplan-check fails on the east bank rows at 65.011% against 65%; not taken
+   * - signoff-w13
+     - 1189c6b with the tree stage of ``runs/clock_tree.rst`` section 11 (not committed)
+     - the sign-off command on close-w13's layout, six threads, not recorded
+     - --
+     - --
+     - --
+     - --
+     - 88
+     - SIGNOFF FAIL, 27 pass; drc fails on npc.2 at 88 decaps placed against mirrored and2_0 cells; goals open on the listed die
+   * - floorplan-x1
+     - 26d6823
+     - floorplan and placement of the flow below, four threads
+     - --
+     - --
+     - --
+     - --
+     - --
+     - starting utilization 41.0%; 45,217 cells mirrored in the placed DEF
+   * - route-x1
+     - 26d6823
+     - tree, global route and route stages of that flow
+     - -0.132
+     - --
+     - +0.100
+     - 0
+     - 0
+     - 11 pins over a limit; clk 4.269 to 5.074 ns (skew 0.805) at ss, skew 0.343 ns at ff
+   * - close-x1
+     - 26d6823
+     - close and final stages of that flow
+     - +0.054
+     - 0.000
+     - +0.106
+     - --
+     - 0
+     - 0 pins over a limit, 300 decaps beside padded cells swapped for plain fill; floorplan-check passes (east bank rows 62.2%); ``make clock-check`` misses: clk 4.361 to 5.425 ns (skew 1.064) at ss, 1.649 to 2.087 ns (skew 0.438) at ff, a middle buffer and a leaf that the trims made stronger legalized 262 and 168 um away
+   * - signoff-x1
+     - 26d6823
+     - the sign-off command with ``--record`` on close-x1's final layout, seven threads, in a development build; the own checks
+     - +0.055
+     - 0.000
+     - +0.106
+     - --
+     - 0
+     - SIGNOFF OPEN, 28 pass, goals open on the listed die alone; DRC passes with the plain fill beside padded cells; power 255.9 mW, IR drop 1.15%; route-check, floorplan-check, eco-margin, feed-check, xcheck, scan-shift and equiv-final pass; utilization-check and clock-check miss as listed
+   * - eco1-x1, eco2-x1
+     - 26d6823
+     - ``make eco1``, ``make eco2`` on close-x1's layout, the frozen lists made again, and the revisions' own checks
+     - +0.081, +0.080
+     - 0.000
+     - +0.090, +0.090
+     - --
+     - 0
+     - 0 cells moved in each; 40 gates and 211 repair cells in eco1, 53 gates, 2 flops and 46 repair cells in eco2; eco1-check, eco2-check, scan shift and both proofs (EQUIVALENT) pass
+   * - signoff-x1-eco1
+     - 26d6823
+     - the sign-off command with ``--record`` on eco1 in its patched tree, two threads beside signoff-x1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - not run to its end: 6 classes (design, size, structure, crossings, equiv, frozen) passed when the session ended; no run on eco2
+   * - views-x1
+     - 26d6823
+     - ``make views-base views-eco1 views-eco2 THREADS=2`` on the layouts of close-x1 and eco1-x1, eco2-x1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17 views of each revision written and read back
 
 2. Records
 ==========

@@ -659,3 +659,155 @@ the slew limits, and its pad could not go without putting them before
 the window. The next gain lies in the tree stage: balancing the leaves
 within a tap on their estimated wires, which the close stage can only
 mend by steps of a cell or a pad.
+
+11. Cuts at Macros and Balance on Global Routes (runs cts-w5 to close-x1)
+=========================================================================
+
+The mended netlist's layout (run close-w2) missed the targets of
+specification 14.1 at both corners: ``clk`` at 5.000 to 6.245 ns (skew
+1.244 ns) at ss and a skew of 0.582 ns at ff. Its tap
+``clk_trunk_0_0_1_0_0`` drove middle buffers on both sides of bank 0
+through 2.4 mm of wire, because both median cuts above it fell across the
+macro. Run close-w4, the same placement as every run below, showed a
+second cause once the trunk was cut at the macros: the trunk net
+``clk_trunk_0_net`` ran from the 30 um channel between the west macro
+column and the bank column to a node across the bank column. Its
+estimate at the tree stage took 0.258 pF of wire, its global route 0.854
+pF and its detailed route 0.671 pF, and the node's stage took 1.104 ns
+against 0.3 to 0.4 ns for the others. The global router reported the
+worst crowding of the die in that channel (134% near (607, 1394) um).
+Tap by tap, placement estimates at the tree stage spread 4.66 to 4.91 ns
+where the routed medians spread 4.76 to 5.73 ns; the global route stage's
+own routes came out 0.2 to 0.4 ns above the routed medians, tap by tap
+in the same order.
+
+The tree stage was therefore changed as specification 14.1 now gives it,
+one measure a run, all on the placement of the probec fix (the dont-use
+list now names ``sky130_fd_sc_hd__probec_*``) at the flow's four threads.
+Figures of the tree and global route stages are on global routes,
+late arrival at ss with the derates; routed figures are ``make
+clock-check`` (``flow/clock_check.tcl``) on each stage's extraction.
+
+========= ============================================  =================================
+Run       Change                                        Result
+========= ============================================  =================================
+cts-w5    cut at a macro where a half centres within    tap medians 5.05 to 5.62 ns; a
+          40 um of one; trunk nodes 40 um from the      copy of the CORDIC's first
+          macros; balance on global routes;             inverter, placed 40 um clear,
+          trunk inverters over 0.45 ns copied           stood 540 um from it and its
+                                                        end came at 6.36 ns
+cts-w6    macro test at the 10 um halo only, shares     one tap at 7.10 ns: ``clk_trunk_0``
+          of at least 40%                               stood in the west strip and its
+                                                        copy's wire to a node across both
+                                                        macro columns was routed 3,327
+                                                        um for a 1,330 um star; stopped
+cts-w7    length bounds on the upper tree's nets        eight taps past an aim held 0.4
+          (routed first), aim at most 0.4 ns after      ns after the median; stopped
+          the taps' median
+close-w8  cts-w5's tests with copies beside their       ss 4.617 to 5.677 ns (1.059), ff
+          inverter, bounds, aim within 1.0 ns           skew 0.310; 7 pins over a limit
+close-w9  a second balance in the global route stage    ss 4.664 to 5.692 ns (1.028), ff
+          on its final routes                           skew 0.306; 12 pins over a limit
+close-w10 that balance from the root down; close        the route stage left 79 pins over
+          stage may keep a driver's input net over      a limit and the close stage 86;
+          its limit where a step does not raise it      ss 4.658 to 5.694 ns (1.036), ff
+                                                        skew 0.314
+close-w11 late branches step to a stronger cell in      ss 4.643 to 5.475 ns (0.832), ff
+          the global route stage's balance              skew 0.392; 12 pins over a limit
+close-w12 a clkbuf_16 behind every gate kept whole      ss 4.717 to 5.633 ns (0.916), ff
+                                                        skew 0.344; 46 pins over a limit,
+                                                        setup -0.629 ns after the trim
+close-w13 taps over the slew limit halved; antenna      ss 4.372 to 4.895 ns (0.523), ff
+          diodes no longer read as sinks                1.660 to 1.868 ns (0.208); no pin
+                                                        over a limit, but the east bank
+                                                        rows at 65.011% of their area
+                                                        against 65%
+close-x1  the tree stage's repair on placement          ss 4.361 to 5.425 ns (1.064), ff
+          estimates again; decaps beside padded cells   1.649 to 2.087 ns (0.438); no pin
+          swapped for plain fill                        over a limit; east bank rows at
+                                                        62%
+========= ============================================  =================================
+
+Runs close-w8 to close-w12 also showed why the close stage left the
+latest sinks where they were. The column store's group 0 came at 5.69
+ns behind a clkbuf_4 middle buffer that the tree stage's trim had made
+weak on its global routes, and every step of the close stage was
+refused: an antenna diode on the branch's net was read as a sink near
+the driver, so the branch counted as early as well as late. Taps whose
+middle buffers spread over 3 to 5 mm of wire (``clk_trunk_1_0_0_0_0``
+along the south edge, ``clk_trunk_1_1_1_1_1`` along the north edge) set
+the pins over a limit and the latest sinks at the slow corner, and the
+gates' latches drove their trees with 0.65 to 0.8 ns of slew, which
+tracked the corners unlike the rest of the tree.
+
+Run close-w13 met both clock targets with no pin over a limit, setup at
++0.067 ns and hold at +0.105 ns, but ``make floorplan-check`` failed on
+the east bank rows, filled to 65.011% of their free area against the
+limit of 65%. Against close-w4 those rows held 5,400 um2 more of logic
+(1,544 more cells, most of them rebuilt or sized up) and 2,600 um2 more
+of repair buffers, and the clock tree's own cells there only 300 um2
+more: the tree stage had repaired timing on its global routes, which
+read slower than they route. Its repair runs on placement estimates
+again in run close-x1, while the tree is still balanced on the global
+routes.
+
+The sign-off command on close-w13's layout (run signoff-w13, six
+threads, not recorded) passed every class up to the IR drop and failed
+DRC on npc.2, with 88 markers, each where the fill had put a decap
+against a mirrored and2_0::
+
+    FAIL  drc          3 of 4 items passed, 3048 s
+          fail rule/npc.2: 88 of 'npc.2 : min. npc spacing, should be
+          manually merged if less than : 0.27um' at (600.22, 1736.88) ...
+
+The placement of every run in this section mirrors about half the cells
+(45,217 in the placed DEF, against 12 in close-w2's), and the dont-use
+list is the only input of the place stage that differs between them. The padding keeps logic a site away from the tie
+cells and and2_0, but the fill takes that site. The final stage, and the
+revisions' patch stage, now swap every decap that abuts a padded cell for
+plain fill of its width (``flow/fill.tcl``): on close-w13's layout 330
+decaps, after which no decap abuts and2_0.
+
+The layout of run close-x1 is the flow of the commit that carries these
+records. Its tree stage copied three trunk inverters and halved seven
+taps, as in close-w13, and its route stage left setup at -0.132 ns, hold
+at +0.100 ns and 11 pins over a limit, with ``clk`` at 4.269 to 5.074 ns
+(skew 0.805 ns) at ss and a skew of 0.343 ns at ff. The close stage
+closed setup at +0.054 ns and hold at +0.106 ns with no pin over a limit
+and no router violation, but its clock trims made the skew worse. They
+stepped the middle buffer ``clk_trunk_1_0_0_0_0_net_mid_1`` and the leaf
+``clk_trunk_1_0_0_0_0_net_leaf_2``, below the tap copy along the south
+edge, from clkbuf_8 to clkbuf_16, each step judged on the cells where
+they stood. The south strip had no room for the larger cells, and the
+legalizer moved them 262 um and 168 um away, so the pad ahead of the
+middle buffer drove 0.071 pF instead of 0.005 pF, and the branch's
+registers came 0.35 ns later:
+
+.. code-block:: text
+
+   route stage
+     1    0.005    0.054    0.442   13.563 ^ clk_gpad_120/X (sky130_fd_sc_hd__clkbuf_8)
+     3    0.060    0.180    0.293   13.855 ^ clk_trunk_1_0_0_0_0_net_mid_1/X (sky130_fd_sc_hd__clkbuf_8)
+    17    0.060    0.178    0.348   14.203 ^ clk_trunk_1_0_0_0_0_net_leaf_2/X (sky130_fd_sc_hd__clkbuf_8)
+   close stage
+     1    0.071    0.208    0.565   13.682 ^ clk_gpad_120/X (sky130_fd_sc_hd__clkbuf_8)
+     3    0.149    0.248    0.426   14.108 ^ clk_trunk_1_0_0_0_0_net_mid_1/X (sky130_fd_sc_hd__clkbuf_16)
+    17    0.101    0.181    0.377   14.485 ^ clk_trunk_1_0_0_0_0_net_leaf_2/X (sky130_fd_sc_hd__clkbuf_16)
+
+=============================  ======================  ======================
+Figure (run close-x1)          ss_100C_1v60            ff_n40C_1v95
+=============================  ======================  ======================
+``clk`` registers, ns          4.361 to 5.425          1.649 to 2.087
+median, ns                     4.628                   1.755
+skew, ns (aim)                 1.064 (0.6)             0.438 (0.3)
+``ring_clk``, ns               2.598 to 2.657          0.988 to 1.013
+``make clock-check``           MISS                    MISS
+=============================  ======================  ======================
+
+The miss stays listed in ``signoff/pending``. The close stage's trim
+must judge a stronger cell where it will stand after legalization, or
+refuse it where the row has no room; that change was not made or run.
+
+Not checked: every run above used the same placement, so no figure says
+how the measures fare on another placement, and the balance of the
+global route stage had not settled after its third round.

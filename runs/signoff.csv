@@ -1,19 +1,19 @@
 name,figure,value
 kilsyth_vpll,bench_epoch_cycles,42072
-kilsyth_vpll,cell_area_um2,1.12849e+06
+kilsyth_vpll,cell_area_um2,1.13131e+06
 kilsyth_vpll,core_area_um2,5.88355e+06
 kilsyth_vpll,die_area_um2,5.99067e+06
 kilsyth_vpll,die_aspect,1.33312
 kilsyth_vpll,excepted_endpoints,354
 kilsyth_vpll,exceptions,8
-kilsyth_vpll,hold_slack_ns,0.100965
+kilsyth_vpll,hold_slack_ns,0.106028
 kilsyth_vpll,max_delays_ns,9.6
 kilsyth_vpll,period_ns,9.615
-kilsyth_vpll,power_mw,258.334
-kilsyth_vpll,setup_slack_ns,0.058164
+kilsyth_vpll,power_mw,255.914
+kilsyth_vpll,setup_slack_ns,0.055443
 kilsyth_vpll,synth_cells,82142
 kilsyth_vpll,timed_endpoints,67382
-kilsyth_vpll,wire_length_um,7.0429e+06
+kilsyth_vpll,wire_length_um,6.79114e+06
 kilsyth_vpll_eco1,bench_epoch_cycles,42072
 kilsyth_vpll_eco1,cell_area_um2,1.13004e+06
 kilsyth_vpll_eco1,core_area_um2,5.88355e+06

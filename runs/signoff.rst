@@ -666,3 +666,49 @@ Verdict                    OPEN (goals)     OPEN (goals)     OPEN (goals)
 
 Timing, power and IR drop rest on the SRAMs' typical-only views and are
 estimates.
+
+14. The Layout of the Reworked Clock Tree (runs signoff-x1, eco1-x1, eco2-x1)
+=============================================================================
+
+The flow of commit 26d6823, with the clock tree of ``runs/clock_tree.rst``
+section 11 and the fill of ``flow/fill.tcl``, laid the mended netlist out
+again from the floorplan (runs floorplan-x1 to close-x1, four threads) and
+took it to GDS in a development build. The sign-off command ran on the
+base with ``--record`` on seven threads (run signoff-x1). Its summary
+reads as follows.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 125 s
+   PASS  electrical   19 of 19 items passed, 600 s
+   PASS  slack        48 of 48 items passed, 612 s
+   PASS  clocks       16 of 16 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 2111 s
+   PASS  lvs          11 of 11 items passed, 2610 s
+   PASS  drc          3 of 3 items passed, 3388 s
+   PASS  gatesim      24 of 24 items passed, 3410 s
+   PASS  mutants      2 of 2 items passed, 3526 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN kilsyth_vpll (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks of the base on the final layout: route-check, floorplan-check
+(36 of 36, the east bank rows at 62.2%), eco-margin (4.543 ns least, 223
+of 223 sequencer leaves ungated), feed-check, xcheck, scan-shift and
+equiv-final (no difference found) pass. utilization-check gives its
+listed miss (41.0%), and clock-check misses at both corners (skew 1.064
+ns at ss, 0.438 ns at ff), as listed in ``signoff/pending``.
+
+``make eco1`` and ``make eco2`` patched the revisions in with no existing
+cell moved (40 gates and 211 cells of the routed repair; 53 gates, 2
+flops and 46 cells), with setup +0.081 and +0.080 ns and hold +0.090 ns
+at their route stages. Their frozen lists were made again, and
+``make eco1-check``, ``eco2-check``, both scan shift simulations and both
+proofs of the final netlists (EQUIVALENT) pass. The 17 hand-off views of
+each revision were written and read back (run views-x1,
+``make views-base views-eco1 views-eco2``).
+
+Not run to its end: the sign-off command on the revisions. A run on
+``eco1`` (two threads, beside the base's run) had passed 6 classes (design, size, structure, crossings, equiv, frozen)
+when the session ended, and none was started on ``eco2``. Timing, power
+and IR drop rest on the SRAMs' typical-only views and are estimates.

@@ -35,4 +35,9 @@ except = [
     "_117434_",
     "_117435_",
     "_117436_",
+    "hold68385",
+    "hold68933",
+    "hold69014",
+    "hold69268",
+    "rebuffer32669",
 ]

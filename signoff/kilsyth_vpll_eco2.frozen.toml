@@ -6,6 +6,7 @@
 [frozen]
 except = [
     "_074767_",
+    "_078837_",
     "_101261_",
     "_101262_",
     "_101267_",
@@ -25,17 +26,18 @@ except = [
     "_124445_",
     "_124446_",
     "_124447_",
-    "_124528_",
     "_124529_",
     "_126101_",
-    "load_slew30977",
-    "rebuffer13426",
-    "rebuffer13427",
-    "rebuffer13767",
-    "rebuffer14801",
-    "rebuffer15031",
-    "rebuffer15563",
-    "rebuffer5501",
+    "rebuffer13419",
+    "rebuffer13420",
+    "rebuffer13756",
+    "rebuffer14479",
+    "rebuffer14813",
+    "rebuffer15043",
+    "rebuffer15578",
+    "rebuffer6405",
+    "remap52691",
+    "remap52692",
     "u_sequencer.clamp_pulse$_DFF_PP0_",
     "u_sequencer.clamp_sticky$_DFF_PP0_",
 ]

@@ -1304,7 +1304,7 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - --
-     - not run to its end: 6 classes (design, size, structure, crossings, equiv, frozen) passed when the session ended; no run on eco2
+     - not run to its end: 6 classes (design, size, structure, crossings, equiv, frozen) passed when the run was stopped; no run on eco2
    * - views-x1
      - 26d6823
      - ``make views-base views-eco1 views-eco2 THREADS=2`` on the layouts of close-x1 and eco1-x1, eco2-x1

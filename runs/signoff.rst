@@ -710,5 +710,5 @@ each revision were written and read back (run views-x1,
 
 Not run to its end: the sign-off command on the revisions. A run on
 ``eco1`` (two threads, beside the base's run) had passed 6 classes (design, size, structure, crossings, equiv, frozen)
-when the session ended, and none was started on ``eco2``. Timing, power
+when the run was stopped, and none was started on ``eco2``. Timing, power
 and IR drop rest on the SRAMs' typical-only views and are estimates.

@@ -99,12 +99,13 @@ proc pin_xy {iterm} {
 # The legal site nearest to x y (dbu) where a master of the given width
 # fits between the placed cells, macros and hard blockages within reach,
 # or "" when the rows there are full. A site is kept free on each side.
-proc free_spot {x y width reach} {
+# The cell named by skip, which is to stand there itself, takes no room.
+proc free_spot {x y width reach {skip ""}} {
     set block [ord::get_db_block]
     set window [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
     set taken {}
     foreach inst [$block getInsts] {
-        if {![$inst isPlaced]} {
+        if {![$inst isPlaced] || $inst eq $skip} {
             continue
         }
         set box [$inst getBBox]
@@ -613,6 +614,12 @@ set clock_ladders [list \
     [list sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]]
 # Half the skew aim of the specification (section 14.1), less a margin
 set clock_window     0.27
+# A stronger cell stands only where the rows hold it within
+# clock_trim_reach of its old site. Stepped on its site regardless, a
+# middle buffer and a leaf driver behind a pad became clkbuf_16 where the
+# rows were full, the legalizer put them 264 and 203 um away, and their
+# branch came 0.35 ns later than before the trim (run close-x1).
+set clock_trim_reach 15.0
 # The slew on a trimmed driver's net stays within clock_sink_slew_limit
 # or clock_tree_slew_limit (settings)
 
@@ -788,14 +795,37 @@ proc clock_trim_round {round level} {
             if {$index < 0 || $index >= [llength $ladder]} {
                 break
             }
+            set site [$inst getLocation]
+            set orient [$inst getOrient]
+            set old_width [[$inst getMaster] getWidth]
             swap_kept $inst [lindex $ladder $index]
+            set width [[$inst getMaster] getWidth]
+            set room 1
+            if {$width > $old_width} {
+                lassign $site sx sy
+                set spot [free_spot [expr {$sx + $old_width / 2}] $sy $width \
+                    [expr {int($::clock_trim_reach * $::dbu)}] $inst]
+                if {$spot eq ""} {
+                    set room 0
+                } else {
+                    lassign $spot px py porient
+                    $inst setOrient $porient
+                    $inst setLocation $px $py
+                }
+            }
             set after [clock_arrivals $net]
             set new_first [lindex $after 0]
             set new_last  [lindex $after end]
             set better [expr {$step > 0 ? $new_last < $last && $new_first >= min($low, $first)
                                         : $new_first > $first && $new_last <= max($high, $last)}]
-            if {!$better || ![slew_ok $net] || ![slew_kept $parent $parent_slew]} {
+            if {!$room || !$better || ![slew_ok $net] || ![slew_kept $parent $parent_slew]} {
                 swap_kept $inst $master
+                $inst setOrient $orient
+                $inst setLocation {*}$site
+                if {!$room} {
+                    puts [format "close: %s stays %s, no room for %s within %.0f um" \
+                        $name $master [lindex $ladder $index] $::clock_trim_reach]
+                }
                 if {!$moved} {
                     dict incr counts refused
                 }
@@ -852,9 +882,35 @@ proc clock_pad_round {round} {
         while {$first + $count * $::clock_pad_step < $low && $last + ($count + 1) * $::clock_pad_step <= $high && $count < 3} {
             incr count
         }
+        # the pads stand on free sites near the cell; without room it
+        # stays as it is
+        lassign [$inst getLocation] x y
+        set width [[[ord::get_db] findMaster $::clock_pad_buffer] getWidth]
+        set spots {}
+        for {set index 0} {$index < $count} {incr index} {
+            set spot [free_spot $x $y $width [expr {int($::clock_trim_reach * $::dbu)}]]
+            if {$spot eq ""} {
+                break
+            }
+            lappend spots $spot
+            # held while the next spot is sought
+            set hold [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pad_buffer] "clk_close_hold_$index"]
+            $hold setOrient [lindex $spot 2]
+            $hold setLocation [lindex $spot 0] [lindex $spot 1]
+            $hold setPlacementStatus PLACED
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            set hold [$block findInst "clk_close_hold_$index"]
+            if {$hold ne "NULL"} {
+                odb::dbInst_destroy $hold
+            }
+        }
+        if {[llength $spots] < $count} {
+            puts "close: [$inst getName] gets no pad, no room within $::clock_trim_reach um"
+            continue
+        }
         set input [$inst findITerm [expr {$gate ? "CLK" : "A"}]]
         set feed [$input getNet]
-        lassign [$inst getLocation] x y
         lappend nets $feed
         for {set index 0} {$index < $count} {incr index} {
             incr ::clock_close_pads
@@ -863,7 +919,9 @@ proc clock_pad_round {round} {
             set pad_net [odb::dbNet_create $block "clk_close_pad_net_$::clock_close_pads"]
             $pad_net setSigType CLOCK
             [$pad findITerm X] connect $pad_net
-            $pad setLocation $x $y
+            lassign [lindex $spots $index] px py porient
+            $pad setOrient $porient
+            $pad setLocation $px $py
             $pad setPlacementStatus PLACED
             $pad setDoNotTouch 1
             lappend changed $pad
@@ -878,6 +936,114 @@ proc clock_pad_round {round} {
         $inst setDoNotTouch $kept
     }
     puts [format "close: clock trim round %d (pads), median %.3f ns, %d pads" $round $all $pads]
+    return [list $changed $nets]
+}
+
+# A branch cell of any level (a tap or its copy, a middle buffer, a leaf
+# driver) whose latest sink lies past the window and which hangs alone on
+# a pad loses the pad, as long as its earliest sink stays within the
+# window. The global route stage pads branches that its routes read as
+# early; routed, one such branch of tap clk_trunk_1_0_0_0_0 came out the
+# latest of all, at 5.07 ns against a median of 4.63 ns, behind two pads
+# (run route-x1), and the trims, which only step cells, could not bring
+# it in. Cells are taken
+# from the root down; one below a cell changed in the round waits for the
+# next.
+proc clock_unpad_round {round} {
+    set block [ord::get_db_block]
+    set all [clock_median [[$block findBTerm clk] getNet]]
+    set low  [expr {$all - $::clock_window}]
+    set high [expr {$all + $::clock_window}]
+    set changed {}
+    set nets {}
+    set removed 0
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {[string match clk_*pad_* [$inst getName]] || [tree_output $inst] eq ""} {
+            continue
+        }
+        set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set pad ""
+        set loads 0
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[string match clk_*pad_* [[$iterm getInst] getName]]} {
+                    set pad [$iterm getInst]
+                }
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$pad eq "" || $loads != 1} {
+            continue
+        }
+        lappend candidates [list [$inst getName] [max_arrival [sta_pin $input]]]
+    }
+    set below [dict create]
+    foreach entry [lsort -real -index 1 $candidates] {
+        set name [lindex $entry 0]
+        if {[dict exists $below $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set output [tree_output $inst]
+        set values [clock_arrivals $output]
+        if {![llength $values] || [lindex $values end] <= $high} {
+            continue
+        }
+        set first [lindex $values 0]
+        set last  [lindex $values end]
+        set input [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "CLK" : "A"}]]
+        set pad_net [$input getNet]
+        set pad ""
+        foreach iterm [$pad_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pad [$iterm getInst]
+            }
+        }
+        set pad_name [$pad getName]
+        set feed [[$pad findITerm A] getNet]
+        set gain [expr {[max_arrival [get_pins $pad_name/X]] - [max_arrival [get_pins $pad_name/A]]}]
+        if {$first - $gain < $low} {
+            puts [format "close: %s kept behind %s, %.3f to %.3f ns, without it %.3f ns early" \
+                $name $pad_name $first $last [expr {$low - ($first - $gain)}]]
+            continue
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $input disconnect
+        $input connect $feed
+        $inst setDoNotTouch $kept
+        $pad setDoNotTouch 0
+        foreach iterm [$pad getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        lappend changed $inst
+        lappend nets $feed
+        incr removed
+        puts [format "close: %s, %.3f to %.3f ns, loses pad %s (%.3f ns)" $name $first $last $pad_name $gain]
+        set stack [list $output]
+        while {[llength $stack]} {
+            set stack [lassign $stack net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set next [tree_output [$iterm getInst]]
+                if {$next ne ""} {
+                    dict set below [[$iterm getInst] getName] 1
+                    lappend stack $next
+                }
+            }
+        }
+    }
+    puts [format "close: clock trim round %d (unpad), median %.3f ns, window %.3f to %.3f ns, %d pads taken out" \
+        $round $all $low $high $removed]
     return [list $changed $nets]
 }
 
@@ -1122,7 +1288,7 @@ set round 0
 # A second round of gate moves follows the trims, which load the trunk:
 # after the first moves and trims the NCO command unit's gate came out
 # past the window (run close-t3g)
-foreach level {drive feed tap mid leaf feed pad} {
+foreach level {drive feed unpad tap mid leaf feed unpad pad} {
     incr round
     global_route -start_incremental
     if {$level eq "pad"} {
@@ -1131,6 +1297,8 @@ foreach level {drive feed tap mid leaf feed pad} {
         lassign [clock_drive_round $round] changed nets
     } elseif {$level eq "feed"} {
         lassign [clock_feed_round $round] changed nets
+    } elseif {$level eq "unpad"} {
+        lassign [clock_unpad_round $round] changed nets
     } else {
         lassign [clock_trim_round $round $level] changed nets
     }

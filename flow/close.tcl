@@ -615,10 +615,9 @@ set clock_ladders [list \
 # Half the skew aim of the specification (section 14.1), less a margin
 set clock_window     0.27
 # A stronger cell stands only where the rows hold it within
-# clock_trim_reach of its old site. Stepped on its site regardless, a
-# middle buffer and a leaf driver behind a pad became clkbuf_16 where the
-# rows were full, the legalizer put them 264 and 203 um away, and their
-# branch came 0.35 ns later than before the trim (run close-x1).
+# clock_trim_reach of its old site: on a routed layout the legalizer puts
+# a cell that does not fit wherever the rows have room, 264 um away on
+# the south edge (run close-x1), and its branch then comes later.
 set clock_trim_reach 15.0
 # The slew on a trimmed driver's net stays within clock_sink_slew_limit
 # or clock_tree_slew_limit (settings)
@@ -943,10 +942,7 @@ proc clock_pad_round {round} {
 # driver) whose latest sink lies past the window and which hangs alone on
 # a pad loses the pad, as long as its earliest sink stays within the
 # window. The global route stage pads branches that its routes read as
-# early; routed, one such branch of tap clk_trunk_1_0_0_0_0 came out the
-# latest of all, at 5.07 ns against a median of 4.63 ns, behind two pads
-# (run route-x1), and the trims, which only step cells, could not bring
-# it in. Cells are taken
+# early, and some of them route late (run route-x1). Cells are taken
 # from the root down; one below a cell changed in the round waits for the
 # next.
 proc clock_unpad_round {round} {

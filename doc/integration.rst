@@ -174,8 +174,8 @@ Net        y (um)      x (um)
 =========  ==========  ==================
 
 The block's share of the static IR budget is 3% of the supply (54 mV) on
-each rail, counted from the strap ends. Sign-off measured 20.7 mV on
-``vccd1`` and 20.9 mV on ``vssd1`` (1.15% and 1.16%, run release-n1),
+each rail, counted from the strap ends. Sign-off measured 20.4 mV on
+``vccd1`` and 20.6 mV on ``vssd1`` (1.13% and 1.15%, run signoff-y1),
 an estimate that rests on 6 mW in each SRAM. The drop in the chip's grid
 up to the strap ends adds to the block's own, so the chip's budget for the
 path to the block must leave room for the block's 3%. No chip met5 may
@@ -197,15 +197,15 @@ Clock          ``func``    ``shift``   Tree
 
 Scan chains 0 to 15 run on ``clk`` and chain 16 on ``ring_clk``. The
 clock latency after the tree, from the clock check of the present layout
-(``make clock-check``, run close-x1), is given below in ns. It is the same in
+(``make clock-check``, run close-y1), is given below in ns. It is the same in
 both modes. The Liberty views give each clock's insertion delay at their
 corner.
 
 =============  ============  ================  =====
 Clock          Corner        Latency           Skew
 =============  ============  ================  =====
-``clk``        ss_100C_1v60  4.361 to 5.425    1.064
-``clk``        ff_n40C_1v95  1.649 to 2.087    0.438
+``clk``        ss_100C_1v60  4.382 to 4.862    0.480
+``clk``        ff_n40C_1v95  1.649 to 1.866    0.217
 ``ring_clk``   ss_100C_1v60  2.598 to 2.657    0.059
 ``ring_clk``   ff_n40C_1v95  0.988 to 1.013    0.025
 =============  ============  ================  =====

@@ -1063,14 +1063,21 @@ then moves up the trunk: a pad ahead of it is taken out, or its feed
 becomes a clkinv_4 on the input of the trunk inverter above, with the
 number of pads that centres its span on the median; a tap past the
 window loses a pad of the balance, where its earliest sink stays inside.
+Any other branch cell (a tap's copy, a middle or a leaf buffer) that
+hangs alone on a pad and whose latest sink lies past the window loses
+that pad on the same terms, from the root down.
 Then, in turn, the taps (and the ends of the CORDIC's trunk), the middle
 buffers and the leaf buffers whose latest sink is late, or whose
 earliest is early, step to stronger or weaker cells of their kind while
 each step brings that end in, keeps the other end within the window and
-keeps the slews within the limits above. A driver's input net that is
+keeps the slews within the limits above. A wider cell stands only on a
+free site within 15 um of its old one, since the legalizer of a routed
+layout puts it wherever the rows have room, up to 264 um away. A
+driver's input net that is
 already over its limit may stay so where the step does not raise its
 slew. Leaf buffers and gates still early gain as many pads as their
-shortfall asks while their latest sink stays inside. No buffer is
+shortfall asks while their latest sink stays inside, on free sites
+within 15 um. No buffer is
 inserted on a net of the tree: a tree net over a limit takes a stronger
 driver.
 The ring node's tree on ``ring_clk`` is separate, built by the tree

@@ -1314,6 +1314,51 @@ estimates. A dash marks a figure that the run did not give.
      - --
      - --
      - 17 views of each revision written and read back
+   * - close-y1
+     - bce20ca
+     - close and final stages of that flow on route-x1's database, four threads
+     - +0.054
+     - 0.000
+     - +0.106
+     - --
+     - 0
+     - 0 pins over a limit; the close stage took pad clk_gpad_149 off a late tap copy and stepped no cell stronger; ``make clock-check`` passes: clk 4.382 to 4.862 ns (skew 0.480) at ss, 1.649 to 1.866 ns (skew 0.217) at ff; floorplan-check (east bank rows 62.2%), route-check, eco-margin (4.543 ns, 223 of 223 leaves), feed-check, xcheck, scan-shift and equiv-final pass; utilization-check misses as listed
+   * - eco1-y1, eco2-y1
+     - bce20ca
+     - ``make eco1``, ``make eco2`` on close-y1's layout, the frozen lists made again, and the revisions' own checks
+     - +0.087, +0.076
+     - 0.000
+     - +0.090, +0.090
+     - --
+     - 0
+     - 0 cells moved in each; 40 gates and 76 repair cells in eco1, 53 gates, 2 flops and 159 repair cells in eco2; eco1-check, eco2-check, scan shift and both proofs (EQUIVALENT) pass
+   * - signoff-y1
+     - bce20ca
+     - the sign-off command with ``--record`` on close-y1's final layout, seven threads, in a development build; the own checks
+     - +0.055
+     - 0.000
+     - +0.106
+     - --
+     - 0
+     - SIGNOFF OPEN, 28 pass, goals open on the listed die alone; power 255.7 mW, IR drop 1.15%; clock-check, route-check, floorplan-check, eco-margin, feed-check, xcheck, scan-shift and equiv-final pass; utilization-check misses as listed
+   * - signoff-y1-eco1, signoff-y1-eco2
+     - bce20ca
+     - the sign-off command with ``--record`` on eco1-y1 and eco2-y1 in their patched trees, seven threads, one after the other
+     - +0.093, +0.093
+     - 0.000
+     - +0.106, +0.106
+     - --
+     - 0
+     - SIGNOFF OPEN, 28 pass in each, frozen included; goals open on the listed die alone; power 255.7 and 255.8 mW, IR drop 1.15%
+   * - views-y1
+     - bce20ca
+     - ``make views-base views-eco1 views-eco2 THREADS=2`` on the layouts of close-y1 and eco1-y1, eco2-y1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17 views of each revision written and read back
 
 2. Records
 ==========

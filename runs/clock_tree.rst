@@ -804,10 +804,67 @@ skew, ns (aim)                 1.064 (0.6)             0.438 (0.3)
 ``make clock-check``           MISS                    MISS
 =============================  ======================  ======================
 
-The miss stays listed in ``signoff/pending``. The close stage's trim
-must judge a stronger cell where it will stand after legalization, or
-refuse it where the row has no room; that change was not made or run.
+The miss was listed in ``signoff/pending``; section 12 gives the
+mended close stage.
 
 Not checked: every run above used the same placement, so no figure says
 how the measures fare on another placement, and the balance of the
 global route stage had not settled after its third round.
+
+
+12. Pads out of Late Branches, Cells Stepped Where They Fit (run close-y1)
+==========================================================================
+
+The route stage of run close-x1 (run route-x1) left the latest sinks of
+``clk`` at 5.074 ns, against a median of 4.628 ns, on the south-edge copy
+``clk_trunk_1_0_0_0_0_split_3`` of a tap. The global route stage's balance
+had read that branch as early on its routes and put two pads ahead of it,
+``clk_gpad_149`` ahead of the copy and ``clk_gpad_120`` ahead of its middle
+buffer 1. Routed, the branch came out the latest of all, and the close
+stage's trims could only step its cells, on sites where the rows had no
+room.
+
+The close stage now does two more things (``flow/close.tcl``,
+specification 14.1):
+
+- a branch cell of any level that hangs alone on a pad, and whose latest
+  sink lies past the window, loses the pad where its earliest sink stays
+  inside the window, from the root down, in a round after each round of
+  gate moves;
+- a clock cell stepped to a wider master stands on a free site within
+  15 um of its old one (the placement search of the close stage's buffer
+  rounds, with the cell itself taken out), or keeps its master; the close
+  stage's pads stand on such sites too.
+
+A probe on route-x1's database, with that search, found no free site for
+a clkbuf_16 within 15 um or 50 um of the three cells that close-x1 had
+stepped (``clk_trunk_1_0_0_0_0_net_mid_1`` at (1794.5, 27.2) um and
+``_net_leaf_2`` and ``_net_leaf_1``); the nearest lay 88 um from the
+middle buffer and over 100 um from each leaf.
+
+Run close-y1 (commit bce20ca, four threads) ran the close and final stages
+again on route-x1's database. The new round took ``clk_gpad_149`` out
+(the copy's sinks at 4.908 to 5.074 ns, the pad 0.378 ns), and the trims
+that followed stepped no cell to a stronger one (two middle buffers
+weaker, five refusals, none of them for room, so the room test was not
+seen to act in this run), and four pads went ahead of early leaves.
+The setup and hold repairs then closed as in close-x1.
+
+=============================  ======================  ======================
+Figure (run close-y1)          ss_100C_1v60            ff_n40C_1v95
+=============================  ======================  ======================
+``clk`` registers, ns          4.382 to 4.862          1.649 to 1.866
+median, ns                     4.630                   1.756
+skew, ns (aim)                 0.480 (0.6)             0.217 (0.3)
+``ring_clk``, ns               2.598 to 2.657          0.988 to 1.013
+``make clock-check``           PASS                    PASS
+=============================  ======================  ======================
+
+Setup is +0.054 ns and hold +0.106 ns at the close stage, with no pin over
+a limit, no router violation after six reroutes and no antenna pin;
+floorplan-check passes with the east bank rows at 62.2%, route-check
+passes, and the ECO margin is 4.543 ns with 223 of 223 leaves ungated.
+
+Not checked: the new round and the room test ran on this one placement;
+the global route stage's balance, which set the two pads, is unchanged
+and still had not settled after its third round.

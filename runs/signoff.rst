@@ -712,3 +712,77 @@ Not run to its end: the sign-off command on the revisions. A run on
 ``eco1`` (two threads, beside the base's run) had passed 6 classes (design, size, structure, crossings, equiv, frozen)
 when the run was stopped, and none was started on ``eco2``. Timing, power
 and IR drop rest on the SRAMs' typical-only views and are estimates.
+
+
+15. The Mended Close Stage (runs signoff-y1, eco1-y1, eco2-y1)
+==============================================================
+
+The close stage of commit bce20ca (``runs/clock_tree.rst`` section 12)
+ran again on the route stage's database of run route-x1, and the final
+stage and GDS followed (run close-y1, four threads). The sign-off command
+ran on the base with ``--record`` on seven threads (run signoff-y1), and
+then on each revision in its patched tree, one run at a time, on seven
+threads (runs signoff-y1-eco1 and signoff-y1-eco2). The base's summary
+reads as follows.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  electrical   19 of 19 items passed, 570 s
+   PASS  slack        48 of 48 items passed, 576 s
+   PASS  clocks       16 of 16 items passed, 953 s
+   PASS  ir           2 of 2 items passed, 1427 s
+   PASS  lvs          11 of 11 items passed, 2143 s
+   PASS  drc          3 of 3 items passed, 2993 s
+   PASS  gatesim      24 of 24 items passed, 3099 s
+   PASS  mutants      2 of 2 items passed, 3263 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN kilsyth_vpll (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Own checks of the base on the final layout: clock-check (``clk`` 4.382 to
+4.862 ns at ss, skew 0.480 ns; 1.649 to 1.866 ns at ff, skew 0.217 ns),
+route-check, floorplan-check (36 of 36, the east bank rows at 62.2%),
+eco-margin (4.543 ns least, 223 of 223 sequencer leaves ungated),
+feed-check, xcheck, scan-shift and equiv-final (no difference found)
+pass. utilization-check gives its listed miss (41.0%).
+
+``make eco1`` and ``make eco2`` patched the revisions in with no existing
+cell moved (40 gates and 76 cells of the routed repair; 53 gates, 2
+flops and 159 cells), with setup +0.087 and +0.076 ns and hold +0.090 ns
+at their route stages. Their frozen lists were made again and came out
+unchanged, and ``make eco1-check``, ``eco2-check``, both scan shift
+simulations and both proofs of the final netlists (EQUIVALENT) pass. The
+17 hand-off views of each revision were written and read back (run
+views-y1, ``make views-base views-eco1 views-eco2``, 6.5 minutes).
+
+The lock class of a revision's run reads N/A: the run stands in the
+patched tree, where the locked limits are not found beside it. Each
+revision's run passes its frozen check (5 of 5, 35 listed changes in
+eco1) and every other class but the goals, which stay open on the
+listed die alone.
+
+Mutants: the base's draw left 17, 26 and 105, each proved equivalent in
+``tb/proofs`` (``tb/README.rst`` section 6). eco1's draw left 17, 105
+and 107, with one mutant set aside by the command's rule, and eco2's
+left 17, 26, 105 and 107. Mutant 107 there is
+``disc_q`` loaded in every cycle, the change that ``tb/README.rst``
+section 6 numbers 106 and proves with ``disc_q.sby``; the command's own
+prover had proved it in the base's draw and not in the revisions'.
+``costas_disc``, which the proof compares, is the same in all three
+trees, and eco1 leaves ``sequencer.sv`` as it is, but the proofs were not
+run again on the revisions' trees.
+
+=========================  ===============  ===============  ===============
+Figure                     base             eco1             eco2
+=========================  ===============  ===============  ===============
+Setup, hold (ns)           +0.055, +0.106   +0.093, +0.106   +0.093, +0.106
+Power (mW)                 255.68           255.69           255.75
+IR drop                    1.15%            1.15%            1.15%
+Checks passing             28               28               28
+Verdict                    OPEN (goals)     OPEN (goals)     OPEN (goals)
+=========================  ===============  ===============  ===============
+
+Timing, power and IR drop rest on the SRAMs' typical-only views and are
+estimates. No release run (``--release``) and no whole ``make signoff``
+from a clean checkout were made on this layout.
